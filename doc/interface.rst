@@ -1,0 +1,437 @@
+Interface
+=========
+
+Sanxenxo-HIST (top module ``tof_hist``) takes one TDC event per channel per
+cycle from eight channels, bins each event into its channel's histogram and,
+at the end of each frame, reports the two strongest peaks of every channel on
+a 64-bit result stream. This document gives everything that is seen at the
+ports and registers, with enough detail to verify the block from it. The
+arithmetic of the peak engine is given bit-exactly in the specification
+(section Peak engine).
+
+Clock edges are rising edges of ``clk`` unless ``reg_clk`` is named. An input
+is *sampled* on an edge when it is captured by that edge.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 8.70 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - Register port clock, 40 ns, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - Register port reset, active low
+   * - ``ev_valid``
+     - in
+     - 8
+     - ``clk``
+     - Event strobe, bit c for channel c
+   * - ``ev_therm``
+     - in
+     - 256
+     - ``clk``
+     - Thermometer code of 32 delay-line taps, channel c at bits 32c+31..32c
+   * - ``ev_coarse``
+     - in
+     - 88
+     - ``clk``
+     - Coarse count, channel c at bits 11c+10..11c
+   * - ``ev_shot``
+     - in
+     - 1
+     - ``clk``
+     - Laser shot strobe
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - Result word available
+   * - ``res_data``
+     - out
+     - 64
+     - ``clk``
+     - Result word
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     - Result word taken
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - Register request
+   * - ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - Write (1) or read (0)
+   * - ``reg_addr``
+     - in
+     - 10
+     - ``reg_clk``
+     - Word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - One-cycle acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - Read data, valid while ``reg_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk``, ``reg_clk``
+     - Scan chain inputs (chain 7 on ``reg_clk``)
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk``, ``reg_clk``
+     - Scan chain outputs
+
+Port timing is budgeted from the mean clock arrival at the registers: 3.5 ns
+input delay on ``ev_*``, 4.3 ns output delay on ``res_valid`` and
+``res_data``, and 18 ns each way on the register port. ``res_ready`` comes
+from the same serializer as the result stream takes its output budget from,
+so it is given the same 4.3 ns as an input delay. It drives the FIFO's pop
+directly, because a registered copy would take a word twice when
+``res_ready`` rises and drop one when it falls.
+
+In functional mode ``scan_en`` and ``test_mode`` are held at 0 and
+``scan_out`` is 0 in the RTL.
+
+Frames
+------
+
+A frame is started by writing 1 to ``CTRL.START``. The block then waits
+(*armed*) for the first edge that samples ``ev_shot`` high. That edge *opens*
+the frame: the settings ``SHOTS``, ``TAIL``, ``WINDOW``, ``BINEXP``,
+``SEPARATION`` and ``CTRL.CALIB`` are copied for the frame, the per-frame
+counters ``EARLY`` and ``LATE`` are cleared, and the shot count becomes 1.
+Each further edge that samples ``ev_shot`` high adds one shot. The edge that
+samples the N-th shot (N = ``SHOTS``) ends acquisition. It may be the opening
+edge itself when N is 1. The ``TAIL`` edges that follow it form the tail.
+
+An event on channel c is the sampling of ``ev_valid[c]`` high together with
+that channel's ``ev_therm`` and ``ev_coarse`` bits. An event is *accepted* when
+it is sampled on the opening edge, on any edge up to and including the edge of
+the N-th shot, or on a tail edge. Every other event is dropped and counted in
+``DROPPED[c]``. Shots sampled while no frame is armed or acquiring (including
+during the tail) are counted in ``STRAY_SHOTS`` and have no other effect.
+
+After the tail the block drains its pipeline for 8 cycles, reads every bin of
+every channel (the readout, 4,096 cycles without stalls), and sends the
+results. Each readout also clears the bins that it reads, so every frame starts
+from empty histograms. When the last result word has entered the result FIFO
+the frame is complete: ``FRAMES`` increments, and the block returns to idle, or
+with ``CTRL.CONTINUOUS`` set it arms the next frame without a new start. A
+``START`` written while a frame is running is kept and starts the next frame
+once the block is idle. A second ``START`` before the first is taken has no
+further effect.
+
+The time from the end of the tail to the transfer of the last result word is
+called ``readout_cycles``. It is measured from the edge of the N-th shot plus
+``TAIL`` edges to the edge that transfers the last word, with ``res_ready``
+held high. It is at most 4,160 cycles: 8 of drain, 4,096 reads and at most 56
+cycles of pipeline and FIFO.
+
+Event processing
+----------------
+
+For an accepted event on channel c:
+
+#. Bubble filter. With t the 32-bit thermometer code, the filtered code f has
+   f[0] = t[0], f[31] = t[31], and for 1 <= i <= 30 f[i] is the majority of
+   t[i-1], t[i] and t[i+1].
+#. Fine position. p is the index of the most significant 1 of f, or 0 when f
+   is all zero (0 to 31).
+#. Calibration. The fine time is ``CAL[c][p]`` (7 bits, in quarter taps).
+#. Timestamp. ts = {``ev_coarse`` of channel c, fine time}, 18 bits.
+#. Window. When ts < ``WINDOW`` the event is an early stop and increments
+   ``EARLY[c]``. Otherwise with d = (ts - ``WINDOW``) >> ``BINEXP``, d >= 512
+   makes a late event that increments ``LATE[c]``, and d < 512 selects bin d.
+#. In a calibration frame (``CTRL.CALIB`` copied at the frame's opening) the
+   bin is p, and steps 3 to 5 do not apply. No event is early or late.
+
+The selected bin of channel c's histogram is incremented, saturating at
+65,535. Every accepted event is counted, including events on the same bin in
+consecutive cycles. The histograms are not readable through the register port.
+
+Results
+-------
+
+Result words leave in channel order. A word is transferred on each edge at
+which ``res_valid`` and ``res_ready`` are both high. While ``res_valid`` is
+high and ``res_ready`` is low, ``res_data`` holds. The FIFO holds 16 words.
+The readout of a channel starts only when the FIFO can take all of that
+channel's words, so ``res_ready`` held low stalls the readout between
+channels and never loses or repeats a word.
+
+A peak frame sends two words per channel, peak 1 then peak 2.
+
+.. list-table:: Peak word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 63:61
+     - ``channel``
+     - Channel number
+   * - 60
+     - ``second``
+     - 0 for peak 1, 1 for peak 2
+   * - 59
+     - ``found``
+     - 1 when the peak exists
+   * - 58
+     - ``clamped``
+     - 1 when some bin of this channel had fewer than one shot left (D held at 1)
+   * - 57
+     -
+     - 0
+   * - 56:48
+     - ``bin``
+     - Bin of the peak, 0 when not found
+   * - 47:32
+     -
+     - 0
+   * - 31:0
+     - ``score``
+     - Matched-filter output at the peak, two's complement, sign-extended; 0 when not found
+
+Only bins with a positive filter output can be peaks. Peak 1 is the bin with
+the largest filter output, the earliest bin on a tie, and is not found when no
+output of the channel is positive. Peak 2 is the bin with the largest positive
+filter output among the bins whose distance from peak 1 is at least
+``SEPARATION``, the earliest bin on a tie. It is not found when peak 1 is not
+found or no such bin has a positive output.
+
+A calibration frame sends eight words per channel, word w (0 to 7) in order,
+each holding four 16-bit counts of fine positions: bits 16j+15..16j hold the
+count of fine position 4w + j. The counts are raw (no pileup correction).
+
+Registers
+---------
+
+The register port has 32-bit words at 10-bit word addresses. Reads of
+addresses that are not listed return 0, and writes to them or to read-only
+fields are acknowledged and ignored. Fields not listed read as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``CTRL``
+     - R/W
+     - 0
+     - Bit 0 ``START`` (write 1 to start a frame; reads as the pending start).
+       Bit 1 ``CONTINUOUS``. Bit 2 ``CALIB`` (calibration frames)
+   * - 0x001
+     - ``STATUS``
+     - R, W1C
+     - 1
+     - Bits 2:0 frame state (0 idle, 1 clear, 2 armed, 3 acquire, 4 tail,
+       5 drain, 6 readout, 7 flush). Bit 8 ``REFUSED``: a write of 0 to
+       ``SHOTS`` or ``SEPARATION`` was refused. Bit 9 ``LIVE_TABLE``: a
+       ``CAL`` or ``WEIGHT`` write arrived while a frame was running.
+       Bits 8 and 9 are sticky and cleared by writing 1
+   * - 0x002
+     - ``FRAMES``
+     - R
+     - 0
+     - Completed frames, 16 bits, wrapping
+   * - 0x003
+     - ``STRAY_SHOTS``
+     - R, W clears
+     - 0
+     - Shots outside an armed or acquiring frame, 16 bits, saturating
+   * - 0x004
+     - ``SHOTS``
+     - R/W
+     - 1
+     - Shots per frame N, 16 bits, 1 to 65,535. A write of 0 is refused
+   * - 0x005
+     - ``TAIL``
+     - R/W
+     - 64
+     - Tail length in cycles, 16 bits
+   * - 0x006
+     - ``WINDOW``
+     - R/W
+     - 0
+     - Window offset, 18 bits, in quarter taps
+   * - 0x007
+     - ``BINEXP``
+     - R/W
+     - 0
+     - Bin width exponent, 4 bits (bin width 2^BINEXP quarter taps)
+   * - 0x008
+     - ``SEPARATION``
+     - R/W
+     - 8
+     - Minimum distance of peak 2 from peak 1 in bins, 5 bits, 1 to 31.
+       A write of 0 is refused
+   * - 0x010 + c
+     - ``EARLY[c]``
+     - R
+     - 0
+     - Early stops of channel c in the current or last frame, 16 bits,
+       saturating
+   * - 0x018 + c
+     - ``LATE[c]``
+     - R
+     - 0
+     - Late events of channel c in the current or last frame, 16 bits,
+       saturating
+   * - 0x020 + c
+     - ``DROPPED[c]``
+     - R, W clears
+     - 0
+     - Events of channel c outside an accepting frame, 16 bits, saturating
+   * - 0x040 + k
+     - ``WEIGHT[k]``
+     - R/W
+     - 1 for k = 0, else 0
+     - Matched filter weight k, signed 8 bits in bits 7:0, for k below
+       ``FILTER_TAPS``. Other k read as 0
+   * - 0x100 + 32c + j
+     - ``CAL[c][j]``
+     - R/W
+     - 4j
+     - Fine time of fine position j of channel c, 7 bits, in quarter taps
+
+Settings written while a frame runs take effect at the next frame's opening,
+since they are copied there. ``CAL`` and ``WEIGHT`` are used as they stand:
+an event sampled within 16 cycles of the core's acceptance of a ``CAL`` write
+to its entry may be mapped with the old or the new entry, and a ``WEIGHT``
+write during a readout may apply from any bin on. Either order is allowed, and
+``STATUS.LIVE_TABLE`` records that it may have happened. Tables and weights
+written while the block is idle apply in full to the next frame.
+
+The block has ``FILTER_TAPS`` weights (8 as built, 4 to 12 allowed).
+
+Register transfers
+------------------
+
+The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+``reg_wdata`` and holds all four until it samples ``reg_ack`` high. ``reg_ack``
+is high for exactly one ``reg_clk`` cycle, and ``reg_rdata`` holds the read
+data in that cycle (0 for a write). A request still high on the edge after the
+acknowledge is a new request. With neither reset asserted, each access is
+acknowledged within 12 ``reg_clk`` cycles of ``reg_req`` rising, and accesses
+take effect in the order they are acknowledged. A write is acknowledged after
+it has taken effect in the core, so a read that follows it returns the new
+value.
+
+Requests that meet on one resource:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Writing ``DROPPED[c]`` or ``STRAY_SHOTS`` on the edge on which it counts
+     - The write wins: the counter reads 0
+   * - Writing 1 to a ``STATUS`` flag on the edge on which the flag is set again
+     - The flag stays set
+   * - A ``CTRL`` write with ``START`` set while a start is pending
+     - One frame starts
+   * - ``CTRL.CONTINUOUS`` cleared during a frame
+     - The frame completes and the block goes idle
+   * - Reading ``EARLY``, ``LATE``, ``DROPPED`` or ``STRAY_SHOTS`` while it counts
+     - The value on the edge that the core reads it; the order is free
+   * - An event and a ``CAL`` write on its entry, within 16 cycles
+     - The old or the new entry; the order is free
+
+Resets
+------
+
+Both resets are asserted asynchronously and released synchronously inside the
+block, each in its own clock domain, through two flip-flops. ``test_mode``
+makes the reset synchronizers transparent.
+
+``rst_n`` resets the core. While it is low and for 2 ``clk`` cycles after it
+rises, ``res_valid`` is 0, events are ignored and no result word leaves. All
+registers return to their reset values and the result FIFO is emptied. After
+the release the block writes zero to every bin (512 cycles, frame state
+*clear*), since the SRAM contents are undefined at power-up, and then goes
+idle. Events sampled during the clear are dropped and counted. ``START``
+written during the clear starts a frame after it.
+
+The register port sees ``rst_n`` through a two-flop synchronizer on
+``reg_clk``. From the third ``reg_clk`` edge after ``rst_n`` falls until the
+third edge after it rises, the port accepts no request and acknowledges
+nothing. A request that is held during that time, accepted or not, is carried
+out once after it and then acknowledged. An access whose acknowledge was
+already crossing when ``rst_n`` fell may be acknowledged within the first two
+``reg_clk`` edges. Its write had taken effect before the reset and is cleared
+by it, and its read data is that of the access.
+
+``reg_rst_n`` resets only the register port. While it is low and for 2
+``reg_clk`` cycles after it rises, ``reg_ack`` is 0 and no request is
+accepted. An access in progress is never acknowledged. A write in progress
+takes effect once or not at all, and no other register changes. Reset values
+of the core are kept.
+
+Each reset must be held low for at least 4 ``reg_clk`` periods (160 ns),
+alone or together. For ``rst_n`` that covers the two-flop synchronizers in
+both clock domains with a period to spare. For ``reg_rst_n`` it lets the core
+see the request drop (two ``clk`` edges), lower its acknowledge, and lets that
+reach the port before the port's synchronizer leaves reset, so that a stale
+acknowledge cannot complete the next access.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. Chains 0 to 6 hold ``clk`` registers and
+chain 7 the ``reg_clk`` registers. With ``scan_en`` high, each edge of the
+chain's clock shifts one bit from ``scan_in[i]`` towards ``scan_out[i]``.
+``test_mode`` high holds the reset synchronizers transparent, so the reset
+pins follow ``rst_n`` and ``reg_rst_n`` directly. The chains are stitched
+after placement, and their lengths are given in the specification.

@@ -1,0 +1,349 @@
+Specification
+=============
+
+Sanxenxo-HIST is the histogram and peak-detection back end of an eight-channel
+SPAD direct time-of-flight receiver. Each channel delivers one TDC event per
+cycle at most: a 32-tap thermometer code, an 11-bit coarse count and a valid
+strobe. The block turns each event into a timestamp, counts it into a
+512-bin histogram held in the channel's SRAM bank, and at the end of each
+frame scans all banks through one peak engine. The engine corrects pileup,
+applies a matched filter and finds the two strongest separated peaks of each
+channel, which leave on a 64-bit valid/ready stream. Calibration frames
+histogram the raw fine codes instead, so that firmware can rebuild the
+code-density tables.
+
+The block is flat, in IHP SG13G2, with its core clock ``clk`` at 115 MHz
+(8.70 ns) at the slow corner (1.08 V, 125 C) and its register port on
+``reg_clk`` at 25 MHz, asynchronous to the core. What is seen at the ports and
+registers is given in the interface document. This document gives the
+internal design, the arithmetic bit-exactly, and the physical plan with its
+derivations.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Function
+   * - ``event_frontend``
+     - 8
+     - Input registers, bubble filter, fine encoder, calibration table,
+       timestamp, window and bin
+   * - ``bank_update``
+     - 8
+     - Read-modify-write of the channel's bank, forwarding, readout read and
+       clear, power-up sweep
+   * - ``bank_ram``
+     - 8
+     - Wrapper of ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+   * - ``frame_ctrl``
+     - 1
+     - Frame states, shot and tail counts, settings copied at the opening,
+       status counters
+   * - ``peak_engine``
+     - 1
+     - Readout scan, gather, pileup correction, matched filter, peak search,
+       result words
+   * - ``result_stream``
+     - 1
+     - 16-word FIFO to the result port
+   * - ``reg_port``
+     - 1
+     - ``reg_clk`` side of the register port
+   * - ``reg_file``
+     - 1
+     - ``clk`` side: settings, tables, weights, status
+   * - ``clock_gate``, ``sync_cell``, ``reset_sync``
+     - many
+     - Wrappers of the clock gate cell, two-flop synchronizers and reset
+       synchronizers
+
+SRAMs, clock gates and synchronizers are instantiated only through these
+wrappers.
+
+Front end
+---------
+
+The front end is four register stages, all loaded only for a channel whose
+frame is armed or running and whose ``ev_valid`` is high, except the
+registered valid bit itself, which feeds the drop counter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register holds
+     - Logic before it
+   * - F0
+     - ``ev_valid``, ``ev_therm``, ``ev_coarse`` of the channel
+     - none (input registers at the south pins)
+   * - F1
+     - accepted flag, fine position p, coarse count
+     - acceptance decision, bubble filter, most-significant-one encoder
+   * - F2
+     - accepted flag, timestamp
+     - calibration table read (32 to 1 multiplexer of 7 bits)
+   * - F3
+     - valid, bin, early, late
+     - window subtraction and shift, or p in a calibration frame
+
+The acceptance decision uses the frame state of the edge that sampled the
+event (F0), and the shot strobe of that same edge: an event is accepted in
+acquire and tail, and in armed when the same edge sampled the opening shot.
+Dropped events increment ``DROPPED[c]``. Early and late events increment
+``EARLY[c]`` and ``LATE[c]`` at F3 and do not reach the bank.
+
+Update unit
+-----------
+
+Each bank is read on port A and written on port B. An event's bin in the
+arrival register (F3) drives port A's address, so the macro reads on the next
+edge (the read edge r). The read register at the macro's data pins captures
+the data on edge r+1, and the incremented count is driven onto port B's data
+pins in the following cycle and written on edge r+2.
+
+The macro's behaviour when one port reads an address on the edge on which the
+other writes it is undefined, and a read before a write returns the old count.
+An event read on edge r therefore sees the writes of the events read on edges
+r-1 (written on r+1) and r-2 (written on r, the same edge) wrongly. The unit
+keeps the two newest written counts and their bins, and uses the newest one
+whose bin matches in place of the read data. The bin compares are registered
+one cycle ahead, so the loop that must close in one period is the forward
+select, the 16-bit saturating increment and the setup of the write data at
+the macro and of the newest-count register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Count used for the event read on edge r
+   * - Event on edge r-1 with the same bin
+     - Count written by it (newest)
+   * - Else event on edge r-2 with the same bin
+     - Count written by it
+   * - Else
+     - Read data
+
+The increment saturates: 65,535 stays 65,535.
+
+During a readout, port A reads the bin that the peak engine asks for, the read
+register loads on the next edge, and port B writes zero to that bin two edges
+after the read, so every readout leaves its bank clear. After ``rst_n`` is
+released, port B writes zero to bins 0 to 511 of every bank in 512 cycles
+(frame state *clear*) before a frame can start. Events are accepted only in
+frames, so port A serves either events or the readout, never both.
+
+Frame control
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Leaves when
+     - To
+   * - clear
+     - the sweep has written bin 511
+     - idle
+   * - idle
+     - a start is pending
+     - armed
+   * - armed
+     - ``ev_shot`` is sampled high (the frame opens)
+     - acquire, or tail when N = 1
+   * - acquire
+     - the N-th shot is sampled
+     - tail, or drain when ``TAIL`` = 0
+   * - tail
+     - ``TAIL`` cycles have passed
+     - drain
+   * - drain
+     - 8 cycles have passed
+     - readout
+   * - readout
+     - the last of the 4,096 reads has been issued
+     - flush
+   * - flush
+     - the frame's last result word has been pushed into the FIFO
+     - armed with ``CONTINUOUS`` set, else idle
+
+Drain covers the front end and update pipeline: an event sampled on the last
+tail edge is written on the seventh edge after it (F1, F2, F3, read, capture,
+write), so the first readout read, on the ninth, sees it. The state is
+available to the front ends one cycle late through a register, which the
+acceptance decision allows for.
+
+Settings are copied into frame registers on the opening edge. ``EARLY`` and
+``LATE`` are cleared on that edge too, so they count the current frame and
+remain readable after it.
+
+Peak engine
+-----------
+
+Scan and gather
+~~~~~~~~~~~~~~~
+
+The engine scans channel 0 bins 0 to 511, then channel 1, to channel 7, one
+bin per cycle, 4,096 reads per frame with no gap between channels unless the
+FIFO lacks room. It starts channel c only when the FIFO's free words, less the
+words still in the pipeline, are at least the words of one channel (2 in a
+peak frame, 8 in a calibration frame). Read data passes from the bank's read
+register through one gather register per bank column (channels 2k and 2k+1)
+to the engine. Every engine stage carries a valid bit, the channel, the bin
+and the first and last bin marks, and its operand registers hold when no bin
+is valid.
+
+Pileup correction
+~~~~~~~~~~~~~~~~~
+
+For bin b of channel c with raw count h, N the frame's ``SHOTS`` and
+S = ``EARLY[c]`` plus the raw counts of bins 0 to b-1 of the channel (26 bits,
+no overflow), the shots not yet stopped are D' = N - S. When D' < 1, D = 1 and
+the channel's ``clamped`` mark is set. Otherwise D = D' (1 to 65,535).
+
+The quotient h * N / D is computed as follows. All values are unsigned
+integers, ``>>`` truncates, and ``div`` is integer division.
+
+#. e is the index of the most significant 1 of D (0 to 15), and
+   m = D << (15 - e), so that m[15] = 1.
+#. The seed is R0 = (2^26 div (513 + 2i) + 1) div 2 for i = m[14:7]. The 256
+   entries are 16 bits, from 65,408 (i = 0) to 32,832.
+#. T = m * R0 (32 bits) and E = 2^32 - T (32 bits, about 2^31).
+#. Eh = E >> 13 (19 bits).
+#. R1 = (R0 * Eh) >> 14 (21 bits). R1 approximates 2^35 / m.
+#. P = h * N (32 bits).
+#. Q = P * R1 (53 bits).
+#. With s = 20 + e, q = Q >> s, and the remainder r = Q mod 2^s is rounded to
+   nearest even: q is incremented when r > 2^(s-1), or when r = 2^(s-1) and
+   q is odd.
+#. The corrected count is q, clamped to 65,535.
+
+R1 never exceeds 2^35 / m. Over all 32,768 values of m its largest relative
+error is 8.32e-6, found by the exhaustive check of the reference model, so for
+a quotient of at most 65,535 the corrected count differs from h * N / D by
+less than 1.05 (0.55 from the reciprocal and 0.5 from rounding). The reference
+model computes exactly these steps, and the RTL is held to it bit for bit.
+
+A calibration frame skips the correction, the filter and the peak search.
+
+Matched filter
+~~~~~~~~~~~~~~
+
+The filter output of bin b is y(b) = sum over k from 0 to ``FILTER_TAPS`` - 1
+of w(k) * x(b - k), where x is the corrected count, w(k) is ``WEIGHT[k]`` as a
+signed 8-bit number, and x(j) = 0 for j < 0, so that each channel starts with
+an empty history. y is a two's complement number of
+24 + clog2(``FILTER_TAPS``) bits (27 for 8 taps), which cannot overflow.
+
+Peak search
+~~~~~~~~~~~
+
+Only bins with y > 0 take part. Peak 1 is the first bin with the largest y,
+and peak 2 the first bin with the largest y among bins b with
+|b - peak 1| >= ``SEPARATION``. Either is not found when no bin qualifies, and
+peak 2 is not found when peak 1 is not. The engine finds both in one pass over
+the bins with these running values, each empty at the channel's first bin:
+
+* P1, the largest y so far and its bin (the first bin on a tie). Bin b becomes
+  P1 when y(b) > 0 and P1 is empty or y(b) is larger than P1's.
+* M, the largest positive y among bins 0 to b - ``SEPARATION`` and its bin
+  (the first on a tie), from the outputs delayed by ``SEPARATION`` bins in a
+  line of 31 outputs.
+* L, the candidate before peak 1. When bin b becomes P1, L takes M and A is
+  emptied.
+* A, the candidate after peak 1. A bin b that does not become P1, with P1
+  not empty, y(b) > 0 and b >= P1's bin + ``SEPARATION``, replaces A when A
+  is empty or y(b) is larger than A's.
+
+After bin 511, peak 2 is L when L is not empty and A is empty or L's y is at
+least A's, otherwise A when it is not empty, otherwise not found. L wins a tie
+because its bin is earlier.
+
+Result words
+~~~~~~~~~~~~
+
+The peak words and calibration words are formed as the interface document
+gives. In a calibration frame, bins 0 to 31 of each channel form the channel's
+eight words, four bins each. The engine's gates stay open from the first read
+of the readout until the frame's last word is pushed into the FIFO, and flush
+ends on that push.
+
+Result FIFO
+-----------
+
+The FIFO holds 16 words of 64 bits, with ``res_valid`` and ``res_data``
+driven from registers. ``res_ready`` drives the pop directly. The FIFO's gate
+stays open while it holds a word.
+
+Register port
+-------------
+
+``reg_port`` runs on ``reg_clk``. It accepts a request when it is idle, the
+core's acknowledge as seen through its synchronizer is low and the core is
+not in reset. On acceptance it captures ``reg_we``, ``reg_addr`` and
+``reg_wdata`` into registers that have no reset and load only then, and raises
+its request level. ``reg_file`` sees the level through two flip-flops on
+``clk``, performs the access once, captures the read data into a register
+without reset, and raises its acknowledge level. The port sees that through
+two flip-flops on ``reg_clk``, pulses ``reg_ack`` with ``reg_rdata`` taken
+from the core's read-data register, and lowers its request. The core lowers
+its acknowledge when it sees the request low, and the port returns to idle
+when it sees the acknowledge low. The captured address, data and direction,
+and the core's read data, are stable whenever the other side samples them, so
+they cross as qualified data.
+
+``rst_n`` reaches the port through a two-flop synchronizer on ``reg_clk``
+whose output is used there only as a synchronous clear of the acknowledge
+synchronizer and as a hold on acceptance. The port's request level survives
+``rst_n``, so a held request is carried out after it.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` and ``reg_clk`` are unrelated. Each crossing is bounded by
+``set_max_delay -ignore_clock_latency`` of one destination period with
+``set_false_path -hold``. Each reset is synchronized in its own domain by
+``reset_sync`` (asynchronous assertion, two-flop release), and ``test_mode``
+makes the reset synchronizers transparent.
+
+Clock gating
+~~~~~~~~~~~~
+
+At least 90% of the flip-flops sit behind a clock gate, at two levels.
+``clock_gate`` wraps ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parent gate
+     - Open while
+     - Leaf gates beneath it follow
+   * - channel c (8)
+     - the frame is armed, acquiring, in its tail or draining, and during the
+       readout for the read register
+     - the stage valid of each front-end and update stage
+   * - engine
+     - from the first read of a readout to the frame's last push
+     - stage valid
+   * - FIFO
+     - a push is pending or the FIFO holds a word
+     - push
+   * - register storage
+     - a register write is being performed
+     - the written register's address
+
+The bank clock pins are not behind any stage gate: a read, its capture and its
+write fall on three edges that no single stage valid covers. They take the
+ungated clock. Idle clocks only the tree down to the parent gates, the frame
+controller, the registered event valids and the handshake.
+
+Scan
+~~~~
+
+Every flip-flop is a scan flip-flop. Chains 0 to 6 hold the ``clk`` registers
+and chain 7 the ``reg_clk`` registers, so no chain mixes domains, and no chain
+ends on a synchronizer's first stage. The SRAMs' BIST ports are tied off, and
+``A_DLY`` and ``B_DLY`` are tied to 1.
