@@ -210,10 +210,10 @@ integers, ``>>`` truncates, and ``div`` is integer division.
 #. e is the index of the most significant 1 of D (0 to 15), and
    m = D << (15 - e), so that m[15] = 1.
 #. The seed is R0 = (2^26 div (513 + 2i) + 1) div 2 for i = m[14:7]. The 256
-   entries are 16 bits, from 65,408 (i = 0) to 32,832.
+   entries are 16 bits, from 65,408 (i = 0) to 32,800 (i = 255).
 #. T = m * R0 (32 bits) and E = 2^32 - T (32 bits, about 2^31).
 #. Eh = E >> 13 (19 bits).
-#. R1 = (R0 * Eh) >> 14 (21 bits). R1 approximates 2^35 / m.
+#. R1 = (R0 * Eh) >> 14. R1 approximates 2^35 / m and stays below 2^20.
 #. P = h * N (32 bits).
 #. Q = P * R1 (53 bits).
 #. With s = 20 + e, q = Q >> s, and the remainder r = Q mod 2^s is rounded to

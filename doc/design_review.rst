@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix now in the
+specification, and the bench run or flow run that covers it. Runs named
+*first full pass* exist only once the design is routed and are not yet made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A status read is acknowledged by the core at 26 ns, ``rst_n`` falls at
+       50 ns, and the port still pulses ``reg_ack`` at 80 ns with cleared
+       data while the reset is asserted.
+     - high
+     - ``rst_n`` is synchronized into ``reg_clk``. While the port sees it the
+       port acknowledges nothing, and a held request is carried out once
+       after it. The core's read data register has no reset.
+     - bench ``test=reset_core``
+   * - DR-2
+     - Gating the engine on the readout state closes it on the last read,
+       about 22 bins of channel 7 stay in the pipeline and its words never
+       leave.
+     - high
+     - Every engine stage carries a valid bit, the engine's gate stays open
+       until the frame's last push, flush ends on that push, and each bank
+       read register loads on engine reads.
+     - bench ``test=workload`` (channel 7 of every frame), ``test=stall``
+   * - DR-3
+     - About 400 clock gates that see the clock in idle cost 16 to 18% of
+       full-load power against the 15% limit.
+     - high
+     - Two levels of gating with about fifteen parent gates clocked in idle,
+       and power frames whose acquisition is sixteen times their readout.
+     - power script on the final netlist (first full pass)
+   * - DR-4
+     - A 9-bit separation needs a delay line of 13,797 flops, and a distant
+       separation can leave no qualifying bin.
+     - medium
+     - Separation 1 to 31 with a line of 31 outputs, and a found bit in each
+       word. Only positive outputs qualify, so an empty channel reports no
+       peaks.
+     - bench ``test=peaks``
+   * - DR-5
+     - ``reg_rst_n`` while the core samples a write resets the port's address
+       and data, and the core writes reset values.
+     - medium
+     - Address, data and direction are held in port registers without reset
+       that load only on acceptance. A cut write takes effect once or not at
+       all and is never acknowledged.
+     - bench ``test=reset_reg``
+   * - DR-6
+     - Stray events between frames open the front-end gates and switch the
+       front ends in idle.
+     - medium
+     - Front-end stages load only with ``ev_valid`` in an open frame, and
+       outside a frame only the registered valid and the drop counter move.
+     - bench ``test=idle``; power script idle figure with and without stray
+       events (first full pass)
+   * - DR-7
+     - Counting ``readout_cycles`` from the end of acquisition includes the
+       tail and gives 4,163 cycles against 4,160.
+     - medium
+     - The figure counts from the end of the tail.
+     - bench ``test=workload`` (``FIGURE readout_cycles``)
+   * - DR-8
+     - Bank clock pins on the read register's leaf gate miss the read, the
+       capture or the write of a lone event, and the leaf has 18 sinks.
+     - medium
+     - The bank clock pins take the ungated clock.
+     - bench ``test=hits``; clock arrival script (first full pass)
+   * - DR-9
+     - A shot count of 0 clamps every D to 1 and reports zero peaks.
+     - low
+     - N is 1 to 65,535, resets to 1, and a write of 0 is refused and
+       flagged.
+     - bench ``test=regs``
+   * - DR-10
+     - Idle was defined as whole frames, against the requirements' clock
+       running with no frame.
+     - low
+     - Idle is a window of the same length with no frame open.
+     - bench ``test=idle``; power script
+   * - DR-11
+     - The requirements give ``res_ready`` no budget.
+     - low
+     - No change: it takes the result stream's 4.3 ns as an input delay.
+     - constraints, sign-off ``sdc``
+   * - R2-1
+     - Registering ``res_ready`` on entry shows one word twice when it rises
+       and pops one untaken when it falls.
+     - high
+     - ``res_ready`` drives the FIFO's pop directly.
+     - bench ``test=stall``
+   * - R2-2
+     - Channel gates that close at the end of the tail strand the last events
+       in the pipeline, an event on the opening shot's edge loses its code,
+       and the FIFO's gate closes before its words are popped.
+     - high
+     - Channel gates are open from armed to the end of drain and during the
+       readout, events on the opening edge count, and the FIFO is clocked
+       while it holds a word.
+     - bench ``test=hits`` and ``test=calib``
+   * - R2-3
+     - An asynchronous clear of the port's acknowledge synchronizer by
+       ``rst_n`` near a ``reg_clk`` edge can pulse ``reg_ack`` while the
+       request flop stays set, so the write repeats after the reset and its
+       acknowledge completes the next access.
+     - high
+     - ``rst_n`` enters ``reg_clk`` through a two-flop synchronizer and acts
+       there only as a synchronous clear and a hold on acceptance.
+     - bench ``test=reset_core``; sign-off ``crossings``
