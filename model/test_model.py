@@ -1,0 +1,100 @@
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from gen_cases import Xorshift32  # noqa: E402
+from tof_hist_model import (  # noqa: E402
+    BINS, Frame, Settings, bubble_filter, corrected_count, fine_position, peak_word,
+    peaks_by_definition, peaks_streaming, reciprocal, seed_table, therm_position,
+)
+
+
+def test_bubble_filter_edges():
+    assert bubble_filter(0x80000000) == 0x80000000
+    assert therm_position(0x80000000) == 31
+    assert bubble_filter(0x40000000) == 0
+    assert bubble_filter(0x00000001) == 0x00000001
+    assert bubble_filter(0x00000002) == 0
+    assert bubble_filter(0b110) == 0b110
+    assert bubble_filter(0b1101) == 0b1111
+    assert bubble_filter(0xC0000000) == 0xC0000000
+    assert bubble_filter(0x60000000) == 0x60000000
+    assert bubble_filter(0b1011) == 0b0111
+    assert therm_position(0b1011) == 2
+    assert therm_position(0x8000000F) == 31
+
+
+def test_encoder_all_zero():
+    assert fine_position(0) == 0
+    assert therm_position(0) == 0
+    assert therm_position(1) == 0
+
+
+def test_window_boundaries():
+    # window 1000 is coarse 7 with fine 104 (tap 26), bins are 4 quarter taps wide
+    frame = Frame(Settings(shots=100, window=1000, binexp=2))
+    first_bin_therm = (1 << 27) - 1
+    below_therm = (1 << 26) - 1
+    frame.event(0, below_therm, 7)
+    frame.event(0, first_bin_therm, 7)
+    frame.event(0, below_therm, 23)
+    frame.event(0, first_bin_therm, 23)
+    assert frame.early[0] == 1 and frame.late[0] == 1
+    assert frame.histograms[0][0] == 1 and frame.histograms[0][BINS - 1] == 1
+    assert sum(frame.histograms[0]) == 2
+
+
+def test_calibration_frame_uses_fine_position():
+    frame = Frame(Settings(window=1 << 17), calib=True)
+    frame.event(3, (1 << 6) - 1, 2047)
+    assert frame.histograms[3][5] == 1 and frame.early[3] == 0 and frame.late[3] == 0
+
+
+def test_seed_table_ends():
+    table = seed_table()
+    assert len(table) == 256 and table[0] == 65408 and table[-1] == 32800
+
+
+def test_round_half_even():
+    # D = 29127 gives m = 58254, i = 199, R0 = 36833 and R1 = 9 * 2^16, so with
+    # h * N = 2^17 * odd the remainder below s = 34 is exactly one half
+    assert reciprocal(58254) == 589824
+    assert corrected_count(4, 32768, 29127) == 4
+    assert corrected_count(12, 32768, 29127) == 14
+    assert corrected_count(20, 32768, 29127) == 22
+
+
+def test_saturation():
+    frame = Frame(Settings(shots=65535))
+    for _ in range(65537):
+        frame.event(5, 0xFFFF, 0)
+    assert frame.histograms[5][15 * 4] == 65535
+    assert corrected_count(65535, 65535, 1) == 65535
+
+
+def test_tie_between_before_and_after():
+    outputs = [0] * 20
+    outputs[2] = 5
+    outputs[10] = 9
+    outputs[15] = 5
+    assert peaks_by_definition(outputs, 3) == (10, 2)
+    assert peaks_streaming(outputs, 3) == (10, 2)
+    outputs[15] = 6
+    assert peaks_by_definition(outputs, 3) == (10, 15)
+    assert peaks_streaming(outputs, 3) == (10, 15)
+
+
+def test_no_positive_output():
+    outputs = [0, -3, 0, -1]
+    assert peaks_by_definition(outputs, 1) == (None, None)
+    assert peaks_streaming(outputs, 1) == (None, None)
+
+
+def test_peak_word_layout():
+    assert peak_word(7, 1, 1, 511, 0x1234) == 0xFDFF000000001234
+    assert peak_word(2, 0, 0, None, 0) == 0x4000000000000000
+
+
+def test_xorshift32():
+    generator = Xorshift32(1)
+    assert [generator.draw() for _ in range(3)] == [270369, 67634689, 2647435461]

@@ -1,0 +1,250 @@
+from dataclasses import dataclass, field
+from functools import lru_cache
+
+CHANNELS = 8
+BINS = 512
+TAPS = 32
+FILTER_TAPS = 8
+COUNT_MAX = 0xFFFF
+SEED_BITS = 8
+MAX_SEPARATION = 31
+CALIBRATION_BINS = 32
+
+
+# front end
+
+def bubble_filter(therm):
+    filtered = therm & 0x80000001
+    for index in range(1, TAPS - 1):
+        ones = (therm >> (index - 1) & 1) + (therm >> index & 1) + (therm >> (index + 1) & 1)
+        if ones >= 2:
+            filtered |= 1 << index
+    return filtered
+
+
+def fine_position(code):
+    return code.bit_length() - 1 if code else 0
+
+
+@lru_cache(maxsize=None)
+def therm_position(therm):
+    return fine_position(bubble_filter(therm))
+
+
+def calibration_table(kind):
+    if kind == 0:
+        return [[4 * tap for tap in range(TAPS)] for channel in range(CHANNELS)]
+    if kind == 1:
+        return [[min(127, 4 * tap + tap * tap * (channel + 1) // 64) for tap in range(TAPS)]
+                for channel in range(CHANNELS)]
+    raise ValueError(f"unknown calibration table kind {kind}")
+
+
+def timestamp(coarse, fine):
+    assert 0 <= coarse < 1 << 11 and 0 <= fine < 1 << 7
+    return coarse << 7 | fine
+
+
+def saturating_increment(count):
+    return min(count + 1, COUNT_MAX)
+
+
+# pileup correction
+
+def seed_table(bits=SEED_BITS):
+    return [((1 << (bits + 18)) // ((1 << (bits + 1)) + 1 + 2 * index) + 1) // 2
+            for index in range(1 << bits)]
+
+
+SEED_TABLE = seed_table()
+
+
+def reciprocal(mantissa, table=SEED_TABLE):
+    assert 1 << 15 <= mantissa < 1 << 16
+    bits = len(table).bit_length() - 1
+    seed = table[(mantissa >> (15 - bits)) & (len(table) - 1)]
+    product = mantissa * seed
+    assert product < 1 << 32
+    error = (1 << 32) - product
+    refined = (seed * (error >> 13)) >> 14
+    assert refined < 1 << 21
+    return refined
+
+
+def corrected_count(raw, shots, remaining, table=SEED_TABLE):
+    assert 0 <= raw <= COUNT_MAX and 1 <= shots <= COUNT_MAX and 1 <= remaining <= COUNT_MAX
+    exponent = remaining.bit_length() - 1
+    mantissa = remaining << (15 - exponent)
+    product = raw * shots * reciprocal(mantissa, table)
+    assert product < 1 << 53
+
+    shift = 20 + exponent
+    quotient = product >> shift
+    remainder = product & ((1 << shift) - 1)
+    half = 1 << (shift - 1)
+    if remainder > half or (remainder == half and quotient & 1):
+        quotient += 1
+    return min(quotient, COUNT_MAX)
+
+
+def pileup_correction(histogram, early, shots):
+    stopped = early
+    counts = []
+    clamped = False
+    for raw in histogram:
+        remaining = shots - stopped
+        if remaining < 1:
+            remaining = 1
+            clamped = True
+        counts.append(corrected_count(raw, shots, remaining))
+        stopped += raw
+    assert stopped < 1 << 26
+    return counts, clamped
+
+
+# matched filter
+
+def matched_filter(counts, weights):
+    limit = 1 << (23 + (len(weights) - 1).bit_length())
+    outputs = []
+    for index in range(len(counts)):
+        total = sum(weight * counts[index - lag]
+                    for lag, weight in enumerate(weights) if index - lag >= 0)
+        assert -limit <= total < limit
+        outputs.append(total)
+    return outputs
+
+
+# peak search
+
+def best_bin(outputs, candidates):
+    best = None
+    for index in candidates:
+        if outputs[index] > 0 and (best is None or outputs[index] > outputs[best]):
+            best = index
+    return best
+
+
+def peaks_by_definition(outputs, separation):
+    first = best_bin(outputs, range(len(outputs)))
+    if first is None:
+        return None, None
+    second = best_bin(outputs, [index for index in range(len(outputs))
+                                if abs(index - first) >= separation])
+    return first, second
+
+
+def peaks_streaming(outputs, separation):
+    assert 1 <= separation <= MAX_SEPARATION
+    first = prefix = before = after = None
+    for index, value in enumerate(outputs):
+        delayed = index - separation
+        if delayed >= 0 and outputs[delayed] > 0 and (prefix is None or outputs[delayed] > outputs[prefix]):
+            prefix = delayed
+
+        if value > 0 and (first is None or value > outputs[first]):
+            first = index
+            before = prefix
+            after = None
+        elif (first is not None and value > 0 and index >= first + separation
+              and (after is None or value > outputs[after])):
+            after = index
+
+    if before is not None and (after is None or outputs[before] >= outputs[after]):
+        return first, before
+    return first, after
+
+
+def find_peaks(outputs, separation):
+    defined = peaks_by_definition(outputs, separation)
+    streamed = peaks_streaming(outputs, separation)
+    assert defined == streamed, f"peak search disagrees: {defined} by definition, {streamed} streaming"
+    return defined
+
+
+# result words
+
+def peak_word(channel, second, clamped, peak_bin, score):
+    word = channel << 61 | second << 60 | clamped << 58
+    if peak_bin is not None:
+        word |= 1 << 59 | peak_bin << 48 | (score & 0xFFFFFFFF)
+    return word
+
+
+def calibration_words(histogram):
+    return [sum(histogram[4 * word + slot] << (16 * slot) for slot in range(4))
+            for word in range(CALIBRATION_BINS // 4)]
+
+
+def channel_peak_words(channel, histogram, early, settings):
+    counts, clamped = pileup_correction(histogram, early, settings.shots)
+    outputs = matched_filter(counts, settings.weights)
+    first, second = find_peaks(outputs, settings.separation)
+    words = []
+    for index, peak in enumerate((first, second)):
+        score = outputs[peak] if peak is not None else 0
+        words.append(peak_word(channel, index, int(clamped), peak, score))
+    return words
+
+
+# frame
+
+@dataclass
+class Settings:
+    shots: int = 1
+    tail: int = 64
+    window: int = 0
+    binexp: int = 0
+    separation: int = 8
+    weights: list = field(default_factory=lambda: [1] + [0] * (FILTER_TAPS - 1))
+    calibration: list = field(default_factory=lambda: calibration_table(0))
+
+    def __post_init__(self):
+        assert 1 <= self.shots <= COUNT_MAX
+        assert 0 <= self.tail <= COUNT_MAX
+        assert 0 <= self.window < 1 << 18
+        assert 0 <= self.binexp < 16
+        assert 1 <= self.separation <= MAX_SEPARATION
+        assert len(self.weights) == FILTER_TAPS
+        assert all(-128 <= weight <= 127 for weight in self.weights)
+        assert len(self.calibration) == CHANNELS
+        assert all(len(row) == TAPS and all(0 <= entry < 128 for entry in row)
+                   for row in self.calibration)
+
+
+class Frame:
+    def __init__(self, settings, calib=False):
+        self.settings = settings
+        self.calib = calib
+        self.histograms = [[0] * BINS for _ in range(CHANNELS)]
+        self.early = [0] * CHANNELS
+        self.late = [0] * CHANNELS
+
+    def event(self, channel, therm, coarse):
+        position = therm_position(therm)
+        if self.calib:
+            target = position
+        else:
+            stamp = timestamp(coarse, self.settings.calibration[channel][position])
+            if stamp < self.settings.window:
+                self.early[channel] = saturating_increment(self.early[channel])
+                return
+            target = (stamp - self.settings.window) >> self.settings.binexp
+            if target >= BINS:
+                self.late[channel] = saturating_increment(self.late[channel])
+                return
+        histogram = self.histograms[channel]
+        histogram[target] = saturating_increment(histogram[target])
+
+    def status_words(self):
+        return [self.early[channel] | self.late[channel] << 16 for channel in range(CHANNELS)]
+
+    def result_words(self):
+        words = []
+        for channel in range(CHANNELS):
+            if self.calib:
+                words += calibration_words(self.histograms[channel])
+            else:
+                words += channel_peak_words(channel, self.histograms[channel],
+                                            self.early[channel], self.settings)
+        return words
