@@ -1,0 +1,17 @@
+SYNTHESIS_TOOL = gatesyn
+LAYOUT_TOOL = /usr/local/bin/laypnr
+SIMULATION_TOOL = poppy
+EQUIVALENCE_TOOL = eqcheck
+
+# $(call synthesize,OUT_DIR,SOURCES): writes OUT_DIR/synth.v and the stages for equivalence
+synthesize = $(SYNTHESIS_TOOL) --run-record $(1)/run.json tools/synth.tcl $(1) $(2)
+
+# $(call count_by_module,OUT_DIR,SOURCES): writes OUT_DIR/cells_by_module.txt
+count_by_module = $(SYNTHESIS_TOOL) tools/synth.tcl -modules $(1) $(2)
+
+# the layout flow runs the layout tool where it would run OpenROAD
+FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT_TOOL)
+
+# $(call simulate,WORDS) and $(call prove,JOB)
+simulate = $(SIMULATION_TOOL) sim $(1)
+prove = $(EQUIVALENCE_TOOL) --config $(1)
