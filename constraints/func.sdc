@@ -1,0 +1,19 @@
+set core_period 8.70
+set register_period 40.0
+source constraints/clocks.sdc
+
+# functional mode: scan shift off
+set_case_analysis 0 [get_ports scan_en]
+# functional mode: reset synchronizers act, their test bypass is off
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/ports.sdc
+
+# The scan ports carry nothing in functional mode and have no budget in it. They are bounded
+# by one core period so that the first scan input and the scan outputs keep a check.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay -ignore_clock_latency $core_period -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
+
+source constraints/crossings.sdc

@@ -1,0 +1,46 @@
+export DESIGN_NAME = tof_hist
+export DESIGN_NICKNAME = tof_hist
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+BUILD_DIR ?= $(PROJECT_DIR)/build/tof_hist
+KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM = RM_IHPSG13_2P_512x16_c2_bm_bist
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/synth.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# views
+# The technology LEF stays the platform's, because sign-off reads the layout with its via rules.
+export ADDITIONAL_LEFS = $(KIT_DIR)/sg13g2_sram/lef/$(SRAM).lef
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(KIT_DIR)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(KIT_DIR)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(KIT_DIR)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS = $(KIT_DIR)/sg13g2_sram/gds/$(SRAM).gds
+
+export NUM_CORES = 8
+
+# floorplan
+export DIE_AREA = 0 0 2105.76 1326.78
+export CORE_AREA = 9.60 11.34 2096.16 1315.44
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 20 20
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,57 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# scan enable tree
+# Each buffer drives at most eight loads, which are grouped by halving them across their
+# wider spread. The tree is built after placement, whose buffer removal would strip it.
+proc groups {items} {
+  if {[llength $items] <= 8} { return [list $items] }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $items]
+  set half [expr {[llength $items] / 2}]
+  concat [groups [lrange $sorted 0 $half-1]] [groups [lrange $sorted $half end]]
+}
+
+set root [[$block findBTerm scan_en] getNet]
+set loads {}
+foreach iterm [$root getITerms] {
+  lappend loads [list $iterm {*}[centre [$iterm getInst]]]
+}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend loads [list [$inst findITerm SCE] {*}[centre $inst]]
+  }
+}
+foreach item $loads { [lindex $item 0] disconnect }
+
+set buffer [$db findMaster sg13g2_buf_2]
+set level 0
+while {[llength $loads] > 8} {
+  set drivers {}
+  foreach group [groups $loads] {
+    set name "scan_enable_${level}_[llength $drivers]"
+    set inst [odb::dbInst_create $block $buffer $name]
+    set net [odb::dbNet_create $block $name]
+    [$inst findITerm X] connect $net
+    foreach item $group { [lindex $item 0] connect $net }
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend drivers [list [$inst findITerm A] $x $y]
+  }
+  utl::info FLW 923 "scan enable tree level $level: [llength $drivers] buffers"
+  set loads $drivers
+  incr level
+}
+foreach item $loads { [lindex $item 0] connect $root }
+
+global_connect

@@ -1,0 +1,384 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+UTILIZATION = 0.53
+UTILIZATION_TOLERANCE = 0.015
+ASPECT = 1.6
+ASPECT_TOLERANCE = 0.05
+HALO = 20.0
+CHANNEL = 60.0
+TOP_LAYER = "Metal5"
+SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+BANK = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+CORE_CHAINS = 7
+
+# DEF orientations of the lower (mirrored) and upper bank rows
+LOWER = "FS"
+UPPER = "N"
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        master = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
+                    master = words[1]
+                elif master and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[master] = (float(words[1]), float(words[3]))
+                    master = None
+    return sizes
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as config:
+        for line in config:
+            found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if found:
+                settings[found.group(1)] = found.group(2)
+    return settings
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def sections(path):
+    """Statements of each DEF section, as lists of words, ended by ';'."""
+    found = {"header": []}
+    current = "header"
+    statement = []
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "END" and len(words) == 2:
+                current = "header"
+                statement = []
+                continue
+            if current == "header" and words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS"):
+                current = words[0]
+                found[current] = []
+                continue
+            for word in words:
+                if word == ";":
+                    found[current].append(statement)
+                    statement = []
+                else:
+                    statement.append(word)
+    return found
+
+
+class Design:
+    def __init__(self, path, sizes):
+        parts = sections(path)
+        self.units = 1000.0
+        self.rows = []
+        self.sizes = sizes
+        for words in parts["header"]:
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                self.units = float(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [float(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                self.die = [number / self.units for number in numbers[:4]]
+            elif words[0] == "ROW":
+                width, height = sizes[words[2]]
+                x, y = float(words[3]) / self.units, float(words[4]) / self.units
+                self.rows.append((x, y, x + int(words[7]) * width, y + height))
+        self.core = [min(row[0] for row in self.rows), min(row[1] for row in self.rows),
+                     max(row[2] for row in self.rows), max(row[3] for row in self.rows)]
+
+        self.cells = {}
+        for words in parts["COMPONENTS"]:
+            name, master = unescape(words[1]), words[2]
+            if master not in sizes:
+                raise SystemExit(f"no LEF size for {master} ({name})")
+            status = next((word for word in words if word in ("PLACED", "FIXED", "COVER", "UNPLACED")), None)
+            if status in (None, "UNPLACED"):
+                self.cells[name] = (master, None, None)
+                continue
+            at = words.index(status)
+            x, y = float(words[at + 2]) / self.units, float(words[at + 3]) / self.units
+            width, height = sizes[master]
+            if words[at + 5] in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            self.cells[name] = (master, (x, y, x + width, y + height), words[at + 5])
+
+        self.pins = {}
+        for words in parts["PINS"]:
+            name = unescape(words[1])
+            layer = words[words.index("LAYER") + 1] if "LAYER" in words else None
+            use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+            position = None
+            for status in ("PLACED", "FIXED"):
+                if status in words:
+                    at = words.index(status)
+                    position = (float(words[at + 2]) / self.units, float(words[at + 3]) / self.units)
+            self.pins[name] = (layer, use, position)
+
+        self.blockages = []
+        for words in parts.get("BLOCKAGES", []):
+            if words[:2] == ["-", "PLACEMENT"] and "SOFT" not in words:
+                numbers = [float(word) / self.units for word in words if re.fullmatch(r"-?\d+", word)]
+                self.blockages.append(numbers[:4])
+
+        self.nets = {}
+        self.net_of = {}
+        for words in parts.get("NETS", []):
+            net = unescape(words[1])
+            members = []
+            index = 2
+            while index < len(words) and words[index] == "(":
+                member = (unescape(words[index + 1]), words[index + 2])
+                members.append(member)
+                self.net_of[member] = net
+                index += 4
+            self.nets[net] = members
+
+        self.special_layers = set()
+        for words in parts.get("SPECIALNETS", []):
+            for at, word in enumerate(words):
+                if word in ("ROUTED", "NEW", "FIXED", "SHIELD") and at + 1 < len(words):
+                    self.special_layers.add(words[at + 1])
+
+
+def overlap(one, other):
+    return one[0] < other[2] and other[0] < one[2] and one[1] < other[3] and other[1] < one[3]
+
+
+def contains(outer, inner):
+    return outer[0] <= inner[0] + 1e-3 and outer[1] <= inner[1] + 1e-3 and \
+        outer[2] >= inner[2] - 1e-3 and outer[3] >= inner[3] - 1e-3
+
+
+def check_outline(design, settings, netlist_cells, faults):
+    core = design.core
+    width, height = core[2] - core[0], core[3] - core[1]
+    area = width * height
+    started = [cell for name, cell in design.cells.items()
+               if cell[1] and (netlist_cells is None or name in netlist_cells or cell[0] == BANK)]
+    start = sum((box[2] - box[0]) * (box[3] - box[1]) for _, box, _ in started)
+    placed = sum((box[2] - box[0]) * (box[3] - box[1]) for _, box, _ in design.cells.values() if box)
+    print(f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f}, "
+          f"utilization {start / area:.1%} at the start and {placed / area:.1%} placed")
+    if abs(start / area - UTILIZATION) > UTILIZATION_TOLERANCE:
+        faults.append(f"starting utilization {start / area:.1%}, target {UTILIZATION:.0%} "
+                      f"within {UTILIZATION_TOLERANCE * 100:.1f} points")
+    if abs(width / height - ASPECT) > ASPECT_TOLERANCE:
+        faults.append(f"aspect ratio {width / height:.3f}, target {ASPECT} within {ASPECT_TOLERANCE}")
+    expected = [float(word) for word in settings.get("CORE_AREA", "").split()]
+    if len(expected) != 4 or any(abs(a - b) > 0.01 for a, b in zip(expected, core)):
+        faults.append(f"core {core} differs from the setting CORE_AREA = {settings.get('CORE_AREA')}")
+    expected = [float(word) for word in settings.get("DIE_AREA", "").split()]
+    if len(expected) != 4 or any(abs(a - b) > 0.01 for a, b in zip(expected, design.die)):
+        faults.append(f"die {design.die} differs from the setting DIE_AREA = {settings.get('DIE_AREA')}")
+
+
+def check_banks(design, faults):
+    banks = {}
+    for name, (master, box, orientation) in design.cells.items():
+        if master != BANK:
+            continue
+        number = re.search(r"\d+", name)
+        if not number or box is None:
+            faults.append(f"bank {name} has no channel number or no place")
+            continue
+        banks[int(number.group())] = (name, box, orientation)
+    if sorted(banks) != list(range(8)):
+        faults.append(f"banks of channels {sorted(banks)}, expected 0 to 7")
+        return banks
+
+    lower = {banks[channel][1][1] for channel in range(0, 8, 2)}
+    upper = {banks[channel][1][1] for channel in range(1, 8, 2)}
+    if len(lower) != 1 or len(upper) != 1 or max(lower) >= min(upper):
+        faults.append("channels 0, 2, 4, 6 do not form the lower bank row and 1, 3, 5, 7 the upper one")
+    for channel, (name, box, orientation) in banks.items():
+        wanted = LOWER if channel % 2 == 0 else UPPER
+        if orientation != wanted:
+            faults.append(f"bank of channel {channel} is {orientation}, expected {wanted} "
+                          "so that its pins face the central band")
+    for column in range(4):
+        if abs(banks[2 * column][1][0] - banks[2 * column + 1][1][0]) > 1e-3:
+            faults.append(f"banks of channels {2 * column} and {2 * column + 1} are not in one column")
+        if column and banks[2 * column][1][0] - banks[2 * column - 2][1][2] < CHANNEL:
+            faults.append(f"channel between bank columns {column - 1} and {column} "
+                          f"is {banks[2 * column][1][0] - banks[2 * column - 2][1][2]:.1f} um")
+
+    cells = [(name, box) for name, (master, box, _) in design.cells.items() if box and master != BANK]
+    for channel, (name, box, _) in banks.items():
+        keep_out = [max(box[0] - HALO, design.core[0]), max(box[1] - HALO, design.core[1]),
+                    min(box[2] + HALO, design.core[2]), min(box[3] + HALO, design.core[3])]
+        if not any(contains(blockage, keep_out) for blockage in design.blockages):
+            faults.append(f"bank of channel {channel} has no placement blockage {HALO:.0f} um around it")
+        inside = [cell for cell, cell_box in cells if overlap(keep_out, cell_box)]
+        if inside:
+            faults.append(f"{len(inside)} cells within {HALO:.0f} um of bank {channel}, such as {inside[0]}")
+    return banks
+
+
+def check_pins(design, banks, faults):
+    bottom, top = design.die[1], design.die[3]
+    middle = (design.die[0] + design.die[2]) / 2
+    events = {}
+    for name, (layer, use, position) in design.pins.items():
+        if use in ("POWER", "GROUND"):
+            if layer != "TopMetal1":
+                faults.append(f"supply pin {name} on {layer}, expected TopMetal1")
+            continue
+        if position is None:
+            faults.append(f"port {name} has no place")
+            continue
+        if layer not in SIGNAL_LAYERS:
+            faults.append(f"port {name} on {layer}, above {TOP_LAYER}")
+        found = re.fullmatch(r"ev_(therm|coarse|valid)\[(\d+)\]", name)
+        south = name == "ev_shot" or found
+        edge = bottom if south else top
+        if abs(position[1] - edge) > 1.0:
+            faults.append(f"port {name} is not on the {'south' if south else 'north'} edge")
+        if found:
+            width = {"therm": 32, "coarse": 11, "valid": 1}[found.group(1)]
+            events.setdefault(int(found.group(2)) // width, []).append(position[0])
+    if sorted(events) != list(range(8)):
+        faults.append(f"event pins of channels {sorted(events)}, expected 0 to 7")
+        return
+    for channel in range(8):
+        if len(events[channel]) != 44:
+            faults.append(f"channel {channel} has {len(events[channel])} event pins, expected 44")
+        if channel and min(events[channel]) < max(events[channel - 1]):
+            faults.append(f"event pins of channel {channel} are not east of channel {channel - 1}'s")
+        if channel in banks:
+            box = banks[channel][1]
+            if min(events[channel]) < box[0] or max(events[channel]) > box[2]:
+                faults.append(f"event pins of channel {channel} are not under its bank column")
+    if "clk" in design.pins and design.pins["clk"][2]:
+        if abs(design.pins["clk"][2][0] - middle) > 0.02 * (design.die[2] - design.die[0]):
+            faults.append("clk is not at the middle of the north edge")
+    if "ev_shot" in design.pins and design.pins["ev_shot"][2]:
+        if abs(design.pins["ev_shot"][2][0] - middle) > 0.02 * (design.die[2] - design.die[0]):
+            faults.append("ev_shot is not at the middle of the south edge")
+
+
+def check_layers(design, settings, faults):
+    if settings.get("MAX_ROUTING_LAYER") != TOP_LAYER:
+        faults.append(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, expected {TOP_LAYER}")
+    if settings.get("MIN_ROUTING_LAYER") not in ("Metal1", "Metal2"):
+        faults.append(f"MIN_ROUTING_LAYER is {settings.get('MIN_ROUTING_LAYER')}")
+    if "TopMetal2" in design.special_layers:
+        faults.append("the power grid uses TopMetal2, which is left to the chip")
+
+
+def check_chains(design, faults):
+    master = {name: cell[0] for name, cell in design.cells.items()}
+
+    def follow(net):
+        """Scan inputs and ports behind a net, through buffers and inverters, with the inversions counted."""
+        reached = []
+        todo = [(net, 0)]
+        while todo:
+            current, inversions = todo.pop()
+            for inst, pin in design.nets.get(current, []):
+                kind = master.get(inst, "")
+                if inst == "PIN":
+                    if pin.startswith("scan_out["):
+                        reached.append(("port", pin, inversions))
+                elif kind.startswith("sg13g2_sdf") and pin == "SCD":
+                    reached.append(("flop", inst, inversions))
+                elif kind.startswith("sg13g2_buf_") and pin == "A":
+                    todo.append((design.net_of.get((inst, "X")), inversions))
+                elif kind.startswith("sg13g2_inv_") and pin == "A":
+                    todo.append((design.net_of.get((inst, "Y")), inversions + 1))
+        return reached
+
+    def clock(inst):
+        net = design.net_of.get((inst, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            step = None
+            for member, pin in design.nets.get(net, []):
+                kind = master.get(member, "")
+                if member == "PIN":
+                    return pin
+                if "lgcp" in kind and pin == "GCLK":
+                    step = (member, "CLK")
+                elif (kind.startswith("sg13g2_buf_") and pin == "X") or (kind.startswith("sg13g2_inv_") and pin == "Y"):
+                    step = (member, "A")
+            if step is None:
+                return None
+            net = design.net_of.get(step)
+        return None
+
+    flops = {name for name, kind in master.items() if kind.startswith("sg13g2_sdf")}
+    chained = set()
+    chains = sorted(int(name[8:-1]) for name in design.pins if re.fullmatch(r"scan_in\[\d+\]", name))
+    if chains != list(range(CORE_CHAINS + 1)):
+        faults.append(f"scan inputs {chains}, expected 0 to {CORE_CHAINS}")
+    for chain in chains:
+        net = design.net_of.get(("PIN", f"scan_in[{chain}]"))
+        members = []
+        while True:
+            reached = follow(net)
+            if any(inversions % 2 for _, _, inversions in reached):
+                faults.append(f"scan chain {chain} inverts after {members[-1] if members else 'its input'}")
+            following = [target for kind, target, _ in reached if kind == "flop"]
+            ports = [target for kind, target, _ in reached if kind == "port"]
+            if ports and not following:
+                if ports != [f"scan_out[{chain}]"]:
+                    faults.append(f"scan chain {chain} ends at {ports}")
+                break
+            if len(following) != 1 or following[0] in chained:
+                faults.append(f"scan chain {chain} breaks after {len(members)} flops: next {following}")
+                break
+            members.append(following[0])
+            chained.add(following[0])
+            net = design.net_of.get((following[0], "Q"))
+        domains = {clock(flop) for flop in members}
+        wanted = "clk" if chain < CORE_CHAINS else "reg_clk"
+        if domains != {wanted}:
+            faults.append(f"scan chain {chain} holds flops of clocks {sorted(map(str, domains))}, expected {wanted}")
+        if members and "sync" in members[-1].lower():
+            faults.append(f"scan chain {chain} ends on the synchronizer flop {members[-1]}")
+        print(f"scan chain {chain}: {len(members)} flops on {', '.join(sorted(map(str, domains)))}")
+    loose = flops - chained
+    if loose:
+        faults.append(f"{len(loose)} scan flops in no chain, such as {sorted(loose)[0]}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed design to the floorplan and scan targets.")
+    parser.add_argument("--def", dest="layout", required=True, help="placed design")
+    parser.add_argument("--config", required=True, help="the flow's settings (config.mk)")
+    parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, for sizes")
+    parser.add_argument("--netlist", help="synthesized netlist, whose cells alone count at the start")
+    arguments = parser.parse_args()
+
+    sizes = read_sizes(arguments.lef)
+    settings = read_settings(arguments.config)
+    netlist_cells = None
+    if arguments.netlist:
+        with open(arguments.netlist) as netlist:
+            netlist_cells = {unescape(found.group(1)) for found in
+                             re.finditer(r"^\s+\w+\s+(\\\S+|\w+)\s+\(", netlist.read(), re.M)}
+    design = Design(arguments.layout, sizes)
+
+    faults = []
+    check_outline(design, settings, netlist_cells, faults)
+    banks = check_banks(design, faults)
+    check_pins(design, banks, faults)
+    check_layers(design, settings, faults)
+    check_chains(design, faults)
+
+    for fault in faults:
+        print(f"FAIL {fault}")
+    print("floorplan check " + ("failed" if faults else "passed"))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,43 @@
+#!/bin/sh
+# scripts/check_floorplan_cases.sh OUT_DIR CHECK_COMMAND..
+set -u
+out=$1
+shift
+cases=tests/cases
+mkdir -p "$out"
+
+# The base case holds only the banks and sixteen flops, so it fails on utilization alone.
+"$@" --config $cases/floorplan_settings.mk --def $cases/floorplan_base.def > "$out/base.txt"
+if [ "$(grep -c '^FAIL' "$out/base.txt")" != 1 ] || ! grep -q '^FAIL starting utilization' "$out/base.txt"; then
+  cat "$out/base.txt"
+  echo "floorplan_base: expected a fault on utilization alone"
+  exit 1
+fi
+
+# each case must fail with the fault of its "# expect:" line, which the base case lacks
+failed=0
+passed=0
+for case in $cases/floorplan_*.sed $cases/floorplan_layers.mk; do
+  name=$(basename "$case")
+  expect=$(sed -n 's/^# expect: //p' "$case")
+  config=$cases/floorplan_settings.mk
+  layout=$cases/floorplan_base.def
+  if [ "${case##*.}" = sed ]; then
+    layout=$out/$name.def
+    sed -f "$case" $cases/floorplan_base.def > "$layout"
+  else
+    config=$case
+  fi
+  if "$@" --config "$config" --def "$layout" > "$out/$name.txt"; then
+    echo "$name: the check passed, expected it to fail"
+    failed=$((failed + 1))
+  elif ! grep -qF "FAIL $expect" "$out/$name.txt" || grep -qF "$expect" "$out/base.txt"; then
+    echo "$name: no fault \"$expect\" of its own"
+    failed=$((failed + 1))
+  else
+    echo "$name: fails with \"$expect\""
+    passed=$((passed + 1))
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]

@@ -1,0 +1,4 @@
+export DIE_AREA = 0 0 2104.32 1326.78
+export CORE_AREA = 9.60 11.34 2094.72 1315.44
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
