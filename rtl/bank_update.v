@@ -1,0 +1,155 @@
+module bank_update (
+  input  wire        clk,
+  input  wire        channel_clk,
+  input  wire        rst_n,
+  input  wire        scan_en,
+  input  wire        event_valid,
+  input  wire [8:0]  event_bin,
+  input  wire        read_valid,
+  input  wire [8:0]  read_bin,
+  input  wire        sweep,
+  input  wire [8:0]  sweep_bin,
+  output wire [15:0] read_data
+);
+
+  wire        read_clk;
+  wire        capture_clk;
+  wire        write_clk;
+  wire [15:0] ram_data;
+  wire [8:0]  port_a_bin;
+  wire        port_a_enable;
+  wire [8:0]  port_b_bin;
+  wire        port_b_enable;
+  wire [15:0] port_b_data;
+  wire        match_newer;
+  wire        match_older;
+  wire [15:0] count;
+  wire        saturated;
+  wire [15:0] count_next;
+
+  // stage valids
+  reg         rd_valid;
+  reg         rd_clear;
+  reg         wr_valid;
+  reg         wr_clear;
+  reg         new_valid;
+
+  // read stage
+  reg  [8:0]  rd_bin;
+
+  // capture stage
+  reg  [15:0] rd_data;
+  reg  [8:0]  wr_bin;
+  reg         use_new;
+  reg         use_old;
+
+  // the two newest written counts
+  reg  [15:0] new_count;
+  reg  [15:0] old_count;
+  reg  [8:0]  new_bin;
+
+  // port A serves events in a frame and the engine in a readout, never both
+  assign port_a_enable = event_valid | read_valid;
+  assign port_a_bin = event_valid ? event_bin : read_bin;
+
+  assign port_b_enable = wr_valid | wr_clear | sweep;
+  assign port_b_bin = sweep ? sweep_bin : wr_bin;
+  assign port_b_data = count_next & {16{wr_valid}};
+
+  bank_ram u_ram (
+    .clk           (clk),
+    .read_enable   (port_a_enable),
+    .read_address  (port_a_bin),
+    .read_data     (ram_data),
+    .write_enable  (port_b_enable),
+    .write_address (port_b_bin),
+    .write_data    (port_b_data)
+  );
+
+  // Every gate here is open during reset, because a register behind a closed
+  // gate misses a reset that is low from time zero.
+  clock_gate u_read_gate (
+    .clk         (channel_clk),
+    .enable      (~rst_n | port_a_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_capture_gate (
+    .clk         (channel_clk),
+    .enable      (~rst_n | rd_valid | rd_clear),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (channel_clk),
+    .enable      (~rst_n | wr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always @(posedge channel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+      rd_clear <= 1'b0;
+      wr_valid <= 1'b0;
+      wr_clear <= 1'b0;
+      new_valid <= 1'b0;
+    end else begin
+      rd_valid <= event_valid;
+      rd_clear <= read_valid;
+      wr_valid <= rd_valid;
+      wr_clear <= rd_clear;
+      new_valid <= wr_valid;
+    end
+  end
+
+  always @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n)
+      rd_bin <= 9'd0;
+    else
+      rd_bin <= port_a_bin;
+  end
+
+  // A read misses the writes on its own edge and on the next one, so those two
+  // counts are forwarded, with the bins compared a cycle ahead of the select.
+  // When the write stage is empty the count registers do not shift, and the
+  // older match is then still in new_count.
+  assign match_newer = wr_valid & (rd_bin == wr_bin);
+  assign match_older = new_valid & (rd_bin == new_bin);
+
+  always @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_data <= 16'd0;
+      wr_bin <= 9'd0;
+      use_new <= 1'b0;
+      use_old <= 1'b0;
+    end else begin
+      rd_data <= ram_data;
+      wr_bin <= rd_bin;
+      use_new <= match_newer | (~wr_valid & match_older);
+      use_old <= wr_valid & ~match_newer & match_older;
+    end
+  end
+
+  // saturating increment
+  assign count = use_new ? new_count : (use_old ? old_count : rd_data);
+  assign saturated = &count;
+  assign count_next = count + {15'd0, ~saturated};
+
+  always @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      new_count <= 16'd0;
+      old_count <= 16'd0;
+      new_bin <= 9'd0;
+    end else begin
+      new_count <= count_next;
+      old_count <= new_count;
+      new_bin <= wr_bin;
+    end
+  end
+
+  assign read_data = rd_data;
+
+endmodule

@@ -1,0 +1,334 @@
+module pileup_divider (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        scan_en,
+  input  wire        in_valid,
+  input  wire [13:0] in_meta,
+  input  wire [25:0] in_sum,
+  input  wire [15:0] in_count,
+  input  wire [15:0] shots,
+  output reg         out_valid,
+  output reg  [13:0] out_meta,
+  output reg         out_clamp,
+  output reg  [15:0] out_count
+);
+
+  function [3:0] leading_one;
+    input [15:0] value;
+    integer k;
+    begin
+      leading_one = 4'd0;
+      for (k = 1; k < 16; k = k + 1)
+        if (value[k])
+          leading_one = k[3:0];
+    end
+  endfunction
+
+  reg        scaled_valid;
+  reg        seed_valid;
+  reg        trial_valid;
+  reg        error_valid;
+  reg        refined_valid;
+  reg        partial_valid;
+  reg        quotient_valid;
+
+  // stage valids
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled_valid <= 1'b0;
+      seed_valid <= 1'b0;
+      trial_valid <= 1'b0;
+      error_valid <= 1'b0;
+      refined_valid <= 1'b0;
+      partial_valid <= 1'b0;
+      quotient_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      scaled_valid <= in_valid;
+      seed_valid <= scaled_valid;
+      trial_valid <= seed_valid;
+      error_valid <= trial_valid;
+      refined_valid <= error_valid;
+      partial_valid <= refined_valid;
+      quotient_valid <= partial_valid;
+      out_valid <= quotient_valid;
+    end
+  end
+
+  wire scaled_clk;
+  wire seed_clk;
+  wire trial_clk;
+  wire error_clk;
+  wire refined_clk;
+  wire partial_clk;
+  wire quotient_clk;
+  wire out_clk;
+
+  clock_gate u_scaled_gate (
+    .clk         (clk),
+    .enable      (~rst_n | in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (scaled_clk)
+  );
+
+  clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (~rst_n | scaled_valid),
+    .test_enable (scan_en),
+    .gated_clk   (seed_clk)
+  );
+
+  clock_gate u_trial_gate (
+    .clk         (clk),
+    .enable      (~rst_n | seed_valid),
+    .test_enable (scan_en),
+    .gated_clk   (trial_clk)
+  );
+
+  clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (~rst_n | trial_valid),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  clock_gate u_refined_gate (
+    .clk         (clk),
+    .enable      (~rst_n | error_valid),
+    .test_enable (scan_en),
+    .gated_clk   (refined_clk)
+  );
+
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (~rst_n | refined_valid),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  clock_gate u_quotient_gate (
+    .clk         (clk),
+    .enable      (~rst_n | partial_valid),
+    .test_enable (scan_en),
+    .gated_clk   (quotient_clk)
+  );
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (~rst_n | quotient_valid),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  // shots left and normalization
+  wire        exhausted = in_sum >= {10'd0, shots};
+  wire [15:0] remaining = shots - in_sum[15:0];
+  wire [15:0] divisor = exhausted ? 16'd1 : remaining;
+  wire [3:0]  divisor_exponent = leading_one(divisor);
+  wire [15:0] divisor_mantissa = divisor << (4'd15 - divisor_exponent);
+
+  reg [13:0] scaled_meta;
+  reg        scaled_clamp;
+  reg [15:0] scaled_count;
+  reg [15:0] scaled_mantissa;
+  reg [3:0]  scaled_exponent;
+
+  always @(posedge scaled_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled_meta <= 14'd0;
+      scaled_clamp <= 1'b0;
+      scaled_count <= 16'd0;
+      scaled_mantissa <= 16'd0;
+      scaled_exponent <= 4'd0;
+    end else begin
+      scaled_meta <= in_meta;
+      scaled_clamp <= exhausted;
+      scaled_count <= in_count;
+      scaled_mantissa <= divisor_mantissa;
+      scaled_exponent <= divisor_exponent;
+    end
+  end
+
+  // seed
+  wire [15:0] table_seed;
+
+  seed_rom u_seed_rom (
+    .index(scaled_mantissa[14:7]),
+    .seed(table_seed)
+  );
+
+  reg [13:0] seed_meta;
+  reg        seed_clamp;
+  reg [15:0] seed_count;
+  reg [15:0] seed_mantissa;
+  reg [3:0]  seed_exponent;
+  reg [15:0] seed_reciprocal;
+
+  always @(posedge seed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_meta <= 14'd0;
+      seed_clamp <= 1'b0;
+      seed_count <= 16'd0;
+      seed_mantissa <= 16'd0;
+      seed_exponent <= 4'd0;
+      seed_reciprocal <= 16'd0;
+    end else begin
+      seed_meta <= scaled_meta;
+      seed_clamp <= scaled_clamp;
+      seed_count <= scaled_count;
+      seed_mantissa <= scaled_mantissa;
+      seed_exponent <= scaled_exponent;
+      seed_reciprocal <= table_seed;
+    end
+  end
+
+  // newton step, m * R0
+  reg [13:0] trial_meta;
+  reg        trial_clamp;
+  reg [15:0] trial_count;
+  reg [3:0]  trial_exponent;
+  reg [15:0] trial_reciprocal;
+  reg [31:0] trial_product;
+
+  always @(posedge trial_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trial_meta <= 14'd0;
+      trial_clamp <= 1'b0;
+      trial_count <= 16'd0;
+      trial_exponent <= 4'd0;
+      trial_reciprocal <= 16'd0;
+      trial_product <= 32'd0;
+    end else begin
+      trial_meta <= seed_meta;
+      trial_clamp <= seed_clamp;
+      trial_count <= seed_count;
+      trial_exponent <= seed_exponent;
+      trial_reciprocal <= seed_reciprocal;
+      trial_product <= seed_mantissa * seed_reciprocal;
+    end
+  end
+
+  // newton step, (2^32 - T) >> 13
+  wire [18:0] error_next;
+  wire [12:0] unused_error_low;
+
+  assign {error_next, unused_error_low} = 32'd0 - trial_product;
+
+  reg [13:0] error_meta;
+  reg        error_clamp;
+  reg [15:0] error_count;
+  reg [3:0]  error_exponent;
+  reg [15:0] error_reciprocal;
+  reg [18:0] error_high;
+
+  always @(posedge error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_meta <= 14'd0;
+      error_clamp <= 1'b0;
+      error_count <= 16'd0;
+      error_exponent <= 4'd0;
+      error_reciprocal <= 16'd0;
+      error_high <= 19'd0;
+    end else begin
+      error_meta <= trial_meta;
+      error_clamp <= trial_clamp;
+      error_count <= trial_count;
+      error_exponent <= trial_exponent;
+      error_reciprocal <= trial_reciprocal;
+      error_high <= error_next;
+    end
+  end
+
+  // newton step, R1 = (R0 * Eh) >> 14, and P = h * N
+  wire [20:0] refined_next;
+  wire [13:0] unused_refined_low;
+
+  assign {refined_next, unused_refined_low} = error_reciprocal * error_high;
+
+  reg [13:0] refined_meta;
+  reg        refined_clamp;
+  reg [3:0]  refined_exponent;
+  reg [20:0] refined_reciprocal;
+  reg [31:0] refined_product;
+
+  always @(posedge refined_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refined_meta <= 14'd0;
+      refined_clamp <= 1'b0;
+      refined_exponent <= 4'd0;
+      refined_reciprocal <= 21'd0;
+      refined_product <= 32'd0;
+    end else begin
+      refined_meta <= error_meta;
+      refined_clamp <= error_clamp;
+      refined_exponent <= error_exponent;
+      refined_reciprocal <= refined_next;
+      refined_product <= error_count * shots;
+    end
+  end
+
+  // Q = P * R1 in two halves of P
+  reg [13:0] partial_meta;
+  reg        partial_clamp;
+  reg [3:0]  partial_exponent;
+  reg [36:0] partial_low;
+  reg [36:0] partial_high;
+
+  always @(posedge partial_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_meta <= 14'd0;
+      partial_clamp <= 1'b0;
+      partial_exponent <= 4'd0;
+      partial_low <= 37'd0;
+      partial_high <= 37'd0;
+    end else begin
+      partial_meta <= refined_meta;
+      partial_clamp <= refined_clamp;
+      partial_exponent <= refined_exponent;
+      partial_low <= refined_product[15:0] * refined_reciprocal;
+      partial_high <= refined_product[31:16] * refined_reciprocal;
+    end
+  end
+
+  reg [13:0] quotient_meta;
+  reg        quotient_clamp;
+  reg [3:0]  quotient_exponent;
+  reg [52:0] quotient_full;
+
+  always @(posedge quotient_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quotient_meta <= 14'd0;
+      quotient_clamp <= 1'b0;
+      quotient_exponent <= 4'd0;
+      quotient_full <= 53'd0;
+    end else begin
+      quotient_meta <= partial_meta;
+      quotient_clamp <= partial_clamp;
+      quotient_exponent <= partial_exponent;
+      quotient_full <= {16'd0, partial_low} + {partial_high, 16'd0};
+    end
+  end
+
+  // q = Q >> (20 + e), rounded to nearest even, clamped to 16 bits
+  wire [32:0] truncated = quotient_full[52:20] >> quotient_exponent;
+  wire [5:0]  half_position = 6'd19 + {2'd0, quotient_exponent};
+  wire        half_bit = quotient_full[half_position];
+  wire [34:0] sticky_mask = ~({35{1'b1}} << half_position);
+  wire        sticky = |(quotient_full[34:0] & sticky_mask);
+  wire        round_up = half_bit & (sticky | truncated[0]);
+  wire [16:0] rounded = {1'b0, truncated[15:0]} + {16'd0, round_up};
+  wire        saturate = (|truncated[32:16]) | rounded[16];
+
+  always @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_meta <= 14'd0;
+      out_clamp <= 1'b0;
+      out_count <= 16'd0;
+    end else begin
+      out_meta <= quotient_meta;
+      out_clamp <= quotient_clamp;
+      out_count <= saturate ? 16'hffff : rounded[15:0];
+    end
+  end
+
+endmodule
