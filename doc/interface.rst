@@ -354,7 +354,7 @@ write during a readout may apply from any bin on. Either order is allowed, and
 ``STATUS.LIVE_TABLE`` records that it may have happened. Tables and weights
 written while the block is idle apply in full to the next frame.
 
-The block has ``FILTER_TAPS`` weights (8 as built, 4 to 12 allowed).
+The block has ``FILTER_TAPS`` weights (4 as built, 4 to 12 allowed).
 
 Register transfers
 ------------------

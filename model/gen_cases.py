@@ -223,11 +223,11 @@ def alternating_frames(case, frames):
 
 # cases
 
-PULSE = [16, 48, 96, 64, 24, -8, -32, -24]
-DECAY = [127, 100, 80, 60, 45, 30, 20, 10]
-TRAIL = [64, 32, 32, 32, 32, 32, 32, 32]
-NOTCH = [64, 16, -8, -32, -32, -16, -8, -4]
-LEADING = [96, 64, 32, 0, -16, -24, -16, -8]
+PULSE = [48, 96, 64, -24]
+DECAY = [127, 90, 60, 30]
+TRAIL = [64, 32, 32, 32]
+NOTCH = [64, 16, -32, -32]
+LEADING = [96, 64, 32, -16]
 NOTHING = Return(0, 1, 0)
 
 # Events arrive on every cycle through the tail while N stops at 65,535, so each
@@ -258,7 +258,7 @@ CASES = [
             first=Return(100, 6, 500), second=Return(300, 3, 250), background=Return(20, 560),
             intent=[adjacent_second_peak]),
     replace(SHORT, name="peaks_sep31", separation=31, seed=0xBB67AE85, weights=DECAY,
-            first=Return(100, 1, 600), second=Return(125, 1, 300), background=Return(0, 600),
+            first=Return(100, 1, 600), second=Return(131, 1, 300), background=Return(0, 600),
             intent=[gap_equals_separation]),
     replace(SHORT, name="peak_at_sep", separation=8, seed=0x3C6EF372, weights=TRAIL,
             first=Return(200, 1, 700), second=Return(192, 1, 250), background=Return(0, 600),

@@ -4,7 +4,7 @@ from functools import lru_cache
 CHANNELS = 8
 BINS = 512
 TAPS = 32
-FILTER_TAPS = 8
+FILTER_TAPS = 4
 COUNT_MAX = 0xFFFF
 SEED_BITS = 8
 MAX_SEPARATION = 31

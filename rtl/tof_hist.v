@@ -1,5 +1,5 @@
 module tof_hist #(
-  parameter FILTER_TAPS = 8
+  parameter FILTER_TAPS = 4
 ) (
   input  wire         clk,
   input  wire         rst_n,
