@@ -48,9 +48,7 @@
   "files": [
    "tb/tof_hist_tb.sv"
   ],
-  "inc": [
-   "tb"
-  ],
+  "inc": [],
   "data": [
    "tests/cases"
   ],
@@ -64,6 +62,7 @@
    "+test=hits",
    "+test=stall",
    "+test=peaks",
+   "+test=frames",
    "+test=reset_core",
    "+test=reset_reg",
    "+test=reset_both"
