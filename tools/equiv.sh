@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# tools/equiv.sh OUT_DIR NETLIST STAGES RTL_SOURCES..
+# Proves a placed or routed netlist of tof_hist equal to the RTL, with scan held off. STAGES
+# is the folder of synthesis stages, which guides the search.
+set -euo pipefail
+out=$1
+netlist=$2
+stages=$3
+shift 3
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+bank=$kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+
+# the checker refuses paths through links and inputs in its own folder
+rm -rf "$out"
+mkdir -p "$out/in"
+out=$(realpath "$out")
+
+# reference: the RTL without the scan outputs, which it ties low
+gatesyn ref --top tof_hist --lib "$cells" --lib "$bank" --remove-port scan_out \
+  --findings "$out/in/findings.txt" -o "$out/in/ref.v" "$@"
+
+# candidate: the netlist with its scan outputs made internal
+python3 scripts/drop_output.py scan_out < "$netlist" > "$out/in/net.v"
+
+cp -r "$stages" "$out/in/stages"
+
+cat > "$out/job.yaml" <<JOB
+input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+verilog_design1_top: 'tof_hist'
+verilog_design2_top: 'tof_hist'
+liberty_files: ['$cells', '$bank']
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'reg_clk']
+control_rule: off
+constants: {scan_en: 0}
+report_json: 'report.json'
+log_file: 'equiv.log'
+hints: ['in/stages']
+threads: 8
+budget_wall_s: 1500
+JOB
+
+cd "$out"
+eqcheck --config job.yaml
