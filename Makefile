@@ -7,15 +7,23 @@ BUILD := build/tof_hist
 RTL ?= $(sort $(wildcard rtl/*.v))
 SYNTH := $(BUILD)/synth
 RESULTS := $(BUILD)/results/ihp-sg13g2/tof_hist/base
+ECO := $(BUILD)/results/ihp-sg13g2/tof_hist/eco
+VIEWS := $(BUILD)/views
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(CURDIR)/$(BUILD) BUILD_DIR=$(CURDIR)/$(BUILD) $(FLOW_TOOLS)
 
-.PHONY: synth floorplan place check-floorplan ci-flow FORCE
+.PHONY: synth floorplan place check-floorplan ci-flow cts grt route eco final views insertion-delay \
+        insertion-delay-cases layout-picture FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH)/synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(BUILD)/placed.def
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+eco: $(ECO)/5_route.odb
+final: $(BUILD)/final.def $(BUILD)/final.gds
 
 # Each stage depends on a digest of its inputs, which is rewritten only when their content
 # changes, so an edit that changes nothing does not start the stage again.
@@ -60,3 +68,158 @@ check-floorplan: $(BUILD)/placed.def
 	$(CHECK_FLOORPLAN) --config flow/config.mk --netlist $(SYNTH)/synth.v --def $<
 
 ci-flow: place check-floorplan
+
+# clock tree
+$(BUILD)/cts.digest: $(BUILD)/place.digest flow/parent_gates.tcl flow/post_cts.tcl FORCE
+	$(digest)
+
+$(RESULTS)/4_cts.odb: $(BUILD)/cts.digest $(BUILD)/placed.def
+	$(FLOW) clean_cts > /dev/null
+	$(FLOW) do-cts
+
+# global and detailed routing
+$(BUILD)/grt.digest: $(BUILD)/cts.digest flow/clock_routes.tcl FORCE
+	$(digest)
+
+$(RESULTS)/5_1_grt.odb: $(BUILD)/grt.digest $(RESULTS)/4_cts.odb
+	$(FLOW) clean_route > /dev/null
+	$(FLOW) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# changes on the routed design
+$(BUILD)/eco.digest: $(BUILD)/grt.digest flow/eco.tcl flow/parasitics.tcl FORCE
+	$(digest)
+
+# The functional pass runs first, and its constraints are kept for the final stage. The
+# shift pass then repairs the paths from the scan inputs, whose hold the functional mode
+# does not check.
+ECO_PASS = $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) \
+           ECO_INPUT=$(CURDIR)/$(2) ECO_SDC=$(CURDIR)/constraints/$(1).sdc ECO_OUTPUT=$(CURDIR)/$(3) > /dev/null
+
+$(ECO)/5_route.odb: $(BUILD)/eco.digest $(RESULTS)/5_route.odb
+	@mkdir -p $(ECO)
+	$(call ECO_PASS,func,$(RESULTS)/5_route.odb,$(ECO)/5_4_eco_func.odb)
+	$(call ECO_PASS,shift,$(ECO)/5_4_eco_func.odb,$(ECO)/5_4_eco_shift.odb)
+	cp $(ECO)/5_4_eco_func.sdc $(ECO)/5_route.sdc
+	cp $(ECO)/5_4_eco_shift.odb $@
+
+# final database, DEF and GDS
+$(BUILD)/final.def: $(ECO)/5_route.odb
+	$(FLOW) FLOW_VARIANT=eco clean_finish > /dev/null
+	$(FLOW) FLOW_VARIANT=eco do-finish
+	$(FLOW) FLOW_VARIANT=eco do-gds
+	cp $(ECO)/6_final.gds $(BUILD)/final.gds
+	cp $(ECO)/6_final.def $@
+
+$(BUILD)/final.gds: $(BUILD)/final.def
+
+# hand-off views
+VIEW_FILES := $(addprefix $(VIEWS)/tof_hist,.lef _slow.lib _fast.lib _slow.spef _fast.spef .v .sdc .gds)
+views: $(VIEW_FILES)
+
+$(BUILD)/views.digest: $(BUILD)/final.def flow/views.tcl flow/parasitics.tcl FORCE
+	$(digest)
+
+$(VIEW_FILES) &: $(BUILD)/views.digest
+	@mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(VIEWS) > /dev/null || exit 1; \
+	done
+	cp $(ECO)/6_final.v $(VIEWS)/tof_hist.v
+	cp $(BUILD)/final.gds $(VIEWS)/tof_hist.gds
+
+# clock insertion delay, one corner a session
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM := RM_IHPSG13_2P_512x16_c2_bm_bist
+LIBS_slow := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+LIBS_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(BANK_LEF)
+insertion_delay = LEFS="$(LEFS)" LIBS="$(LIBS_$(1))" CORNER=$(1) DEF=$(BUILD)/final.def \
+                  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+                  SPEF=$(VIEWS)/tof_hist_$(1).spef openroad -exit -no_init -no_splash scripts/insertion_delay.tcl
+
+insertion-delay: $(VIEW_FILES)
+	$(call insertion_delay,slow) > $(BUILD)/insertion_delay_slow.log 2>&1 || (tail -30 $(BUILD)/insertion_delay_slow.log; exit 1)
+	$(call insertion_delay,fast) > $(BUILD)/insertion_delay_fast.log 2>&1 || (tail -30 $(BUILD)/insertion_delay_fast.log; exit 1)
+	@grep -h -A 20 'insertion delay max' $(BUILD)/insertion_delay_slow.log $(BUILD)/insertion_delay_fast.log
+
+# the check must fail on a limit that no tree meets
+insertion-delay-cases: $(VIEW_FILES)
+	@if INSERTION_LIMIT=0.1 $(call insertion_delay,slow) > $(BUILD)/insertion_delay_tight.log 2>&1; then \
+	  echo "insertion delay passed a limit of 0.1 ns"; exit 1; fi
+	@grep -q '^FAIL insertion delay' $(BUILD)/insertion_delay_tight.log || (tail $(BUILD)/insertion_delay_tight.log; exit 1)
+	@echo "insertion delay check fails at 0.1 ns: $$(grep '^FAIL' $(BUILD)/insertion_delay_tight.log)"
+
+# picture of the layout
+layout-picture: $(BUILD)/final.def scripts/layout_picture.tcl
+	LEFS="$(LEFS)" DEF=$< PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(BUILD)/layout_picture.log 2>&1 \
+	  || (tail $(BUILD)/layout_picture.log; exit 1)
+
+# own checks: scan shift, reset from X, power
+# CHECK_STAGE=placed takes the netlist of the placed design, whose power then rests on
+# parasitics estimated from the placement.
+CHECKS := build/checks
+CHECK_STAGE ?= final
+CHECK_NETLIST_final := $(ECO)/6_final.v
+CHECK_PARASITICS_final := $(ECO)/6_final.spef
+CHECK_NETLIST_placed := $(CHECKS)/placed.v
+CHECK_PARASITICS_placed := $(BUILD)/placed.def
+CHECK_NETLIST = $(CHECK_NETLIST_$(CHECK_STAGE))
+CHECK_PARASITICS = $(CHECK_PARASITICS_$(CHECK_STAGE))
+LIBS_typ := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CHECK_ENV := SIMULATE=$(SIMULATE_CHECK) SIMULATION_TOOL=$(SIMULATION_TOOL)
+SCAN_SHIFT := $(CHECK_ENV) python3 scripts/scan_shift.py $(addprefix --liberty ,$(LIBS_typ)) \
+              $(addprefix --model ,$(CELL_MODELS))
+RESET_CHECK := $(CHECK_ENV) scripts/reset_check.sh
+POWER := $(CHECK_ENV) LEFS="$(LEFS)" LIBS="$(LIBS_typ)" SDC=constraints/func.sdc \
+         PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 scripts/power.sh
+
+.PHONY: scan-shift reset-check power scan-shift-cases reset-check-cases power-cases
+
+$(ECO)/6_final.v $(ECO)/6_final.spef: $(BUILD)/final.def ;
+
+$(CHECKS)/placed.v: $(BUILD)/placed.def
+	@mkdir -p $(CHECKS)
+	LEFS="$(LEFS)" DEF=$< NETLIST=$@ openroad -exit -no_init -no_splash scripts/power_netlist.tcl \
+	  > $(CHECKS)/placed_netlist.log 2>&1 || (tail $(CHECKS)/placed_netlist.log; exit 1)
+
+scan-shift: $(CHECK_NETLIST)
+	$(SCAN_SHIFT) --netlist $< --out $(CHECKS)/scan_$(CHECK_STAGE)
+
+reset-check: $(CHECK_NETLIST)
+	$(RESET_CHECK) $(CHECKS)/reset_rtl $(RTL) $(CELL_MODELS)
+	$(RESET_CHECK) $(CHECKS)/reset_$(CHECK_STAGE) $< $(CELL_MODELS)
+
+power: $(CHECK_NETLIST) $(CHECK_PARASITICS)
+	$(POWER) $(CHECKS)/power_$(CHECK_STAGE) $(CHECK_NETLIST) $(CHECK_PARASITICS) $(CELL_MODELS)
+
+# each check must fail on a bad copy of the netlist
+CASES := $(CHECKS)/cases
+
+scan-shift-cases: $(CHECK_NETLIST)
+	@mkdir -p $(CASES)
+	python3 tests/cases/scan_cut_link.py --netlist $< $(addprefix --liberty ,$(LIBS_typ)) --out $(CASES)/scan_cut_link.v
+	@if $(SCAN_SHIFT) --netlist $(CASES)/scan_cut_link.v --out $(CASES)/scan_cut_link > $(CASES)/scan_cut_link.txt; then \
+	  echo "scan shift passed a cut chain"; exit 1; fi
+	@grep '^FAIL scan chain 3 breaks' $(CASES)/scan_cut_link.txt || (cat $(CASES)/scan_cut_link.txt; exit 1)
+
+reset-check-cases: $(CHECK_NETLIST)
+	@mkdir -p $(CASES)
+	python3 tests/cases/reset_valid_unreset.py --netlist $< $(addprefix --liberty ,$(LIBS_typ)) \
+	  --out $(CASES)/reset_valid_unreset.v
+	@if $(RESET_CHECK) $(CASES)/reset_valid_unreset $(CASES)/reset_valid_unreset.v $(CELL_MODELS) \
+	  > $(CASES)/reset_valid_unreset.txt; then echo "reset check passed a res_valid without reset"; exit 1; fi
+	@grep -m 1 '^FAIL res_valid is x' $(CASES)/reset_valid_unreset.txt || (cat $(CASES)/reset_valid_unreset.txt; exit 1)
+
+power-cases: $(CHECK_NETLIST) $(CHECK_PARASITICS)
+	@mkdir -p $(CASES)
+	python3 tests/cases/power_discrete_gates.py --netlist $< --out $(CASES)/power_discrete_gates.v
+	@if $(POWER) $(CASES)/power_discrete_gates $(CASES)/power_discrete_gates.v $(CHECK_PARASITICS) $(CELL_MODELS) \
+	  > $(CASES)/power_discrete_gates.txt; then echo "power passed a netlist without clock gate cells"; exit 1; fi
+	@grep '^gated_flops_pct.*FAIL' $(CASES)/power_discrete_gates.txt || (cat $(CASES)/power_discrete_gates.txt; exit 1)

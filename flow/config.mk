@@ -44,3 +44,18 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/parent_gates.tcl
+export CTS_CLUSTER_SIZE = 8
+# Strong cells only. With the weak buffers on the trunk the slow corner's insertion delay
+# came to 2.38 ns, with these to about 2.05 ns.
+export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/clock_routes.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,110 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set stem [file rootname $::env(ECO_OUTPUT)]
+
+# one mode a pass, constraints against the built tree
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# extracted timing, each corner with its own capacitance
+source [file join [file dirname [info script]] parasitics.tcl]
+define_process_corner -ext_model_index 0 X
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::stem.spef
+  foreach corner $::env(CORNERS) {
+    write_corner_spef $::stem.spef $corner ${::stem}_$corner.spef
+    read_spef -corner $corner ${::stem}_$corner.spef
+  }
+}
+
+proc violations {} {
+  set found {}
+  foreach corner $::env(CORNERS) {
+    foreach side {max min} {
+      set slack [worst_slack -$side -scene $corner]
+      if {$slack < 0} { lappend found "$side slack [format %.3f $slack] ns at $corner" }
+    }
+  }
+  foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+                          fanout [sta::max_fanout_violation_count]] {
+    if {$count > 0} { lappend found "$count $kind violations" }
+  }
+  return $found
+}
+
+proc report_state {stage} {
+  puts "== $stage"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# where pins sit, per net
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set places {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend places "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+
+extract
+report_state "routed"
+set found [violations]
+
+if {[llength $found] == 0} {
+  utl::info FLW 960 "routed design has no timing or limit violations, nothing to change"
+} else {
+  foreach item $found { utl::info FLW 961 "to repair: $item" }
+  set before [net_pins]
+
+  remove_fillers
+  global_route -start_incremental
+  repair_design_helper
+  repair_timing_helper
+  detailed_placement
+  check_placement -verbose
+
+  # Nets whose pins were added, removed or moved lose their wires and are routed again.
+  set rerouted 0
+  dict for {name places} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $places} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+  }
+  utl::info FLW 962 "$rerouted nets to route again"
+  global_route -end_incremental
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/[file tail $stem]_drc.rpt -verbose 1]
+  detailed_route {*}$route_args
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  extract
+  report_state "after the change"
+  foreach item [violations] { utl::warn FLW 963 "left after the change: $item" }
+}
+
+if {![design_is_routed]} {
+  utl::error FLW 964 "the changed design has unrouted nets"
+}
+write_db $::env(ECO_OUTPUT)
+write_sdc -no_timestamp $stem.sdc

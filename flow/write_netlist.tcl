@@ -1,0 +1,2 @@
+read_db $::env(NETLIST_DATABASE)
+write_verilog $::env(NETLIST_OUTPUT)
