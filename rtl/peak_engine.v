@@ -367,8 +367,14 @@ module peak_engine #(
   always @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n)
       calib_slots <= 48'd0;
-    else
-      calib_slots[16*select_meta[3:2] +: 16] <= select_count;
+    else begin
+      if (select_meta[3:2] == 2'd0)
+        calib_slots[15:0] <= select_count;
+      if (select_meta[3:2] == 2'd1)
+        calib_slots[31:16] <= select_count;
+      if (select_meta[3:2] == 2'd2)
+        calib_slots[47:32] <= select_count;
+    end
   end
 
   // a calibration frame's words leave during the scan, so its flush ends instead when the
