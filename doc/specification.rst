@@ -171,10 +171,8 @@ Frame control
      - armed with ``CONTINUOUS`` set, else idle
 
 Drain covers the front end and update pipeline: an event sampled on the last
-tail edge is written on the seventh edge after it (F1, F2, F3, read, capture,
-write), so the first readout read, on the ninth, sees it. The state is
-available to the front ends one cycle late through a register, which the
-acceptance decision allows for.
+tail edge is written on the sixth edge after it (F1, F2, F3, read, capture,
+write), and the first readout read comes later than that.
 
 Settings are copied into frame registers on the opening edge. ``EARLY`` and
 ``LATE`` are cleared on that edge too, so they count the current frame and
@@ -236,7 +234,7 @@ The filter output of bin b is y(b) = sum over k from 0 to ``FILTER_TAPS`` - 1
 of w(k) * x(b - k), where x is the corrected count, w(k) is ``WEIGHT[k]`` as a
 signed 8-bit number, and x(j) = 0 for j < 0, so that each channel starts with
 an empty history. y is a two's complement number of
-24 + clog2(``FILTER_TAPS``) bits (27 for 8 taps), which cannot overflow.
+24 + clog2(``FILTER_TAPS``) bits (26 for 4 taps), which cannot overflow.
 
 Peak search
 ~~~~~~~~~~~
