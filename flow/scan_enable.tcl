@@ -38,8 +38,10 @@ while {[llength $loads] > 8} {
   set drivers {}
   foreach group [groups $loads] {
     set name "scan_enable_${level}_[llength $drivers]"
-    set inst [odb::dbInst_create $block $buffer $name]
-    set net [odb::dbNet_create $block $name]
+    # Buffer and net take different names, since a netlist reader refuses a cell that
+    # shares its name with a wire.
+    set inst [odb::dbInst_create $block $buffer ${name}_buf]
+    set net [odb::dbNet_create $block ${name}_net]
     [$inst findITerm X] connect $net
     foreach item $group { [lindex $item 0] connect $net }
     set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
