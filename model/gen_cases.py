@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import filecmp
 import sys
 import tempfile
@@ -7,7 +8,10 @@ from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from tof_hist_model import CHANNELS, FILTER_TAPS, Frame, Settings, calibration_table  # noqa: E402
+from tof_hist_model import (  # noqa: E402
+    CHANNELS, DIVIDER, FILTER_TAPS, SEED_TABLE, Divider, Frame, Settings, calibration_table, corrected_count,
+    reciprocal,
+)
 
 MAGIC = 0x5358484953540001
 HEADER_WORDS = 32
@@ -101,12 +105,12 @@ class Case:
 
 # event generator
 
-def generate_frame(case, generator, model):
+def frame_events(case, generator):
     draw = generator.draw
     first, second, background = case.first, case.second, case.background
     second_limit = first.share + second.share
     cycles = (case.shots - 1) * case.period + case.tail + 1
-    for _ in range(cycles):
+    for cycle in range(cycles):
         for channel, rate in enumerate(case.rates):
             if draw() % 1000 >= rate:
                 continue
@@ -121,18 +125,24 @@ def generate_frame(case, generator, model):
             therm = (2 << (time & 31)) - 1
             if draw() % 1024 < case.bubble_rate:
                 therm ^= 1 << (draw() % 32)
-            model.event(channel, therm, time >> 5)
+            yield cycle, channel, therm, time >> 5
 
 
-def run_case(case):
-    case.check()
+def run_frames(case, divider=DIVIDER):
     settings = case.settings()
     generator = Xorshift32(case.seed)
     frames = []
     for frame in range(case.frames):
         model = Frame(settings, calib=bool(case.calib(frame)))
-        generate_frame(case, generator, model)
-        frames.append((model.status_words(), model.result_words()))
+        for _, channel, therm, coarse in frame_events(case, generator):
+            model.event(channel, therm, coarse)
+        frames.append((model.status_words(), model.result_words(divider)))
+    return frames
+
+
+def run_case(case):
+    case.check()
+    frames = run_frames(case)
     for intent in case.intent:
         intent(case, frames)
     return frames
@@ -166,7 +176,20 @@ def expect(condition, case, text):
         raise SystemExit(f"{case.name}: {text}")
 
 
+# divider faults that the divider case must show in its result words
+
+DIVIDER_FAULTS = {
+    "seed bit 0 inverted": Divider(seeds=tuple(seed ^ 1 for seed in SEED_TABLE)),
+    "E one above 2^32 - T": Divider(error_offset=1),
+}
+
+
 # case intents
+
+def divider_faults_shown(case, frames):
+    for name, divider in DIVIDER_FAULTS.items():
+        expect(run_frames(case, divider) != frames, case, f"result words unchanged with {name}")
+
 
 def both_peaks_everywhere(case, frames):
     for channel, first, second in peak_pairs(frames):
@@ -277,18 +300,71 @@ CASES = [
 ]
 
 
+# The error fault moves R1 only for the two odd mantissas with m * R0 = 1 mod 2^13, so
+# D must equal one of them and SHOTS must exceed 32,768. Every channel of this case has a
+# few early stops and then one bin, whose D is SHOTS less the early stops. The search
+# steps TAIL and sets SHOTS to put channel 0 on the smaller such D, until each fault
+# changes the corrected count of some channel.
+DIVIDER_BASE = Case(
+    name="divider", frames=1, shots=1, tail=0, window=1024, binexp=0, separation=8,
+    rates=[1000] * CHANNELS, first=Return(100, 1, 5), second=Return(300, 1, 995), background=NOTHING,
+    weights=[1, 0, 0, 0], seed=0x1F83D9AB, intent=[divider_faults_shown],
+)
+TAIL_LIMIT = 256
+
+
+def stop_cycles(case):
+    model = Frame(case.settings())
+    early = [[] for _ in range(CHANNELS)]
+    binned = [[] for _ in range(CHANNELS)]
+    for cycle, channel, therm, coarse in frame_events(case, Xorshift32(case.seed)):
+        stops = model.early[channel]
+        model.event(channel, therm, coarse)
+        (early if model.early[channel] > stops else binned)[channel].append(cycle)
+    expect(not any(model.late), case, "late events in the search")
+    expect(all(sum(1 for count in histogram if count) == 1 for histogram in model.histograms), case,
+           "a channel fills more than one bin")
+    return early, binned
+
+
+def divider_case():
+    divisor = min(value for value in range(1 << 15, 1 << 16)
+                  if reciprocal(value, error_offset=1) != reciprocal(value))
+    horizon = replace(DIVIDER_BASE, shots=divisor + divisor // 16, tail=TAIL_LIMIT)
+    early, binned = stop_cycles(horizon)
+    for tail in range(TAIL_LIMIT):
+        shots = divisor
+        while shots - bisect.bisect_left(early[0], shots + tail) < divisor:
+            shots += 1
+        expect(shots <= horizon.shots, horizon, "SHOTS beyond the search horizon")
+
+        shown = set()
+        for channel in range(CHANNELS):
+            stops = bisect.bisect_left(early[channel], shots + tail)
+            raw = bisect.bisect_left(binned[channel], shots + tail)
+            exact = corrected_count(raw, shots, shots - stops)
+            for name, divider in DIVIDER_FAULTS.items():
+                if corrected_count(raw, shots, shots - stops, divider.seeds, divider.error_offset) != exact:
+                    shown.add(name)
+        if len(shown) == len(DIVIDER_FAULTS):
+            return replace(DIVIDER_BASE, shots=shots, tail=tail)
+    raise SystemExit(f"divider: no TAIL below {TAIL_LIMIT} shows every divider fault")
+
+
 def write_cases(folder):
     folder.mkdir(parents=True, exist_ok=True)
-    for case in CASES:
+    cases = CASES + [divider_case()]
+    for case in cases:
         frames = run_case(case)
         (folder / f"{case.name}.hex").write_text(case_lines(case, frames))
+    return len(cases)
 
 
 def check_cases(folder):
     failures = []
     with tempfile.TemporaryDirectory() as scratch:
         fresh = Path(scratch)
-        write_cases(fresh)
+        count = write_cases(fresh)
         for path in sorted(fresh.glob("*.hex")):
             committed = folder / path.name
             if not committed.exists():
@@ -299,7 +375,7 @@ def check_cases(folder):
             generated = committed.read_text().startswith(FIRST_LINE)
             if generated and not (fresh / committed.name).exists():
                 failures.append(f"{committed} is no longer generated")
-    return failures
+    return failures, count
 
 
 def main():
@@ -312,10 +388,10 @@ def main():
         write_cases(arguments.output)
         return 0
 
-    failures = check_cases(arguments.output)
+    failures, count = check_cases(arguments.output)
     for failure in failures:
         print(failure)
-    print(f"{len(CASES)} cases, {len(failures)} differ")
+    print(f"{count} cases, {len(failures)} differ")
     return 1 if failures else 0
 
 

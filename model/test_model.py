@@ -98,3 +98,11 @@ def test_peak_word_layout():
 def test_xorshift32():
     generator = Xorshift32(1)
     assert [generator.draw() for _ in range(3)] == [270369, 67634689, 2647435461]
+
+
+def test_divider_faults():
+    # D = 39943 has m * R0 = 1 mod 2^13, so E one too large reaches Eh
+    assert reciprocal(39943) == 860214
+    assert reciprocal(39943, error_offset=1) == 860217
+    assert reciprocal(51211, [seed ^ 1 for seed in seed_table()]) == reciprocal(51211) + 2
+    assert corrected_count(40089, 40123, 39943, error_offset=1) == corrected_count(40089, 40123, 39943) + 1

@@ -59,23 +59,33 @@ def seed_table(bits=SEED_BITS):
 SEED_TABLE = seed_table()
 
 
-def reciprocal(mantissa, table=SEED_TABLE):
+# The generator also runs the divider with faults in it, to find cases that show them.
+@dataclass(frozen=True)
+class Divider:
+    seeds: tuple = tuple(SEED_TABLE)
+    error_offset: int = 0
+
+
+DIVIDER = Divider()
+
+
+def reciprocal(mantissa, table=SEED_TABLE, error_offset=0):
     assert 1 << 15 <= mantissa < 1 << 16
     bits = len(table).bit_length() - 1
     seed = table[(mantissa >> (15 - bits)) & (len(table) - 1)]
     product = mantissa * seed
     assert product < 1 << 32
-    error = (1 << 32) - product
+    error = ((1 << 32) - product + error_offset) & 0xFFFFFFFF
     refined = (seed * (error >> 13)) >> 14
     assert refined < 1 << 21
     return refined
 
 
-def corrected_count(raw, shots, remaining, table=SEED_TABLE):
+def corrected_count(raw, shots, remaining, table=SEED_TABLE, error_offset=0):
     assert 0 <= raw <= COUNT_MAX and 1 <= shots <= COUNT_MAX and 1 <= remaining <= COUNT_MAX
     exponent = remaining.bit_length() - 1
     mantissa = remaining << (15 - exponent)
-    product = raw * shots * reciprocal(mantissa, table)
+    product = raw * shots * reciprocal(mantissa, table, error_offset)
     assert product < 1 << 53
 
     shift = 20 + exponent
@@ -87,7 +97,7 @@ def corrected_count(raw, shots, remaining, table=SEED_TABLE):
     return min(quotient, COUNT_MAX)
 
 
-def pileup_correction(histogram, early, shots):
+def pileup_correction(histogram, early, shots, divider=DIVIDER):
     stopped = early
     counts = []
     clamped = False
@@ -96,7 +106,7 @@ def pileup_correction(histogram, early, shots):
         if remaining < 1:
             remaining = 1
             clamped = True
-        counts.append(corrected_count(raw, shots, remaining))
+        counts.append(corrected_count(raw, shots, remaining, divider.seeds, divider.error_offset))
         stopped += raw
     assert stopped < 1 << 26
     return counts, clamped
@@ -176,8 +186,8 @@ def calibration_words(histogram):
             for word in range(CALIBRATION_BINS // 4)]
 
 
-def channel_peak_words(channel, histogram, early, settings):
-    counts, clamped = pileup_correction(histogram, early, settings.shots)
+def channel_peak_words(channel, histogram, early, settings, divider=DIVIDER):
+    counts, clamped = pileup_correction(histogram, early, settings.shots, divider)
     outputs = matched_filter(counts, settings.weights)
     first, second = find_peaks(outputs, settings.separation)
     words = []
@@ -239,12 +249,12 @@ class Frame:
     def status_words(self):
         return [self.early[channel] | self.late[channel] << 16 for channel in range(CHANNELS)]
 
-    def result_words(self):
+    def result_words(self, divider=DIVIDER):
         words = []
         for channel in range(CHANNELS):
             if self.calib:
                 words += calibration_words(self.histograms[channel])
             else:
                 words += channel_peak_words(channel, self.histograms[channel],
-                                            self.early[channel], self.settings)
+                                            self.early[channel], self.settings, divider)
         return words
