@@ -26,7 +26,9 @@ python3 scripts/drop_output.py scan_out < "$netlist" > "$out/in/net.v"
 cp -r "$stages" "$out/in/stages"
 
 cat > "$out/job.yaml" <<JOB
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'tof_hist'
 verilog_design2_top: 'tof_hist'
 liberty_files: ['$cells', '$bank']

@@ -15,3 +15,9 @@ FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT_TOOL)
 # $(call simulate,WORDS) and $(call prove,JOB)
 simulate = $(SIMULATION_TOOL) sim $(1)
 prove = $(EQUIVALENCE_TOOL) --config $(1)
+
+# the checks' simulations: $(SIMULATE_CHECK) [--activity SAIF SCOPE FROM_PS TO_PS] FILE_LIST TOPS LOG [PLUSARGS..]
+SIMULATE_CHECK = tools/simulate.sh
+
+# $(call prove_rtl,OUT_DIR,NETLIST,STAGES,SOURCES): the netlist against the RTL, scan held off
+prove_rtl = tools/equiv.sh $(1) $(2) $(3) $(4)
