@@ -12,7 +12,7 @@ VIEWS := $(BUILD)/views
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(CURDIR)/$(BUILD) BUILD_DIR=$(CURDIR)/$(BUILD) $(FLOW_TOOLS)
 
-.PHONY: synth floorplan place check-floorplan ci-flow cts grt route eco final views insertion-delay \
+.PHONY: synth floorplan place check-floorplan ci-flow equiv ci cts grt route eco final views insertion-delay \
         insertion-delay-cases layout-picture FORCE
 .DELETE_ON_ERROR:
 
@@ -68,6 +68,18 @@ check-floorplan: $(BUILD)/placed.def
 	$(CHECK_FLOORPLAN) --config flow/config.mk --netlist $(SYNTH)/synth.v --def $<
 
 ci-flow: place check-floorplan
+
+# the placed netlist against the RTL
+$(BUILD)/placed.v: $(BUILD)/placed.def
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=3_netlist \
+	  NETLIST_DATABASE=$(CURDIR)/$(RESULTS)/3_place.odb NETLIST_OUTPUT=$(CURDIR)/$@ > /dev/null
+
+equiv: $(BUILD)/placed.v
+	$(call prove_rtl,$(BUILD)/equiv,$<,$(SYNTH)/stages,$(RTL))
+
+# the landing checks, as continuous integration runs them
+ci:
+	scripts/ci.sh
 
 # clock tree
 $(BUILD)/cts.digest: $(BUILD)/place.digest flow/parent_gates.tcl flow/post_cts.tcl FORCE
@@ -208,6 +220,10 @@ scan-shift-cases: $(CHECK_NETLIST)
 	@if $(SCAN_SHIFT) --netlist $(CASES)/scan_cut_link.v --out $(CASES)/scan_cut_link > $(CASES)/scan_cut_link.txt; then \
 	  echo "scan shift passed a cut chain"; exit 1; fi
 	@grep '^FAIL scan chain 3 breaks' $(CASES)/scan_cut_link.txt || (cat $(CASES)/scan_cut_link.txt; exit 1)
+	python3 tests/cases/scan_gate_closed.py --netlist $< --out $(CASES)/scan_gate_closed.v
+	@if $(SCAN_SHIFT) --netlist $(CASES)/scan_gate_closed.v --out $(CASES)/scan_gate_closed > $(CASES)/scan_gate_closed.txt; then \
+	  echo "scan shift passed a chain behind a closed clock gate"; exit 1; fi
+	@grep -m 1 '^FAIL scan chain .*: scan_out is' $(CASES)/scan_gate_closed.txt || (cat $(CASES)/scan_gate_closed.txt; exit 1)
 
 reset-check-cases: $(CHECK_NETLIST)
 	@mkdir -p $(CASES)

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Runs the landing checks: the model, the function checks of sign-off, the flow through
+# global placement with its own checks, the equivalence proof and the early sign-off.
+# Prints one line per step and a closing count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+log=build/ci
+
+pass=0
+fail=0
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$log/$name.log" 2>&1; then
+    pass=$((pass + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    fail=$((fail + 1))
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log/$name.log:"
+    tail -15 "$log/$name.log" | sed 's/^/        /'
+  fi
+}
+
+# the flow runs on 8 threads beside the simulations
+( step flow make ci-flow
+  step equivalence make equiv
+  step early signoff run signoff/tof_hist.toml --early build/tof_hist/placed.def
+  echo "$pass $fail" > "$log/layout.count" ) > "$log/layout.out" 2>&1 &
+layout=$!
+
+step model_self_test python3 -m pytest model -q
+step model_arithmetic python3 model/check_arith.py
+step model_cases_current python3 model/gen_cases.py --check
+step signoff_function signoff run signoff/tof_hist.toml --only ${SIGNOFF_FUNCTION:-lock,design,bench,mutants}
+
+wait $layout
+cat "$log/layout.out"
+read -r layout_pass layout_fail < "$log/layout.count" || { layout_pass=0; layout_fail=1; }
+pass=$((pass + layout_pass))
+fail=$((fail + layout_fail))
+
+echo "$pass passed, $fail failed"
+[ "$fail" -eq 0 ]

@@ -1,0 +1,45 @@
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+
+# design and parasitics
+if {[info exists ::env(SPEF)]} {
+  read_verilog $::env(NETLIST)
+  link_design tof_hist
+  read_sdc $::env(SDC)
+  read_spef $::env(SPEF)
+} else {
+  read_def $::env(DEF)
+  read_sdc $::env(SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# activity
+read_saif -scope tof_hist_tb/dut $::env(SAIF)
+sta::redirect_string_begin
+report_activity_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {saif\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+(\d+)} $annotation -> unannotated]} {
+  puts "FAIL power $::env(WINDOW): no activity annotation in\n$annotation"
+  exit 1
+}
+
+# power by group
+sta::redirect_string_begin
+report_power -digits 6
+set report [sta::redirect_string_end]
+puts $report
+foreach group {Macro Pad Total} {
+  if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $report -> watts]} {
+    puts "FAIL power $::env(WINDOW): no $group row in the power report"
+    exit 1
+  }
+  set power($group) [expr {$watts * 1e3}]
+}
+set cells [expr {$power(Total) - $power(Macro) - $power(Pad)}]
+puts [format "power %s %.4f %.4f %.4f %d %d" $::env(WINDOW) $cells $power(Macro) $power(Total) \
+  $annotated [expr {$annotated + $unannotated}]]
