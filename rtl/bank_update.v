@@ -9,7 +9,8 @@ module bank_update (
   input  wire [8:0]  read_bin,
   input  wire        sweep,
   input  wire [8:0]  sweep_bin,
-  output wire [15:0] read_data
+  output wire [15:0] read_data,
+  output wire        busy
 );
 
   wire        read_clk;
@@ -151,5 +152,8 @@ module bank_update (
   end
 
   assign read_data = rd_data;
+
+  // the channel clock must run while a read or write is in flight
+  assign busy = read_valid | rd_valid | rd_clear | wr_valid | wr_clear | new_valid;
 
 endmodule

@@ -21,6 +21,7 @@ module event_frontend (
   input  wire [6:0]  cal_data,
   output wire [6:0]  cal_read_data,
   input  wire        dropped_clear,
+  input  wire        update_busy,
   output reg  [15:0] early_count,
   output reg  [15:0] late_count,
   output reg  [15:0] dropped_count,
@@ -38,6 +39,7 @@ module event_frontend (
   wire         dropped_clk;
   wire         accepted;
   wire         drop;
+  wire         channel_active;
   wire [29:0]  majority;
   wire [31:0]  filtered;
   reg  [4:0]   position;
@@ -70,9 +72,15 @@ module event_frontend (
 
   // The channel gate and every gate below it are open during reset, because a
   // register behind a closed gate misses a reset that is low from time zero.
+  // The channel clock runs only while this channel has work: an event arriving in an
+  // armed or running frame, an event or read in flight, a frame opening, or a count to
+  // change. A quiet channel in a running frame thus clocks nothing.
+  assign channel_active = (ev_valid & frame_busy_next) | valid_in | f1_valid | f2_valid | event_valid |
+                          f3_early | f3_late | opening | update_busy;
+
   clock_gate u_channel_gate (
     .clk         (clk),
-    .enable      (~rst_n | frame_busy_next | drop | dropped_clear),
+    .enable      (~rst_n | channel_active | dropped_clear),
     .test_enable (scan_en),
     .gated_clk   (channel_clk)
   );

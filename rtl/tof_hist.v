@@ -204,6 +204,7 @@ module tof_hist #(
       wire       channel_clk;
       wire       event_valid;
       wire [8:0] event_bin;
+      wire       update_busy;
 
       event_frontend u_frontend (
         .clk             (clk),
@@ -228,6 +229,7 @@ module tof_hist #(
         .cal_data        (cal_data),
         .cal_read_data   (cal_read_data[7*c+6:7*c]),
         .dropped_clear   (dropped_clear[c]),
+        .update_busy     (update_busy),
         .early_count     (early_counts[16*c+15:16*c]),
         .late_count      (late_counts[16*c+15:16*c]),
         .dropped_count   (dropped_counts[16*c+15:16*c]),
@@ -247,7 +249,8 @@ module tof_hist #(
         .read_bin    (scan_bin),
         .sweep       (sweep),
         .sweep_bin   (sweep_bin),
-        .read_data   (bank_rdata[16*c+15:16*c])
+        .read_data   (bank_rdata[16*c+15:16*c]),
+        .busy        (update_busy)
       );
     end
   endgenerate
