@@ -69,7 +69,9 @@ Front end
 
 The front end is four register stages, all loaded only for a channel whose
 frame is armed or running and whose ``ev_valid`` is high, except the
-registered valid bit itself, which feeds the drop counter.
+registered valid bit itself, which feeds the drop counter. The channel's clock
+runs only while the channel has work, so a quiet channel in a running frame
+clocks nothing.
 
 .. list-table::
    :header-rows: 1
@@ -320,8 +322,8 @@ At least 90% of the flip-flops sit behind a clock gate, at two levels.
      - Open while
      - Leaf gates beneath it follow
    * - channel c (8)
-     - the frame is armed, acquiring, in its tail or draining, and during the
-       readout for the read register
+     - an event arrives in an armed or running frame, an event or a read of
+       the channel is in flight, a frame opens, or a status count changes
      - the stage valid of each front-end and update stage
    * - engine
      - from the first read of a readout to the frame's last push
@@ -345,3 +347,129 @@ Every flip-flop is a scan flip-flop. Chains 0 to 6 hold the ``clk`` registers
 and chain 7 the ``reg_clk`` registers, so no chain mixes domains, and no chain
 ends on a synchronizer's first stage. The SRAMs' BIST ports are tied off, and
 ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+Floorplan
+---------
+
+The core holds four bank columns. Column k has channel 2k in the lower bank
+row and channel 2k + 1 in the upper row. The banks' signal pins all lie on one
+long edge, so the lower row is mirrored (MX) and the upper row is not (R0),
+and both rows face a central band. The event pins run along the south edge in
+channel order from west to east, 44 to a channel, under their bank column,
+with ``ev_shot`` in the middle. The result stream, the register port, the
+clocks, the resets and the scan ports are on the north edge, with ``clk`` at
+its middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, south to north
+     - Holds
+     - Height
+   * - south band
+     - eight front ends with their calibration tables
+     - 292 um
+   * - lower bank row
+     - banks of channels 0, 2, 4, 6
+     - 219.77 um
+   * - central band
+     - update units at their banks' pins, frame control, peak engine
+     - 366 um
+   * - upper bank row
+     - banks of channels 1, 3, 5, 7
+     - 219.77 um
+   * - north band
+     - register port and file, result FIFO
+     - 183 um
+
+The outer bands take the height that the bank rows leave in the proportion
+240 to 300 to 150 um that the plan estimated before synthesis. Every bank has a
+placement halo of 20 um, and the channels between bank columns are 88 um wide
+for the crossing signals, the clock trunk and hold buffers. Only the bin,
+valid and flags of each channel (about 12 signals) cross the lower bank row.
+
+The outline follows from the synthesized netlist at 53% starting utilization,
+counted as standard cells with their scan flops and the banks over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Banks, 8 x 402.61 x 219.77 um
+     - 707,853 um2
+   * - Standard cells with scan flops
+     - 685,000 um2
+   * - Core at 53%, 1.6:1
+     - 2050.56 x 1281.42 um (4,272 sites by 339 rows), 2,627,640 um2
+   * - Die, with 9.60 and 11.34 um margins
+     - 2069.76 x 1304.10 um
+
+Power grid
+----------
+
+Metal1 rails follow the rows and meet TopMetal1 straps (4 um wide, 75.6 um
+pitch) through via stacks, and the block's supply pins are the TopMetal1
+straps. Over each bank, Metal5 straps (2 um wide, 15.12 um pitch) cross the
+bank's ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, which run upright on Metal4,
+and join the TopMetal1 straps. Metal5 is not laid over the standard cells,
+where it would run along the rails and block their via stacks. TopMetal2 is
+left to the chip. Static IR drop is at most 3% of 1.20 V (36 mV) on each rail
+at the full-load workload.
+
+Signals route on Metal2 to Metal5, with Metal1 inside the cells.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the north edge. A strong buffer near the pin
+drives one trunk down the channel between bank columns 1 and 2 to a buffer in
+the central band, where the parent clock gates sit, each at the root of its
+branch. The branches run to the four bank columns and both outer bands. The
+trunk and branch nets (about 60) are routed on Metal4 and Metal5 at double
+width and spacing. The tree uses only the strong buffers and inverters
+(``sg13g2_buf_8``, ``sg13g2_buf_16``, ``sg13g2_inv_8``, ``sg13g2_inv_16``),
+since weak cells on the trunk added about 0.5 ns of insertion delay. The
+fanout limit of 8 holds on every tree net. ``reg_clk`` has its own small tree.
+
+Insertion delay is at most 2.7 ns from the ``clk`` port to every register and
+macro clock pin at every corner. The farthest sink is about 2,300 um of wire
+from the pin. About 1.9 ns of buffered trunk and branches and two gate levels
+of about 0.3 ns each leave 0.2 ns, which is why the trunk is on the upper
+layers at double width and the parent gates sit at the roots of their branches.
+
+Timing budget
+-------------
+
+The tightest path by construction is the bank read. ``A_CLK`` to ``A_DOUT`` is
+6.36 to 6.67 ns at the slow corner, and with the 5% derate, the register's
+setup and 260 ps of uncertainty about 1.2 ns is left for the wire from the pins
+and the skew between the macro and its read register, which sits beside the
+data pins. The bank clock pins take the ungated clock, so they lead their read
+registers, which take it through two gates. Bank input pins need 0.3 ns (fast)
+to 0.85 ns (slow) of hold, which the flow repairs with a hold margin of 0.1 ns.
+
+Ports are budgeted from the mean clock arrival at the registers: 3.5 ns input
+delay on the events leaves 4.9 ns at the slow corner for the input register,
+and 4.3 ns on the result stream leaves 4.1 ns from the output register or from
+``res_ready`` to the FIFO's pop. Crossings between ``clk`` and ``reg_clk`` are
+bounded by one period of the destination clock.
+
+Power
+-----
+
+Standard-cell power is measured at the typical corner from bench activity on
+the final netlist, over three windows of equal length (70,295 cycles). Full
+load is the workload run: whole frames with all eight channels carrying an
+event on every cycle of acquisition and tail. Two channels is the same frame
+with channels 0 and 1 at full rate and six quiet. Idle is the clock running
+with no frame open and no events. Idle must be at most 15% and two channels at
+most 40% of full load. Macro power is reported apart.
+
+The frames use N = 65,535 shots at one a cycle and a tail of 600 cycles, so
+acquisition with its tail (66,135 cycles) is sixteen times the readout. Shots
+cannot exceed 65,535, so each channel's events exceed its shots by the 600
+events of the tail, and the last bins of each channel clamp D at 1.
+
+Idle clocks only the tree down to the parent gates, the frame controller, the
+registered event valids and the handshake.

@@ -27,8 +27,8 @@ export ADDITIONAL_GDS = $(KIT_DIR)/sg13g2_sram/gds/$(SRAM).gds
 export NUM_CORES = 8
 
 # floorplan
-export DIE_AREA = 0 0 2105.76 1326.78
-export CORE_AREA = 9.60 11.34 2096.16 1315.44
+export DIE_AREA = 0 0 2069.76 1304.10
+export CORE_AREA = 9.60 11.34 2060.16 1292.76
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
