@@ -12,7 +12,7 @@ VIEWS := $(BUILD)/views
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(CURDIR)/$(BUILD) BUILD_DIR=$(CURDIR)/$(BUILD) $(FLOW_TOOLS)
 
-.PHONY: synth floorplan place check-floorplan ci-flow equiv ci cts grt route eco final views insertion-delay \
+.PHONY: synth floorplan place check-floorplan check-floorplan-final ci-flow equiv ci cts grt route eco final views insertion-delay \
         insertion-delay-cases layout-picture FORCE
 .DELETE_ON_ERROR:
 
@@ -68,6 +68,10 @@ check-floorplan: $(BUILD)/placed.def
 	$(CHECK_FLOORPLAN) --config flow/config.mk --netlist $(SYNTH)/synth.v --def $<
 
 ci-flow: place check-floorplan
+
+# the same rules on the routed design
+check-floorplan-final: $(BUILD)/final.def
+	$(CHECK_FLOORPLAN) --config flow/config.mk --netlist $(SYNTH)/synth.v --def $<
 
 # the placed netlist against the RTL
 $(BUILD)/placed.v: $(BUILD)/placed.def

@@ -164,7 +164,8 @@ def check_outline(design, settings, netlist_cells, faults):
     started = [cell for name, cell in design.cells.items()
                if cell[1] and (netlist_cells is None or name in netlist_cells or cell[0] == BANK)]
     start = sum((box[2] - box[0]) * (box[3] - box[1]) for _, box, _ in started)
-    placed = sum((box[2] - box[0]) * (box[3] - box[1]) for _, box, _ in design.cells.values() if box)
+    placed = sum((box[2] - box[0]) * (box[3] - box[1]) for kind, box, _ in design.cells.values()
+                 if box and not kind.startswith("sg13g2_fill"))
     print(f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f}, "
           f"utilization {start / area:.1%} at the start and {placed / area:.1%} placed")
     if abs(start / area - UTILIZATION) > UTILIZATION_TOLERANCE:
@@ -277,7 +278,7 @@ def check_chains(design, faults):
     master = {name: cell[0] for name, cell in design.cells.items()}
 
     def follow(net):
-        """Scan inputs and ports behind a net, through buffers and inverters, with the inversions counted."""
+        """Scan inputs and ports behind a net, through buffers, hold delay cells and inverters, with the inversions counted."""
         reached = []
         todo = [(net, 0)]
         while todo:
@@ -289,7 +290,7 @@ def check_chains(design, faults):
                         reached.append(("port", pin, inversions))
                 elif kind.startswith("sg13g2_sdf") and pin == "SCD":
                     reached.append(("flop", inst, inversions))
-                elif kind.startswith("sg13g2_buf_") and pin == "A":
+                elif kind.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and pin == "A":
                     todo.append((design.net_of.get((inst, "X")), inversions))
                 elif kind.startswith("sg13g2_inv_") and pin == "A":
                     todo.append((design.net_of.get((inst, "Y")), inversions + 1))
