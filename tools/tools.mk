@@ -21,3 +21,6 @@ SIMULATE_CHECK = tools/simulate.sh
 
 # $(call prove_rtl,OUT_DIR,NETLIST,STAGES,SOURCES): the netlist against the RTL, scan held off
 prove_rtl = tools/equiv.sh $(1) $(2) $(3) $(4)
+
+# $(BENCH_SIM) OUT_DIR RUN SOURCES..: one bench run in the four-state simulator
+BENCH_SIM = tools/bench_sim.sh
