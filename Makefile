@@ -12,7 +12,7 @@ VIEWS := $(BUILD)/views
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(CURDIR)/$(BUILD) BUILD_DIR=$(CURDIR)/$(BUILD) $(FLOW_TOOLS)
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-final ci-flow equiv ci cts grt route eco final views insertion-delay \
+.PHONY: synth floorplan place check-floorplan check-floorplan-final ci-flow equiv ci bench-sim signoff cts grt route eco final views insertion-delay \
         insertion-delay-cases layout-picture FORCE
 .DELETE_ON_ERROR:
 
@@ -80,6 +80,21 @@ $(BUILD)/placed.v: $(BUILD)/placed.def
 
 equiv: $(BUILD)/placed.v
 	$(call prove_rtl,$(BUILD)/equiv,$<,$(SYNTH)/stages,$(RTL))
+
+# every bench run in the four-state simulator, beside sign-off's compiled runs
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_SOURCES = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                $(RTL) tb/tof_hist_tb.sv
+
+bench-sim:
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  $(BENCH_SIM) build/bench_sim $$run $(BENCH_SOURCES) || failed=1; done; exit $$failed
+
+# the whole sign-off from the committed files, with the project's own checks
+signoff: $(BUILD)/final.def $(VIEW_FILES)
+	signoff run signoff/tof_hist.toml
+	$(MAKE) insertion-delay scan-shift reset-check power check-floorplan-final
 
 # the landing checks, as continuous integration runs them
 ci:

@@ -131,7 +131,12 @@ Bench runs
        a peak in channel 7 at bin 511
    * - ``test=peaks``
      - separation 1 and 31, a second peak exactly at the separation, a
-       channel with no qualifying bin, pileup clamp
+       channel with no qualifying bin, pileup clamp, and a divider case whose
+       words change if a seed's low bit or E is off by one
+   * - ``test=frames``
+     - events on the opening edge and the last tail edge, settings taken at
+       the opening, window and bin boundaries, and ``START`` written while
+       armed and during the readout, which starts exactly one more frame
    * - ``test=reset_core``
      - ``rst_n`` alone in mid-traffic and in each cycle of a read and a write
        across the crossing, an access in the first cycle after it
@@ -141,3 +146,22 @@ Bench runs
    * - ``test=reset_both``
      - both resets at their minimum length, alone and together, from a random
        start state
+
+The bench stages each cycle's stimulus and a single process writes the event
+ports half a nanosecond after each falling edge. When the stimulus thread and a
+second process both wrote the ports, the compiled gate-level simulation lost
+the clears and events repeated on the netlists, though the RTL passed.
+
+The reference model holds its two forms of the peak search equal on every
+channel, and ``model/check_arith.py`` checks the reciprocal's error bound over
+every mantissa. The generated divider case is found by a search in the
+generator, which also shows that a seed table with bit 0 inverted or an E off
+by one changes its result words.
+
+Two control mutants of the mutant check survive: the valid bits
+``refined_valid`` and ``seed_valid`` of the divider without their reset. No
+port shows them, because the engine's clock gate is open during reset, the
+bits load the reset-held valid of the stage before them, and the reset
+synchronizer holds the core in reset for two more edges after ``rst_n``
+rises, so both bits are 0 when the reset ends. Only a scan load could show
+them, and scan is held off in functional mode.
