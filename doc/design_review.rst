@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix now in the
-specification, and the bench run or flow run that covers it. Runs named
-*first full pass* exist only once the design is routed and are not yet made.
+specification, and the bench run, check or flow run that covers it. Rows
+R2-1 to R2-3 come from a second review of the plan. The power, insertion-delay
+and clock-arrival checks ran on the routed layout of the frozen design
+(runs/08-frozen-signoff.rst).
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +41,8 @@ specification, and the bench run or flow run that covers it. Runs named
      - high
      - Two levels of gating with about fifteen parent gates clocked in idle,
        and power frames whose acquisition is sixteen times their readout.
-     - power script on the final netlist (first full pass)
+     - power check (``make power``): idle 5.6% of full load, 99.5% of flops
+       gated; insertion delay check (``make insertion-delay``)
    * - DR-4
      - A 9-bit separation needs a delay line of 13,797 flops, and a distant
        separation can leave no qualifying bin.
@@ -62,8 +65,8 @@ specification, and the bench run or flow run that covers it. Runs named
      - medium
      - Front-end stages load only with ``ev_valid`` in an open frame, and
        outside a frame only the registered valid and the drop counter move.
-     - bench ``test=idle``; power script idle figure with and without stray
-       events (first full pass)
+     - bench ``test=idle``; power check, idle 5.6% without and 19.0% with
+       stray events
    * - DR-7
      - Counting ``readout_cycles`` from the end of acquisition includes the
        tail and gives 4,163 cycles against 4,160.
@@ -75,7 +78,7 @@ specification, and the bench run or flow run that covers it. Runs named
        capture or the write of a lone event, and the leaf has 18 sinks.
      - medium
      - The bank clock pins take the ungated clock.
-     - bench ``test=hits``; clock arrival script (first full pass)
+     - bench ``test=hits``; clock arrival check in ``make insertion-delay``
    * - DR-9
      - A shot count of 0 clamps every D to 1 and reports zero peaks.
      - low
@@ -87,7 +90,7 @@ specification, and the bench run or flow run that covers it. Runs named
        running with no frame.
      - low
      - Idle is a window of the same length with no frame open.
-     - bench ``test=idle``; power script
+     - bench ``test=idle``; power check
    * - DR-11
      - The requirements give ``res_ready`` no budget.
      - low
@@ -104,10 +107,10 @@ specification, and the bench run or flow run that covers it. Runs named
        in the pipeline, an event on the opening shot's edge loses its code,
        and the FIFO's gate closes before its words are popped.
      - high
-     - Channel gates are open from armed to the end of drain and during the
-       readout, events on the opening edge count, and the FIFO is clocked
-       while it holds a word.
-     - bench ``test=hits`` and ``test=calib``
+     - Each channel gate is open while its channel has an event or read in
+       flight (or an event arrives in an open frame), events on the opening
+       edge count, and the FIFO is clocked while it holds a word.
+     - bench ``test=frames``, ``test=hits`` and ``test=calib``
    * - R2-3
      - An asynchronous clear of the port's acknowledge synchronizer by
        ``rst_n`` near a ``reg_clk`` edge can pulse ``reg_ack`` while the

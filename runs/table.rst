@@ -1,0 +1,100 @@
+Runs
+====
+
+Slack is setup WNS at the slow corner; hold is the worst hold slack over the
+corners. Flow figures come from the flow's own reports (estimated parasitics
+up to global routing, extracted after), sign-off figures from the sign-off
+command. Area is standard cells and banks. The records beside this table give
+the cause and fix of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 01 filter taps
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 31,600 to 37,086 cells
+   * - 02 first placement, untimed
+     - global placement
+     - -3.47
+     - not recorded
+     - not timed
+     -
+     -
+     - not recorded
+   * - 02 first placement, timing-driven
+     - detailed placement
+     - +0.775
+     - 0
+     - -0.24 (ideal clocks)
+     -
+     -
+     - 1,445,700
+   * - 03 parent gates on the trunk
+     - clock tree
+     - +0.556 (estimate)
+     - 0
+     - +0.100
+     -
+     -
+     - 1,485,472
+   * - 04 shift hold
+     - sign-off layout checks
+     - +1.06
+     - 0
+     - +0.027 (shift, fast)
+     - 0
+     - 0
+     - not recorded
+   * - 04 after the shift ECO pass
+     - sign-off layout checks
+     - +0.411
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 1,500,356
+   * - 05 mutant baseline
+     - bench on the Yosys-read RTL
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 06 first whole sign-off
+     - sign-off, gatesim failed, stopped in DRC
+     - passed, not recorded
+     - 0
+     - passed, not recorded
+     - 0
+     - 0
+     - not recorded
+   * - 07 two-channel power, new outline
+     - routed, power check
+     - +1.263 (flow)
+     - 0
+     - +0.119 (flow)
+     - 0
+     - 0
+     - 1,502,830
+   * - 08 frozen design
+     - whole sign-off
+     - +0.947
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 1,502,832
