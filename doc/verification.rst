@@ -165,3 +165,12 @@ bits load the reset-held valid of the stage before them, and the reset
 synchronizer holds the core in reset for two more edges after ``rst_n``
 rises, so both bits are 0 when the reset ends. Only a scan load could show
 them, and scan is held off in functional mode.
+
+These rules of the interface document are not exercised by any bench run: a
+``STATUS`` flag written 1 on the edge on which it is set again, a ``CAL``
+write within 16 cycles of an event on its entry, a ``WEIGHT`` write during a
+readout, ``FRAMES`` wrapping at 16 bits, ``TAIL`` = 0 with more than one shot,
+a stray shot on the edge that opens a frame, and the saturation of
+``DROPPED``, ``STRAY_SHOTS``, ``EARLY`` and ``LATE`` at 65,535. Scan is
+checked by the scan shift simulation on the netlist, not by the bench, which
+holds ``scan_en`` and ``test_mode`` at 0.
