@@ -122,7 +122,8 @@ Bench runs
      - calibration frames after peak frames and back, against the model
    * - ``test=regs``
      - every register's reset value, writes and reads across the crossing,
-       refused writes, sticky flags
+       refused writes, sticky flags, ``DROPPED`` and ``STRAY_SHOTS``
+       saturating at 65,535
    * - ``test=hits``
      - back-to-back, two-apart and three-apart hits on one bin, isolated
        events on every channel, saturation at 65,535
@@ -135,8 +136,10 @@ Bench runs
        words change if a seed's low bit or E is off by one
    * - ``test=frames``
      - events on the opening edge and the last tail edge, settings taken at
-       the opening, window and bin boundaries, and ``START`` written while
-       armed and during the readout, which starts exactly one more frame
+       the opening, window and bin boundaries, ``START`` written while armed
+       and during the readout, which starts exactly one more frame, three
+       shots with no tail, and stray shots while armed, on the opening edge
+       and in the tail
    * - ``test=reset_core``
      - ``rst_n`` alone in mid-traffic and in each cycle of a read and a write
        across the crossing, an access in the first cycle after it
@@ -169,8 +172,6 @@ them, and scan is held off in functional mode.
 These rules of the interface document are not exercised by any bench run: a
 ``STATUS`` flag written 1 on the edge on which it is set again, a ``CAL``
 write within 16 cycles of an event on its entry, a ``WEIGHT`` write during a
-readout, ``FRAMES`` wrapping at 16 bits, ``TAIL`` = 0 with more than one shot,
-a stray shot on the edge that opens a frame, and the saturation of
-``DROPPED``, ``STRAY_SHOTS``, ``EARLY`` and ``LATE`` at 65,535. Scan is
-checked by the scan shift simulation on the netlist, not by the bench, which
-holds ``scan_en`` and ``test_mode`` at 0.
+readout, ``FRAMES`` wrapping at 16 bits, and the saturation of ``EARLY`` and
+``LATE`` at 65,535. Scan is checked by the scan shift simulation on the
+netlist, not by the bench, which holds ``scan_en`` and ``test_mode`` at 0.
