@@ -33,7 +33,7 @@ The die is 2069.76 by 1304.10 um. The event pins (``ev_valid``, ``ev_therm``,
 ``ev_coarse``, ``ev_shot``) are on the south edge in channel order from west to
 east, facing the TDC array. The result stream, the register port, the clocks,
 the resets and the scan ports are on the north edge, with ``clk`` at its
-middle. Signal pins are on Metal2 and Metal3. The block routes signals on
+middle. Signal pins are on Metal2. The block routes signals on
 Metal2 to Metal5 and keeps TopMetal2 free for the chip.
 
 Supplies
