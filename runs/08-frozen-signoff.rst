@@ -15,6 +15,15 @@ A run with ``--record`` on the same layout followed and wrote
 
     SIGNOFF PASS tof_hist: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+A plain run on commit ``6f852d8`` then held the figures to that file::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tof_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+After the bench gained the checks of a frame without a tail, stray shots and
+counter saturation, a second ``--record`` run on commit ``911c670`` passed
+again and wrote the same figures.
+
 .. list-table::
    :header-rows: 1
 
