@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 import argparse
-import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
 import scan_shift  # noqa: E402
+from netlist_edit import tie_pin  # noqa: E402
 
 parser = argparse.ArgumentParser(description="Copies a netlist with the reset pin of the res_valid flop tied high.")
 parser.add_argument("--netlist", required=True)
@@ -32,11 +32,5 @@ for _ in range(100):
 if "RESET_B" not in pins:
     sys.exit(f"the res_valid flop {driver} ({cell}) has no RESET_B")
 
-text = Path(args.netlist).read_text()
-name = re.escape(driver) if re.fullmatch(r"[A-Za-z_]\w*", driver) else re.escape("\\" + driver) + r"\s"
-found = re.search(name + r"[^;]*?\.RESET_B\(([^)]*)\)", text)
-if not found:
-    sys.exit(f"no RESET_B connection of {driver} in {args.netlist}")
-start, end = found.span(1)
-Path(args.out).write_text(text[:start] + "1'b1" + text[end:])
+Path(args.out).write_text(tie_pin(Path(args.netlist).read_text(), driver, "RESET_B", "1'b1"))
 print(f"reset of {driver} ({cell}) tied high")

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 import argparse
-import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
 import scan_shift  # noqa: E402
+from netlist_edit import tie_pin  # noqa: E402
 
 parser = argparse.ArgumentParser(description="Copies a netlist with the scan input of one flop tied low.")
 parser.add_argument("--netlist", required=True)
@@ -21,12 +21,5 @@ if fault or not flops:
     sys.exit(f"scan chain {args.chain} is not whole in {args.netlist}: {fault}")
 flop = flops[len(flops) // 2]
 
-# the instance is written with an escaped name when it holds brackets or dots
-text = Path(args.netlist).read_text()
-name = re.escape(flop) if re.fullmatch(r"[A-Za-z_]\w*", flop) else re.escape("\\" + flop) + r"\s"
-found = re.search(name + r"[^;]*?\.SCD\(([^)]*)\)", text)
-if not found:
-    sys.exit(f"no SCD connection of {flop} in {args.netlist}")
-start, end = found.span(1)
-Path(args.out).write_text(text[:start] + "1'b0" + text[end:])
+Path(args.out).write_text(tie_pin(Path(args.netlist).read_text(), flop, "SCD", "1'b0"))
 print(f"scan chain {args.chain} cut at {flop}, flop {len(flops) // 2} of {len(flops)}")
