@@ -228,8 +228,9 @@ A peak frame sends two words per channel, peak 1 then peak 2.
      - ``clamped``
      - 1 when some bin of this channel had fewer than one shot left (D held at 1)
    * - 57
-     -
-     - 0
+     - ``saturated``
+     - 1 when some bin of this channel held 65,535 when the readout read it
+       (release 1.1; 0 in release 1.0)
    * - 56:48
      - ``bin``
      - Bin of the peak, 0 when not found
@@ -239,6 +240,14 @@ A peak frame sends two words per channel, peak 1 then peak 2.
    * - 31:0
      - ``score``
      - Matched-filter output at the peak, two's complement, sign-extended; 0 when not found
+
+Both words of a channel carry the same ``clamped`` and ``saturated`` values,
+whether or not the peaks are found. A bin saturates when it reaches 65,535,
+including a bin that reached exactly 65,535 without losing an event, so
+``saturated`` tells firmware that the channel's histogram may have clipped: a
+strong return then flattens into a plateau, the corrected counts lose their
+shape, and the reported bin may fall on the plateau's first bin. Release 1.0
+sends 0 in bit 57 of every peak word.
 
 Only bins with a positive filter output can be peaks. Peak 1 is the bin with
 the largest filter output, the earliest bin on a tie, and is not found when no
@@ -250,6 +259,8 @@ found or no such bin has a positive output.
 A calibration frame sends eight words per channel, word w (0 to 7) in order,
 each holding four 16-bit counts of fine positions: bits 16j+15..16j hold the
 count of fine position 4w + j. The counts are raw (no pileup correction).
+Calibration words are the same in both releases: bit 57 is bit 9 of the count
+of fine position 4w + 3.
 
 Registers
 ---------

@@ -264,6 +264,31 @@ After bin 511, peak 2 is L when L is not empty and A is empty or L's y is at
 least A's, otherwise A when it is not empty, otherwise not found. L wins a tie
 because its bin is earlier.
 
+Saturation flag (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine compares each raw count at its select stage (the registered count
+of the selected bank column, ahead of the pileup correction) with 65,535, on
+valid bins of peak frames only, and registers the result in the accumulate
+stage beside the count. The one-bit mark then travels beside the clamp mark
+through the divider's eight stages and the filter's two, so that it stays with
+its own channel's bins: a channel's words are formed about 13 edges after its
+last bin leaves the select stage, while the next channel's first bins are
+already in the pipeline. The peak search makes it sticky as it makes
+``clamped``: the channel's first-bin mark clears it and loads the bin's mark,
+and every later bin of the channel can only set it. Peak 1's word takes the
+search's value in bit 57, and peak 2's word copies bit 57 from peak 1's word as
+it copies bit 58. In a calibration frame the word register's bit 57 loads count
+bit 9 of fine position 4w + 3, as in release 1.0, so the result FIFO and every
+bit of the calibration words stay as they were. The compare reads registered
+data and never the bank's output pins, so the bank read path keeps its slack.
+
+The mark adds twelve flip-flops (one in the accumulate stage, eight in the
+divider, two in the filter and one in the search), each a scan flip-flop in
+the chain of its neighbours, clocked by its neighbours' gate. Release 1.1 is
+built as a change on the routed release 1.0 layout (see Scan for the chain
+lengths of each release).
+
 Result words
 ~~~~~~~~~~~~
 
