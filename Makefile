@@ -163,6 +163,100 @@ $(VIEW_FILES) &: $(BUILD)/views.digest
 	cp $(ECO)/6_final.v $(VIEWS)/tof_hist.v
 	cp $(BUILD)/final.gds $(VIEWS)/tof_hist.gds
 
+# release 1.1: the saturation flag, brought into the routed 1.0 layout
+# The change is a patch that is applied to a copy of the sources. The copy is synthesized
+# with the 1.0 synthesis script, compared with the 1.0 netlist, and the fan-in cones of
+# every new or changed register are brought into the 1.0 database.
+REL := build/tof_hist_1_1
+REL_SOURCES := $(REL)/src
+REL_PATCH := eco/saturation_flag.patch
+REL_RTL := $(addprefix $(REL_SOURCES)/,$(RTL))
+REL_SYNTH := $(REL)/synth
+REL_COMPARE := $(REL)/compare
+REL_RESULTS := $(REL)/results/ihp-sg13g2/tof_hist/base
+REL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+           WORK_HOME=$(CURDIR)/$(REL) BUILD_DIR=$(CURDIR)/$(REL) $(FLOW_TOOLS) \
+           SLOW_LIB_FILES="$(LIBS_slow)" FAST_LIB_FILES="$(LIBS_fast)" TYP_LIB_FILES="$(LIBS_typ)"
+COPIED := rtl model tb tests design.json
+
+.PHONY: rel-sources rel-synth rel-compare rel-prove rel-final
+
+rel-sources: $(REL)/sources.digest
+rel-synth: $(REL_SYNTH)/synth.v
+rel-compare: $(REL_COMPARE)/differences.txt
+rel-prove: $(REL)/eco/proved.v
+rel-final: $(REL)/final.def $(REL)/final.gds
+
+# the copy is made again whenever the patch or a copied file changes; a patch that no
+# longer applies without fuzz stops here
+$(REL)/copy.digest: $(REL_PATCH) scripts/release_design.py $(shell git ls-files $(COPIED)) FORCE
+	$(digest)
+
+$(REL)/sources.digest: $(REL)/copy.digest
+	rm -rf $(REL_SOURCES)
+	mkdir -p $(REL_SOURCES)
+	tar -cf - $(COPIED) | tar -xf - -C $(REL_SOURCES)
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(REL_SOURCES) < $(REL_PATCH)
+	python3 scripts/release_design.py --sources $(REL_SOURCES) --out $(REL)/design.json
+	cat $< > $@
+
+$(REL)/synth.digest: $(REL)/sources.digest tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
+	$(digest)
+
+$(REL_SYNTH)/synth.v: $(REL)/synth.digest
+	@mkdir -p $(REL_SYNTH)
+	$(call synthesize,$(REL_SYNTH),$(REL_RTL)) > $(REL_SYNTH)/synth.log 2>&1 || (tail -20 $(REL_SYNTH)/synth.log; exit 1)
+	@cat $(REL_SYNTH)/results.txt
+
+# registers and outputs whose logic changed, with the new registers cut out
+$(REL_COMPARE)/differences.txt: $(REL_SYNTH)/synth.v $(SYNTH)/synth.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py cut --old $(SYNTH)/synth.v --new $(REL_SYNTH)/synth.v --out $(REL_COMPARE)
+	$(call compare_changes,$(REL_COMPARE))
+	@cat $@
+
+$(REL)/eco/cones.tcl: $(REL_COMPARE)/differences.txt
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py cones --new $(REL_SYNTH)/synth.v --compare $(REL_COMPARE) \
+	  --output $@ --summary $(REL)/eco/cones.json
+
+# The changed netlist is proved equal to the changed RTL before any cell is placed.
+REL_CHANGE = $(REL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_change.tcl RUN_LOG_NAME_STEM=$(1) \
+             ECO_INPUT=$(CURDIR)/$(ECO)/6_final.odb ECO_CONES=$(CURDIR)/$(REL)/eco/cones.tcl \
+             ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_OUTPUT=$(CURDIR)/$(2)
+
+$(REL)/eco/proved.v: $(REL)/eco/cones.tcl $(BUILD)/final.def flow/eco_change.tcl
+	$(call REL_CHANGE,5_4_eco_netlist,$(REL)/eco/netlist.odb) > $(REL)/eco/netlist.log 2>&1 \
+	  || (tail -20 $(REL)/eco/netlist.log; exit 1)
+	$(call prove_rtl,$(REL)/equiv,$(REL)/eco/netlist.v,$(REL_SYNTH)/stages,$(REL_RTL)) > $(REL)/eco/equiv.log 2>&1 \
+	  || (tail -20 $(REL)/eco/equiv.log; exit 1)
+	@grep -h "FLW-097[04]" $(REL)/eco/netlist.log
+	cp $(REL)/eco/netlist.v $@
+
+# The change is placed and routed, then each mode gets the 1.0 repair pass, which reads the
+# sign-off's cell Liberty here and changes nothing where nothing fails.
+REL_PASS = $(REL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) \
+           ECO_INPUT=$(CURDIR)/$(2) ECO_SDC=$(CURDIR)/constraints/$(1).sdc ECO_OUTPUT=$(CURDIR)/$(3) \
+           > $(REL)/eco/$(1).log 2>&1 || (tail -30 $(REL)/eco/$(1).log; exit 1)
+
+$(REL_RESULTS)/5_route.odb: $(REL)/eco/proved.v flow/eco.tcl flow/parasitics.tcl
+	@mkdir -p $(REL_RESULTS)
+	$(call REL_CHANGE,5_4_eco_change,$(REL_RESULTS)/5_4_eco_change.odb) ECO_PROVED=$(CURDIR)/$< > $(REL)/eco/change.log 2>&1 \
+	  || (tail -30 $(REL)/eco/change.log; exit 1)
+	$(call REL_PASS,func,$(REL_RESULTS)/5_4_eco_change.odb,$(REL_RESULTS)/5_4_eco_func.odb)
+	$(call REL_PASS,shift,$(REL_RESULTS)/5_4_eco_func.odb,$(REL_RESULTS)/5_4_eco_shift.odb)
+	@grep -h "FLW-09[67]" $(REL)/eco/change.log $(REL)/eco/func.log $(REL)/eco/shift.log
+	cp $(REL_RESULTS)/5_4_eco_func.sdc $(REL_RESULTS)/5_route.sdc
+	cp $(REL_RESULTS)/5_4_eco_shift.odb $@
+
+$(REL)/final.def: $(REL_RESULTS)/5_route.odb
+	$(REL_FLOW) clean_finish > /dev/null
+	$(REL_FLOW) do-finish
+	$(REL_FLOW) do-gds
+	cp $(REL_RESULTS)/6_final.gds $(REL)/final.gds
+	cp $(REL_RESULTS)/6_final.def $@
+
+$(REL)/final.gds: $(REL)/final.def
+
 # clock insertion delay, one corner a session
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM := RM_IHPSG13_2P_512x16_c2_bm_bist
