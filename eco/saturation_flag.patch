@@ -1,0 +1,585 @@
+diff --git a/model/gen_cases.py b/model/gen_cases.py
+index 4b6be3c..054d7c9 100644
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -9,8 +9,9 @@ from pathlib import Path
+ 
+ sys.path.insert(0, str(Path(__file__).resolve().parent))
+ from tof_hist_model import (  # noqa: E402
+-    BINS, CHANNELS, DIVIDER, FILTER_TAPS, SEED_TABLE, Divider, Frame, Settings, calibration_table, corrected_count,
+-    find_peaks, matched_filter, peak_word, pileup_correction, reciprocal, therm_position,
++    BINS, CHANNELS, COUNT_MAX, DIVIDER, FILTER_TAPS, SEED_TABLE, Divider, Frame, Settings, any_bin_saturated,
++    calibration_table, corrected_count, find_peaks, matched_filter, peak_word, pileup_correction, reciprocal,
++    therm_position,
+ )
+ 
+ MAGIC = 0x5358484953540001
+@@ -157,15 +158,23 @@ def frame_events(case, generator):
+             yield cycle, channel, therm, time >> 5
+ 
+ 
++# the raw histograms of each case's frames, as the last run of the exact divider left them
++HISTOGRAMS = {}
++
++
+ def run_frames(case, divider=DIVIDER):
+     settings = case.settings()
+     generator = Xorshift32(case.seed)
+     frames = []
++    histograms = []
+     for frame in range(case.frames):
+         model = Frame(settings, calib=bool(case.calib(frame)))
+         for _, channel, therm, coarse in frame_events(case, generator):
+             model.event(channel, therm, coarse)
+         frames.append((model.status_words(), model.result_words(divider)))
++        histograms.append(model.histograms)
++    if divider == DIVIDER:
++        HISTOGRAMS[case.name] = histograms
+     return frames
+ 
+ 
+@@ -235,13 +244,15 @@ def weight_splits(case):
+     channel_words = []
+     for channel in range(CHANNELS):
+         counts, clamped = pileup_correction(frame.histograms[channel], frame.early[channel], settings.shots)
++        full = any_bin_saturated(frame.histograms[channel])
+         old = matched_filter(counts, settings.weights)
+         new = matched_filter(counts, weights)
+         words = []
+         for split in range(BINS + 1):
+             outputs = old[:split] + new[split:]
+             peaks = find_peaks(outputs, settings.separation)
+-            words.append(tuple(peak_word(channel, index, int(clamped), peak, outputs[peak] if peak is not None else 0)
++            words.append(tuple(peak_word(channel, index, int(clamped), int(full), peak,
++                                         outputs[peak] if peak is not None else 0)
+                                for index, peak in enumerate(peaks)))
+         channel_words.append(words)
+ 
+@@ -290,7 +301,7 @@ def case_lines(case, frames):
+ # peak word fields
+ 
+ def peak_fields(word):
+-    return {"found": word >> 59 & 1, "clamped": word >> 58 & 1, "bin": word >> 48 & 0x1FF}
++    return {"found": word >> 59 & 1, "clamped": word >> 58 & 1, "saturated": word >> 57 & 1, "bin": word >> 48 & 0x1FF}
+ 
+ 
+ def peak_pairs(frames):
+@@ -396,6 +407,56 @@ def weights_shown(case, frames):
+         expect(alternatives[0][2] != alternatives[-1][2], case, "the new weight changes no result word")
+ 
+ 
++# Every peak frame of the case has the flags given over channels 0 to 7 in both words, and its
++# bins of exactly 65,535 are those listed, every other bin being below.
++def saturation_pattern(flags, full_bins):
++    def intent(case, frames):
++        for frame, histograms in enumerate(HISTOGRAMS[case.name]):
++            full = sorted((channel, index) for channel, histogram in enumerate(histograms)
++                          for index, count in enumerate(histogram) if count == COUNT_MAX)
++            expect(full == sorted(full_bins), case, f"frame {frame}: bins at 65,535 are {full}")
++        for channel, first, second in peak_pairs(frames):
++            expect(first["saturated"] == second["saturated"] == flags[channel], case,
++                   f"channel {channel}: flags {first['saturated']} and {second['saturated']}, not {flags[channel]}")
++    return intent
++
++
++# A channel with an event on every cycle, all in one bin, drives it past 65,535 and finds its
++# peak; another saturated channel finds none.
++def saturated_without_peak(case, frames):
++    cycles = (case.shots - 1) * case.period + case.tail + 1
++    expect(cycles > COUNT_MAX and case.first.share == 1000 and case.first.width == 1, case,
++           "no channel can be driven past 65,535")
++    pairs = list(peak_pairs(frames))
++    full_rate = [channel for channel, rate in enumerate(case.rates) if rate == 1000]
++    expect(any(first["saturated"] and first["found"] for channel, first, _ in pairs if channel in full_rate), case,
++           "no channel found a peak after it was driven past 65,535")
++    expect(any(first["saturated"] and not first["found"] and not second["found"] for _, first, second in pairs), case,
++           "no saturated channel without peaks")
++    expect(any(not first["saturated"] and first["found"] for _, first, _ in pairs), case,
++           "no channel with a peak and without the flag")
++    expect(any(not first["saturated"] and not first["found"] for channel, first, _ in pairs if case.rates[channel]),
++           case, "no channel with events but neither peak nor flag")
++
++
++# No bin of any frame reaches 65,535, so no word carries the flag.
++def no_saturation(case, frames):
++    for frame, histograms in enumerate(HISTOGRAMS[case.name]):
++        expect(not any(count == COUNT_MAX for histogram in histograms for count in histogram), case,
++               f"frame {frame} has a bin at 65,535")
++    expect(not any(first["saturated"] or second["saturated"] for _, first, second in peak_pairs(frames)), case,
++           "a peak word carries the flag")
++
++
++# Bit 57 of calibration word w is count bit 9 of fine position 4w + 3: the case has such counts
++# with bit 9 set below 1,024, nonzero ones with bit 9 clear, and one count at 65,535.
++def calibration_bit_57(case, frames):
++    counts = [word >> 48 for _, results in frames if len(results) == 8 * CHANNELS for word in results]
++    expect(any(512 <= count < 1024 for count in counts), case, "no count of 512 to 1,023 at a position 4w + 3")
++    expect(any(count and not count >> 9 & 1 for count in counts), case, "no nonzero count with bit 9 clear")
++    expect(COUNT_MAX in counts, case, "no position at 65,535")
++
++
+ # cases
+ 
+ PULSE = [48, 96, 64, -24]
+@@ -434,13 +495,13 @@ CASES = [
+             intent=[adjacent_second_peak]),
+     replace(SHORT, name="peaks_sep31", separation=31, seed=0xBB67AE85, weights=DECAY,
+             first=Return(100, 1, 600), second=Return(131, 1, 300), background=Return(0, 600),
+-            intent=[gap_equals_separation]),
++            intent=[gap_equals_separation, no_saturation]),
+     replace(SHORT, name="peak_at_sep", separation=8, seed=0x3C6EF372, weights=TRAIL,
+             first=Return(200, 1, 700), second=Return(192, 1, 250), background=Return(0, 600),
+             intent=[gap_equals_separation]),
+     replace(SHORT, name="no_second", separation=2, seed=0xA54FF53A, weights=NOTCH,
+             rates=[300, 500, 700, 900, 1000, 100, 0, 0],
+-            first=Return(150, 1, 1000), intent=[lone_peaks]),
++            first=Return(150, 1, 1000), intent=[lone_peaks, no_saturation]),
+     replace(SHORT, name="clamp", shots=200, tail=1000, seed=0x510E527F,
+             rates=[1000, 1000, 800, 600, 100, 50, 20, 0],
+             first=Return(40, 2, 300), second=Return(300, 1, 300), background=Return(0, 450),
+@@ -448,7 +509,7 @@ CASES = [
+     replace(SHORT, name="stall", frames=2, shots=2000, seed=0x9B05688C, weights=LEADING, shift=64,
+             rates=[600] * CHANNELS,
+             first=Return(63, 1, 500), second=Return(23, 4, 200), background=Return(0, 1100),
+-            intent=[last_bin_peak]),
++            intent=[last_bin_peak, no_saturation]),
+     # Channel 0 stops early and channel 7 arrives late on every cycle, more often than 65,535
+     # times, and the channels between them fall early, into the bins or late by their shift.
+     replace(WORKLOAD, name="saturation", frames=1, shots=65535, tail=200, window=1200, binexp=0, seed=0x428A2F98,
+@@ -468,6 +529,31 @@ CASES = [
+ ]
+ 
+ 
++# Saturated bins. Every event of a channel falls in one bin: the first return is one tap wide and
++# takes every event, the shift of -136 taps wraps the channels' times around 65,536 taps, and
++# bins of 512 quarter taps put channels 0 to 7 in bins 6, 5, 3, 2, 1, 0, 511 and 510.
++SATURATING = Case(
++    name="saturated_pipeline", frames=2, shots=65535, tail=0, window=156, binexp=9, separation=8,
++    rates=[700, 1000, 500, 300, 900, 100, 1000, 800], first=Return(815, 1, 1000), second=NOTHING,
++    background=NOTHING, weights=PULSE, seed=0x5BE0CD19, shift=65400,
++    intent=[saturation_pattern([0, 1, 0, 0, 0, 0, 1, 0], [(1, 5), (6, 511)])],
++)
++
++CASES += [
++    # Channels 1 and 6 fill bins 5 and 511 with exactly 65,535 events, one on each cycle of
++    # SHOTS = 65,535 and no tail, and every other bin stays below.
++    SATURATING,
++    # 65,835 events at rate 1,000 drive channels 0, 2 and 6 past 65,535. The filter output of
++    # bin b is the corrected count of bin b - 3, so bins 510 and 511 give no positive output
++    # and channels 6 and 7 find no peak.
++    replace(SATURATING, name="saturated_bins", frames=1, tail=300, seed=0x1F83D9AB,
++            rates=[1000, 400, 1000, 200, 0, 700, 1000, 600], weights=[0, 0, 0, 1], intent=[saturated_without_peak]),
++    # Channel c has its events on fine position 4c + 3, channel 0 on every cycle of 65,535.
++    replace(SATURATING, name="calib_saturated", frames=1, calib_first=1, window=0, binexp=0, seed=0x6A09E667,
++            rates=[1000, 9, 12, 15, 20, 4, 30, 600], first=Return(3, 1, 1000), shift=4, intent=[calibration_bit_57]),
++]
++
++
+ # The error fault moves R1 only for the two odd mantissas with m * R0 = 1 mod 2^13, so
+ # D must equal one of them and SHOTS must exceed 32,768. Every channel of this case has a
+ # few early stops and then one bin, whose D is SHOTS less the early stops. The search
+diff --git a/model/test_model.py b/model/test_model.py
+index ffedf94..2747ee4 100644
+--- a/model/test_model.py
++++ b/model/test_model.py
+@@ -4,8 +4,9 @@ from pathlib import Path
+ sys.path.insert(0, str(Path(__file__).resolve().parent))
+ from gen_cases import Xorshift32  # noqa: E402
+ from tof_hist_model import (  # noqa: E402
+-    BINS, Frame, Settings, bubble_filter, corrected_count, fine_position, peak_word,
+-    peaks_by_definition, peaks_streaming, reciprocal, seed_table, therm_position,
++    BINS, CHANNELS, COUNT_MAX, Frame, Settings, bubble_filter, calibration_words, channel_peak_words,
++    corrected_count, fine_position, peak_word, peaks_by_definition, peaks_streaming, pileup_correction, reciprocal,
++    seed_table, therm_position,
+ )
+ 
+ 
+@@ -91,8 +92,90 @@ def test_no_positive_output():
+ 
+ 
+ def test_peak_word_layout():
+-    assert peak_word(7, 1, 1, 511, 0x1234) == 0xFDFF000000001234
+-    assert peak_word(2, 0, 0, None, 0) == 0x4000000000000000
++    assert peak_word(7, 1, 1, 0, 511, 0x1234) == 0xFDFF000000001234
++    assert peak_word(2, 0, 0, 0, None, 0) == 0x4000000000000000
++    assert peak_word(7, 1, 1, 1, 511, 0x1234) == 0xFFFF000000001234
++    assert peak_word(2, 0, 0, 1, None, 0) == 0x4200000000000000
++    assert peak_word(0, 0, 0, 1, 3, -1) == 0x0A030000FFFFFFFF
++
++
++def flags(words):
++    return [word >> 57 & 1 for word in words]
++
++
++def test_saturated_flag_at_exactly_65535():
++    settings = Settings(shots=COUNT_MAX)
++    histogram = [0] * BINS
++    histogram[5] = COUNT_MAX
++    words = channel_peak_words(1, histogram, 0, settings)
++    assert flags(words) == [1, 1]
++    assert words[0] >> 59 & 1 and words[0] >> 48 & 0x1FF == 5
++    histogram[5] = COUNT_MAX - 1
++    assert flags(channel_peak_words(1, histogram, 0, settings)) == [0, 0]
++
++
++def test_saturated_flag_on_the_last_bin():
++    settings = Settings(shots=COUNT_MAX)
++    histogram = [0] * BINS
++    histogram[BINS - 1] = COUNT_MAX
++    histogram[100] = 1000
++    words = channel_peak_words(6, histogram, 0, settings)
++    assert flags(words) == [1, 1]
++    assert [word >> 48 & 0x1FF for word in words] == [BINS - 1, 100]
++
++
++def test_saturated_flag_past_65535():
++    # position 3 is fine time 12, so coarse 1 makes timestamp and bin 140
++    frame = Frame(Settings(shots=COUNT_MAX, window=0, binexp=0))
++    for _ in range(COUNT_MAX + 300):
++        frame.event(2, (1 << 4) - 1, 1)
++    frame.event(3, (1 << 4) - 1, 1)
++    assert frame.histograms[2][140] == COUNT_MAX and frame.histograms[3][140] == 1
++    words = frame.result_words()
++    assert flags(words) == [0, 0, 0, 0, 1, 1, 0, 0] + [0] * 8
++
++
++def test_saturated_flag_without_a_peak():
++    # no weight is positive, so no filter output is, and neither peak is found
++    settings = Settings(shots=COUNT_MAX, weights=[0, -1, -2, 0])
++    histogram = [0] * BINS
++    histogram[40] = COUNT_MAX
++    words = channel_peak_words(4, histogram, 0, settings)
++    assert words == [peak_word(4, 0, 1, 1, None, 0), peak_word(4, 1, 1, 1, None, 0)]
++    assert words[0] == 0x8600000000000000 and words[1] == 0x9600000000000000
++
++
++def test_saturated_flag_reads_raw_counts():
++    # the corrected count of the last bin clamps at 65,535 while no raw count reaches it
++    settings = Settings(shots=COUNT_MAX)
++    histogram = [0] * BINS
++    histogram[0] = 60000
++    histogram[BINS - 1] = 6000
++    counts, clamped = pileup_correction(histogram, 0, settings.shots)
++    assert counts[BINS - 1] == COUNT_MAX and not clamped
++    assert flags(channel_peak_words(0, histogram, 0, settings)) == [0, 0]
++
++
++def test_saturated_flag_per_channel():
++    frame = Frame(Settings(shots=COUNT_MAX))
++    frame.histograms[1][5] = COUNT_MAX
++    frame.histograms[6][BINS - 1] = COUNT_MAX
++    for channel in range(CHANNELS):
++        frame.histograms[channel][200] = 100 + channel
++    assert flags(frame.result_words()[0::2]) == [0, 1, 0, 0, 0, 0, 1, 0]
++    assert flags(frame.result_words()[1::2]) == [0, 1, 0, 0, 0, 0, 1, 0]
++
++
++def test_calibration_bit_57_is_count_bit_9():
++    histogram = [0] * BINS
++    histogram[3] = COUNT_MAX
++    histogram[7] = 512
++    histogram[11] = 1024
++    histogram[15] = 1023
++    histogram[18] = 0x3FF
++    words = calibration_words(histogram)
++    assert [word >> 57 & 1 for word in words] == [1, 1, 0, 1, 0, 0, 0, 0]
++    assert words[0] == 0xFFFF << 48 and words[4] == 0x3FF << 32
+ 
+ 
+ def test_xorshift32():
+diff --git a/model/tof_hist_model.py b/model/tof_hist_model.py
+index 782eb72..732cbc5 100644
+--- a/model/tof_hist_model.py
++++ b/model/tof_hist_model.py
+@@ -174,13 +174,19 @@ def find_peaks(outputs, separation):
+ 
+ # result words
+ 
+-def peak_word(channel, second, clamped, peak_bin, score):
+-    word = channel << 61 | second << 60 | clamped << 58
++def peak_word(channel, second, clamped, saturated, peak_bin, score):
++    word = channel << 61 | second << 60 | clamped << 58 | saturated << 57
+     if peak_bin is not None:
+         word |= 1 << 59 | peak_bin << 48 | (score & 0xFFFFFFFF)
+     return word
+ 
+ 
++# A bin saturates when it reaches 65,535, so a count of exactly 65,535 counts too. The raw
++# counts are compared, ahead of the pileup correction.
++def any_bin_saturated(histogram):
++    return any(count == COUNT_MAX for count in histogram)
++
++
+ def calibration_words(histogram):
+     return [sum(histogram[4 * word + slot] << (16 * slot) for slot in range(4))
+             for word in range(CALIBRATION_BINS // 4)]
+@@ -193,7 +199,7 @@ def channel_peak_words(channel, histogram, early, settings, divider=DIVIDER):
+     words = []
+     for index, peak in enumerate((first, second)):
+         score = outputs[peak] if peak is not None else 0
+-        words.append(peak_word(channel, index, int(clamped), peak, score))
++        words.append(peak_word(channel, index, int(clamped), int(any_bin_saturated(histogram)), peak, score))
+     return words
+ 
+ 
+diff --git a/tests/cases/calib_saturated.hex b/tests/cases/calib_saturated.hex
+new file mode 100644
+index 0000000..c9d29cb
+--- /dev/null
++++ b/tests/cases/calib_saturated.hex
+@@ -0,0 +1,105 @@
++// generated by model/gen_cases.py, do not edit
++5358484953540001
++0000000000000001
++000000000000ffff
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000008
++0000000000000001
++000000006a09e667
++0000000000000001
++000f000c000903e8
++0258001e00040014
++000003e800010003
++0000000000010000
++0000000000010000
++0000000000000004
++0000000000000030
++0000000000000060
++0000000000000040
++00000000000000e8
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000040
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++ffff000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0263000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0339000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++03ab000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++04f6000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0108000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++079b000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++99b8000000000000
+diff --git a/tests/cases/saturated_bins.hex b/tests/cases/saturated_bins.hex
+new file mode 100644
+index 0000000..b0ae5db
+--- /dev/null
++++ b/tests/cases/saturated_bins.hex
+@@ -0,0 +1,57 @@
++// generated by model/gen_cases.py, do not edit
++5358484953540001
++0000000000000001
++000000000000ffff
++000000000000012c
++000000000000009c
++0000000000000009
++0000000000000008
++0000000000000000
++000000001f83d9ab
++0000000000000001
++00c803e8019003e8
++025803e802bc0000
++000003e80001032f
++0000000000010000
++0000000000010000
++000000000000ff78
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000001
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000010
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0e0900000000ffff
++1600000000000000
++280800000000667a
++3000000000000000
++4e0600000000ffff
++5600000000000000
++6805000000003437
++7000000000000000
++8000000000000000
++9000000000000000
++a80300000000b39c
++b000000000000000
++c200000000000000
++d200000000000000
++e000000000000000
++f000000000000000
+diff --git a/tests/cases/saturated_pipeline.hex b/tests/cases/saturated_pipeline.hex
+new file mode 100644
+index 0000000..abe916b
+--- /dev/null
++++ b/tests/cases/saturated_pipeline.hex
+@@ -0,0 +1,81 @@
++// generated by model/gen_cases.py, do not edit
++5358484953540001
++0000000000000002
++000000000000ffff
++0000000000000000
++000000000000009c
++0000000000000009
++0000000000000008
++0000000000000000
++000000005be0cd19
++0000000000000001
++012c01f403e802bc
++032003e800640384
++000003e80001032f
++0000000000010000
++0000000000010000
++000000000000ff78
++0000000000000030
++0000000000000060
++0000000000000040
++00000000000000e8
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000010
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++08070000004310a0
++1000000000000000
++2e060000005fffa0
++3600000000000000
++48040000003031e0
++5000000000000000
++68030000001ce780
++7000000000000000
++8802000000565fe0
++9000000000000000
++a801000000099540
++b000000000000000
++cbff0000002fffd0
++d200000000000000
++e9ff0000004ccc20
++f000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++080700000042e100
++1000000000000000
++2e060000005fffa0
++3600000000000000
++4804000000303720
++5000000000000000
++68030000001c80c0
++7000000000000000
++8802000000565860
++9000000000000000
++a8010000000989a0
++b000000000000000
++cbff0000002fffd0
++d200000000000000
++e9ff0000004d08e0
++f000000000000000
