@@ -128,7 +128,9 @@ Bench runs
      - clock running with no frame and no events, then stray events between
        frames: drop counters, no bank changes
    * - ``test=calib``
-     - calibration frames after peak frames and back, against the model
+     - calibration frames after peak frames and back, against the model;
+       release 1.1: bit 57 of calibration words as count bit 9 (case
+       ``calib_saturated``)
    * - ``test=regs``
      - every register's reset value, writes and reads across the crossing,
        refused writes, sticky flags set and cleared by consecutive accesses,
@@ -139,12 +141,16 @@ Bench runs
        events on every channel, saturation at 65,535
    * - ``test=stall``
      - ``res_ready`` held low and random; back-to-back continuous frames with
-       a peak in channel 7 at bin 511
+       a peak in channel 7 at bin 511; release 1.1: the saturation flag
+       scanned back to back and with a stall at every channel boundary (case
+       ``saturated_pipeline``)
    * - ``test=peaks``
      - separation 1 and 31, a second peak exactly at the separation, a
        channel with no qualifying bin, pileup clamp, a divider case whose
        words change if a seed's low bit or E is off by one, and a ``WEIGHT``
-       write during the readout (case ``weight_live``)
+       write during the readout (case ``weight_live``); release 1.1: bins
+       driven past 65,535 with and without a peak (case ``saturated_bins``),
+       then frames with no bin saturated
    * - ``test=frames``
      - events on the opening edge and the last tail edge, settings taken at
        the opening, window and bin boundaries, ``START`` written while armed
@@ -154,7 +160,9 @@ Bench runs
        ``EARLY`` and ``LATE`` saturating at 65,535 (case ``saturation``)
    * - ``test=reset_core``
      - ``rst_n`` alone in mid-traffic and in each cycle of a read and a write
-       across the crossing, an access in the first cycle after it
+       across the crossing, an access in the first cycle after it; release
+       1.1: ``rst_n`` in the readout of a frame with saturated channels, then
+       a frame with none
    * - ``test=reset_reg``
      - ``reg_rst_n`` alone in each ``reg_clk`` and ``clk`` cycle of a write,
        an access in the first cycle after it
@@ -213,6 +221,59 @@ that the last split gives other words than the old weights.
 
 After either frame the bench reads ``LIVE_TABLE`` set and the written value
 back, and restores the old value.
+
+Saturation flag (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model, bench and cases of release 1.1 are part of its change, which
+``make rel-sources`` applies to a copy of the sources. Bit 57 of both words of a peak frame's channel is set when a raw bin of the
+channel holds 65,535 at the readout. The model sets it from the raw
+histogram, and the bench's own peak words set it when the bench's count of a
+bin reaches 65,535. Three cases check it in four runs, against the model in
+all 64 bits of every word. A bin reaches 65,535 only from 65,535 accepted
+events, at most one a cycle, so each of their frames has ``SHOTS`` = 65,535 with one shot a
+cycle. The first return is one tap wide and takes every event, so each channel
+fills one bin, and a channel at rate 1,000 has an event on every accepted
+cycle. With a shift of -136 taps, which wraps the channels' times around
+65,536 taps, ``WINDOW`` = 156 and ``BINEXP`` = 9, channels 0 to 7 fall in bins
+6, 5, 3, 2, 1, 0, 511 and 510.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Checks
+   * - ``saturated_pipeline``
+     - ``stall``
+     - No tail, so channels 1 and 6 at rate 1,000 hold exactly 65,535 in bins
+       5 and 511 and every other bin stays below: bit 57 reads 0, 1, 0, 0, 0,
+       0, 1, 0 over channels 0 to 7 in both words. Two continuous frames:
+       frame 0 is scanned back to back with ``res_ready`` low, its 16 words
+       fill the FIFO, and in frame 1 ``res_ready`` takes two words every 640
+       cycles, so each channel starts only after the one before it has left
+       the pipeline. A mark that does not travel with its bins lands in
+       frame 0 on the channel before the saturated one, where the next
+       channel's bins follow at once, and frame 1 shows whether a mark is
+       lost when the pipeline drains between channels.
+   * - ``saturated_bins``
+     - ``peaks``, ``reset_core``
+     - A tail of 300 drives channels 0, 2 and 6 past 65,535. With weights 0,
+       0, 0, 1 the filter output of bin b is the corrected count of bin
+       b - 3, so channels 0 and 2 find a peak and channels 6 and 7 (bins 511
+       and 510) find none: channel 6 has bit 57 set with ``found`` 0 in both
+       words. In ``peaks`` the cases that follow have no bin at 65,535 and no
+       flag. In ``reset_core``, ``rst_n`` falls 200 cycles after the words of
+       channels 0 and 1 have left, while channel 2 is read after its saturated
+       bin; those words are compared, and the case ``no_second`` that follows
+       the reset has no flag.
+   * - ``calib_saturated``
+     - ``calib``
+     - A calibration frame in which channel c has its events on fine position
+       4c + 3, the top slot of the channel's word c: 65,535 on channel
+       0, 611, 825, 939 and 1,947 on channels 1, 2, 3 and 6, all with count
+       bit 9 set, and 1,270, 264 and 39,352 on channels 4, 5 and 7, with it
+       clear. Bit 57 of the calibration words is count bit 9, never the flag.
 
 Flags and counters
 ~~~~~~~~~~~~~~~~~~
