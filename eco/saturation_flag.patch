@@ -322,6 +322,389 @@ index 782eb72..732cbc5 100644
      return words
  
  
+diff --git a/rtl/matched_filter.v b/rtl/matched_filter.v
+index 3d790a2..190a9e5 100644
+--- a/rtl/matched_filter.v
++++ b/rtl/matched_filter.v
+@@ -8,11 +8,13 @@ module matched_filter #(
+   input  wire                     in_valid,
+   input  wire [13:0]              in_meta,
+   input  wire                     in_clamp,
++  input  wire                     in_saturated,
+   input  wire [15:0]              in_count,
+   input  wire [FILTER_TAPS*8-1:0] weights,
+   output reg                      out_valid,
+   output reg  [13:0]              out_meta,
+   output reg                      out_clamp,
++  output reg                      out_saturated,
+   output reg  [SUM_WIDTH-1:0]     out_sum
+ );
+ 
+@@ -75,6 +77,7 @@ module matched_filter #(
+ 
+   reg [13:0]         pair_meta;
+   reg                pair_clamp;
++  reg                pair_saturated;
+   reg [25*PAIRS-1:0] pair_sum;
+ 
+   always @(posedge pair_clk or negedge rst_n) begin
+@@ -82,11 +85,13 @@ module matched_filter #(
+       history <= {16*(FILTER_TAPS-1){1'b0}};
+       pair_meta <= 14'd0;
+       pair_clamp <= 1'b0;
++      pair_saturated <= 1'b0;
+       pair_sum <= {25*PAIRS{1'b0}};
+     end else begin
+       history <= in_last ? {16*(FILTER_TAPS-1){1'b0}} : window[16*(FILTER_TAPS-1)-1:0];
+       pair_meta <= in_meta;
+       pair_clamp <= in_clamp;
++      pair_saturated <= in_saturated;
+       pair_sum <= pair_next;
+     end
+   end
+@@ -105,10 +110,12 @@ module matched_filter #(
+     if (!rst_n) begin
+       out_meta <= 14'd0;
+       out_clamp <= 1'b0;
++      out_saturated <= 1'b0;
+       out_sum <= {SUM_WIDTH{1'b0}};
+     end else begin
+       out_meta <= pair_meta;
+       out_clamp <= pair_clamp;
++      out_saturated <= pair_saturated;
+       out_sum <= total;
+     end
+   end
+diff --git a/rtl/peak_engine.v b/rtl/peak_engine.v
+index 1b6f7ae..3519f00 100644
+--- a/rtl/peak_engine.v
++++ b/rtl/peak_engine.v
+@@ -257,6 +257,7 @@ module peak_engine #(
+   reg [25:0] running_sum;
+   reg [25:0] accumulate_sum;
+   reg [15:0] accumulate_count;
++  reg        accumulate_saturated;
+ 
+   wire [15:0] early_selected = early_count[16*select_chan +: 16];
+   wire [25:0] sum_base = select_meta[1] ? {10'd0, early_selected} : running_sum;
+@@ -267,11 +268,15 @@ module peak_engine #(
+       accumulate_sum <= 26'd0;
+       accumulate_count <= 16'd0;
+       accumulate_meta <= 14'd0;
++      accumulate_saturated <= 1'b0;
+     end else begin
+       running_sum <= sum_base + {10'd0, select_count};
+       accumulate_sum <= sum_base;
+       accumulate_count <= select_count;
+       accumulate_meta <= select_meta;
++      // a raw count of 65,535 marks the channel saturated; the mark travels beside the
++      // clamp mark, so that it stays with its own channel's bins
++      accumulate_saturated <= &select_count;
+     end
+   end
+ 
+@@ -279,6 +284,7 @@ module peak_engine #(
+   wire        corrected_valid;
+   wire [13:0] corrected_meta;
+   wire        corrected_clamp;
++  wire        corrected_saturated;
+   wire [15:0] corrected_count;
+ 
+   pileup_divider u_divider (
+@@ -289,16 +295,19 @@ module peak_engine #(
+     .in_meta(accumulate_meta),
+     .in_sum(accumulate_sum),
+     .in_count(accumulate_count),
++    .in_saturated(accumulate_saturated),
+     .shots(shots),
+     .out_valid(corrected_valid),
+     .out_meta(corrected_meta),
+     .out_clamp(corrected_clamp),
++    .out_saturated(corrected_saturated),
+     .out_count(corrected_count)
+   );
+ 
+   wire                 filtered_valid;
+   wire [13:0]          filtered_meta;
+   wire                 filtered_clamp;
++  wire                 filtered_saturated;
+   wire [SUM_WIDTH-1:0] filtered_sum;
+ 
+   matched_filter #(
+@@ -311,17 +320,20 @@ module peak_engine #(
+     .in_valid(corrected_valid),
+     .in_meta(corrected_meta),
+     .in_clamp(corrected_clamp),
++    .in_saturated(corrected_saturated),
+     .in_count(corrected_count),
+     .weights(weights),
+     .out_valid(filtered_valid),
+     .out_meta(filtered_meta),
+     .out_clamp(filtered_clamp),
++    .out_saturated(filtered_saturated),
+     .out_sum(filtered_sum)
+   );
+ 
+   wire                   peak_done;
+   wire [2:0]             peak_chan;
+   wire                   peak_clamped;
++  wire                   peak_saturated;
+   wire                   first_found;
+   wire [8:0]             first_bin;
+   wire [SCORE_WIDTH-1:0] first_score;
+@@ -338,11 +350,13 @@ module peak_engine #(
+     .in_valid(filtered_valid),
+     .in_meta(filtered_meta),
+     .in_clamp(filtered_clamp),
++    .in_saturated(filtered_saturated),
+     .in_sum(filtered_sum),
+     .separation(separation),
+     .done(peak_done),
+     .done_chan(peak_chan),
+     .clamped(peak_clamped),
++    .saturated(peak_saturated),
+     .first_found(first_found),
+     .first_bin(first_bin),
+     .first_score(first_score),
+@@ -433,9 +447,9 @@ module peak_engine #(
+     end
+   end
+ 
+-  wire [63:0] first_word = {peak_chan, 1'b0, first_found, peak_clamped, 1'b0, first_bin, 16'd0,
++  wire [63:0] first_word = {peak_chan, 1'b0, first_found, peak_clamped, peak_saturated, first_bin, 16'd0,
+                             {(32-SCORE_WIDTH){1'b0}}, first_score};
+-  wire [63:0] second_word = {word[63:61], 1'b1, held_found, word[58], 1'b0, held_bin, 16'd0,
++  wire [63:0] second_word = {word[63:61], 1'b1, held_found, word[58], word[57], held_bin, 16'd0,
+                              {(32-SCORE_WIDTH){1'b0}}, held_score};
+   wire [63:0] calib_word = {select_count, calib_slots};
+ 
+diff --git a/rtl/peak_search.v b/rtl/peak_search.v
+index f580862..68f70ce 100644
+--- a/rtl/peak_search.v
++++ b/rtl/peak_search.v
+@@ -7,11 +7,13 @@ module peak_search #(
+   input  wire                 in_valid,
+   input  wire [13:0]          in_meta,
+   input  wire                 in_clamp,
++  input  wire                 in_saturated,
+   input  wire [SUM_WIDTH-1:0] in_sum,
+   input  wire [4:0]           separation,
+   output reg                  done,
+   output reg  [2:0]           done_chan,
+   output reg                  clamped,
++  output reg                  saturated,
+   output wire                 first_found,
+   output wire [8:0]           first_bin,
+   output wire [SUM_WIDTH-2:0] first_score,
+@@ -114,6 +116,7 @@ module peak_search #(
+       line_positive <= {LINE{1'b0}};
+       line_score <= {SCORE_WIDTH*LINE{1'b0}};
+       clamped <= 1'b0;
++      saturated <= 1'b0;
+       done_chan <= 3'd0;
+     end else begin
+       prefix_found <= prefix_next_found;
+@@ -144,6 +147,7 @@ module peak_search #(
+       line_score <= {line_score[SCORE_WIDTH*(LINE-1)-1:0], score};
+ 
+       clamped <= in_clamp | (clamped & !in_first);
++      saturated <= in_saturated | (saturated & !in_first);
+       done_chan <= in_chan;
+     end
+   end
+diff --git a/rtl/pileup_divider.v b/rtl/pileup_divider.v
+index e5cb242..0cb8156 100644
+--- a/rtl/pileup_divider.v
++++ b/rtl/pileup_divider.v
+@@ -6,10 +6,12 @@ module pileup_divider (
+   input  wire [13:0] in_meta,
+   input  wire [25:0] in_sum,
+   input  wire [15:0] in_count,
++  input  wire        in_saturated,
+   input  wire [15:0] shots,
+   output reg         out_valid,
+   output reg  [13:0] out_meta,
+   output reg         out_clamp,
++  output reg         out_saturated,
+   output reg  [15:0] out_count
+ );
+ 
+@@ -129,6 +131,7 @@ module pileup_divider (
+ 
+   reg [13:0] scaled_meta;
+   reg        scaled_clamp;
++  reg        scaled_saturated;
+   reg [15:0] scaled_count;
+   reg [15:0] scaled_mantissa;
+   reg [3:0]  scaled_exponent;
+@@ -137,12 +140,14 @@ module pileup_divider (
+     if (!rst_n) begin
+       scaled_meta <= 14'd0;
+       scaled_clamp <= 1'b0;
++      scaled_saturated <= 1'b0;
+       scaled_count <= 16'd0;
+       scaled_mantissa <= 16'd0;
+       scaled_exponent <= 4'd0;
+     end else begin
+       scaled_meta <= in_meta;
+       scaled_clamp <= exhausted;
++      scaled_saturated <= in_saturated;
+       scaled_count <= in_count;
+       scaled_mantissa <= divisor_mantissa;
+       scaled_exponent <= divisor_exponent;
+@@ -159,6 +164,7 @@ module pileup_divider (
+ 
+   reg [13:0] seed_meta;
+   reg        seed_clamp;
++  reg        seed_saturated;
+   reg [15:0] seed_count;
+   reg [15:0] seed_mantissa;
+   reg [3:0]  seed_exponent;
+@@ -168,6 +174,7 @@ module pileup_divider (
+     if (!rst_n) begin
+       seed_meta <= 14'd0;
+       seed_clamp <= 1'b0;
++      seed_saturated <= 1'b0;
+       seed_count <= 16'd0;
+       seed_mantissa <= 16'd0;
+       seed_exponent <= 4'd0;
+@@ -175,6 +182,7 @@ module pileup_divider (
+     end else begin
+       seed_meta <= scaled_meta;
+       seed_clamp <= scaled_clamp;
++      seed_saturated <= scaled_saturated;
+       seed_count <= scaled_count;
+       seed_mantissa <= scaled_mantissa;
+       seed_exponent <= scaled_exponent;
+@@ -185,6 +193,7 @@ module pileup_divider (
+   // newton step, m * R0
+   reg [13:0] trial_meta;
+   reg        trial_clamp;
++  reg        trial_saturated;
+   reg [15:0] trial_count;
+   reg [3:0]  trial_exponent;
+   reg [15:0] trial_reciprocal;
+@@ -194,6 +203,7 @@ module pileup_divider (
+     if (!rst_n) begin
+       trial_meta <= 14'd0;
+       trial_clamp <= 1'b0;
++      trial_saturated <= 1'b0;
+       trial_count <= 16'd0;
+       trial_exponent <= 4'd0;
+       trial_reciprocal <= 16'd0;
+@@ -201,6 +211,7 @@ module pileup_divider (
+     end else begin
+       trial_meta <= seed_meta;
+       trial_clamp <= seed_clamp;
++      trial_saturated <= seed_saturated;
+       trial_count <= seed_count;
+       trial_exponent <= seed_exponent;
+       trial_reciprocal <= seed_reciprocal;
+@@ -216,6 +227,7 @@ module pileup_divider (
+ 
+   reg [13:0] error_meta;
+   reg        error_clamp;
++  reg        error_saturated;
+   reg [15:0] error_count;
+   reg [3:0]  error_exponent;
+   reg [15:0] error_reciprocal;
+@@ -225,6 +237,7 @@ module pileup_divider (
+     if (!rst_n) begin
+       error_meta <= 14'd0;
+       error_clamp <= 1'b0;
++      error_saturated <= 1'b0;
+       error_count <= 16'd0;
+       error_exponent <= 4'd0;
+       error_reciprocal <= 16'd0;
+@@ -232,6 +245,7 @@ module pileup_divider (
+     end else begin
+       error_meta <= trial_meta;
+       error_clamp <= trial_clamp;
++      error_saturated <= trial_saturated;
+       error_count <= trial_count;
+       error_exponent <= trial_exponent;
+       error_reciprocal <= trial_reciprocal;
+@@ -247,6 +261,7 @@ module pileup_divider (
+ 
+   reg [13:0] refined_meta;
+   reg        refined_clamp;
++  reg        refined_saturated;
+   reg [3:0]  refined_exponent;
+   reg [20:0] refined_reciprocal;
+   reg [31:0] refined_product;
+@@ -255,12 +270,14 @@ module pileup_divider (
+     if (!rst_n) begin
+       refined_meta <= 14'd0;
+       refined_clamp <= 1'b0;
++      refined_saturated <= 1'b0;
+       refined_exponent <= 4'd0;
+       refined_reciprocal <= 21'd0;
+       refined_product <= 32'd0;
+     end else begin
+       refined_meta <= error_meta;
+       refined_clamp <= error_clamp;
++      refined_saturated <= error_saturated;
+       refined_exponent <= error_exponent;
+       refined_reciprocal <= refined_next;
+       refined_product <= error_count * shots;
+@@ -270,6 +287,7 @@ module pileup_divider (
+   // Q = P * R1 in two halves of P
+   reg [13:0] partial_meta;
+   reg        partial_clamp;
++  reg        partial_saturated;
+   reg [3:0]  partial_exponent;
+   reg [36:0] partial_low;
+   reg [36:0] partial_high;
+@@ -278,12 +296,14 @@ module pileup_divider (
+     if (!rst_n) begin
+       partial_meta <= 14'd0;
+       partial_clamp <= 1'b0;
++      partial_saturated <= 1'b0;
+       partial_exponent <= 4'd0;
+       partial_low <= 37'd0;
+       partial_high <= 37'd0;
+     end else begin
+       partial_meta <= refined_meta;
+       partial_clamp <= refined_clamp;
++      partial_saturated <= refined_saturated;
+       partial_exponent <= refined_exponent;
+       partial_low <= refined_product[15:0] * refined_reciprocal;
+       partial_high <= refined_product[31:16] * refined_reciprocal;
+@@ -292,6 +312,7 @@ module pileup_divider (
+ 
+   reg [13:0] quotient_meta;
+   reg        quotient_clamp;
++  reg        quotient_saturated;
+   reg [3:0]  quotient_exponent;
+   reg [52:0] quotient_full;
+ 
+@@ -299,11 +320,13 @@ module pileup_divider (
+     if (!rst_n) begin
+       quotient_meta <= 14'd0;
+       quotient_clamp <= 1'b0;
++      quotient_saturated <= 1'b0;
+       quotient_exponent <= 4'd0;
+       quotient_full <= 53'd0;
+     end else begin
+       quotient_meta <= partial_meta;
+       quotient_clamp <= partial_clamp;
++      quotient_saturated <= partial_saturated;
+       quotient_exponent <= partial_exponent;
+       quotient_full <= {16'd0, partial_low} + {partial_high, 16'd0};
+     end
+@@ -323,10 +346,12 @@ module pileup_divider (
+     if (!rst_n) begin
+       out_meta <= 14'd0;
+       out_clamp <= 1'b0;
++      out_saturated <= 1'b0;
+       out_count <= 16'd0;
+     end else begin
+       out_meta <= quotient_meta;
+       out_clamp <= quotient_clamp;
++      out_saturated <= quotient_saturated;
+       out_count <= saturate ? 16'hffff : rounded[15:0];
+     end
+   end
 diff --git a/tb/tof_hist_tb.sv b/tb/tof_hist_tb.sv
 index e48dcdc..b8d0e6b 100644
 --- a/tb/tof_hist_tb.sv
