@@ -9,6 +9,19 @@ SYNTH := $(BUILD)/synth
 RESULTS := $(BUILD)/results/ihp-sg13g2/tof_hist/base
 ECO := $(BUILD)/results/ihp-sg13g2/tof_hist/eco
 VIEWS := $(BUILD)/views
+
+# release 1.1, built from the 1.0 layout
+REL := build/tof_hist_1_1
+REL_SOURCES := $(REL)/src
+REL_PATCH := eco/saturation_flag.patch
+REL_RTL := $(addprefix $(REL_SOURCES)/,$(RTL))
+REL_SYNTH := $(REL)/synth
+REL_COMPARE := $(REL)/compare
+REL_RESULTS := $(REL)/results/ihp-sg13g2/tof_hist/eco
+REL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+           WORK_HOME=$(CURDIR)/$(REL) BUILD_DIR=$(CURDIR)/$(REL) FLOW_VARIANT=eco $(FLOW_TOOLS) \
+           SLOW_LIB_FILES="$(LIBS_slow)" FAST_LIB_FILES="$(LIBS_fast)" TYP_LIB_FILES="$(LIBS_typ)"
+COPIED := rtl model tb tests design.json
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(CURDIR)/$(BUILD) BUILD_DIR=$(CURDIR)/$(BUILD) $(FLOW_TOOLS)
 
@@ -25,6 +38,9 @@ route: $(RESULTS)/5_route.odb
 eco: $(ECO)/5_route.odb
 final: $(BUILD)/final.def $(BUILD)/final.gds
 
+# The rules that build a layout are left out where CHECKS_ONLY=1, so that the own checks of
+# release 1.1 can run with BUILD set to its layout.
+
 # Each stage depends on a digest of its inputs, which is rewritten only when their content
 # changes, so an edit that changes nothing does not start the stage again.
 define digest
@@ -33,6 +49,16 @@ define digest
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+BANK_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py \
+                   --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(BANK_LEF)
+
+# the same rules on the routed design
+check-floorplan-final: $(BUILD)/final.def
+	$(CHECK_FLOORPLAN) --config flow/config.mk --netlist $(SYNTH)/synth.v --def $<
+
+ifneq ($(CHECKS_ONLY),1)
 $(BUILD)/synth.digest: $(RTL) tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
 	$(digest)
 
@@ -58,20 +84,11 @@ $(BUILD)/placed.def: $(BUILD)/place.digest $(RESULTS)/2_floorplan.odb
 	$(FLOW) place
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_place_check PLACED_DEF=$(CURDIR)/$@
 
-PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
-BANK_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
-CHECK_FLOORPLAN := python3 scripts/check_floorplan.py \
-                   --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(BANK_LEF)
-
 check-floorplan: $(BUILD)/placed.def
 	scripts/check_floorplan_cases.sh $(BUILD)/floorplan_cases $(CHECK_FLOORPLAN)
 	$(CHECK_FLOORPLAN) --config flow/config.mk --netlist $(SYNTH)/synth.v --def $<
 
 ci-flow: place check-floorplan
-
-# the same rules on the routed design
-check-floorplan-final: $(BUILD)/final.def
-	$(CHECK_FLOORPLAN) --config flow/config.mk --netlist $(SYNTH)/synth.v --def $<
 
 # the placed netlist against the RTL
 $(BUILD)/placed.v: $(BUILD)/placed.def
@@ -91,10 +108,13 @@ bench-sim:
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  $(BENCH_SIM) build/bench_sim $$run $(BENCH_SOURCES) || failed=1; done; exit $$failed
 
-# the whole sign-off from the committed files, with the project's own checks
-signoff: $(BUILD)/final.def $(VIEW_FILES)
+# the whole sign-off of both releases from the committed files, with the project's own checks
+signoff: $(BUILD)/final.def $(REL)/final.def
 	signoff run signoff/tof_hist.toml
 	$(MAKE) insertion-delay scan-shift reset-check power check-floorplan-final view-check frames-wrap worst-paths
+	$(MAKE) rel-views
+	signoff run signoff/tof_hist_1_1.toml
+	$(MAKE) rel-checks rel-sinks
 
 # the landing checks, as continuous integration runs them
 ci:
@@ -145,6 +165,7 @@ $(BUILD)/final.def: $(ECO)/5_route.odb
 	cp $(ECO)/6_final.def $@
 
 $(BUILD)/final.gds: $(BUILD)/final.def
+endif
 
 # hand-off views
 VIEW_FILES := $(addprefix $(VIEWS)/tof_hist,.lef _slow.lib _fast.lib _slow.spef _fast.spef .v .sdc _func.sdc _shift.sdc .gds)
@@ -163,21 +184,11 @@ $(VIEW_FILES) &: $(BUILD)/views.digest
 	cp $(ECO)/6_final.v $(VIEWS)/tof_hist.v
 	cp $(BUILD)/final.gds $(VIEWS)/tof_hist.gds
 
+ifneq ($(CHECKS_ONLY),1)
 # release 1.1: the saturation flag, brought into the routed 1.0 layout
 # The change is a patch that is applied to a copy of the sources. The copy is synthesized
 # with the 1.0 synthesis script, compared with the 1.0 netlist, and the fan-in cones of
 # every new or changed register are brought into the 1.0 database.
-REL := build/tof_hist_1_1
-REL_SOURCES := $(REL)/src
-REL_PATCH := eco/saturation_flag.patch
-REL_RTL := $(addprefix $(REL_SOURCES)/,$(RTL))
-REL_SYNTH := $(REL)/synth
-REL_COMPARE := $(REL)/compare
-REL_RESULTS := $(REL)/results/ihp-sg13g2/tof_hist/base
-REL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-           WORK_HOME=$(CURDIR)/$(REL) BUILD_DIR=$(CURDIR)/$(REL) $(FLOW_TOOLS) \
-           SLOW_LIB_FILES="$(LIBS_slow)" FAST_LIB_FILES="$(LIBS_fast)" TYP_LIB_FILES="$(LIBS_typ)"
-COPIED := rtl model tb tests design.json
 
 .PHONY: rel-sources rel-synth rel-compare rel-prove rel-final
 
@@ -257,6 +268,43 @@ $(REL)/final.def: $(REL_RESULTS)/5_route.odb
 
 $(REL)/final.gds: $(REL)/final.def
 
+# The own checks and views of release 1.1 run in a second make, with BUILD set to its layout and
+# the rules that build layouts left out.
+REL_CHECKS = $(MAKE) --no-print-directory CHECKS_ONLY=1 BUILD=$(REL) RTL="$(REL_RTL)" CHECKS=build/checks_1_1 \
+             SIGNOFF_OUT=build/signoff/tof_hist_1_1 SCAN_RELEASE=1.1 POWER_BENCH=$(REL_SOURCES)/tb/tof_hist_tb.sv \
+             POWER_PLUSARGS=+cases=$(REL_SOURCES)/tests/cases/
+
+.PHONY: rel-views rel-checks rel-checks-cases
+
+rel-views: $(REL)/final.def
+	$(REL_CHECKS) views
+
+rel-checks: rel-views
+	$(REL_CHECKS) insertion-delay scan-shift reset-check power check-floorplan-final view-check worst-paths
+
+rel-checks-cases: rel-views
+	$(REL_CHECKS) scan-shift-cases
+
+# clock net, arrival and hold slack of each new flop, from the sign-off's parasitics and
+# constraints of the fast corner in each mode
+REL_SIGNOFF := build/signoff/tof_hist_1_1
+
+.PHONY: rel-sinks
+
+rel-sinks: $(REL)/final.def
+	@for mode in func shift; do \
+	  for file in $(REL_SIGNOFF)/parasitics/fast_1p32V_m40C.spef $(REL_SIGNOFF)/timing/$$mode/fast_1p32V_m40C/effective.sdc; do \
+	    [ -f $$file ] || { echo "FAIL no sign-off output $$file"; exit 1; }; done; \
+	  echo "$$mode, fast corner"; \
+	  LEFS="$(LEFS)" LIBS="$(LIBS_fast)" DEF=$(REL)/final.def SPEF=$(REL_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	    SDC=$(REL_SIGNOFF)/timing/$$mode/fast_1p32V_m40C/effective.sdc \
+	    SINKS="$$(python3 -c "import json; print(' '.join(json.load(open('$(REL)/eco/cones.json'))['registers_added']))")" \
+	    openroad -exit -no_init -no_splash scripts/new_sinks.tcl > $(REL)/sinks_$$mode.log 2>&1 \
+	    || { tail $(REL)/sinks_$$mode.log; exit 1; }; \
+	  sed -n '/^flop/,$$p' $(REL)/sinks_$$mode.log; \
+	done
+endif
+
 # clock insertion delay, one corner a session
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM := RM_IHPSG13_2P_512x16_c2_bm_bist
@@ -334,10 +382,15 @@ LIBS_typ := $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_sram/
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CHECK_ENV := SIMULATE=$(SIMULATE_CHECK) SIMULATION_TOOL=$(SIMULATION_TOOL)
+SCAN_RELEASE ?= 1.0
+SCAN_OTHER_RELEASE = $(if $(filter 1.0,$(SCAN_RELEASE)),1.1,1.0)
 SCAN_SHIFT := $(CHECK_ENV) python3 scripts/scan_shift.py $(addprefix --liberty ,$(LIBS_typ)) \
-              $(addprefix --model ,$(CELL_MODELS))
+              $(addprefix --model ,$(CELL_MODELS)) --lengths doc/scan_chains.csv --release $(SCAN_RELEASE)
 RESET_CHECK := $(CHECK_ENV) scripts/sim_check.sh "reset check" tests/reset/reset_check_tb.sv reset_check_tb
+POWER_BENCH ?= tb/tof_hist_tb.sv
+POWER_PLUSARGS ?=
 POWER := $(CHECK_ENV) LEFS="$(LEFS)" LIBS="$(LIBS_typ)" SDC=constraints/func.sdc \
+         BENCH=$(POWER_BENCH) BENCH_PLUSARGS="$(POWER_PLUSARGS)" \
          PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 scripts/power.sh
 
 .PHONY: scan-shift reset-check power scan-shift-cases reset-check-cases power-cases
@@ -387,6 +440,10 @@ scan-shift-cases: $(CHECK_NETLIST)
 	@if $(SCAN_SHIFT) --netlist $(CASES)/scan_gate_closed.v --out $(CASES)/scan_gate_closed > $(CASES)/scan_gate_closed.txt; then \
 	  echo "scan shift passed a chain behind a closed clock gate"; exit 1; fi
 	@grep -m 1 '^FAIL scan chain .*: scan_out is' $(CASES)/scan_gate_closed.txt || (cat $(CASES)/scan_gate_closed.txt; exit 1)
+	@if $(SCAN_SHIFT) --netlist $< --release $(SCAN_OTHER_RELEASE) --out $(CASES)/scan_other_release \
+	  > $(CASES)/scan_other_release.txt; then echo "scan shift passed the chain lengths of release $(SCAN_OTHER_RELEASE)"; exit 1; fi
+	@grep -m 1 '^FAIL scan chain .* the table states' $(CASES)/scan_other_release.txt \
+	  || (cat $(CASES)/scan_other_release.txt; exit 1)
 
 reset-check-cases: $(CHECK_NETLIST)
 	@mkdir -p $(CASES)

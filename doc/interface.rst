@@ -445,4 +445,8 @@ chain 7 the ``reg_clk`` registers. With ``scan_en`` high, each edge of the
 chain's clock shifts one bit from ``scan_in[i]`` towards ``scan_out[i]``.
 ``test_mode`` high holds the reset synchronizers transparent, so the reset
 pins follow ``rst_n`` and ``reg_rst_n`` directly. The chains are stitched
-after placement, and their lengths are given in the specification.
+after placement, and their lengths differ between releases:
+
+.. csv-table:: Scan chain lengths in flip-flops
+   :file: scan_chains.csv
+   :header-rows: 1

@@ -245,7 +245,7 @@ Peak search
 
 Only bins with y > 0 take part. Peak 1 is the first bin with the largest y,
 and peak 2 the first bin with the largest y among bins b with
-|b - peak 1| >= ``SEPARATION``. Either is not found when no bin qualifies, and
+\|b - peak 1\| >= ``SEPARATION``. Either is not found when no bin qualifies, and
 peak 2 is not found when peak 1 is not. The engine finds both in one pass over
 the bins with these running values, each empty at the channel's first bin:
 
@@ -379,6 +379,14 @@ Every flip-flop is a scan flip-flop. Chains 0 to 6 hold the ``clk`` registers
 and chain 7 the ``reg_clk`` registers, so no chain mixes domains, and no chain
 ends on a synchronizer's first stage. The SRAMs' BIST ports are tied off, and
 ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+The chains are stitched by location after placement. Release 1.1 puts each of
+its twelve new flops into the chain of its neighbour, just ahead of it, so four
+chains grow. ``make scan-shift`` holds the traced chains to this table.
+
+.. csv-table:: Scan chain lengths in flip-flops
+   :file: scan_chains.csv
+   :header-rows: 1
 
 Floorplan
 ---------

@@ -36,14 +36,14 @@ case $parasitics in
   *)
     fail "parasitics $parasitics are neither SPEF nor DEF" ;;
 esac
-printf '%s\n' tb/tof_hist_tb.sv scripts/power_stray.sv "$out/netlist.v" "$@" > "$out/files.f"
+printf '%s\n' "${BENCH:-tb/tof_hist_tb.sv}" scripts/power_stray.sv "$out/netlist.v" "$@" > "$out/files.f"
 
 # whole bench runs, for their windows
 runs="workload two_channel idle"
 for run in $runs; do
   extra=
   [ $run = idle ] && extra=+stray_window
-  $simulate "$out/files.f" "tof_hist_tb power_stray" "$out/$run.log" +test=$run $extra \
+  $simulate "$out/files.f" "tof_hist_tb power_stray" "$out/$run.log" +test=$run $extra ${BENCH_PLUSARGS:-} \
     || fail "test=$run did not run through, see $out/$run.log"
   grep -qx 'BENCH PASS' "$out/$run.log" || fail "test=$run did not pass, see $out/$run.log"
 done

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import os
 import re
 import shlex
@@ -263,6 +264,24 @@ def find_chains(netlist, library):
     return chains, faults
 
 
+def length_faults(chains, path, release):
+    with open(path, newline="") as table:
+        rows = list(csv.DictReader(table))
+    column = f"release {release}"
+    if not rows or column not in rows[0]:
+        return [f"{path} has no column {column}"]
+    stated = {int(row["chain"]): int(row[column]) for row in rows}
+    found = {chain: len(flops) for chain, flops, _, _ in chains}
+    faults = []
+    for chain in sorted(set(stated) | set(found)):
+        if stated.get(chain) != found.get(chain):
+            faults.append(f"scan chain {chain} holds {found.get(chain, 0)} flops, "
+                          f"the table states {stated.get(chain, 'none')} for {column}")
+    if not faults:
+        print(f"chain lengths equal the table's {column}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation through every chain of a netlist.")
     parser.add_argument("--netlist", required=True)
@@ -270,6 +289,8 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="cell and macro simulation models")
     parser.add_argument("--bench", default="tests/scan/scan_shift_tb.sv")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--lengths", help="table of the stated chain lengths, one column a release")
+    parser.add_argument("--release", help="the release whose column the chains must match")
     args = parser.parse_args()
 
     library = read_liberty(args.liberty)
@@ -278,6 +299,8 @@ def main():
     for chain, flops, inverted, clock in chains:
         print(f"scan chain {chain}: {len(flops)} flops on {clock}, {flops[0]} to {flops[-1]}"
               + (", inverting" if inverted else ""))
+    if args.lengths:
+        faults += length_faults(chains, args.lengths, args.release)
     if faults:
         for fault in faults:
             print(f"FAIL {fault}")
