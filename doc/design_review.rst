@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix now in the
 specification, and the bench run, check or flow run that covers it. Rows
-R2-1 to R2-3 come from a second review of the plan. The power, insertion-delay
+R2-1 to R2-3 come from a second review of the plan, and DR-12 to DR-15 from
+the review of the release 1.1 change. The power, insertion-delay
 and clock-arrival checks ran on the routed layout of the frozen design
 (runs/08-frozen-signoff.rst).
 
@@ -123,3 +124,54 @@ and clock-arrival checks ran on the routed layout of the frozen design
      - ``rst_n`` enters ``reg_clk`` through a two-flop synchronizer and acts
        there only as a synchronous clear and a hold on acceptance.
      - bench ``test=reset_core``; sign-off ``crossings``
+   * - DR-12
+     - Only channel 1 has a bin at 65,535. Channels are scanned back to back,
+       and a channel's first word is formed about 13 edges after its last bin
+       leaves the select stage, when channel 1's bins 0 to 11 have already
+       passed the compare. A flag taken at the compare marks channel 0's words
+       and not channel 1's. A stall between channels drains the pipeline
+       first and hides it.
+     - high
+     - The compare result travels as a one-bit mark beside the clamp mark
+       through the accumulate, divider and filter stages, is sticky in the
+       peak search as ``clamped`` is, and peak 2's word copies it from peak
+       1's.
+     - release 1.1 bench ``test=stall`` (case ``saturated_pipeline``: channels
+       1 and 6 at exactly 65,535, back to back and with ``res_ready`` low
+       across every channel boundary, 0,1,0,0,0,0,1,0 in both words), also on
+       the changed netlist in sign-off ``gatesim``
+   * - DR-13
+     - In a calibration frame fine position 3 of channel 0 counts 600. Word 0
+       carries that count in bits 63:48, so bit 57 is its bit 9. A new FIFO
+       column fed from the flag reads the count as 88, and a saturated
+       position sets a false flag.
+     - high
+     - The FIFO stays as it is. Only the engine's word register bit 57
+       changes: the flag in peak words, count bit 9 in calibration words.
+     - release 1.1 bench ``test=calib`` (case ``calib_saturated``: bit-9
+       counts at positions 4w + 3 and one saturated position, all 64 bits
+       of every word against the model)
+   * - DR-14
+     - The flag reaches the port only through the data input of the existing
+       word register for bit 57. Bringing in only the fan-in cones of new
+       registers leaves that input as in 1.0, and the new flops drive
+       nothing.
+     - high
+     - The cones to replace come from a register-by-register comparison of
+       the 1.0 netlist with the changed synthesis, for every register or
+       output found different, new or existing.
+     - ``make rel-compare`` (the comparison names
+       ``u_engine.word[57]``); the changed netlist proved equal to the
+       changed RTL before placement (``make rel-prove``) and in sign-off
+       ``equiv`` and ``rtl``; the DR-12 case on the changed netlist
+   * - DR-15
+     - The integration notes give chains of 998 and 999 flops on ``clk``.
+       Stitching new flops into their neighbours' chains lengthens some, so a
+       test program built on the 1.0 table reads ``scan_out`` early.
+     - medium
+     - The chain lengths of both releases are stated in one table, which the
+       interface, the specification and the integration notes show.
+     - ``make scan-shift`` on each layout holds the traced lengths to that
+       table, and fails on the other release's column
+       (``make scan-shift-cases``, ``make rel-checks-cases``)
+
