@@ -225,6 +225,17 @@ $(REL_COMPARE)/differences.txt: $(REL_SYNTH)/synth.v $(SYNTH)/synth.v scripts/ec
 	$(call compare_changes,$(REL_COMPARE))
 	@cat $@
 
+# the comparison must fail where the new registers are left in, since nothing pairs them
+.PHONY: rel-compare-cases
+
+rel-compare-cases: $(REL_SYNTH)/synth.v $(SYNTH)/synth.v
+	@mkdir -p $(REL)/compare_uncut
+	cp $(SYNTH)/synth.v $(REL)/compare_uncut/old_cut.v
+	cp $(REL_SYNTH)/synth.v $(REL)/compare_uncut/new_cut.v
+	@if $(call compare_changes,$(REL)/compare_uncut) > $(REL)/compare_uncut.txt 2>&1; then \
+	  echo "the comparison passed new registers left in"; exit 1; fi
+	@grep -m 1 '^FAIL' $(REL)/compare_uncut.txt || (tail $(REL)/compare_uncut.txt; exit 1)
+
 $(REL)/eco/cones.tcl: $(REL_COMPARE)/differences.txt
 	@mkdir -p $(@D)
 	python3 scripts/eco_cones.py cones --new $(REL_SYNTH)/synth.v --compare $(REL_COMPARE) \
