@@ -242,23 +242,13 @@ Scan
 
 Every flip-flop is a scan flip-flop. Shift runs at 25 MHz on both clocks with
 ``scan_en`` and ``test_mode`` at 1. ``make scan-shift`` shifts a pattern and a
-walking one through every chain of the final netlist.
+walking one through every chain of the final netlist and holds the chains to
+the lengths below, which differ between the releases (DR-15 of the design
+review). A test program must take the lengths of the release it tests.
 
-.. list-table::
+.. csv-table:: Scan chain lengths in flip-flops
+   :file: scan_chains.csv
    :header-rows: 1
-
-   * - Chain
-     - Clock
-     - Flip-flops
-   * - 0, 1, 2, 4, 5
-     - ``clk``
-     - 998 each
-   * - 3, 6
-     - ``clk``
-     - 999 each
-   * - 7
-     - ``reg_clk``
-     - 69
 
 The SRAMs' BIST ports are tied off in the block.
 
@@ -375,3 +365,40 @@ half that share (6 mV) it needs chip straps at both ends of the block or at a
 pitch of 800 um or less. A chip grid at a pitch of 200 um keeps the block
 near 1.2 mV (0.1%), and its TopVia2 arrays and own straps then have the rest
 of the 36 mV.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the ``saturated`` flag in bit 57 of the peak
+word (the interface document, Results), brought into the routed 1.0 layout.
+``make rel-views`` builds its views under ``build/tof_hist_1_1/views``, and
+``make rel-checks`` runs the view check and the other own checks on it
+(runs/13-release-1-1.rst). For the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change from release 1.0
+   * - Result word
+     - Peak words carry ``saturated`` in bit 57, in both words of a channel.
+       Calibration words and every other field are unchanged.
+   * - Pins and abstract
+     - None: the LEF is byte for byte that of release 1.0, with the same
+       outline, pins and layers.
+   * - Scan chains
+     - Chains 1, 3, 4 and 5 are 1, 4, 6 and 1 flip-flops longer (table
+       above).
+   * - Timing models
+     - The same arcs. ``res_data[57]`` keeps its arc from ``clk``, within
+       1 ps of release 1.0. The early clock latency of ``clk`` is 67 ps
+       lower at slow, since one new flop is clocked from a gate's output net.
+       Port budgets, port register latency (1.82 ns mean at slow) and
+       insertion delay (1.999, 1.237 and 0.800 ns) are as before.
+   * - Power
+     - 21.644 mW at full load, 7.245 mW (33.5%) with two channels, 1.143 mW
+       (5.3%) in idle, on the workloads above. Banks, IR drop and supplies
+       are unchanged.
+   * - Timing
+     - Worst setup and hold slack of every mode and corner as in release 1.0.
+

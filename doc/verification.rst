@@ -275,6 +275,13 @@ cycle. With a shift of -136 taps, which wraps the channels' times around
        bit 9 set, and 1,270, 264 and 39,352 on channels 4, 5 and 7, with it
        clear. Bit 57 of the calibration words is count bit 9, never the flag.
 
+Each of these checks failed on a damaged copy of the changed RTL: the flag
+taken straight from the compare, peak 2 not copying bit 57, calibration
+words taking the flag, and the sticky flag not cleared by the first-bin mark
+or not reset. On the changed RTL the sign-off's mutants caught 30 of 30 and
+18 of 20 in control logic; the two survivors are the divider valid bits of
+release 1.0 (runs/13-release-1-1.rst).
+
 Flags and counters
 ~~~~~~~~~~~~~~~~~~
 

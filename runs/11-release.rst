@@ -1,7 +1,7 @@
 Run 11: release 1.0
 ===================
 
-The release runs took a clean clone of commit ``29ebd3b`` (tagged ``v1.0``)
+The release runs took a clean clone of commit ``29ebd3b``
 with ``build/`` empty. ``make signoff`` rebuilt the layout from synthesis,
 wrote the views, ran the whole sign-off and then the project's own checks,
 and ended with exit status 0 after 24 minutes on the machine's 15 cores. The

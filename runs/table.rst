@@ -130,3 +130,11 @@ the cause and fix of each run that decided something.
      -
      -
      -
+   * - 13 release 1.1, saturation flag on the 1.0 layout
+     - whole sign-off of the change, frozen against 1.0
+     - +1.216
+     - 0
+     - +0.048 (shift, fast)
+     - 0
+     - 0
+     - 1,498,751

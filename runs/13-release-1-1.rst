@@ -1,0 +1,292 @@
+Run 13: release 1.1, the saturation flag as a change on the 1.0 layout
+======================================================================
+
+Release 1.1 adds the ``saturated`` flag in bit 57 of the peak word. The chip
+is placed around the 1.0 abstract, so the flag was brought into the routed
+1.0 database rather than laid out anew. ``eco/saturation_flag.patch`` holds
+the change to the RTL, the model, the bench and the cases, and ``make
+rel-final`` applies it to a copy of the sources, synthesizes the copy with the
+1.0 script, and changes the 1.0 database (the 1.0 layout's ``6_final.odb``,
+whose DEF is the one run 10 signed off). The 1.0 layout still rebuilds byte
+for byte, and the change itself is deterministic: two builds gave the same
+DEF.
+
+What changed
+------------
+
+The register-by-register comparison of the 1.0 netlist with the changed
+synthesis, with the twelve new registers cut out and their outputs made
+inputs of both, compared 23,970 points and found one that differs::
+
+    register u_engine.word[57]$_DFF_PP0_
+
+The changed synthesis names that register ``$_DFFE_PP0P_``, since peak 2's
+word now holds bit 57 instead of loading 0; the comparison pairs it by its
+output. Without the cut, nothing pairs the new registers and the comparison
+gives no answer (``make rel-compare-cases``).
+
+The fan-in cones of the twelve new registers and of ``word[57]``, traced back
+to registers, came to 16 cells once the synthesized buffers were left out
+(four ``nand4``, one ``nor4``, six inverters, two ``nand2``, one each of
+``a21o``, ``a22oi`` and ``o21ai``) and 32 leaves, all register outputs. One
+1.0 cell, ``_34420_``, drove only the old data input of ``word[57]`` and was
+removed with it. The netlist after the edit was proved equal to the changed
+RTL before anything was placed (``make rel-prove``, 26 s), and the run that
+places and routes goes on only if its netlist is the proved one.
+
+New flops
+---------
+
+Each new flop went into the scan chain just ahead of its neighbour, the
+nearest flop behind the same clock gate, and took its clock, reset and scan
+enable from the nearest nets of the neighbour's trees that drive fewer than
+eight pins. ``make rel-sinks`` gives the clock net, its pins, the clock
+arrival and the hold slack of each at the fast corner, from the sign-off's
+parasitics and constraints (the two modes give the same figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - Clock net
+     - Pins
+     - Arrival (ns)
+     - Hold D (ns)
+     - Hold scan in (ns)
+     - Hold at the next flop's scan in (ns)
+   * - ``accumulate_saturated``
+     - ``clknet_leaf_8__01300_``
+     - 7
+     - 0.822
+     - 0.247
+     - 0.253
+     - 0.255
+   * - ``u_divider.scaled_saturated``
+     - ``clknet_leaf_5__01299_``
+     - 8
+     - 0.825
+     - 0.236
+     - 0.188
+     - 0.189
+   * - ``u_divider.seed_saturated``
+     - ``clknet_leaf_4__01298_``
+     - 7
+     - 0.827
+     - 0.164
+     - 0.150
+     - 0.191
+   * - ``u_divider.trial_saturated``
+     - ``clknet_leaf_7__01297_``
+     - 7
+     - 0.831
+     - 0.145
+     - 0.169
+     - 0.178
+   * - ``u_divider.error_saturated``
+     - ``clknet_leaf_10__01288_``
+     - 6
+     - 0.827
+     - 0.153
+     - 0.138
+     - 0.176
+   * - ``u_divider.refined_saturated``
+     - ``clknet_0__01279_``
+     - 4
+     - 0.736
+     - 0.235
+     - 0.219
+     - 0.112
+   * - ``u_divider.partial_saturated``
+     - ``clknet_leaf_12__01261_``
+     - 7
+     - 0.811
+     - 0.107
+     - 0.169
+     - 0.189
+   * - ``u_divider.quotient_saturated``
+     - ``clknet_leaf_8__01242_``
+     - 8
+     - 0.827
+     - 0.152
+     - 0.172
+     - 0.197
+   * - ``u_divider.out_saturated``
+     - ``clknet_leaf_3__01240_``
+     - 6
+     - 0.805
+     - 0.180
+     - 0.308
+     - 0.174
+   * - ``u_filter.pair_saturated``
+     - ``clknet_leaf_12__01229_``
+     - 7
+     - 0.810
+     - 0.140
+     - 0.145
+     - 0.192
+   * - ``u_filter.out_saturated``
+     - ``clknet_leaf_4__01223_``
+     - 8
+     - 0.825
+     - 0.139
+     - 0.141
+     - 0.209
+   * - ``u_search.saturated``
+     - ``clknet_leaf_0__01219_``
+     - 7
+     - 0.807
+     - 0.314
+     - 0.204
+     - 0.352
+
+Every leaf behind the refined stage's gate already drove eight pins: the
+stage has 72 registers on nine leaves. ``refined_saturated`` therefore hangs on
+the gate's own output net, which drove three buffers, so it is clocked about
+0.09 ns before the leaves of its gate. Its paths keep 0.112 ns of hold or
+more, but its clock pin has the block's largest clock slew, 104 ps at
+typical against the limit of 150 ps, where 1.0's largest was 56 ps. The
+sign-off's clock skew figure rose from 0.203 to 0.294 ns; the pair behind it
+was not identified. A first attempt took a net of the trunk that carried the
+inverted clock, since the tree holds inverter pairs; the proof failed on that
+flop's clock and the script now keeps only nets an even number of inverters
+behind the gate. A second one clocked the flops right but gave some reset
+and scan enable nets a ninth pin; the script now picks those nets under the
+same fanout limit. Chains 1, 3, 4 and 5 grew by 1, 4, 6 and 1 flops, to 999,
+1,003, 1,004 and 999 (``doc/scan_chains.csv``).
+
+Placement, routing and repair
+-----------------------------
+
+The new cells were placed at the middle of their placed drivers, each new
+flop on its neighbour, and legalized with every other cell locked; 258 of
+the 252,987 fillers made room and the rest were put back under their own
+names. Incremental global routing and detailed routing then took under a
+second each, with no violation. The 1.0 repair pass, run in each mode with
+the sign-off's cell Liberty, found nothing to change::
+
+    [INFO FLW-0960] routed design has no timing or limit violations, nothing to change
+
+The whole change, from the patch to the GDS, takes about a minute.
+
+Frozen check and goals
+----------------------
+
+The goals were set from the synthesized difference before the first
+sign-off run: 28 cells (twelve registers and sixteen cone cells) with up to
+32 more for repair, one removed cell, none resized or moved, and up to 250
+rerouted nets, about a hundred with new pins and room for the router's moves
+around them. The ``[frozen]`` table keeps ports, pins, pin order, outline,
+placement and clock tree against the 1.0 DEF, with ``_34420_`` and the twelve
+new clock sinks listed as exceptions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Release 1.1
+   * - ``cells_added``
+     - <= 60
+     - 28
+   * - ``cells_removed``
+     - <= 1
+     - 1
+   * - ``cells_resized``
+     - 0
+     - 0
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``nets_rerouted``
+     - <= 250
+     - 107
+
+Sign-off
+--------
+
+``signoff run signoff/tof_hist_1_1.toml --record`` on the release 1.1 layout
+ended in::
+
+    PASS  frozen       7 of 7 items passed, 212 s
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tof_hist_1_1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``equiv`` proved the final netlist against the changed synthesis and ``rtl``
+against the changed RTL (176 of 22,777 points on random cycles, as in 1.0).
+The bench's twelve runs took 22 s, gate simulation passed all 24 items, and
+the mutants caught 30 of 30 and 18 of 20 in control logic, the two survivors
+being the divider valid bits of 1.0. Coverage is 100% of lines and 271 of 272
+branches. The DRC ran the kit's main decks only, as at 1.0.
+
+Before and after
+----------------
+
+Sign-off figures come from the 1.0 release run of run 11 and the 1.1 run
+above; the others from the own checks on each layout (``make insertion-delay
+power`` and ``make rel-checks``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Cells placed (fillers aside), flops
+     - 41,571, 7,057
+     - 41,598, 7,069
+   * - Flops behind clock gates
+     - 7,020 (99.5%)
+     - 7,032 (99.5%)
+   * - Setup, ``func``, slow / typical / fast (ns)
+     - +1.216 / +2.495 / +3.078
+     - +1.216 / +2.495 / +3.078
+   * - Hold, ``func``, slow / typical / fast (ns)
+     - +0.314 / +0.160 / +0.076
+     - +0.314 / +0.160 / +0.076
+   * - Setup, ``shift``, slow / typical / fast (ns)
+     - +19.298 / +20.307 / +20.874
+     - +19.298 / +20.307 / +20.874
+   * - Hold, ``shift``, slow / typical / fast (ns)
+     - +0.199 / +0.108 / +0.048
+     - +0.199 / +0.108 / +0.048
+   * - Insertion delay, slow / typical / fast (ns)
+     - 1.998 / 1.237 / 0.800
+     - 1.999 / 1.237 / 0.800
+   * - Clock skew, clock slew (sign-off)
+     - 0.203 ns, 56 ps
+     - 0.294 ns, 104 ps
+   * - Full load, standard cells (mW)
+     - 21.637
+     - 21.644
+   * - Two channels (mW, share)
+     - 7.240, 33.5%
+     - 7.245, 33.5%
+   * - Idle (mW, share)
+     - 1.142, 5.3%
+     - 1.143, 5.3%
+   * - Static IR drop, worst rail
+     - 0.09% (1.03 mV)
+     - 0.09% (1.03 mV)
+
+The worst paths of each mode are those of 1.0 (``make rel-checks``, worst
+paths): setup +1.216 ns in the register file's read multiplexer, hold +0.076
+ns into channel 2's read register, shift hold +0.048 ns from ``scan_in[7]``.
+
+Views
+-----
+
+``make rel-views`` wrote the 1.1 views under ``build/tof_hist_1_1/views``.
+The LEF is byte for byte the 1.0 LEF. The Liberty has the same arcs, with
+``res_data[57]`` timed from ``clk`` as in 1.0 (2.366 ns against 2.366 ns in
+the first entry at slow); the largest change is the early clock latency of
+``clk``, 67 ps lower at slow, from ``refined_saturated``. The view check
+passed on the 1.1 layout.
+
+Not run or open
+---------------
+
+The kit's extra DRC rules and the density rules were not run on the 1.1
+layout. The clock slew and skew figures above are the cost of the full leaf
+behind the refined stage; a leaf buffer of its own would have changed the
+clock tree, which the frozen check keeps.
