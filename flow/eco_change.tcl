@@ -124,17 +124,27 @@ proc tree_net {pin source place} {
   return $best
 }
 
-# a new cell goes to the middle of the placed cells that drive it
-proc driver_centre {inst} {
+# a new cell goes to the middle of the placed cells that drive it and that it drives
+proc connection_centre {inst} {
   set xs {}
   set ys {}
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] getPlacementStatus] eq "NONE"} continue
-    lassign [centre [$driver getInst]] x y
-    lappend xs $x
-    lappend ys $y
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      set others [expr {$driver eq "NULL" ? {} : [list $driver]}]
+    } elseif {[$iterm isOutputSignal]} {
+      set others [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+    } else {
+      continue
+    }
+    foreach other $others {
+      if {[[$other getInst] getPlacementStatus] eq "NONE"} continue
+      lassign [centre [$other getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
   }
   if {[llength $xs] == 0} { return {} }
   list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
@@ -149,7 +159,7 @@ set unplaced $new_insts
 while {[llength $unplaced]} {
   set left {}
   foreach inst $unplaced {
-    set place [driver_centre $inst]
+    set place [connection_centre $inst]
     if {$place eq {}} {
       lappend left $inst
       continue
@@ -181,7 +191,7 @@ while {[llength $unplaced]} {
     $inst setPlacementStatus PLACED
   }
   if {[llength $left] == [llength $unplaced]} {
-    utl::error FLW 973 "[llength $left] new cells have no placed driver"
+    utl::error FLW 973 "[llength $left] new cells connect to no placed cell"
   }
   set unplaced $left
 }
