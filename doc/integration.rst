@@ -387,14 +387,13 @@ word (the interface document, Results), brought into the routed 1.0 layout.
      - None: the LEF is byte for byte that of release 1.0, with the same
        outline, pins and layers.
    * - Scan chains
-     - Chains 1, 3, 4 and 5 are 1, 4, 6 and 1 flip-flops longer (table
-       above).
+     - Chains 1, 3 and 4 are 3, 4 and 5 flip-flops longer (table above).
    * - Timing models
      - The same arcs. ``res_data[57]`` keeps its arc from ``clk``, within
        1 ps of release 1.0. The early clock latency of ``clk`` is 67 ps
        lower at slow, since one new flop is clocked from a gate's output net.
        Port budgets, port register latency (1.82 ns mean at slow) and
-       insertion delay (1.999, 1.237 and 0.800 ns) are as before.
+       insertion delay (1.998, 1.237 and 0.800 ns) are as before.
    * - Power
      - 21.644 mW at full load, 7.245 mW (33.5%) with two channels, 1.143 mW
        (5.3%) in idle, on the workloads above. Banks, IR drop and supplies

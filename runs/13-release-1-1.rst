@@ -59,106 +59,115 @@ parasitics and constraints (the two modes give the same figures):
      - 7
      - 0.822
      - 0.247
-     - 0.253
-     - 0.255
+     - 0.237
+     - 0.269
    * - ``u_divider.scaled_saturated``
      - ``clknet_leaf_5__01299_``
      - 8
-     - 0.825
-     - 0.236
-     - 0.188
-     - 0.189
+     - 0.826
+     - 0.252
+     - 0.157
+     - 0.179
    * - ``u_divider.seed_saturated``
      - ``clknet_leaf_4__01298_``
      - 7
      - 0.827
-     - 0.164
-     - 0.150
-     - 0.191
+     - 0.154
+     - 0.154
+     - 0.197
    * - ``u_divider.trial_saturated``
      - ``clknet_leaf_7__01297_``
      - 7
-     - 0.831
-     - 0.145
-     - 0.169
-     - 0.178
+     - 0.826
+     - 0.158
+     - 0.160
+     - 0.175
    * - ``u_divider.error_saturated``
      - ``clknet_leaf_10__01288_``
      - 6
-     - 0.827
-     - 0.153
-     - 0.138
-     - 0.176
+     - 0.828
+     - 0.151
+     - 0.189
+     - 0.184
    * - ``u_divider.refined_saturated``
      - ``clknet_0__01279_``
      - 4
-     - 0.736
-     - 0.235
-     - 0.219
-     - 0.112
+     - 0.737
+     - 0.242
+     - 0.254
+     - 0.113
    * - ``u_divider.partial_saturated``
-     - ``clknet_leaf_12__01261_``
-     - 7
-     - 0.811
-     - 0.107
-     - 0.169
+     - ``clknet_leaf_13__01261_``
+     - 6
+     - 0.813
+     - 0.108
+     - 0.178
      - 0.189
    * - ``u_divider.quotient_saturated``
-     - ``clknet_leaf_8__01242_``
+     - ``clknet_leaf_9__01242_``
      - 8
-     - 0.827
-     - 0.152
-     - 0.172
-     - 0.197
+     - 0.833
+     - 0.145
+     - 0.163
+     - 0.193
    * - ``u_divider.out_saturated``
      - ``clknet_leaf_3__01240_``
      - 6
      - 0.805
-     - 0.180
-     - 0.308
-     - 0.174
+     - 0.183
+     - 0.284
+     - 0.193
    * - ``u_filter.pair_saturated``
      - ``clknet_leaf_12__01229_``
      - 7
-     - 0.810
-     - 0.140
-     - 0.145
-     - 0.192
+     - 0.809
+     - 0.151
+     - 0.303
+     - 0.191
    * - ``u_filter.out_saturated``
      - ``clknet_leaf_4__01223_``
      - 8
-     - 0.825
-     - 0.139
-     - 0.141
-     - 0.209
+     - 0.826
+     - 0.136
+     - 0.187
+     - 0.316
    * - ``u_search.saturated``
      - ``clknet_leaf_0__01219_``
      - 7
-     - 0.807
-     - 0.314
-     - 0.204
-     - 0.352
+     - 0.799
+     - 0.343
+     - 0.190
+     - 0.256
 
 Every leaf behind the refined stage's gate already drove eight pins: the
 stage has 72 registers on nine leaves. ``refined_saturated`` therefore hangs on
 the gate's own output net, which drove three buffers, so it is clocked about
-0.09 ns before the leaves of its gate. Its paths keep 0.112 ns of hold or
-more, but its clock pin has the block's largest clock slew, 104 ps at
+0.09 ns before the leaves of its gate. Its paths keep 0.113 ns of hold or
+more, but its clock pin has the block's largest clock slew, 105 ps at
 typical against the limit of 150 ps, where 1.0's largest was 56 ps. The
-sign-off's clock skew figure rose from 0.203 to 0.294 ns; the pair behind it
+sign-off's clock skew figure rose from 0.203 to 0.292 ns; the pair behind it
 was not identified. A first attempt took a net of the trunk that carried the
 inverted clock, since the tree holds inverter pairs; the proof failed on that
 flop's clock and the script now keeps only nets an even number of inverters
 behind the gate. A second one clocked the flops right but gave some reset
 and scan enable nets a ninth pin; the script now picks those nets under the
-same fanout limit. Chains 1, 3, 4 and 5 grew by 1, 4, 6 and 1 flops, to 999,
-1,003, 1,004 and 999 (``doc/scan_chains.csv``).
+same fanout limit. Chains 1, 3 and 4 grew by 3, 4 and 5 flops, to 1,001,
+1,003 and 1,003 (``doc/scan_chains.csv``).
 
 Placement, routing and repair
 -----------------------------
 
-The new cells were placed at the middle of their placed drivers, each new
-flop on its neighbour, and legalized with every other cell locked; 258 of
+The new cells were placed at the middle of the placed cells that drive them
+and that they drive, each new flop on its neighbour, and legalized with every
+other cell locked. A first version placed them by their drivers alone; with
+the loads counted, the new flops found other neighbours, and the scan shift
+check failed on the table written for the first version::
+
+    FAIL scan chain 1 holds 1001 flops, the table states 999 for release 1.1
+    FAIL scan chain 4 holds 1003 flops, the table states 1004 for release 1.1
+    FAIL scan chain 5 holds 998 flops, the table states 999 for release 1.1
+
+The table was corrected to the layout below. In the legalization 258 of
 the 252,987 fillers made room and the rest were put back under their own
 names. Incremental global routing and detailed routing then took under a
 second each, with no violation. The 1.0 repair pass, run in each mode with
@@ -207,7 +216,7 @@ Sign-off
 ``signoff run signoff/tof_hist_1_1.toml --record`` on the release 1.1 layout
 ended in::
 
-    PASS  frozen       7 of 7 items passed, 212 s
+    PASS  frozen       7 of 7 items passed, 205 s
     PASS  goals        9 of 9 items passed, 0 s
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS tof_hist_1_1: 30 passed; not applicable: rebuilt, levels, faults, record
@@ -252,10 +261,10 @@ power`` and ``make rel-checks``).
      - +0.199 / +0.108 / +0.048
    * - Insertion delay, slow / typical / fast (ns)
      - 1.998 / 1.237 / 0.800
-     - 1.999 / 1.237 / 0.800
+     - 1.998 / 1.237 / 0.800
    * - Clock skew, clock slew (sign-off)
      - 0.203 ns, 56 ps
-     - 0.294 ns, 104 ps
+     - 0.292 ns, 105 ps
    * - Full load, standard cells (mW)
      - 21.637
      - 21.644

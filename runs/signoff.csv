@@ -32,8 +32,8 @@ tof_hist_1_1,exceptions,16
 tof_hist_1_1,hold_slack_ns,0.047744
 tof_hist_1_1,max_delays_ns,48.7
 tof_hist_1_1,period_ns,8.7
-tof_hist_1_1,power_mw,48.993
-tof_hist_1_1,setup_slack_ns,1.21645
+tof_hist_1_1,power_mw,48.9924
+tof_hist_1_1,setup_slack_ns,1.21647
 tof_hist_1_1,synth_cells,32692
 tof_hist_1_1,timed_endpoints,43898
-tof_hist_1_1,wire_length_um,2.66338e+06
+tof_hist_1_1,wire_length_um,2.66178e+06
