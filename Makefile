@@ -296,6 +296,16 @@ rel-checks: rel-views
 rel-checks-cases: rel-views
 	$(REL_CHECKS) scan-shift-cases
 
+# picture of the region of the change, new cells highlighted
+.PHONY: rel-picture
+
+rel-picture: $(REL)/final.def scripts/change_picture.tcl
+	LEFS="$(LEFS)" DEF=$< PICTURE=doc/layout_1_1.png QT_QPA_PLATFORM=offscreen \
+	  NAMES="$$(python3 -c "import json; print(' '.join(json.load(open('$(REL)/eco/cones.json'))['registers_added']))") \
+	  $$(sed -n 's/^make_instance \(eco_[0-9]*\) .*/\1/p' $(REL)/eco/cones.tcl)" \
+	  openroad -gui -no_splash scripts/change_picture.tcl > $(REL)/change_picture.log 2>&1 \
+	  || (tail $(REL)/change_picture.log; exit 1)
+
 # clock net, arrival and hold slack of each new flop, from the sign-off's parasitics and
 # constraints of the fast corner in each mode
 REL_SIGNOFF := build/signoff/tof_hist_1_1

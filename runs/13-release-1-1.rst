@@ -177,6 +177,15 @@ the sign-off's cell Liberty, found nothing to change::
 
 The whole change, from the patch to the GDS, takes about a minute.
 
+.. image:: ../doc/layout_1_1.png
+   :width: 600
+   :alt: the region of the change, the 28 new cells highlighted, a bank at the top
+
+The picture (``make rel-picture``) shows the region of the change without its
+wires: the new cells sit among the engine's divider and filter registers
+south of channel 2's bank, and the cone of word bit 57 by the word register
+north of it.
+
 Frozen check and goals
 ----------------------
 
