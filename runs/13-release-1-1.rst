@@ -182,9 +182,8 @@ The whole change, from the patch to the GDS, takes about a minute.
    :alt: the region of the change, the 28 new cells highlighted, a bank at the top
 
 The picture (``make rel-picture``) shows the region of the change without its
-wires: the new cells sit among the engine's divider and filter registers
-south of channel 2's bank, and the cone of word bit 57 by the word register
-north of it.
+wires: most new cells sit among the engine's registers south of the bank
+in the picture, and a few north of it.
 
 Frozen check and goals
 ----------------------
