@@ -1,15 +1,4 @@
-foreach lef $::env(LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(LIBS) {
-  read_liberty $lib
-}
-read_def $::env(DEF)
-# the sign-off writes its constraints in fF
-set_cmd_units -time ns -capacitance fF -resistance kohm
-sta::set_analysis_type_cmd on_chip_variation
-read_sdc $::env(SDC)
-read_spef $::env(SPEF)
+source [file join [file dirname [info script]] timing_session.tcl]
 
 proc arrival {pin} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
