@@ -175,3 +175,11 @@ and clock-arrival checks ran on the routed layout of the frozen design
        table, and fails on the other release's column
        (``make scan-shift-cases``, ``make rel-checks-cases``)
 
+
+The review of the change also left two checks for the layout. A new flop
+whose clock gate has every leaf at the fanout limit of eight: behind the
+refined stage's gate all nine leaves were full, so ``refined_saturated`` is
+clocked from the gate's output net, about 0.09 ns before its neighbours, with
+the block's largest clock slew (105 ps of 150). Hold on the new scan links:
+every new flop's scan input and the scan input that follows it keep 0.113 ns
+or more at the fast corner (``make rel-sinks``, runs/13-release-1-1.rst).
