@@ -307,3 +307,25 @@ The kit's extra DRC rules and the density rules were not run on the 1.1
 layout. The clock slew and skew figures above are the cost of the full leaf
 behind the refined stage; a leaf buffer of its own would have changed the
 clock tree, which the frozen check keeps.
+
+Clean clone
+-----------
+
+A clean clone of commit ``0a72d02`` with ``build/`` empty ran ``make
+signoff`` in 35 minutes with exit status 0. It rebuilt the 1.0 layout, whose
+DEF is byte for byte the release 1.0 DEF, and the 1.1 layout, whose DEF
+equals the one above, and ended::
+
+    SIGNOFF PASS tof_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 205 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tof_hist_1_1: 31 passed; not applicable: rebuilt, levels, faults
+
+with every own check passing on both layouts (insertion delay at three
+corners, scan shift with each release's chain lengths, reset check on the RTL
+and the netlist, power, floorplan, view check, the FRAMES wrap on 1.0, worst
+paths, and the new flops' report with the figures above). Later commits
+change documents, the picture target and the two timing reports' shared
+session, whose output was compared unchanged. ``.ci/run`` on a clean clone
+of ``0a72d02`` with an empty ``HOME`` passed 11 of 11 steps in 3.3 minutes.
