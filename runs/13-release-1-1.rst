@@ -329,3 +329,9 @@ paths, and the new flops' report with the figures above). Later commits
 change documents, the picture target and the two timing reports' shared
 session, whose output was compared unchanged. ``.ci/run`` on a clean clone
 of ``0a72d02`` with an empty ``HOME`` passed 11 of 11 steps in 3.3 minutes.
+
+``signoff run signoff/tof_hist_1_1.toml --release`` on the clean clone's 1.1
+layout, in a folder of its own, also ended in ``SIGNOFF PASS tof_hist_1_1:
+31 passed`` with nothing open; it leaves out the kit's extra DRC rules, as at
+1.0. ``.ci/run`` on a clean clone of ``0943c95`` with an empty ``HOME``
+passed 11 of 11 steps in 5 minutes.
