@@ -241,12 +241,19 @@ $(REL)/eco/cones.tcl: $(REL_COMPARE)/differences.txt
 	python3 scripts/eco_cones.py cones --new $(REL_SYNTH)/synth.v --compare $(REL_COMPARE) \
 	  --output $@ --summary $(REL)/eco/cones.json
 
+# the layout change is redone when its cones, the 1.0 layout or its scripts change
+$(REL)/change.digest: $(REL)/eco/cones.tcl $(BUILD)/final.def flow/eco_change.tcl flow/eco.tcl flow/parasitics.tcl FORCE
+	$(digest)
+
+# names of the new registers or of all new cells, from the cones' summary
+rel_added = $$(python3 -c "import json; print(' '.join(json.load(open('$(REL)/eco/cones.json'))['$(1)']))")
+
 # The changed netlist is proved equal to the changed RTL before any cell is placed.
 REL_CHANGE = $(REL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_change.tcl RUN_LOG_NAME_STEM=$(1) \
              ECO_INPUT=$(CURDIR)/$(ECO)/6_final.odb ECO_CONES=$(CURDIR)/$(REL)/eco/cones.tcl \
              ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_OUTPUT=$(CURDIR)/$(2)
 
-$(REL)/eco/proved.v: $(REL)/eco/cones.tcl $(BUILD)/final.def flow/eco_change.tcl
+$(REL)/eco/proved.v: $(REL)/change.digest
 	$(call REL_CHANGE,5_4_eco_netlist,$(REL)/eco/netlist.odb) > $(REL)/eco/netlist.log 2>&1 \
 	  || (tail -20 $(REL)/eco/netlist.log; exit 1)
 	$(call prove_rtl,$(REL)/equiv,$(REL)/eco/netlist.v,$(REL_SYNTH)/stages,$(REL_RTL)) > $(REL)/eco/equiv.log 2>&1 \
@@ -260,7 +267,7 @@ REL_PASS = $(REL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5
            ECO_INPUT=$(CURDIR)/$(2) ECO_SDC=$(CURDIR)/constraints/$(1).sdc ECO_OUTPUT=$(CURDIR)/$(3) \
            > $(REL)/eco/$(1).log 2>&1 || (tail -30 $(REL)/eco/$(1).log; exit 1)
 
-$(REL_RESULTS)/5_route.odb: $(REL)/eco/proved.v flow/eco.tcl flow/parasitics.tcl
+$(REL_RESULTS)/5_route.odb: $(REL)/eco/proved.v
 	@mkdir -p $(REL_RESULTS)
 	$(call REL_CHANGE,5_4_eco_change,$(REL_RESULTS)/5_4_eco_change.odb) ECO_PROVED=$(CURDIR)/$< > $(REL)/eco/change.log 2>&1 \
 	  || (tail -30 $(REL)/eco/change.log; exit 1)
@@ -301,8 +308,7 @@ rel-checks-cases: rel-views
 
 rel-picture: $(REL)/final.def scripts/change_picture.tcl
 	LEFS="$(LEFS)" DEF=$< PICTURE=doc/layout_1_1.png QT_QPA_PLATFORM=offscreen \
-	  NAMES="$$(python3 -c "import json; print(' '.join(json.load(open('$(REL)/eco/cones.json'))['registers_added']))") \
-	  $$(sed -n 's/^make_instance \(eco_[0-9]*\) .*/\1/p' $(REL)/eco/cones.tcl)" \
+	  NAMES="$(call rel_added,cells_added)" \
 	  openroad -gui -no_splash scripts/change_picture.tcl > $(REL)/change_picture.log 2>&1 \
 	  || (tail $(REL)/change_picture.log; exit 1)
 
@@ -319,7 +325,7 @@ rel-sinks: $(REL)/final.def
 	  echo "$$mode, fast corner"; \
 	  LEFS="$(LEFS)" LIBS="$(LIBS_fast)" DEF=$(REL)/final.def SPEF=$(REL_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
 	    SDC=$(REL_SIGNOFF)/timing/$$mode/fast_1p32V_m40C/effective.sdc \
-	    SINKS="$$(python3 -c "import json; print(' '.join(json.load(open('$(REL)/eco/cones.json'))['registers_added']))")" \
+	    SINKS="$(call rel_added,registers_added)" \
 	    openroad -exit -no_init -no_splash scripts/new_sinks.tcl > $(REL)/sinks_$$mode.log 2>&1 \
 	    || { tail $(REL)/sinks_$$mode.log; exit 1; }; \
 	  sed -n '/^flop/,$$p' $(REL)/sinks_$$mode.log; \

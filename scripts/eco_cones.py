@@ -115,8 +115,7 @@ def cut(arguments):
     old.write(arguments.out / "old_cut.v", list(inputs.values()))
     new.write(arguments.out / "new_cut.v", list(inputs.values()),
               dropped={register.name for register in added}, assigned=inputs)
-    summary = {"added": [plain(register.name) for register in added], "renamed": renamed,
-               "cut_inputs": {plain(net): name for net, name in inputs.items()}}
+    summary = {"added": [plain(register.name) for register in added], "renamed": renamed}
     (arguments.out / "cut.json").write_text(json.dumps(summary, indent=1) + "\n")
     print(f"{len(added)} registers added, {len(renamed)} renamed")
 
@@ -141,7 +140,7 @@ def clock_gate(netlist, net):
 def cones(arguments):
     new = Netlist(arguments.new)
     summary = json.loads((arguments.compare / "cut.json").read_text())
-    renamed = {new_name: old_name for new_name, old_name in summary["renamed"].items()}
+    renamed = summary["renamed"]
     changed = []
     for line in (arguments.compare / "differences.txt").read_text().splitlines():
         kind, name = line.split(" ", 1)
@@ -173,9 +172,9 @@ def cones(arguments):
     through = {}
 
     def walk(net):
-        if net in leaves or net.startswith(("1'b", "1'h")):
-            if net.startswith(("1'b", "1'h")):
-                raise SystemExit(f"constant {net} in a cone is not handled")
+        if net.startswith(("1'b", "1'h")):
+            raise SystemExit(f"constant {net} in a cone is not handled")
+        if net in leaves:
             return
         if net not in new.drivers:
             if plain(net) not in new.ports:
@@ -211,7 +210,7 @@ def cones(arguments):
     commands.append("")
     commands.append("# new registers, as scan flops")
     for name, register in added.items():
-        commands.append(f"make_instance {tcl_name(name)} {arguments.scan_twin[register.cell]}")
+        commands.append(f"make_instance {tcl_name(name)} {SCAN_TWIN[register.cell]}")
     commands.append("")
     commands.append("# clock gate of each new register")
     for name, register in added.items():
@@ -262,6 +261,7 @@ def cones(arguments):
 
     report = {
         "registers_added": sorted(added),
+        "cells_added": sorted(added) + sorted(cell_name.values()),
         "registers_changed": sorted(name for kind, name, _ in targets if kind == "changed"),
         "cone_cells": len(cone),
         "cone_cells_by_type": {},
@@ -291,7 +291,6 @@ def main():
         arguments.out.mkdir(parents=True, exist_ok=True)
         cut(arguments)
     else:
-        arguments.scan_twin = SCAN_TWIN
         cones(arguments)
     return 0
 
