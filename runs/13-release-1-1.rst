@@ -221,6 +221,13 @@ new clock sinks listed as exceptions.
 Sign-off
 --------
 
+A first run without the function group (``--only
+logic,timing,layout,decks,project``) passed every check it ran on the first
+layout but failed ``goals`` and ``record``: the bench figures that the locked
+goals bound come only from the bench, and ``runs/signoff.csv`` had no row for
+``tof_hist_1_1`` yet. A first clean-clone ``make signoff`` was stopped while
+it rebuilt 1.0, when the placement of the new cells changed.
+
 ``signoff run signoff/tof_hist_1_1.toml --record`` on the release 1.1 layout
 ended in::
 
@@ -335,3 +342,12 @@ layout, in a folder of its own, also ended in ``SIGNOFF PASS tof_hist_1_1:
 31 passed`` with nothing open; it leaves out the kit's extra DRC rules, as at
 1.0. ``.ci/run`` on a clean clone of ``0943c95`` with an empty ``HOME``
 passed 11 of 11 steps in 5 minutes.
+
+The change's own code was read again for repeated work. Its layout steps had
+followed file dates and now follow a digest of their inputs, as the 1.0
+stages do; ``.ci/run`` on a clean clone of ``1027804`` passed 11 of 11 steps
+afterwards. Two pairs are left: the script's opening and extraction lines,
+and its sweep of logic left without loads, repeat lines of the 1.0 scripts
+``flow/eco.tcl`` and ``flow/scan_stitch.tcl``, which keep them inside their
+own bodies and stay unchanged so that 1.0 rebuilds as signed off.
+
