@@ -9,8 +9,9 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from tof_hist_model import (  # noqa: E402
-    BINS, CHANNELS, DIVIDER, FILTER_TAPS, SEED_TABLE, Divider, Frame, Settings, calibration_table, corrected_count,
-    find_peaks, matched_filter, peak_word, pileup_correction, reciprocal, therm_position,
+    BINS, CHANNELS, COUNT_MAX, DIVIDER, FILTER_TAPS, SEED_TABLE, Divider, Frame, Settings, any_bin_saturated,
+    calibration_table, corrected_count, find_peaks, matched_filter, peak_word, pileup_correction, reciprocal,
+    therm_position,
 )
 
 MAGIC = 0x5358484953540001
@@ -157,15 +158,23 @@ def frame_events(case, generator):
             yield cycle, channel, therm, time >> 5
 
 
+# the raw histograms of each case's frames, as the last run of the exact divider left them
+HISTOGRAMS = {}
+
+
 def run_frames(case, divider=DIVIDER):
     settings = case.settings()
     generator = Xorshift32(case.seed)
     frames = []
+    histograms = []
     for frame in range(case.frames):
         model = Frame(settings, calib=bool(case.calib(frame)))
         for _, channel, therm, coarse in frame_events(case, generator):
             model.event(channel, therm, coarse)
         frames.append((model.status_words(), model.result_words(divider)))
+        histograms.append(model.histograms)
+    if divider == DIVIDER:
+        HISTOGRAMS[case.name] = histograms
     return frames
 
 
@@ -235,13 +244,15 @@ def weight_splits(case):
     channel_words = []
     for channel in range(CHANNELS):
         counts, clamped = pileup_correction(frame.histograms[channel], frame.early[channel], settings.shots)
+        full = any_bin_saturated(frame.histograms[channel])
         old = matched_filter(counts, settings.weights)
         new = matched_filter(counts, weights)
         words = []
         for split in range(BINS + 1):
             outputs = old[:split] + new[split:]
             peaks = find_peaks(outputs, settings.separation)
-            words.append(tuple(peak_word(channel, index, int(clamped), peak, outputs[peak] if peak is not None else 0)
+            words.append(tuple(peak_word(channel, index, int(clamped), int(full), peak,
+                                         outputs[peak] if peak is not None else 0)
                                for index, peak in enumerate(peaks)))
         channel_words.append(words)
 
@@ -290,7 +301,7 @@ def case_lines(case, frames):
 # peak word fields
 
 def peak_fields(word):
-    return {"found": word >> 59 & 1, "clamped": word >> 58 & 1, "bin": word >> 48 & 0x1FF}
+    return {"found": word >> 59 & 1, "clamped": word >> 58 & 1, "saturated": word >> 57 & 1, "bin": word >> 48 & 0x1FF}
 
 
 def peak_pairs(frames):
@@ -396,6 +407,56 @@ def weights_shown(case, frames):
         expect(alternatives[0][2] != alternatives[-1][2], case, "the new weight changes no result word")
 
 
+# Every peak frame of the case has the flags given over channels 0 to 7 in both words, and its
+# bins of exactly 65,535 are those listed, every other bin being below.
+def saturation_pattern(flags, full_bins):
+    def intent(case, frames):
+        for frame, histograms in enumerate(HISTOGRAMS[case.name]):
+            full = sorted((channel, index) for channel, histogram in enumerate(histograms)
+                          for index, count in enumerate(histogram) if count == COUNT_MAX)
+            expect(full == sorted(full_bins), case, f"frame {frame}: bins at 65,535 are {full}")
+        for channel, first, second in peak_pairs(frames):
+            expect(first["saturated"] == second["saturated"] == flags[channel], case,
+                   f"channel {channel}: flags {first['saturated']} and {second['saturated']}, not {flags[channel]}")
+    return intent
+
+
+# A channel with an event on every cycle, all in one bin, drives it past 65,535 and finds its
+# peak; another saturated channel finds none.
+def saturated_without_peak(case, frames):
+    cycles = (case.shots - 1) * case.period + case.tail + 1
+    expect(cycles > COUNT_MAX and case.first.share == 1000 and case.first.width == 1, case,
+           "no channel can be driven past 65,535")
+    pairs = list(peak_pairs(frames))
+    full_rate = [channel for channel, rate in enumerate(case.rates) if rate == 1000]
+    expect(any(first["saturated"] and first["found"] for channel, first, _ in pairs if channel in full_rate), case,
+           "no channel found a peak after it was driven past 65,535")
+    expect(any(first["saturated"] and not first["found"] and not second["found"] for _, first, second in pairs), case,
+           "no saturated channel without peaks")
+    expect(any(not first["saturated"] and first["found"] for _, first, _ in pairs), case,
+           "no channel with a peak and without the flag")
+    expect(any(not first["saturated"] and not first["found"] for channel, first, _ in pairs if case.rates[channel]),
+           case, "no channel with events but neither peak nor flag")
+
+
+# No bin of any frame reaches 65,535, so no word carries the flag.
+def no_saturation(case, frames):
+    for frame, histograms in enumerate(HISTOGRAMS[case.name]):
+        expect(not any(count == COUNT_MAX for histogram in histograms for count in histogram), case,
+               f"frame {frame} has a bin at 65,535")
+    expect(not any(first["saturated"] or second["saturated"] for _, first, second in peak_pairs(frames)), case,
+           "a peak word carries the flag")
+
+
+# Bit 57 of calibration word w is count bit 9 of fine position 4w + 3: the case has such counts
+# with bit 9 set below 1,024, nonzero ones with bit 9 clear, and one count at 65,535.
+def calibration_bit_57(case, frames):
+    counts = [word >> 48 for _, results in frames if len(results) == 8 * CHANNELS for word in results]
+    expect(any(512 <= count < 1024 for count in counts), case, "no count of 512 to 1,023 at a position 4w + 3")
+    expect(any(count and not count >> 9 & 1 for count in counts), case, "no nonzero count with bit 9 clear")
+    expect(COUNT_MAX in counts, case, "no position at 65,535")
+
+
 # cases
 
 PULSE = [48, 96, 64, -24]
@@ -434,13 +495,13 @@ CASES = [
             intent=[adjacent_second_peak]),
     replace(SHORT, name="peaks_sep31", separation=31, seed=0xBB67AE85, weights=DECAY,
             first=Return(100, 1, 600), second=Return(131, 1, 300), background=Return(0, 600),
-            intent=[gap_equals_separation]),
+            intent=[gap_equals_separation, no_saturation]),
     replace(SHORT, name="peak_at_sep", separation=8, seed=0x3C6EF372, weights=TRAIL,
             first=Return(200, 1, 700), second=Return(192, 1, 250), background=Return(0, 600),
             intent=[gap_equals_separation]),
     replace(SHORT, name="no_second", separation=2, seed=0xA54FF53A, weights=NOTCH,
             rates=[300, 500, 700, 900, 1000, 100, 0, 0],
-            first=Return(150, 1, 1000), intent=[lone_peaks]),
+            first=Return(150, 1, 1000), intent=[lone_peaks, no_saturation]),
     replace(SHORT, name="clamp", shots=200, tail=1000, seed=0x510E527F,
             rates=[1000, 1000, 800, 600, 100, 50, 20, 0],
             first=Return(40, 2, 300), second=Return(300, 1, 300), background=Return(0, 450),
@@ -448,7 +509,7 @@ CASES = [
     replace(SHORT, name="stall", frames=2, shots=2000, seed=0x9B05688C, weights=LEADING, shift=64,
             rates=[600] * CHANNELS,
             first=Return(63, 1, 500), second=Return(23, 4, 200), background=Return(0, 1100),
-            intent=[last_bin_peak]),
+            intent=[last_bin_peak, no_saturation]),
     # Channel 0 stops early and channel 7 arrives late on every cycle, more often than 65,535
     # times, and the channels between them fall early, into the bins or late by their shift.
     replace(WORKLOAD, name="saturation", frames=1, shots=65535, tail=200, window=1200, binexp=0, seed=0x428A2F98,
@@ -465,6 +526,31 @@ CASES = [
             rates=[40, 60, 80, 100, 0, 50, 70, 90], first=Return(100, 1, 600), second=Return(398, 2, 300),
             background=Return(0, 40), weights=PULSE,
             live=LiveWrite(address=WEIGHT_BASE + 1, value=-100 & 0xFF, cycle=320 + 8 + 2048), intent=[weights_shown]),
+]
+
+
+# Saturated bins. Every event of a channel falls in one bin: the first return is one tap wide and
+# takes every event, the shift of -136 taps wraps the channels' times around 65,536 taps, and
+# bins of 512 quarter taps put channels 0 to 7 in bins 6, 5, 3, 2, 1, 0, 511 and 510.
+SATURATING = Case(
+    name="saturated_pipeline", frames=2, shots=65535, tail=0, window=156, binexp=9, separation=8,
+    rates=[700, 1000, 500, 300, 900, 100, 1000, 800], first=Return(815, 1, 1000), second=NOTHING,
+    background=NOTHING, weights=PULSE, seed=0x5BE0CD19, shift=65400,
+    intent=[saturation_pattern([0, 1, 0, 0, 0, 0, 1, 0], [(1, 5), (6, 511)])],
+)
+
+CASES += [
+    # Channels 1 and 6 fill bins 5 and 511 with exactly 65,535 events, one on each cycle of
+    # SHOTS = 65,535 and no tail, and every other bin stays below.
+    SATURATING,
+    # 65,835 events at rate 1,000 drive channels 0, 2 and 6 past 65,535. The filter output of
+    # bin b is the corrected count of bin b - 3, so bins 510 and 511 give no positive output
+    # and channels 6 and 7 find no peak.
+    replace(SATURATING, name="saturated_bins", frames=1, tail=300, seed=0x1F83D9AB,
+            rates=[1000, 400, 1000, 200, 0, 700, 1000, 600], weights=[0, 0, 0, 1], intent=[saturated_without_peak]),
+    # Channel c has its events on fine position 4c + 3, channel 0 on every cycle of 65,535.
+    replace(SATURATING, name="calib_saturated", frames=1, calib_first=1, window=0, binexp=0, seed=0x6A09E667,
+            rates=[1000, 9, 12, 15, 20, 4, 30, 600], first=Return(3, 1, 1000), shift=4, intent=[calibration_bit_57]),
 ]
 
 

@@ -4,8 +4,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from gen_cases import Xorshift32  # noqa: E402
 from tof_hist_model import (  # noqa: E402
-    BINS, Frame, Settings, bubble_filter, corrected_count, fine_position, peak_word,
-    peaks_by_definition, peaks_streaming, reciprocal, seed_table, therm_position,
+    BINS, CHANNELS, COUNT_MAX, Frame, Settings, bubble_filter, calibration_words, channel_peak_words,
+    corrected_count, fine_position, peak_word, peaks_by_definition, peaks_streaming, pileup_correction, reciprocal,
+    seed_table, therm_position,
 )
 
 
@@ -91,8 +92,90 @@ def test_no_positive_output():
 
 
 def test_peak_word_layout():
-    assert peak_word(7, 1, 1, 511, 0x1234) == 0xFDFF000000001234
-    assert peak_word(2, 0, 0, None, 0) == 0x4000000000000000
+    assert peak_word(7, 1, 1, 0, 511, 0x1234) == 0xFDFF000000001234
+    assert peak_word(2, 0, 0, 0, None, 0) == 0x4000000000000000
+    assert peak_word(7, 1, 1, 1, 511, 0x1234) == 0xFFFF000000001234
+    assert peak_word(2, 0, 0, 1, None, 0) == 0x4200000000000000
+    assert peak_word(0, 0, 0, 1, 3, -1) == 0x0A030000FFFFFFFF
+
+
+def flags(words):
+    return [word >> 57 & 1 for word in words]
+
+
+def test_saturated_flag_at_exactly_65535():
+    settings = Settings(shots=COUNT_MAX)
+    histogram = [0] * BINS
+    histogram[5] = COUNT_MAX
+    words = channel_peak_words(1, histogram, 0, settings)
+    assert flags(words) == [1, 1]
+    assert words[0] >> 59 & 1 and words[0] >> 48 & 0x1FF == 5
+    histogram[5] = COUNT_MAX - 1
+    assert flags(channel_peak_words(1, histogram, 0, settings)) == [0, 0]
+
+
+def test_saturated_flag_on_the_last_bin():
+    settings = Settings(shots=COUNT_MAX)
+    histogram = [0] * BINS
+    histogram[BINS - 1] = COUNT_MAX
+    histogram[100] = 1000
+    words = channel_peak_words(6, histogram, 0, settings)
+    assert flags(words) == [1, 1]
+    assert [word >> 48 & 0x1FF for word in words] == [BINS - 1, 100]
+
+
+def test_saturated_flag_past_65535():
+    # position 3 is fine time 12, so coarse 1 makes timestamp and bin 140
+    frame = Frame(Settings(shots=COUNT_MAX, window=0, binexp=0))
+    for _ in range(COUNT_MAX + 300):
+        frame.event(2, (1 << 4) - 1, 1)
+    frame.event(3, (1 << 4) - 1, 1)
+    assert frame.histograms[2][140] == COUNT_MAX and frame.histograms[3][140] == 1
+    words = frame.result_words()
+    assert flags(words) == [0, 0, 0, 0, 1, 1, 0, 0] + [0] * 8
+
+
+def test_saturated_flag_without_a_peak():
+    # no weight is positive, so no filter output is, and neither peak is found
+    settings = Settings(shots=COUNT_MAX, weights=[0, -1, -2, 0])
+    histogram = [0] * BINS
+    histogram[40] = COUNT_MAX
+    words = channel_peak_words(4, histogram, 0, settings)
+    assert words == [peak_word(4, 0, 1, 1, None, 0), peak_word(4, 1, 1, 1, None, 0)]
+    assert words[0] == 0x8600000000000000 and words[1] == 0x9600000000000000
+
+
+def test_saturated_flag_reads_raw_counts():
+    # the corrected count of the last bin clamps at 65,535 while no raw count reaches it
+    settings = Settings(shots=COUNT_MAX)
+    histogram = [0] * BINS
+    histogram[0] = 60000
+    histogram[BINS - 1] = 6000
+    counts, clamped = pileup_correction(histogram, 0, settings.shots)
+    assert counts[BINS - 1] == COUNT_MAX and not clamped
+    assert flags(channel_peak_words(0, histogram, 0, settings)) == [0, 0]
+
+
+def test_saturated_flag_per_channel():
+    frame = Frame(Settings(shots=COUNT_MAX))
+    frame.histograms[1][5] = COUNT_MAX
+    frame.histograms[6][BINS - 1] = COUNT_MAX
+    for channel in range(CHANNELS):
+        frame.histograms[channel][200] = 100 + channel
+    assert flags(frame.result_words()[0::2]) == [0, 1, 0, 0, 0, 0, 1, 0]
+    assert flags(frame.result_words()[1::2]) == [0, 1, 0, 0, 0, 0, 1, 0]
+
+
+def test_calibration_bit_57_is_count_bit_9():
+    histogram = [0] * BINS
+    histogram[3] = COUNT_MAX
+    histogram[7] = 512
+    histogram[11] = 1024
+    histogram[15] = 1023
+    histogram[18] = 0x3FF
+    words = calibration_words(histogram)
+    assert [word >> 57 & 1 for word in words] == [1, 1, 0, 1, 0, 0, 0, 0]
+    assert words[0] == 0xFFFF << 48 and words[4] == 0x3FF << 32
 
 
 def test_xorshift32():

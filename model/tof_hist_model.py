@@ -174,11 +174,17 @@ def find_peaks(outputs, separation):
 
 # result words
 
-def peak_word(channel, second, clamped, peak_bin, score):
-    word = channel << 61 | second << 60 | clamped << 58
+def peak_word(channel, second, clamped, saturated, peak_bin, score):
+    word = channel << 61 | second << 60 | clamped << 58 | saturated << 57
     if peak_bin is not None:
         word |= 1 << 59 | peak_bin << 48 | (score & 0xFFFFFFFF)
     return word
+
+
+# A bin saturates when it reaches 65,535, so a count of exactly 65,535 counts too. The raw
+# counts are compared, ahead of the pileup correction.
+def any_bin_saturated(histogram):
+    return any(count == COUNT_MAX for count in histogram)
 
 
 def calibration_words(histogram):
@@ -193,7 +199,7 @@ def channel_peak_words(channel, histogram, early, settings, divider=DIVIDER):
     words = []
     for index, peak in enumerate((first, second)):
         score = outputs[peak] if peak is not None else 0
-        words.append(peak_word(channel, index, int(clamped), peak, score))
+        words.append(peak_word(channel, index, int(clamped), int(any_bin_saturated(histogram)), peak, score))
     return words
 
 

@@ -8,11 +8,13 @@ module matched_filter #(
   input  wire                     in_valid,
   input  wire [13:0]              in_meta,
   input  wire                     in_clamp,
+  input  wire                     in_saturated,
   input  wire [15:0]              in_count,
   input  wire [FILTER_TAPS*8-1:0] weights,
   output reg                      out_valid,
   output reg  [13:0]              out_meta,
   output reg                      out_clamp,
+  output reg                      out_saturated,
   output reg  [SUM_WIDTH-1:0]     out_sum
 );
 
@@ -75,6 +77,7 @@ module matched_filter #(
 
   reg [13:0]         pair_meta;
   reg                pair_clamp;
+  reg                pair_saturated;
   reg [25*PAIRS-1:0] pair_sum;
 
   always @(posedge pair_clk or negedge rst_n) begin
@@ -82,11 +85,13 @@ module matched_filter #(
       history <= {16*(FILTER_TAPS-1){1'b0}};
       pair_meta <= 14'd0;
       pair_clamp <= 1'b0;
+      pair_saturated <= 1'b0;
       pair_sum <= {25*PAIRS{1'b0}};
     end else begin
       history <= in_last ? {16*(FILTER_TAPS-1){1'b0}} : window[16*(FILTER_TAPS-1)-1:0];
       pair_meta <= in_meta;
       pair_clamp <= in_clamp;
+      pair_saturated <= in_saturated;
       pair_sum <= pair_next;
     end
   end
@@ -105,10 +110,12 @@ module matched_filter #(
     if (!rst_n) begin
       out_meta <= 14'd0;
       out_clamp <= 1'b0;
+      out_saturated <= 1'b0;
       out_sum <= {SUM_WIDTH{1'b0}};
     end else begin
       out_meta <= pair_meta;
       out_clamp <= pair_clamp;
+      out_saturated <= pair_saturated;
       out_sum <= total;
     end
   end

@@ -257,6 +257,7 @@ module peak_engine #(
   reg [25:0] running_sum;
   reg [25:0] accumulate_sum;
   reg [15:0] accumulate_count;
+  reg        accumulate_saturated;
 
   wire [15:0] early_selected = early_count[16*select_chan +: 16];
   wire [25:0] sum_base = select_meta[1] ? {10'd0, early_selected} : running_sum;
@@ -267,11 +268,15 @@ module peak_engine #(
       accumulate_sum <= 26'd0;
       accumulate_count <= 16'd0;
       accumulate_meta <= 14'd0;
+      accumulate_saturated <= 1'b0;
     end else begin
       running_sum <= sum_base + {10'd0, select_count};
       accumulate_sum <= sum_base;
       accumulate_count <= select_count;
       accumulate_meta <= select_meta;
+      // a raw count of 65,535 marks the channel saturated; the mark travels beside the
+      // clamp mark, so that it stays with its own channel's bins
+      accumulate_saturated <= &select_count;
     end
   end
 
@@ -279,6 +284,7 @@ module peak_engine #(
   wire        corrected_valid;
   wire [13:0] corrected_meta;
   wire        corrected_clamp;
+  wire        corrected_saturated;
   wire [15:0] corrected_count;
 
   pileup_divider u_divider (
@@ -289,16 +295,19 @@ module peak_engine #(
     .in_meta(accumulate_meta),
     .in_sum(accumulate_sum),
     .in_count(accumulate_count),
+    .in_saturated(accumulate_saturated),
     .shots(shots),
     .out_valid(corrected_valid),
     .out_meta(corrected_meta),
     .out_clamp(corrected_clamp),
+    .out_saturated(corrected_saturated),
     .out_count(corrected_count)
   );
 
   wire                 filtered_valid;
   wire [13:0]          filtered_meta;
   wire                 filtered_clamp;
+  wire                 filtered_saturated;
   wire [SUM_WIDTH-1:0] filtered_sum;
 
   matched_filter #(
@@ -311,17 +320,20 @@ module peak_engine #(
     .in_valid(corrected_valid),
     .in_meta(corrected_meta),
     .in_clamp(corrected_clamp),
+    .in_saturated(corrected_saturated),
     .in_count(corrected_count),
     .weights(weights),
     .out_valid(filtered_valid),
     .out_meta(filtered_meta),
     .out_clamp(filtered_clamp),
+    .out_saturated(filtered_saturated),
     .out_sum(filtered_sum)
   );
 
   wire                   peak_done;
   wire [2:0]             peak_chan;
   wire                   peak_clamped;
+  wire                   peak_saturated;
   wire                   first_found;
   wire [8:0]             first_bin;
   wire [SCORE_WIDTH-1:0] first_score;
@@ -338,11 +350,13 @@ module peak_engine #(
     .in_valid(filtered_valid),
     .in_meta(filtered_meta),
     .in_clamp(filtered_clamp),
+    .in_saturated(filtered_saturated),
     .in_sum(filtered_sum),
     .separation(separation),
     .done(peak_done),
     .done_chan(peak_chan),
     .clamped(peak_clamped),
+    .saturated(peak_saturated),
     .first_found(first_found),
     .first_bin(first_bin),
     .first_score(first_score),
@@ -433,9 +447,9 @@ module peak_engine #(
     end
   end
 
-  wire [63:0] first_word = {peak_chan, 1'b0, first_found, peak_clamped, 1'b0, first_bin, 16'd0,
+  wire [63:0] first_word = {peak_chan, 1'b0, first_found, peak_clamped, peak_saturated, first_bin, 16'd0,
                             {(32-SCORE_WIDTH){1'b0}}, first_score};
-  wire [63:0] second_word = {word[63:61], 1'b1, held_found, word[58], 1'b0, held_bin, 16'd0,
+  wire [63:0] second_word = {word[63:61], 1'b1, held_found, word[58], word[57], held_bin, 16'd0,
                              {(32-SCORE_WIDTH){1'b0}}, held_score};
   wire [63:0] calib_word = {select_count, calib_slots};
 

@@ -7,11 +7,13 @@ module peak_search #(
   input  wire                 in_valid,
   input  wire [13:0]          in_meta,
   input  wire                 in_clamp,
+  input  wire                 in_saturated,
   input  wire [SUM_WIDTH-1:0] in_sum,
   input  wire [4:0]           separation,
   output reg                  done,
   output reg  [2:0]           done_chan,
   output reg                  clamped,
+  output reg                  saturated,
   output wire                 first_found,
   output wire [8:0]           first_bin,
   output wire [SUM_WIDTH-2:0] first_score,
@@ -114,6 +116,7 @@ module peak_search #(
       line_positive <= {LINE{1'b0}};
       line_score <= {SCORE_WIDTH*LINE{1'b0}};
       clamped <= 1'b0;
+      saturated <= 1'b0;
       done_chan <= 3'd0;
     end else begin
       prefix_found <= prefix_next_found;
@@ -144,6 +147,7 @@ module peak_search #(
       line_score <= {line_score[SCORE_WIDTH*(LINE-1)-1:0], score};
 
       clamped <= in_clamp | (clamped & !in_first);
+      saturated <= in_saturated | (saturated & !in_first);
       done_chan <= in_chan;
     end
   end

@@ -6,10 +6,12 @@ module pileup_divider (
   input  wire [13:0] in_meta,
   input  wire [25:0] in_sum,
   input  wire [15:0] in_count,
+  input  wire        in_saturated,
   input  wire [15:0] shots,
   output reg         out_valid,
   output reg  [13:0] out_meta,
   output reg         out_clamp,
+  output reg         out_saturated,
   output reg  [15:0] out_count
 );
 
@@ -129,6 +131,7 @@ module pileup_divider (
 
   reg [13:0] scaled_meta;
   reg        scaled_clamp;
+  reg        scaled_saturated;
   reg [15:0] scaled_count;
   reg [15:0] scaled_mantissa;
   reg [3:0]  scaled_exponent;
@@ -137,12 +140,14 @@ module pileup_divider (
     if (!rst_n) begin
       scaled_meta <= 14'd0;
       scaled_clamp <= 1'b0;
+      scaled_saturated <= 1'b0;
       scaled_count <= 16'd0;
       scaled_mantissa <= 16'd0;
       scaled_exponent <= 4'd0;
     end else begin
       scaled_meta <= in_meta;
       scaled_clamp <= exhausted;
+      scaled_saturated <= in_saturated;
       scaled_count <= in_count;
       scaled_mantissa <= divisor_mantissa;
       scaled_exponent <= divisor_exponent;
@@ -159,6 +164,7 @@ module pileup_divider (
 
   reg [13:0] seed_meta;
   reg        seed_clamp;
+  reg        seed_saturated;
   reg [15:0] seed_count;
   reg [15:0] seed_mantissa;
   reg [3:0]  seed_exponent;
@@ -168,6 +174,7 @@ module pileup_divider (
     if (!rst_n) begin
       seed_meta <= 14'd0;
       seed_clamp <= 1'b0;
+      seed_saturated <= 1'b0;
       seed_count <= 16'd0;
       seed_mantissa <= 16'd0;
       seed_exponent <= 4'd0;
@@ -175,6 +182,7 @@ module pileup_divider (
     end else begin
       seed_meta <= scaled_meta;
       seed_clamp <= scaled_clamp;
+      seed_saturated <= scaled_saturated;
       seed_count <= scaled_count;
       seed_mantissa <= scaled_mantissa;
       seed_exponent <= scaled_exponent;
@@ -185,6 +193,7 @@ module pileup_divider (
   // newton step, m * R0
   reg [13:0] trial_meta;
   reg        trial_clamp;
+  reg        trial_saturated;
   reg [15:0] trial_count;
   reg [3:0]  trial_exponent;
   reg [15:0] trial_reciprocal;
@@ -194,6 +203,7 @@ module pileup_divider (
     if (!rst_n) begin
       trial_meta <= 14'd0;
       trial_clamp <= 1'b0;
+      trial_saturated <= 1'b0;
       trial_count <= 16'd0;
       trial_exponent <= 4'd0;
       trial_reciprocal <= 16'd0;
@@ -201,6 +211,7 @@ module pileup_divider (
     end else begin
       trial_meta <= seed_meta;
       trial_clamp <= seed_clamp;
+      trial_saturated <= seed_saturated;
       trial_count <= seed_count;
       trial_exponent <= seed_exponent;
       trial_reciprocal <= seed_reciprocal;
@@ -216,6 +227,7 @@ module pileup_divider (
 
   reg [13:0] error_meta;
   reg        error_clamp;
+  reg        error_saturated;
   reg [15:0] error_count;
   reg [3:0]  error_exponent;
   reg [15:0] error_reciprocal;
@@ -225,6 +237,7 @@ module pileup_divider (
     if (!rst_n) begin
       error_meta <= 14'd0;
       error_clamp <= 1'b0;
+      error_saturated <= 1'b0;
       error_count <= 16'd0;
       error_exponent <= 4'd0;
       error_reciprocal <= 16'd0;
@@ -232,6 +245,7 @@ module pileup_divider (
     end else begin
       error_meta <= trial_meta;
       error_clamp <= trial_clamp;
+      error_saturated <= trial_saturated;
       error_count <= trial_count;
       error_exponent <= trial_exponent;
       error_reciprocal <= trial_reciprocal;
@@ -247,6 +261,7 @@ module pileup_divider (
 
   reg [13:0] refined_meta;
   reg        refined_clamp;
+  reg        refined_saturated;
   reg [3:0]  refined_exponent;
   reg [20:0] refined_reciprocal;
   reg [31:0] refined_product;
@@ -255,12 +270,14 @@ module pileup_divider (
     if (!rst_n) begin
       refined_meta <= 14'd0;
       refined_clamp <= 1'b0;
+      refined_saturated <= 1'b0;
       refined_exponent <= 4'd0;
       refined_reciprocal <= 21'd0;
       refined_product <= 32'd0;
     end else begin
       refined_meta <= error_meta;
       refined_clamp <= error_clamp;
+      refined_saturated <= error_saturated;
       refined_exponent <= error_exponent;
       refined_reciprocal <= refined_next;
       refined_product <= error_count * shots;
@@ -270,6 +287,7 @@ module pileup_divider (
   // Q = P * R1 in two halves of P
   reg [13:0] partial_meta;
   reg        partial_clamp;
+  reg        partial_saturated;
   reg [3:0]  partial_exponent;
   reg [36:0] partial_low;
   reg [36:0] partial_high;
@@ -278,12 +296,14 @@ module pileup_divider (
     if (!rst_n) begin
       partial_meta <= 14'd0;
       partial_clamp <= 1'b0;
+      partial_saturated <= 1'b0;
       partial_exponent <= 4'd0;
       partial_low <= 37'd0;
       partial_high <= 37'd0;
     end else begin
       partial_meta <= refined_meta;
       partial_clamp <= refined_clamp;
+      partial_saturated <= refined_saturated;
       partial_exponent <= refined_exponent;
       partial_low <= refined_product[15:0] * refined_reciprocal;
       partial_high <= refined_product[31:16] * refined_reciprocal;
@@ -292,6 +312,7 @@ module pileup_divider (
 
   reg [13:0] quotient_meta;
   reg        quotient_clamp;
+  reg        quotient_saturated;
   reg [3:0]  quotient_exponent;
   reg [52:0] quotient_full;
 
@@ -299,11 +320,13 @@ module pileup_divider (
     if (!rst_n) begin
       quotient_meta <= 14'd0;
       quotient_clamp <= 1'b0;
+      quotient_saturated <= 1'b0;
       quotient_exponent <= 4'd0;
       quotient_full <= 53'd0;
     end else begin
       quotient_meta <= partial_meta;
       quotient_clamp <= partial_clamp;
+      quotient_saturated <= partial_saturated;
       quotient_exponent <= partial_exponent;
       quotient_full <= {16'd0, partial_low} + {partial_high, 16'd0};
     end
@@ -323,10 +346,12 @@ module pileup_divider (
     if (!rst_n) begin
       out_meta <= 14'd0;
       out_clamp <= 1'b0;
+      out_saturated <= 1'b0;
       out_count <= 16'd0;
     end else begin
       out_meta <= quotient_meta;
       out_clamp <= quotient_clamp;
+      out_saturated <= quotient_saturated;
       out_count <= saturate ? 16'hffff : rounded[15:0];
     end
   end
