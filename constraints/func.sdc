@@ -1,4 +1,8 @@
-set core_period 8.70
+# 140 MHz grade; the 115 MHz sign-off of the same layout sets CORE_PERIOD to 8.70
+set core_period 7.14
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
 set register_period 40.0
 source constraints/clocks.sdc
 

@@ -7,20 +7,22 @@ FLOW_DIR := $(PROJECT_DIR)/flow
 BUILD_DIR ?= $(PROJECT_DIR)/build/tof_hist
 KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM = RM_IHPSG13_2P_512x16_c2_bm_bist
+PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/synth.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
 # views
-# The technology LEF stays the platform's, because sign-off reads the layout with its via rules.
+# The cells' Liberty is the platform's revision, which the sign-off reads too, so that repair
+# and sign-off time the same cells. The technology LEF stays the platform's, because sign-off reads the layout with its via rules.
 export ADDITIONAL_LEFS = $(KIT_DIR)/sg13g2_sram/lef/$(SRAM).lef
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+export SLOW_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(KIT_DIR)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
-export FAST_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export FAST_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(KIT_DIR)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
-export TYP_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+export TYP_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(KIT_DIR)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_GDS = $(KIT_DIR)/sg13g2_sram/gds/$(SRAM).gds
 
