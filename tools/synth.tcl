@@ -10,9 +10,9 @@ file mkdir $out_dir
 
 set_thread_count 8
 
-# slow corner
+# slow corner, on the cell Liberty that layout and sign-off read
 # The bank's library comes last, because the first one read sets the units.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
     $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
