@@ -10,18 +10,6 @@ RESULTS := $(BUILD)/results/ihp-sg13g2/tof_hist/base
 ECO := $(BUILD)/results/ihp-sg13g2/tof_hist/eco
 VIEWS := $(BUILD)/views
 
-# release 1.1, built from the 1.0 layout
-REL := build/tof_hist_1_1
-REL_SOURCES := $(REL)/src
-REL_PATCH := eco/saturation_flag.patch
-REL_RTL := $(addprefix $(REL_SOURCES)/,$(RTL))
-REL_SYNTH := $(REL)/synth
-REL_COMPARE := $(REL)/compare
-REL_RESULTS := $(REL)/results/ihp-sg13g2/tof_hist/eco
-REL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-           WORK_HOME=$(CURDIR)/$(REL) BUILD_DIR=$(CURDIR)/$(REL) FLOW_VARIANT=eco $(FLOW_TOOLS) \
-           SLOW_LIB_FILES="$(LIBS_slow)" FAST_LIB_FILES="$(LIBS_fast)" TYP_LIB_FILES="$(LIBS_typ)"
-COPIED := rtl model tb tests design.json
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(CURDIR)/$(BUILD) BUILD_DIR=$(CURDIR)/$(BUILD) $(FLOW_TOOLS)
 
@@ -37,9 +25,6 @@ grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 eco: $(ECO)/5_route.odb
 final: $(BUILD)/final.def $(BUILD)/final.gds
-
-# The rules that build a layout are left out where CHECKS_ONLY=1, so that the own checks of
-# release 1.1 can run with BUILD set to its layout.
 
 # Each stage depends on a digest of its inputs, which is rewritten only when their content
 # changes, so an edit that changes nothing does not start the stage again.
@@ -58,7 +43,6 @@ CHECK_FLOORPLAN := python3 scripts/check_floorplan.py \
 check-floorplan-final: $(BUILD)/final.def
 	$(CHECK_FLOORPLAN) --config flow/config.mk --netlist $(SYNTH)/synth.v --def $<
 
-ifneq ($(CHECKS_ONLY),1)
 $(BUILD)/synth.digest: $(RTL) tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
 	$(digest)
 
@@ -108,13 +92,24 @@ bench-sim:
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  $(BENCH_SIM) build/bench_sim $$run $(BENCH_SOURCES) || failed=1; done; exit $$failed
 
-# the whole sign-off of both releases from the committed files, with the project's own checks
-signoff: $(BUILD)/final.def $(REL)/final.def
+# The 115 MHz sign-off reads a copy of the design file with its own period, so that its bench
+# runs at that period and its target is that of the grade.
+DESIGN_115 := build/design_115.json
+
+.PHONY: design-115
+
+design-115: $(DESIGN_115)
+
+$(DESIGN_115): design.json scripts/grade_design.py
+	python3 scripts/grade_design.py --period 8.70 --out $@
+
+# the whole sign-off of both speed grades on one layout from the committed files, with the
+# project's own checks
+signoff: $(BUILD)/final.def $(DESIGN_115)
+	signoff run signoff/tof_hist_140.toml
 	signoff run signoff/tof_hist.toml
-	$(MAKE) insertion-delay scan-shift reset-check power check-floorplan-final view-check frames-wrap worst-paths
-	$(MAKE) rel-views
-	signoff run signoff/tof_hist_1_1.toml
-	$(MAKE) rel-checks rel-sinks
+	$(MAKE) insertion-delay scan-shift reset-check power power-115 check-floorplan-final view-check frames-wrap \
+	  worst-paths
 
 # the landing checks, as continuous integration runs them
 ci:
@@ -165,7 +160,6 @@ $(BUILD)/final.def: $(ECO)/5_route.odb
 	cp $(ECO)/6_final.def $@
 
 $(BUILD)/final.gds: $(BUILD)/final.def
-endif
 
 # hand-off views
 VIEW_FILES := $(addprefix $(VIEWS)/tof_hist,.lef _slow.lib _fast.lib _slow.spef _fast.spef .v .sdc _func.sdc _shift.sdc .gds)
@@ -183,154 +177,6 @@ $(VIEW_FILES) &: $(BUILD)/views.digest
 	done
 	cp $(ECO)/6_final.v $(VIEWS)/tof_hist.v
 	cp $(BUILD)/final.gds $(VIEWS)/tof_hist.gds
-
-ifneq ($(CHECKS_ONLY),1)
-# release 1.1: the saturation flag, brought into the routed 1.0 layout
-# The change is a patch that is applied to a copy of the sources. The copy is synthesized
-# with the 1.0 synthesis script, compared with the 1.0 netlist, and the fan-in cones of
-# every new or changed register are brought into the 1.0 database.
-
-.PHONY: rel-sources rel-synth rel-compare rel-prove rel-final
-
-rel-sources: $(REL)/sources.digest
-rel-synth: $(REL_SYNTH)/synth.v
-rel-compare: $(REL_COMPARE)/differences.txt
-rel-prove: $(REL)/eco/proved.v
-rel-final: $(REL)/final.def $(REL)/final.gds
-
-# the copy is made again whenever the patch or a copied file changes; a patch that no
-# longer applies without fuzz stops here
-$(REL)/copy.digest: $(REL_PATCH) scripts/release_design.py $(shell git ls-files $(COPIED)) FORCE
-	$(digest)
-
-$(REL)/sources.digest: $(REL)/copy.digest
-	rm -rf $(REL_SOURCES)
-	mkdir -p $(REL_SOURCES)
-	tar -cf - $(COPIED) | tar -xf - -C $(REL_SOURCES)
-	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(REL_SOURCES) < $(REL_PATCH)
-	python3 scripts/release_design.py --sources $(REL_SOURCES) --out $(REL)/design.json
-	cat $< > $@
-
-$(REL)/synth.digest: $(REL)/sources.digest tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
-	$(digest)
-
-$(REL_SYNTH)/synth.v: $(REL)/synth.digest
-	@mkdir -p $(REL_SYNTH)
-	$(call synthesize,$(REL_SYNTH),$(REL_RTL)) > $(REL_SYNTH)/synth.log 2>&1 || (tail -20 $(REL_SYNTH)/synth.log; exit 1)
-	@cat $(REL_SYNTH)/results.txt
-
-# registers and outputs whose logic changed, with the new registers cut out
-$(REL_COMPARE)/differences.txt: $(REL_SYNTH)/synth.v $(SYNTH)/synth.v scripts/eco_cones.py
-	python3 scripts/eco_cones.py cut --old $(SYNTH)/synth.v --new $(REL_SYNTH)/synth.v --out $(REL_COMPARE)
-	$(call compare_changes,$(REL_COMPARE))
-	@cat $@
-
-# the comparison must fail where the new registers are left in, since nothing pairs them
-.PHONY: rel-compare-cases
-
-rel-compare-cases: $(REL_SYNTH)/synth.v $(SYNTH)/synth.v
-	@mkdir -p $(REL)/compare_uncut
-	cp $(SYNTH)/synth.v $(REL)/compare_uncut/old_cut.v
-	cp $(REL_SYNTH)/synth.v $(REL)/compare_uncut/new_cut.v
-	@if $(call compare_changes,$(REL)/compare_uncut) > $(REL)/compare_uncut.txt 2>&1; then \
-	  echo "the comparison passed new registers left in"; exit 1; fi
-	@grep -m 1 '^FAIL' $(REL)/compare_uncut.txt || (tail $(REL)/compare_uncut.txt; exit 1)
-
-$(REL)/eco/cones.tcl: $(REL_COMPARE)/differences.txt
-	@mkdir -p $(@D)
-	python3 scripts/eco_cones.py cones --new $(REL_SYNTH)/synth.v --compare $(REL_COMPARE) \
-	  --output $@ --summary $(REL)/eco/cones.json
-
-# the layout change is redone when its cones, the 1.0 layout or its scripts change
-$(REL)/change.digest: $(REL)/eco/cones.tcl $(BUILD)/final.def flow/eco_change.tcl flow/eco.tcl flow/parasitics.tcl FORCE
-	$(digest)
-
-# names of the new registers or of all new cells, from the cones' summary
-rel_added = $$(python3 -c "import json; print(' '.join(json.load(open('$(REL)/eco/cones.json'))['$(1)']))")
-
-# The changed netlist is proved equal to the changed RTL before any cell is placed.
-REL_CHANGE = $(REL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_change.tcl RUN_LOG_NAME_STEM=$(1) \
-             ECO_INPUT=$(CURDIR)/$(ECO)/6_final.odb ECO_CONES=$(CURDIR)/$(REL)/eco/cones.tcl \
-             ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_OUTPUT=$(CURDIR)/$(2)
-
-$(REL)/eco/proved.v: $(REL)/change.digest
-	$(call REL_CHANGE,5_4_eco_netlist,$(REL)/eco/netlist.odb) > $(REL)/eco/netlist.log 2>&1 \
-	  || (tail -20 $(REL)/eco/netlist.log; exit 1)
-	$(call prove_rtl,$(REL)/equiv,$(REL)/eco/netlist.v,$(REL_SYNTH)/stages,$(REL_RTL)) > $(REL)/eco/equiv.log 2>&1 \
-	  || (tail -20 $(REL)/eco/equiv.log; exit 1)
-	@grep -h "FLW-097[04]" $(REL)/eco/netlist.log
-	cp $(REL)/eco/netlist.v $@
-
-# The change is placed and routed, then each mode gets the 1.0 repair pass, which reads the
-# sign-off's cell Liberty here and changes nothing where nothing fails.
-REL_PASS = $(REL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) \
-           ECO_INPUT=$(CURDIR)/$(2) ECO_SDC=$(CURDIR)/constraints/$(1).sdc ECO_OUTPUT=$(CURDIR)/$(3) \
-           > $(REL)/eco/$(1).log 2>&1 || (tail -30 $(REL)/eco/$(1).log; exit 1)
-
-$(REL_RESULTS)/5_route.odb: $(REL)/eco/proved.v
-	@mkdir -p $(REL_RESULTS)
-	$(call REL_CHANGE,5_4_eco_change,$(REL_RESULTS)/5_4_eco_change.odb) ECO_PROVED=$(CURDIR)/$< > $(REL)/eco/change.log 2>&1 \
-	  || (tail -30 $(REL)/eco/change.log; exit 1)
-	$(call REL_PASS,func,$(REL_RESULTS)/5_4_eco_change.odb,$(REL_RESULTS)/5_4_eco_func.odb)
-	$(call REL_PASS,shift,$(REL_RESULTS)/5_4_eco_func.odb,$(REL_RESULTS)/5_4_eco_shift.odb)
-	@grep -h "FLW-09[67]" $(REL)/eco/change.log $(REL)/eco/func.log $(REL)/eco/shift.log
-	cp $(REL_RESULTS)/5_4_eco_func.sdc $(REL_RESULTS)/5_route.sdc
-	cp $(REL_RESULTS)/5_4_eco_shift.odb $@
-
-$(REL)/final.def: $(REL_RESULTS)/5_route.odb
-	$(REL_FLOW) clean_finish > /dev/null
-	$(REL_FLOW) do-finish
-	$(REL_FLOW) do-gds
-	cp $(REL_RESULTS)/6_final.gds $(REL)/final.gds
-	cp $(REL_RESULTS)/6_final.def $@
-
-$(REL)/final.gds: $(REL)/final.def
-
-# The own checks and views of release 1.1 run in a second make, with BUILD set to its layout and
-# the rules that build layouts left out.
-REL_CHECKS = $(MAKE) --no-print-directory CHECKS_ONLY=1 BUILD=$(REL) RTL="$(REL_RTL)" CHECKS=build/checks_1_1 \
-             SIGNOFF_OUT=build/signoff/tof_hist_1_1 SCAN_RELEASE=1.1 POWER_BENCH=$(REL_SOURCES)/tb/tof_hist_tb.sv \
-             POWER_PLUSARGS=+cases=$(REL_SOURCES)/tests/cases/
-
-.PHONY: rel-views rel-checks rel-checks-cases
-
-rel-views: $(REL)/final.def
-	$(REL_CHECKS) views
-
-rel-checks: rel-views
-	$(REL_CHECKS) insertion-delay scan-shift reset-check power check-floorplan-final view-check worst-paths
-
-rel-checks-cases: rel-views
-	$(REL_CHECKS) scan-shift-cases
-
-# picture of the region of the change, new cells highlighted
-.PHONY: rel-picture
-
-rel-picture: $(REL)/final.def scripts/change_picture.tcl
-	LEFS="$(LEFS)" DEF=$< PICTURE=doc/layout_1_1.png QT_QPA_PLATFORM=offscreen \
-	  NAMES="$(call rel_added,cells_added)" \
-	  openroad -gui -no_splash scripts/change_picture.tcl > $(REL)/change_picture.log 2>&1 \
-	  || (tail $(REL)/change_picture.log; exit 1)
-
-# clock net, arrival and hold slack of each new flop, from the sign-off's parasitics and
-# constraints of the fast corner in each mode
-REL_SIGNOFF := build/signoff/tof_hist_1_1
-
-.PHONY: rel-sinks
-
-rel-sinks: $(REL)/final.def
-	@for mode in func shift; do \
-	  for file in $(REL_SIGNOFF)/parasitics/fast_1p32V_m40C.spef $(REL_SIGNOFF)/timing/$$mode/fast_1p32V_m40C/effective.sdc; do \
-	    [ -f $$file ] || { echo "FAIL no sign-off output $$file"; exit 1; }; done; \
-	  echo "$$mode, fast corner"; \
-	  LEFS="$(LEFS)" LIBS="$(LIBS_fast)" DEF=$(REL)/final.def SPEF=$(REL_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
-	    SDC=$(REL_SIGNOFF)/timing/$$mode/fast_1p32V_m40C/effective.sdc \
-	    SINKS="$(call rel_added,registers_added)" \
-	    openroad -exit -no_init -no_splash scripts/new_sinks.tcl > $(REL)/sinks_$$mode.log 2>&1 \
-	    || { tail $(REL)/sinks_$$mode.log; exit 1; }; \
-	  sed -n '/^flop/,$$p' $(REL)/sinks_$$mode.log; \
-	done
-endif
 
 # clock insertion delay, one corner a session
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -409,18 +255,21 @@ LIBS_typ := $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_sram/
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CHECK_ENV := SIMULATE=$(SIMULATE_CHECK) SIMULATION_TOOL=$(SIMULATION_TOOL)
-SCAN_RELEASE ?= 1.0
-SCAN_OTHER_RELEASE = $(if $(filter 1.0,$(SCAN_RELEASE)),1.1,1.0)
+SCAN_RELEASE ?= 2.0
+SCAN_OTHER_RELEASE = 1.1
 SCAN_SHIFT := $(CHECK_ENV) python3 scripts/scan_shift.py $(addprefix --liberty ,$(LIBS_typ)) \
               $(addprefix --model ,$(CELL_MODELS)) --lengths doc/scan_chains.csv --release $(SCAN_RELEASE)
 RESET_CHECK := $(CHECK_ENV) scripts/sim_check.sh "reset check" tests/reset/reset_check_tb.sv reset_check_tb
-POWER_BENCH ?= tb/tof_hist_tb.sv
-POWER_PLUSARGS ?=
-POWER := $(CHECK_ENV) LEFS="$(LEFS)" LIBS="$(LIBS_typ)" SDC=constraints/func.sdc \
-         BENCH=$(POWER_BENCH) BENCH_PLUSARGS="$(POWER_PLUSARGS)" \
+# power at each grade's clock: the bench runs at its period and the constraints time it
+POWER_GRADE ?= 140
+POWER_PERIOD_140 := 7.14
+POWER_PERIOD_115 := 8.70
+POWER_PERIOD = $(POWER_PERIOD_$(POWER_GRADE))
+POWER := $(CHECK_ENV) LEFS="$(LEFS)" LIBS="$(LIBS_typ)" SDC=constraints/func.sdc CORE_PERIOD=$(POWER_PERIOD) \
+         BENCH_PLUSARGS="+period_ns=$(POWER_PERIOD)" \
          PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 scripts/power.sh
 
-.PHONY: scan-shift reset-check power scan-shift-cases reset-check-cases power-cases
+.PHONY: scan-shift reset-check power power-115 scan-shift-cases reset-check-cases power-cases
 
 $(ECO)/6_final.v $(ECO)/6_final.spef: $(BUILD)/final.def ;
 
@@ -437,7 +286,10 @@ reset-check: $(CHECK_NETLIST)
 	$(RESET_CHECK) $(CHECKS)/reset_$(CHECK_STAGE) $< $(CELL_MODELS)
 
 power: $(CHECK_NETLIST) $(CHECK_PARASITICS)
-	$(POWER) $(CHECKS)/power_$(CHECK_STAGE) $(CHECK_NETLIST) $(CHECK_PARASITICS) $(CELL_MODELS)
+	$(POWER) $(CHECKS)/power_$(CHECK_STAGE)_$(POWER_GRADE) $(CHECK_NETLIST) $(CHECK_PARASITICS) $(CELL_MODELS)
+
+power-115:
+	$(MAKE) --no-print-directory power POWER_GRADE=115
 
 # static drop with the chip feeding the straps only where its TopMetal2 straps cross
 # them, from the activity that the power check leaves behind
@@ -449,7 +301,7 @@ IR_PITCHES ?= 50 100 200 400 800 edges north south
 ir-estimate: $(BUILD)/final.def $(ECO)/6_final.spef
 	@mkdir -p $(IR_ESTIMATE)
 	LEFS="$(LEFS)" LIBS="$(LIBS_typ)" SDC=constraints/func.sdc DEF=$(BUILD)/final.def SPEF=$(ECO)/6_final.spef \
-	  SAIF=$(CHECKS)/power_final/workload.saif PITCHES="$(IR_PITCHES)" OUT=$(IR_ESTIMATE) \
+	  SAIF=$(CHECKS)/power_final_140/workload.saif PITCHES="$(IR_PITCHES)" OUT=$(IR_ESTIMATE) \
 	  openroad -threads 4 -exit -no_init -no_splash scripts/ir_estimate.tcl > $(IR_ESTIMATE)/ir_estimate.log 2>&1 \
 	  || (tail -20 $(IR_ESTIMATE)/ir_estimate.log; exit 1)
 	@cat $(IR_ESTIMATE)/table.txt
@@ -506,7 +358,7 @@ frames-wrap-cases:
 
 # worst paths and clock branches of the sign-off's timing, by item of delay
 # Each run reads the sign-off's parasitics and effective constraints of its mode and corner.
-SIGNOFF_OUT ?= build/signoff/tof_hist
+SIGNOFF_OUT ?= build/signoff/tof_hist_140
 WORST_PATHS := $(BUILD)/worst_paths
 
 worst-paths: $(BUILD)/final.def

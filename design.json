@@ -22,8 +22,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 8.7,
-   "target_ns": 8.7
+   "period_ns": 7.14,
+   "target_ns": 7.14
   },
   {
    "port": "reg_clk",

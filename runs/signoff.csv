@@ -18,22 +18,3 @@ tof_hist,setup_slack_ns,1.21649
 tof_hist,synth_cells,32802
 tof_hist,timed_endpoints,43826
 tof_hist,wire_length_um,2.65556e+06
-tof_hist_1_1,bench_cycles,147906
-tof_hist_1_1,bench_event_rate_permille,1000
-tof_hist_1_1,bench_readout_cycles,4125
-tof_hist_1_1,bench_window_cycles,70295
-tof_hist_1_1,bench_window_end_ns,673306
-tof_hist_1_1,bench_window_start_ns,61740
-tof_hist_1_1,cell_area_um2,790899
-tof_hist_1_1,core_area_um2,2.62763e+06
-tof_hist_1_1,die_area_um2,2.69917e+06
-tof_hist_1_1,excepted_endpoints,15138
-tof_hist_1_1,exceptions,16
-tof_hist_1_1,hold_slack_ns,0.047744
-tof_hist_1_1,max_delays_ns,48.7
-tof_hist_1_1,period_ns,8.7
-tof_hist_1_1,power_mw,48.9924
-tof_hist_1_1,setup_slack_ns,1.21647
-tof_hist_1_1,synth_cells,32692
-tof_hist_1_1,timed_endpoints,43898
-tof_hist_1_1,wire_length_um,2.66178e+06

@@ -23,7 +23,9 @@ step() {
 # the flow runs on 8 threads beside the simulations
 ( step flow make ci-flow
   step equivalence make equiv
-  step early signoff run signoff/tof_hist.toml --early build/tof_hist/placed.def
+  step early_140 signoff run signoff/tof_hist_140.toml --early build/tof_hist/placed.def --out build/ci/early_140
+  step design_115 make design-115
+  step early_115 signoff run signoff/tof_hist.toml --early build/tof_hist/placed.def --out build/ci/early_115
   echo "$pass $fail" > "$log/layout.count" ) > "$log/layout.out" 2>&1 &
 layout=$!
 
@@ -31,12 +33,8 @@ step model_self_test python3 -m pytest model -q
 step model_arithmetic python3 model/check_arith.py
 step model_cases_current python3 model/gen_cases.py --check
 step frames_wrap make frames-wrap frames-wrap-cases
-step signoff_function signoff run signoff/tof_hist.toml --only ${SIGNOFF_FUNCTION:-lock,design,bench,mutants,coverage}
-
-# release 1.1: the patch must apply to the sources as they stand
-step release_sources make rel-sources
-step release_model bash -c "cd build/tof_hist_1_1/src && python3 -m pytest model -q && python3 model/gen_cases.py --check"
-step release_function signoff run signoff/tof_hist_1_1.toml --only lock,design,bench --out build/ci/signoff_1_1
+step signoff_function signoff run signoff/tof_hist_140.toml --only ${SIGNOFF_FUNCTION:-lock,design,bench,mutants,coverage} \
+  --out build/ci/signoff_function
 
 wait $layout
 cat "$log/layout.out"

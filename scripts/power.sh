@@ -75,7 +75,7 @@ for window in $windows; do
   extra=
   [ $run = idle ] && extra=+stray_window
   $simulate --activity "$out/$name.net.saif" tof_hist_tb.dut "${start}000" "${end}000" \
-    "$out/files.f" "tof_hist_tb power_stray" "$out/$name.window.log" +test=$run $extra \
+    "$out/files.f" "tof_hist_tb power_stray" "$out/$name.window.log" +test=$run $extra ${BENCH_PLUSARGS:-} \
     || fail "no activity for the window $name, see $out/$name.window.log"
   duration=$(sed -n 's/^(DURATION \([0-9]*\))$/\1/p' "$out/$name.net.saif")
   [ -n "$duration" ] || fail "no duration in $out/$name.net.saif"
@@ -103,7 +103,7 @@ python3 scripts/power_netlist.py gated --netlist "$out/netlist.v" "${libs[@]}" >
   || fail "flops behind clock gates not counted"
 
 # figures against the limits
-echo "power at the typical corner, $basis"
+echo "power at the typical corner, clock period ${CORE_PERIOD:-of the constraints} ns, bench ${BENCH_PLUSARGS:-at its own period}, $basis"
 awk -v windows="$windows" '
   $1 == "power" { cells[$2] = $3; macro[$2] = $4; annotated[$2] = $6 / $7 }
   $1 == "gated_flops" { gated = $2; flops = $3 }

@@ -1,14 +1,6 @@
-# the design's macro, modes, ports, scan and crossings, shared by both releases
+# the design's macro, ports, scan and crossings, shared by both speed grades
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # clock and reset ports are driven like every other input
 [[timing.port]]
