@@ -82,6 +82,15 @@ report_tns -max -digits 3 >> $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $report
 report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} >> $report
 
+# Before the clock tree the placed setup slack at the slow corner may miss by 5% of the core
+# period at most, because the tree and repair that follow recover no more than that.
+set period [get_property [get_clocks clk] period]
+set worst [sta::worst_slack -max]
+puts [format "placed setup slack %.3f ns at a period of %.2f ns" $worst $period]
+if {$worst < -0.05 * $period} {
+  lappend faults [format "placed setup slack %.3f ns, beyond 5%% of the %.2f ns period" $worst $period]
+}
+
 if {[llength $faults]} {
   foreach fault [lrange $faults 0 49] { puts "FAULT $fault" }
   utl::error FLW 930 "[llength $faults] faults in the placed design"
