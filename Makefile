@@ -131,8 +131,19 @@ $(RESULTS)/5_1_grt.odb: $(BUILD)/grt.digest $(RESULTS)/4_cts.odb
 	$(FLOW) clean_route > /dev/null
 	$(FLOW) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+# detailed routing starts only with setup met at global route
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/check_global_route.tcl
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt_check
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# the same check must stop a design whose setup fails at global route
+.PHONY: check-global-route-cases
+
+check-global-route-cases: $(RESULTS)/5_1_grt.odb
+	@if CORE_PERIOD=6.5 $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_global_route.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt_check_case > $(BUILD)/grt_check_case.log 2>&1; then \
+	  echo "the check before detailed routing passed a 6.5 ns period"; exit 1; fi
+	@grep 'FLW-0961' $(BUILD)/grt_check_case.log || (tail $(BUILD)/grt_check_case.log; exit 1)
 
 # changes on the routed design
 $(BUILD)/eco.digest: $(BUILD)/grt.digest flow/eco.tcl flow/parasitics.tcl FORCE
