@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix now in the
 specification, and the bench run, check or flow run that covers it. Rows
-R2-1 to R2-3 come from a second review of the plan, and DR-12 to DR-15 from
-the review of the release 1.1 change. The power, insertion-delay
+R2-1 to R2-3 come from a second review of the plan, DR-12 to DR-15 from
+the review of the release 1.1 change, and DR-16 to DR-19 from the review of
+the 140 MHz grade. The power, insertion-delay
 and clock-arrival checks ran on the routed layout of the frozen design
 (runs/08-frozen-signoff.rst).
 
@@ -160,7 +161,7 @@ and clock-arrival checks ran on the routed layout of the frozen design
      - The cones to replace come from a register-by-register comparison of
        the 1.0 netlist with the changed synthesis, for every register or
        output found different, new or existing.
-     - ``make rel-compare`` (the comparison names
+     - ``make rel-compare`` of the release commit (the comparison names
        ``u_engine.word[57]``); the changed netlist proved equal to the
        changed RTL before placement (``make rel-prove``) and in sign-off
        ``equiv`` and ``rtl``; the DR-12 case on the changed netlist
@@ -173,13 +174,66 @@ and clock-arrival checks ran on the routed layout of the frozen design
        interface, the specification and the integration notes show.
      - ``make scan-shift`` on each layout holds the traced lengths to that
        table, and fails on the other release's column
-       (``make scan-shift-cases``, ``make rel-checks-cases``)
+       (``make scan-shift-cases``)
+   * - DR-16
+     - A read of any bank at the slow corner and 7.14 ns. The derated access
+       (about 7.00 ns), the read register's setup (about 0.24 ns) and 0.26 ns
+       of uncertainty leave -0.36 ns before the read-data wire and the
+       derate on the clock branches below their split. With the split about
+       0.8 ns above the read registers, a lead of 0.35 ns is worth about
+       0.29 ns, and every read-data bit of every bank fails by about 0.1 ns.
+     - high
+     - Each bank's ``A_CLK`` leads its read registers' clock by a figure
+       derived from the Liberty setup, the read-data wire and the branch
+       delays below the split that is built, about 0.45 ns at slow, stated
+       per bank in the specification.
+     - sign-off ``slack`` (setup at slow on the bank read paths); the lead
+       check of ``make insertion-delay`` at every corner, which fails a bank
+       below its figure (``make insertion-delay-cases``)
+   * - DR-17
+     - Two events on one bin on consecutive cycles, the second taking the
+       forwarded count. The loop (read register, forward select, saturating
+       increment) ends at ``B_DIN``. With both bank clocks 0.45 ns earlier
+       it gets about 7.14 - 0.26 - 0.45 - 0.06 = 6.37 ns less the ``B_DIN``
+       setup, against 8.10 to 8.24 ns in 1.0, so a loop path with less than
+       about 1.9 ns of 1.0 slack fails.
+     - high
+     - Only ``A_CLK`` is taken from the earlier point; ``B_CLK`` stays on the
+       update registers' branch. The write then lands about 6.7 ns before
+       the next read of the same address, which is held to the macro's
+       collision timing between its ports, and hold repair at the port B
+       pins stays off the loop's setup path.
+     - sign-off ``slack`` (setup at slow on the paths ending at ``B_DIN``);
+       bench ``test=hits`` on the final netlist in sign-off ``gatesim``; the
+       collision figure in the specification's timing budget
+   * - DR-18
+     - ``res_ready`` at the slow corner. 7.14 - 4.3 - 0.26 = 2.58 ns takes no
+       derate, but the sign-off adds 5% to the cone and moves the register's
+       clock about 0.12 ns earlier, so a cone built to 2.58 ns fails by
+       about 0.24 ns.
+     - medium
+     - The cone behind a 4.3 ns port is held to about 2.34 ns at nominal
+       delay, and behind a 3.5 ns event input to about 3.10 ns, setup
+       included.
+     - sign-off ``slack`` on the port paths; the port rows of ``make
+       worst-paths``
+   * - DR-19
+     - With a 4,126-cycle readout, sixteen readouts are 66,016 cycles, more
+       than the 65,535 shots that a frame can carry.
+     - none (no fault)
+     - None needed. The workload counts acquisition with its tail: 65,535
+       shots and 600 tail cycles are 66,135 cycles, 16.03 readouts of 4,126
+       cycles, and the ratio holds while the readout stays at or below 4,133
+       cycles with that tail.
+     - the window and readout figures that ``make power`` prints
 
 
-The review of the change also left two checks for the layout. A new flop
+The review of the release 1.1 change also left two checks for its layout. A new flop
 whose clock gate has every leaf at the fanout limit of eight: behind the
 refined stage's gate all nine leaves were full, so ``refined_saturated`` is
 clocked from the gate's output net, about 0.09 ns before its neighbours, with
 the block's largest clock slew (105 ps of 150). Hold on the new scan links:
 every new flop's scan input and the scan input that follows it keep 0.113 ns
-or more at the fast corner (``make rel-sinks``, runs/13-release-1-1.rst).
+or more at the fast corner (``make rel-sinks`` of the release commit,
+runs/13-release-1-1.rst). The 140 MHz grade is a new layout, whose chains and
+clock tree are built afresh.
