@@ -12,9 +12,11 @@ channel, which leave on a 64-bit valid/ready stream. Calibration frames
 histogram the raw fine codes instead, so that firmware can rebuild the
 code-density tables.
 
-The block is flat, in IHP SG13G2, with its core clock ``clk`` at 115 MHz
-(8.70 ns) at the slow corner (1.08 V, 125 C) and its register port on
-``reg_clk`` at 25 MHz, asynchronous to the core. What is seen at the ports and
+The block is flat, in IHP SG13G2, with its register port on ``reg_clk`` at
+25 MHz, asynchronous to the core. Release 2.0 is one layout signed off in two
+speed grades of the core clock ``clk``: 140 MHz (7.14 ns) and 115 MHz
+(8.70 ns), at the slow corner (1.08 V, 125 C). Releases 1.0 and 1.1 were built
+for 115 MHz alone. What is seen at the ports and
 registers is given in the interface document. This document gives the
 internal design, the arithmetic bit-exactly, and the physical plan with its
 derivations.
@@ -264,8 +266,8 @@ After bin 511, peak 2 is L when L is not empty and A is empty or L's y is at
 least A's, otherwise A when it is not empty, otherwise not found. L wins a tie
 because its bin is earlier.
 
-Saturation flag (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Saturation flag
+~~~~~~~~~~~~~~~
 
 The engine compares each raw count at its select stage (the registered count
 of the selected bank column, ahead of the pileup correction) with 65,535, on
@@ -284,10 +286,9 @@ bit of the calibration words stay as they were. The compare reads registered
 data and never the bank's output pins, so the bank read path keeps its slack.
 
 The mark adds twelve flip-flops (one in the accumulate stage, eight in the
-divider, two in the filter and one in the search), each a scan flip-flop in
-the chain of its neighbours, clocked by its neighbours' gate. Release 1.1 is
-built as a change on the routed release 1.0 layout (see Scan for the chain
-lengths of each release).
+divider, two in the filter and one in the search), each a scan flip-flop
+clocked by its neighbours' gate. The flag came with release 1.1 as a change on
+the routed release 1.0 layout, and is part of the release 2.0 layout.
 
 Result words
 ~~~~~~~~~~~~
