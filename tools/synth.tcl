@@ -8,7 +8,10 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram RM_IHPSG13_2P_512x16_c2_bm_bist
 file mkdir $out_dir
 
-set_thread_count 8
+# SYNTH_THREADS caps the threads where runs share the machine; the netlist does not depend on it
+set threads 8
+if {[info exists ::env(SYNTH_THREADS)]} { set threads $::env(SYNTH_THREADS) }
+set_thread_count $threads
 
 # slow corner, on the cell Liberty that layout and sign-off read
 # The bank's library comes last, because the first one read sets the units.
