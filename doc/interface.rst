@@ -380,6 +380,14 @@ take effect in the order they are acknowledged. A write is acknowledged after
 it has taken effect in the core, so a read that follows it returns the new
 value.
 
+The core acknowledges on the fifth ``clk`` edge from the first edge that
+samples the request, one edge later than in release 1.0, because the read
+select has a register stage. Counting the ``reg_clk`` edge that first samples
+``reg_req`` high as the first, ``reg_ack`` is high after the fourth edge with
+``clk`` at 7.14 ns and after the fourth or fifth with ``clk`` at 8.70 ns
+(release 1.0: the fourth at both). Each of the two synchronizers can add one
+edge.
+
 Requests that meet on one resource:
 
 .. list-table::

@@ -313,14 +313,37 @@ core's acknowledge as seen through its synchronizer is low and the core is
 not in reset. On acceptance it captures ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` into registers that have no reset and load only then, and raises
 its request level. ``reg_file`` sees the level through two flip-flops on
-``clk``, performs the access once, captures the read data into a register
-without reset, and raises its acknowledge level. The port sees that through
-two flip-flops on ``reg_clk``, pulses ``reg_ack`` with ``reg_rdata`` taken
-from the core's read-data register, and lowers its request. The core lowers
-its acknowledge when it sees the request low, and the port returns to idle
-when it sees the acknowledge low. The captured address, data and direction,
+``clk``, performs the access once, and on the next edge captures the read
+data into a register without reset and raises its acknowledge level. The port
+sees that through two flip-flops on ``reg_clk``, pulses ``reg_ack`` with
+``reg_rdata`` taken from the core's read-data register, and lowers its
+request. The core lowers its acknowledge when it sees the request low, and the
+port returns to idle when it sees the acknowledge low. The captured address, data and direction,
 and the core's read data, are stable whenever the other side samples them, so
 they cross as qualified data.
+
+The read select has two register stages. On the access edge each group of
+sources gives one value, zero where the address lies outside the group, into a
+register of the first stage: the settings and status registers (18 bits), the
+early, late and drop counts (16 bits), and the weights and calibration tables
+(8 bits). On the next edge the read-data register takes the OR of the three,
+or zero for a write, and the acknowledge rises. The first stage is clocked
+through a gate enabled by the access and the read-data register through one
+enabled by the stage after it. A write takes effect on the access edge. No new
+access starts until the acknowledge has risen and fallen.
+
+In release 1.0 the whole select lay between the address register and the
+read-data register. Timed at 7.14 ns, its worst path (``access_addr[7]``
+through the address decode with its fan-out buffers and the table select into
+``read_data[6]``, 16 cells) missed by 0.515 ns on the first placed run with
+ideal clocks, and by 0.344 ns at 8 endpoints on the routed 1.0 layout. The
+stage delays the acknowledge by one ``clk`` cycle. It now rises on the fifth
+``clk`` edge from the first edge that samples the request level (the fourth in
+release 1.0). The tables and counts sit in the front ends of the south band
+and the register file in the north band, so the first stage takes the way out
+and the second the way back. On the synthesized netlist, which has no wires,
+the worst read path takes 2.92 ns with setup to the first stage and 1.85 ns to
+``read_data``, against 3.06 ns in one stage in release 1.0.
 
 ``rst_n`` reaches the port through a two-flop synchronizer on ``reg_clk``
 whose output is used there only as a synchronous clear of the acknowledge

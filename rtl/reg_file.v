@@ -72,9 +72,14 @@ module reg_file #(
   wire                 running;
   wire                 live_write;
   wire [16*8-1:0]      weight_table;
-  reg  [31:0]          read_value;
+  wire                 select_clk;
+  reg  [17:0]          setting_value;
+  reg  [15:0]          count_value;
+  reg  [8*7-1:0]       cal_values;
+  wire [6:0]           cal_value;
 
   reg                  access;
+  reg                  reading;
   reg                  access_we;
   reg  [9:0]           access_addr;
   reg  [17:0]          access_wdata;
@@ -89,17 +94,20 @@ module reg_file #(
     .q     (request_seen)
   );
 
-  // One access cycle is run per request level. The acknowledge rises on the
-  // edge that performs the access and falls once the request is seen low.
-  assign start = request_seen & ~access & ~ack;
+  // One access cycle is run per request level. The read data and the
+  // acknowledge follow on the edge after the one that performs the access, and
+  // the acknowledge falls once the request is seen low.
+  assign start = request_seen & ~access & ~reading & ~ack;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access <= 1'b0;
+      reading <= 1'b0;
       ack <= 1'b0;
     end else begin
       access <= start;
-      ack <= access | (ack & request_seen);
+      reading <= access;
+      ack <= reading | (ack & request_seen);
     end
   end
 
@@ -287,49 +295,63 @@ module reg_file #(
   assign table_index = access_addr[4:0];
   assign cal_data = access_wdata[6:0];
 
-  // read data
-  always @* begin
-    read_value = 32'd0;
-    if (access_addr == CTRL)
-      read_value = {29'd0, calib, continuous, start_pending};
-    else if (access_addr == STATUS)
-      read_value = {22'd0, live_table, refused, 5'd0, state};
-    else if (access_addr == FRAMES)
-      read_value = {16'd0, frames};
-    else if (access_addr == STRAY_SHOTS)
-      read_value = {16'd0, stray_shots};
-    else if (access_addr == SHOTS)
-      read_value = {16'd0, shots};
-    else if (access_addr == TAIL)
-      read_value = {16'd0, tail};
-    else if (access_addr == WINDOW)
-      read_value = {14'd0, window};
-    else if (access_addr == BINEXP)
-      read_value = {28'd0, binexp};
-    else if (access_addr == SEPARATION)
-      read_value = {27'd0, separation};
-    else if (early_select)
-      read_value = {16'd0, early_counts[16*channel +: 16]};
-    else if (late_select)
-      read_value = {16'd0, late_counts[16*channel +: 16]};
-    else if (dropped_select)
-      read_value = {16'd0, dropped_counts[16*channel +: 16]};
-    else if (weight_select)
-      read_value = {24'd0, weight_table[8*tap +: 8]};
-    else if (cal_select)
-      read_value = {25'd0, cal_read_data[7*channel +: 7]};
-  end
-
-  // read data for the port, without reset so that it survives a core reset
-  clock_gate u_read_gate (
+  // read select, first stage
+  // It takes every channel's calibration entry at table_index and one value of
+  // each other group, zero outside the group, so that the way out to the front
+  // ends' tables and back is split over two cycles.
+  clock_gate u_select_gate (
     .clk         (clk),
     .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always @(posedge select_clk) begin
+    setting_value <= 18'd0;
+    if (access_addr == CTRL)
+      setting_value <= {15'd0, calib, continuous, start_pending};
+    else if (access_addr == STATUS)
+      setting_value <= {8'd0, live_table, refused, 5'd0, state};
+    else if (access_addr == FRAMES)
+      setting_value <= {2'd0, frames};
+    else if (access_addr == STRAY_SHOTS)
+      setting_value <= {2'd0, stray_shots};
+    else if (access_addr == SHOTS)
+      setting_value <= {2'd0, shots};
+    else if (access_addr == TAIL)
+      setting_value <= {2'd0, tail};
+    else if (access_addr == WINDOW)
+      setting_value <= window;
+    else if (access_addr == BINEXP)
+      setting_value <= {14'd0, binexp};
+    else if (access_addr == SEPARATION)
+      setting_value <= {13'd0, separation};
+    else if (weight_select)
+      setting_value <= {10'd0, weight_table[8*tap +: 8]};
+
+    count_value <= 16'd0;
+    if (early_select)
+      count_value <= early_counts[16*access_addr[2:0] +: 16];
+    else if (late_select)
+      count_value <= late_counts[16*access_addr[2:0] +: 16];
+    else if (dropped_select)
+      count_value <= dropped_counts[16*access_addr[2:0] +: 16];
+
+    cal_values <= cal_read_data;
+  end
+
+  // read data for the port, second stage, without reset so that it survives a core reset
+  assign cal_value = cal_select ? cal_values[7*access_addr[7:5] +: 7] : 7'd0;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (reading),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
   always @(posedge read_clk) begin
-    read_data <= read_value & {32{~access_we}};
+    read_data <= {14'd0, setting_value | {2'd0, count_value} | {11'd0, cal_value}} & {32{~access_we}};
   end
 
 endmodule
