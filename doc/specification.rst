@@ -305,6 +305,26 @@ The FIFO holds 16 words of 64 bits, with ``res_valid`` and ``res_data``
 driven from registers. ``res_ready`` drives the pop directly. The FIFO's gate
 stays open while it holds a word.
 
+Every register that a pop changes (the word count ``held``, the output valid,
+the output word and both pointers) has its next value formed twice, once for
+``res_ready`` high and once for it low, and ``res_ready`` selects between the
+two at the register's D input. It reaches no gate enable. The output
+register's leaf gate opens whenever a push is pending or an entry holds a
+word, and the register holds on its D side when it does not load.
+
+In release 1.0 ``res_ready`` passed through the count's adder (held + push -
+pop) and into the enable of the output register's gate, which sits below the
+FIFO gate and so sees the clock ahead of the mean arrival. Timed at 7.14 ns on
+the routed 1.0 layout, the adder path (eleven cells to ``held[4]``) missed by
+0.093 ns, and the gate enable had +0.132 ns. The plan gives the cone from
+``res_ready`` to its first register about 2.34 ns at nominal delay: 7.14 -
+4.3 - 0.26 = 2.58 ns of period, less the 5% late derate on the cone and about
+0.12 ns of early derate on the register's clock. On the synthesized netlist
+(slow corner, ideal clocks, no wires) the cone is 1.23 ns with setup, to a bit
+of the output word through three gates, two buffers of the 64-bit select and
+the select itself, and 1.22 ns to ``held[4]``. No path from
+``res_ready`` ends at a gate enable.
+
 Register port
 -------------
 

@@ -16,12 +16,14 @@ module result_stream (
   reg [4:0] held;
   reg       output_valid;
 
-  wire pop = output_valid & res_ready;
+  // Every next value is formed for res_ready high (popped) and low (kept), and
+  // res_ready only selects on the D side, to keep it short and off the gate
+  // enables. The popped values take a pop only where the output register is full.
   wire entries_used = |held[4:1];
-  wire refill = pop & entries_used;
-  wire bypass = push & (!output_valid | (pop & !entries_used));
-  wire store = push & !bypass;
-  wire load_output = refill | bypass;
+  wire [4:0] held_kept = held + {4'd0, push};
+  wire [4:0] held_popped = held_kept - {4'd0, output_valid};
+  wire valid_kept = output_valid | push;
+  wire valid_popped = output_valid ? (entries_used | push) : push;
 
   // ungated, so that they can open the FIFO gate
   always @(posedge clk or negedge rst_n) begin
@@ -29,8 +31,8 @@ module result_stream (
       held <= 5'd0;
       output_valid <= 1'b0;
     end else begin
-      held <= held + {4'd0, push} - {4'd0, pop};
-      output_valid <= load_output | (output_valid & !pop);
+      held <= res_ready ? held_popped : held_kept;
+      output_valid <= res_ready ? valid_popped : valid_kept;
     end
   end
 
@@ -47,18 +49,24 @@ module result_stream (
     .gated_clk   (fifo_clk)
   );
 
-  reg [3:0] write_pointer;
-  reg [3:0] read_pointer;
+  reg  [3:0] write_pointer;
+  reg  [3:0] read_pointer;
+  wire [3:0] write_next = (write_pointer == ENTRIES - 1) ? 4'd0 : write_pointer + 4'd1;
+  wire [3:0] read_next = (read_pointer == ENTRIES - 1) ? 4'd0 : read_pointer + 4'd1;
+
+  // A push is stored unless it goes straight to the output register, which it
+  // does when that register is empty or is emptied by a pop with no entry left.
+  wire store_kept = push & output_valid;
+  wire store_popped = push & output_valid & entries_used;
+  wire refill_popped = output_valid & entries_used;
 
   always @(posedge fifo_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 4'd0;
       read_pointer <= 4'd0;
     end else begin
-      if (store)
-        write_pointer <= (write_pointer == ENTRIES - 1) ? 4'd0 : write_pointer + 4'd1;
-      if (refill)
-        read_pointer <= (read_pointer == ENTRIES - 1) ? 4'd0 : read_pointer + 4'd1;
+      write_pointer <= (res_ready ? store_popped : store_kept) ? write_next : write_pointer;
+      read_pointer <= (res_ready & refill_popped) ? read_next : read_pointer;
     end
   end
 
@@ -100,14 +108,18 @@ module result_stream (
         head = entries[64*k +: 64];
   end
 
-  // output register; it loads from the entries whenever they hold a word, so res_ready
-  // reaches only the gate enable and not the data select
-  wire       output_clk;
-  reg [63:0] output_data;
+  // output register, its gate open whenever a load can come
+  wire        output_clk;
+  reg  [63:0] output_data;
+  wire [63:0] next_word = entries_used ? head : push_data;
+  wire        load_kept = ~output_valid & push;
+  wire        load_popped = output_valid ? (entries_used | push) : push;
+  wire [63:0] word_kept = load_kept ? next_word : output_data;
+  wire [63:0] word_popped = load_popped ? next_word : output_data;
 
   clock_gate u_output_gate (
     .clk         (fifo_clk),
-    .enable      (~rst_n | load_output),
+    .enable      (~rst_n | push | entries_used),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
@@ -115,10 +127,8 @@ module result_stream (
   always @(posedge output_clk or negedge rst_n) begin
     if (!rst_n)
       output_data <= 64'd0;
-    else if (entries_used)
-      output_data <= head;
     else
-      output_data <= push_data;
+      output_data <= res_ready ? word_popped : word_kept;
   end
 
   assign res_data = output_data;
