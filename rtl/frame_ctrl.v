@@ -21,7 +21,6 @@ module frame_ctrl (
   output wire        accepting,
   output wire        opening,
   output wire        frame_open_next,
-  output wire        frame_busy_next,
   output wire        sweep,
   output reg  [8:0]  sweep_bin,
   output reg         readout_start,
@@ -129,7 +128,6 @@ module frame_ctrl (
   // Gate enables follow the next state, because the first armed edge can open
   // the frame and the input registers must already be open for it.
   assign frame_open_next = (state_next == ARMED) | (state_next == ACQUIRE) | (state_next == TAIL);
-  assign frame_busy_next = (state_next != IDLE) & (state_next != CLEAR);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)

@@ -64,7 +64,6 @@ module tof_hist #(
   wire                     accepting;
   wire                     opening;
   wire                     frame_open_next;
-  wire                     frame_busy_next;
   wire                     sweep;
   wire [8:0]               sweep_bin;
   wire                     readout_start;
@@ -183,7 +182,6 @@ module tof_hist #(
     .accepting          (accepting),
     .opening            (opening),
     .frame_open_next    (frame_open_next),
-    .frame_busy_next    (frame_busy_next),
     .sweep              (sweep),
     .sweep_bin          (sweep_bin),
     .readout_start      (readout_start),
@@ -214,7 +212,6 @@ module tof_hist #(
         .ev_therm        (ev_therm[32*c+31:32*c]),
         .ev_coarse       (ev_coarse[11*c+10:11*c]),
         .frame_open_next (frame_open_next),
-        .frame_busy_next (frame_busy_next),
         .armed           (armed),
         .accepting       (accepting),
         .shot            (shot),

@@ -25,7 +25,6 @@ module frames_wrap_tb;
   wire accepting;
   wire opening;
   wire frame_open_next;
-  wire frame_busy_next;
   wire sweep;
   wire [8:0] sweep_bin;
   wire readout_start;
@@ -61,7 +60,6 @@ module frames_wrap_tb;
     .accepting(accepting),
     .opening(opening),
     .frame_open_next(frame_open_next),
-    .frame_busy_next(frame_busy_next),
     .sweep(sweep),
     .sweep_bin(sweep_bin),
     .readout_start(readout_start),
