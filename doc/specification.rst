@@ -69,13 +69,33 @@ wrappers.
 Front end
 ---------
 
-The front end is four register stages, all loaded only for a channel whose
-frame is armed or running and whose ``ev_valid`` is high, except the
-registered valid bit itself, which feeds the drop counter. The channel's clock
-runs only while the channel has work, so a quiet channel in a running frame
-clocks nothing. The drop counter's gate sits on the root clock, so that a
+The front end is four register stages. The F0 registers of ``ev_therm`` and
+``ev_coarse`` are clocked on every edge while the frame is armed, acquiring or
+in its tail, and load only when ``ev_valid`` is high. The later stages load
+only for an accepted event. The registered valid bit feeds the drop counter
+and takes the root clock. The channel's clock runs while the frame is open to
+events and, outside that, only while the channel has work, so a quiet channel
+in an open frame clocks its input registers and stage valids, and between
+frames nothing. The drop counter's gate sits on the root clock, so that a
 stray event outside a frame clocks only the registered valid and the drop
 counter.
+
+``ev_valid`` reaches the D inputs of flip-flops only: the registered valid and
+the load select of the F0 registers. The channel gate and the input gate take
+their enables from registers (the frame controller's next state and the
+channel's stage valids). In release 1.0 ``ev_valid`` also entered the channel
+gate's enable. That gate sits high in the tree and sees the clock about 0.5 ns
+before the registers' mean arrival, from which the 3.5 ns input budget counts.
+Timed at 7.14 ns on the routed 1.0 layout, the path from ``ev_valid[7]``
+through two buffers, a NAND2 and a NAND3 to that enable had +0.032 ns of
+slack, against about +2 ns from ``ev_therm`` and ``ev_coarse`` to their first
+flops. At 7.14 ns the plan gives an event input about 3.10 ns at nominal delay
+to its first register, setup included, counted from the mean arrival. On the
+synthesized netlist (slow corner, ideal clocks, no wires) the longest event
+cone is 0.94 ns with setup, from ``ev_valid`` through an inverter and two
+buffers of its fan-out to the load select of an F0 register, and no event
+input reaches a gate enable. The data inputs take 0.38 ns through the load
+select.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +105,7 @@ counter.
      - Logic before it
    * - F0
      - ``ev_valid``, ``ev_therm``, ``ev_coarse`` of the channel
-     - none (input registers at the south pins)
+     - load select on ``ev_valid`` (input registers at the south pins)
    * - F1
      - accepted flag, fine position p, coarse count
      - acceptance decision, bubble filter, most-significant-one encoder
@@ -306,6 +326,26 @@ The FIFO holds 16 words of 64 bits, with ``res_valid`` and ``res_data``
 driven from registers. ``res_ready`` drives the pop directly. The FIFO's gate
 stays open while it holds a word.
 
+Every register that a pop changes (the word count ``held``, the output valid,
+the output word and both pointers) has its next value formed twice, once for
+``res_ready`` high and once for it low, and ``res_ready`` selects between the
+two at the register's D input. It reaches no gate enable. The output
+register's leaf gate opens whenever a push is pending or an entry holds a
+word, and the register holds on its D side when it does not load.
+
+In release 1.0 ``res_ready`` passed through the count's adder (held + push -
+pop) and into the enable of the output register's gate, which sits below the
+FIFO gate and so sees the clock ahead of the mean arrival. Timed at 7.14 ns on
+the routed 1.0 layout, the adder path (eleven cells to ``held[4]``) missed by
+0.093 ns, and the gate enable had +0.132 ns. The plan gives the cone from
+``res_ready`` to its first register about 2.34 ns at nominal delay: 7.14 -
+4.3 - 0.26 = 2.58 ns of period, less the 5% late derate on the cone and about
+0.12 ns of early derate on the register's clock. On the synthesized netlist
+(slow corner, ideal clocks, no wires) the cone is 1.23 ns with setup, to a bit
+of the output word through three gates, two buffers of the 64-bit select and
+the select itself, and 1.22 ns to ``held[4]``. No path from
+``res_ready`` ends at a gate enable.
+
 Register port
 -------------
 
@@ -314,14 +354,37 @@ core's acknowledge as seen through its synchronizer is low and the core is
 not in reset. On acceptance it captures ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` into registers that have no reset and load only then, and raises
 its request level. ``reg_file`` sees the level through two flip-flops on
-``clk``, performs the access once, captures the read data into a register
-without reset, and raises its acknowledge level. The port sees that through
-two flip-flops on ``reg_clk``, pulses ``reg_ack`` with ``reg_rdata`` taken
-from the core's read-data register, and lowers its request. The core lowers
-its acknowledge when it sees the request low, and the port returns to idle
-when it sees the acknowledge low. The captured address, data and direction,
+``clk``, performs the access once, and on the next edge captures the read
+data into a register without reset and raises its acknowledge level. The port
+sees that through two flip-flops on ``reg_clk``, pulses ``reg_ack`` with
+``reg_rdata`` taken from the core's read-data register, and lowers its
+request. The core lowers its acknowledge when it sees the request low, and the
+port returns to idle when it sees the acknowledge low. The captured address, data and direction,
 and the core's read data, are stable whenever the other side samples them, so
 they cross as qualified data.
+
+The read select has two register stages. On the access edge each group of
+sources gives one value, zero where the address lies outside the group, into a
+register of the first stage: the settings and status registers (18 bits), the
+early, late and drop counts (16 bits), and the weights and calibration tables
+(8 bits). On the next edge the read-data register takes the OR of the three,
+or zero for a write, and the acknowledge rises. The first stage is clocked
+through a gate enabled by the access and the read-data register through one
+enabled by the stage after it. A write takes effect on the access edge. No new
+access starts until the acknowledge has risen and fallen.
+
+In release 1.0 the whole select lay between the address register and the
+read-data register. Timed at 7.14 ns, its worst path (``access_addr[7]``
+through the address decode with its fan-out buffers and the table select into
+``read_data[6]``, 16 cells) missed by 0.515 ns on the first placed run with
+ideal clocks, and by 0.344 ns at 8 endpoints on the routed 1.0 layout. The
+stage delays the acknowledge by one ``clk`` cycle. It now rises on the fifth
+``clk`` edge from the first edge that samples the request level (the fourth in
+release 1.0). The tables and counts sit in the front ends of the south band
+and the register file in the north band, so the first stage takes the way out
+and the second the way back. On the synthesized netlist, which has no wires,
+the worst read path takes 2.92 ns with setup to the first stage and 1.85 ns to
+``read_data``, against 3.06 ns in one stage in release 1.0.
 
 ``rst_n`` reaches the port through a two-flop synchronizer on ``reg_clk``
 whose output is used there only as a synchronous clear of the acknowledge
@@ -350,11 +413,11 @@ At least 90% of the flip-flops sit behind a clock gate, at two levels.
      - Open while
      - Leaf gates beneath it follow
    * - channel c (8)
-     - an event arrives in an armed or running frame, an accepted event or a
+     - the frame is armed, acquiring or in its tail, an accepted event or a
        read of the channel is in flight, a frame opens, or an early or late
        count changes
-     - the stage valid of each front-end and update stage, the early and late
-       counts
+     - the open frame for the input registers, the stage valid of each later
+       front-end and update stage, the early and late counts
    * - drop counter c (8)
      - channel c drops an event, or ``DROPPED[c]`` is written
      - none
@@ -363,7 +426,7 @@ At least 90% of the flip-flops sit behind a clock gate, at two levels.
      - stage valid
    * - FIFO
      - a push is pending or the FIFO holds a word
-     - push
+     - push for the entries, a push or a held entry for the output register
    * - register storage
      - a register write is being performed
      - the written register's address
