@@ -239,39 +239,46 @@ module peak_engine #(
   endgenerate
 
   // column select
+  // The channel's early count is taken here, a stage before the sum needs it, because its bus
+  // comes from the front ends across the die.
   reg [15:0] select_count;
+  reg [15:0] select_early;
 
   always @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       select_meta <= 14'd0;
       select_count <= 16'd0;
+      select_early <= 16'd0;
     end else begin
       select_meta <= gather_meta;
       select_count <= gather_data[16*gather_meta[13:12] +: 16];
+      select_early <= early_count[16*gather_meta[13:11] +: 16];
     end
   end
 
   wire [2:0] select_chan = select_meta[13:11];
 
-  // S, the early stops and the counts of the bins before this one
+  // S, the early stops and the counts of the bins before this one, and D' = N - S
   reg [25:0] running_sum;
-  reg [25:0] accumulate_sum;
+  reg        accumulate_exhausted;
+  reg [15:0] accumulate_remaining;
   reg [15:0] accumulate_count;
   reg        accumulate_saturated;
 
-  wire [15:0] early_selected = early_count[16*select_chan +: 16];
-  wire [25:0] sum_base = select_meta[1] ? {10'd0, early_selected} : running_sum;
+  wire [25:0] sum_base = select_meta[1] ? {10'd0, select_early} : running_sum;
 
   always @(posedge accumulate_clk or negedge rst_n) begin
     if (!rst_n) begin
       running_sum <= 26'd0;
-      accumulate_sum <= 26'd0;
+      accumulate_exhausted <= 1'b0;
+      accumulate_remaining <= 16'd0;
       accumulate_count <= 16'd0;
       accumulate_meta <= 14'd0;
       accumulate_saturated <= 1'b0;
     end else begin
       running_sum <= sum_base + {10'd0, select_count};
-      accumulate_sum <= sum_base;
+      accumulate_exhausted <= sum_base >= {10'd0, shots};
+      accumulate_remaining <= shots - sum_base[15:0];
       accumulate_count <= select_count;
       accumulate_meta <= select_meta;
       // a raw count of 65,535 marks the channel saturated; the mark travels beside the
@@ -293,7 +300,8 @@ module peak_engine #(
     .scan_en(scan_en),
     .in_valid(accumulate_valid),
     .in_meta(accumulate_meta),
-    .in_sum(accumulate_sum),
+    .in_exhausted(accumulate_exhausted),
+    .in_remaining(accumulate_remaining),
     .in_count(accumulate_count),
     .in_saturated(accumulate_saturated),
     .shots(shots),

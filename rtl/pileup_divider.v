@@ -4,7 +4,8 @@ module pileup_divider (
   input  wire        scan_en,
   input  wire        in_valid,
   input  wire [13:0] in_meta,
-  input  wire [25:0] in_sum,
+  input  wire        in_exhausted,
+  input  wire [15:0] in_remaining,
   input  wire [15:0] in_count,
   input  wire        in_saturated,
   input  wire [15:0] shots,
@@ -31,8 +32,11 @@ module pileup_divider (
   reg        trial_valid;
   reg        error_valid;
   reg        refined_valid;
+  reg        reciprocal_valid;
+  reg        term_valid;
   reg        partial_valid;
   reg        quotient_valid;
+  reg        round_valid;
 
   // stage valids
   always @(posedge clk or negedge rst_n) begin
@@ -42,8 +46,11 @@ module pileup_divider (
       trial_valid <= 1'b0;
       error_valid <= 1'b0;
       refined_valid <= 1'b0;
+      reciprocal_valid <= 1'b0;
+      term_valid <= 1'b0;
       partial_valid <= 1'b0;
       quotient_valid <= 1'b0;
+      round_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       scaled_valid <= in_valid;
@@ -51,9 +58,12 @@ module pileup_divider (
       trial_valid <= seed_valid;
       error_valid <= trial_valid;
       refined_valid <= error_valid;
-      partial_valid <= refined_valid;
+      reciprocal_valid <= refined_valid;
+      term_valid <= reciprocal_valid;
+      partial_valid <= term_valid;
       quotient_valid <= partial_valid;
-      out_valid <= quotient_valid;
+      round_valid <= quotient_valid;
+      out_valid <= round_valid;
     end
   end
 
@@ -62,8 +72,11 @@ module pileup_divider (
   wire trial_clk;
   wire error_clk;
   wire refined_clk;
+  wire reciprocal_clk;
+  wire term_clk;
   wire partial_clk;
   wire quotient_clk;
+  wire round_clk;
   wire out_clk;
 
   clock_gate u_scaled_gate (
@@ -101,9 +114,23 @@ module pileup_divider (
     .gated_clk   (refined_clk)
   );
 
-  clock_gate u_partial_gate (
+  clock_gate u_reciprocal_gate (
     .clk         (clk),
     .enable      (~rst_n | refined_valid),
+    .test_enable (scan_en),
+    .gated_clk   (reciprocal_clk)
+  );
+
+  clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (~rst_n | reciprocal_valid),
+    .test_enable (scan_en),
+    .gated_clk   (term_clk)
+  );
+
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (~rst_n | term_valid),
     .test_enable (scan_en),
     .gated_clk   (partial_clk)
   );
@@ -115,17 +142,22 @@ module pileup_divider (
     .gated_clk   (quotient_clk)
   );
 
-  clock_gate u_out_gate (
+  clock_gate u_round_gate (
     .clk         (clk),
     .enable      (~rst_n | quotient_valid),
+    .test_enable (scan_en),
+    .gated_clk   (round_clk)
+  );
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (~rst_n | round_valid),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
-  // shots left and normalization
-  wire        exhausted = in_sum >= {10'd0, shots};
-  wire [15:0] remaining = shots - in_sum[15:0];
-  wire [15:0] divisor = exhausted ? 16'd1 : remaining;
+  // normalization of D
+  wire [15:0] divisor = in_exhausted ? 16'd1 : in_remaining;
   wire [3:0]  divisor_exponent = leading_one(divisor);
   wire [15:0] divisor_mantissa = divisor << (4'd15 - divisor_exponent);
 
@@ -146,7 +178,7 @@ module pileup_divider (
       scaled_exponent <= 4'd0;
     end else begin
       scaled_meta <= in_meta;
-      scaled_clamp <= exhausted;
+      scaled_clamp <= in_exhausted;
       scaled_saturated <= in_saturated;
       scaled_count <= in_count;
       scaled_mantissa <= divisor_mantissa;
@@ -154,7 +186,7 @@ module pileup_divider (
     end
   end
 
-  // seed
+  // seed, and h * N by bytes of N
   wire [15:0] table_seed;
 
   seed_rom u_seed_rom (
@@ -165,61 +197,68 @@ module pileup_divider (
   reg [13:0] seed_meta;
   reg        seed_clamp;
   reg        seed_saturated;
-  reg [15:0] seed_count;
   reg [15:0] seed_mantissa;
   reg [3:0]  seed_exponent;
   reg [15:0] seed_reciprocal;
+  reg [23:0] seed_numerator_low;
+  reg [23:0] seed_numerator_high;
 
   always @(posedge seed_clk or negedge rst_n) begin
     if (!rst_n) begin
       seed_meta <= 14'd0;
       seed_clamp <= 1'b0;
       seed_saturated <= 1'b0;
-      seed_count <= 16'd0;
       seed_mantissa <= 16'd0;
       seed_exponent <= 4'd0;
       seed_reciprocal <= 16'd0;
+      seed_numerator_low <= 24'd0;
+      seed_numerator_high <= 24'd0;
     end else begin
       seed_meta <= scaled_meta;
       seed_clamp <= scaled_clamp;
       seed_saturated <= scaled_saturated;
-      seed_count <= scaled_count;
       seed_mantissa <= scaled_mantissa;
       seed_exponent <= scaled_exponent;
       seed_reciprocal <= table_seed;
+      seed_numerator_low <= scaled_count * shots[7:0];
+      seed_numerator_high <= scaled_count * shots[15:8];
     end
   end
 
-  // newton step, m * R0
+  // m * R0 by bytes of R0, and P = h * N
   reg [13:0] trial_meta;
   reg        trial_clamp;
   reg        trial_saturated;
-  reg [15:0] trial_count;
   reg [3:0]  trial_exponent;
   reg [15:0] trial_reciprocal;
-  reg [31:0] trial_product;
+  reg [23:0] trial_low;
+  reg [23:0] trial_high;
+  reg [31:0] trial_numerator;
 
   always @(posedge trial_clk or negedge rst_n) begin
     if (!rst_n) begin
       trial_meta <= 14'd0;
       trial_clamp <= 1'b0;
       trial_saturated <= 1'b0;
-      trial_count <= 16'd0;
       trial_exponent <= 4'd0;
       trial_reciprocal <= 16'd0;
-      trial_product <= 32'd0;
+      trial_low <= 24'd0;
+      trial_high <= 24'd0;
+      trial_numerator <= 32'd0;
     end else begin
       trial_meta <= seed_meta;
       trial_clamp <= seed_clamp;
       trial_saturated <= seed_saturated;
-      trial_count <= seed_count;
       trial_exponent <= seed_exponent;
       trial_reciprocal <= seed_reciprocal;
-      trial_product <= seed_mantissa * seed_reciprocal;
+      trial_low <= seed_mantissa * seed_reciprocal[7:0];
+      trial_high <= seed_mantissa * seed_reciprocal[15:8];
+      trial_numerator <= {8'd0, seed_numerator_low} + {seed_numerator_high, 8'd0};
     end
   end
 
   // newton step, (2^32 - T) >> 13
+  wire [31:0] trial_product = {8'd0, trial_low} + {trial_high, 8'd0};
   wire [18:0] error_next;
   wire [12:0] unused_error_low;
 
@@ -228,43 +267,39 @@ module pileup_divider (
   reg [13:0] error_meta;
   reg        error_clamp;
   reg        error_saturated;
-  reg [15:0] error_count;
   reg [3:0]  error_exponent;
   reg [15:0] error_reciprocal;
   reg [18:0] error_high;
+  reg [31:0] error_numerator;
 
   always @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_meta <= 14'd0;
       error_clamp <= 1'b0;
       error_saturated <= 1'b0;
-      error_count <= 16'd0;
       error_exponent <= 4'd0;
       error_reciprocal <= 16'd0;
       error_high <= 19'd0;
+      error_numerator <= 32'd0;
     end else begin
       error_meta <= trial_meta;
       error_clamp <= trial_clamp;
       error_saturated <= trial_saturated;
-      error_count <= trial_count;
       error_exponent <= trial_exponent;
       error_reciprocal <= trial_reciprocal;
       error_high <= error_next;
+      error_numerator <= trial_numerator;
     end
   end
 
-  // newton step, R1 = (R0 * Eh) >> 14, and P = h * N
-  wire [20:0] refined_next;
-  wire [13:0] unused_refined_low;
-
-  assign {refined_next, unused_refined_low} = error_reciprocal * error_high;
-
+  // newton step, R0 * Eh in two parts of Eh
   reg [13:0] refined_meta;
   reg        refined_clamp;
   reg        refined_saturated;
   reg [3:0]  refined_exponent;
-  reg [20:0] refined_reciprocal;
-  reg [31:0] refined_product;
+  reg [25:0] refined_low;
+  reg [24:0] refined_high;
+  reg [31:0] refined_numerator;
 
   always @(posedge refined_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -272,19 +307,83 @@ module pileup_divider (
       refined_clamp <= 1'b0;
       refined_saturated <= 1'b0;
       refined_exponent <= 4'd0;
-      refined_reciprocal <= 21'd0;
-      refined_product <= 32'd0;
+      refined_low <= 26'd0;
+      refined_high <= 25'd0;
+      refined_numerator <= 32'd0;
     end else begin
       refined_meta <= error_meta;
       refined_clamp <= error_clamp;
       refined_saturated <= error_saturated;
       refined_exponent <= error_exponent;
-      refined_reciprocal <= refined_next;
-      refined_product <= error_count * shots;
+      refined_low <= error_reciprocal * error_high[9:0];
+      refined_high <= error_reciprocal * error_high[18:10];
+      refined_numerator <= error_numerator;
     end
   end
 
-  // Q = P * R1 in two halves of P
+  // R1 = (R0 * Eh) >> 14
+  wire [20:0] reciprocal_next;
+  wire [13:0] unused_reciprocal_low;
+
+  assign {reciprocal_next, unused_reciprocal_low} = {refined_high, 10'd0} + {9'd0, refined_low};
+
+  reg [13:0] reciprocal_meta;
+  reg        reciprocal_clamp;
+  reg        reciprocal_saturated;
+  reg [3:0]  reciprocal_exponent;
+  reg [20:0] reciprocal_value;
+  reg [31:0] reciprocal_numerator;
+
+  always @(posedge reciprocal_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reciprocal_meta <= 14'd0;
+      reciprocal_clamp <= 1'b0;
+      reciprocal_saturated <= 1'b0;
+      reciprocal_exponent <= 4'd0;
+      reciprocal_value <= 21'd0;
+      reciprocal_numerator <= 32'd0;
+    end else begin
+      reciprocal_meta <= refined_meta;
+      reciprocal_clamp <= refined_clamp;
+      reciprocal_saturated <= refined_saturated;
+      reciprocal_exponent <= refined_exponent;
+      reciprocal_value <= reciprocal_next;
+      reciprocal_numerator <= refined_numerator;
+    end
+  end
+
+  // Q = P * R1 in four terms, halves of P by halves of R1
+  reg [13:0] term_meta;
+  reg        term_clamp;
+  reg        term_saturated;
+  reg [3:0]  term_exponent;
+  reg [26:0] term_low_low;
+  reg [25:0] term_low_high;
+  reg [26:0] term_high_low;
+  reg [25:0] term_high_high;
+
+  always @(posedge term_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_meta <= 14'd0;
+      term_clamp <= 1'b0;
+      term_saturated <= 1'b0;
+      term_exponent <= 4'd0;
+      term_low_low <= 27'd0;
+      term_low_high <= 26'd0;
+      term_high_low <= 27'd0;
+      term_high_high <= 26'd0;
+    end else begin
+      term_meta <= reciprocal_meta;
+      term_clamp <= reciprocal_clamp;
+      term_saturated <= reciprocal_saturated;
+      term_exponent <= reciprocal_exponent;
+      term_low_low <= reciprocal_numerator[15:0] * reciprocal_value[10:0];
+      term_low_high <= reciprocal_numerator[15:0] * reciprocal_value[20:11];
+      term_high_low <= reciprocal_numerator[31:16] * reciprocal_value[10:0];
+      term_high_high <= reciprocal_numerator[31:16] * reciprocal_value[20:11];
+    end
+  end
+
   reg [13:0] partial_meta;
   reg        partial_clamp;
   reg        partial_saturated;
@@ -301,12 +400,12 @@ module pileup_divider (
       partial_low <= 37'd0;
       partial_high <= 37'd0;
     end else begin
-      partial_meta <= refined_meta;
-      partial_clamp <= refined_clamp;
-      partial_saturated <= refined_saturated;
-      partial_exponent <= refined_exponent;
-      partial_low <= refined_product[15:0] * refined_reciprocal;
-      partial_high <= refined_product[31:16] * refined_reciprocal;
+      partial_meta <= term_meta;
+      partial_clamp <= term_clamp;
+      partial_saturated <= term_saturated;
+      partial_exponent <= term_exponent;
+      partial_low <= {term_low_high, 11'd0} + {10'd0, term_low_low};
+      partial_high <= {term_high_high, 11'd0} + {10'd0, term_high_low};
     end
   end
 
@@ -332,15 +431,41 @@ module pileup_divider (
     end
   end
 
-  // q = Q >> (20 + e), rounded to nearest even, clamped to 16 bits
+  // q = Q >> (20 + e) and its rounding bit, to nearest even
   wire [32:0] truncated = quotient_full[52:20] >> quotient_exponent;
   wire [5:0]  half_position = 6'd19 + {2'd0, quotient_exponent};
   wire        half_bit = quotient_full[half_position];
   wire [34:0] sticky_mask = ~({35{1'b1}} << half_position);
   wire        sticky = |(quotient_full[34:0] & sticky_mask);
-  wire        round_up = half_bit & (sticky | truncated[0]);
-  wire [16:0] rounded = {1'b0, truncated[15:0]} + {16'd0, round_up};
-  wire        saturate = (|truncated[32:16]) | rounded[16];
+
+  reg [13:0] round_meta;
+  reg        round_clamp;
+  reg        round_saturated;
+  reg [15:0] round_count;
+  reg        round_overflow;
+  reg        round_up;
+
+  always @(posedge round_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_meta <= 14'd0;
+      round_clamp <= 1'b0;
+      round_saturated <= 1'b0;
+      round_count <= 16'd0;
+      round_overflow <= 1'b0;
+      round_up <= 1'b0;
+    end else begin
+      round_meta <= quotient_meta;
+      round_clamp <= quotient_clamp;
+      round_saturated <= quotient_saturated;
+      round_count <= truncated[15:0];
+      round_overflow <= |truncated[32:16];
+      round_up <= half_bit & (sticky | truncated[0]);
+    end
+  end
+
+  // clamped to 16 bits
+  wire [16:0] rounded = {1'b0, round_count} + {16'd0, round_up};
+  wire        saturate = round_overflow | rounded[16];
 
   always @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -349,9 +474,9 @@ module pileup_divider (
       out_saturated <= 1'b0;
       out_count <= 16'd0;
     end else begin
-      out_meta <= quotient_meta;
-      out_clamp <= quotient_clamp;
-      out_saturated <= quotient_saturated;
+      out_meta <= round_meta;
+      out_clamp <= round_clamp;
+      out_saturated <= round_saturated;
       out_count <= saturate ? 16'hffff : rounded[15:0];
     end
   end
