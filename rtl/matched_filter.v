@@ -20,24 +20,35 @@ module matched_filter #(
 
   localparam PAIRS = (FILTER_TAPS + 1) / 2;
 
+  reg product_valid;
   reg pair_valid;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      product_valid <= 1'b0;
       pair_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      pair_valid <= in_valid;
+      product_valid <= in_valid;
+      pair_valid <= product_valid;
       out_valid <= pair_valid;
     end
   end
 
+  wire product_clk;
   wire pair_clk;
   wire sum_clk;
 
-  clock_gate u_pair_gate (
+  clock_gate u_product_gate (
     .clk         (clk),
     .enable      (~rst_n | in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (~rst_n | product_valid),
     .test_enable (scan_en),
     .gated_clk   (pair_clk)
   );
@@ -55,19 +66,48 @@ module matched_filter #(
   wire [16*FILTER_TAPS-1:0]     window = {history, in_count};
   wire                          in_last = in_meta[0];
 
-  // products w(k) * x(b - k), summed in pairs
-  wire [25*PAIRS-1:0] pair_next;
+  // products w(k) * x(b - k)
+  wire [24*FILTER_TAPS-1:0] product_next;
 
   genvar k;
   generate
+    for (k = 0; k < FILTER_TAPS; k = k + 1) begin : g_product
+      wire signed [7:0]  weight = weights[8*k +: 8];
+      wire signed [16:0] count = {1'b0, window[16*k +: 16]};
+      wire signed [23:0] weighted = weight * count;
+      assign product_next[24*k +: 24] = weighted;
+    end
+  endgenerate
+
+  reg [13:0]               product_meta;
+  reg                      product_clamp;
+  reg                      product_saturated;
+  reg [24*FILTER_TAPS-1:0] product;
+
+  always @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history <= {16*(FILTER_TAPS-1){1'b0}};
+      product_meta <= 14'd0;
+      product_clamp <= 1'b0;
+      product_saturated <= 1'b0;
+      product <= {24*FILTER_TAPS{1'b0}};
+    end else begin
+      history <= in_last ? {16*(FILTER_TAPS-1){1'b0}} : window[16*(FILTER_TAPS-1)-1:0];
+      product_meta <= in_meta;
+      product_clamp <= in_clamp;
+      product_saturated <= in_saturated;
+      product <= product_next;
+    end
+  end
+
+  // products summed in pairs
+  wire [25*PAIRS-1:0] pair_next;
+
+  generate
     for (k = 0; k < PAIRS; k = k + 1) begin : g_pair
-      wire signed [7:0]  even_weight = weights[16*k +: 8];
-      wire signed [16:0] even_count = {1'b0, window[32*k +: 16]};
-      wire signed [23:0] even_product = even_weight * even_count;
+      wire [23:0] even_product = product[48*k +: 24];
       if (2*k + 1 < FILTER_TAPS) begin : g_odd
-        wire signed [7:0]  odd_weight = weights[16*k+8 +: 8];
-        wire signed [16:0] odd_count = {1'b0, window[32*k+16 +: 16]};
-        wire signed [23:0] odd_product = odd_weight * odd_count;
+        wire [23:0] odd_product = product[48*k+24 +: 24];
         assign pair_next[25*k +: 25] = {even_product[23], even_product} + {odd_product[23], odd_product};
       end else begin : g_single
         assign pair_next[25*k +: 25] = {even_product[23], even_product};
@@ -82,16 +122,14 @@ module matched_filter #(
 
   always @(posedge pair_clk or negedge rst_n) begin
     if (!rst_n) begin
-      history <= {16*(FILTER_TAPS-1){1'b0}};
       pair_meta <= 14'd0;
       pair_clamp <= 1'b0;
       pair_saturated <= 1'b0;
       pair_sum <= {25*PAIRS{1'b0}};
     end else begin
-      history <= in_last ? {16*(FILTER_TAPS-1){1'b0}} : window[16*(FILTER_TAPS-1)-1:0];
-      pair_meta <= in_meta;
-      pair_clamp <= in_clamp;
-      pair_saturated <= in_saturated;
+      pair_meta <= product_meta;
+      pair_clamp <= product_clamp;
+      pair_saturated <= product_saturated;
       pair_sum <= pair_next;
     end
   end
