@@ -23,7 +23,7 @@ module peak_search #(
 );
 
   localparam SCORE_WIDTH = SUM_WIDTH - 1;
-  localparam LINE = 31;
+  localparam LINE = 30;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -68,19 +68,27 @@ module peak_search #(
   wire after_held = after_found & !in_first;
 
   // outputs delayed by the separation
+  // The tap is taken on the bin before and registered, so that the compare of M starts at a
+  // flop. It holds what the line's entry SEPARATION - 1 will hold on the next bin.
   reg [LINE-1:0]             line_positive;
   reg [SCORE_WIDTH*LINE-1:0] line_score;
   reg                        tap_positive;
   reg [SCORE_WIDTH-1:0]      tap_score;
+  reg                        tap_next_positive;
+  reg [SCORE_WIDTH-1:0]      tap_next_score;
   integer t;
 
   always @(*) begin
-    tap_positive = 1'b0;
-    tap_score = {SCORE_WIDTH{1'b0}};
+    tap_next_positive = 1'b0;
+    tap_next_score = {SCORE_WIDTH{1'b0}};
+    if (separation == 5'd1) begin
+      tap_next_positive = positive;
+      tap_next_score = score;
+    end
     for (t = 0; t < LINE; t = t + 1) begin
-      if (separation == t[4:0] + 5'd1) begin
-        tap_positive = line_positive[t];
-        tap_score = line_score[SCORE_WIDTH*t +: SCORE_WIDTH];
+      if (separation == t[4:0] + 5'd2) begin
+        tap_next_positive = line_positive[t] & !in_first;
+        tap_next_score = line_score[SCORE_WIDTH*t +: SCORE_WIDTH];
       end
     end
   end
@@ -115,6 +123,8 @@ module peak_search #(
       after_bin <= 9'd0;
       line_positive <= {LINE{1'b0}};
       line_score <= {SCORE_WIDTH*LINE{1'b0}};
+      tap_positive <= 1'b0;
+      tap_score <= {SCORE_WIDTH{1'b0}};
       clamped <= 1'b0;
       saturated <= 1'b0;
       done_chan <= 3'd0;
@@ -145,6 +155,8 @@ module peak_search #(
 
       line_positive <= {line_positive[LINE-2:0] & {(LINE-1){!in_first}}, positive};
       line_score <= {line_score[SCORE_WIDTH*(LINE-1)-1:0], score};
+      tap_positive <= tap_next_positive;
+      tap_score <= tap_next_score;
 
       clamped <= in_clamp | (clamped & !in_first);
       saturated <= in_saturated | (saturated & !in_first);
