@@ -173,7 +173,8 @@ The time from the end of the tail to the transfer of the last result word is
 called ``readout_cycles``. It is measured from the edge of the N-th shot plus
 ``TAIL`` edges to the edge that transfers the last word, with ``res_ready``
 held high. It is at most 4,160 cycles: 8 of drain, 4,096 reads and at most 56
-cycles of pipeline and FIFO.
+cycles of pipeline and FIFO. The block takes 4,129 cycles, 25 of them after
+the last read.
 
 Event processing
 ----------------

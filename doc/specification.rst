@@ -198,6 +198,136 @@ to the engine. Every engine stage carries a valid bit, the channel, the bin
 and the first and last bin marks, and its operand registers hold when no bin
 is valid.
 
+Pipeline
+~~~~~~~~
+
+A bin moves one stage on every edge. Each engine stage has its own clock
+gate, open while the stage before it holds a valid bin, and its registers are
+ordinary flip-flops behind that gate. The bin's channel, bin and first and
+last marks travel with it through every stage, and the clamp and saturation
+marks from the stage that forms them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Logic before its register
+   * - read, capture
+     - bank
+     - macro read, read register at the data pins
+   * - gather
+     - engine
+     - column register, channel 2k or 2k + 1
+   * - select
+     - engine
+     - column select, the channel's ``EARLY`` count
+   * - accumulate
+     - engine
+     - S, the compare of S with N and D' = N - S (16 bits)
+   * - scaled
+     - divider
+     - D, e and m
+   * - seed
+     - divider
+     - seed table, h times each byte of N
+   * - trial
+     - divider
+     - m times each byte of R0, P from its two byte products
+   * - error
+     - divider
+     - T from its two byte products, Eh
+   * - refined
+     - divider
+     - R0 times Eh[9:0] and times Eh[18:10]
+   * - reciprocal
+     - divider
+     - R1 from the two products
+   * - term
+     - divider
+     - four terms, P[15:0] and P[31:16] times R1[10:0] and times R1[20:11]
+   * - partial
+     - divider
+     - P[15:0] * R1 and P[31:16] * R1, each from two terms
+   * - quotient
+     - divider
+     - Q
+   * - round
+     - divider
+     - Q >> s, the rounding decision and the overflow above 16 bits
+   * - out
+     - divider
+     - rounded and clamped corrected count
+   * - product
+     - filter
+     - w(k) * x(b - k) for every tap
+   * - pair
+     - filter
+     - sums of products 2j and 2j + 1
+   * - sum
+     - filter
+     - y(b)
+   * - search
+     - search
+     - P1, M, L, A, the delay line and its tap
+   * - word
+     - engine
+     - result word
+
+A channel's peak 1 word is in the word register 17 edges after the channel's
+last bin leaves the select stage, and peak 2 follows on the next edge.
+
+Stages for 140 MHz
+~~~~~~~~~~~~~~~~~~
+
+At 7.14 ns every path has 1.56 ns less than at 8.70 ns. Timed at 7.14 ns, the
+routed 1.0 layout failed in the divider's refinement, the filter's pair sums
+and the search's L candidate, and a placement of the 1.0 RTL at 7.14 ns left
+less than 0.6 ns, about what the clock tree and routing take, on several more
+engine paths. Each of these paths is a multiplier or a wide adder, so each was
+cut in the RTL where the result cannot change. The table gives the slack of
+the 1.0 RTL at 7.14 ns, routed or, where it still passed there, placed with
+ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Slack before
+     - Cycles
+   * - R0 * Eh is formed in two products in the refined stage, and R1 from
+       their sum in a new reciprocal stage
+     - -0.324 ns (R1)
+     - +1
+   * - Q is formed from four products of 16 by at most 11 bits, which a new
+       term stage registers before the partial stage sums them in pairs
+     - -0.298 and -0.215 ns (halves of Q)
+     - +1
+   * - The rounding decision is registered in a new round stage, ahead of
+       the increment and clamp
+     - +0.289 ns placed (corrected count)
+     - +1
+   * - The filter registers its products before the pair sums
+     - -0.259 ns (pair sums), +0.113 ns placed
+     - +1
+   * - T and P are each formed from two byte products, summed in the next
+       stage
+     - -0.236 ns (T), +0.068 ns (P)
+     - 0
+   * - The search's tap is chosen on the bin before and registered, so that
+       the compare of M starts from a register
+     - -0.071 ns (L's score), -0.011 ns (L's bin)
+     - 0
+   * - The channel's ``EARLY`` count is taken in the select stage, and the
+       accumulate stage forms the compare of S with N and D' ahead of the
+       divider
+     - +0.258 ns (S), +0.68 ns placed (m)
+     - 0
+
+The readout takes four cycles more than the 4,125 of release 1.0, 4,129 of the
+4,160 allowed. The pair sums had a register with a fan-out of six and
+1.1 ns of delay at their start, which is left to placement and repair.
+
 Pileup correction
 ~~~~~~~~~~~~~~~~~
 
@@ -252,8 +382,9 @@ the bins with these running values, each empty at the channel's first bin:
 * P1, the largest y so far and its bin (the first bin on a tie). Bin b becomes
   P1 when y(b) > 0 and P1 is empty or y(b) is larger than P1's.
 * M, the largest positive y among bins 0 to b - ``SEPARATION`` and its bin
-  (the first on a tie), from the outputs delayed by ``SEPARATION`` bins in a
-  line of 31 outputs.
+  (the first on a tie), from the outputs delayed by ``SEPARATION`` bins. A
+  line holds the last 30 outputs, and a tap register takes, on each bin, the
+  output that the next bin needs.
 * L, the candidate before peak 1. When bin b becomes P1, L takes M and A is
   emptied.
 * A, the candidate after peak 1. A bin b that does not become P1, with P1
@@ -271,8 +402,8 @@ The engine compares each raw count at its select stage (the registered count
 of the selected bank column, ahead of the pileup correction) with 65,535, on
 valid bins of peak frames only, and registers the result in the accumulate
 stage beside the count. The one-bit mark then travels beside the clamp mark
-through the divider's eight stages and the filter's two, so that it stays with
-its own channel's bins: a channel's words are formed about 13 edges after its
+through the divider's eleven stages and the filter's three, so that it stays
+with its own channel's bins: a channel's words are formed 17 edges after its
 last bin leaves the select stage, while the next channel's first bins are
 already in the pipeline. The peak search makes it sticky as it makes
 ``clamped``: the channel's first-bin mark clears it and loads the bin's mark,
@@ -283,11 +414,12 @@ bit 9 of fine position 4w + 3, as in release 1.0, so the result FIFO and every
 bit of the calibration words stay as they were. The compare reads registered
 data and never the bank's output pins, so the bank read path keeps its slack.
 
-The mark adds twelve flip-flops (one in the accumulate stage, eight in the
-divider, two in the filter and one in the search), each a scan flip-flop in
-the chain of its neighbours, clocked by its neighbours' gate. Release 1.1 is
-built as a change on the routed release 1.0 layout (see Scan for the chain
-lengths of each release).
+In release 1.1 the mark adds twelve flip-flops (one in the accumulate stage,
+eight in the divider, two in the filter and one in the search), each a scan
+flip-flop in the chain of its neighbours, clocked by its neighbours' gate.
+Release 1.1 is built as a change on the routed release 1.0 layout (see Scan
+for the chain lengths of each release). The stages added for 140 MHz carry
+the mark too, sixteen flip-flops in all.
 
 Result words
 ~~~~~~~~~~~~
@@ -512,7 +644,8 @@ with no frame open and no events. Idle must be at most 15% and two channels at
 most 40% of full load. Macro power is reported apart.
 
 The frames use N = 65,535 shots at one a cycle and a tail of 600 cycles, so
-acquisition with its tail (66,135 cycles) is sixteen times the readout. Shots
+acquisition with its tail (66,135 cycles) is 16.02 times the readout of 4,129
+cycles. Shots
 cannot exceed 65,535, so each channel's events exceed its shots by the 600
 events of the tail, and the last bins of each channel clamp D at 1.
 

@@ -187,7 +187,17 @@ port shows them, because the engine's clock gate is open during reset, the
 bits load the reset-held valid of the stage before them, and the reset
 synchronizer holds the core in reset for two more edges after ``rst_n``
 rises, so both bits are 0 when the reset ends. Only a scan load could show
-them, and scan is held off in functional mode.
+them, and scan is held off in functional mode. Every stage valid of the
+divider and the filter behaves the same, and the drawing of all mutants on
+the 140 MHz pipeline hits one more of them, ``product_valid`` of the filter.
+
+The same drawing also leaves the filter's product stage gate stuck open
+(28 of 30 caught, and 18 of 20 control mutants). The stage then loads on
+cycles without a bin as well, but the pair stage takes its products only with
+a valid bin, and the history reloads the same value, because the divider
+holds its last output and that output carries the last-bin mark between
+channels. No stimulus can show the difference, which is one of clock power
+only.
 
 Scan is checked by the scan shift simulation on the netlist, not by the bench,
 which holds ``scan_en`` and ``test_mode`` at 0.
