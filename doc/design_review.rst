@@ -113,7 +113,8 @@ and clock-arrival checks ran on the routed layout of the frozen design
        and the FIFO's gate closes before its words are popped.
      - high
      - Each channel gate is open while its channel has an event or read in
-       flight (or an event arrives in an open frame), events on the opening
+       flight, and while the frame is open to events (until release 1.1,
+       only where an event arrived in an open frame), events on the opening
        edge count, and the FIFO is clocked while it holds a word.
      - bench ``test=frames``, ``test=hits`` and ``test=calib``
    * - R2-3
