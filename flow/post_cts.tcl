@@ -4,6 +4,93 @@ source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# bank read clocks
+# A_CLK of each bank leaves its leaf for a buffer of its own, fed from the lowest net up the
+# ungated tree that gives the bank read bank_read_margin of setup slack. The buffer sits at
+# the driver of that net and drives the wire to the bank. B_CLK stays on its leaf, because
+# the update loop from rd_data ends at B_DIN, and a B_CLK as early as A_CLK would take that
+# time out of the loop.
+set block [ord::get_db_block]
+set bank_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set bank_read_margin 0.15
+set max_fanout 8
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc is_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}
+}
+
+proc read_slack {bank} {
+  set outputs [get_pins -of_objects [sta::db_inst_to_sta $bank] -filter "direction == output && name =~ A_DOUT*"]
+  set path_end [lindex [find_timing_paths -through $outputs -path_delay max -group_path_count 1] 0]
+  sta::time_sta_ui [$path_end slack]
+}
+
+set banks {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] && [$inst findITerm A_CLK] ne "NULL"} { lappend banks $inst }
+}
+
+set index 0
+foreach bank $banks {
+  set clock_pin [$bank findITerm A_CLK]
+  set before [read_slack $bank]
+
+  set buffer [odb::dbInst_create $block $bank_buffer bank_read_buffer_$index]
+  set net [odb::dbNet_create $block bank_read_clock_$index]
+  $net setSigType CLOCK
+  set leaf [$clock_pin getNet]
+  set driver [[driver_of $leaf] getInst]
+  set leaf_driver $driver
+  $clock_pin disconnect
+  $clock_pin connect $net
+  [$buffer findITerm X] connect $net
+  incr index
+
+  # climb while the net above keeps the clock's sense and has room for one more load
+  set inversions 0
+  set level 0
+  while {[is_repeater $driver]} {
+    if {[string match *_inv_* [[$driver getMaster] getName]]} { incr inversions }
+    set upper [[$driver findITerm A] getNet]
+    set upper_driver [driver_of $upper]
+    if {$upper_driver eq "" || ![is_repeater [$upper_driver getInst]]} break
+    set driver [$upper_driver getInst]
+    incr level
+    set loads [expr {[llength [$upper getITerms]] - 1}]
+    if {$inversions % 2 || $loads >= $max_fanout} continue
+
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $upper
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set slack [read_slack $bank]
+    if {$slack >= $bank_read_margin} break
+  }
+  if {[[$buffer findITerm A] getNet] eq "NULL"} {
+    utl::error FLW 952 "no net above the leaf of [$bank getName]/A_CLK takes another load"
+  }
+  # repeaters left without a load go, up to the first net that still has one
+  while {[llength [$leaf getITerms]] == 1 && [is_repeater $leaf_driver]} {
+    set upper [[$leaf_driver findITerm A] getNet]
+    odb::dbInst_destroy $leaf_driver
+    odb::dbNet_destroy $leaf
+    set leaf $upper
+    set leaf_driver [[driver_of $leaf] getInst]
+  }
+  utl::info FLW 951 "[$bank getName]/A_CLK from [[[$buffer findITerm A] getNet] getName], $level levels above its leaf:\
+    read slack [format %.3f $before] to [format %.3f $slack] ns"
+}
+
 report_clock_latency
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
