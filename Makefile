@@ -351,15 +351,23 @@ insertion-delay: $(VIEW_FILES)
 	$(call insertion_delay,slow) > $(BUILD)/insertion_delay_slow.log 2>&1 || (tail -30 $(BUILD)/insertion_delay_slow.log; exit 1)
 	$(call insertion_delay,typ) > $(BUILD)/insertion_delay_typ.log 2>&1 || (tail -30 $(BUILD)/insertion_delay_typ.log; exit 1)
 	$(call insertion_delay,fast) > $(BUILD)/insertion_delay_fast.log 2>&1 || (tail -30 $(BUILD)/insertion_delay_fast.log; exit 1)
-	@grep -h -A 22 'insertion delay max' $(BUILD)/insertion_delay_slow.log $(BUILD)/insertion_delay_typ.log \
-	  $(BUILD)/insertion_delay_fast.log
+	@for corner in slow typ fast; do \
+	  grep -h -A 12 'insertion delay max' $(BUILD)/insertion_delay_$$corner.log; \
+	  grep -h -A 1 '^  bank ' $(BUILD)/insertion_delay_$$corner.log | grep -v '^--'; \
+	  grep -h '^PASS' $(BUILD)/insertion_delay_$$corner.log; done
 
-# the check must fail on a limit that no tree meets
+# the check must fail on a limit that no tree meets, and on banks whose clock is short of
+# figures raised by 0.5 ns
 insertion-delay-cases: $(VIEW_FILES)
 	@if INSERTION_LIMIT=0.1 $(call insertion_delay,slow) > $(BUILD)/insertion_delay_tight.log 2>&1; then \
 	  echo "insertion delay passed a limit of 0.1 ns"; exit 1; fi
 	@grep -q '^FAIL insertion delay' $(BUILD)/insertion_delay_tight.log || (tail $(BUILD)/insertion_delay_tight.log; exit 1)
 	@echo "insertion delay check fails at 0.1 ns: $$(grep '^FAIL' $(BUILD)/insertion_delay_tight.log)"
+	@if FIGURE_RAISE=0.5 $(call insertion_delay,slow) > $(BUILD)/insertion_delay_raised.log 2>&1; then \
+	  echo "bank clock check passed with every figure raised by 0.5 ns"; exit 1; fi
+	@grep -q '^FAIL bank .* ahead of its read registers' $(BUILD)/insertion_delay_raised.log \
+	  || (tail $(BUILD)/insertion_delay_raised.log; exit 1)
+	@echo "bank clock check fails with its figures raised by 0.5 ns: $$(grep -m 1 '^FAIL bank' $(BUILD)/insertion_delay_raised.log)"
 
 # hand-off views against the layout: abstract pins, and each model against flat timing
 VIEW_CHECK = python3 scripts/view_check.py --def $(BUILD)/final.def --views $(VIEWS) \

@@ -89,28 +89,85 @@ if {$latest > $limit} {
   incr faults
 }
 
-# each bank clocked no later than its read registers
-# The read registers are the capture stage of the update unit, rd_data, which takes the
-# bank's read data on the edge after the read.
-for {set channel 0} {$channel < 8} {incr channel} {
-  set bank {}
+# bank clock ahead of its read registers
+# The read registers are the endpoints of paths from the bank's A_DOUT pins. The advance is
+# taken from late arrivals, which carry the late derate on both branches below their split,
+# so the figure it is held to adds the early-to-late spread of the register's branch alone.
+set figure_raise [expr {[info exists ::env(FIGURE_RAISE)] ? $::env(FIGURE_RAISE) : 0.0}]
+set banks [get_cells -of_objects [get_pins -quiet */A_CLK]]
+if {[llength $banks] == 0} {
+  puts "FAIL no bank with an A_CLK pin"
+  incr faults
+}
+foreach bank $banks {
+  set name [get_full_name $bank]
+  set clock_pin [get_full_name [get_pins -of_objects $bank -filter "name == A_CLK"]]
+  set outputs [get_pins -of_objects $bank -filter "direction == output && name =~ A_DOUT*"]
+  set path_ends [find_timing_paths -through $outputs -path_delay max -group_path_count 1000 -endpoint_path_count 1]
   set read {}
-  dict for {pin time} $sinks {
-    if {[string match "g_channel\\\[$channel\\\].u_update.u_ram.*/?_CLK" $pin]} { dict set bank $pin $time }
-    if {[string match "g_channel\\\[$channel\\\].u_update.rd_data*" $pin]} { dict set read $pin $time }
+  foreach end $path_ends {
+    foreach pin [get_pins -of_objects [get_cells -of_objects [$end pin]]] {
+      if {[dict exists $sinks [get_full_name $pin]]} { dict set read [get_full_name $pin] [dict get $sinks [get_full_name $pin]] }
+    }
   }
-  if {[dict size $bank] != 2 || [dict size $read] == 0} {
-    puts "FAIL channel $channel: [dict size $bank] bank clock pins and [dict size $read] read registers found"
+  if {![dict exists $sinks $clock_pin] || [dict size $read] == 0} {
+    puts "FAIL bank $name: A_CLK or its read registers not found"
     incr faults
     continue
   }
-  set bank_latest [tcl::mathfunc::max {*}[dict values $bank]]
+
+  # terms of the worst read path, from its report
+  # The report goes through a file, because this build prints report_checks past
+  # with_output_to_variable.
+  close [file tempfile report_file]
+  report_checks -through $outputs -path_delay max -format full_clock_expanded -digits 4 > $report_file
+  set channel [open $report_file]
+  set report [read $channel]
+  close $channel
+  file delete $report_file
+  set terms {}
+  set side launch
+  foreach line [split $report \n] {
+    if {[string match "*data arrival time*" $line]} { set side capture }
+    if {![regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+(.*)$} $line -> delay time what]} continue
+    switch -glob -- "$side $what" {
+      "launch * */A_CLK (*" { dict set terms launch $time }
+      "launch * */A_DOUT*" { dict set terms output $time }
+      "launch * */D (*" { dict set terms data $time }
+      "capture clock clk (rise edge)" { dict set terms period $time }
+      "capture * */CLK (*" { dict set terms capture $time; regexp {^\S+ (\S+) } $what -> capture_pin }
+      "capture clock uncertainty" { dict set terms uncertainty [expr {-$delay}] }
+      "capture clock reconvergence pessimism" { dict set terms crpr $delay }
+      "capture library setup time" { dict set terms setup [expr {-$delay}] }
+    }
+  }
+  if {[dict size $terms] != 8 || ![dict exists $sinks $capture_pin]} {
+    puts "FAIL bank $name: read path report not understood"
+    incr faults
+    continue
+  }
+  dict with terms {
+    set clock_to_output [expr {$output - $launch}]
+    set wire [expr {$data - $output}]
+    set branch_derate [expr {[dict get $sinks $capture_pin] - ($capture - $period) - $crpr}]
+    set slack [expr {$capture + $crpr - $uncertainty - $setup - $data}]
+  }
+  set figure [expr {$clock_to_output + $wire + [dict get $terms setup] + [dict get $terms uncertainty] \
+                    + $branch_derate - [dict get $terms period] + $figure_raise}]
+  set bank_time [dict get $sinks $clock_pin]
+
   set read_earliest [tcl::mathfunc::min {*}[dict values $read]]
-  set verdict [expr {$bank_latest <= $read_earliest ? "ok" : "late"}]
-  puts [format "  channel %d: bank %.3f ns, read registers (g_channel\[%d\].u_update.rd_data, %d) from %.3f ns, %s" \
-    $channel $bank_latest $channel [dict size $read] $read_earliest $verdict]
+  set advance [expr {$read_earliest - $bank_time}]
+  set verdict [expr {$advance >= $figure ? "ok" : "short"}]
+  set write_pin [get_full_name [get_pins -of_objects $bank -filter "name == B_CLK"]]
+  set write_time [expr {[dict exists $sinks $write_pin] ? [dict get $sinks $write_pin] : -1}]
+  puts [format "  bank %s: A_CLK %.3f, B_CLK %.3f, read registers (%d) from %.3f ns, ahead by %.3f ns, needs %.3f ns, %s" \
+    $name $bank_time $write_time [dict size $read] $read_earliest $advance $figure $verdict]
+  puts [format "    clock to output %.3f, wire %.3f, setup %.3f, uncertainty %.3f, branch derate %.3f, period %.3f, raised by %.3f; read slack %.3f ns" \
+    $clock_to_output $wire [dict get $terms setup] [dict get $terms uncertainty] $branch_derate [dict get $terms period] \
+    $figure_raise $slack]
   if {$verdict ne "ok"} {
-    puts "FAIL channel $channel: bank clock later than its read registers'"
+    puts [format "FAIL bank %s: A_CLK is %.3f ns ahead of its read registers, needs %.3f ns" $name $advance $figure]
     incr faults
   }
 }
