@@ -353,7 +353,7 @@ insertion-delay: $(VIEW_FILES)
 	$(call insertion_delay,fast) > $(BUILD)/insertion_delay_fast.log 2>&1 || (tail -30 $(BUILD)/insertion_delay_fast.log; exit 1)
 	@for corner in slow typ fast; do \
 	  grep -h -A 12 'insertion delay max' $(BUILD)/insertion_delay_$$corner.log; \
-	  grep -h -A 1 '^  bank ' $(BUILD)/insertion_delay_$$corner.log | grep -v '^--'; \
+	  grep -h -A 1 '^  bank .*: A_CLK' $(BUILD)/insertion_delay_$$corner.log | grep -v '^--'; \
 	  grep -h '^PASS' $(BUILD)/insertion_delay_$$corner.log; done
 
 # the check must fail on a limit that no tree meets, and on banks whose clock is short of
