@@ -483,22 +483,210 @@ from the pin. About 1.9 ns of buffered trunk and branches and two gate levels
 of about 0.3 ns each leave 0.2 ns, which is why the trunk is on the upper
 layers at double width and the parent gates sit at the roots of their branches.
 
+Bank clocks
+~~~~~~~~~~~
+
+Both clock pins of a bank take the ungated clock, at different points of the
+tree. ``B_CLK`` stays on the leaf that the tree builder gives it beside the
+bank. ``A_CLK`` is taken from higher up. Once the tree is built, it is moved
+off its leaf to a buffer of its own (``bank_read_buffer_N``,
+``sg13g2_buf_16``). The buffer is fed from the lowest net above the leaf that
+keeps the clock's sense, has fewer than 8 loads and gives the bank read 0.15 ns
+of setup slack at the placement estimate. It sits at that net's driver and
+drives the wire to the bank. Repeaters left without a load are removed. In the
+layout of the 140 MHz grade the feeding nets lie two to five levels above the
+leaves.
+
+``B_CLK`` is not moved, because the update loop (``rd_data``, the forward
+select and the saturating increment) ends at ``B_DIN``, and a ``B_CLK`` as
+early as ``A_CLK`` would take the same time out of that loop. The paths into
+port A, which are the arrival register's address and enables and the engine's
+read address across the bank columns, take the earlier clock instead.
+
+.. list-table:: Insertion delay of ``clk`` in the layout of the 140 MHz grade
+   :header-rows: 1
+
+   * - Corner
+     - Latest sink
+     - Earliest sink (an ``A_CLK``)
+   * - slow
+     - 1.827 ns
+     - 0.900 ns
+   * - typical
+     - 1.131 ns
+     - 0.556 ns
+   * - fast
+     - 0.735 ns
+     - 0.362 ns
+
 Timing budget
 -------------
 
-The tightest path by construction is the bank read. ``A_CLK`` to ``A_DOUT`` is
-6.36 to 6.67 ns at the slow corner, and with the 5% derate, the register's
-setup and 260 ps of uncertainty about 1.2 ns is left for the wire from the pins
-and the skew between the macro and its read register, which sits beside the
-data pins. The bank clock pins take the ungated clock, so they lead their read
-registers, which take it through two gates. Bank input pins need 0.3 ns (fast)
-to 0.85 ns (slow) of hold, which the flow repairs with a hold margin of 0.1 ns.
 
 Ports are budgeted from the mean clock arrival at the registers: 3.5 ns input
 delay on the events leaves 4.9 ns at the slow corner for the input register,
 and 4.3 ns on the result stream leaves 4.1 ns from the output register or from
 ``res_ready`` to the FIFO's pop. Crossings between ``clk`` and ``reg_clk`` are
 bounded by one period of the destination clock.
+
+Bank timing
+~~~~~~~~~~~
+
+The tightest path by construction is the bank read, from ``A_CLK`` through
+``A_DOUT`` to the update unit's ``rd_data``, which takes the clock through the
+channel gate and the capture gate. With late arrivals at both clock pins,
+derates included, the read meets setup at period T when ``A_CLK`` is ahead of
+the register's clock pin by at least
+
+::
+
+   t_cq + t_wire + t_setup + t_u + d_branch - T
+
+Here t_cq is ``A_CLK`` to ``A_DOUT`` with the 5% late derate, t_wire the
+read-data wire, t_setup the register's setup from its Liberty, t_u the 0.26 ns
+setup uncertainty, and d_branch the early-to-late spread of the register's
+clock branch below the point where it leaves the bank's branch. The Liberty
+gives ``A_CLK`` to ``A_DOUT`` as 6.36 to 6.67 ns at the slow corner over its
+load and slew range. At the banks' own loads it is 6.71 to 6.73 ns with the
+derate, the setup of the scan flip-flop is 0.32 to 0.33 ns, the register sits
+beside the data pins (under 1 ps of wire) and d_branch is 0.11 to 0.13 ns. At
+7.14 ns a bank therefore needs 0.27 to 0.29 ns at the slow corner, and less
+than -2.6 ns at the typical and fast corners. ``make insertion-delay`` derives
+the figure for every bank at each corner from its worst read path and fails a
+bank whose ``A_CLK`` is not that far ahead.
+
+Port B is written on the ``B_CLK`` edge, one period less the time by which
+``B_CLK`` trails ``A_CLK`` before the next port A read. The bank's Liberty has
+no timing between its two clocks, neither a clock-to-clock nor a collision or
+separation constraint. Each port has setup, hold and a minimum pulse width of
+0.4 ns against its own clock only, and the macro's datasheet states that the
+ports work independently with no conflict handling. The update unit therefore
+keeps a read and a write of the same word apart by itself. A count written on
+one edge is read back no earlier than the next edge, 6.48 to 6.97 ns later at
+the slow corner. A read and a write of the same word on one edge, whose count
+the update unit forwards, start with ``A_CLK`` 0.17 to 0.66 ns ahead of
+``B_CLK``. Neither document states whether such a read can disturb the write
+on the other port.
+
+.. list-table:: Bank clocks at the slow corner, 7.14 ns (typical and fast: how far ``A_CLK`` is ahead)
+   :header-rows: 1
+
+   * - Channel
+     - Needed
+     - ``A_CLK`` ahead
+     - Typical
+     - Fast
+     - Read slack
+     - ``B_CLK`` after ``A_CLK``
+     - Write to next read
+   * - 0
+     - 0.290 ns
+     - 0.792 ns
+     - 0.492 ns
+     - 0.318 ns
+     - 0.502 ns
+     - 0.659 ns
+     - 6.481 ns
+   * - 1
+     - 0.281 ns
+     - 0.489 ns
+     - 0.304 ns
+     - 0.192 ns
+     - 0.208 ns
+     - 0.463 ns
+     - 6.677 ns
+   * - 2
+     - 0.280 ns
+     - 0.623 ns
+     - 0.383 ns
+     - 0.234 ns
+     - 0.345 ns
+     - 0.225 ns
+     - 6.915 ns
+   * - 3
+     - 0.267 ns
+     - 0.513 ns
+     - 0.327 ns
+     - 0.212 ns
+     - 0.246 ns
+     - 0.226 ns
+     - 6.914 ns
+   * - 4
+     - 0.272 ns
+     - 0.493 ns
+     - 0.314 ns
+     - 0.203 ns
+     - 0.223 ns
+     - 0.173 ns
+     - 6.967 ns
+   * - 5
+     - 0.285 ns
+     - 0.512 ns
+     - 0.322 ns
+     - 0.197 ns
+     - 0.226 ns
+     - 0.298 ns
+     - 6.842 ns
+   * - 6
+     - 0.281 ns
+     - 0.551 ns
+     - 0.352 ns
+     - 0.227 ns
+     - 0.276 ns
+     - 0.429 ns
+     - 6.711 ns
+   * - 7
+     - 0.286 ns
+     - 0.504 ns
+     - 0.314 ns
+     - 0.198 ns
+     - 0.219 ns
+     - 0.431 ns
+     - 6.709 ns
+
+``B_CLK`` arrives 0.03 to 0.40 ns before the bank's ``rd_data`` registers at
+the slow corner, where the tree builder placed it. Bank input pins need 0.3 ns
+(fast) to 0.85 ns (slow) of hold, which the flow repairs with a hold margin of
+0.1 ns. In the layout of the 140 MHz grade the 164 delay cells of port B
+drive bank pins alone, after the write-data mask, so the shared part of the
+loop from ``rd_data`` to the increment carries none, and the loop keeps over
+2.1 ns of setup slack at ``B_DIN``.
+
+.. list-table:: Worst slack over the eight banks at their pins, 7.14 ns, parasitics of the hand-off views
+   :header-rows: 1
+
+   * - Pins
+     - Setup, slow
+     - Hold, fast
+     - Hold, slow
+   * - ``A_ADDR``
+     - 3.766 ns
+     - 0.119 ns
+     - 0.400 ns
+   * - ``A_MEN``
+     - 3.272 ns
+     - 0.249 ns
+     - 0.808 ns
+   * - ``A_REN``
+     - 3.664 ns
+     - 0.237 ns
+     - 0.773 ns
+   * - ``B_ADDR``
+     - 1.069 ns
+     - 0.063 ns
+     - 0.239 ns
+   * - ``B_DIN``
+     - 2.158 ns
+     - 0.048 ns
+     - 0.233 ns
+   * - ``B_MEN``
+     - 2.393 ns
+     - 0.115 ns
+     - 0.446 ns
+   * - ``B_WEN``
+     - 2.399 ns
+     - 0.119 ns
+     - 0.451 ns
 
 Power
 -----
