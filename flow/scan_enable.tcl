@@ -56,4 +56,33 @@ while {[llength $loads] > 8} {
 }
 foreach item $loads { [lindex $item 0] connect $root }
 
+# scan input buffers
+# The port buffering before this step left one scan input, whose chain starts on a
+# synchronizer stage, driving its flop directly, and every port that switches needs a
+# buffer. Such a port gets one beside its first load, held against the buffer removal of
+# later repairs.
+set input_buffer [$db findMaster sg13g2_buf_1]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  set first [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [$first getName]]} continue
+  regexp {\[(\d+)\]} [$bterm getName] -> index
+  set inst [odb::dbInst_create $block $input_buffer scan_input_${index}_buf]
+  set load_net [odb::dbNet_create $block scan_input_${index}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $load_net
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $load_net
+  lassign [centre [[lindex $loads 0] getInst]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  utl::info FLW 924 "scan input [$bterm getName] buffered by [$inst getName]"
+}
+
 global_connect
