@@ -14,6 +14,9 @@ SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 BANK = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 CORE_CHAINS = 7
 
+# faults that a pending list may hold open, by key
+KEYS = {"floorplan_utilization"}
+
 # DEF orientations of the lower (mirrored) and upper bank rows
 LOWER = "FS"
 UPPER = "N"
@@ -169,8 +172,9 @@ def check_outline(design, settings, netlist_cells, faults):
     print(f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f}, "
           f"utilization {start / area:.1%} at the start and {placed / area:.1%} placed")
     if abs(start / area - UTILIZATION) > UTILIZATION_TOLERANCE:
-        faults.append(f"starting utilization {start / area:.1%}, target {UTILIZATION:.0%} "
-                      f"within {UTILIZATION_TOLERANCE * 100:.1f} points")
+        faults.append(("floorplan_utilization",
+                       f"starting utilization {start / area:.1%}, target {UTILIZATION:.0%} "
+                       f"within {UTILIZATION_TOLERANCE * 100:.1f} points"))
     if abs(width / height - ASPECT) > ASPECT_TOLERANCE:
         faults.append(f"aspect ratio {width / height:.3f}, target {ASPECT} within {ASPECT_TOLERANCE}")
     expected = [float(word) for word in settings.get("CORE_AREA", "").split()]
@@ -357,6 +361,7 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's settings (config.mk)")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, for sizes")
     parser.add_argument("--netlist", help="synthesized netlist, whose cells alone count at the start")
+    parser.add_argument("--pending", help="list of open items; a fault whose key it lists is reported as open")
     arguments = parser.parse_args()
 
     sizes = read_sizes(arguments.lef)
@@ -375,10 +380,27 @@ def main():
     check_layers(design, settings, faults)
     check_chains(design, faults)
 
+    # A fault with a key stays open where the pending list names that key, and a listed key
+    # under which nothing fails is itself a fault, so that the row is removed.
+    listed = set()
+    if arguments.pending:
+        with open(arguments.pending) as pending:
+            listed = {line.split()[0] for line in pending if line.strip() and not line.startswith("#")}
+    keys = {fault[0] for fault in faults if isinstance(fault, tuple)}
+    failed = []
     for fault in faults:
-        print(f"FAIL {fault}")
-    print("floorplan check " + ("failed" if faults else "passed"))
-    return 1 if faults else 0
+        key, text = fault if isinstance(fault, tuple) else (None, fault)
+        if key in listed:
+            print(f"OPEN {text} (listed as {key})")
+        else:
+            failed.append(text)
+            print(f"FAIL {text}")
+    for key in sorted(listed & KEYS - keys):
+        failed.append(f"{key} is listed as open, but nothing fails under it")
+        print(f"FAIL {failed[-1]}")
+    opened = len(faults) - len(failed)
+    print("floorplan check " + ("failed" if failed else f"open, {opened} listed" if opened else "passed"))
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -14,6 +14,15 @@ if [ "$(grep -c '^FAIL' "$out/base.txt")" != 1 ] || ! grep -q '^FAIL starting ut
   exit 1
 fi
 
+# listed as open, the same fault is reported and passes
+printf 'floorplan_utilization  open in this case\n' > "$out/pending"
+if ! "$@" --pending "$out/pending" --config $cases/floorplan_settings.mk --def $cases/floorplan_base.def \
+  > "$out/base_open.txt" || ! grep -q '^OPEN starting utilization' "$out/base_open.txt"; then
+  cat "$out/base_open.txt"
+  echo "floorplan_base: expected the utilization fault to stand open"
+  exit 1
+fi
+
 # each case must fail with the fault of its "# expect:" line, which the base case lacks
 failed=0
 passed=0
