@@ -13,8 +13,8 @@ report_clock_skew -setup -digits 4 > $out/skew_setup.rpt
 report_clock_skew -hold -digits 4 > $out/skew_hold.rpt
 
 # the branch to the latest clock pin of clk
-proc arrival {pin} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+proc arrival {pin {edge rise}} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $edge max]
   if {$path eq "NULL"} { return "" }
   sta::time_sta_ui [$path arrival]
 }
@@ -33,17 +33,23 @@ if {$latest eq ""} {
   exit 1
 }
 
+# The edge is followed back through the tree, turning at each inverter.
 set branch [open $out/branch.rpt w]
 set pin $latest
+set edge rise
 while {1} {
-  puts $branch [format "%.4f %s" [arrival $pin] [get_full_name $pin]]
+  puts $branch [format "%.4f %s %s" [arrival $pin $edge] [get_full_name $pin] $edge]
   set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
   if {$driver eq ""} {
     puts $branch "clk (port)"
     break
   }
   set cell [get_cells -of_objects $driver]
-  puts $branch [format "%.4f %s (%s)" [arrival $driver] [get_full_name $driver] [get_property $cell ref_name]]
+  set master [get_property $cell ref_name]
+  puts $branch [format "%.4f %s %s (%s)" [arrival $driver $edge] [get_full_name $driver] $edge $master]
+  if {[string match *_inv_* $master]} {
+    set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+  }
   set pin [lindex [get_pins -of_objects $cell -filter "direction == input && is_clock"] 0]
   if {$pin eq ""} {
     set pin [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
