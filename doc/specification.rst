@@ -70,32 +70,32 @@ Front end
 ---------
 
 The front end is four register stages. The F0 registers of ``ev_therm`` and
-``ev_coarse`` are clocked on every edge while the frame is armed, acquiring or
-in its tail, and load only when ``ev_valid`` is high. The later stages load
-only for an accepted event. The registered valid bit feeds the drop counter
-and takes the root clock. The channel's clock runs while the frame is open to
-events and, outside that, only while the channel has work, so a quiet channel
-in an open frame clocks its input registers and stage valids, and between
-frames nothing. The drop counter's gate sits on the root clock, so that a
-stray event outside a frame clocks only the registered valid and the drop
-counter.
+``ev_coarse`` load on every edge on which ``ev_valid`` is high while the frame
+is armed, acquiring or in its tail. The later stages load only for an accepted
+event. The registered valid bit feeds the drop counter and takes the root
+clock. The channel's clock runs only while the channel has work, so a quiet
+channel in an open frame clocks nothing past its registered valid, and between
+frames nothing. The drop counter's gate sits on the root clock, so that a stray
+event outside a frame clocks only the registered valid and the drop counter.
 
-``ev_valid`` reaches the D inputs of flip-flops only: the registered valid and
-the load select of the F0 registers. The channel gate and the input gate take
-their enables from registers (the frame controller's next state and the
-channel's stage valids). In release 1.0 ``ev_valid`` also entered the channel
-gate's enable. That gate sits high in the tree and sees the clock about 0.5 ns
-before the registers' mean arrival, from which the 3.5 ns input budget counts.
-Timed at 7.14 ns on the routed 1.0 layout, the path from ``ev_valid[7]``
-through two buffers, a NAND2 and a NAND3 to that enable had +0.032 ns of
-slack, against about +2 ns from ``ev_therm`` and ``ev_coarse`` to their first
-flops. At 7.14 ns the plan gives an event input about 3.10 ns at nominal delay
-to its first register, setup included, counted from the mean arrival. On the
-synthesized netlist (slow corner, ideal clocks, no wires) the longest event
-cone is 0.94 ns with setup, from ``ev_valid`` through an inverter and two
-buffers of its fan-out to the load select of an F0 register, and no event
-input reaches a gate enable. The data inputs take 0.38 ns through the load
-select.
+``ev_valid`` reaches the D input of the registered valid and the enable of
+the F0 registers' own gate, which takes the root clock and sits beside them.
+The channel gate takes its enable from registers only (the channel's stage
+valids and the frame controller's opening). In release 1.0 ``ev_valid`` entered
+the channel gate's enable. That gate sits high in the tree and sees the clock
+about 0.5 ns before the registers' mean arrival, from which the 3.5 ns input
+budget counts. Timed at 7.14 ns on the routed 1.0 layout, the path from
+``ev_valid[7]`` through two buffers, a NAND2 and a NAND3 to that enable had
++0.032 ns of slack, against about +2 ns from ``ev_therm`` and ``ev_coarse`` to
+their first flops. At 7.14 ns the plan gives an event input about 3.10 ns at
+nominal delay to its first register, setup included, counted from the mean
+arrival. A trial that kept ``ev_valid`` off every gate, with the channel clock
+and the F0 registers running through the whole open frame, raised the
+two-channel power to 49.2% of full load. In the release 2.0 layout the F0 gate sees the clock 0.65 ns before
+the mean, and the worst path from ``ev_valid[0]`` through its input buffer, an
+A21O and two inverters to that gate's enable takes 1.42 ns with the derate
+and 0.21 ns of setup, so about 1.56 ns at nominal delay, and keeps 1.10 ns of
+slack at the slow corner. ``ev_therm`` and ``ev_coarse`` keep about 1.8 ns.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,8 @@ select.
      - Logic before it
    * - F0
      - ``ev_valid``, ``ev_therm``, ``ev_coarse`` of the channel
-     - load select on ``ev_valid`` (input registers at the south pins)
+     - none; their gate opens on ``ev_valid`` in an open frame (input
+       registers at the south pins)
    * - F1
      - accepted flag, fine position p, coarse count
      - acceptance decision, bubble filter, most-significant-one encoder
@@ -545,11 +546,13 @@ At least 90% of the flip-flops sit behind a clock gate, at two levels.
      - Open while
      - Leaf gates beneath it follow
    * - channel c (8)
-     - the frame is armed, acquiring or in its tail, an accepted event or a
-       read of the channel is in flight, a frame opens, or an early or late
-       count changes
-     - the open frame for the input registers, the stage valid of each later
-       front-end and update stage, the early and late counts
+     - an accepted event or a read of the channel is in flight, a frame
+       opens, or an early or late count changes
+     - the stage valid of each front-end stage after F0 and of each update
+       stage, the early and late counts
+   * - input registers c (8)
+     - ``ev_valid`` is high while the frame is armed, acquiring or in its tail
+     - none
    * - drop counter c (8)
      - channel c drops an event, or ``DROPPED[c]`` is written
      - none

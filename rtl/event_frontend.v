@@ -71,14 +71,12 @@ module event_frontend (
 
   // The channel gate and every gate below it are open during reset, because a
   // register behind a closed gate misses a reset that is low from time zero.
-  // The channel clock runs while the frame is open to events (armed, acquire or
-  // tail) and while this channel has work: an accepted event or a read in flight,
-  // a frame opening, or an early or late count to change. Its enable comes from
-  // registers only, because this gate sits high in the tree and sees the clock
-  // well before the registers' mean arrival, which the event budget counts from.
-  // A stray event outside a frame still clocks only valid_in and the drop count,
-  // whose gate sits on the root clock for that reason.
-  assign channel_active = frame_open_next | accepted | f1_valid | f2_valid | event_valid |
+  // The channel clock runs only while this channel has work: an accepted event or
+  // a read in flight, a frame opening, or an early or late count to change, so a
+  // quiet channel in an open frame clocks nothing. Its enable comes from registers
+  // only, because this gate sits high in the tree and sees the clock well before
+  // the registers' mean arrival, which the event budget counts from.
+  assign channel_active = accepted | f1_valid | f2_valid | event_valid |
                           f3_early | f3_late | opening | update_busy;
 
   clock_gate u_channel_gate (
@@ -97,11 +95,12 @@ module event_frontend (
   end
 
   // input registers
-  // They are clocked on every edge of an open frame and hold unless ev_valid is
-  // high, so that ev_valid reaches only their D side.
+  // Their gate takes the root clock and sits beside them, so that it sees the
+  // clock near their own arrival and ev_valid passes one gate to its enable. A
+  // stray event outside a frame does not open it.
   clock_gate u_input_gate (
-    .clk         (channel_clk),
-    .enable      (~rst_n | frame_open_next),
+    .clk         (clk),
+    .enable      (~rst_n | (ev_valid & frame_open_next)),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
   );
@@ -110,7 +109,7 @@ module event_frontend (
     if (!rst_n) begin
       therm <= 32'd0;
       coarse <= 11'd0;
-    end else if (ev_valid) begin
+    end else begin
       therm <= ev_therm;
       coarse <= ev_coarse;
     end
