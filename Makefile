@@ -155,7 +155,7 @@ $(BUILD)/eco.digest: $(BUILD)/grt.digest flow/eco.tcl flow/parasitics.tcl FORCE
 # The functional pass runs first, and its constraints are kept for the final stage. The
 # shift pass then repairs the paths from the scan inputs, whose hold the functional mode
 # does not check.
-ECO_PASS = $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) \
+ECO_PASS = $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) ECO_MODE=$(1) \
            ECO_INPUT=$(CURDIR)/$(2) ECO_SDC=$(CURDIR)/constraints/$(1).sdc ECO_OUTPUT=$(CURDIR)/$(3) > /dev/null
 
 $(ECO)/5_route.odb: $(BUILD)/eco.digest $(RESULTS)/5_route.odb

@@ -22,12 +22,24 @@ proc extract {} {
   }
 }
 
+# In the shift pass hold below 0.05 ns counts too, because the sign-off read a scan input's
+# hold at the fast corner 4 ps above zero where this extraction read it higher. The
+# functional pass keeps no margin: with one it put 1,302 hold buffers on 48 endpoints that
+# the sign-off already passed.
+set hold_floor [dict get {func 0 shift 0.05} $::env(ECO_MODE)]
+
+# The shift pass repairs hold to that margin alone, since the flow's own margin of 0.1 ns
+# put 1,304 buffers on 50 endpoints that the sign-off passed.
+if {$hold_floor > 0} {
+  set ::env(HOLD_SLACK_MARGIN) $hold_floor
+}
+
 proc violations {} {
   set found {}
   foreach corner $::env(CORNERS) {
-    foreach side {max min} {
+    foreach {side floor} [list max 0 min $::hold_floor] {
       set slack [worst_slack -$side -scene $corner]
-      if {$slack < 0} { lappend found "$side slack [format %.3f $slack] ns at $corner" }
+      if {$slack < $floor} { lappend found "$side slack [format %.3f $slack] ns at $corner" }
     }
   }
   foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
