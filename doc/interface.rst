@@ -27,7 +27,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 8.70 ns
+     - Core clock, 7.14 ns (140 MHz grade) or 8.70 ns (115 MHz grade)
    * - ``rst_n``
      - in
      - 1

@@ -232,12 +232,12 @@ that the last split gives other words than the old weights.
 After either frame the bench reads ``LIVE_TABLE`` set and the written value
 back, and restores the old value.
 
-Saturation flag (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Saturation flag
+~~~~~~~~~~~~~~~
 
-The model, bench and cases of release 1.1 are part of its change, which
-``make rel-sources`` applies to a copy of the sources. Bit 57 of both words of a peak frame's channel is set when a raw bin of the
-channel holds 65,535 at the readout. The model sets it from the raw
+The flag came with release 1.1, whose model, bench and cases are now the main
+ones. Bit 57 of both words of a peak frame's channel is set when a raw bin of
+the channel holds 65,535 at the readout. The model sets it from the raw
 histogram, and the bench's own peak words set it when the bench's count of a
 bin reaches 65,535. Three cases check it in four runs, against the model in
 all 64 bits of every word. A bin reaches 65,535 only from 65,535 accepted
@@ -288,9 +288,11 @@ cycle. With a shift of -136 taps, which wraps the channels' times around
 Each of these checks failed on a damaged copy of the changed RTL: the flag
 taken straight from the compare, peak 2 not copying bit 57, calibration
 words taking the flag, and the sticky flag not cleared by the first-bin mark
-or not reset. On the changed RTL the sign-off's mutants caught 30 of 30 and
-18 of 20 in control logic; the two survivors are the divider valid bits of
-release 1.0 (runs/13-release-1-1.rst).
+or not reset. On the release 1.1 RTL the sign-off's mutants caught 30 of 30
+and 18 of 20 in control logic; the two survivors are the divider valid bits of
+release 1.0 (runs/13-release-1-1.rst). On the release 2.0 RTL they catch 28 of
+30 and 18 of 20, with coverage at 805 of 805 lines and 298 of 299 branches
+(runs/15-release-2-0.rst); the survivors are those described above.
 
 Flags and counters
 ~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,8 @@
 Run 13: release 1.1, the saturation flag as a change on the 1.0 layout
 ======================================================================
 
-Release 1.1 adds the ``saturated`` flag in bit 57 of the peak word. The chip
+Release 1.1 adds the ``saturated`` flag in bit 57 of the peak word. The make
+targets and files named here are those of its release commit, ``0a72d02``. The chip
 is placed around the 1.0 abstract, so the flag was brought into the routed
 1.0 database rather than laid out anew. ``eco/saturation_flag.patch`` holds
 the change to the RTL, the model, the bench and the cases, and ``make
@@ -177,13 +178,10 @@ the sign-off's cell Liberty, found nothing to change::
 
 The whole change, from the patch to the GDS, takes about a minute.
 
-.. image:: ../doc/layout_1_1.png
-   :width: 600
-   :alt: the region of the change, the 28 new cells highlighted, a bank at the top
-
-The picture (``make rel-picture``) shows the region of the change without its
-wires: most new cells sit among the engine's registers south of the bank
-in the picture, and a few north of it.
+The picture of the change (``doc/layout_1_1.png`` and ``make rel-picture`` of the
+release commit ``0a72d02``) shows the region of the change without its wires:
+most new cells sit among the engine's registers south of the bank in the
+picture, and a few north of it.
 
 Frozen check and goals
 ----------------------
