@@ -1,20 +1,39 @@
 name,figure,value
-tof_hist,bench_cycles,147906
+tof_hist,bench_cycles,148724
 tof_hist,bench_event_rate_permille,1000
-tof_hist,bench_readout_cycles,4125
+tof_hist,bench_readout_cycles,4129
 tof_hist,bench_window_cycles,70295
-tof_hist,bench_window_end_ns,673306
-tof_hist,bench_window_start_ns,61740
-tof_hist,cell_area_um2,790012
+tof_hist,bench_window_end_ns,680066
+tof_hist,bench_window_start_ns,68499
+tof_hist,cell_area_um2,824447
 tof_hist,core_area_um2,2.62763e+06
 tof_hist,die_area_um2,2.69917e+06
-tof_hist,excepted_endpoints,15114
+tof_hist,excepted_endpoints,16054
 tof_hist,exceptions,16
-tof_hist,hold_slack_ns,0.047744
+tof_hist,hold_slack_ns,0.07408
 tof_hist,max_delays_ns,48.7
 tof_hist,period_ns,8.7
-tof_hist,power_mw,48.9863
-tof_hist,setup_slack_ns,1.21649
-tof_hist,synth_cells,32802
-tof_hist,timed_endpoints,43826
-tof_hist,wire_length_um,2.65556e+06
+tof_hist,power_mw,48.1613
+tof_hist,setup_slack_ns,1.71083
+tof_hist,synth_cells,33906
+tof_hist,timed_endpoints,47009
+tof_hist,wire_length_um,2.68134e+06
+tof_hist_140,bench_cycles,149427
+tof_hist_140,bench_event_rate_permille,1000
+tof_hist_140,bench_readout_cycles,4129
+tof_hist_140,bench_window_cycles,70295
+tof_hist_140,bench_window_end_ns,562921
+tof_hist_140,bench_window_start_ns,61015
+tof_hist_140,cell_area_um2,824447
+tof_hist_140,core_area_um2,2.62763e+06
+tof_hist_140,die_area_um2,2.69917e+06
+tof_hist_140,excepted_endpoints,16054
+tof_hist_140,exceptions,16
+tof_hist_140,hold_slack_ns,0.07408
+tof_hist_140,max_delays_ns,47.14
+tof_hist_140,period_ns,7.14
+tof_hist_140,power_mw,58.2555
+tof_hist_140,setup_slack_ns,0.150825
+tof_hist_140,synth_cells,33906
+tof_hist_140,timed_endpoints,47009
+tof_hist_140,wire_length_um,2.68134e+06
