@@ -721,12 +721,16 @@ read address across the bank columns, take the earlier clock instead.
 Timing budget
 -------------
 
-
-Ports are budgeted from the mean clock arrival at the registers: 3.5 ns input
-delay on the events leaves 4.9 ns at the slow corner for the input register,
-and 4.3 ns on the result stream leaves 4.1 ns from the output register or from
-``res_ready`` to the FIFO's pop. Crossings between ``clk`` and ``reg_clk`` are
-bounded by one period of the destination clock.
+Ports are budgeted from the mean clock arrival at the registers. At 7.14 ns,
+3.5 ns of input delay on the events leaves 3.38 ns less the setup uncertainty
+already counted, and with the 5% derate on the cone and about 0.12 ns of early
+derate on the register's clock an event input may take about 3.10 ns at
+nominal delay to its first register, setup included. The 4.3 ns on the
+result stream leaves about 2.34 ns so counted from ``res_ready`` to its first
+register, and the same from the output register to ``res_data`` (DR-18).
+In the release layout ``res_ready`` keeps +0.47 ns and ``ev_valid`` +1.10 ns
+at the slow corner. Crossings between ``clk`` and ``reg_clk`` are bounded by
+one period of the destination clock.
 
 Bank timing
 ~~~~~~~~~~~
@@ -749,8 +753,8 @@ gives ``A_CLK`` to ``A_DOUT`` as 6.36 to 6.67 ns at the slow corner over its
 load and slew range. At the banks' own loads it is 6.71 to 6.73 ns with the
 derate, the setup of the scan flip-flop is 0.32 to 0.33 ns, the register sits
 beside the data pins (under 1 ps of wire) and d_branch is 0.11 to 0.13 ns. At
-7.14 ns a bank therefore needs 0.27 to 0.29 ns at the slow corner, and less
-than -2.6 ns at the typical and fast corners. ``make insertion-delay`` derives
+7.14 ns a bank therefore needs 0.28 to 0.30 ns at the slow corner, and less
+than -2.5 ns at the typical and fast corners. ``make insertion-delay`` derives
 the figure for every bank at each corner from its worst read path and fails a
 bank whose ``A_CLK`` is not that far ahead.
 
@@ -761,13 +765,13 @@ separation constraint. Each port has setup, hold and a minimum pulse width of
 0.4 ns against its own clock only, and the macro's datasheet states that the
 ports work independently with no conflict handling. The update unit therefore
 keeps a read and a write of the same word apart by itself. A count written on
-one edge is read back no earlier than the next edge, 6.48 to 6.97 ns later at
+one edge is read back no earlier than the next edge, 6.75 to 7.14 ns later at
 the slow corner. A read and a write of the same word on one edge, whose count
-the update unit forwards, start with ``A_CLK`` 0.17 to 0.66 ns ahead of
+the update unit forwards, start with ``A_CLK`` 0.00 to 0.39 ns ahead of
 ``B_CLK``. Neither document states whether such a read can disturb the write
 on the other port.
 
-.. list-table:: Bank clocks at the slow corner, 7.14 ns (typical and fast: how far ``A_CLK`` is ahead)
+.. list-table:: Bank clocks at the slow corner, 7.14 ns (typical and fast: how far ``A_CLK`` is ahead), make insertion-delay on the release layout
    :header-rows: 1
 
    * - Channel
@@ -779,79 +783,79 @@ on the other port.
      - ``B_CLK`` after ``A_CLK``
      - Write to next read
    * - 0
-     - 0.290 ns
-     - 0.792 ns
-     - 0.492 ns
-     - 0.318 ns
-     - 0.502 ns
-     - 0.659 ns
-     - 6.481 ns
-   * - 1
-     - 0.281 ns
-     - 0.489 ns
      - 0.304 ns
-     - 0.192 ns
-     - 0.208 ns
-     - 0.463 ns
-     - 6.677 ns
-   * - 2
-     - 0.280 ns
-     - 0.623 ns
-     - 0.383 ns
-     - 0.234 ns
-     - 0.345 ns
-     - 0.225 ns
-     - 6.915 ns
-   * - 3
-     - 0.267 ns
-     - 0.513 ns
-     - 0.327 ns
+     - 0.611 ns
+     - 0.388 ns
+     - 0.253 ns
+     - 0.307 ns
+     - 0.388 ns
+     - 6.752 ns
+   * - 1
+     - 0.291 ns
+     - 0.503 ns
+     - 0.320 ns
+     - 0.207 ns
      - 0.212 ns
-     - 0.246 ns
-     - 0.226 ns
-     - 6.914 ns
-   * - 4
-     - 0.272 ns
-     - 0.493 ns
-     - 0.314 ns
-     - 0.203 ns
-     - 0.223 ns
-     - 0.173 ns
-     - 6.967 ns
-   * - 5
-     - 0.285 ns
-     - 0.512 ns
-     - 0.322 ns
-     - 0.197 ns
-     - 0.226 ns
-     - 0.298 ns
-     - 6.842 ns
-   * - 6
-     - 0.281 ns
-     - 0.551 ns
-     - 0.352 ns
+     - 0.282 ns
+     - 6.858 ns
+   * - 2
+     - 0.287 ns
+     - 0.482 ns
+     - 0.306 ns
+     - 0.196 ns
+     - 0.201 ns
+     - 0.003 ns
+     - 7.137 ns
+   * - 3
+     - 0.290 ns
+     - 0.516 ns
+     - 0.327 ns
+     - 0.209 ns
      - 0.227 ns
-     - 0.276 ns
-     - 0.429 ns
-     - 6.711 ns
-   * - 7
-     - 0.286 ns
+     - 0.103 ns
+     - 7.037 ns
+   * - 4
+     - 0.293 ns
      - 0.504 ns
-     - 0.314 ns
-     - 0.198 ns
-     - 0.219 ns
-     - 0.431 ns
-     - 6.709 ns
+     - 0.320 ns
+     - 0.204 ns
+     - 0.212 ns
+     - 0.264 ns
+     - 6.876 ns
+   * - 5
+     - 0.300 ns
+     - 0.454 ns
+     - 0.296 ns
+     - 0.200 ns
+     - 0.158 ns
+     - 0.163 ns
+     - 6.977 ns
+   * - 6
+     - 0.286 ns
+     - 0.462 ns
+     - 0.305 ns
+     - 0.206 ns
+     - 0.179 ns
+     - 0.202 ns
+     - 6.938 ns
+   * - 7
+     - 0.277 ns
+     - 0.407 ns
+     - 0.264 ns
+     - 0.174 ns
+     - 0.135 ns
+     - 0.207 ns
+     - 6.933 ns
 
-``B_CLK`` arrives 0.03 to 0.40 ns before the bank's ``rd_data`` registers at
-the slow corner, where the tree builder placed it. Bank input pins need 0.3 ns
-(fast) to 0.85 ns (slow) of hold, which the flow repairs with a hold margin of
-0.1 ns. In the layout of the 140 MHz grade the 164 delay cells of port B
-drive bank pins alone, after the write-data mask, so the shared part of the
-loop from ``rd_data`` to the increment carries none, and the loop keeps over
-2.1 ns of setup slack at ``B_DIN``.
+``B_CLK`` stays on the leaf that the tree builder gives it, 0.20 to 0.48 ns
+before the bank's ``rd_data`` registers at the slow corner. Bank input pins
+need 0.3 ns (fast) to 0.85 ns (slow) of hold, which the flow repairs with a
+hold margin of 0.1 ns. The loop from ``rd_data`` through the forward select
+and the increment to ``B_DIN`` keeps 2.16 ns of setup slack at the slow corner
+in the release layout, so the hold repair at the port B pins has not reached
+its setup.
 
-.. list-table:: Worst slack over the eight banks at their pins, 7.14 ns, parasitics of the hand-off views
+.. list-table:: Worst slack over the eight banks at their pins, 7.14 ns, the sign-off's parasitics of the release layout
    :header-rows: 1
 
    * - Pins
@@ -859,33 +863,33 @@ loop from ``rd_data`` to the increment carries none, and the loop keeps over
      - Hold, fast
      - Hold, slow
    * - ``A_ADDR``
-     - 3.766 ns
-     - 0.119 ns
-     - 0.400 ns
+     - 3.68 ns
+     - 0.15 ns
+     - 0.46 ns
    * - ``A_MEN``
-     - 3.272 ns
-     - 0.249 ns
-     - 0.808 ns
+     - 3.28 ns
+     - 0.23 ns
+     - 0.79 ns
    * - ``A_REN``
-     - 3.664 ns
-     - 0.237 ns
-     - 0.773 ns
+     - 3.67 ns
+     - 0.22 ns
+     - 0.75 ns
    * - ``B_ADDR``
-     - 1.069 ns
-     - 0.063 ns
-     - 0.239 ns
+     - 1.57 ns
+     - 0.11 ns
+     - 0.40 ns
    * - ``B_DIN``
-     - 2.158 ns
-     - 0.048 ns
-     - 0.233 ns
+     - 2.16 ns
+     - 0.12 ns
+     - 0.33 ns
    * - ``B_MEN``
-     - 2.393 ns
-     - 0.115 ns
-     - 0.446 ns
+     - 1.73 ns
+     - 0.12 ns
+     - 0.50 ns
    * - ``B_WEN``
-     - 2.399 ns
-     - 0.119 ns
-     - 0.451 ns
+     - 1.74 ns
+     - 0.12 ns
+     - 0.51 ns
 
 Power
 -----
