@@ -5,7 +5,9 @@ Sanxenxo-HIST is delivered as a hard block, ``tof_hist``, for the receiver's
 top level. ``make views`` builds the hand-off views under
 ``build/tof_hist/views`` from the committed sources, and ``make view-check``
 holds them to the routed layout. Figures in this document come from the
-release layout and the runs named in each table (runs/10-closure-signoff.rst).
+release 2.0 layout and the runs named in each table (runs/15-release-2-0.rst),
+unless a table names release 1.0. The one layout serves both speed grades,
+140 MHz and 115 MHz; the timing models are written at 7.14 ns.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +49,7 @@ for the chip.
      - Budget at the pin (min, max)
    * - ``clk``
      - north, Metal2, middle of the edge
-     - 115 MHz clock (8.70 ns), 25 MHz in shift
+     - 140 MHz (7.14 ns) or 115 MHz (8.70 ns), 25 MHz in shift
      -
    * - ``reg_clk``
      - north, Metal2
@@ -77,7 +79,7 @@ for the chip.
    * - ``rst_n``, ``reg_rst_n``
      - north, Metal2
      - asynchronous
-     - at most 8.70 ns (``rst_n``) and 40 ns (``reg_rst_n``) to the
+     - at most one core period (``rst_n``) and 40 ns (``reg_rst_n``) to the
        synchronizers, clock latency not counted
    * - ``scan_en``, ``test_mode``
      - north, Metal2
@@ -94,9 +96,9 @@ for the chip.
 
 Each input is driven by ``sg13g2_buf_2`` in the block's constraints. Budgets
 count from the clock arrival at the block's port registers, not from the pin:
-the tree gives those registers their mean latency (below) within 62 ps at the
-slow corner. ``res_ready`` drives the result FIFO's pop directly, so it must
-meet its input budget.
+the tree gives those registers their mean latency (below) within 78 ps at the
+slow corner. ``res_ready`` selects the result FIFO's next state directly, so it
+must meet its input budget.
 
 Using the timing models
 -----------------------
@@ -115,11 +117,11 @@ timing of the routed netlist at the same corner. Three rules make them agree.
   of 0.95 and 1.05, without which the output groups read optimistic.
 * The model's reset arcs hold the clock arrival at the reset synchronizers,
   which the block's own reset bounds leave out. Their slack therefore exceeds
-  the flat one by up to that arrival (0.91 to 0.93 ns at slow, 0.35 to 0.36 ns
-  at fast). The top should bound ``rst_n`` and ``reg_rst_n`` by its own
+  the flat one by up to that arrival (0.93 ns at slow, 0.36 ns at fast, for
+  ``rst_n``). The top should bound ``rst_n`` and ``reg_rst_n`` by its own
   maximum delay to the pin and not rely on these arcs.
 
-.. list-table:: Worst slack of each port group, model against flat timing, ns (make view-check)
+.. list-table:: Worst slack of each port group at 7.14 ns, model against flat timing, ns (make view-check)
    :header-rows: 1
 
    * - Group
@@ -130,66 +132,66 @@ timing of the routed netlist at the same corner. Three rules make them agree.
      - Hold, flat
    * - Events
      - slow
-     - 1.604
-     - 1.621
+     - 1.122
+     - 1.130
      - 0.350
-     - 0.350
+     - 0.351
    * - Results
      - slow
-     - 3.132
-     - 3.135
-     - 0.521
-     - 0.521
+     - 0.980
+     - 0.982
+     - 0.563
+     - 0.562
    * - ``res_ready``
      - slow
-     - 1.442
-     - 1.440
-     - 0.704
-     - 0.705
+     - 0.468
+     - 0.468
+     - 0.483
+     - 0.484
    * - Register requests
      - slow
-     - 19.318
-     - 19.317
+     - 19.953
+     - 19.952
+     - 0.349
      - 0.348
-     - 0.346
    * - Register replies
      - slow
-     - 20.914
-     - 20.917
-     - 0.412
-     - 0.410
+     - 20.729
+     - 20.732
+     - 0.397
+     - 0.395
    * - Events
      - fast
-     - 3.705
-     - 3.717
-     - 0.110
-     - 0.109
+     - 2.544
+     - 2.550
+     - 0.122
+     - 0.122
    * - Results
      - fast
-     - 3.778
-     - 3.779
-     - 0.172
-     - 0.172
+     - 2.005
+     - 2.006
+     - 0.205
+     - 0.204
    * - ``res_ready``
      - fast
-     - 3.068
-     - 3.067
-     - 0.261
-     - 0.261
+     - 1.762
+     - 1.762
+     - 0.155
+     - 0.155
    * - Register requests
      - fast
-     - 20.888
-     - 20.888
-     - 0.099
-     - 0.097
+     - 21.081
+     - 21.081
+     - 0.096
+     - 0.096
    * - Register replies
      - fast
-     - 21.427
-     - 21.428
-     - 0.137
-     - 0.136
+     - 21.364
+     - 21.366
+     - 0.133
+     - 0.132
 
-The largest difference is 17 ps (events, setup, slow). The check fails above
+The largest difference is 8 ps (events, setup, slow). The check fails above
 50 ps, and it failed as it should on a LEF with ``res_valid`` moved to the
 south edge, on one with ``reg_ack`` renamed, and on a slow model with the
 result arcs 100 ps late (``make view-check-cases``).
@@ -199,34 +201,37 @@ Clocks and latency
 
 ``clk`` shares its root with the TDC readout and the serializer, which have
 short trees. ``reg_clk`` is asynchronous to ``clk``. The tree was built for an
-insertion delay of at most 2.7 ns at every corner. The bank clock pins take
-the ungated clock and lead the registers that capture their read data.
+insertion delay of at most 2.7 ns at every corner. Each bank's ``A_CLK``
+hangs on a buffer of its own higher up the tree and leads the registers that
+capture its read data; ``B_CLK`` stays on its leaf (the specification, Bank
+timing).
 
 .. list-table:: Insertion delay from the ``clk`` pin, ns (make insertion-delay)
    :header-rows: 1
 
    * - Corner
-     - Registers, 6,988
+     - Registers, 7,547
      - Bank clock pins, 16
      - Port registers, mean
    * - slow
-     - 1.766 to 1.998
-     - 1.625 to 1.740
-     - 1.823
+     - 1.651 to 1.859
+     - 1.142 to 1.546
+     - 1.692
    * - typical
-     - 1.086 to 1.237
-     - 0.991 to 1.061
-     - 1.153
+     - 1.027 to 1.155
+     - 0.704 to 0.952
+     - 1.084
    * - fast
-     - 0.704 to 0.800
-     - 0.643 to 0.683
-     - 0.771
+     - 0.675 to 0.762
+     - 0.461 to 0.624
+     - 0.734
 
 The TDC readout registers that launch the events, and the serializer that
 takes the results, should be balanced to the mean latency of the block's port
-registers, 1.82 ns at slow, 1.15 ns at typical and 0.77 ns at fast (sign-off
+registers, 1.69 ns at slow, 1.08 ns at typical and 0.73 ns at fast (sign-off
 ``clocks``), so that the block's budgets hold as written. On ``reg_clk`` the
-port registers' mean latency is 1.03, 0.64 and 0.42 ns.
+port registers' mean latency is 0.77, 0.50 and 0.34 ns. Release 1.0 gave
+1.82, 1.15 and 0.77 ns on ``clk``.
 
 Resets
 ------
@@ -244,7 +249,9 @@ Every flip-flop is a scan flip-flop. Shift runs at 25 MHz on both clocks with
 ``scan_en`` and ``test_mode`` at 1. ``make scan-shift`` shifts a pattern and a
 walking one through every chain of the final netlist and holds the chains to
 the lengths below, which differ between the releases (DR-15 of the design
-review). A test program must take the lengths of the release it tests.
+review). A test program must take the lengths of the release it tests:
+release 2.0 has six chains of 1,078 and one of 1,079 flip-flops on ``clk``,
+and 69 on ``reg_clk``.
 
 .. csv-table:: Scan chain lengths in flip-flops
    :file: scan_chains.csv
@@ -264,40 +271,45 @@ frame's opening edge through acquisition, tail and the 4,160 cycles allowed
 for the readout. Idle takes the same length after the clear that follows the
 reset.
 
-.. list-table:: Standard-cell power, mW (make power on the release layout)
+.. list-table:: Standard-cell power, mW, at each grade's clock (make power, make power-115)
    :header-rows: 1
 
    * - Workload
      - Channels and events
-     - mW
-     - Of full load
+     - 140 MHz
+     - 115 MHz
      - Limit
    * - Full load (``test=workload``)
      - all eight channels, an event on every cycle of acquisition and tail
-     - 21.637
-     - 100%
+     - 25.776
+     - 21.165
      -
    * - Two channels (``test=two_channel``)
      - channels 0 and 1 as at full load, six quiet
-     - 7.240
-     - 33.5%
+     - 9.024 (35.0%)
+     - 7.415 (35.0%)
      - 40%
    * - Idle (``test=idle``)
      - clock running, no frame open, no events
-     - 1.142
-     - 5.3%
+     - 2.203 (8.5%)
+     - 1.817 (8.6%)
      - 15%
    * - Idle with stray events (``test=idle``)
      - no frame open, each channel with an event in half of 400 cycles, a
        shot in one cycle of ten
-     - 2.849
-     - 13.2%
+     - 4.142 (16.1%)
+     - 3.409 (16.1%)
      -
 
-The banks draw 31.397 mW at full load, 7.844 mW with two channels and
-0.001 mW in idle, apart from the figures above. The sign-off's own power
-figure for the full-load run is 48.99 mW, banks included. Of the flip-flops,
-99.5% (7,020 of 7,057) sit behind a clock gate.
+The banks draw 38.245 mW at full load, 9.558 mW with two channels and
+0.001 mW in idle at 140 MHz (31.392, 7.844 and 0.001 mW at 115 MHz), apart
+from the figures above. The sign-off's own power figure for the full-load
+run is 58.26 mW at 140 MHz and 48.16 mW at 115 MHz, banks included. Of
+the flip-flops, 99.5% (7,578 of 7,616) sit behind a clock gate. Release 1.0
+drew 21.637 mW at full load, 7.240 mW (33.5%) with two channels and 1.142 mW
+(5.3%) in idle at 115 MHz. Idle is higher in release 2.0 because each
+channel's input registers have a gate of their own on the root clock, which
+runs in idle.
 
 Supplies and IR drop
 --------------------
@@ -311,69 +323,62 @@ a TopVia2 array at each crossing.
 The limit of 3% of 1.20 V per rail is shared between the levels, since their
 drops add. The block takes 1% (12 mV) of it and leaves 2% to the chip grid,
 its vias and the package. The sign-off's static analysis feeds each strap
-over its whole length and gives 0.96 mV on ``VDD`` and 1.03 mV on ``VSS``
-(0.08% and 0.09%) at 48.99 mW.
+over its whole length and gives 0.65 mV (0.05%) at 58.26 mW at 140 MHz, and
+0.53 mV (0.04%) at 48.16 mW at 115 MHz.
 
 The estimate below places ideal sources only where chip straps on TopMetal2
 (10 um wide, horizontal) would cross the block's straps, and runs the open
-grid analysis with the full-load activity (53.0 mW, ``make ir-estimate``). It
-takes the metal resistances of the technology LEF and leaves out the TopVia2
-arrays and the chip grid itself, so it is an estimate of the block's own
-share.
+grid analysis with the full-load activity at 140 MHz (64.02 mW with the banks,
+``make ir-estimate``). It takes the metal resistances of the technology LEF and
+leaves out the TopVia2 arrays and the chip grid itself, so it is an estimate
+of the block's own share.
 
-.. list-table:: Static drop with the feed at chip strap crossings, estimate (make ir-estimate)
+.. list-table:: Static drop with the feed at chip strap crossings, 140 MHz, estimate (make ir-estimate)
    :header-rows: 1
 
    * - Chip straps on TopMetal2
      - ``VDD``, mV
      - ``VSS``, mV
-     - Worst point
    * - whole straps fed
-     - 1.03 (0.09%)
-     - 1.10 (0.09%)
-     - Metal1 rails west of bank 4
+     - 0.69 (0.06%)
+     - 0.67 (0.06%)
    * - every 100 um
-     - 1.04 (0.09%)
-     - 1.13 (0.09%)
-     - same
+     - 0.69 (0.06%)
+     - 0.67 (0.06%)
    * - every 200 um
-     - 1.10 (0.09%)
-     - 1.18 (0.10%)
-     - same
+     - 0.73 (0.06%)
+     - 0.70 (0.06%)
    * - every 400 um
-     - 1.27 (0.11%)
-     - 1.35 (0.11%)
-     - same
+     - 0.81 (0.07%)
+     - 0.94 (0.08%)
    * - every 800 um
-     - 1.27 (0.11%)
-     - 1.33 (0.11%)
-     - Metal1 rails near the south edge
+     - 1.43 (0.12%)
+     - 1.59 (0.13%)
    * - along the north and south edges only
-     - 2.56 (0.21%)
-     - 2.62 (0.22%)
-     - Metal1 rails west of bank 4
+     - 2.46 (0.21%)
+     - 2.54 (0.21%)
    * - along the north edge only
-     - 6.76 (0.56%)
-     - 6.77 (0.56%)
-     - south end of the straps
+     - 7.80 (0.65%)
+     - 7.95 (0.66%)
+   * - along the south edge only
+     - 5.94 (0.50%)
+     - 5.91 (0.49%)
 
-About 1 mV of the drop lies in the Metal1 rails and via stacks, whatever the
-feed, so the pitch matters little once every strap has a crossing. The block
-stays within its 12 mV share with any chip grid whose TopMetal2 straps cross
-each of the block's straps at least once, even along one edge alone. Within
-half that share (6 mV) it needs chip straps at both ends of the block or at a
-pitch of 800 um or less. A chip grid at a pitch of 200 um keeps the block
-near 1.2 mV (0.1%), and its TopVia2 arrays and own straps then have the rest
-of the 36 mV.
+The block stays within its 12 mV share with any chip grid whose TopMetal2
+straps cross each of the block's straps at least once, even along one edge
+alone. Within half that share (6 mV) it needs chip straps at both ends of the
+block, along the south edge, or at a pitch of 800 um or less. A chip grid at a
+pitch of 200 um keeps the block near 0.7 mV (0.06%), and its TopVia2 arrays
+and own straps then have the rest of the 36 mV.
 
 Release 1.1
 -----------
 
 Release 1.1 is release 1.0 with the ``saturated`` flag in bit 57 of the peak
 word (the interface document, Results), brought into the routed 1.0 layout.
-``make rel-views`` builds its views under ``build/tof_hist_1_1/views``, and
-``make rel-checks`` runs the view check and the other own checks on it
-(runs/13-release-1-1.rst). For the chip:
+At its release commit ``0a72d02``, ``make rel-views`` builds its views under
+``build/tof_hist_1_1/views``, and ``make rel-checks`` runs the view check and
+the other own checks on it (runs/13-release-1-1.rst). For the chip:
 
 .. list-table::
    :header-rows: 1
@@ -401,3 +406,41 @@ word (the interface document, Results), brought into the routed 1.0 layout.
    * - Timing
      - Worst setup and hold slack of every mode and corner as in release 1.0.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the release 1.1 function on the same outline
+and pins, signed off at 140 MHz and at 115 MHz (runs/15-release-2-0.rst). Its
+views are those described above. For the chip, against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change from release 1.1
+   * - Core clock
+     - 7.14 ns (140 MHz) or 8.70 ns (115 MHz), one layout for both. Port
+       budgets in nanoseconds are unchanged.
+   * - Pins and abstract
+     - The outline, pin names, directions, layers, shapes and order of the
+       release 1.0 LEF. Only the pins' antenna figures differ.
+   * - Latency
+     - ``readout_cycles`` is 4,129 (4,125 before). ``reg_ack`` follows one
+       ``clk`` edge later; at 7.14 ns after the fourth ``reg_clk`` edge, at
+       8.70 ns after the fourth or fifth. The result stream's and the event
+       inputs' cycle behaviour is unchanged.
+   * - Scan chains
+     - 1,078 flip-flops on chains 0 to 5, 1,079 on chain 6, 69 on chain 7.
+   * - Insertion delay
+     - 1.651 to 1.859 ns at slow, 1.027 to 1.155 ns at typical and 0.675 to
+       0.762 ns at fast for the registers (1.766 to 1.998, 1.086 to 1.237 and
+       0.704 to 0.800 ns in release 1.0); port registers' mean 1.69, 1.08 and
+       0.73 ns.
+   * - Power
+     - 25.776 mW at full load at 140 MHz, 35.0% with two channels and 8.5% in
+       idle; 21.165 mW, 35.0% and 8.6% at 115 MHz. Banks 38.245 mW at 140 MHz.
+   * - IR drop
+     - 0.65 mV (0.05%) in the sign-off at 140 MHz.
+   * - Timing models
+     - Written at 7.14 ns. A top at 115 MHz reads the same arcs against its
+       own period.
