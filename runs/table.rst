@@ -138,3 +138,43 @@ the cause and fix of each run that decided something.
      - 0
      - 0
      - 1,498,751
+   * - 14 release 1.1 RTL at 7.14 ns
+     - detailed placement, placed-design check failed
+     - -0.618
+     - -22.603
+     - not timed (ideal clocks)
+     -
+     -
+     - not recorded
+   * - 15 release 2.0 RTL, placed
+     - detailed placement
+     - -0.155 (bank read, ideal clocks)
+     - not recorded
+     - not timed (ideal clocks)
+     -
+     -
+     - not recorded
+   * - 15 first routed 2.0 layout
+     - whole sign-off at 140 MHz, ``electrical`` failed (``scan_in[7]``)
+     - +0.170
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - not recorded
+   * - 15 channel gate open for the frame
+     - routed, power check failed (two channels 49.2%)
+     - not recorded
+     -
+     -
+     - 0
+     -
+     - not recorded
+   * - 15 release 2.0
+     - whole sign-off at 140 and 115 MHz on one layout
+     - +0.151 (7.14 ns), +1.711 (8.70 ns)
+     - 0
+     - +0.074 (func and shift, fast)
+     - 0
+     - 0
+     - 1,532,303
