@@ -186,8 +186,11 @@ and clock-arrival checks ran on the routed layout of the frozen design
      - high
      - Each bank's ``A_CLK`` leads its read registers' clock by a figure
        derived from the Liberty setup, the read-data wire and the branch
-       delays below the split that is built, about 0.45 ns at slow, stated
-       per bank in the specification.
+       delays below the split that is built, stated per bank in the
+       specification. Derived from the Liberty at the banks' own loads (6.71
+       to 6.73 ns of derated access, 0.32 ns of scan flop setup) it is 0.28
+       to 0.30 ns at slow in the release layout, below the plan's estimate of
+       about 0.45 ns; every bank leads by 0.41 ns or more.
      - sign-off ``slack`` (setup at slow on the bank read paths); the lead
        check of ``make insertion-delay`` at every corner, which fails a bank
        below its figure (``make insertion-delay-cases``)
