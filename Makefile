@@ -39,12 +39,13 @@ BANK_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x16
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py \
                    --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(BANK_LEF)
 
-# open items that the floorplan rules report without failing
+# Open items that the floorplan rules report without failing. They are read on the placed
+# design, where the starting utilization is measured with the placed cell sizes.
 FLOORPLAN_PENDING := $(addprefix --pending ,$(wildcard tb/pending))
 
 # the same rules on the routed design
 check-floorplan-final: $(BUILD)/final.def
-	$(CHECK_FLOORPLAN) $(FLOORPLAN_PENDING) --config flow/config.mk --netlist $(SYNTH)/synth.v --def $<
+	$(CHECK_FLOORPLAN) --config flow/config.mk --netlist $(SYNTH)/synth.v --def $<
 
 $(BUILD)/synth.digest: $(RTL) tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
 	$(digest)
