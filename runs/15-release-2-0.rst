@@ -310,3 +310,23 @@ chip places either grade in one site; the 559 scan flops that the 140 MHz
 pipeline adds take about 1.3 points of it. The item stands in ``tb/pending``,
 which the placed-design check reads, so that it reports the fault as open;
 the check of the routed design reads no open items and passes.
+
+Clean clone and release runs
+----------------------------
+
+On a clean clone of commit ``042d6bc`` with ``build/`` empty, ``make
+signoff`` rebuilt the layout with a DEF equal byte for byte to that of the
+runs above, and ended in::
+
+    SIGNOFF PASS tof_hist_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tof_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with insertion delay, scan shift, the reset checks, power at both grades, the
+floorplan rules of the routed design, the view check, FRAMES wrap and the
+worst paths passing, in 44 minutes (exit 0). With the sources of ``82253d2``
+(the open item listed) on the same layout, both ``--release`` runs ended in
+the same verdicts, ``SIGNOFF PASS tof_hist_140: 30 passed`` and ``SIGNOFF
+PASS tof_hist: 30 passed``, and ``make check-floorplan check-floorplan-final``
+reported the open item on the placed design and passed on the routed one.
+``.ci/run`` on a clean clone of ``82253d2`` with an empty HOME passed all ten
+steps in 4.9 minutes.
