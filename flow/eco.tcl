@@ -22,14 +22,12 @@ proc extract {} {
   }
 }
 
-# In the shift pass hold below 0.05 ns counts too, because the sign-off read a scan input's
-# hold at the fast corner 4 ps above zero where this extraction read it higher. The
-# functional pass keeps no margin: with one it put 1,302 hold buffers on 48 endpoints that
-# the sign-off already passed.
+# The shift pass repairs hold below 0.05 ns, and to that margin, because the sign-off read a
+# scan input's hold at the fast corner 4 ps above zero where this extraction read it higher.
+# The functional pass keeps acting on negative slack with the flow's margin: a margin there,
+# or the flow's 0.1 ns in the shift pass, put some 1,300 hold buffers on paths that the
+# sign-off passed.
 set hold_floor [dict get {func 0 shift 0.05} $::env(ECO_MODE)]
-
-# The shift pass repairs hold to that margin alone, since the flow's own margin of 0.1 ns
-# put 1,304 buffers on 50 endpoints that the sign-off passed.
 if {$hold_floor > 0} {
   set ::env(HOLD_SLACK_MARGIN) $hold_floor
 }

@@ -57,10 +57,10 @@ while {[llength $loads] > 8} {
 foreach item $loads { [lindex $item 0] connect $root }
 
 # scan input buffers
-# The port buffering before this step left one scan input, whose chain starts on a
-# synchronizer stage, driving its flop directly, and every port that switches needs a
-# buffer. Such a port gets one beside its first load, held against the buffer removal of
-# later repairs.
+# Every port that switches needs a buffer. In one layout of the 140 MHz grade the port
+# buffering before this step left scan_in[7] driving its first flop directly, so such a
+# port gets a buffer beside its first load, held against the buffer removal of later
+# repairs.
 set input_buffer [$db findMaster sg13g2_buf_1]
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]]} continue
