@@ -181,17 +181,17 @@ and clock-arrival checks ran on the routed layout of the frozen design
        (about 7.00 ns), the read register's setup (about 0.24 ns) and 0.26 ns
        of uncertainty leave -0.36 ns before the read-data wire and the
        derate on the clock branches below their split. With the split about
-       0.8 ns above the read registers, a lead of 0.35 ns is worth about
+       0.8 ns above the read registers, an advance of 0.35 ns is worth about
        0.29 ns, and every read-data bit of every bank fails by about 0.1 ns.
      - high
-     - Each bank's ``A_CLK`` leads its read registers' clock by a figure
+     - Each bank's ``A_CLK`` is ahead of its read registers' clock by a figure
        derived from the Liberty setup, the read-data wire and the branch
        delays below the split that is built, stated per bank in the
        specification. Derived from the Liberty at the banks' own loads (6.71
        to 6.73 ns of derated access, 0.32 ns of scan flop setup) it is 0.28
        to 0.30 ns at slow in the release layout, below the plan's estimate of
-       about 0.45 ns; every bank leads by 0.41 ns or more.
-     - sign-off ``slack`` (setup at slow on the bank read paths); the lead
+       about 0.45 ns; every bank is ahead by 0.41 ns or more.
+     - sign-off ``slack`` (setup at slow on the bank read paths); the advance
        check of ``make insertion-delay`` at every corner, which fails a bank
        below its figure (``make insertion-delay-cases``)
    * - DR-17

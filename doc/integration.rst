@@ -202,7 +202,7 @@ Clocks and latency
 ``clk`` shares its root with the TDC readout and the serializer, which have
 short trees. ``reg_clk`` is asynchronous to ``clk``. The tree was built for an
 insertion delay of at most 2.7 ns at every corner. Each bank's ``A_CLK``
-hangs on a buffer of its own higher up the tree and leads the registers that
+hangs on a buffer of its own higher up the tree and runs ahead of the registers that
 capture its read data; ``B_CLK`` stays on its leaf (the specification, Bank
 timing).
 

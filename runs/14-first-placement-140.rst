@@ -38,7 +38,7 @@ register group (worst slack, endpoints):
      - ``m * R0``
    * - ``g_channel[*].u_update.rd_data``
      - -0.225 to -0.116
-     - bank read, lead of 0.15 to 0.29 ns
+     - bank read, advance of 0.15 to 0.29 ns
    * - ``u_results.held``
      - -0.093
      - ``res_ready`` through nine cells to the FIFO count
@@ -86,7 +86,7 @@ The same placement timed in OpenROAD with wires estimated from the placement
      - 16, address decode buffered three times
    * - ``g_channel[*].u_update.rd_data``
      - -0.253
-     - bank read on ideal clocks, no lead yet
+     - bank read on ideal clocks, no advance yet
    * - ``u_engine.u_filter.pair_sum``
      - +0.113
      - 30, from ``u_engine.u_divider.out_count[10]`` (fanout 6, 1.13 ns)
@@ -107,6 +107,6 @@ Causes in the logic were taken into the RTL: a register stage behind the
 register file's read select, the divider's refinement over more stages, the
 filter's products registered ahead of the pair sums, the peak search's tap
 chosen one bin ahead, and the cones behind ``res_ready`` and the event inputs.
-The bank read is a matter of the clock tree (the bank lead), and the fanout of
+The bank read is a matter of the clock tree (the bank advance), and the fanout of
 ``out_count`` one of placement and repair. Run 15 gives the changes and their
 results.

@@ -78,7 +78,7 @@ Each bank's ``A_CLK`` is taken off its leaf after the tree is built and hung
 on a ``sg13g2_buf_16`` of its own, fed from the lowest net up the ungated tree
 that keeps the polarity, has a free load and gives the read 0.15 ns of
 estimated slack (``flow/post_cts.tcl``). ``B_CLK`` stays on the leaf that the
-tree builder gives it. The lead that each bank needs is derived from the
+tree builder gives it. The advance that each bank needs is derived from the
 Liberty and the branches built: clock-to-output with the derate (6.71 to
 6.73 ns at slow at the banks' loads), the read-data wire (under 1 ps, the
 registers sit at the pins), the read register's setup (0.32 ns for the scan
@@ -148,7 +148,7 @@ clock-to-output, the capture clock 0.25 ns after ``A_CLK``). The engine's
 worst path keeps +0.17 ns, into the divider's new ``term_low_low`` stage. The sign-off's ``rtl`` check settles 281 of 24,418
 compare points of the divider's products by 20,000 random cycles rather than
 by proof. The own checks passed on the same layout: insertion delay and bank
-lead at the three corners, scan shift with the 2.0 lengths, reset check on
+advance at the three corners, scan shift with the 2.0 lengths, reset check on
 the RTL and the netlist, power at each grade's clock, floorplan rules on the
 routed design (54.47% at the start, inside 53% within 1.5 points), view check (port groups within
 8 ps of flat timing) and FRAMES wrap.
@@ -211,7 +211,7 @@ routed design (54.47% at the start, inside 53% within 1.5 points), view check (p
      - 0.174
      - 0.135
 
-The smallest lead is 0.407 ns at slow, 0.264 ns at typical and 0.174 ns at
+The smallest advance is 0.407 ns at slow, 0.264 ns at typical and 0.174 ns at
 fast, all on channel 7; at typical and fast the needed figure is negative.
 With every figure raised by 0.5 ns the check fails seven of eight banks
 (``make insertion-delay-cases``), for instance::
