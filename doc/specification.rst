@@ -16,7 +16,9 @@ The block is flat, in IHP SG13G2, with its register port on ``reg_clk`` at
 25 MHz, asynchronous to the core. Release 2.0 is one layout signed off in two
 speed grades of the core clock ``clk``: 140 MHz (7.14 ns) and 115 MHz
 (8.70 ns), at the slow corner (1.08 V, 125 C). Releases 1.0 and 1.1 were built
-for 115 MHz alone. What is seen at the ports and
+for 115 MHz alone. Release 2.1 changes the 2.0 layout so that no bank word is
+read on the edge that writes it (bank access rule); what it shows at the ports
+is that of 2.0. What is seen at the ports and
 registers is given in the interface document. This document gives the
 internal design, the arithmetic bit-exactly, and the physical plan with its
 derivations.
@@ -162,6 +164,79 @@ after the read, so every readout leaves its bank clear. After ``rst_n`` is
 released, port B writes zero to bins 0 to 511 of every bank in 512 cycles
 (frame state *clear*) before a frame can start. Events are accepted only in
 frames, so port A serves either events or the readout, never both.
+
+Bank access rule (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's datasheet gives its two ports no conflict handling, and its Liberty
+has no timing between ``A_CLK`` and ``B_CLK``. Release 2.1 therefore keeps to
+one rule in functional operation after the reset sweep: port A never reads a
+word on an edge on which port B writes it, and both clock pins of a bank are
+on one net, so that a word written on one edge and read on the next is read
+one full period after the write, as in the macro's single-clock use.
+
+In release 2.0 the rule is broken in two ways. An event read on edge r of the
+bin that port B writes with the count of the event read on r-2 reads and
+writes one word on one edge. That happens on most edges at a strong return,
+and in calibration frames, whose hits fall on 32 bins. And ``B_CLK`` trails
+``A_CLK`` by up to 0.39 ns at the slow corner, so a read on the edge after a
+write starts 6.75 to 7.14 ns after it, less than a period.
+
+Release 2.1 drops the macro's ``A_MEN`` and ``A_REN`` on an edge where the
+event read's bin equals the bin that port B writes with an update count:
+
+.. code-block:: text
+
+   read_conflict   = event_valid & wr_valid & (event_bin == wr_bin)
+   ram_read_enable = (event_valid | read_valid) & ~read_conflict
+
+Only the macro's enables drop. The read stage loads ``rd_bin`` and ``rd_valid``
+and its gate opens as in release 2.0. The forward select already takes such a
+count from the write stage (``match_older``, and ``match_newer`` when the bin
+was also read on r-1), and the data that the macro holds from its last read,
+which the capture stage then loads, is never selected. Every count, and so
+every result bit, is that of release 2.0. The compare takes registered bins
+and valids only (the arrival register and the capture stage), five gate levels
+or so into the enable pins. Each bank's ``B_CLK`` moves onto the net of the
+buffer that drives its ``A_CLK`` (bank clocks below).
+
+Which port B writes can meet which port A reads, from the frame controller's
+sequence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port B writes
+     - Port A reads that can meet them
+     - Same word on one edge
+   * - Update count of the event read on r-2 (frames and their drain)
+     - Event reads (frames)
+     - Yes, when both events hit one bin: the rule above removes it
+   * - Update count of the last accepted events
+     - The readout's first reads
+     - No: four edges apart, see below
+   * - Readout clear, two edges after the readout read of that bin
+     - Readout reads
+     - No: each bin is read once per readout, one bin an issue
+   * - Sweep after reset
+     - None: no frame or readout runs in the clear state
+     - No
+
+The last accepted event is sampled on edge T, the last edge in acquire or
+tail. It passes F1, F2 and F3 on T+1 to T+3, is read on T+4, captured on
+T+5 and written on T+6. The frame enters drain on T, and with 8 drain cycles
+the controller raises ``readout_start`` on T+8. The engine issues its first
+read in the next cycle at the earliest, registers bin 0 of channel 0 on T+9,
+and bank 0 reads it on T+10 or later, at least four edges after the last
+update write. Later channels read later.
+A readout of one frame and the next frame's events are separated by the flush
+state, which ends only when the last result word leaves the engine, many
+edges after the last clear.
+
+In scan shift and capture (``scan_en`` high, or ``test_mode``) the clock gates
+are transparent and both ports are clocked on every edge with shifted enables
+and addresses, so the rule does not hold there. The banks' contents are
+undefined after test until the next reset sweep.
 
 Frame control
 -------------
@@ -701,6 +776,17 @@ select and the saturating increment) ends at ``B_DIN``, and a ``B_CLK`` as
 early as ``A_CLK`` would take the same time out of that loop. The paths into
 port A, which are the arrival register's address and enables and the engine's
 read address across the bank columns, take the earlier clock instead.
+
+Release 2.1 moves each bank's ``B_CLK`` onto the net of its
+``bank_read_buffer_N``, so that both pins of a bank are on one net and the
+macro sees one clock, as the RTL connects it. A word written on one edge is
+then read on the next edge exactly one period later at every corner. The
+release 2.0 layout measured the loop ending at ``B_DIN`` at 2.16 ns of slack
+at the slow corner, and the move takes at most the 0.39 ns by which ``B_CLK``
+trailed ``A_CLK`` out of it, while hold at the port B pins gains as much. For
+release 2.1, ``make insertion-delay`` holds both clock pins of every bank
+within 10 ps of each other at every corner and gives the port B setup slack of
+each bank.
 
 .. list-table:: Insertion delay of ``clk`` in the layout of the 140 MHz grade
    :header-rows: 1
