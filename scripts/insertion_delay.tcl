@@ -5,6 +5,11 @@ if {!($limit > 0)} {
   puts "FAIL limit $limit ns is no insertion delay"
   exit 1
 }
+set pins_mode [expr {[info exists ::env(BANK_CLOCK_PINS)] ? $::env(BANK_CLOCK_PINS) : ""}]
+if {$pins_mode ni {"" together}} {
+  puts "FAIL BANK_CLOCK_PINS is $pins_mode, not together or empty"
+  exit 1
+}
 
 foreach lef $::env(LEFS) { read_lef $lef }
 foreach lib $::env(LIBS) { read_liberty $lib }
@@ -170,6 +175,79 @@ foreach bank $banks {
     puts [format "FAIL bank %s: A_CLK is %.3f ns ahead of its read registers, needs %.3f ns" $name $advance $figure]
     incr faults
   }
+}
+
+# both clock pins of each bank on one clock
+# The check is off unless BANK_CLOCK_PINS is together, because release 2.0 keeps B_CLK on
+# its leaf. An open clock pin still shows an arrival of zero, so each pin must also be on
+# the clock network.
+set pins_apart_limit 0.010
+set bank_cells {}
+foreach cell [get_cells -quiet -of_objects [get_pins -quiet {*/A_CLK */B_CLK}]] {
+  dict set bank_cells [get_full_name $cell] $cell
+}
+if {$pins_mode eq "together" && [dict size $bank_cells] == 0} {
+  puts "FAIL no bank with an A_CLK or B_CLK pin"
+  incr faults
+}
+dict for {name cell} $bank_cells {
+  set times {}
+  foreach port {A_CLK B_CLK} {
+    set pin [get_pins -quiet -of_objects $cell -filter "name == $port"]
+    dict set times $port [expr {$pin ne "" && [sta::is_clock $pin] ? [arrival $pin] : ""}]
+  }
+  set missing [dict keys [dict filter $times value {}]]
+  if {[llength $missing]} {
+    puts "  bank $name, clock pins without arrival at [join $missing { and }]"
+    if {$pins_mode eq "together"} {
+      puts "FAIL bank $name: no arrival at [join $missing { and }], pins not checked"
+      incr faults
+    }
+    continue
+  }
+  set difference [expr {[dict get $times B_CLK] - [dict get $times A_CLK]}]
+  if {$pins_mode eq ""} {
+    set verdict "not checked"
+  } elseif {abs($difference) <= $pins_apart_limit + 1e-6} {
+    set verdict together
+  } else {
+    set verdict apart
+  }
+  puts [format "  bank %s, clock pins A_CLK %.3f ns and B_CLK %.3f ns, B_CLK later by %.3f ns, %s" \
+    $name [dict get $times A_CLK] [dict get $times B_CLK] $difference $verdict]
+  if {$verdict eq "apart"} {
+    puts [format "FAIL bank %s: A_CLK and B_CLK arrive %.3f ns apart, over %.3f ns" \
+      $name [expr {abs($difference)}] $pins_apart_limit]
+    incr faults
+  }
+}
+
+# port B setup slack
+if {[dict size $bank_cells] == 0} {
+  puts "FAIL no bank found for the port B slack"
+  incr faults
+}
+dict for {name cell} $bank_cells {
+  set write_pins [get_pins -quiet -of_objects $cell \
+    -filter "direction == input && (name =~ B_DIN* || name =~ B_ADDR* || name == B_MEN || name == B_WEN)"]
+  set slacks {}
+  if {[llength $write_pins]} {
+    foreach end [find_timing_paths -to $write_pins -path_delay max -group_path_count 1000 \
+                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set pin [file tail [get_full_name [$end pin]]]
+      set slack [sta::time_sta_ui [$end slack]]
+      if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} { dict set slacks $pin $slack }
+    }
+  }
+  set data_slacks [dict values [dict filter $slacks key B_DIN*]]
+  if {[llength $write_pins] == 0 || [dict size $slacks] < [llength $write_pins] || [llength $data_slacks] == 0} {
+    puts [format "FAIL bank %s: setup paths to %d of %d port B pins" $name [dict size $slacks] [llength $write_pins]]
+    incr faults
+    continue
+  }
+  set worst_pin [lindex [lsort -stride 2 -index 1 -real $slacks] 0]
+  puts [format "  bank %s, port B setup slack %.3f ns at %s, B_DIN %.3f ns, %d pins" \
+    $name [dict get $slacks $worst_pin] $worst_pin [tcl::mathfunc::min {*}$data_slacks] [dict size $slacks]]
 }
 
 if {$faults} { exit 1 }
