@@ -204,8 +204,10 @@ LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(BAN
 INSERTION_SPEF_slow := $(VIEWS)/tof_hist_slow.spef
 INSERTION_SPEF_fast := $(VIEWS)/tof_hist_fast.spef
 INSERTION_SPEF_typ := $(ECO)/6_final.spef
-insertion_delay = LEFS="$(LEFS)" LIBS="$(LIBS_$(1))" CORNER=$(1) DEF=$(BUILD)/final.def \
-                  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+# BANK_CLOCK_PINS=together holds both clock pins of every bank on one arrival
+BANK_CLOCK_PINS ?=
+insertion_delay = LEFS="$(LEFS)" LIBS="$(LIBS_$(1))" CORNER=$(1) DEF=$(or $(3),$(BUILD)/final.def) \
+                  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 BANK_CLOCK_PINS=$(or $(2),$(BANK_CLOCK_PINS)) \
                   SPEF=$(INSERTION_SPEF_$(1)) openroad -exit -no_init -no_splash scripts/insertion_delay.tcl
 
 insertion-delay: $(VIEW_FILES)
@@ -215,10 +217,12 @@ insertion-delay: $(VIEW_FILES)
 	@for corner in slow typ fast; do \
 	  grep -h -A 12 'insertion delay max' $(BUILD)/insertion_delay_$$corner.log; \
 	  grep -h -A 1 '^  bank .*: A_CLK' $(BUILD)/insertion_delay_$$corner.log | grep -v '^--'; \
+	  grep -h '^  bank .*, clock pins \|^  bank .*, port B ' $(BUILD)/insertion_delay_$$corner.log; \
 	  grep -h '^PASS' $(BUILD)/insertion_delay_$$corner.log; done
 
-# the check must fail on a limit that no tree meets, and on banks whose clock is short of
-# figures raised by 0.5 ns
+# the check must fail on a limit that no tree meets, on banks whose clock is short of
+# figures raised by 0.5 ns, on the bank clock pins of release 2.0, which are apart, and
+# on banks with B_CLK or B_WEN left open
 insertion-delay-cases: $(VIEW_FILES)
 	@if INSERTION_LIMIT=0.1 $(call insertion_delay,slow) > $(BUILD)/insertion_delay_tight.log 2>&1; then \
 	  echo "insertion delay passed a limit of 0.1 ns"; exit 1; fi
@@ -229,6 +233,21 @@ insertion-delay-cases: $(VIEW_FILES)
 	@grep -q '^FAIL bank .* ahead of its read registers' $(BUILD)/insertion_delay_raised.log \
 	  || (tail $(BUILD)/insertion_delay_raised.log; exit 1)
 	@echo "bank clock check fails with its figures raised by 0.5 ns: $$(grep -m 1 '^FAIL bank' $(BUILD)/insertion_delay_raised.log)"
+	@if $(call insertion_delay,slow,together) > $(BUILD)/insertion_delay_pins.log 2>&1; then \
+	  echo "bank clock pin check passed the bank clock pins apart"; exit 1; fi
+	@grep -q '^FAIL bank .* A_CLK and B_CLK arrive' $(BUILD)/insertion_delay_pins.log \
+	  || (tail $(BUILD)/insertion_delay_pins.log; exit 1)
+	@echo "bank clock pin check fails with the pins apart: $$(grep -m 1 '^FAIL bank' $(BUILD)/insertion_delay_pins.log)"
+	@grep '^  bank .*, clock pins ' $(BUILD)/insertion_delay_pins.log
+	@sed -f tests/cases/bank_pins_open.sed $(BUILD)/final.def > $(BUILD)/insertion_delay_open.def
+	@if $(call insertion_delay,slow,together,$(BUILD)/insertion_delay_open.def) > $(BUILD)/insertion_delay_open.log 2>&1; then \
+	  echo "bank pin checks passed banks with B_CLK and B_WEN open"; exit 1; fi
+	@grep -q '^FAIL bank g_channel\[2\].*: no arrival at B_CLK' $(BUILD)/insertion_delay_open.log \
+	  && grep -q '^FAIL bank g_channel\[3\].*: setup paths to 26 of 27 port B pins' $(BUILD)/insertion_delay_open.log \
+	  || (tail $(BUILD)/insertion_delay_open.log; exit 1)
+	@echo "bank pin checks fail with B_CLK and B_WEN open:"
+	@grep '^FAIL bank g_channel\[[23]\].*: \(no arrival\|setup paths\)' $(BUILD)/insertion_delay_open.log
+	@rm $(BUILD)/insertion_delay_open.def
 
 # hand-off views against the layout: abstract pins, and each model against flat timing
 VIEW_CHECK = python3 scripts/view_check.py --def $(BUILD)/final.def --views $(VIEWS) \
