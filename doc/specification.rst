@@ -783,10 +783,12 @@ macro sees one clock, as the RTL connects it. A word written on one edge is
 then read on the next edge exactly one period later at every corner. The
 release 2.0 layout measured the loop ending at ``B_DIN`` at 2.16 ns of slack
 at the slow corner, and the move takes at most the 0.39 ns by which ``B_CLK``
-trailed ``A_CLK`` out of it, while hold at the port B pins gains as much. For
-release 2.1, ``make insertion-delay`` holds both clock pins of every bank
-within 10 ps of each other at every corner and gives the port B setup slack of
-each bank.
+trailed ``A_CLK`` out of it, while hold at the port B pins gains as much.
+``make insertion-delay`` gives the arrivals at both clock pins of every bank
+and the worst setup slack at its ``B_DIN``, ``B_ADDR``, ``B_MEN`` and ``B_WEN``
+pins at each corner. For release 2.1 it is run with ``BANK_CLOCK_PINS=together``
+and then fails a bank whose clock pins arrive more than 10 ps apart or are not
+on the clock network.
 
 .. list-table:: Insertion delay of ``clk`` in the layout of the 140 MHz grade
    :header-rows: 1
