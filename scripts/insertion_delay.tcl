@@ -33,7 +33,7 @@ with_output_to_variable annotation { report_parasitic_annotation -report_unannot
 foreach line [split $annotation \n] {
   if {![regexp {^ (\S+)$} $line -> name]} continue
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} { set pin [get_ports -quiet $name] }
+  if {$pin eq "" && [get_ports -quiet $name] ne ""} { set pin [sta::get_port_pin [get_ports $name]] }
   if {$pin ne "" && [sta::is_clock $pin]} { incr unannotated }
 }
 if {$unannotated} {
