@@ -205,10 +205,10 @@ dict for {name cell} $bank_cells {
     }
     continue
   }
-  set difference [expr {[dict get $times B_CLK] - [dict get $times A_CLK]}]
+  set difference [expr {round(([dict get $times B_CLK] - [dict get $times A_CLK]) * 1000) / 1000.0}]
   if {$pins_mode eq ""} {
     set verdict "not checked"
-  } elseif {abs($difference) <= $pins_apart_limit + 1e-6} {
+  } elseif {abs($difference) <= $pins_apart_limit} {
     set verdict together
   } else {
     set verdict apart
