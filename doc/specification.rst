@@ -222,13 +222,13 @@ sequence:
      - None: no frame or readout runs in the clear state
      - No
 
-The last accepted event is sampled on edge T, the last edge in acquire or
-tail. It passes F1, F2 and F3 on T+1 to T+3, is read on T+4, captured on
-T+5 and written on T+6. The frame enters drain on T, and with 8 drain cycles
-the controller raises ``readout_start`` on T+8. The engine issues its first
-read in the next cycle at the earliest, registers bin 0 of channel 0 on T+9,
-and bank 0 reads it on T+10 or later, at least four edges after the last
-update write. Later channels read later.
+Let T be the edge on which the frame enters drain. The last accepted event
+is sampled on T-1, the edge that starts the last cycle of acquire or tail. It
+passes F1, F2 and F3 on T to T+2, is read on T+3, captured on T+4 and written
+on T+5. With 8 drain cycles the controller raises ``readout_start`` on T+8.
+The engine issues its first read in the next cycle at the earliest, registers
+bin 0 of channel 0 on T+9, and bank 0 reads it on T+10 or later, at least five
+edges after the last update write. Later channels read later.
 A readout of one frame and the next frame's events are separated by the flush
 state, which ends only when the last result word leaves the engine, many
 edges after the last clear.
