@@ -1,3 +1,112 @@
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -11,7 +11,7 @@
+ from tof_hist_model import (  # noqa: E402
+     BINS, CHANNELS, COUNT_MAX, DIVIDER, FILTER_TAPS, SEED_TABLE, Divider, Frame, Settings, any_bin_saturated,
+     calibration_table, corrected_count, find_peaks, matched_filter, peak_word, pileup_correction, reciprocal,
+-    therm_position,
++    therm_position, timestamp,
+ )
+ 
+ MAGIC = 0x5358484953540001
+@@ -457,6 +457,70 @@
+     expect(COUNT_MAX in counts, case, "no position at 65,535")
+ 
+ 
++# Bank access. Each frame's events as the bins that the banks see, cycle by cycle, with None
++# for a cycle without an event or with one that stops early or arrives late.
++def frame_bins(case):
++    settings = case.settings()
++    generator = Xorshift32(case.seed)
++    cycles = (case.shots - 1) * case.period + case.tail + 1
++    frames = []
++    for frame in range(case.frames):
++        bins = [[None] * cycles for _ in range(CHANNELS)]
++        for cycle, channel, therm, coarse in frame_events(case, generator):
++            position = therm_position(therm)
++            if case.calib(frame):
++                bins[channel][cycle] = position
++                continue
++            stamp = timestamp(coarse, settings.calibration[channel][position])
++            if stamp >= settings.window and (stamp - settings.window) >> settings.binexp < BINS:
++                bins[channel][cycle] = (stamp - settings.window) >> settings.binexp
++        frames.append(bins)
++    return frames
++
++
++def hits_apart(bins, cycle):
++    first, second, third, fourth = bins[cycle:cycle + 4]
++    if first is None:
++        return []
++    found = []
++    if second == first:
++        found.append("next edge")
++    if third == first and second is None:
++        found.append("two edges, none between")
++    if third == first and second not in (None, first):
++        found.append("two edges, another bin between")
++    if fourth == first and second is None and third is None:
++        found.append("three edges, none between")
++    if fourth == first and None not in (second, third) and len({first, second, third}) == 3:
++        found.append("three edges, two other bins between")
++    return found
++
++
++ACCESS_PATTERNS = ["next edge", "two edges, none between", "two edges, another bin between",
++                   "three edges, none between", "three edges, two other bins between"]
++
++
++# Every frame has each pattern of hits on one bin at least a hundred times over its channels.
++def access_patterns(case, frames):
++    for frame, bins in enumerate(frame_bins(case)):
++        counts = dict.fromkeys(ACCESS_PATTERNS, 0)
++        for channel_bins in bins:
++            for cycle in range(len(channel_bins) - 3):
++                for pattern in hits_apart(channel_bins, cycle):
++                    counts[pattern] += 1
++        for pattern, count in counts.items():
++            expect(count >= 100, case, f"frame {frame}: {count} hits {pattern}")
++
++
++# Channel 0 has an event in bin 0 on every cycle through the last accepted one, and that bin
++# reaches 65,535.
++def bin_0_to_the_end(case, frames):
++    for frame, bins in enumerate(frame_bins(case)):
++        expect(all(target == 0 for target in bins[0]), case, f"frame {frame}: channel 0 misses bin 0 on some cycle")
++    for frame, histograms in enumerate(HISTOGRAMS[case.name]):
++        expect(histograms[0][0] == COUNT_MAX, case, f"frame {frame}: bin 0 of channel 0 holds {histograms[0][0]}")
++
++
+ # cases
+ 
+ PULSE = [48, 96, 64, -24]
+@@ -554,6 +618,26 @@
+ ]
+ 
+ 
++# Bank access. With WINDOW = 400 and BINEXP = 2, t taps fall in bin t - 100, and a shift of 48
++# taps keeps the channels' bins apart. In the calibration frame the same times give fine
++# positions 14, 17 and 8 to 11, and 30, 1 and 24 to 27 on odd channels.
++ACCESS = Case(
++    name="access_patterns", frames=2, shots=2000, tail=64, window=400, binexp=2, separation=8,
++    rates=[1000, 1000, 800, 650, 500, 400, 300, 200], first=Return(110, 1, 550), second=Return(113, 1, 250),
++    background=Return(104, 4), weights=PULSE, seed=0x3C6EF372, shift=48, alternate=1,
++    intent=[access_patterns, alternating_frames],
++)
++
++CASES += [
++    ACCESS,
++    # Channel 0 hits bin 0 on each of the 65,835 accepted cycles, so its last update write
++    # meets the first reads of the readout, and channels 1, 3 and 5 saturate too.
++    replace(ACCESS, name="access_drain", frames=1, shots=65535, tail=300, alternate=0, seed=0x9B05688C,
++            rates=[1000, 1000, 700, 1000, 400, 1000, 200, 900], first=Return(100, 1, 1000), second=NOTHING,
++            background=NOTHING, shift=64, intent=[bin_0_to_the_end]),
++]
++
++
+ # The error fault moves R1 only for the two odd mantissas with m * R0 = 1 mod 2^13, so
+ # D must equal one of them and SHOTS must exceed 32,768. Every channel of this case has a
+ # few early stops and then one bin, whose D is SHOTS less the early stops. The search
 --- a/rtl/bank_update.v
 +++ b/rtl/bank_update.v
 @@ -19,6 +19,8 @@
@@ -320,7 +429,89 @@
      task require(input bit condition, input string message);
        if (!condition) fail(message);
      endtask
-@@ -2703,6 +2741,13 @@
+@@ -1740,6 +1778,15 @@
+       endcase
+     endfunction
+ 
++    task run_access_case(input string name);
++      load_case(name);
++      apply_case_settings();
++      ready_mode = READY_HIGH;
++      watchdog_cycles = cycle + case_frames * (case_last_cycle() + 3 * READOUT_LIMIT) + 100000;
++      drive_case(1'b0);
++      check_case_words(3 * READOUT_LIMIT);
++    endtask
++
+     task test_hits();
+       int position;
+       int bubble;
+@@ -1788,6 +1835,17 @@
+       tick();
+       finish_calib_frame("isolated events");
+       check_counters("hits");
++
++      // Hits on one bin one, two and three edges apart, with and without other bins between
++      // them, in a peak and a calibration frame. Then channel 0 hits bin 0 on every cycle up to
++      // the last accepted one, so bank 0's first readout read follows its last update write
++      // as closely as the frame allows.
++      run_access_case("access_patterns");
++      run_access_case("access_drain");
++      for (int i = 0; i < bank_access::banks; i++)
++        if (bank_access::channel[i] == 0)
++          $display("access_drain: bank 0 reads bin 0 of the readout %0d edges after its last update write",
++                   bank_access::latest[i]);
+       ready_mode = READY_HIGH;
+     endtask
+ 
+@@ -2640,6 +2698,38 @@
+         expect_no_words(label);
+     endtask
+ 
++    // Scan shift and capture with arbitrary scan_in, then both resets, the sweep and the
++    // access case. No bank may be checked before the sweep ends, and every bank must be after.
++    task scan_then_frames();
++      monitoring = 1'b0;
++      @(negedge clk);
++      test_mode = 1'b1;
++      scan_en = 1'b1;
++      for (int t = 0; t < 600; t++) begin
++        @(negedge clk);
++        scan_in = 8'(random_below(256));
++        // one capture edge
++        scan_en = t != 300;
++        for (int i = 0; i < bank_access::banks; i++)
++          if (bank_access::armed[i]) fail($sformatf("bank %0d checked during scan", bank_access::channel[i]));
++      end
++      @(negedge clk);
++      scan_en = 1'b0;
++      test_mode = 1'b0;
++      scan_in = '0;
++      both_resets(RESET_MIN_NS, 0.0);
++      got_word.delete();
++      got_edge.delete();
++      @(negedge clk);
++      monitoring = 1'b1;
++      for (int i = 0; i < bank_access::banks; i++)
++        if (bank_access::armed[i]) fail($sformatf("bank %0d checked before the sweep after scan", bank_access::channel[i]));
++      wait_state(STATE_IDLE, 20000.0, "sweep after scan");
++      for (int i = 0; i < bank_access::banks; i++)
++        if (!bank_access::armed[i]) fail($sformatf("bank %0d not checked after the sweep that followed scan", bank_access::channel[i]));
++      run_access_case("access_patterns");
++    endtask
++
+     task test_reset_both();
+       logic [31:0] data;
+       int status;
+@@ -2685,6 +2775,8 @@
+       require(iteration > 10, "reset_both: too few offsets");
+       wait_state(STATE_IDLE, 20000.0, "after the sweep of both resets");
+       check_block_works("after the sweep of both resets", 1'b0);
++
++      scan_then_frames();
+     endtask
+   endclass
+ 
+@@ -2703,6 +2795,13 @@
  
    always @(posedge clk) cycle = cycle + 1;
  
@@ -334,3 +525,195 @@
    always @(posedge reg_clk) reg_edge = reg_edge + 1;
  
    always @(posedge clk)
+--- a/tests/cases/access_drain.hex
++++ b/tests/cases/access_drain.hex
+@@ -0,0 +1,57 @@
++// generated by model/gen_cases.py, do not edit
++5358484953540001
++0000000000000001
++000000000000ffff
++000000000000012c
++0000000000000190
++0000000000000002
++0000000000000008
++0000000000000000
++000000009b05688c
++0000000000000001
++03e802bc03e803e8
++038400c803e80190
++000003e800010064
++0000000000010000
++0000000000010000
++0000000000000040
++0000000000000030
++0000000000000060
++0000000000000040
++00000000000000e8
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000010
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0e010000005fffa0
++1600000000000000
++2e410000005fffa0
++3600000000000000
++4881000000439980
++5000000000000000
++6ec10000005fffa0
++7600000000000000
++890100000026baa0
++9000000000000000
++af410000005fffa0
++b600000000000000
++c9810000001304a0
++d000000000000000
++e9c100000056d960
++f000000000000000
+--- a/tests/cases/access_patterns.hex
++++ b/tests/cases/access_patterns.hex
+@@ -0,0 +1,129 @@
++// generated by model/gen_cases.py, do not edit
++5358484953540001
++0000000000000002
++00000000000007d0
++0000000000000040
++0000000000000190
++0000000000000002
++0000000000000008
++0000000000000002
++000000003c6ef372
++0000000000000001
++028a032003e803e8
++00c8012c019001f4
++000002260001006e
++000000fa00010071
++0000000000040068
++0000000000000030
++0000000000000030
++0000000000000060
++0000000000000040
++00000000000000e8
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0c0e000000036480
++1c06000000005930
++2c3e000000035820
++3c36000000005470
++486e00000001a820
++5866000000004ca0
++689b000000013e00
++7000000000000000
++88cb00000000ea00
++9000000000000000
++a8fb00000000bee0
++b000000000000000
++c92b000000008160
++d000000000000000
++e95b000000005700
++f000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++006f005100620063
++0000045800000000
++0000000002330000
++0000000000000000
++0000000000000000
++0000000000000000
++00000000021a0000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0059006d00660063
++0000046700000000
++0000000000000000
++0000000000000000
++004e0053005d004b
++0000037800000000
++0000000001ba0000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000001620000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++003c004b00440040
++000002f200000000
++0000000000000000
++0000000000000000
++00300032002f0038
++0000025000000000
++0000000000ff0000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000cc0000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++00290024002a0036
++000001c100000000
++0000000000000000
++0000000000000000
++001c0019002c0023
++0000015f00000000
++0000000000a20000
++0000000000000000
++0000000000000000
++0000000000000000
++00000000005f0000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++000c001800140014
++000000ea00000000
