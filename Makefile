@@ -400,3 +400,27 @@ worst-paths: $(BUILD)/final.def
 	  echo "$$mode $$corner latest clock pin of clk, back to the port"; cat $$out/branch.rpt; \
 	  grep -h -A 6 '^Clock clk' $$out/skew_setup.rpt $$out/skew_hold.rpt; \
 	done
+
+# Release 2.1: mutants of the bank access change, each applied to a copy of the patched RTL
+# and run through the bench runs that its line lists, every one of which must fail.
+REL_SOURCES ?= build/tof_hist_2_1/src
+ACCESS_MUTANTS := tests/cases/access_mutants.txt
+ACCESS_MUTANT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                       $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                       $(REL_SOURCES)/tb/bank_model.sv
+ACCESS_MUTANT_CHECK = BENCH_SIM=$(BENCH_SIM) scripts/access_mutants.sh
+
+.PHONY: rel-mutants rel-mutants-cases
+
+rel-mutants:
+	$(ACCESS_MUTANT_CHECK) $(ACCESS_MUTANTS) $(REL_SOURCES) build/rel_mutants $(ACCESS_MUTANT_MODELS)
+
+# the check must fail on an edit that matches nothing and on a mutant that no run sees
+rel-mutants-cases:
+	@mkdir -p build/rel_mutants_cases
+	@for case in unmatched silent; do \
+	  grep "^$$case " tests/cases/access_mutants_bad.txt > build/rel_mutants_cases/$$case.txt; \
+	  if $(ACCESS_MUTANT_CHECK) build/rel_mutants_cases/$$case.txt $(REL_SOURCES) build/rel_mutants_cases/$$case \
+	    $(ACCESS_MUTANT_MODELS) > build/rel_mutants_cases/$$case.log; then \
+	    echo "mutant check passed the $$case mutant"; exit 1; fi; \
+	  grep '^FAIL' build/rel_mutants_cases/$$case.log || (cat build/rel_mutants_cases/$$case.log; exit 1); done
