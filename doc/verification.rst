@@ -322,3 +322,211 @@ stops early and channel 7 arrives late on each of the 65,735 cycles.
 ``EARLY[0]`` and ``LATE[7]`` must read 65,535, the other channels the model's
 counts, and channel 0's peak words carry the clamp mark, because its saturated
 ``EARLY`` leaves no shot.
+
+Release 2.1 bank access
+-----------------------
+
+The release 2.1 bench is carried in ``eco/bank_access.patch`` with the RTL
+change, and checks the bank access rule of the specification (section Update
+unit, Bank access rule (release 2.1)) at the pins of every bank. The check
+sits in ``tb/bank_model.sv``, a simulation model of
+``RM_IHPSG13_2P_512x16_c2_bm_bist`` that instantiates the kit's functional
+core and adds a monitor on its pins. The model stands in for the kit's macro
+model. Sign-off takes it as the macro's model (``[[macro]]`` with ``model``),
+and the simulator runs list it in place of the kit's macro file, beside the
+kit's core file. It works unchanged on the RTL and on a netlist, because both
+instantiate the macro by name. The model reads ``rst_n``, ``scan_en`` and
+``test_mode`` from the bench's package ``bank_access``, since a model cannot
+name the bench's signals and sign-off refuses a ``bind`` from the bench into
+the design.
+
+Checks
+~~~~~~
+
+A bank is checked from the edge after its sweep, the 512 port B writes to bins
+0 to 511 in order that follow the last edge with ``rst_n`` low, provided
+``scan_en`` and ``test_mode`` have stayed low since that reset. Either test
+input high stops the checks until the next reset and sweep. Every port B
+write after the sweep belongs to the port A read of its address two edges
+earlier (read, capture, write), so the monitor also sees which reads were
+withheld.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - Access rule
+     - ``A_MEN`` is high on an edge on which ``B_MEN`` and ``B_WEN`` are high
+       at the same address
+   * - Write of each read
+     - port B writes another address than port A held two edges earlier, or
+       does not write two edges after a read
+   * - Withheld read
+     - port A withholds a read whose write follows, on an edge on which port B
+       does not write that address with an update count
+   * - Readout after the drain
+     - the first readout read after update writes comes less than four edges
+       after the last of them
+
+A failure is reported with ``$error``, giving the channel, the macro instance,
+the address and the time. The compiled simulation stops there, and the
+four-state simulation goes on and exits 1. At the end of every run the bench
+prints a line per bank and fails unless eight models have registered, each
+bank has been checked after at least one sweep, and no check has failed.
+
+Suppressed reads
+~~~~~~~~~~~~~~~~
+
+An update write carries a count of 1 or more, a readout clear or sweep write
+carries 0. A read is suppressed on an edge where ``A_MEN`` is low, port B
+writes the address on ``A_ADDR`` with an update count, and port B writes that
+address again two edges later, which shows that the event was read in the
+pipeline. Reads are the checked edges with ``A_MEN`` high. The same bench on
+the release 2.0 RTL, in the four-state simulator, which runs on after a
+failure, gives on every bank of all 12 runs reads equal to the release 2.1
+reads plus the suppressed reads, and conflicts equal to the suppressed reads,
+so the count is exact. The compiled simulation at 7.14 ns gives, summed over
+the banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Reads
+     - Suppressed
+     - Share of release 2.0 reads
+   * - ``workload``
+     - 960,020
+     - 36,656
+     - 3.68%
+   * - ``two_channel``
+     - 124,273
+     - 3,309
+     - 2.59%
+   * - ``idle``
+     - 8,382
+     - 2
+     - 0.02%
+   * - ``calib``
+     - 94,645
+     - 90,520
+     - 48.89%
+   * - ``regs``
+     - 12,294
+     - 826
+     - 6.30%
+   * - ``hits``
+     - 201,346
+     - 674,128
+     - 77.00%
+   * - ``stall``
+     - 160,963
+     - 565,360
+     - 77.84%
+   * - ``peaks``
+     - 122,271
+     - 600,902
+     - 83.09%
+   * - ``frames``
+     - 100,331
+     - 2,782
+     - 2.70%
+   * - ``reset_core``
+     - 90,103
+     - 274,440
+     - 75.28%
+   * - ``reset_reg``
+     - 11,599
+     - 39
+     - 0.34%
+   * - ``reset_both``
+     - 66,588
+     - 5,701
+     - 7.89%
+
+The power check runs ``workload``, ``two_channel`` and ``idle``. Their counts
+are whole runs, and are the same at 8.70 ns. The two reset runs differ by a
+few reads between periods, because their resets fall on other edges.
+
+Cases
+~~~~~
+
+Two generated cases run in ``hits`` and are checked against the model in every
+result bit. ``WINDOW`` = 400 and ``BINEXP`` = 2 put t taps in bin t - 100, and
+a shift of 48 or 64 taps keeps the channels apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Events
+     - Checks
+   * - ``access_patterns``
+     - A peak frame and a calibration frame of 2,065 cycles. Each channel
+       hits bins at 10, 13 and 4 to 7 (plus its shift), at rates from 1,000
+       down to 200 per mille.
+     - Per frame, over the channels, the generator requires 100 of each
+       pattern on one bin. Frame 0 has 2,876 hits on the next edge, 435 two
+       edges apart with none between, 1,205 with another bin between, 207
+       three edges apart with none between and 377 with two other bins
+       between (frame 1: 2,792, 464, 1,213, 186 and 330).
+   * - ``access_drain``
+     - One peak frame of 65,535 shots and a tail of 300. Every channel hits
+       one bin, and channels 0, 1, 3 and 5 do so on all 65,835 accepted
+       cycles, channel 0 in bin 0.
+     - Bin 0 of channel 0 reaches 65,535 and its last update write meets
+       the drain. The bench prints the distance to bank 0's first readout
+       read, 5 edges on the RTL and on the synthesized netlist.
+
+``reset_both`` ends with a scan sequence. ``test_mode`` and ``scan_en`` are
+held high for 600 cycles with random ``scan_in``, with ``scan_en`` low on one
+capture edge among them, and both resets, the sweep and ``access_patterns``
+against the model follow. The run fails if a bank is checked during scan or
+before the sweep ends, or is not checked after it.
+
+Release 2.0 and mutants
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On the release 2.0 RTL every run fails at the first conflict. The compiled
+``workload`` run stops with::
+
+   [61129000] %Error: bank_model.sv:126: Assertion failed in tof_hist_tb.dut.g_channel[7].u_update.u_ram.u_sram.u_check.fault: bank 7 (tof_hist_tb.dut.g_channel[7].u_update.u_ram.u_sram): port A reads address 327 on the edge on which port B writes it at 61129.1 ns
+
+``make rel-mutants`` applies each line of ``tests/cases/access_mutants.txt``
+(a sed edit, and the runs that must each fail) to a copy of the patched RTL,
+after the same runs have passed on the unchanged copy. It fails on an edit that
+changes nothing and on a survivor, which ``make rel-mutants-cases`` shows with
+``tests/cases/access_mutants_bad.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - First failing line
+   * - ``read_conflict`` = 0
+     - ``hits``, ``workload``
+     - Access rule, bank 0 address 1 at 9,391.6 ns, and bank 7 address 327
+   * - Read gate enabled by ``ram_read_enable``
+     - ``hits``
+     - Write of each read, bank 1 writes address 9 after a read of 8
+   * - ``read_conflict`` without ``wr_valid``
+     - ``hits``
+     - Withheld read, bank 1 address 8
+
+The last two also change result words of the directed frames in ``hits``, and,
+with the pin checks other than the access rule removed, of
+``access_patterns``. The first leaves every word as in release 2.0, which only
+the access rule shows.
+
+The synthesized netlist of the release 2.1 RTL passes all 12 runs in
+sign-off's gate-level simulation from three random starts and from all ones,
+with the counts of the RTL. The netlist of release 2.0 fails ``hits`` at the
+first conflict in the four-state simulator.
+
+The 12 compiled runs take 29.4 s together against 26.2 s for the release 2.0
+bench, the fastest of three rounds on a shared machine. ``hits`` grows from
+1.5 s to 3.2 s and ``reset_both`` from 1.5 s to 1.9 s, and the longest run is
+``peaks`` at 3.4 s. ``make rel-mutants`` takes 43 s in the four-state
+simulator.
