@@ -366,7 +366,7 @@ withheld.
      - port A withholds a read whose write follows, on an edge on which port B
        does not write that address with an update count
    * - Readout after the drain
-     - the first readout read after update writes comes less than four edges
+     - the first readout read after update writes comes less than five edges
        after the last of them
 
 A failure is reported with ``$error``, giving the channel, the macro instance,

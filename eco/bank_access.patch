@@ -346,7 +346,7 @@
 +          distance = int'(edges - 2 - last_update);
 +          bank_access::latest[bank] = distance;
 +          if (bank_access::nearest[bank] < 0 || distance < bank_access::nearest[bank]) bank_access::nearest[bank] = distance;
-+          if (distance < 4)
++          if (distance < 5)
 +            fault($sformatf("first readout read only %0d edges after the last update write", distance));
 +          update_pending = 1'b0;
 +        end
