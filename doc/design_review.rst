@@ -5,8 +5,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix now in the
 specification, and the bench run, check or flow run that covers it. Rows
 R2-1 to R2-3 come from a second review of the plan, DR-12 to DR-15 from
-the review of the release 1.1 change, and DR-16 to DR-19 from the review of
-the 140 MHz grade. The power, insertion-delay
+the review of the release 1.1 change, DR-16 to DR-19 from the review of
+the 140 MHz grade, and DR-20 to DR-24 from the review of the release 2.1
+change. The power, insertion-delay
 and clock-arrival checks ran on the routed layout of the frozen design
 (runs/08-frozen-signoff.rst).
 
@@ -230,6 +231,60 @@ and clock-arrival checks ran on the routed layout of the frozen design
        cycles, and the ratio holds while the readout stays at or below 4,133
        cycles with that tail.
      - the window and readout figures that ``make power`` prints
+   * - DR-20
+     - One channel takes events on bins X, Y, Z, X on four edges. Port B
+       writes X on E+2, the event read of X on E+3 passes the new compare
+       (``wr_bin`` is Y), and neither forward matches, so the count comes
+       from the array, read 6.75 ns after the write at the slow corner with
+       ``B_CLK`` up to 0.39 ns behind ``A_CLK``.
+     - medium
+     - Each bank's ``B_CLK`` moves onto its ``A_CLK`` net, so the read on the
+       next edge comes one period after the write.
+     - bench case ``access_patterns`` (test=hits, other bins between the
+       hits); ``make insertion-delay`` with ``BANK_CLOCK_PINS=together``,
+       seen failing on the release 2.0 layout (``make
+       insertion-delay-cases``); sign-off setup on the port B pins of the
+       release 2.1 layout
+   * - DR-21
+     - Channel 0 at full rate on bin 0 up to the last accepted cycle. If the
+       drain were shorter than the front end and update depth, a last write
+       of bin 0 would meet the readout's read of bin 0, which the new compare
+       cannot see because ``event_valid`` is low in a readout.
+     - medium
+     - The specification derives from the front-end depth and the 8 drain
+       cycles that bank 0's first readout read comes at least five edges
+       after the last update write, so no update write meets a readout read.
+     - bench case ``access_drain`` (test=hits), which measures 5 edges and
+       fails below that
+   * - DR-22
+     - With ``scan_en`` high the gates are transparent and both ports are
+       clocked on every shift edge with shifted enables and addresses, so a
+       read and a write meet on one address about once in 512 edges.
+     - low
+     - The rule holds in functional operation after the reset sweep. The
+       banks' contents are undefined after test until the next sweep, and the
+       bench's check is armed the same way.
+     - scan sequence at the end of test=reset_both (shift and capture, then
+       reset, sweep and ``access_patterns`` with the check armed);
+       ``make scan-shift`` on the release 2.1 layout
+   * - DR-23
+     - ``A_CLK`` is 0.00 to 0.39 ns ahead of ``B_CLK`` and 0.41 to 0.61 ns
+       ahead of the update registers at the slow corner, so ``B_CLK`` already
+       led those registers on some banks, against the reason given for
+       leaving it on their branch.
+     - low
+     - With both pins on one net there is one arrival per bank, given with
+       its corner, and the port B setup slack is reported per bank.
+     - the bank table of ``make insertion-delay`` at every corner
+   * - DR-24
+     - If the enable cone missed setup and the flag were registered a cycle
+       earlier, eight scan flops would join the chains, whose lengths the
+       chip's test program reads from the integration notes.
+     - low
+     - The chain lengths would be given again in the interface,
+       specification and integration notes. The cone met setup, so no flop
+       was added and the lengths are those of release 2.0.
+     - ``make scan-shift`` against the release 2.1 column of the chain table
 
 
 The review of the release 1.1 change also left two checks for its layout. A new flop
