@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # tools/equiv.sh OUT_DIR NETLIST STAGES RTL_SOURCES..
 # Proves a placed or routed netlist of tof_hist equal to the RTL, with scan held off. STAGES
-# is the folder of synthesis stages, which guides the search.
+# is the folder of synthesis stages, which guides the search. EQUIV_THREADS caps the threads.
 set -euo pipefail
 out=$1
 netlist=$2
@@ -41,7 +41,7 @@ constants: {scan_en: 0}
 report_json: 'report.json'
 log_file: 'equiv.log'
 hints: ['in/stages']
-threads: 8
+threads: ${EQUIV_THREADS:-8}
 budget_wall_s: 1500
 JOB
 
