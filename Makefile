@@ -10,6 +10,19 @@ RESULTS := $(BUILD)/results/ihp-sg13g2/tof_hist/base
 ECO := $(BUILD)/results/ihp-sg13g2/tof_hist/eco
 VIEWS := $(BUILD)/views
 
+# release 2.1, built from the 2.0 layout
+REL := build/tof_hist_2_1
+REL_SOURCES := $(REL)/src
+REL_PATCH := eco/bank_access.patch
+REL_RTL := $(addprefix $(REL_SOURCES)/,$(RTL))
+REL_SYNTH := $(REL)/synth
+REL_COMPARE := $(REL)/compare
+REL_RESULTS := $(REL)/results/ihp-sg13g2/tof_hist/eco
+REL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+           WORK_HOME=$(CURDIR)/$(REL) BUILD_DIR=$(CURDIR)/$(REL) FLOW_VARIANT=eco $(FLOW_TOOLS) \
+           SLOW_LIB_FILES="$(LIBS_slow)" FAST_LIB_FILES="$(LIBS_fast)" TYP_LIB_FILES="$(LIBS_typ)"
+COPIED := rtl model tb tests design.json
+
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(CURDIR)/$(BUILD) BUILD_DIR=$(CURDIR)/$(BUILD) $(FLOW_TOOLS)
 
@@ -25,6 +38,9 @@ grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 eco: $(ECO)/5_route.odb
 final: $(BUILD)/final.def $(BUILD)/final.gds
+
+# The rules that build a layout are left out where CHECKS_ONLY=1, so that the own checks of
+# release 2.1 can run with BUILD set to its layout.
 
 # Each stage depends on a digest of its inputs, which is rewritten only when their content
 # changes, so an edit that changes nothing does not start the stage again.
@@ -47,6 +63,7 @@ FLOORPLAN_PENDING := $(addprefix --pending ,$(wildcard tb/pending))
 check-floorplan-final: $(BUILD)/final.def
 	$(CHECK_FLOORPLAN) --config flow/config.mk --netlist $(SYNTH)/synth.v --def $<
 
+ifneq ($(CHECKS_ONLY),1)
 $(BUILD)/synth.digest: $(RTL) tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
 	$(digest)
 
@@ -175,6 +192,122 @@ $(BUILD)/final.def: $(ECO)/5_route.odb
 	cp $(ECO)/6_final.def $@
 
 $(BUILD)/final.gds: $(BUILD)/final.def
+endif
+
+ifneq ($(CHECKS_ONLY),1)
+# release 2.1: the bank access rule, brought into the routed 2.0 layout
+# The patch is applied to a copy of the sources, which is synthesized with the 2.0 script and
+# compared with the 2.0 netlist. The fan-in cones of the points that differ, the banks' port A
+# enables, are brought into the 2.0 database, and each bank's two clock pins go onto one net.
+
+.PHONY: rel-sources rel-synth rel-compare rel-compare-cases rel-prove rel-final
+
+rel-sources: $(REL)/sources.digest
+rel-synth: $(REL_SYNTH)/synth.v
+rel-compare: $(REL_COMPARE)/differences.txt
+rel-prove: $(REL)/eco/proved.v
+rel-final: $(REL)/final.def $(REL)/final.gds
+
+# the copy is made again whenever the patch or a copied file changes; a patch that no
+# longer applies without fuzz stops here
+$(REL)/copy.digest: $(REL_PATCH) scripts/release_design.py $(shell git ls-files $(COPIED)) FORCE
+	$(digest)
+
+$(REL)/sources.digest: $(REL)/copy.digest
+	rm -rf $(REL_SOURCES)
+	mkdir -p $(REL_SOURCES)
+	tar -cf - $(COPIED) | tar -xf - -C $(REL_SOURCES)
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(REL_SOURCES) < $(REL_PATCH)
+	python3 scripts/release_design.py --sources $(REL_SOURCES) --out $(REL)/design.json
+	cat $< > $@
+
+$(REL)/synth.digest: $(REL)/sources.digest tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
+	$(digest)
+
+$(REL_SYNTH)/synth.v: $(REL)/synth.digest
+	@mkdir -p $(REL_SYNTH)
+	SYNTH_THREADS=4 $(call synthesize,$(REL_SYNTH),$(REL_RTL)) > $(REL_SYNTH)/synth.log 2>&1 \
+	  || (tail -20 $(REL_SYNTH)/synth.log; exit 1)
+	@cat $(REL_SYNTH)/results.txt
+
+# registers, outputs and macro pins whose logic changed, with any new registers cut out
+$(REL_COMPARE)/differences.txt: $(REL_SYNTH)/synth.v $(SYNTH)/synth.v scripts/eco_cones.py tools/eco_compare.sh
+	python3 scripts/eco_cones.py cut --old $(SYNTH)/synth.v --new $(REL_SYNTH)/synth.v --out $(REL_COMPARE)
+	$(call compare_changes,$(REL_COMPARE))
+	@cat $@
+
+# The comparison must fail on a register that nothing pairs, and on a difference at a point
+# that it does not read, here a bank's write clock taken from the register clock.
+REL_CASES := $(REL)/compare_cases
+REL_CASE_BANK := g_channel[3].u_update.u_ram.u_sram
+REL_CASE_REGISTER := g_channel[1].u_update.wr_valid$$_DFF_PP0_
+
+rel-compare-cases: $(REL_SYNTH)/synth.v $(SYNTH)/synth.v
+	@mkdir -p $(REL_CASES)/unpaired $(REL_CASES)/clock
+	cp $(SYNTH)/synth.v $(REL_CASES)/unpaired/old_cut.v
+	python3 tests/cases/register_unpaired.py --netlist $(REL_SYNTH)/synth.v --register '$(REL_CASE_REGISTER)' \
+	  --out $(REL_CASES)/unpaired/new_cut.v
+	@if $(call compare_changes,$(REL_CASES)/unpaired) > $(REL_CASES)/unpaired.txt 2>&1; then \
+	  echo "the comparison passed a register without partner"; exit 1; fi
+	@grep -m 1 '^FAIL' $(REL_CASES)/unpaired.txt || (tail $(REL_CASES)/unpaired.txt; exit 1)
+	cp $(SYNTH)/synth.v $(REL_CASES)/clock/old_cut.v
+	python3 tests/cases/bank_clock_moved.py --netlist $(REL_SYNTH)/synth.v --bank '$(REL_CASE_BANK)' \
+	  --out $(REL_CASES)/clock/new_cut.v
+	@if $(call compare_changes,$(REL_CASES)/clock) > $(REL_CASES)/clock.txt 2>&1; then \
+	  echo "the comparison passed a bank clock on reg_clk"; exit 1; fi
+	@grep '^FAIL unread point .*B_CLK' $(REL_CASES)/clock.txt || (tail $(REL_CASES)/clock.txt; exit 1)
+
+$(REL)/eco/cones.tcl: $(REL_COMPARE)/differences.txt $(ECO)/6_final.v $(BUILD)/final.def scripts/eco_cones.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py cones --new $(REL_SYNTH)/synth.v --layout $(ECO)/6_final.v --placement $(BUILD)/final.def \
+	  --compare $(REL_COMPARE) --output $@ --summary $(REL)/eco/cones.json
+
+# the layout change is redone when its cones, the 2.0 layout or its scripts change
+$(REL)/change.digest: $(REL)/eco/cones.tcl $(BUILD)/final.def flow/eco_change.tcl flow/eco.tcl flow/parasitics.tcl FORCE
+	$(digest)
+
+# names of the new cells, from the cones' summary
+rel_added = $$(python3 -c "import json; print(' '.join(json.load(open('$(REL)/eco/cones.json'))['$(1)']))")
+
+# The changed netlist is proved equal to the changed RTL before any cell is placed.
+REL_CHANGE = $(REL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_change.tcl RUN_LOG_NAME_STEM=$(1) \
+             ECO_INPUT=$(CURDIR)/$(ECO)/6_final.odb ECO_CONES=$(CURDIR)/$(REL)/eco/cones.tcl \
+             ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_OUTPUT=$(CURDIR)/$(2)
+
+$(REL)/eco/proved.v: $(REL)/change.digest
+	$(call REL_CHANGE,5_4_eco_netlist,$(REL)/eco/netlist.odb) > $(REL)/eco/netlist.log 2>&1 \
+	  || (tail -20 $(REL)/eco/netlist.log; exit 1)
+	EQUIV_THREADS=4 $(call prove_rtl,$(REL)/equiv,$(REL)/eco/netlist.v,$(REL_SYNTH)/stages,$(REL_RTL)) \
+	  > $(REL)/eco/equiv.log 2>&1 || (tail -20 $(REL)/eco/equiv.log; exit 1)
+	@grep -h "FLW-097[04-9]" $(REL)/eco/netlist.log
+	cp $(REL)/eco/netlist.v $@
+
+# The change is placed and routed, then each mode gets the 2.0 repair pass, which reads the
+# sign-off's cell Liberty and changes nothing where nothing fails.
+REL_PASS = $(REL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) ECO_MODE=$(1) \
+           ECO_INPUT=$(CURDIR)/$(2) ECO_SDC=$(CURDIR)/constraints/$(1).sdc ECO_OUTPUT=$(CURDIR)/$(3) \
+           > $(REL)/eco/$(1).log 2>&1 || (tail -30 $(REL)/eco/$(1).log; exit 1)
+
+$(REL_RESULTS)/5_route.odb: $(REL)/eco/proved.v
+	@mkdir -p $(REL_RESULTS)
+	$(call REL_CHANGE,5_4_eco_change,$(REL_RESULTS)/5_4_eco_change.odb) ECO_PROVED=$(CURDIR)/$< > $(REL)/eco/change.log 2>&1 \
+	  || (tail -30 $(REL)/eco/change.log; exit 1)
+	@sed -n '/^== changed endpoints, routed/,/^worst at B_/p' $(REL)/eco/change.log
+	$(call REL_PASS,func,$(REL_RESULTS)/5_4_eco_change.odb,$(REL_RESULTS)/5_4_eco_func.odb)
+	$(call REL_PASS,shift,$(REL_RESULTS)/5_4_eco_func.odb,$(REL_RESULTS)/5_4_eco_shift.odb)
+	@grep -h "FLW-09[6-8]" $(REL)/eco/change.log $(REL)/eco/func.log $(REL)/eco/shift.log
+	cp $(REL_RESULTS)/5_4_eco_func.sdc $(REL_RESULTS)/5_route.sdc
+	cp $(REL_RESULTS)/5_4_eco_shift.odb $@
+
+$(REL)/final.def: $(REL_RESULTS)/5_route.odb
+	$(REL_FLOW) clean_finish > /dev/null
+	$(REL_FLOW) do-finish
+	$(REL_FLOW) do-gds
+	cp $(REL_RESULTS)/6_final.gds $(REL)/final.gds
+	cp $(REL_RESULTS)/6_final.def $@
+
+$(REL)/final.gds: $(REL)/final.def
+endif
 
 # hand-off views
 VIEW_FILES := $(addprefix $(VIEWS)/tof_hist,.lef _slow.lib _fast.lib _slow.spef _fast.spef .v .sdc _func.sdc _shift.sdc .gds)
