@@ -125,12 +125,17 @@ $(DESIGN_115): design.json scripts/grade_design.py
 	python3 scripts/grade_design.py --period 8.70 --out $@
 
 # the whole sign-off of both speed grades on one layout from the committed files, with the
-# project's own checks
+# project's own checks, then the same for release 2.1
 signoff: $(BUILD)/final.def $(DESIGN_115)
 	signoff run signoff/tof_hist_140.toml
 	signoff run signoff/tof_hist.toml
 	$(MAKE) insertion-delay scan-shift reset-check power power-115 check-floorplan-final view-check frames-wrap \
 	  worst-paths
+	$(MAKE) rel-final rel-design-115
+	$(MAKE) rel-views
+	signoff run signoff/tof_hist_2_1.toml
+	signoff run signoff/tof_hist_2_1_115.toml
+	$(MAKE) rel-checks
 
 # the landing checks, as continuous integration runs them
 ci:
@@ -307,6 +312,33 @@ $(REL)/final.def: $(REL_RESULTS)/5_route.odb
 	cp $(REL_RESULTS)/6_final.def $@
 
 $(REL)/final.gds: $(REL)/final.def
+
+# the 115 MHz grade's copy of the release design file
+REL_DESIGN_115 := $(REL)/design_115.json
+
+.PHONY: rel-design-115
+
+rel-design-115: $(REL_DESIGN_115)
+
+$(REL_DESIGN_115): $(REL)/sources.digest scripts/grade_design.py
+	python3 scripts/grade_design.py --design $(REL)/design.json --period 8.70 --out $@
+
+# The own checks and views of release 2.1 run in a second make, with BUILD set to its layout and
+# the rules that build layouts left out. Its bench and cases are those of the patched copy.
+REL_CHECKS = $(MAKE) --no-print-directory CHECKS_ONLY=1 BUILD=$(REL) RTL="$(REL_RTL)" CHECKS=build/checks_2_1 \
+             SIGNOFF_OUT=build/signoff/tof_hist_2_1 SCAN_RELEASE=2.1 BANK_CLOCK_SPREAD=0.010 \
+             POWER_BENCH=$(REL_SOURCES)/tb/tof_hist_tb.sv POWER_PLUSARGS=+cases=$(REL_SOURCES)/tests/cases/
+
+.PHONY: rel-views rel-checks rel-checks-cases
+
+rel-views: $(REL)/final.def
+	$(REL_CHECKS) views
+
+rel-checks: rel-views
+	$(REL_CHECKS) insertion-delay scan-shift reset-check power power-115 check-floorplan-final view-check worst-paths
+
+rel-checks-cases: rel-views
+	$(REL_CHECKS) scan-shift-cases
 endif
 
 # hand-off views
@@ -337,7 +369,10 @@ LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(BAN
 INSERTION_SPEF_slow := $(VIEWS)/tof_hist_slow.spef
 INSERTION_SPEF_fast := $(VIEWS)/tof_hist_fast.spef
 INSERTION_SPEF_typ := $(ECO)/6_final.spef
+# BANK_CLOCK_SPREAD (ns) holds both clock pins of every bank within that gap of each other.
+BANK_CLOCK_SPREAD ?=
 insertion_delay = LEFS="$(LEFS)" LIBS="$(LIBS_$(1))" CORNER=$(1) DEF=$(BUILD)/final.def \
+                  $(if $(BANK_CLOCK_SPREAD),BANK_CLOCK_SPREAD=$(BANK_CLOCK_SPREAD)) \
                   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
                   SPEF=$(INSERTION_SPEF_$(1)) openroad -exit -no_init -no_splash scripts/insertion_delay.tcl
 
@@ -348,10 +383,11 @@ insertion-delay: $(VIEW_FILES)
 	@for corner in slow typ fast; do \
 	  grep -h -A 12 'insertion delay max' $(BUILD)/insertion_delay_$$corner.log; \
 	  grep -h -A 1 '^  bank .*: A_CLK' $(BUILD)/insertion_delay_$$corner.log | grep -v '^--'; \
+	  grep -h '^    B_CLK' $(BUILD)/insertion_delay_$$corner.log; \
 	  grep -h '^PASS' $(BUILD)/insertion_delay_$$corner.log; done
 
-# the check must fail on a limit that no tree meets, and on banks whose clock is short of
-# figures raised by 0.5 ns
+# the check must fail on a limit that no tree meets, on banks whose clock is short of
+# figures raised by 0.5 ns, and, on the 2.0 layout, on a write clock 10 ps from the read clock
 insertion-delay-cases: $(VIEW_FILES)
 	@if INSERTION_LIMIT=0.1 $(call insertion_delay,slow) > $(BUILD)/insertion_delay_tight.log 2>&1; then \
 	  echo "insertion delay passed a limit of 0.1 ns"; exit 1; fi
@@ -362,6 +398,10 @@ insertion-delay-cases: $(VIEW_FILES)
 	@grep -q '^FAIL bank .* ahead of its read registers' $(BUILD)/insertion_delay_raised.log \
 	  || (tail $(BUILD)/insertion_delay_raised.log; exit 1)
 	@echo "bank clock check fails with its figures raised by 0.5 ns: $$(grep -m 1 '^FAIL bank' $(BUILD)/insertion_delay_raised.log)"
+	@if BANK_CLOCK_SPREAD=0.010 $(call insertion_delay,slow) > $(BUILD)/insertion_delay_spread.log 2>&1; then \
+	  echo "bank clock check passed B_CLK on its own leaf with a gap of 10 ps"; exit 1; fi
+	@grep -q '^FAIL bank .* B_CLK is' $(BUILD)/insertion_delay_spread.log || (tail $(BUILD)/insertion_delay_spread.log; exit 1)
+	@echo "bank clock check fails on the 2.0 layout at a gap of 10 ps: $$(grep -m 1 '^FAIL bank .* B_CLK' $(BUILD)/insertion_delay_spread.log)"
 
 # hand-off views against the layout: abstract pins, and each model against flat timing
 VIEW_CHECK = python3 scripts/view_check.py --def $(BUILD)/final.def --views $(VIEWS) \
@@ -421,8 +461,10 @@ POWER_GRADE ?= 140
 POWER_PERIOD_140 := 7.14
 POWER_PERIOD_115 := 8.70
 POWER_PERIOD = $(POWER_PERIOD_$(POWER_GRADE))
+POWER_BENCH ?= tb/tof_hist_tb.sv
+POWER_PLUSARGS ?=
 POWER := $(CHECK_ENV) LEFS="$(LEFS)" LIBS="$(LIBS_typ)" SDC=constraints/func.sdc CORE_PERIOD=$(POWER_PERIOD) \
-         BENCH_PLUSARGS="+period_ns=$(POWER_PERIOD)" \
+         BENCH=$(POWER_BENCH) BENCH_PLUSARGS="+period_ns=$(POWER_PERIOD) $(POWER_PLUSARGS)" \
          PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 scripts/power.sh
 
 .PHONY: scan-shift reset-check power power-115 scan-shift-cases reset-check-cases power-cases

@@ -23,13 +23,24 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 report_worst_slack -max
 
 # every driver in the clock network annotated
+# A driver whose net has no load has no wire to annotate, and is only counted.
 set unannotated 0
+set unloaded 0
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 foreach line [split $annotation \n] {
   if {![regexp {^ (\S+)$} $line -> name]} continue
   set pin [get_pins -quiet $name]
   if {$pin eq ""} { set pin [get_ports -quiet $name] }
-  if {$pin ne "" && [sta::is_clock $pin]} { incr unannotated }
+  if {$pin eq "" || ![sta::is_clock $pin]} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    incr unloaded
+  } else {
+    incr unannotated
+  }
+}
+if {$unloaded} {
+  puts "note: $unloaded drivers of the clock network drive no load"
 }
 if {$unannotated} {
   puts "FAIL $unannotated drivers of the clock network without parasitics"
@@ -169,6 +180,21 @@ foreach bank $banks {
   if {$verdict ne "ok"} {
     puts [format "FAIL bank %s: A_CLK is %.3f ns ahead of its read registers, needs %.3f ns" $name $advance $figure]
     incr faults
+  }
+
+  # both clock pins of the bank on one net, where BANK_CLOCK_SPREAD bounds their gap
+  if {[info exists ::env(BANK_CLOCK_SPREAD)]} {
+    set write_slack {}
+    foreach pin [get_pins -of_objects $bank -filter "direction == input"] {
+      if {[regexp {/B_(DIN|ADDR|MEN|WEN)} [get_full_name $pin]]} { lappend write_slack [get_property $pin slack_max] }
+    }
+    set gap [expr {$write_time - $bank_time}]
+    puts [format "    %s: B_CLK %.3f ns after A_CLK, port B setup slack %.3f ns" $name $gap \
+      [tcl::mathfunc::min {*}$write_slack]]
+    if {$write_time < 0 || abs($gap) > $::env(BANK_CLOCK_SPREAD)} {
+      puts [format "FAIL bank %s: B_CLK is %.3f ns from A_CLK, over %.3f ns" $name $gap $::env(BANK_CLOCK_SPREAD)]
+      incr faults
+    }
   }
 }
 
