@@ -339,6 +339,35 @@ rel-checks: rel-views
 
 rel-checks-cases: rel-views
 	$(REL_CHECKS) scan-shift-cases
+
+# setup and hold at each bank's port A enables and port B inputs, from the sign-off's
+# parasitics and constraints of each mode at the slow and fast corners
+REL_SIGNOFF := build/signoff/tof_hist_2_1
+
+.PHONY: rel-bank-pins
+
+rel-bank-pins: $(REL)/final.def scripts/bank_pins.tcl
+	@for run in func:slow:slow_1p08V_125C func:fast:fast_1p32V_m40C shift:slow:slow_1p08V_125C shift:fast:fast_1p32V_m40C; do \
+	  set -- $$(echo $$run | tr : ' '); mode=$$1 role=$$2 corner=$$3; \
+	  libs="$(LIBS_slow)"; [ $$role = fast ] && libs="$(LIBS_fast)"; \
+	  for file in $(REL_SIGNOFF)/parasitics/$$corner.spef $(REL_SIGNOFF)/timing/$$mode/$$corner/effective.sdc; do \
+	    [ -f $$file ] || { echo "FAIL no sign-off output $$file"; exit 1; }; done; \
+	  echo "$$mode, $$corner"; \
+	  LEFS="$(LEFS)" LIBS="$$libs" DEF=$(REL)/final.def SPEF=$(REL_SIGNOFF)/parasitics/$$corner.spef \
+	    SDC=$(REL_SIGNOFF)/timing/$$mode/$$corner/effective.sdc \
+	    openroad -exit -no_init -no_splash scripts/bank_pins.tcl > $(REL)/bank_pins_$${mode}_$$role.log 2>&1 \
+	    || { tail $(REL)/bank_pins_$${mode}_$$role.log; exit 1; }; \
+	  sed -n '/^bank /,$$p' $(REL)/bank_pins_$${mode}_$$role.log; \
+	done
+
+# picture of the region of the change, the cone cells highlighted
+.PHONY: rel-picture
+
+rel-picture: $(REL)/final.def scripts/change_picture.tcl
+	LEFS="$(LEFS)" DEF=$< PICTURE=doc/layout_2_1.png QT_QPA_PLATFORM=offscreen \
+	  NAMES="$(call rel_added,cells_added)" \
+	  openroad -gui -no_splash scripts/change_picture.tcl > $(REL)/change_picture.log 2>&1 \
+	  || (tail $(REL)/change_picture.log; exit 1)
 endif
 
 # hand-off views
