@@ -56,3 +56,22 @@ tof_hist_2_1,setup_slack_ns,0.150959
 tof_hist_2_1,synth_cells,33973
 tof_hist_2_1,timed_endpoints,47009
 tof_hist_2_1,wire_length_um,2.74106e+06
+tof_hist_2_1_115,bench_cycles,148724
+tof_hist_2_1_115,bench_event_rate_permille,1000
+tof_hist_2_1_115,bench_readout_cycles,4129
+tof_hist_2_1_115,bench_window_cycles,70295
+tof_hist_2_1_115,bench_window_end_ns,680066
+tof_hist_2_1_115,bench_window_start_ns,68499
+tof_hist_2_1_115,cell_area_um2,826140
+tof_hist_2_1_115,core_area_um2,2.62763e+06
+tof_hist_2_1_115,die_area_um2,2.69917e+06
+tof_hist_2_1_115,excepted_endpoints,16054
+tof_hist_2_1_115,exceptions,16
+tof_hist_2_1_115,hold_slack_ns,0.073426
+tof_hist_2_1_115,max_delays_ns,48.7
+tof_hist_2_1_115,period_ns,8.7
+tof_hist_2_1_115,power_mw,47.5835
+tof_hist_2_1_115,setup_slack_ns,1.71096
+tof_hist_2_1_115,synth_cells,33973
+tof_hist_2_1_115,timed_endpoints,47009
+tof_hist_2_1_115,wire_length_um,2.74106e+06
