@@ -412,7 +412,7 @@ insertion-delay: $(VIEW_FILES)
 	@for corner in slow typ fast; do \
 	  grep -h -A 12 'insertion delay max' $(BUILD)/insertion_delay_$$corner.log; \
 	  grep -h -A 1 '^  bank .*: A_CLK' $(BUILD)/insertion_delay_$$corner.log | grep -v '^--'; \
-	  grep -h '^    B_CLK' $(BUILD)/insertion_delay_$$corner.log; \
+	  grep -h '^    .*: B_CLK .* after A_CLK' $(BUILD)/insertion_delay_$$corner.log || true; \
 	  grep -h '^PASS' $(BUILD)/insertion_delay_$$corner.log; done
 
 # the check must fail on a limit that no tree meets, on banks whose clock is short of
