@@ -51,9 +51,9 @@ foreach inst [$block getInsts] {
 utl::info FLW 970 "[llength $new_insts] cells brought in"
 
 # one clock net per bank
-# B_CLK leaves its leaf for the net of the buffer that drives A_CLK of the same bank. The
-# leaf buffers keep their place in the tree even where they are left without a load.
+# B_CLK leaves its leaf for the net of the buffer that drives A_CLK of the same bank.
 set moved_clock_pins {}
+set left_leaves {}
 foreach inst [$block getInsts] {
   if {![$inst isBlock]} continue
   set read_clock [$inst findITerm A_CLK]
@@ -72,6 +72,7 @@ foreach inst [$block getInsts] {
   $write_clock disconnect
   $write_clock connect $net
   lappend moved_clock_pins "[$inst getName]/B_CLK"
+  lappend left_leaves [$leaf getName]
   set loads [expr {[llength [$leaf getITerms]] - 1}]
   utl::info FLW 979 "[$inst getName]/B_CLK from [$leaf getName] ($loads loads left) to [$net getName] of $driver"
 }
@@ -95,7 +96,9 @@ proc sweep {net} {
   odb::dbInst_destroy $inst
   foreach input $inputs { sweep $input }
 }
-foreach name [lsort -unique $eco_replaced_nets] {
+# Tree buffers that drove only B_CLK pins go too, as the tree step removes repeaters left
+# without a load.
+foreach name [concat [lsort -unique $eco_replaced_nets] [lsort -unique $left_leaves]] {
   set net [$block findNet $name]
   if {$net ne "NULL"} { sweep $net }
 }

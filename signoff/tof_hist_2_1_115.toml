@@ -6,11 +6,18 @@ design = "build/tof_hist_2_1/design_115.json"
 
 [vars]
 decks = "main"
+layout = "tof_hist_2_1"
 
 [files]
-synth = "build/tof_hist_2_1/synth/synth.v"
-def = "build/tof_hist_2_1/final.def"
-gds = "build/tof_hist_2_1/final.gds"
+synth = "build/$layout/synth/synth.v"
+def = "build/$layout/final.def"
+gds = "build/$layout/final.gds"
+
+# The bench checks the bank access rule at the macro's pins through its own model of the macro,
+# which wraps the kit's core.
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+model = ["build/tof_hist_2_1/src/tb/bank_model.sv"]
 
 [[mode]]
 name = "func"
@@ -32,13 +39,16 @@ except = ["rebuffer4420", "rebuffer4441", "rebuffer4449", "rebuffer7421",
           "g_channel[2].u_update.u_ram.u_sram", "g_channel[3].u_update.u_ram.u_sram",
           "g_channel[4].u_update.u_ram.u_sram", "g_channel[5].u_update.u_ram.u_sram",
           "g_channel[6].u_update.u_ram.u_sram", "g_channel[7].u_update.u_ram.u_sram"]
-reason = "the four rebuffers drove only the port A enables of their banks, which the change takes from the new cones, and were removed; the eight banks are clock sinks whose B_CLK moved onto the net of the bank read buffer that drives their A_CLK, so the six leaf buffers that drove only B_CLK pins, and the five buffers above them that fed nothing else, reach no sink and are left in place without a load"
+reason = "the four rebuffers drove only the port A enables of their banks, which the change takes from the new cones, and were removed; the eight banks are clock sinks whose B_CLK moved onto the net of the bank read buffer that drives their A_CLK, so the six leaf buffers that drove only B_CLK pins, and the five buffers above them that fed nothing else, were left without a load and removed"
 
 # The same layout and change as signoff/tof_hist_2_1.toml, with the same bounds. The cones
 # of the sixteen changed enable pins come to 133 cells once the nets that the 2.0 layout already has are reused, and repair of the
 # new nets and the eight moved clock pins may add up to three cells a bank, so 157. The
-# only cells that the change can leave without loads are the repair buffers that drove
-# nothing but a bank's two enable pins, at most one a bank. About 335 nets get new or fewer
+# cells that the change can leave without loads are the repair buffers that drove nothing
+# but a bank's two enable pins, at most one a bank, and the clock tree buffers that drove
+# only B_CLK pins, eleven in the 2.0 database (six leaves and five above them), so 19. The
+# first complete layout kept those eleven under a bound of 8. They are now removed, as the
+# tree step removes repeaters left without a load. About 335 nets get new or fewer
 # pins (133 new nets, 168 nets that feed the cones, the sixteen enable pins' old nets, and
 # the six leaves and eight bank read clock nets of the moved pins), and the router may move
 # neighbours' wires where it makes room.
@@ -48,7 +58,7 @@ max = 157
 
 [[goal]]
 figure = "cells_removed"
-max = 8
+max = 19
 
 [[goal]]
 figure = "cells_resized"
