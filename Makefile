@@ -327,7 +327,12 @@ $(REL_DESIGN_115): $(REL)/sources.digest scripts/grade_design.py
 # the rules that build layouts left out. Its bench and cases are those of the patched copy.
 REL_CHECKS = $(MAKE) --no-print-directory CHECKS_ONLY=1 BUILD=$(REL) RTL="$(REL_RTL)" CHECKS=build/checks_2_1 \
              SIGNOFF_OUT=build/signoff/tof_hist_2_1 SCAN_RELEASE=2.1 BANK_CLOCK_PINS=together \
-             POWER_BENCH=$(REL_SOURCES)/tb/tof_hist_tb.sv POWER_PLUSARGS=+cases=$(REL_SOURCES)/tests/cases/
+             POWER_BENCH=$(REL_SOURCES)/tb/tof_hist_tb.sv POWER_PLUSARGS=+cases=$(REL_SOURCES)/tests/cases/ \
+             POWER_MODELS="$(REL_POWER_MODELS)"
+# the release 2.1 bench checks the banks through its own model of the macro, which takes the
+# place of the kit's macro model around the kit's core
+REL_POWER_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   $(REL_SOURCES)/tb/bank_model.sv $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 .PHONY: rel-views rel-checks rel-checks-cases
 
@@ -508,6 +513,7 @@ POWER_PERIOD_115 := 8.70
 POWER_PERIOD = $(POWER_PERIOD_$(POWER_GRADE))
 POWER_BENCH ?= tb/tof_hist_tb.sv
 POWER_PLUSARGS ?=
+POWER_MODELS ?= $(CELL_MODELS)
 POWER := $(CHECK_ENV) LEFS="$(LEFS)" LIBS="$(LIBS_typ)" SDC=constraints/func.sdc CORE_PERIOD=$(POWER_PERIOD) \
          BENCH=$(POWER_BENCH) BENCH_PLUSARGS="+period_ns=$(POWER_PERIOD) $(POWER_PLUSARGS)" \
          PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 scripts/power.sh
@@ -529,7 +535,7 @@ reset-check: $(CHECK_NETLIST)
 	$(RESET_CHECK) $(CHECKS)/reset_$(CHECK_STAGE) $< $(CELL_MODELS)
 
 power: $(CHECK_NETLIST) $(CHECK_PARASITICS)
-	$(POWER) $(CHECKS)/power_$(CHECK_STAGE)_$(POWER_GRADE) $(CHECK_NETLIST) $(CHECK_PARASITICS) $(CELL_MODELS)
+	$(POWER) $(CHECKS)/power_$(CHECK_STAGE)_$(POWER_GRADE) $(CHECK_NETLIST) $(CHECK_PARASITICS) $(POWER_MODELS)
 
 power-115:
 	$(MAKE) --no-print-directory power POWER_GRADE=115
@@ -632,11 +638,11 @@ ACCESS_MUTANT_CHECK = BENCH_SIM=$(BENCH_SIM) scripts/access_mutants.sh
 
 .PHONY: rel-mutants rel-mutants-cases
 
-rel-mutants:
+rel-mutants: $(REL)/sources.digest
 	$(ACCESS_MUTANT_CHECK) $(ACCESS_MUTANTS) $(REL_SOURCES) build/rel_mutants $(ACCESS_MUTANT_MODELS)
 
 # the check must fail on an edit that matches nothing and on a mutant that no run sees
-rel-mutants-cases:
+rel-mutants-cases: $(REL)/sources.digest
 	@mkdir -p build/rel_mutants_cases
 	@for case in unmatched silent; do \
 	  grep "^$$case " tests/cases/access_mutants_bad.txt > build/rel_mutants_cases/$$case.txt; \
