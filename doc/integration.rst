@@ -250,14 +250,19 @@ Every flip-flop is a scan flip-flop. Shift runs at 25 MHz on both clocks with
 walking one through every chain of the final netlist and holds the chains to
 the lengths below, which differ between the releases (DR-15 of the design
 review). A test program must take the lengths of the release it tests:
-release 2.0 has six chains of 1,078 and one of 1,079 flip-flops on ``clk``,
-and 69 on ``reg_clk``.
+releases 2.0 and 2.1 have six chains of 1,078 and one of 1,079 flip-flops on
+``clk``, and 69 on ``reg_clk``.
 
 .. csv-table:: Scan chain lengths in flip-flops
    :file: scan_chains.csv
    :header-rows: 1
 
-The SRAMs' BIST ports are tied off in the block.
+The SRAMs' BIST ports are tied off in the block. In shift and capture the
+banks are clocked on every edge with shifted enables and addresses, so their
+contents are undefined after a scan test. The sweep that follows ``rst_n``
+clears them, so a test program releases ``rst_n`` again after scan before the
+block takes events. Release 2.1 holds its bank access rule only in functional
+operation after that sweep.
 
 Power
 -----
