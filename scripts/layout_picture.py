@@ -39,6 +39,7 @@ CLOCK_GATES = re.compile(r"sg13g2_s?lgcp_")
 PHYSICAL = ("SPACER", "ANTENNACELL", "WELLTAP", "ENDCAP")
 BANK_COLOUR = 0xe0e0e0
 BANK_FRAME = 0x404040
+HIGHLIGHT = 0xff00ff
 STRAP_COLOURS = {"VDD": 0xe07070, "VSS": 0x7070e0}
 
 # The default font keeps one pixel size whatever the zoom, so texts use stroke font 2,
@@ -156,6 +157,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=2000)
+    parser.add_argument("--highlight", nargs="*", default=[], help="cells marked over the units, such as a change's")
     args = parser.parse_args()
 
     macros = read_macros(args.lef)
@@ -218,6 +220,16 @@ def main():
             if units[name] == unit:
                 shapes.insert(box)
 
+    # marked cells, each in a square large enough to see at the picture's scale
+    marked = [name for name in args.highlight if name in boxes]
+    if len(marked) != len(args.highlight):
+        raise SystemExit(f"{len(args.highlight) - len(marked)} cells to mark are not in the DEF")
+    if marked:
+        shapes = layer(HIGHLIGHT)
+        for name in marked:
+            centre = boxes[name].center()
+            shapes.insert(ring(db.DBox(centre.x - 7, centre.y - 7, centre.x + 7, centre.y + 7), 3))
+
     # straps
     for supply, colour in STRAP_COLOURS.items():
         shapes = layer(colour)
@@ -235,6 +247,8 @@ def main():
     row = 58.0
     entries = [(label, colour, None) for _, label, colour in UNITS]
     entries.append(("SRAM bank", BANK_COLOUR, BANK_FRAME))
+    if marked:
+        entries.append((f"{len(marked)} marked cells", None, HIGHLIGHT))
     entries += [(f"{supply} strap", None, colour) for supply, colour in STRAP_COLOURS.items()]
     rows = (len(entries) + 2) // 3
     x = die[0]
