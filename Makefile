@@ -125,17 +125,19 @@ $(DESIGN_115): design.json scripts/grade_design.py
 	python3 scripts/grade_design.py --period 8.70 --out $@
 
 # the whole sign-off of both speed grades on one layout from the committed files, with the
-# project's own checks, then the same for release 2.1
+# project's own checks, then the same for release 2.1, under the release bars unless
+# SIGNOFF_BARS is set empty
+SIGNOFF_BARS ?= --release
 signoff: $(BUILD)/final.def $(DESIGN_115)
-	signoff run signoff/tof_hist_140.toml
-	signoff run signoff/tof_hist.toml
+	signoff run signoff/tof_hist_140.toml $(SIGNOFF_BARS)
+	signoff run signoff/tof_hist.toml $(SIGNOFF_BARS)
 	$(MAKE) insertion-delay scan-shift reset-check power power-115 check-floorplan-final view-check frames-wrap \
 	  worst-paths
 	$(MAKE) rel-final rel-design-115
 	$(MAKE) rel-views
-	signoff run signoff/tof_hist_2_1.toml
-	signoff run signoff/tof_hist_2_1_115.toml
-	$(MAKE) rel-checks
+	signoff run signoff/tof_hist_2_1.toml $(SIGNOFF_BARS)
+	signoff run signoff/tof_hist_2_1_115.toml $(SIGNOFF_BARS)
+	$(MAKE) rel-checks rel-bank-pins rel-mutants
 
 # the landing checks, as continuous integration runs them
 ci:
