@@ -449,3 +449,42 @@ views are those described above. For the chip, against release 1.1:
    * - Timing models
      - Written at 7.14 ns. A top at 115 MHz reads the same arcs against its
        own period.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with the bank access rule of the specification
+(Update unit, Bank access rule (release 2.1)), brought into the routed 2.0
+layout (runs/16-release-2-1.rst). ``make rel-views`` builds its views under
+``build/tof_hist_2_1/views``, and ``make rel-checks`` runs the view check and
+the other own checks on them. For the chip, against release 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change from release 2.0
+   * - Function
+     - None at the ports or registers. Every result bit, latency,
+       ``readout_cycles`` (4,129) and the event rate are those of 2.0.
+   * - Pins and abstract
+     - None: the LEF is byte for byte that of release 2.0.
+   * - Scan chains
+     - Unchanged: six chains of 1,078 flip-flops and one of 1,079 on ``clk``,
+       69 on ``reg_clk``. After a scan test, ``rst_n`` must be released again
+       so that the sweep clears the banks.
+   * - Timing models
+     - The same pins, arcs and table shapes, with values within a few
+       picoseconds of 2.0. Worst setup at 7.14 ns +0.162 ns, at 8.70 ns
+       +1.722 ns, hold +0.074 ns at fast.
+   * - Insertion delay
+     - 1.850, 1.149 and 0.758 ns at slow, typical and fast. Both clock pins
+       of each bank are on one net.
+   * - Power
+     - 26.059 mW at full load at 140 MHz, 34.3% with two channels, 7.8% in
+       idle; 21.396 mW, 34.4% and 7.8% at 115 MHz. Banks 37.020 mW at
+       140 MHz, since 3.7% of the bank reads at full load are not made.
+   * - IR drop
+     - 0.686 mV (0.06%) in the sign-off at 140 MHz. The estimates with a chip
+       grid above were made on the release 2.0 layout, whose drop in the
+       sign-off is 0.645 mV.
