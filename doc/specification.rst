@@ -780,10 +780,15 @@ read address across the bank columns, take the earlier clock instead.
 Release 2.1 moves each bank's ``B_CLK`` onto the net of its
 ``bank_read_buffer_N``, so that both pins of a bank are on one net and the
 macro sees one clock, as the RTL connects it. A word written on one edge is
-then read on the next edge exactly one period later at every corner. The
-release 2.0 layout measured the loop ending at ``B_DIN`` at 2.16 ns of slack
-at the slow corner, and the move takes at most the 0.39 ns by which ``B_CLK``
-trailed ``A_CLK`` out of it, while hold at the port B pins gains as much.
+then read on the next edge exactly one period later at every corner. In the
+release 2.0 layout the port B pins kept 1.57 ns of setup slack or more at the
+slow corner (the address of bank 1; the loop ending at ``B_DIN`` 2.13 ns), and
+the move takes at most the 0.39 ns by which ``B_CLK`` trailed ``A_CLK`` out of
+it, while hold at the port B pins gains as much. In release 2.1 they keep
+1.27 ns or more. These figures come from ``make insertion-delay`` on the
+views' parasitics; the sign-off's own give the 2.0 loop 2.16 ns (bank timing
+below).
+
 ``make insertion-delay`` gives the arrivals at both clock pins of every bank
 and the worst setup slack at its ``B_DIN``, ``B_ADDR``, ``B_MEN`` and ``B_WEN``
 pins at each corner. For release 2.1 it is run with ``BANK_CLOCK_PINS=together``
