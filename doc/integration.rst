@@ -331,7 +331,7 @@ its vias and the package. The sign-off's static analysis feeds each strap
 over its whole length and gives 0.65 mV (0.05%) at 58.26 mW at 140 MHz, and
 0.53 mV (0.04%) at 48.16 mW at 115 MHz.
 
-The estimate below places ideal sources only where chip straps on TopMetal2
+The estimate below, on the release 2.0 layout, places ideal sources only where chip straps on TopMetal2
 (10 um wide, horizontal) would cross the block's straps, and runs the open
 grid analysis with the full-load activity at 140 MHz (64.02 mW with the banks,
 ``make ir-estimate``). It takes the metal resistances of the technology LEF and
@@ -486,5 +486,7 @@ the other own checks on them. For the chip, against release 2.0:
        140 MHz, since 3.7% of the bank reads at full load are not made.
    * - IR drop
      - 0.686 mV (0.06%) in the sign-off at 140 MHz. The estimates with a chip
-       grid above were made on the release 2.0 layout, whose drop in the
-       sign-off is 0.645 mV.
+       grid above were made on the release 2.0 layout. On the 2.1 layout
+       (``make ir-estimate`` with its build) each feed gives within 0.05 mV
+       of them: 0.74 mV with whole straps fed, 1.43 and 1.60 mV at 800 um,
+       7.76 and 7.92 mV along the north edge alone.
