@@ -311,9 +311,29 @@ holds them to the layout.
 The kit's extra DRC rules
 -------------------------
 
-``signoff run signoff/tof_hist_140.toml --only drc -D decks=full -D
-layout=drc_20`` on a copy of the 2.0 layout: ``PASS drc 3 of 3 items
-passed, 4000 s``, 862 rules, no marker. The 2.1 run is given in the README.
+Each ran on a copy of the layout's DEF, GDS and netlist under
+``build/drc_20`` and ``build/drc_21``, so that no rebuild could change what it
+read, with the kit's extra rules switched on by ``-D decks=full``. Both ran
+beside other runs on the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Command
+     - Result
+     - Time
+   * - Release 2.0 (DEF ``0229faaf...``)
+     - ``signoff run signoff/tof_hist_140.toml --only drc -D decks=full -D layout=drc_20``
+     - ``PASS drc 3 of 3 items passed``, 862 rules, no marker
+     - 4,000 s
+   * - Release 2.1 (DEF ``a2dd8b56...``)
+     - ``signoff run signoff/tof_hist_2_1.toml --only drc -D decks=full -D layout=drc_21``
+     - ``PASS drc 3 of 3 items passed``, 862 rules, no marker
+     - 4,803 s
+
+Both runs note that the banks are black boxes, not checked inside, and that
+density was not checked.
 
 Open
 ----

@@ -178,3 +178,11 @@ the cause and fix of each run that decided something.
      - 0
      - 0
      - 1,532,303
+   * - 16 release 2.1
+     - change on the routed 2.0 layout, whole sign-off at 140 and 115 MHz
+     - +0.162 (7.14 ns), +1.722 (8.70 ns)
+     - 0
+     - +0.074 (func and shift, fast)
+     - 0
+     - 0 (main decks and extra rules)
+     - 149 cells added, 15 removed
