@@ -240,6 +240,17 @@ clock pins held together, scan shift against the 2.1 column, the reset check
 on the RTL and the netlist, power at both grades, the floorplan rules on the
 routed design, the view check and worst paths.
 
+On a clean clone of ``bce3314`` with ``build/`` empty, ``make signoff`` ran
+the four sign-offs under the release bars and the own checks of both layouts
+in 71 minutes and exited 0, with both DEFs equal byte for byte to the ones
+above::
+
+    SIGNOFF PASS tof_hist_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tof_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tof_hist_2_1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS tof_hist_2_1_115: 31 passed; not applicable: rebuilt, levels, faults
+    3 of 3 mutants killed
+
 Before and after
 ----------------
 
