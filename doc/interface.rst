@@ -459,3 +459,8 @@ after placement, and their lengths differ between releases:
 .. csv-table:: Scan chain lengths in flip-flops
    :file: scan_chains.csv
    :header-rows: 1
+
+Shift and capture clock the histogram banks with arbitrary enables and
+addresses, so their contents are undefined after a scan test. The sweep that
+follows the release of ``rst_n`` clears them, and a frame must not start
+before it.
