@@ -462,5 +462,5 @@ after placement, and their lengths differ between releases:
 
 Shift and capture clock the histogram banks with arbitrary enables and
 addresses, so their contents are undefined after a scan test. The sweep that
-follows the release of ``rst_n`` clears them, and a frame must not start
-before it.
+follows the release of ``rst_n`` clears them, and no frame starts before it
+ends.
