@@ -18,6 +18,7 @@ REL_RTL := $(addprefix $(REL_SOURCES)/,$(RTL))
 REL_SYNTH := $(REL)/synth
 REL_COMPARE := $(REL)/compare
 REL_RESULTS := $(REL)/results/ihp-sg13g2/tof_hist/eco
+REL_SIGNOFF := build/signoff/tof_hist_2_1
 REL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
            WORK_HOME=$(CURDIR)/$(REL) BUILD_DIR=$(CURDIR)/$(REL) FLOW_VARIANT=eco $(FLOW_TOOLS) \
            SLOW_LIB_FILES="$(LIBS_slow)" FAST_LIB_FILES="$(LIBS_fast)" TYP_LIB_FILES="$(LIBS_typ)"
@@ -174,7 +175,7 @@ check-global-route-cases: $(RESULTS)/5_1_grt.odb
 	@grep 'FLW-0961' $(BUILD)/grt_check_case.log || (tail $(BUILD)/grt_check_case.log; exit 1)
 
 # changes on the routed design
-$(BUILD)/eco.digest: $(BUILD)/grt.digest flow/eco.tcl flow/parasitics.tcl FORCE
+$(BUILD)/eco.digest: $(BUILD)/grt.digest flow/eco.tcl flow/eco_routing.tcl flow/parasitics.tcl FORCE
 	$(digest)
 
 # The functional pass runs first, and its constraints are kept for the final stage. The
@@ -270,7 +271,8 @@ $(REL)/eco/cones.tcl: $(REL_COMPARE)/differences.txt $(ECO)/6_final.v $(BUILD)/f
 	  --compare $(REL_COMPARE) --output $@ --summary $(REL)/eco/cones.json
 
 # the layout change is redone when its cones, the 2.0 layout or its scripts change
-$(REL)/change.digest: $(REL)/eco/cones.tcl $(BUILD)/final.def flow/eco_change.tcl flow/eco.tcl flow/parasitics.tcl FORCE
+$(REL)/change.digest: $(REL)/eco/cones.tcl $(BUILD)/final.def flow/eco_change.tcl flow/eco.tcl flow/eco_routing.tcl \
+                         flow/parasitics.tcl FORCE
 	$(digest)
 
 # names of the new cells, from the cones' summary
@@ -328,12 +330,12 @@ $(REL_DESIGN_115): $(REL)/sources.digest scripts/grade_design.py
 # The own checks and views of release 2.1 run in a second make, with BUILD set to its layout and
 # the rules that build layouts left out. Its bench and cases are those of the patched copy.
 REL_CHECKS = $(MAKE) --no-print-directory CHECKS_ONLY=1 BUILD=$(REL) RTL="$(REL_RTL)" CHECKS=build/checks_2_1 \
-             SIGNOFF_OUT=build/signoff/tof_hist_2_1 SCAN_RELEASE=2.1 BANK_CLOCK_PINS=together \
+             SIGNOFF_OUT=$(REL_SIGNOFF) SCAN_RELEASE=2.1 BANK_CLOCK_PINS=together \
              POWER_BENCH=$(REL_SOURCES)/tb/tof_hist_tb.sv POWER_PLUSARGS=+cases=$(REL_SOURCES)/tests/cases/ \
-             POWER_MODELS="$(REL_POWER_MODELS)"
+             POWER_MODELS="$(REL_BENCH_MODELS)"
 # the release 2.1 bench checks the banks through its own model of the macro, which takes the
 # place of the kit's macro model around the kit's core
-REL_POWER_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+REL_BENCH_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                    $(REL_SOURCES)/tb/bank_model.sv $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 .PHONY: rel-views rel-checks rel-checks-cases
@@ -349,7 +351,6 @@ rel-checks-cases: rel-views
 
 # setup and hold at each bank's port A enables and port B inputs, from the sign-off's
 # parasitics and constraints of each mode at the slow and fast corners
-REL_SIGNOFF := build/signoff/tof_hist_2_1
 
 .PHONY: rel-bank-pins
 
@@ -375,6 +376,26 @@ rel-picture: $(REL)/final.def scripts/layout_picture.py
 	python3 scripts/layout_picture.py $(addprefix --lef ,$(LEFS)) --def $< --out doc/layout_2_1.png \
 	  --highlight $(call rel_added,cells_added) > $(REL)/layout_picture.log 2>&1 || (tail $(REL)/layout_picture.log; exit 1)
 	@cat $(REL)/layout_picture.log
+
+# mutants of the bank access change, each applied to a copy of the patched RTL
+# and run through the bench runs that its line lists, every one of which must fail.
+ACCESS_MUTANTS := tests/cases/access_mutants.txt
+ACCESS_MUTANT_CHECK = BENCH_SIM=$(BENCH_SIM) scripts/access_mutants.sh
+
+.PHONY: rel-mutants rel-mutants-cases
+
+rel-mutants: $(REL)/sources.digest
+	$(ACCESS_MUTANT_CHECK) $(ACCESS_MUTANTS) $(REL_SOURCES) build/rel_mutants $(REL_BENCH_MODELS)
+
+# the check must fail on an edit that matches nothing and on a mutant that no run sees
+rel-mutants-cases: $(REL)/sources.digest
+	@mkdir -p build/rel_mutants_cases
+	@for case in unmatched silent; do \
+	  grep "^$$case " tests/cases/access_mutants_bad.txt > build/rel_mutants_cases/$$case.txt; \
+	  if $(ACCESS_MUTANT_CHECK) build/rel_mutants_cases/$$case.txt $(REL_SOURCES) build/rel_mutants_cases/$$case \
+	    $(REL_BENCH_MODELS) > build/rel_mutants_cases/$$case.log; then \
+	    echo "mutant check passed the $$case mutant"; exit 1; fi; \
+	  grep '^FAIL' build/rel_mutants_cases/$$case.log || (cat build/rel_mutants_cases/$$case.log; exit 1); done
 endif
 
 # hand-off views
@@ -628,27 +649,3 @@ worst-paths: $(BUILD)/final.def
 	  echo "$$mode $$corner latest clock pin of clk, back to the port"; cat $$out/branch.rpt; \
 	  grep -h -A 6 '^Clock clk' $$out/skew_setup.rpt $$out/skew_hold.rpt; \
 	done
-
-# Release 2.1: mutants of the bank access change, each applied to a copy of the patched RTL
-# and run through the bench runs that its line lists, every one of which must fail.
-REL_SOURCES ?= build/tof_hist_2_1/src
-ACCESS_MUTANTS := tests/cases/access_mutants.txt
-ACCESS_MUTANT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-                       $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-                       $(REL_SOURCES)/tb/bank_model.sv
-ACCESS_MUTANT_CHECK = BENCH_SIM=$(BENCH_SIM) scripts/access_mutants.sh
-
-.PHONY: rel-mutants rel-mutants-cases
-
-rel-mutants: $(REL)/sources.digest
-	$(ACCESS_MUTANT_CHECK) $(ACCESS_MUTANTS) $(REL_SOURCES) build/rel_mutants $(ACCESS_MUTANT_MODELS)
-
-# the check must fail on an edit that matches nothing and on a mutant that no run sees
-rel-mutants-cases: $(REL)/sources.digest
-	@mkdir -p build/rel_mutants_cases
-	@for case in unmatched silent; do \
-	  grep "^$$case " tests/cases/access_mutants_bad.txt > build/rel_mutants_cases/$$case.txt; \
-	  if $(ACCESS_MUTANT_CHECK) build/rel_mutants_cases/$$case.txt $(REL_SOURCES) build/rel_mutants_cases/$$case \
-	    $(ACCESS_MUTANT_MODELS) > build/rel_mutants_cases/$$case.log; then \
-	    echo "mutant check passed the $$case mutant"; exit 1; fi; \
-	  grep '^FAIL' build/rel_mutants_cases/$$case.log || (cat build/rel_mutants_cases/$$case.log; exit 1); done

@@ -12,15 +12,8 @@ set_propagated_clock [all_clocks]
 
 # extracted timing, each corner with its own capacitance
 source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] eco_routing.tcl]
 define_process_corner -ext_model_index 0 X
-proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::stem.spef
-  foreach corner $::env(CORNERS) {
-    write_corner_spef $::stem.spef $corner ${::stem}_$corner.spef
-    read_spef -corner $corner ${::stem}_$corner.spef
-  }
-}
 
 # The shift pass repairs hold below 0.05 ns, and to that margin, because the sign-off read a
 # scan input's hold at the fast corner 4 ps above zero where this extraction read it higher.
@@ -40,11 +33,7 @@ proc violations {} {
       if {$slack < $floor} { lappend found "$side slack [format %.3f $slack] ns at $corner" }
     }
   }
-  foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
-                          fanout [sta::max_fanout_violation_count]] {
-    if {$count > 0} { lappend found "$count $kind violations" }
-  }
-  return $found
+  return [concat $found [limit_violations]]
 }
 
 proc report_state {stage} {
@@ -55,22 +44,7 @@ proc report_state {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# where pins sit, per net
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set places {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend places "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    dict set pins [$net getName] [lsort $places]
-  }
-  return $pins
-}
-
-extract
+extract_corners $stem
 report_state "routed"
 set found [violations]
 
@@ -87,28 +61,9 @@ if {[llength $found] == 0} {
   detailed_placement
   check_placement -verbose
 
-  # Nets whose pins were added, removed or moved lose their wires and are routed again.
-  set rerouted 0
-  dict for {name places} [net_pins] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $places} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
-  }
-  utl::info FLW 962 "$rerouted nets to route again"
-  global_route -end_incremental
+  route_changes [changed_nets $before] $stem
 
-  set route_args [list -output_drc $::env(REPORTS_DIR)/[file tail $stem]_drc.rpt -verbose 1]
-  detailed_route {*}$route_args
-  if {[check_antennas]} {
-    repair_antennas
-    detailed_route {*}$route_args
-  }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-
-  extract
+  extract_corners $stem
   report_state "after the change"
   foreach item [violations] { utl::warn FLW 963 "left after the change: $item" }
 }

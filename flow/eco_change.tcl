@@ -9,20 +9,7 @@ set ::clock_tree_built 1
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
-# where pins sit, per net
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set places {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend places "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    dict set pins [$net getName] [lsort $places]
-  }
-  return $pins
-}
+source [file join [file dirname [info script]] eco_routing.tcl]
 set before [net_pins]
 set before_cells {}
 foreach inst [$block getInsts] { dict set before_cells [$inst getName] 1 }
@@ -256,21 +243,7 @@ proc violations {} {
       if {$slack < 0} { lappend found "[get_full_name $pin] $side slack [format %.3f $slack] ns" }
     }
   }
-  foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
-                          fanout [sta::max_fanout_violation_count]] {
-    if {$count > 0} { lappend found "$count $kind violations" }
-  }
-  return $found
-}
-
-proc touched_nets {} {
-  set nets {}
-  dict for {name places} [net_pins] {
-    if {[dict exists $::before $name] && [dict get $::before $name] eq $places} continue
-    set net [[ord::get_db_block] findNet $name]
-    if {[$net getSigType] ni {POWER GROUND}} { lappend nets $net }
-  }
-  return $nets
+  return [concat $found [limit_violations]]
 }
 
 # Repair is confined to the cells and nets of the change: all others are held untouched
@@ -282,7 +255,7 @@ set found [violations]
 if {[llength $found]} {
   foreach item $found { utl::info FLW 981 "to repair: $item" }
   set touched {}
-  foreach net [touched_nets] { dict set touched [$net getName] 1 }
+  foreach net [changed_nets $before] { dict set touched [$net getName] 1 }
   set kept_cells {}
   foreach inst [$block getInsts] {
     if {![dict exists $new_names [$inst getName]]} { lappend kept_cells [sta::db_inst_to_sta $inst] }
@@ -349,33 +322,12 @@ foreach filler $fillers {
 utl::info FLW 976 "$restored of [llength $fillers] fillers kept"
 
 # Nets whose pins were added, removed or moved lose their wires and are routed again.
-set rerouted 0
-foreach net [touched_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr rerouted
-}
-utl::info FLW 962 "$rerouted nets to route again"
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/[file tail $stem]_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-if {[check_antennas]} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+route_changes [changed_nets $before] $stem -prefix ECO_FILLER_
 
 # extracted timing, each corner with its own capacitance
 source [file join [file dirname [info script]] parasitics.tcl]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $stem.spef
-foreach corner $::env(CORNERS) {
-  write_corner_spef $stem.spef $corner ${stem}_$corner.spef
-  read_spef -corner $corner ${stem}_$corner.spef
-}
+extract_corners $stem
 report_endpoints "routed"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -12,3 +12,13 @@ proc write_corner_spef {raw corner path} {
   close $in
   close $out
 }
+
+# the routed design extracted into $stem.spef, then one file a corner, each read for its corner
+proc extract_corners {stem} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $stem.spef
+  foreach corner $::env(CORNERS) {
+    write_corner_spef $stem.spef $corner ${stem}_$corner.spef
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
