@@ -374,7 +374,7 @@ def cones(arguments):
     commands.append("")
     commands.append("# new registers, as scan flops")
     for name, register in added.items():
-        commands.append(f"make_instance {tcl_name(name)} {SCAN_TWIN[register.cell]}")
+        commands.append(f"make_instance {tcl_name(name)} {scan_twins()[register.cell]}")
     commands.append("")
     commands.append("# clock gate of each new register")
     for name, register in added.items():
@@ -443,6 +443,16 @@ def cones(arguments):
           f"{len(report['pins_changed'])} macro pins changed, {len(cone)} cone cells, {len(leaves)} leaves")
 
 
+# the flow's table of scan twins, so that a new register is the scan flop the flow would use
+def scan_twins():
+    text = (Path(__file__).resolve().parent.parent / "flow" / "scan_replace.tcl").read_text()
+    table = re.search(r"set scan_twin \{(.*?)\}", text, re.S)
+    if not table:
+        sys.exit("no scan twin table in flow/scan_replace.tcl")
+    words = table.group(1).split()
+    return dict(zip(words[0::2], words[1::2]))
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -465,13 +475,6 @@ def main():
         cones(arguments)
     return 0
 
-
-SCAN_TWIN = {
-    "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
-    "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
-    "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
-    "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
-}
 
 if __name__ == "__main__":
     sys.exit(main())
