@@ -474,8 +474,9 @@ the other own checks on them. For the chip, against release 2.0:
        69 on ``reg_clk``. After a scan test, ``rst_n`` must be released again
        so that the sweep clears the banks.
    * - Timing models
-     - The same pins, arcs and table shapes, with values within a few
-       picoseconds of 2.0. Worst setup at 7.14 ns +0.162 ns, at 8.70 ns
+     - The same pins, arcs and table shapes as 2.0, with other values (not
+       compared value by value). The view check holds them to the 2.1
+       layout within 8 ps. Worst setup at 7.14 ns +0.162 ns, at 8.70 ns
        +1.722 ns, hold +0.074 ns at fast.
    * - Insertion delay
      - 1.850, 1.149 and 0.758 ns at slow, typical and fast. Both clock pins
