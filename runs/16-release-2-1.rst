@@ -251,6 +251,13 @@ above::
     SIGNOFF PASS tof_hist_2_1_115: 31 passed; not applicable: rebuilt, levels, faults
     3 of 3 mutants killed
 
+The two layout-change scripts then took their shared steps (pin record,
+limit check, rerouting, corner extraction) from one file, and the scan twins
+of a new register from the flow's table. ``make final`` and ``make rel-final``
+rebuilt both DEFs byte for byte, and ``make signoff`` on a clean clone of
+``37634f1`` gave the same four verdicts with the own checks passing, in
+70 minutes.
+
 Before and after
 ----------------
 
