@@ -10,20 +10,6 @@ RESULTS := $(BUILD)/results/ihp-sg13g2/tof_hist/base
 ECO := $(BUILD)/results/ihp-sg13g2/tof_hist/eco
 VIEWS := $(BUILD)/views
 
-# release 2.1, built from the 2.0 layout
-REL := build/tof_hist_2_1
-REL_SOURCES := $(REL)/src
-REL_PATCH := eco/bank_access.patch
-REL_RTL := $(addprefix $(REL_SOURCES)/,$(RTL))
-REL_SYNTH := $(REL)/synth
-REL_COMPARE := $(REL)/compare
-REL_RESULTS := $(REL)/results/ihp-sg13g2/tof_hist/eco
-REL_SIGNOFF := build/signoff/tof_hist_2_1
-REL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-           WORK_HOME=$(CURDIR)/$(REL) BUILD_DIR=$(CURDIR)/$(REL) FLOW_VARIANT=eco $(FLOW_TOOLS) \
-           SLOW_LIB_FILES="$(LIBS_slow)" FAST_LIB_FILES="$(LIBS_fast)" TYP_LIB_FILES="$(LIBS_typ)"
-COPIED := rtl model tb tests design.json
-
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(CURDIR)/$(BUILD) BUILD_DIR=$(CURDIR)/$(BUILD) $(FLOW_TOOLS)
 
@@ -39,9 +25,6 @@ grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 eco: $(ECO)/5_route.odb
 final: $(BUILD)/final.def $(BUILD)/final.gds
-
-# The rules that build a layout are left out where CHECKS_ONLY=1, so that the own checks of
-# release 2.1 can run with BUILD set to its layout.
 
 # Each stage depends on a digest of its inputs, which is rewritten only when their content
 # changes, so an edit that changes nothing does not start the stage again.
@@ -64,7 +47,6 @@ FLOORPLAN_PENDING := $(addprefix --pending ,$(wildcard tb/pending))
 check-floorplan-final: $(BUILD)/final.def
 	$(CHECK_FLOORPLAN) --config flow/config.mk --netlist $(SYNTH)/synth.v --def $<
 
-ifneq ($(CHECKS_ONLY),1)
 $(BUILD)/synth.digest: $(RTL) tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
 	$(digest)
 
@@ -106,9 +88,11 @@ equiv: $(BUILD)/placed.v
 
 # every bench run in the four-state simulator, beside sign-off's compiled runs
 BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
-BENCH_SOURCES = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-                $(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-                $(RTL) tb/tof_hist_tb.sv
+# The bench checks the banks through its own model of the macro, which takes the place of the
+# kit's macro model around the kit's core.
+BENCH_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               tb/bank_model.sv $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+BENCH_SOURCES = $(BENCH_MODELS) $(RTL) tb/tof_hist_tb.sv
 
 bench-sim:
 	@failed=0; for run in $(BENCH_RUNS); do \
@@ -126,19 +110,13 @@ $(DESIGN_115): design.json scripts/grade_design.py
 	python3 scripts/grade_design.py --period 8.70 --out $@
 
 # the whole sign-off of both speed grades on one layout from the committed files, with the
-# project's own checks, then the same for release 2.1, under the release bars unless
-# SIGNOFF_BARS is set empty
+# project's own checks, under the release bars unless SIGNOFF_BARS is set empty
 SIGNOFF_BARS ?= --release
 signoff: $(BUILD)/final.def $(DESIGN_115)
 	signoff run signoff/tof_hist_140.toml $(SIGNOFF_BARS)
 	signoff run signoff/tof_hist.toml $(SIGNOFF_BARS)
 	$(MAKE) insertion-delay scan-shift reset-check power power-115 check-floorplan-final view-check frames-wrap \
-	  worst-paths
-	$(MAKE) rel-final rel-design-115
-	$(MAKE) rel-views
-	signoff run signoff/tof_hist_2_1.toml $(SIGNOFF_BARS)
-	signoff run signoff/tof_hist_2_1_115.toml $(SIGNOFF_BARS)
-	$(MAKE) rel-checks rel-bank-pins rel-mutants
+	  worst-paths bank-pins access-mutants
 
 # the landing checks, as continuous integration runs them
 ci:
@@ -200,203 +178,7 @@ $(BUILD)/final.def: $(ECO)/5_route.odb
 	cp $(ECO)/6_final.def $@
 
 $(BUILD)/final.gds: $(BUILD)/final.def
-endif
 
-ifneq ($(CHECKS_ONLY),1)
-# release 2.1: the bank access rule, brought into the routed 2.0 layout
-# The patch is applied to a copy of the sources, which is synthesized with the 2.0 script and
-# compared with the 2.0 netlist. The fan-in cones of the points that differ, the banks' port A
-# enables, are brought into the 2.0 database, and each bank's two clock pins go onto one net.
-
-.PHONY: rel-sources rel-synth rel-compare rel-compare-cases rel-prove rel-final
-
-rel-sources: $(REL)/sources.digest
-rel-synth: $(REL_SYNTH)/synth.v
-rel-compare: $(REL_COMPARE)/differences.txt
-rel-prove: $(REL)/eco/proved.v
-rel-final: $(REL)/final.def $(REL)/final.gds
-
-# the copy is made again whenever the patch or a copied file changes; a patch that no
-# longer applies without fuzz stops here
-$(REL)/copy.digest: $(REL_PATCH) scripts/release_design.py $(shell git ls-files $(COPIED)) FORCE
-	$(digest)
-
-$(REL)/sources.digest: $(REL)/copy.digest
-	rm -rf $(REL_SOURCES)
-	mkdir -p $(REL_SOURCES)
-	tar -cf - $(COPIED) | tar -xf - -C $(REL_SOURCES)
-	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(REL_SOURCES) < $(REL_PATCH)
-	python3 scripts/release_design.py --sources $(REL_SOURCES) --out $(REL)/design.json
-	cat $< > $@
-
-$(REL)/synth.digest: $(REL)/sources.digest tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
-	$(digest)
-
-$(REL_SYNTH)/synth.v: $(REL)/synth.digest
-	@mkdir -p $(REL_SYNTH)
-	SYNTH_THREADS=4 $(call synthesize,$(REL_SYNTH),$(REL_RTL)) > $(REL_SYNTH)/synth.log 2>&1 \
-	  || (tail -20 $(REL_SYNTH)/synth.log; exit 1)
-	@cat $(REL_SYNTH)/results.txt
-
-# registers, outputs and macro pins whose logic changed, with any new registers cut out
-$(REL_COMPARE)/differences.txt: $(REL_SYNTH)/synth.v $(SYNTH)/synth.v scripts/eco_cones.py tools/eco_compare.sh
-	python3 scripts/eco_cones.py cut --old $(SYNTH)/synth.v --new $(REL_SYNTH)/synth.v --out $(REL_COMPARE)
-	$(call compare_changes,$(REL_COMPARE))
-	@cat $@
-
-# The comparison must fail on a register that nothing pairs, and on a difference at a point
-# that it does not read, here a bank's write clock taken from the register clock.
-REL_CASES := $(REL)/compare_cases
-REL_CASE_BANK := g_channel[3].u_update.u_ram.u_sram
-REL_CASE_REGISTER := g_channel[1].u_update.wr_valid$$_DFF_PP0_
-
-rel-compare-cases: $(REL_SYNTH)/synth.v $(SYNTH)/synth.v
-	@mkdir -p $(REL_CASES)/unpaired $(REL_CASES)/clock
-	cp $(SYNTH)/synth.v $(REL_CASES)/unpaired/old_cut.v
-	python3 tests/cases/register_unpaired.py --netlist $(REL_SYNTH)/synth.v --register '$(REL_CASE_REGISTER)' \
-	  --out $(REL_CASES)/unpaired/new_cut.v
-	@if $(call compare_changes,$(REL_CASES)/unpaired) > $(REL_CASES)/unpaired.txt 2>&1; then \
-	  echo "the comparison passed a register without partner"; exit 1; fi
-	@grep -m 1 '^FAIL' $(REL_CASES)/unpaired.txt || (tail $(REL_CASES)/unpaired.txt; exit 1)
-	cp $(SYNTH)/synth.v $(REL_CASES)/clock/old_cut.v
-	python3 tests/cases/bank_clock_moved.py --netlist $(REL_SYNTH)/synth.v --bank '$(REL_CASE_BANK)' \
-	  --out $(REL_CASES)/clock/new_cut.v
-	@if $(call compare_changes,$(REL_CASES)/clock) > $(REL_CASES)/clock.txt 2>&1; then \
-	  echo "the comparison passed a bank clock on reg_clk"; exit 1; fi
-	@grep '^FAIL unread point .*B_CLK' $(REL_CASES)/clock.txt || (tail $(REL_CASES)/clock.txt; exit 1)
-
-$(REL)/eco/cones.tcl: $(REL_COMPARE)/differences.txt $(ECO)/6_final.v $(BUILD)/final.def scripts/eco_cones.py
-	@mkdir -p $(@D)
-	python3 scripts/eco_cones.py cones --new $(REL_SYNTH)/synth.v --layout $(ECO)/6_final.v --placement $(BUILD)/final.def \
-	  --compare $(REL_COMPARE) --output $@ --summary $(REL)/eco/cones.json
-
-# the layout change is redone when its cones, the 2.0 layout or its scripts change
-$(REL)/change.digest: $(REL)/eco/cones.tcl $(BUILD)/final.def flow/eco_change.tcl flow/eco.tcl flow/eco_routing.tcl \
-                         flow/parasitics.tcl FORCE
-	$(digest)
-
-# names of the new cells, from the cones' summary
-rel_added = $$(python3 -c "import json; print(' '.join(json.load(open('$(REL)/eco/cones.json'))['$(1)']))")
-
-# The changed netlist is proved equal to the changed RTL before any cell is placed.
-REL_CHANGE = $(REL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_change.tcl RUN_LOG_NAME_STEM=$(1) \
-             ECO_INPUT=$(CURDIR)/$(ECO)/6_final.odb ECO_CONES=$(CURDIR)/$(REL)/eco/cones.tcl \
-             ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_OUTPUT=$(CURDIR)/$(2)
-
-$(REL)/eco/proved.v: $(REL)/change.digest
-	$(call REL_CHANGE,5_4_eco_netlist,$(REL)/eco/netlist.odb) > $(REL)/eco/netlist.log 2>&1 \
-	  || (tail -20 $(REL)/eco/netlist.log; exit 1)
-	EQUIV_THREADS=4 $(call prove_rtl,$(REL)/equiv,$(REL)/eco/netlist.v,$(REL_SYNTH)/stages,$(REL_RTL)) \
-	  > $(REL)/eco/equiv.log 2>&1 || (tail -20 $(REL)/eco/equiv.log; exit 1)
-	@grep -h "FLW-097[04-9]" $(REL)/eco/netlist.log
-	cp $(REL)/eco/netlist.v $@
-
-# The change is placed and routed, then each mode gets the 2.0 repair pass, which reads the
-# sign-off's cell Liberty and changes nothing where nothing fails.
-REL_PASS = $(REL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) ECO_MODE=$(1) \
-           ECO_INPUT=$(CURDIR)/$(2) ECO_SDC=$(CURDIR)/constraints/$(1).sdc ECO_OUTPUT=$(CURDIR)/$(3) \
-           > $(REL)/eco/$(1).log 2>&1 || (tail -30 $(REL)/eco/$(1).log; exit 1)
-
-$(REL_RESULTS)/5_route.odb: $(REL)/eco/proved.v
-	@mkdir -p $(REL_RESULTS)
-	$(call REL_CHANGE,5_4_eco_change,$(REL_RESULTS)/5_4_eco_change.odb) ECO_PROVED=$(CURDIR)/$< > $(REL)/eco/change.log 2>&1 \
-	  || (tail -30 $(REL)/eco/change.log; exit 1)
-	@sed -n '/^== changed endpoints, routed/,/^worst at B_/p' $(REL)/eco/change.log
-	$(call REL_PASS,func,$(REL_RESULTS)/5_4_eco_change.odb,$(REL_RESULTS)/5_4_eco_func.odb)
-	$(call REL_PASS,shift,$(REL_RESULTS)/5_4_eco_func.odb,$(REL_RESULTS)/5_4_eco_shift.odb)
-	@grep -h "FLW-09[6-8]" $(REL)/eco/change.log $(REL)/eco/func.log $(REL)/eco/shift.log
-	cp $(REL_RESULTS)/5_4_eco_func.sdc $(REL_RESULTS)/5_route.sdc
-	cp $(REL_RESULTS)/5_4_eco_shift.odb $@
-
-$(REL)/final.def: $(REL_RESULTS)/5_route.odb
-	$(REL_FLOW) clean_finish > /dev/null
-	$(REL_FLOW) do-finish
-	$(REL_FLOW) do-gds
-	cp $(REL_RESULTS)/6_final.gds $(REL)/final.gds
-	cp $(REL_RESULTS)/6_final.def $@
-
-$(REL)/final.gds: $(REL)/final.def
-
-# the 115 MHz grade's copy of the release design file
-REL_DESIGN_115 := $(REL)/design_115.json
-
-.PHONY: rel-design-115
-
-rel-design-115: $(REL_DESIGN_115)
-
-$(REL_DESIGN_115): $(REL)/sources.digest scripts/grade_design.py
-	python3 scripts/grade_design.py --design $(REL)/design.json --period 8.70 --out $@
-
-# The own checks and views of release 2.1 run in a second make, with BUILD set to its layout and
-# the rules that build layouts left out. Its bench and cases are those of the patched copy.
-REL_CHECKS = $(MAKE) --no-print-directory CHECKS_ONLY=1 BUILD=$(REL) RTL="$(REL_RTL)" CHECKS=build/checks_2_1 \
-             SIGNOFF_OUT=$(REL_SIGNOFF) SCAN_RELEASE=2.1 BANK_CLOCK_PINS=together \
-             POWER_BENCH=$(REL_SOURCES)/tb/tof_hist_tb.sv POWER_PLUSARGS=+cases=$(REL_SOURCES)/tests/cases/ \
-             POWER_MODELS="$(REL_BENCH_MODELS)"
-# the release 2.1 bench checks the banks through its own model of the macro, which takes the
-# place of the kit's macro model around the kit's core
-REL_BENCH_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-                   $(REL_SOURCES)/tb/bank_model.sv $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-
-.PHONY: rel-views rel-checks rel-checks-cases
-
-rel-views: $(REL)/final.def
-	$(REL_CHECKS) views
-
-rel-checks: rel-views
-	$(REL_CHECKS) insertion-delay scan-shift reset-check power power-115 check-floorplan-final view-check worst-paths
-
-rel-checks-cases: rel-views
-	$(REL_CHECKS) scan-shift-cases
-
-# setup and hold at each bank's port A enables and port B inputs, from the sign-off's
-# parasitics and constraints of each mode at the slow and fast corners
-
-.PHONY: rel-bank-pins
-
-rel-bank-pins: $(REL)/final.def scripts/bank_pins.tcl
-	@for run in func:slow:slow_1p08V_125C func:fast:fast_1p32V_m40C shift:slow:slow_1p08V_125C shift:fast:fast_1p32V_m40C; do \
-	  set -- $$(echo $$run | tr : ' '); mode=$$1 role=$$2 corner=$$3; \
-	  libs="$(LIBS_slow)"; [ $$role = fast ] && libs="$(LIBS_fast)"; \
-	  for file in $(REL_SIGNOFF)/parasitics/$$corner.spef $(REL_SIGNOFF)/timing/$$mode/$$corner/effective.sdc; do \
-	    [ -f $$file ] || { echo "FAIL no sign-off output $$file"; exit 1; }; done; \
-	  echo "$$mode, $$corner"; \
-	  LEFS="$(LEFS)" LIBS="$$libs" DEF=$(REL)/final.def SPEF=$(REL_SIGNOFF)/parasitics/$$corner.spef \
-	    SDC=$(REL_SIGNOFF)/timing/$$mode/$$corner/effective.sdc \
-	    openroad -exit -no_init -no_splash scripts/bank_pins.tcl > $(REL)/bank_pins_$${mode}_$$role.log 2>&1 \
-	    || { tail $(REL)/bank_pins_$${mode}_$$role.log; exit 1; }; \
-	  sed -n '/^bank /,$$p' $(REL)/bank_pins_$${mode}_$$role.log; \
-	done
-
-# floorplan picture of release 2.1 with the cone cells of the change marked (doc/layout_2_1.png is
-# generated by make rel-picture)
-.PHONY: rel-picture
-
-rel-picture: $(REL)/final.def scripts/layout_picture.py
-	python3 scripts/layout_picture.py $(addprefix --lef ,$(LEFS)) --def $< --out doc/layout_2_1.png \
-	  --highlight $(call rel_added,cells_added) > $(REL)/layout_picture.log 2>&1 || (tail $(REL)/layout_picture.log; exit 1)
-	@cat $(REL)/layout_picture.log
-
-# mutants of the bank access change, each applied to a copy of the patched RTL
-# and run through the bench runs that its line lists, every one of which must fail.
-ACCESS_MUTANTS := tests/cases/access_mutants.txt
-ACCESS_MUTANT_CHECK = BENCH_SIM=$(BENCH_SIM) scripts/access_mutants.sh
-
-.PHONY: rel-mutants rel-mutants-cases
-
-rel-mutants: $(REL)/sources.digest
-	$(ACCESS_MUTANT_CHECK) $(ACCESS_MUTANTS) $(REL_SOURCES) build/rel_mutants $(REL_BENCH_MODELS)
-
-# the check must fail on an edit that matches nothing and on a mutant that no run sees
-rel-mutants-cases: $(REL)/sources.digest
-	@mkdir -p build/rel_mutants_cases
-	@for case in unmatched silent; do \
-	  grep "^$$case " tests/cases/access_mutants_bad.txt > build/rel_mutants_cases/$$case.txt; \
-	  if $(ACCESS_MUTANT_CHECK) build/rel_mutants_cases/$$case.txt $(REL_SOURCES) build/rel_mutants_cases/$$case \
-	    $(REL_BENCH_MODELS) > build/rel_mutants_cases/$$case.log; then \
-	    echo "mutant check passed the $$case mutant"; exit 1; fi; \
-	  grep '^FAIL' build/rel_mutants_cases/$$case.log || (cat build/rel_mutants_cases/$$case.log; exit 1); done
-endif
 
 # hand-off views
 VIEW_FILES := $(addprefix $(VIEWS)/tof_hist,.lef _slow.lib _fast.lib _slow.spef _fast.spef .v .sdc _func.sdc _shift.sdc .gds)
@@ -534,11 +316,8 @@ POWER_GRADE ?= 140
 POWER_PERIOD_140 := 7.14
 POWER_PERIOD_115 := 8.70
 POWER_PERIOD = $(POWER_PERIOD_$(POWER_GRADE))
-POWER_BENCH ?= tb/tof_hist_tb.sv
-POWER_PLUSARGS ?=
-POWER_MODELS ?= $(CELL_MODELS)
 POWER := $(CHECK_ENV) LEFS="$(LEFS)" LIBS="$(LIBS_typ)" SDC=constraints/func.sdc CORE_PERIOD=$(POWER_PERIOD) \
-         BENCH=$(POWER_BENCH) BENCH_PLUSARGS="+period_ns=$(POWER_PERIOD) $(POWER_PLUSARGS)" \
+         BENCH=tb/tof_hist_tb.sv BENCH_PLUSARGS="+period_ns=$(POWER_PERIOD)" \
          PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 scripts/power.sh
 
 .PHONY: scan-shift reset-check power power-115 scan-shift-cases reset-check-cases power-cases
@@ -558,7 +337,7 @@ reset-check: $(CHECK_NETLIST)
 	$(RESET_CHECK) $(CHECKS)/reset_$(CHECK_STAGE) $< $(CELL_MODELS)
 
 power: $(CHECK_NETLIST) $(CHECK_PARASITICS)
-	$(POWER) $(CHECKS)/power_$(CHECK_STAGE)_$(POWER_GRADE) $(CHECK_NETLIST) $(CHECK_PARASITICS) $(POWER_MODELS)
+	$(POWER) $(CHECKS)/power_$(CHECK_STAGE)_$(POWER_GRADE) $(CHECK_NETLIST) $(CHECK_PARASITICS) $(BENCH_MODELS)
 
 power-115:
 	$(MAKE) --no-print-directory power POWER_GRADE=115
@@ -607,7 +386,7 @@ reset-check-cases: $(CHECK_NETLIST)
 power-cases: $(CHECK_NETLIST) $(CHECK_PARASITICS)
 	@mkdir -p $(CASES)
 	python3 tests/cases/power_discrete_gates.py --netlist $< --out $(CASES)/power_discrete_gates.v
-	@if $(POWER) $(CASES)/power_discrete_gates $(CASES)/power_discrete_gates.v $(CHECK_PARASITICS) $(CELL_MODELS) \
+	@if $(POWER) $(CASES)/power_discrete_gates $(CASES)/power_discrete_gates.v $(CHECK_PARASITICS) $(BENCH_MODELS) \
 	  > $(CASES)/power_discrete_gates.txt; then echo "power passed a netlist without clock gate cells"; exit 1; fi
 	@grep '^gated_flops_pct.*FAIL' $(CASES)/power_discrete_gates.txt || (cat $(CASES)/power_discrete_gates.txt; exit 1)
 
@@ -649,3 +428,42 @@ worst-paths: $(BUILD)/final.def
 	  echo "$$mode $$corner latest clock pin of clk, back to the port"; cat $$out/branch.rpt; \
 	  grep -h -A 6 '^Clock clk' $$out/skew_setup.rpt $$out/skew_hold.rpt; \
 	done
+
+# setup and hold at each bank's port A enables and port B inputs, from the sign-off's
+# parasitics and constraints of each mode at the slow and fast corners
+
+.PHONY: bank-pins
+
+bank-pins: $(BUILD)/final.def scripts/bank_pins.tcl
+	@for run in func:slow:slow_1p08V_125C func:fast:fast_1p32V_m40C shift:slow:slow_1p08V_125C shift:fast:fast_1p32V_m40C; do \
+	  set -- $$(echo $$run | tr : ' '); mode=$$1 role=$$2 corner=$$3; \
+	  libs="$(LIBS_slow)"; [ $$role = fast ] && libs="$(LIBS_fast)"; \
+	  for file in $(SIGNOFF_OUT)/parasitics/$$corner.spef $(SIGNOFF_OUT)/timing/$$mode/$$corner/effective.sdc; do \
+	    [ -f $$file ] || { echo "FAIL no sign-off output $$file"; exit 1; }; done; \
+	  echo "$$mode, $$corner"; \
+	  LEFS="$(LEFS)" LIBS="$$libs" DEF=$(BUILD)/final.def SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    SDC=$(SIGNOFF_OUT)/timing/$$mode/$$corner/effective.sdc \
+	    openroad -exit -no_init -no_splash scripts/bank_pins.tcl > $(BUILD)/bank_pins_$${mode}_$$role.log 2>&1 \
+	    || { tail $(BUILD)/bank_pins_$${mode}_$$role.log; exit 1; }; \
+	  sed -n '/^bank /,$$p' $(BUILD)/bank_pins_$${mode}_$$role.log; \
+	done
+
+# mutants of the bank access change, each applied to a copy of the RTL
+# and run through the bench runs that its line lists, every one of which must fail.
+ACCESS_MUTANTS := tests/cases/access_mutants.txt
+ACCESS_MUTANT_CHECK = BENCH_SIM=$(BENCH_SIM) scripts/access_mutants.sh
+
+.PHONY: access-mutants access-mutants-cases
+
+access-mutants: $(BENCH_MODELS)
+	$(ACCESS_MUTANT_CHECK) $(ACCESS_MUTANTS) . build/access_mutants $(BENCH_MODELS)
+
+# the check must fail on an edit that matches nothing and on a mutant that no run sees
+access-mutants-cases: $(BENCH_MODELS)
+	@mkdir -p build/access_mutants_cases
+	@for case in unmatched silent; do \
+	  grep "^$$case " tests/cases/access_mutants_bad.txt > build/access_mutants_cases/$$case.txt; \
+	  if $(ACCESS_MUTANT_CHECK) build/access_mutants_cases/$$case.txt . build/access_mutants_cases/$$case \
+	    $(BENCH_MODELS) > build/access_mutants_cases/$$case.log; then \
+	    echo "mutant check passed the $$case mutant"; exit 1; fi; \
+	  grep '^FAIL' build/access_mutants_cases/$$case.log || (cat build/access_mutants_cases/$$case.log; exit 1); done

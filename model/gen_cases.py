@@ -11,7 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from tof_hist_model import (  # noqa: E402
     BINS, CHANNELS, COUNT_MAX, DIVIDER, FILTER_TAPS, SEED_TABLE, Divider, Frame, Settings, any_bin_saturated,
     calibration_table, corrected_count, find_peaks, matched_filter, peak_word, pileup_correction, reciprocal,
-    therm_position,
+    therm_position, timestamp,
 )
 
 MAGIC = 0x5358484953540001
@@ -457,6 +457,70 @@ def calibration_bit_57(case, frames):
     expect(COUNT_MAX in counts, case, "no position at 65,535")
 
 
+# Bank access. Each frame's events as the bins that the banks see, cycle by cycle, with None
+# for a cycle without an event or with one that stops early or arrives late.
+def frame_bins(case):
+    settings = case.settings()
+    generator = Xorshift32(case.seed)
+    cycles = (case.shots - 1) * case.period + case.tail + 1
+    frames = []
+    for frame in range(case.frames):
+        bins = [[None] * cycles for _ in range(CHANNELS)]
+        for cycle, channel, therm, coarse in frame_events(case, generator):
+            position = therm_position(therm)
+            if case.calib(frame):
+                bins[channel][cycle] = position
+                continue
+            stamp = timestamp(coarse, settings.calibration[channel][position])
+            if stamp >= settings.window and (stamp - settings.window) >> settings.binexp < BINS:
+                bins[channel][cycle] = (stamp - settings.window) >> settings.binexp
+        frames.append(bins)
+    return frames
+
+
+def hits_apart(bins, cycle):
+    first, second, third, fourth = bins[cycle:cycle + 4]
+    if first is None:
+        return []
+    found = []
+    if second == first:
+        found.append("next edge")
+    if third == first and second is None:
+        found.append("two edges, none between")
+    if third == first and second not in (None, first):
+        found.append("two edges, another bin between")
+    if fourth == first and second is None and third is None:
+        found.append("three edges, none between")
+    if fourth == first and None not in (second, third) and len({first, second, third}) == 3:
+        found.append("three edges, two other bins between")
+    return found
+
+
+ACCESS_PATTERNS = ["next edge", "two edges, none between", "two edges, another bin between",
+                   "three edges, none between", "three edges, two other bins between"]
+
+
+# Every frame has each pattern of hits on one bin at least a hundred times over its channels.
+def access_patterns(case, frames):
+    for frame, bins in enumerate(frame_bins(case)):
+        counts = dict.fromkeys(ACCESS_PATTERNS, 0)
+        for channel_bins in bins:
+            for cycle in range(len(channel_bins) - 3):
+                for pattern in hits_apart(channel_bins, cycle):
+                    counts[pattern] += 1
+        for pattern, count in counts.items():
+            expect(count >= 100, case, f"frame {frame}: {count} hits {pattern}")
+
+
+# Channel 0 has an event in bin 0 on every cycle through the last accepted one, and that bin
+# reaches 65,535.
+def bin_0_to_the_end(case, frames):
+    for frame, bins in enumerate(frame_bins(case)):
+        expect(all(target == 0 for target in bins[0]), case, f"frame {frame}: channel 0 misses bin 0 on some cycle")
+    for frame, histograms in enumerate(HISTOGRAMS[case.name]):
+        expect(histograms[0][0] == COUNT_MAX, case, f"frame {frame}: bin 0 of channel 0 holds {histograms[0][0]}")
+
+
 # cases
 
 PULSE = [48, 96, 64, -24]
@@ -551,6 +615,26 @@ CASES += [
     # Channel c has its events on fine position 4c + 3, channel 0 on every cycle of 65,535.
     replace(SATURATING, name="calib_saturated", frames=1, calib_first=1, window=0, binexp=0, seed=0x6A09E667,
             rates=[1000, 9, 12, 15, 20, 4, 30, 600], first=Return(3, 1, 1000), shift=4, intent=[calibration_bit_57]),
+]
+
+
+# Bank access. With WINDOW = 400 and BINEXP = 2, t taps fall in bin t - 100, and a shift of 48
+# taps keeps the channels' bins apart. In the calibration frame the same times give fine
+# positions 14, 17 and 8 to 11, and 30, 1 and 24 to 27 on odd channels.
+ACCESS = Case(
+    name="access_patterns", frames=2, shots=2000, tail=64, window=400, binexp=2, separation=8,
+    rates=[1000, 1000, 800, 650, 500, 400, 300, 200], first=Return(110, 1, 550), second=Return(113, 1, 250),
+    background=Return(104, 4), weights=PULSE, seed=0x3C6EF372, shift=48, alternate=1,
+    intent=[access_patterns, alternating_frames],
+)
+
+CASES += [
+    ACCESS,
+    # Channel 0 hits bin 0 on each of the 65,835 accepted cycles, so its last update write
+    # meets the first reads of the readout, and channels 1, 3 and 5 saturate too.
+    replace(ACCESS, name="access_drain", frames=1, shots=65535, tail=300, alternate=0, seed=0x9B05688C,
+            rates=[1000, 1000, 700, 1000, 400, 1000, 200, 900], first=Return(100, 1, 1000), second=NOTHING,
+            background=NOTHING, shift=64, intent=[bin_0_to_the_end]),
 ]
 
 

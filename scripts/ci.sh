@@ -36,11 +36,6 @@ step frames_wrap make frames-wrap frames-wrap-cases
 step signoff_function signoff run signoff/tof_hist_140.toml --only ${SIGNOFF_FUNCTION:-lock,design,bench,mutants,coverage} \
   --out build/ci/signoff_function
 
-# release 2.1: the patch must apply to the sources as they stand
-step release_sources make rel-sources
-step release_model bash -c "cd build/tof_hist_2_1/src && python3 -m pytest model -q && python3 model/gen_cases.py --check"
-step release_function signoff run signoff/tof_hist_2_1.toml --only lock,design,bench --out build/ci/signoff_2_1
-
 wait $layout
 cat "$log/layout.out"
 read -r layout_pass layout_fail < "$log/layout.count" || { layout_pass=0; layout_fail=1; }
