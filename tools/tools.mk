@@ -25,5 +25,3 @@ prove_rtl = tools/equiv.sh $(1) $(2) $(3) $(4)
 # $(BENCH_SIM) OUT_DIR RUN SOURCES..: one bench run in the four-state simulator
 BENCH_SIM = tools/bench_sim.sh
 
-# $(call compare_changes,DIR): the points of DIR/old_cut.v and DIR/new_cut.v that differ, in DIR/differences.txt
-compare_changes = tools/eco_compare.sh $(1)
