@@ -64,7 +64,7 @@ $(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.digest
 	$(FLOW) clean_synth clean_floorplan clean_place > /dev/null
 	$(FLOW) floorplan
 
-$(BUILD)/place.digest: $(BUILD)/floorplan.digest flow/scan_stitch.tcl flow/scan_enable.tcl flow/check_placed.tcl FORCE
+$(BUILD)/place.digest: $(BUILD)/floorplan.digest flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/check_placed.tcl FORCE
 	$(digest)
 
 $(BUILD)/placed.def: $(BUILD)/place.digest $(RESULTS)/2_floorplan.odb

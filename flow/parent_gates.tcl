@@ -1,6 +1,18 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# spare flops
+# A flop held from every change stops the tree builder, so the spare flops are freed for it
+# and held again once the tree is built (flow/post_cts.tcl). The spare gates stay held.
+set freed 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    incr freed
+  }
+}
+utl::info FLW 942 "$freed spare flops freed for the clock tree"
+
 # trunk from the clock pin down to the middle of the central band
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]

@@ -4,12 +4,17 @@ source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# bank read clocks
-# A_CLK of each bank leaves its leaf for a buffer of its own, fed from the lowest net up the
-# ungated tree that gives the bank read bank_read_margin of setup slack. The buffer sits at
-# the driver of that net and drives the wire to the bank. B_CLK stays on its leaf, because
-# the update loop from rd_data ends at B_DIN, and a B_CLK as early as A_CLK would take that
-# time out of the loop.
+# spare flops, freed for the tree builder (flow/parent_gates.tcl), are held again
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
+# bank clocks
+# A_CLK and B_CLK of each bank leave their leaves for one net of their own, driven by a buffer
+# fed from the lowest net up the ungated tree that gives the bank read bank_read_margin of
+# setup slack. The buffer sits at the driver of that net and drives the wire to the bank. One
+# net for both pins uses the macro as a single-clock memory (the specification, Bank clocks);
+# the update loop from rd_data to B_DIN gives up the advance, which its slack covers.
 set block [ord::get_db_block]
 set bank_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set bank_read_margin 0.15
@@ -41,16 +46,18 @@ foreach inst [$block getInsts] {
 set index 0
 foreach bank $banks {
   set clock_pin [$bank findITerm A_CLK]
+  set write_pin [$bank findITerm B_CLK]
   set before [read_slack $bank]
 
   set buffer [odb::dbInst_create $block $bank_buffer bank_read_buffer_$index]
   set net [odb::dbNet_create $block bank_read_clock_$index]
   $net setSigType CLOCK
-  set leaf [$clock_pin getNet]
-  set driver [[driver_of $leaf] getInst]
-  set leaf_driver $driver
-  $clock_pin disconnect
-  $clock_pin connect $net
+  set leaves [lsort -unique [list [$clock_pin getNet] [$write_pin getNet]]]
+  set driver [[driver_of [$clock_pin getNet]] getInst]
+  foreach pin [list $clock_pin $write_pin] {
+    $pin disconnect
+    $pin connect $net
+  }
   [$buffer findITerm X] connect $net
   incr index
 
@@ -80,14 +87,17 @@ foreach bank $banks {
     utl::error FLW 952 "no net above the leaf of [$bank getName]/A_CLK takes another load"
   }
   # repeaters left without a load go, up to the first net that still has one
-  while {[llength [$leaf getITerms]] == 1 && [is_repeater $leaf_driver]} {
-    set upper [[$leaf_driver findITerm A] getNet]
-    odb::dbInst_destroy $leaf_driver
-    odb::dbNet_destroy $leaf
-    set leaf $upper
+  foreach leaf $leaves {
     set leaf_driver [[driver_of $leaf] getInst]
+    while {[llength [$leaf getITerms]] == 1 && [is_repeater $leaf_driver]} {
+      set upper [[$leaf_driver findITerm A] getNet]
+      odb::dbInst_destroy $leaf_driver
+      odb::dbNet_destroy $leaf
+      set leaf $upper
+      set leaf_driver [[driver_of $leaf] getInst]
+    }
   }
-  utl::info FLW 951 "[$bank getName]/A_CLK from [[[$buffer findITerm A] getNet] getName], $level levels above its leaf:\
+  utl::info FLW 951 "[$bank getName]/A_CLK and B_CLK from [[[$buffer findITerm A] getNet] getName], $level levels above its leaf:\
     read slack [format %.3f $before] to [format %.3f $slack] ns"
 }
 

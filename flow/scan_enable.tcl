@@ -30,6 +30,15 @@ foreach inst [$block getInsts] {
     lappend loads [list [$inst findITerm SCE] {*}[centre $inst]]
   }
 }
+# held spare flops are freed while their scan enables are joined
+set held {}
+foreach item $loads {
+  set inst [[lindex $item 0] getInst]
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
 foreach item $loads { [lindex $item 0] disconnect }
 
 set buffer [$db findMaster sg13g2_buf_2]
@@ -55,6 +64,7 @@ while {[llength $loads] > 8} {
   incr level
 }
 foreach item $loads { [lindex $item 0] connect $root }
+foreach inst $held { $inst setDoNotTouch 1 }
 
 # scan input buffers
 # Every port that switches needs a buffer. In one layout of the 140 MHz grade the port

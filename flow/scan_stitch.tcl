@@ -96,6 +96,9 @@ set chain 0
 foreach flops $ordered {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach flop $flops {
+    # a held spare flop takes no new connection, so it is freed for its two
+    set held [$flop isDoNotTouch]
+    $flop setDoNotTouch 0
     [$flop findITerm SCD] connect $net
     set q [$flop findITerm Q]
     set net [$q getNet]
@@ -103,6 +106,7 @@ foreach flops $ordered {
       set net [odb::dbNet_create $block "[$flop getName]_scan"]
       $q connect $net
     }
+    $flop setDoNotTouch $held
   }
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tied [$port getNet]
