@@ -40,6 +40,7 @@ PHYSICAL = ("SPACER", "ANTENNACELL", "WELLTAP", "ENDCAP")
 BANK_COLOUR = 0xe0e0e0
 BANK_FRAME = 0x404040
 HIGHLIGHT = 0xff00ff
+SPARE_COLOUR = 0x000000
 STRAP_COLOURS = {"VDD": 0xe07070, "VSS": 0x7070e0}
 
 # The default font keeps one pixel size whatever the zoom, so texts use stroke font 2,
@@ -158,6 +159,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=2000)
     parser.add_argument("--highlight", nargs="*", default=[], help="cells marked over the units, such as a change's")
+    parser.add_argument("--spares", action="store_true", help="mark the spare cell groups")
     args = parser.parse_args()
 
     macros = read_macros(args.lef)
@@ -230,6 +232,24 @@ def main():
             centre = boxes[name].center()
             shapes.insert(ring(db.DBox(centre.x - 7, centre.y - 7, centre.x + 7, centre.y + 7), 3))
 
+    # spare groups, each in a frame round its cells
+    groups = {}
+    if args.spares:
+        for name, box in boxes.items():
+            group = re.match(r"(spare_[^_]+)_", name)
+            if group:
+                groups[group.group(1)] = groups.get(group.group(1), db.DBox()) + box
+        if not groups:
+            raise SystemExit("no spare cells in the DEF")
+        shapes = layer(SPARE_COLOUR)
+        for box in groups.values():
+            centre = box.center()
+            half_width = max(box.width() / 2 + 4, 9)
+            half_height = max(box.height() / 2 + 4, 9)
+            shapes.insert(ring(db.DBox(centre.x - half_width, centre.y - half_height,
+                                       centre.x + half_width, centre.y + half_height), 4))
+        print(f"{len(groups)} spare groups, {sum(1 for name in boxes if re.match(r'spare_', name))} cells")
+
     # straps
     for supply, colour in STRAP_COLOURS.items():
         shapes = layer(colour)
@@ -249,6 +269,8 @@ def main():
     entries.append(("SRAM bank", BANK_COLOUR, BANK_FRAME))
     if marked:
         entries.append((f"{len(marked)} marked cells", None, HIGHLIGHT))
+    if groups:
+        entries.append((f"{len(groups)} spare groups", None, SPARE_COLOUR))
     entries += [(f"{supply} strap", None, colour) for supply, colour in STRAP_COLOURS.items()]
     rows = (len(entries) + 2) // 3
     x = die[0]
