@@ -212,7 +212,7 @@ INSERTION_SPEF_typ := $(ECO)/6_final.spef
 BANK_CLOCK_PINS ?= together
 insertion_delay = LEFS="$(LEFS)" LIBS="$(LIBS_$(1))" CORNER=$(1) DEF=$(or $(3),$(BUILD)/final.def) \
                   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 BANK_CLOCK_PINS=$(or $(2),$(BANK_CLOCK_PINS)) \
-                  SPEF=$(INSERTION_SPEF_$(1)) openroad -exit -no_init -no_splash scripts/insertion_delay.tcl
+                  SPEF=$(or $(4),$(INSERTION_SPEF_$(1))) openroad -exit -no_init -no_splash scripts/insertion_delay.tcl
 
 insertion-delay: $(VIEW_FILES)
 	$(call insertion_delay,slow) > $(BUILD)/insertion_delay_slow.log 2>&1 || (tail -30 $(BUILD)/insertion_delay_slow.log; exit 1)
@@ -225,8 +225,8 @@ insertion-delay: $(VIEW_FILES)
 	  grep -h '^PASS' $(BUILD)/insertion_delay_$$corner.log; done
 
 # the check must fail on a limit that no tree meets, on banks whose clock is short of
-# figures raised by 0.5 ns, on the bank clock pins of release 2.0, which are apart, and
-# on banks with B_CLK or B_WEN left open
+# figures raised by 0.5 ns, on two banks whose B_CLK pins are swapped, and on
+# banks with B_CLK or B_WEN left open
 insertion-delay-cases: $(VIEW_FILES)
 	@if INSERTION_LIMIT=0.1 $(call insertion_delay,slow) > $(BUILD)/insertion_delay_tight.log 2>&1; then \
 	  echo "insertion delay passed a limit of 0.1 ns"; exit 1; fi
@@ -237,12 +237,16 @@ insertion-delay-cases: $(VIEW_FILES)
 	@grep -q '^FAIL bank .* ahead of its read registers' $(BUILD)/insertion_delay_raised.log \
 	  || (tail $(BUILD)/insertion_delay_raised.log; exit 1)
 	@echo "bank clock check fails with its figures raised by 0.5 ns: $$(grep -m 1 '^FAIL bank' $(BUILD)/insertion_delay_raised.log)"
-	@if $(call insertion_delay,slow,together) > $(BUILD)/insertion_delay_pins.log 2>&1; then \
+	@python3 tests/cases/bank_clock_swapped.py --def $(BUILD)/final.def --spef $(INSERTION_SPEF_slow) --banks 0 1 \
+	  --out-def $(BUILD)/insertion_delay_apart.def --out-spef $(BUILD)/insertion_delay_apart.spef
+	@if $(call insertion_delay,slow,together,$(BUILD)/insertion_delay_apart.def,$(BUILD)/insertion_delay_apart.spef) \
+	  > $(BUILD)/insertion_delay_pins.log 2>&1; then \
 	  echo "bank clock pin check passed the bank clock pins apart"; exit 1; fi
 	@grep -q '^FAIL bank .* A_CLK and B_CLK arrive' $(BUILD)/insertion_delay_pins.log \
 	  || (tail $(BUILD)/insertion_delay_pins.log; exit 1)
 	@echo "bank clock pin check fails with the pins apart: $$(grep -m 1 '^FAIL bank' $(BUILD)/insertion_delay_pins.log)"
 	@grep '^  bank .*, clock pins ' $(BUILD)/insertion_delay_pins.log
+	@rm $(BUILD)/insertion_delay_apart.def $(BUILD)/insertion_delay_apart.spef
 	@sed -f tests/cases/bank_pins_open.sed $(BUILD)/final.def > $(BUILD)/insertion_delay_open.def
 	@if $(call insertion_delay,slow,together,$(BUILD)/insertion_delay_open.def) > $(BUILD)/insertion_delay_open.log 2>&1; then \
 	  echo "bank pin checks passed banks with B_CLK and B_WEN open"; exit 1; fi
