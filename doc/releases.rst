@@ -1,0 +1,153 @@
+Releases
+========
+
+Each release of ``tof_hist`` is one commit. Its layouts are rebuilt by
+``make signoff`` on a clean clone of the commit given with it, with
+``build/`` empty, and judged by the sign-off command under the release bars.
+A release built as a change on an earlier layout is rebuilt together with
+that layout, from the later release's commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Rebuilt with
+     - Run record
+   * - 1.0
+     - ``29ebd3b``
+     - ``git checkout 0a72d02 && make signoff``
+     - Run 11: release 1.0
+   * - 1.1
+     - ``0a72d02``
+     - ``git checkout 0a72d02 && make signoff``
+     - Run 13: release 1.1, the saturation flag as a change on the 1.0 layout
+   * - 2.0
+     - ``744aad2``
+     - ``git checkout 56d3b29 && make signoff``
+     - Run 15: release 2.0, the 140 MHz grade
+   * - 2.1
+     - ``56d3b29``
+     - ``git checkout 56d3b29 && make signoff``
+     - Run 16: release 2.1, the bank access rule as a change on the 2.0 layout
+   * - 3.0
+     - the current sources
+     - ``make signoff``
+     -
+
+An older release is judged with the bench of its own time. The sign-off's
+lock check compares the bench of the commit with the bench now locked, which
+is the 2.1 bench. At ``56d3b29`` the main bench is still that of 2.0, so the
+lock check fails there, and that commit's sign-offs pass only with the bench
+that was locked when it was made.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first layout, built from synthesis for 115 MHz (8.70 ns).
+Its outline, frozen at the RTL freeze at 53.0% starting utilization, is the
+one that every later release keeps. On a clean clone of ``29ebd3b``, ``make
+signoff`` rebuilt the layout with the DEF that run 10 signed off, byte for
+byte, and ended in ``SIGNOFF PASS tof_hist: 30 passed`` with every own check
+passing, in 24 minutes. A ``--release`` run on the same layout gave the same
+verdict.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ``saturated`` flag in bit 57 of the peak words. It was
+brought into the routed 1.0 database as a change, not laid out anew, so its
+LEF is byte for byte that of 1.0. Its RTL change was a patch, which is now
+part of the main sources. Its make rules and configuration stay in the
+release commit.
+
+On a clean clone of ``0a72d02``, ``make signoff`` rebuilt the 1.0 layout byte
+for byte and the 1.1 change on it, and ended in ``SIGNOFF PASS tof_hist: 30
+passed`` and ``SIGNOFF PASS tof_hist_1_1: 31 passed`` with the own checks
+passing on both layouts, in 35 minutes.
+
+Release 2.0
+-----------
+
+Release 2.0 lays the 1.1 function out anew from synthesis at 7.14 ns, on the
+1.0 outline and pins, and one layout is signed off in two grades, 140 MHz
+and 115 MHz. Run 14 (the release 1.1 design at 7.14 ns, before any change)
+gave the paths that the shorter period breaks. The changes are:
+
+* The register read select has a register stage, so ``reg_ack`` follows one
+  ``clk`` edge later, still within 12 ``reg_clk`` cycles.
+* The divider's Newton refinement, the filter's products and the peak
+  search's prefix compare are cut into shorter stages. ``readout_cycles`` is
+  4,129 (4,125 before, limit 4,160).
+* ``res_ready`` and the event inputs reach their first registers or gates
+  through a few cells.
+* Each bank's ``A_CLK`` is on a buffer higher up the clock tree than its read
+  registers, by an advance derived per bank and checked at every corner.
+  ``B_CLK`` stays on its leaf.
+* The flow repairs on the platform's cell Liberty, the revision that the
+  sign-off reads. The scan chains are 1,078 and 1,079 flip-flops long on
+  ``clk`` and 69 on ``reg_clk``.
+
+The LEF has the outline, pin names, directions, layers, shapes and order of
+the 1.0 LEF, and only the pins' antenna figures differ.
+
+The design and flow inputs of ``744aad2`` are those of ``042d6bc``. The
+commits between them change documents, the open item in ``tb/pending`` and
+the floorplan check's reading of it, a tool note and comments in two flow
+scripts, and the layout rebuilt with the same DEF. On a clean clone of
+``042d6bc``, ``make signoff`` rebuilt the layout byte for byte and ended in
+``SIGNOFF PASS tof_hist_140: 30 passed`` and ``SIGNOFF PASS tof_hist: 30
+passed`` with every own check passing, in 44 minutes. With the sources of
+``82253d2`` on that layout, both ``--release`` runs gave the same verdicts,
+and the floorplan check reported the starting utilization as open on the
+placed design and passed on the routed one.
+
+Release 2.1
+-----------
+
+Release 2.1 adds the bank access rule (the specification, Update unit): port
+A of a bank is not read on an edge on which port B writes the same word, and
+both clock pins of a bank are on one net. It was built as a change on the
+routed 2.0 database. Its RTL, model, bench, cases and bank model are now part
+of the main sources, and its patch, make rules and configurations stay in the
+release commit. The LEF is byte for byte that of 2.0.
+
+The enable cone kept +1.27 ns of setup at the slow corner, so no register
+stage was added and the chains keep their 2.0 lengths. The plan had estimated
+about 4 ns, but the arrival register's bins lie up to 1,000 um from the
+banks. The goal on removed cells, set to 8 from the synthesized difference,
+was raised to 19 after the first complete layout, when the eleven clock
+buffers that the moved ``B_CLK`` pins left without a load were removed.
+
+The design and flow inputs of ``56d3b29`` are those of ``37634f1``. On a
+clean clone of ``37634f1``, ``make signoff`` ran for 70 minutes and exited 0.
+It rebuilt the 2.0 layout with the release DEF (``0229faaf...``) byte for
+byte, built the 2.1 change on it (DEF ``a2dd8b56...``), and ended in
+``SIGNOFF PASS tof_hist_140: 30 passed``, ``SIGNOFF PASS tof_hist: 30
+passed``, ``SIGNOFF PASS tof_hist_2_1: 31 passed`` and ``SIGNOFF PASS
+tof_hist_2_1_115: 31 passed``, each under the release bars, with every own
+check passing on both layouts and the three mutants of the change killed. The
+kit's extra DRC rules, run outside ``make signoff``, passed with no marker on
+the 2.0 and 2.1 layouts in 4,000 s and 4,803 s.
+
+Release 3.0
+-----------
+
+Release 3.0 lays the block out anew from the main sources, which now hold the
+2.1 function with its bank access rule, and adds spare cells for metal-only
+changes after tape-out. It keeps the function, ports, pin positions, outline
+and abstract of 2.1, so the chip places it in the 2.1 site, and one layout
+serves both grades, 7.14 ns and 8.70 ns. Against 2.1:
+
+* 415 spare cells, in 23 clusters across the three bands and a register block
+  beside the register file, take about 5,960 um2 (the specification, Spare
+  cells). They are made after the floorplan and before the chains are
+  stitched.
+* The spare flops join the scan chains, 38 on ``clk`` and one on ``reg_clk``.
+  The lengths are in the chain table of the specification (section Scan).
+* Both clock pins of each bank are put on one net by the clock script as the
+  tree is built, where 2.1 moved ``B_CLK`` on the routed database. Nothing
+  moves them afterwards.
+
+``make signoff`` on the current sources builds the 3.0 layout from
+synthesis, signs it off at both grades and runs the own checks on it.
