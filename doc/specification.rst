@@ -13,13 +13,14 @@ histogram the raw fine codes instead, so that firmware can rebuild the
 code-density tables.
 
 The block is flat, in IHP SG13G2, with its register port on ``reg_clk`` at
-25 MHz, asynchronous to the core. Release 2.0 is one layout signed off in two
-speed grades of the core clock ``clk``: 140 MHz (7.14 ns) and 115 MHz
-(8.70 ns), at the slow corner (1.08 V, 125 C). Releases 1.0 and 1.1 were built
-for 115 MHz alone. Release 2.1 changes the 2.0 layout so that no bank word is
-read on the edge that writes it (bank access rule); what it shows at the ports
-is that of 2.0. What is seen at the ports and
-registers is given in the interface document. This document gives the
+25 MHz, asynchronous to the core. One layout is signed off in two speed grades
+of the core clock ``clk``: 140 MHz (7.14 ns) and 115 MHz (8.70 ns), at the
+slow corner (1.08 V, 125 C). Releases 1.0 and 1.1 were built for 115 MHz
+alone. Release 2.1 changed the 2.0 layout so that no bank word is read on the
+edge that writes it (bank access rule). Release 3.0 lays that function out
+anew with spare cells for changes after tape-out, and shows at the ports what
+2.1 shows. What is seen at the ports and registers is given in the interface
+document. This document gives the
 internal design, the arithmetic bit-exactly, and the physical plan with its
 derivations.
 
@@ -644,7 +645,7 @@ At least 90% of the flip-flops sit behind a clock gate, at two levels.
 The bank clock pins are not behind any stage gate: a read, its capture and its
 write fall on three edges that no single stage valid covers. They take the
 ungated clock. Idle clocks only the tree down to the parent gates, the frame
-controller, the registered event valids and the handshake.
+controller, the registered event valids, the handshake and the spare flops.
 
 Scan
 ~~~~
@@ -723,6 +724,118 @@ synthesis settings, which alone move the count by up to half.
      - 2050.56 x 1281.42 um (4,272 sites by 339 rows), 2,627,640 um2
    * - Die, with 9.60 and 11.34 um margins
      - 2069.76 x 1304.10 um
+
+Spare cells
+-----------
+
+Spare cells allow a fault found after tape-out to be fixed in metal alone.
+Only the metal and via masks change, and no cell is added, removed or moved.
+Release 3.0 has 23 clusters spread over the three bands and a register block
+beside the register file, 415 cells in all. They take about 5,960 um2, about
+0.23 points of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - Register block
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 16
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - 16
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+     - 4
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+     - 4
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - 8
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - 0
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 8
+   * - ``o21ai``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 0
+   * - ``buf4``
+     - ``sg13g2_buf_4``
+     - 1
+     - 0
+   * - ``tielo``
+     - ``sg13g2_tielo``
+     - 3
+     - 14
+   * - all
+     -
+     - 15 (190.5 um2)
+     - 70
+
+A cluster's buffer is meant for a long wire. The register block holds one
+16-bit register with write enable and read-back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Band
+     - Site
+   * - ``spare_00`` to ``spare_07``
+     - south
+     - the middle of the event pins of channels 0 to 7, so each front end has
+       one
+   * - ``spare_08`` to ``spare_16``
+     - central
+     - evenly across the core, about 228 um apart
+   * - ``spare_17`` to ``spare_22``
+     - north
+     - evenly across the core, about 342 um apart
+   * - ``spare_rf``
+     - central
+     - halfway between the middle of the die, where the frame controller
+       sits, and the register port's pins
+
+Every site lies at the middle of its band's height, and a group's cells fill
+the rows nearest it within a strip 30 um wide (60 um for the register block).
+No spare cell is placed in a bank halo or in a channel between bank columns,
+which stay free for the crossing signals and the clock trunk. Every point of
+a band lies within about 200 um of a cluster. Cells in the channels are
+further away.
+
+Every gate input and every flop's data input is tied low by a tie cell of the
+same group, which drives at most eight pins, and every output is left open.
+The flops are clocked from an ungated leaf of their region's clock, which is
+``clk`` for all of them except the flop of ``spare_21``, the north cluster
+nearest the register port, which is on ``reg_clk``. Their reset pins take the
+synchronized reset of their domain, so that a flop taken into use starts at 0
+like the registers it extends. Every spare flop is stitched by location into
+the scan chain of its region (chain lengths under Scan), so scan tests it.
+
+The cells are named ``spare_NN_<kind>_<i>`` in cluster NN (00 to 22) and
+``spare_rf_<kind>_<i>`` in the register block, with the kinds of the table
+above. They are made after the floorplan and before the chains are stitched,
+at fixed sites, and are held through stitching, placement and repair. The
+gates stay held to the end. The flops are freed for the clock tree builder and
+held again once the tree is built.
+
+The spare flops take the clock in idle, and their share of idle power is
+measured by the power check. The cluster, cell, kind and location of every
+spare cell are written from the routed layout to ``doc/spares.csv``.
 
 Power grid
 ----------
@@ -1002,4 +1115,4 @@ cannot exceed 65,535, so each channel's events exceed its shots by the 600
 events of the tail, and the last bins of each channel clamp D at 1.
 
 Idle clocks only the tree down to the parent gates, the frame controller, the
-registered event valids and the handshake.
+registered event valids, the handshake and the spare flops.
