@@ -170,11 +170,12 @@ Bank access rule (release 2.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bank's datasheet gives its two ports no conflict handling, and its Liberty
-has no timing between ``A_CLK`` and ``B_CLK``. Release 2.1 therefore keeps to
-one rule in functional operation after the reset sweep: port A never reads a
-word on an edge on which port B writes it, and both clock pins of a bank are
-on one net, so that a word written on one edge and read on the next is read
-one full period after the write, as in the macro's single-clock use.
+has no timing between ``A_CLK`` and ``B_CLK``. From release 2.1 on the block
+therefore keeps to one rule in functional operation after the reset sweep:
+port A never reads a word on an edge on which port B writes it, and both
+clock pins of a bank are on one net, so that a word written on one edge and
+read on the next is read one full period after the write, as in the macro's
+single-clock use.
 
 In release 2.0 the rule is broken in two ways. An event read on edge r of the
 bin that port B writes with the count of the event read on r-2 reads and
@@ -198,8 +199,8 @@ was also read on r-1), and the data that the macro holds from its last read,
 which the capture stage then loads, is never selected. Every count, and so
 every result bit, is that of release 2.0. The compare takes registered bins
 and valids only (the arrival register and the capture stage), five gate levels
-or so into the enable pins. Each bank's ``B_CLK`` moves onto the net of the
-buffer that drives its ``A_CLK`` (bank clocks below).
+or so into the enable pins. Both clock pins of each bank are on one net
+(Bank clocks below).
 
 Which port B writes can meet which port A reads, from the frame controller's
 sequence:
@@ -873,40 +874,32 @@ layers at double width and the parent gates sit at the roots of their branches.
 Bank clocks
 ~~~~~~~~~~~
 
-Both clock pins of a bank take the ungated clock, at different points of the
-tree. ``B_CLK`` stays on the leaf that the tree builder gives it beside the
-bank. ``A_CLK`` is taken from higher up. Once the tree is built, it is moved
-off its leaf to a buffer of its own (``bank_read_buffer_N``,
-``sg13g2_buf_16``). The buffer is fed from the lowest net above the leaf that
-keeps the clock's sense, has fewer than 8 loads and gives the bank read 0.15 ns
-of setup slack at the placement estimate. It sits at that net's driver and
-drives the wire to the bank. Repeaters left without a load are removed. In the
-layout of the 140 MHz grade the feeding nets lie two to five levels above the
-leaves.
+Both clock pins of a bank, ``A_CLK`` and ``B_CLK``, are on one net of their
+own (``bank_read_clock_N``), driven from the ungated tree by a buffer
+(``bank_read_buffer_N``, ``sg13g2_buf_16``). The buffer is fed from the
+lowest net above the bank's leaf that keeps the clock's sense, has fewer than
+8 loads and gives the bank read 0.15 ns of setup slack at the placement
+estimate, so that the bank runs ahead of its read registers by its derived
+advance (Bank timing). It sits at that net's driver and drives the wire to
+the bank. Repeaters left without a load are removed. The clock script builds
+these nets as soon as the tree is built, and no later step moves them. In the
+release 2.0 layout the feeding nets lay two to five levels above the leaves.
 
-``B_CLK`` is not moved, because the update loop (``rd_data``, the forward
-select and the saturating increment) ends at ``B_DIN``, and a ``B_CLK`` as
-early as ``A_CLK`` would take the same time out of that loop. The paths into
-port A, which are the arrival register's address and enables and the engine's
-read address across the bank columns, take the earlier clock instead.
+With one net the macro sees one clock, as the RTL connects it, so a word
+written on one edge is read on the next edge exactly one period later at
+every corner. The update loop (``rd_data``, the forward select and the
+saturating increment) ends at ``B_DIN`` and gives up the bank's advance,
+which its slack covers. Release 2.0 kept ``B_CLK`` on its leaf for that loop,
+and its port B pins had 1.57 ns of setup slack or more at the slow corner.
+Release 2.1 moved ``B_CLK`` onto the ``A_CLK`` net on the routed layout, and
+its port B pins kept 1.27 ns or more (``make insertion-delay`` on the views'
+parasitics).
 
-Release 2.1 moves each bank's ``B_CLK`` onto the net of its
-``bank_read_buffer_N``, so that both pins of a bank are on one net and the
-macro sees one clock, as the RTL connects it. A word written on one edge is
-then read on the next edge exactly one period later at every corner. In the
-release 2.0 layout the port B pins kept 1.57 ns of setup slack or more at the
-slow corner (the address of bank 1; the loop ending at ``B_DIN`` 2.13 ns), and
-the move takes at most the 0.39 ns by which ``B_CLK`` trailed ``A_CLK`` out of
-it, while hold at the port B pins gains as much. In release 2.1 they keep
-1.27 ns or more. These figures come from ``make insertion-delay`` on the
-views' parasitics; the sign-off's own give the 2.0 loop 2.16 ns (bank timing
-below).
-
-``make insertion-delay`` gives the arrivals at both clock pins of every bank
-and the worst setup slack at its ``B_DIN``, ``B_ADDR``, ``B_MEN`` and ``B_WEN``
-pins at each corner. For release 2.1 it is run with ``BANK_CLOCK_PINS=together``
-and then fails a bank whose clock pins arrive more than 10 ps apart or are not
-on the clock network.
+``make insertion-delay`` checks every bank at every corner. With
+``BANK_CLOCK_PINS=together`` it fails a bank whose two clock pins arrive more
+than 10 ps apart or are not on the clock network, it fails a bank that is not
+ahead of its read registers by its advance, and it reports each bank's worst
+setup slack at its ``B_DIN``, ``B_ADDR``, ``B_MEN`` and ``B_WEN`` pins.
 
 .. list-table:: Insertion delay of ``clk`` in the layout of the 140 MHz grade
    :header-rows: 1
@@ -964,20 +957,18 @@ than -2.5 ns at the typical and fast corners. ``make insertion-delay`` derives
 the figure for every bank at each corner from its worst read path and fails a
 bank whose ``A_CLK`` is not that far ahead.
 
-Port B is written on the ``B_CLK`` edge, one period less the time by which
-``B_CLK`` trails ``A_CLK`` before the next port A read. The bank's Liberty has
-no timing between its two clocks, neither a clock-to-clock nor a collision or
-separation constraint. Each port has setup, hold and a minimum pulse width of
-0.4 ns against its own clock only, and the macro's datasheet states that the
-ports work independently with no conflict handling. The update unit therefore
-keeps a read and a write of the same word apart by itself. A count written on
-one edge is read back no earlier than the next edge, 6.75 to 7.14 ns later at
-the slow corner. A read and a write of the same word on one edge, whose count
-the update unit forwards, start with ``A_CLK`` 0.00 to 0.39 ns ahead of
-``B_CLK``. Neither document states whether such a read can disturb the write
-on the other port.
+The bank's Liberty has no timing between its two clocks, neither a
+clock-to-clock nor a collision or separation constraint. Each port has setup,
+hold and a minimum pulse width of 0.4 ns against its own clock only, and the
+macro's datasheet states that the ports work independently with no conflict
+handling. The block therefore keeps a read and a write of the same word apart
+by itself. The bank access rule removes the read on the edge of the write, and
+with both pins on one net a count written on one edge is read back one full
+period later. In release 2.0, with ``B_CLK`` on its leaf and up to 0.39 ns
+behind ``A_CLK``, that time was 6.75 to 7.14 ns at the slow corner (table
+below).
 
-.. list-table:: Bank clocks at the slow corner, 7.14 ns (typical and fast: how far ``A_CLK`` is ahead), make insertion-delay on the release layout
+.. list-table:: Bank clocks at the slow corner, 7.14 ns (typical and fast: how far ``A_CLK`` is ahead), make insertion-delay on the release 2.0 layout
    :header-rows: 1
 
    * - Channel
@@ -1053,15 +1044,16 @@ on the other port.
      - 0.207 ns
      - 6.933 ns
 
-``B_CLK`` stays on the leaf that the tree builder gives it, 0.20 to 0.48 ns
-before the bank's ``rd_data`` registers at the slow corner. Bank input pins
-need 0.3 ns (fast) to 0.85 ns (slow) of hold, which the flow repairs with a
-hold margin of 0.1 ns. The loop from ``rd_data`` through the forward select
-and the increment to ``B_DIN`` keeps 2.16 ns of setup slack at the slow corner
-in the release layout, so the hold repair at the port B pins has not reached
-its setup.
+Bank input pins need 0.3 ns (fast) to 0.85 ns (slow) of hold, which the flow
+repairs with a hold margin of 0.1 ns. In release 2.0, with ``B_CLK`` on its
+leaf 0.20 to 0.48 ns before the bank's ``rd_data`` registers at the slow
+corner, the loop from ``rd_data`` through the forward select and the increment
+to ``B_DIN`` kept 2.16 ns of setup slack, so the hold repair at the port B
+pins had not reached its setup. In release 2.1 the port B address is the
+tightest port B pin, with 1.32 ns at the slow corner on the sign-off's
+parasitics (``make bank-pins``).
 
-.. list-table:: Worst slack over the eight banks at their pins, 7.14 ns, the sign-off's parasitics of the release layout
+.. list-table:: Worst slack over the eight banks at their pins, 7.14 ns, the sign-off's parasitics of the release 2.0 layout
    :header-rows: 1
 
    * - Pins
