@@ -249,9 +249,9 @@ Every flip-flop is a scan flip-flop. Shift runs at 25 MHz on both clocks with
 ``scan_en`` and ``test_mode`` at 1. ``make scan-shift`` shifts a pattern and a
 walking one through every chain of the final netlist and holds the chains to
 the lengths below, which differ between the releases (DR-15 of the design
-review). A test program must take the lengths of the release it tests:
-releases 2.0 and 2.1 have six chains of 1,078 and one of 1,079 flip-flops on
-``clk``, and 69 on ``reg_clk``.
+review). A test program must take the column of the release it tests. From
+release 3.0 the chains also hold the spare flops (specification, Spare
+cells).
 
 .. csv-table:: Scan chain lengths in flip-flops
    :file: scan_chains.csv

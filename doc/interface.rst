@@ -453,8 +453,10 @@ Every flip-flop is a scan flip-flop. Chains 0 to 6 hold ``clk`` registers and
 chain 7 the ``reg_clk`` registers. With ``scan_en`` high, each edge of the
 chain's clock shifts one bit from ``scan_in[i]`` towards ``scan_out[i]``.
 ``test_mode`` high holds the reset synchronizers transparent, so the reset
-pins follow ``rst_n`` and ``reg_rst_n`` directly. The chains are stitched
-after placement, and their lengths differ between releases:
+pins follow ``rst_n`` and ``reg_rst_n`` directly. From release 3.0 the chains
+also hold the spare flops (specification, Spare cells), which are shifted and
+captured like the others. The chains are stitched after placement, and their
+lengths differ between releases:
 
 .. csv-table:: Scan chain lengths in flip-flops
    :file: scan_chains.csv

@@ -658,7 +658,8 @@ ends on a synchronizer's first stage. The SRAMs' BIST ports are tied off, and
 
 The chains are stitched by location after placement. Release 1.1 puts each of
 its twelve new flops into the chain of its neighbour, just ahead of it, so four
-chains grow. ``make scan-shift`` holds the traced chains to this table.
+chains grow. From release 3.0 the chains also hold the spare flops (Spare
+cells). ``make scan-shift`` holds the traced chains to this table.
 
 .. csv-table:: Scan chain lengths in flip-flops
    :file: scan_chains.csv
