@@ -5,7 +5,7 @@ Sanxenxo-HIST is delivered as a hard block, ``tof_hist``, for the receiver's
 top level. ``make views`` builds the hand-off views under
 ``build/tof_hist/views`` from the committed sources, and ``make view-check``
 holds them to the routed layout. Figures in this document come from the
-release 2.0 layout and the runs named in each table (runs/15-release-2-0.rst),
+release 2.0 layout and the runs named in each table (run 15, release 2.0),
 unless a table names release 1.0. The one layout serves both speed grades,
 140 MHz and 115 MHz; the timing models are written at 7.14 ns.
 
@@ -201,10 +201,10 @@ Clocks and latency
 
 ``clk`` shares its root with the TDC readout and the serializer, which have
 short trees. ``reg_clk`` is asynchronous to ``clk``. The tree was built for an
-insertion delay of at most 2.7 ns at every corner. Each bank's ``A_CLK``
-hangs on a buffer of its own higher up the tree and runs ahead of the registers that
-capture its read data; ``B_CLK`` stays on its leaf (the specification, Bank
-timing).
+insertion delay of at most 2.7 ns at every corner. Both clock pins of each
+bank hang on a buffer of their own higher up the tree and run ahead of the
+registers that capture the bank's read data (the specification, Bank clocks).
+In release 2.0 only ``A_CLK`` did, and ``B_CLK`` stayed on its leaf.
 
 .. list-table:: Insertion delay from the ``clk`` pin, ns (make insertion-delay)
    :header-rows: 1
@@ -383,7 +383,7 @@ Release 1.1 is release 1.0 with the ``saturated`` flag in bit 57 of the peak
 word (the interface document, Results), brought into the routed 1.0 layout.
 At its release commit ``0a72d02``, ``make rel-views`` builds its views under
 ``build/tof_hist_1_1/views``, and ``make rel-checks`` runs the view check and
-the other own checks on it (runs/13-release-1-1.rst). For the chip:
+the other own checks on it (run 13, release 1.1). For the chip:
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +415,7 @@ Release 2.0
 -----------
 
 Release 2.0 is a new layout of the release 1.1 function on the same outline
-and pins, signed off at 140 MHz and at 115 MHz (runs/15-release-2-0.rst). Its
+and pins, signed off at 140 MHz and at 115 MHz (run 15, release 2.0). Its
 views are those described above. For the chip, against release 1.1:
 
 .. list-table::
@@ -455,9 +455,10 @@ Release 2.1
 
 Release 2.1 is release 2.0 with the bank access rule of the specification
 (Update unit, Bank access rule (release 2.1)), brought into the routed 2.0
-layout (runs/16-release-2-1.rst). ``make rel-views`` builds its views under
-``build/tof_hist_2_1/views``, and ``make rel-checks`` runs the view check and
-the other own checks on them. For the chip, against release 2.0:
+layout (run 16, release 2.1). At its release commit ``56d3b29``, ``make
+rel-views`` builds its views under ``build/tof_hist_2_1/views``, and ``make
+rel-checks`` runs the view check and the other own checks on them. For the
+chip, against release 2.0:
 
 .. list-table::
    :header-rows: 1
@@ -491,3 +492,28 @@ the other own checks on them. For the chip, against release 2.0:
        (``make ir-estimate`` with its build) each feed gives within 0.05 mV
        of them: 0.74 mV with whole straps fed, 1.43 and 1.60 mV at 800 um,
        7.76 and 7.92 mV along the north edge alone.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new layout, from synthesis, of the release 2.1 function,
+with spare cells for fixes after tape-out (the specification, Spare cells).
+The chip places it in the site of release 2.1. For the chip, against release
+2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change from release 2.1
+   * - Function, ports and registers
+     - None.
+   * - Pins, outline and abstract
+     - None: the pin positions, outline and abstract of 2.1, in the same site.
+   * - Scan chains
+     - The spare flops join the chains, 38 of them on ``clk`` and one on
+       ``reg_clk`` (table above).
+   * - Spare cells
+     - 415 cells, about 5,960 um2 over the core, so that a fault found after
+       tape-out can be fixed in the metal and via masks alone, with no cell
+       added, removed or moved.
