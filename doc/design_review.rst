@@ -6,10 +6,10 @@ through it. Each row gives the failing case, its severity, the fix now in the
 specification, and the bench run, check or flow run that covers it. Rows
 R2-1 to R2-3 come from a second review of the plan, DR-12 to DR-15 from
 the review of the release 1.1 change, DR-16 to DR-19 from the review of
-the 140 MHz grade, and DR-20 to DR-24 from the review of the release 2.1
-change. The power, insertion-delay
-and clock-arrival checks ran on the routed layout of the frozen design
-(runs/08-frozen-signoff.rst).
+the 140 MHz grade, DR-20 to DR-24 from the review of the release 2.1 change,
+and DR-25 to DR-27 from the review of release 3.0. The power, insertion-delay
+and clock-arrival checks ran on the routed layout of the frozen design (run
+08, sign-off of the frozen design).
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +285,45 @@ and clock-arrival checks ran on the routed layout of the frozen design
        specification and integration notes. The cone met setup, so no flop
        was added and the lengths are those of release 2.0.
      - ``make scan-shift`` against the release 2.1 column of the chain table
+   * - DR-25
+     - The spare cells are added where a flow usually adds them, on the placed
+       or routed design after the chains are stitched. Their 39 flops then
+       belong to no chain, so scan never tests them, and placement and repair
+       can move or resize any spare cell that is not held.
+     - high
+     - The spare cells are made after the floorplan step and before the
+       chains are stitched, at fixed sites, and are held through stitching and
+       placement. The gates stay held to the end. The flops are freed for the
+       clock tree builder and held again once the tree is built.
+     - ``make scan-shift`` through every chain with the spare flops counted
+       (release 3.0 column of the chain table); the table of spare cells
+       written from the routed layout, held to the specification's 415; the
+       floorplan check's cases that fail on a layout with a spare cell missing
+       or a spare flop unstitched (``make check-floorplan``, run in CI)
+   * - DR-26
+     - Release 3.1 adds a channel mask in ``CTRL`` bits 15:8, copied into a
+       frame register on the opening edge as the other settings are. An event
+       sampled on the opening edge is accepted, but if acceptance reads the
+       copy, that edge still sees the previous frame's mask. A channel
+       unmasked by the write that starts the frame loses its first event, and
+       a channel masked by it keeps one.
+     - high (release 3.1)
+     - Acceptance takes the mask from the copy's load multiplexer, the value
+       that the opening edge loads, so that every event of a frame is judged
+       with that frame's mask.
+     - Not covered until release 3.1 is built. A bench case will then set and
+       clear a mask bit with the ``CTRL`` write that starts a frame and
+       between continuous frames.
+   * - DR-27
+     - The placed 2.0 design started at 54.53% on the frozen outline, over the
+       floorplan rule of 53% within 1.5 points. The spare cells add about
+       5,960 um2, about 0.23 points of the core, so the placed 3.0 design
+       starts further over the rule.
+     - medium
+     - The clusters are kept lean (15 cells, 190.5 um2), and area is looked
+       for in the synthesized netlist.
+     - ``make check-floorplan`` on the placed 3.0 design; the area table of
+       the release 3.0 run record
 
 
 The review of the release 1.1 change also left two checks for its layout. A new flop
@@ -293,6 +332,6 @@ refined stage's gate all nine leaves were full, so ``refined_saturated`` is
 clocked from the gate's output net, about 0.09 ns before its neighbours, with
 the block's largest clock slew (105 ps of 150). Hold on the new scan links:
 every new flop's scan input and the scan input that follows it keep 0.113 ns
-or more at the fast corner (``make rel-sinks`` of the release commit,
-runs/13-release-1-1.rst). The 140 MHz grade is a new layout, whose chains and
+or more at the fast corner (``make rel-sinks`` of the release commit, run 13,
+release 1.1). The 140 MHz grade is a new layout, whose chains and
 clock tree are built afresh.
