@@ -13,13 +13,14 @@ histogram the raw fine codes instead, so that firmware can rebuild the
 code-density tables.
 
 The block is flat, in IHP SG13G2, with its register port on ``reg_clk`` at
-25 MHz, asynchronous to the core. Release 2.0 is one layout signed off in two
-speed grades of the core clock ``clk``: 140 MHz (7.14 ns) and 115 MHz
-(8.70 ns), at the slow corner (1.08 V, 125 C). Releases 1.0 and 1.1 were built
-for 115 MHz alone. Release 2.1 changes the 2.0 layout so that no bank word is
-read on the edge that writes it (bank access rule); what it shows at the ports
-is that of 2.0. What is seen at the ports and
-registers is given in the interface document. This document gives the
+25 MHz, asynchronous to the core. One layout is signed off in two speed grades
+of the core clock ``clk``: 140 MHz (7.14 ns) and 115 MHz (8.70 ns), at the
+slow corner (1.08 V, 125 C). Releases 1.0 and 1.1 were built for 115 MHz
+alone. Release 2.1 changed the 2.0 layout so that no bank word is read on the
+edge that writes it (bank access rule). Release 3.0 lays that function out
+anew with spare cells for changes after tape-out, and shows at the ports what
+2.1 shows. What is seen at the ports and registers is given in the interface
+document. This document gives the
 internal design, the arithmetic bit-exactly, and the physical plan with its
 derivations.
 
@@ -169,11 +170,12 @@ Bank access rule (release 2.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bank's datasheet gives its two ports no conflict handling, and its Liberty
-has no timing between ``A_CLK`` and ``B_CLK``. Release 2.1 therefore keeps to
-one rule in functional operation after the reset sweep: port A never reads a
-word on an edge on which port B writes it, and both clock pins of a bank are
-on one net, so that a word written on one edge and read on the next is read
-one full period after the write, as in the macro's single-clock use.
+has no timing between ``A_CLK`` and ``B_CLK``. From release 2.1 on the block
+therefore keeps to one rule in functional operation after the reset sweep:
+port A never reads a word on an edge on which port B writes it, and both
+clock pins of a bank are on one net, so that a word written on one edge and
+read on the next is read one full period after the write, as in the macro's
+single-clock use.
 
 In release 2.0 the rule is broken in two ways. An event read on edge r of the
 bin that port B writes with the count of the event read on r-2 reads and
@@ -197,8 +199,8 @@ was also read on r-1), and the data that the macro holds from its last read,
 which the capture stage then loads, is never selected. Every count, and so
 every result bit, is that of release 2.0. The compare takes registered bins
 and valids only (the arrival register and the capture stage), five gate levels
-or so into the enable pins. Each bank's ``B_CLK`` moves onto the net of the
-buffer that drives its ``A_CLK`` (bank clocks below).
+or so into the enable pins. Both clock pins of each bank are on one net
+(Bank clocks below).
 
 Which port B writes can meet which port A reads, from the frame controller's
 sequence:
@@ -644,7 +646,7 @@ At least 90% of the flip-flops sit behind a clock gate, at two levels.
 The bank clock pins are not behind any stage gate: a read, its capture and its
 write fall on three edges that no single stage valid covers. They take the
 ungated clock. Idle clocks only the tree down to the parent gates, the frame
-controller, the registered event valids and the handshake.
+controller, the registered event valids, the handshake and the spare flops.
 
 Scan
 ~~~~
@@ -656,7 +658,8 @@ ends on a synchronizer's first stage. The SRAMs' BIST ports are tied off, and
 
 The chains are stitched by location after placement. Release 1.1 puts each of
 its twelve new flops into the chain of its neighbour, just ahead of it, so four
-chains grow. ``make scan-shift`` holds the traced chains to this table.
+chains grow. From release 3.0 the chains also hold the spare flops (Spare
+cells). ``make scan-shift`` holds the traced chains to this table.
 
 .. csv-table:: Scan chain lengths in flip-flops
    :file: scan_chains.csv
@@ -724,6 +727,118 @@ synthesis settings, which alone move the count by up to half.
    * - Die, with 9.60 and 11.34 um margins
      - 2069.76 x 1304.10 um
 
+Spare cells
+-----------
+
+Spare cells allow a fault found after tape-out to be fixed in metal alone.
+Only the metal and via masks change, and no cell is added, removed or moved.
+Release 3.0 has 23 clusters spread over the three bands and a register block
+beside the register file, 415 cells in all. They take about 5,960 um2, about
+0.23 points of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - Register block
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 16
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - 16
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+     - 4
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+     - 4
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - 8
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - 0
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 8
+   * - ``o21ai``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 0
+   * - ``buf4``
+     - ``sg13g2_buf_4``
+     - 1
+     - 0
+   * - ``tielo``
+     - ``sg13g2_tielo``
+     - 3
+     - 14
+   * - all
+     -
+     - 15 (190.5 um2)
+     - 70
+
+A cluster's buffer is meant for a long wire. The register block holds one
+16-bit register with write enable and read-back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Band
+     - Site
+   * - ``spare_00`` to ``spare_07``
+     - south
+     - the middle of the event pins of channels 0 to 7, so each front end has
+       one
+   * - ``spare_08`` to ``spare_16``
+     - central
+     - evenly across the core, about 228 um apart
+   * - ``spare_17`` to ``spare_22``
+     - north
+     - evenly across the core, about 342 um apart
+   * - ``spare_rf``
+     - central
+     - halfway between the middle of the die, where the frame controller
+       sits, and the register port's pins
+
+Every site lies at the middle of its band's height, and a group's cells fill
+the rows nearest it within a strip 30 um wide (60 um for the register block).
+No spare cell is placed in a bank halo or in a channel between bank columns,
+which stay free for the crossing signals and the clock trunk. Every point of
+a band lies within about 200 um of a cluster. Cells in the channels are
+further away.
+
+Every gate input and every flop's data input is tied low by a tie cell of the
+same group, which drives at most eight pins, and every output is left open.
+The flops are clocked from an ungated leaf of their region's clock, which is
+``clk`` for all of them except the flop of ``spare_21``, the north cluster
+nearest the register port, which is on ``reg_clk``. Their reset pins take the
+synchronized reset of their domain, so that a flop taken into use starts at 0
+like the registers it extends. Every spare flop is stitched by location into
+the scan chain of its region (chain lengths under Scan), so scan tests it.
+
+The cells are named ``spare_NN_<kind>_<i>`` in cluster NN (00 to 22) and
+``spare_rf_<kind>_<i>`` in the register block, with the kinds of the table
+above. They are made after the floorplan and before the chains are stitched,
+at fixed sites, and are held through stitching, placement and repair. The
+gates stay held to the end. The flops are freed for the clock tree builder and
+held again once the tree is built.
+
+The spare flops take the clock in idle, and their share of idle power is
+measured by the power check. The cluster, cell, kind and location of every
+spare cell are written from the routed layout to ``doc/spares.csv``.
+
 Power grid
 ----------
 
@@ -760,40 +875,32 @@ layers at double width and the parent gates sit at the roots of their branches.
 Bank clocks
 ~~~~~~~~~~~
 
-Both clock pins of a bank take the ungated clock, at different points of the
-tree. ``B_CLK`` stays on the leaf that the tree builder gives it beside the
-bank. ``A_CLK`` is taken from higher up. Once the tree is built, it is moved
-off its leaf to a buffer of its own (``bank_read_buffer_N``,
-``sg13g2_buf_16``). The buffer is fed from the lowest net above the leaf that
-keeps the clock's sense, has fewer than 8 loads and gives the bank read 0.15 ns
-of setup slack at the placement estimate. It sits at that net's driver and
-drives the wire to the bank. Repeaters left without a load are removed. In the
-layout of the 140 MHz grade the feeding nets lie two to five levels above the
-leaves.
+Both clock pins of a bank, ``A_CLK`` and ``B_CLK``, are on one net of their
+own (``bank_read_clock_N``), driven from the ungated tree by a buffer
+(``bank_read_buffer_N``, ``sg13g2_buf_16``). The buffer is fed from the
+lowest net above the bank's leaf that keeps the clock's sense, has fewer than
+8 loads and gives the bank read 0.15 ns of setup slack at the placement
+estimate, so that the bank runs ahead of its read registers by its derived
+advance (Bank timing). It sits at that net's driver and drives the wire to
+the bank. Repeaters left without a load are removed. The clock script builds
+these nets as soon as the tree is built, and no later step moves them. In the
+release 2.0 layout the feeding nets lay two to five levels above the leaves.
 
-``B_CLK`` is not moved, because the update loop (``rd_data``, the forward
-select and the saturating increment) ends at ``B_DIN``, and a ``B_CLK`` as
-early as ``A_CLK`` would take the same time out of that loop. The paths into
-port A, which are the arrival register's address and enables and the engine's
-read address across the bank columns, take the earlier clock instead.
+With one net the macro sees one clock, as the RTL connects it, so a word
+written on one edge is read on the next edge exactly one period later at
+every corner. The update loop (``rd_data``, the forward select and the
+saturating increment) ends at ``B_DIN`` and gives up the bank's advance,
+which its slack covers. Release 2.0 kept ``B_CLK`` on its leaf for that loop,
+and its port B pins had 1.57 ns of setup slack or more at the slow corner.
+Release 2.1 moved ``B_CLK`` onto the ``A_CLK`` net on the routed layout, and
+its port B pins kept 1.27 ns or more (``make insertion-delay`` on the views'
+parasitics).
 
-Release 2.1 moves each bank's ``B_CLK`` onto the net of its
-``bank_read_buffer_N``, so that both pins of a bank are on one net and the
-macro sees one clock, as the RTL connects it. A word written on one edge is
-then read on the next edge exactly one period later at every corner. In the
-release 2.0 layout the port B pins kept 1.57 ns of setup slack or more at the
-slow corner (the address of bank 1; the loop ending at ``B_DIN`` 2.13 ns), and
-the move takes at most the 0.39 ns by which ``B_CLK`` trailed ``A_CLK`` out of
-it, while hold at the port B pins gains as much. In release 2.1 they keep
-1.27 ns or more. These figures come from ``make insertion-delay`` on the
-views' parasitics; the sign-off's own give the 2.0 loop 2.16 ns (bank timing
-below).
-
-``make insertion-delay`` gives the arrivals at both clock pins of every bank
-and the worst setup slack at its ``B_DIN``, ``B_ADDR``, ``B_MEN`` and ``B_WEN``
-pins at each corner. For release 2.1 it is run with ``BANK_CLOCK_PINS=together``
-and then fails a bank whose clock pins arrive more than 10 ps apart or are not
-on the clock network.
+``make insertion-delay`` checks every bank at every corner. With
+``BANK_CLOCK_PINS=together`` it fails a bank whose two clock pins arrive more
+than 10 ps apart or are not on the clock network, it fails a bank that is not
+ahead of its read registers by its advance, and it reports each bank's worst
+setup slack at its ``B_DIN``, ``B_ADDR``, ``B_MEN`` and ``B_WEN`` pins.
 
 .. list-table:: Insertion delay of ``clk`` in the layout of the 140 MHz grade
    :header-rows: 1
@@ -851,20 +958,18 @@ than -2.5 ns at the typical and fast corners. ``make insertion-delay`` derives
 the figure for every bank at each corner from its worst read path and fails a
 bank whose ``A_CLK`` is not that far ahead.
 
-Port B is written on the ``B_CLK`` edge, one period less the time by which
-``B_CLK`` trails ``A_CLK`` before the next port A read. The bank's Liberty has
-no timing between its two clocks, neither a clock-to-clock nor a collision or
-separation constraint. Each port has setup, hold and a minimum pulse width of
-0.4 ns against its own clock only, and the macro's datasheet states that the
-ports work independently with no conflict handling. The update unit therefore
-keeps a read and a write of the same word apart by itself. A count written on
-one edge is read back no earlier than the next edge, 6.75 to 7.14 ns later at
-the slow corner. A read and a write of the same word on one edge, whose count
-the update unit forwards, start with ``A_CLK`` 0.00 to 0.39 ns ahead of
-``B_CLK``. Neither document states whether such a read can disturb the write
-on the other port.
+The bank's Liberty has no timing between its two clocks, neither a
+clock-to-clock nor a collision or separation constraint. Each port has setup,
+hold and a minimum pulse width of 0.4 ns against its own clock only, and the
+macro's datasheet states that the ports work independently with no conflict
+handling. The block therefore keeps a read and a write of the same word apart
+by itself. The bank access rule removes the read on the edge of the write, and
+with both pins on one net a count written on one edge is read back one full
+period later. In release 2.0, with ``B_CLK`` on its leaf and up to 0.39 ns
+behind ``A_CLK``, that time was 6.75 to 7.14 ns at the slow corner (table
+below).
 
-.. list-table:: Bank clocks at the slow corner, 7.14 ns (typical and fast: how far ``A_CLK`` is ahead), make insertion-delay on the release layout
+.. list-table:: Bank clocks at the slow corner, 7.14 ns (typical and fast: how far ``A_CLK`` is ahead), make insertion-delay on the release 2.0 layout
    :header-rows: 1
 
    * - Channel
@@ -940,15 +1045,16 @@ on the other port.
      - 0.207 ns
      - 6.933 ns
 
-``B_CLK`` stays on the leaf that the tree builder gives it, 0.20 to 0.48 ns
-before the bank's ``rd_data`` registers at the slow corner. Bank input pins
-need 0.3 ns (fast) to 0.85 ns (slow) of hold, which the flow repairs with a
-hold margin of 0.1 ns. The loop from ``rd_data`` through the forward select
-and the increment to ``B_DIN`` keeps 2.16 ns of setup slack at the slow corner
-in the release layout, so the hold repair at the port B pins has not reached
-its setup.
+Bank input pins need 0.3 ns (fast) to 0.85 ns (slow) of hold, which the flow
+repairs with a hold margin of 0.1 ns. In release 2.0, with ``B_CLK`` on its
+leaf 0.20 to 0.48 ns before the bank's ``rd_data`` registers at the slow
+corner, the loop from ``rd_data`` through the forward select and the increment
+to ``B_DIN`` kept 2.16 ns of setup slack, so the hold repair at the port B
+pins had not reached its setup. In release 2.1 the port B address is the
+tightest port B pin, with 1.32 ns at the slow corner on the sign-off's
+parasitics (``make bank-pins``).
 
-.. list-table:: Worst slack over the eight banks at their pins, 7.14 ns, the sign-off's parasitics of the release layout
+.. list-table:: Worst slack over the eight banks at their pins, 7.14 ns, the sign-off's parasitics of the release 2.0 layout
    :header-rows: 1
 
    * - Pins
@@ -1002,4 +1108,4 @@ cannot exceed 65,535, so each channel's events exceed its shots by the 600
 events of the tail, and the last bins of each channel clamp D at 1.
 
 Idle clocks only the tree down to the parent gates, the frame controller, the
-registered event valids and the handshake.
+registered event valids, the handshake and the spare flops.
