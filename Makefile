@@ -310,8 +310,8 @@ LIBS_typ := $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_sram/
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CHECK_ENV := SIMULATE=$(SIMULATE_CHECK) SIMULATION_TOOL=$(SIMULATION_TOOL)
-SCAN_RELEASE ?= 2.0
-SCAN_OTHER_RELEASE = 1.1
+SCAN_RELEASE ?= 3.0
+SCAN_OTHER_RELEASE = 2.1
 SCAN_SHIFT := $(CHECK_ENV) python3 scripts/scan_shift.py $(addprefix --liberty ,$(LIBS_typ)) \
               $(addprefix --model ,$(CELL_MODELS)) --lengths doc/scan_chains.csv --release $(SCAN_RELEASE)
 RESET_CHECK := $(CHECK_ENV) scripts/sim_check.sh "reset check" tests/reset/reset_check_tb.sv reset_check_tb

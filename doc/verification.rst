@@ -323,12 +323,12 @@ stops early and channel 7 arrives late on each of the 65,735 cycles.
 counts, and channel 0's peak words carry the clamp mark, because its saturated
 ``EARLY`` leaves no shot.
 
-Release 2.1 bank access
------------------------
+Bank access
+-----------
 
-The release 2.1 bench is carried in ``eco/bank_access.patch`` with the RTL
-change, and checks the bank access rule of the specification (section Update
-unit, Bank access rule (release 2.1)) at the pins of every bank. The check
+The bench checks the bank access rule of the specification (section Update
+unit, Bank access rule (release 2.1)) at the pins of every bank. It came with
+release 2.1 and is part of the main sources from release 3.0. The check
 sits in ``tb/bank_model.sv``, a simulation model of
 ``RM_IHPSG13_2P_512x16_c2_bm_bist`` that instantiates the kit's functional
 core and adds a monitor on its pins. The model stands in for the kit's macro
@@ -493,10 +493,10 @@ On the release 2.0 RTL every run fails at the first conflict. The compiled
 
    [61129000] %Error: bank_model.sv:126: Assertion failed in tof_hist_tb.dut.g_channel[7].u_update.u_ram.u_sram.u_check.fault: bank 7 (tof_hist_tb.dut.g_channel[7].u_update.u_ram.u_sram): port A reads address 327 on the edge on which port B writes it at 61129.1 ns
 
-``make rel-mutants`` applies each line of ``tests/cases/access_mutants.txt``
-(a sed edit, and the runs that must each fail) to a copy of the patched RTL,
-after the same runs have passed on the unchanged copy. It fails on an edit that
-changes nothing and on a survivor, which ``make rel-mutants-cases`` shows with
+``make access-mutants`` applies each line of ``tests/cases/access_mutants.txt``
+(a sed edit, and the runs that must each fail) to a copy of the RTL, after the
+same runs have passed on the unchanged copy. It fails on an edit that changes
+nothing and on a survivor, which ``make access-mutants-cases`` shows with
 ``tests/cases/access_mutants_bad.txt``.
 
 .. list-table::
@@ -528,5 +528,5 @@ first conflict in the four-state simulator.
 The 12 compiled runs take 29.4 s together against 26.2 s for the release 2.0
 bench, the fastest of three rounds on a shared machine. ``hits`` grows from
 1.5 s to 3.2 s and ``reset_both`` from 1.5 s to 1.9 s, and the longest run is
-``peaks`` at 3.4 s. ``make rel-mutants`` takes 43 s in the four-state
-simulator.
+``peaks`` at 3.4 s. The mutant check took 43 s in the four-state simulator
+on the 2.1 release commit.
