@@ -13,6 +13,7 @@ TOP_LAYER = "Metal5"
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 BANK = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 CORE_CHAINS = 7
+SPARE = re.compile(r"spare_(\d\d|rf)_([a-z0-9]+)_(\d+)$")
 
 # faults that a pending list may hold open, by key
 KEYS = {"floorplan_utilization"}
@@ -164,8 +165,9 @@ def check_outline(design, settings, netlist_cells, faults):
     core = design.core
     width, height = core[2] - core[0], core[3] - core[1]
     area = width * height
+    # the flow makes the spares after synthesis, and they take their room from the start
     started = [cell for name, cell in design.cells.items()
-               if cell[1] and (netlist_cells is None or name in netlist_cells or cell[0] == BANK)]
+               if cell[1] and (netlist_cells is None or name in netlist_cells or cell[0] == BANK or SPARE.match(name))]
     start = sum((box[2] - box[0]) * (box[3] - box[1]) for _, box, _ in started)
     placed = sum((box[2] - box[0]) * (box[3] - box[1]) for kind, box, _ in design.cells.values()
                  if box and not kind.startswith("sg13g2_fill"))
