@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 
@@ -13,7 +14,24 @@ TOP_LAYER = "Metal5"
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 BANK = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 CORE_CHAINS = 7
+PHYSICAL = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
+
+# spare cells: content of a cluster and of the register block, by kind
 SPARE = re.compile(r"spare_(\d\d|rf)_([a-z0-9]+)_(\d+)$")
+CLUSTER = {"flop": ("sg13g2_sdfrbpq_1", 1), "mux2": ("sg13g2_mux2_1", 1), "nand2": ("sg13g2_nand2_1", 2),
+           "nor2": ("sg13g2_nor2_1", 2), "inv": ("sg13g2_inv_1", 2), "xor2": ("sg13g2_xor2_1", 1),
+           "a21oi": ("sg13g2_a21oi_1", 1), "o21ai": ("sg13g2_o21ai_1", 1), "buf4": ("sg13g2_buf_4", 1),
+           "tielo": ("sg13g2_tielo", 3)}
+REGISTER_BLOCK = {"flop": ("sg13g2_sdfrbpq_1", 16), "mux2": ("sg13g2_mux2_1", 16), "a21oi": ("sg13g2_a21oi_1", 8),
+                  "inv": ("sg13g2_inv_1", 8), "nand2": ("sg13g2_nand2_1", 4), "nor2": ("sg13g2_nor2_1", 4),
+                  "tielo": ("sg13g2_tielo", 14)}
+SPARE_BANDS = dict([(f"{index:02d}", "south") for index in range(8)] +
+                   [(f"{index:02d}", "central") for index in range(8, 17)] +
+                   [(f"{index:02d}", "north") for index in range(17, 23)] + [("rf", "central")])
+TIE_LOADS = 8
+REG_CLOCK_CLUSTER = "21"
+DOMAIN_REGISTERS = {"clk": "u_frame.state", "reg_clk": "u_reg_port.request"}
+SPARE_REACH = {"in the bands": 200.0, "in the channels": 300.0, "beside the outer bank columns": 300.0}
 
 # faults that a pending list may hold open, by key
 KEYS = {"floorplan_utilization"}
@@ -36,6 +54,28 @@ def read_sizes(paths):
                     sizes[master] = (float(words[1]), float(words[3]))
                     master = None
     return sizes
+
+
+def read_pins(paths):
+    """Signal pins of each macro, with their direction."""
+    pins = {}
+    for path in paths:
+        master = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    master = words[1]
+                    pins[master] = {}
+                elif master and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    pins[master][pin] = words[1]
+                elif pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                    pins[master].pop(pin, None)
+                elif pin and words == ["END", pin]:
+                    pin = None
+    return pins
 
 
 def read_settings(path):
@@ -84,6 +124,7 @@ class Design:
         parts = sections(path)
         self.units = 1000.0
         self.rows = []
+        self.row_sites = []
         self.sizes = sizes
         for words in parts["header"]:
             if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
@@ -95,15 +136,19 @@ class Design:
                 width, height = sizes[words[2]]
                 x, y = float(words[3]) / self.units, float(words[4]) / self.units
                 self.rows.append((x, y, x + int(words[7]) * width, y + height))
+                step = float(words[11]) / self.units if len(words) > 11 and words[10] == "STEP" else width
+                self.row_sites.append((x, y, int(words[7]), step, words[5]))
         self.core = [min(row[0] for row in self.rows), min(row[1] for row in self.rows),
                      max(row[2] for row in self.rows), max(row[3] for row in self.rows)]
 
         self.cells = {}
+        self.status = {}
         for words in parts["COMPONENTS"]:
             name, master = unescape(words[1]), words[2]
             if master not in sizes:
                 raise SystemExit(f"no LEF size for {master} ({name})")
             status = next((word for word in words if word in ("PLACED", "FIXED", "COVER", "UNPLACED")), None)
+            self.status[name] = status
             if status in (None, "UNPLACED"):
                 self.cells[name] = (master, None, None)
                 continue
@@ -280,27 +325,28 @@ def check_layers(design, settings, faults):
         faults.append("the power grid uses TopMetal2, which is left to the chip")
 
 
+def follow(design, net):
+    """Scan inputs and ports behind a net, through buffers, hold delay cells and inverters, with the inversions counted."""
+    reached = []
+    todo = [(net, 0)]
+    while todo:
+        current, inversions = todo.pop()
+        for inst, pin in design.nets.get(current, []):
+            kind = design.cells.get(inst, ("",))[0]
+            if inst == "PIN":
+                if pin.startswith("scan_out["):
+                    reached.append(("port", pin, inversions))
+            elif kind.startswith("sg13g2_sdf") and pin == "SCD":
+                reached.append(("flop", inst, inversions))
+            elif kind.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and pin == "A":
+                todo.append((design.net_of.get((inst, "X")), inversions))
+            elif kind.startswith("sg13g2_inv_") and pin == "A":
+                todo.append((design.net_of.get((inst, "Y")), inversions + 1))
+    return reached
+
+
 def check_chains(design, faults):
     master = {name: cell[0] for name, cell in design.cells.items()}
-
-    def follow(net):
-        """Scan inputs and ports behind a net, through buffers, hold delay cells and inverters, with the inversions counted."""
-        reached = []
-        todo = [(net, 0)]
-        while todo:
-            current, inversions = todo.pop()
-            for inst, pin in design.nets.get(current, []):
-                kind = master.get(inst, "")
-                if inst == "PIN":
-                    if pin.startswith("scan_out["):
-                        reached.append(("port", pin, inversions))
-                elif kind.startswith("sg13g2_sdf") and pin == "SCD":
-                    reached.append(("flop", inst, inversions))
-                elif kind.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and pin == "A":
-                    todo.append((design.net_of.get((inst, "X")), inversions))
-                elif kind.startswith("sg13g2_inv_") and pin == "A":
-                    todo.append((design.net_of.get((inst, "Y")), inversions + 1))
-        return reached
 
     def clock(inst):
         net = design.net_of.get((inst, "CLK"))
@@ -330,7 +376,7 @@ def check_chains(design, faults):
         net = design.net_of.get(("PIN", f"scan_in[{chain}]"))
         members = []
         while True:
-            reached = follow(net)
+            reached = follow(design, net)
             if any(inversions % 2 for _, _, inversions in reached):
                 faults.append(f"scan chain {chain} inverts after {members[-1] if members else 'its input'}")
             following = [target for kind, target, _ in reached if kind == "flop"]
@@ -355,6 +401,250 @@ def check_chains(design, faults):
     loose = flops - chained
     if loose:
         faults.append(f"{len(loose)} scan flops in no chain, such as {sorted(loose)[0]}")
+    return chained
+
+
+def driver(design, pins, net):
+    """Cell output on a net, or else its port."""
+    members = design.nets.get(net, [])
+    for member, pin in members:
+        if member != "PIN" and pins.get(design.cells.get(member, ("",))[0], {}).get(pin) == "OUTPUT":
+            return member, pin
+    return next(((member, pin) for member, pin in members if member == "PIN"), None)
+
+
+def source(design, pins, net):
+    """First driver behind a net that is not a buffer, delay cell or inverter, with the inversions on the way."""
+    inversions = 0
+    for _ in range(256):
+        found = driver(design, pins, net) if net else None
+        if found is None or found[0] == "PIN":
+            return found, inversions
+        kind = design.cells[found[0]][0]
+        if kind.startswith("sg13g2_inv_"):
+            inversions += 1
+        elif not kind.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
+            return found, inversions
+        net = design.net_of.get((found[0], "A"))
+    return None, inversions
+
+
+def regions(design):
+    """Bands between the bank rows' halos, and the channels between bank columns."""
+    boxes = [box for master, box, _ in design.cells.values() if master == BANK and box]
+    if not boxes:
+        return {}, []
+    middle = (design.core[1] + design.core[3]) / 2
+    lower = [box for box in boxes if box[1] < middle] or boxes
+    upper = [box for box in boxes if box[1] >= middle] or boxes
+    bands = {"south": (design.core[1], min(box[1] for box in lower) - HALO),
+             "central": (max(box[3] for box in lower) + HALO, min(box[1] for box in upper) - HALO),
+             "north": (max(box[3] for box in upper) + HALO, design.core[3])}
+    columns = sorted({(box[0], box[2]) for box in boxes})
+    channels = []
+    for left, right in zip(columns, columns[1:]):
+        for row in (lower, upper):
+            channels.append((left[1], min(box[1] for box in row) - HALO, right[0], max(box[3] for box in row) + HALO))
+    return bands, channels
+
+
+def on_row(design, box, orientation):
+    for x, y, count, step, row_orientation in design.row_sites:
+        if abs(box[1] - y) < 1e-3 and x - 1e-3 <= box[0] and box[2] <= x + count * step + 1e-3:
+            offset = (box[0] - x) / step
+            mirrored = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}.get(row_orientation)
+            return abs(offset - round(offset)) < 1e-3 and orientation in (row_orientation, mirrored)
+    return False
+
+
+def check_spares(design, pins, chained, faults):
+    master = {name: cell[0] for name, cell in design.cells.items()}
+    bands, channels = regions(design)
+    if not bands:
+        faults.append("no banks, so no bands for the spares")
+        return
+    found = {}
+
+    def fault(name, what):
+        found.setdefault(what, []).append(name)
+
+    # count and content
+    expected = {}
+    for group in SPARE_BANDS:
+        for kind, (cell, count) in (REGISTER_BLOCK if group == "rf" else CLUSTER).items():
+            for index in range(count):
+                expected[f"spare_{group}_{kind}_{index}"] = cell
+    for name, cell in expected.items():
+        if name not in design.cells:
+            fault(name, f"missing ({cell})")
+        elif master[name] != cell:
+            fault(name, f"is {master[name]}, expected {cell}")
+        elif design.cells[name][1] is None:
+            fault(name, "not placed")
+    extra = sorted(name for name in design.cells if name.startswith("spare_") and name not in expected)
+    if len(extra) == 1:
+        faults.append(f"cell {extra[0]} is named as a spare but not specified")
+    elif extra:
+        faults.append(f"{len(extra)} cells are named as spares but not specified, such as {extra[0]}")
+    present = [name for name in expected if name in design.cells and design.cells[name][1]]
+    groups = {SPARE.match(name).group(1) for name in present}
+    area = sum((box[2] - box[0]) * (box[3] - box[1]) for name in present for box in [design.cells[name][1]])
+    core = (design.core[2] - design.core[0]) * (design.core[3] - design.core[1])
+    print(f"spares: {len(present)} of {len(expected)} cells in {len(groups - {'rf'})} clusters"
+          f"{' and the register block' if 'rf' in groups else ''}, {area:.1f} um2 ({area / core:.2%} of the core)")
+
+    # sites
+    keep_outs = [(box[0] - HALO, box[1] - HALO, box[2] + HALO, box[3] + HALO)
+                 for kind, box, _ in design.cells.values() if kind == BANK and box]
+    for name in present:
+        group = SPARE.match(name).group(1)
+        _, box, orientation = design.cells[name]
+        if design.status[name] != "FIXED":
+            fault(name, f"{design.status[name]}, not FIXED")
+        if not on_row(design, box, orientation):
+            fault(name, "not on a row site")
+        bottom, top = bands[SPARE_BANDS[group]]
+        if box[1] < bottom - 1e-3 or box[3] > top + 1e-3:
+            fault(name, f"outside the {SPARE_BANDS[group]} band ({bottom:.2f} to {top:.2f} um)")
+        if any(overlap(keep_out, box) for keep_out in keep_outs):
+            fault(name, f"within {HALO:.0f} um of a bank")
+        if any(overlap(blockage, box) for blockage in design.blockages):
+            fault(name, "on a placement blockage")
+        for index, channel in enumerate(channels):
+            if overlap(channel, box):
+                fault(name, f"in the channel between bank columns {index // 2} and {index // 2 + 1}")
+
+    # south clusters under their channel's event pins
+    events = {}
+    for pin, (_, _, position) in design.pins.items():
+        event = re.fullmatch(r"ev_(therm|coarse|valid)\[(\d+)\]", pin)
+        if event and position:
+            width = {"therm": 32, "coarse": 11, "valid": 1}[event.group(1)]
+            events.setdefault(int(event.group(2)) // width, []).append(position[0])
+    for channel in range(8):
+        boxes = [design.cells[name][1] for name in present if name.startswith(f"spare_{channel:02d}_")]
+        if boxes and channel in events:
+            middle = sum((box[0] + box[2]) / 2 for box in boxes) / len(boxes)
+            if not min(events[channel]) <= middle <= max(events[channel]):
+                faults.append(f"cluster spare_{channel:02d} at x {middle:.1f} um is not over the event pins of "
+                              f"channel {channel} ({min(events[channel]):.1f} to {max(events[channel]):.1f} um)")
+
+    # ties and open outputs
+    for name in present:
+        group, kind, _ = SPARE.match(name).groups()
+        if kind == "tielo":
+            net = design.net_of.get((name, "L_LO"))
+            loads = [member for member in design.nets.get(net, []) if member != (name, "L_LO")]
+            if len(loads) > TIE_LOADS:
+                fault(name, f"drives {len(loads)} loads, more than {TIE_LOADS}")
+            foreign = [member for member, _ in loads if not member.startswith(f"spare_{group}_")]
+            if foreign:
+                fault(name, f"drives {foreign[0]}, outside its group")
+            continue
+        if master[name] not in pins:
+            faults.append(f"no LEF pins for {master[name]} ({name})")
+            continue
+        for pin, direction in pins[master[name]].items():
+            net = design.net_of.get((name, pin))
+            if direction == "OUTPUT":
+                if kind != "flop" and len(design.nets.get(net, [])) > 1:
+                    fault(name, f"output {pin} connected")
+            elif kind == "flop" and pin in ("CLK", "RESET_B", "SCD", "SCE"):
+                continue
+            elif net is None:
+                fault(name, f"input {pin} open")
+            elif not any(member.startswith(f"spare_{group}_tielo_") and member_pin == "L_LO"
+                         for member, member_pin in design.nets.get(net, [])):
+                fault(name, f"input {pin} not tied low by its own group")
+
+    # flops: chains, clock, reset and scan enable
+    references = {}
+    for domain, prefix in DOMAIN_REGISTERS.items():
+        reset = next((net for (inst, pin), net in sorted(design.net_of.items())
+                      if inst.startswith(prefix) and pin == "RESET_B"), None)
+        root, inversions = source(design, pins, reset)
+        references[domain] = (root, inversions % 2) if root else None
+        if root is None:
+            faults.append(f"no reset of a register {prefix} to hold the {domain} spares' resets to")
+    for name in present:
+        group, kind, _ = SPARE.match(name).groups()
+        if kind != "flop":
+            continue
+        scan_input = design.net_of.get((name, "SCD"))
+        origin, _ = source(design, pins, scan_input)
+        if scan_input is None:
+            fault(name, "scan input SCD open")
+        elif origin is None or not (origin[0] == "PIN" and origin[1].startswith("scan_in[") or
+                                    master.get(origin[0], "").startswith("sg13g2_sdf") and origin[1] == "Q"):
+            fault(name, "scan input SCD not driven by a scan chain")
+        targets = follow(design, design.net_of.get((name, "Q")))
+        if not targets:
+            fault(name, "scan output Q drives no scan input or scan_out port")
+        if name not in chained:
+            fault(name, "in no scan chain")
+
+        wanted = "reg_clk" if group == REG_CLOCK_CLUSTER else "clk"
+        clock, _ = source(design, pins, design.net_of.get((name, "CLK")))
+        if clock is None:
+            fault(name, "clock CLK open")
+        elif "lgcp" in master.get(clock[0], ""):
+            fault(name, "clocked through a clock gate")
+        elif clock != ("PIN", wanted):
+            fault(name, f"clock not from the {wanted} port through buffers and inverters alone")
+        reset, inversions = source(design, pins, design.net_of.get((name, "RESET_B")))
+        if reset is None or (reset, inversions % 2) != references[wanted]:
+            fault(name, f"reset RESET_B not from the {wanted} domain's synchronized reset "
+                        f"(that of {DOMAIN_REGISTERS[wanted]})")
+        enable, inversions = source(design, pins, design.net_of.get((name, "SCE")))
+        if enable != ("PIN", "scan_en") or inversions % 2:
+            fault(name, "scan enable SCE not from scan_en")
+
+    for what, names in found.items():
+        names.sort()
+        faults.append(f"spare {names[0]}: {what}" if len(names) == 1 else
+                      f"{len(names)} spares: {what}, such as {names[0]}")
+
+    # coverage
+    # The register block is kept for changes in the register file, so it covers no other cell.
+    centres = {}
+    for name in present:
+        group = SPARE.match(name).group(1)
+        if group != "rf":
+            box = design.cells[name][1]
+            centres.setdefault(group, []).append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    centres = [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+               for points in centres.values()]
+    if not centres:
+        faults.append("no spare cluster placed, so no coverage")
+        return
+    # Cells beside the outer bank columns lie between the bands as those in the channels do,
+    # so they are held to the channels' limit.
+    farthest = {region: (0.0, None) for region in SPARE_REACH}
+    over = dict.fromkeys(SPARE_REACH, 0)
+    for name, (kind, box, _) in design.cells.items():
+        if box is None or kind == BANK or kind.startswith(PHYSICAL) or name in expected:
+            continue
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        if any(bottom <= y <= top for bottom, top in bands.values()):
+            region = "in the bands"
+        elif any(channel[0] <= x <= channel[2] for channel in channels):
+            region = "in the channels"
+        else:
+            region = "beside the outer bank columns"
+        distance = min(math.hypot(x - centre[0], y - centre[1]) for centre in centres)
+        if distance > SPARE_REACH[region]:
+            over[region] += 1
+        if distance > farthest[region][0]:
+            farthest[region] = (distance, f"{name} at {x:.1f} {y:.1f}")
+    print("spare coverage: farthest cell from a cluster " + ", ".join(
+        f"{distance:.1f} um {region} ({name}, limit {SPARE_REACH[region]:.0f} um)" if name else f"no cells {region}"
+        for region, (distance, name) in farthest.items()))
+    for region, count in over.items():
+        if count:
+            distance, name = farthest[region]
+            cells = "1 cell" if count == 1 else f"{count} cells"
+            faults.append(f"{cells} {region} {'lies' if count == 1 else 'lie'} over {SPARE_REACH[region]:.0f} um "
+                          f"from the nearest spare cluster, the farthest {distance:.1f} um ({name})")
 
 
 def main():
@@ -367,6 +657,7 @@ def main():
     arguments = parser.parse_args()
 
     sizes = read_sizes(arguments.lef)
+    pins = read_pins(arguments.lef)
     settings = read_settings(arguments.config)
     netlist_cells = None
     if arguments.netlist:
@@ -380,7 +671,8 @@ def main():
     banks = check_banks(design, faults)
     check_pins(design, banks, faults)
     check_layers(design, settings, faults)
-    check_chains(design, faults)
+    chained = check_chains(design, faults)
+    check_spares(design, pins, chained, faults)
 
     # A fault with a key stays open where the pending list names that key, and a listed key
     # under which nothing fails is itself a fault, so that the row is removed.

@@ -6,7 +6,7 @@ shift
 cases=tests/cases
 mkdir -p "$out"
 
-# The base case holds only the banks and sixteen flops, so it fails on utilization alone.
+# The base case holds the banks, sixteen flops and the spares, so it fails on utilization alone.
 "$@" --config $cases/floorplan_settings.mk --def $cases/floorplan_base.def > "$out/base.txt"
 if [ "$(grep -c '^FAIL' "$out/base.txt")" != 1 ] || ! grep -q '^FAIL starting utilization' "$out/base.txt"; then
   cat "$out/base.txt"
