@@ -13,7 +13,7 @@ VIEWS := $(BUILD)/views
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(CURDIR)/$(BUILD) BUILD_DIR=$(CURDIR)/$(BUILD) $(FLOW_TOOLS)
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-final ci-flow equiv ci bench-sim signoff cts grt route eco final views insertion-delay \
+.PHONY: synth floorplan place check-floorplan check-floorplan-final spare-table ci-flow equiv ci bench-sim signoff cts grt route eco final views insertion-delay \
         insertion-delay-cases layout-picture worst-paths FORCE
 .DELETE_ON_ERROR:
 
@@ -46,6 +46,10 @@ FLOORPLAN_PENDING := $(addprefix --pending ,$(wildcard tb/pending))
 # the same rules on the routed design
 check-floorplan-final: $(BUILD)/final.def
 	$(CHECK_FLOORPLAN) --config flow/config.mk --netlist $(SYNTH)/synth.v --def $<
+
+# spare cells for metal-only changes, from the routed design
+spare-table: $(BUILD)/final.def
+	python3 scripts/spare_table.py $(addprefix --lef ,$(LEFS)) --def $< --out doc/spares.csv
 
 $(BUILD)/synth.digest: $(RTL) tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
 	$(digest)
