@@ -106,6 +106,10 @@ foreach {band count} {central 9 north 6} {
     lappend sites [list $band [expr {$core_left + ($i + 0.5) * $pitch}] [band_middle $band] "$band band"]
   }
 }
+# The south band's corners lie over 200 um from the front ends' clusters, so each end of the
+# band has one more.
+lappend sites [list south [expr {$core_left + 25}] [band_middle south] "south band, west end"]
+lappend sites [list south [expr {$core_right - 25}] [band_middle south] "south band, east end"]
 
 # the register port's pins, on the north edge
 set port_xs {}

@@ -25,7 +25,7 @@ CLUSTER = {"flop": ("sg13g2_sdfrbpq_1", 1), "mux2": ("sg13g2_mux2_1", 1), "nand2
 REGISTER_BLOCK = {"flop": ("sg13g2_sdfrbpq_1", 16), "mux2": ("sg13g2_mux2_1", 16), "a21oi": ("sg13g2_a21oi_1", 8),
                   "inv": ("sg13g2_inv_1", 8), "nand2": ("sg13g2_nand2_1", 4), "nor2": ("sg13g2_nor2_1", 4),
                   "tielo": ("sg13g2_tielo", 14)}
-SPARE_BANDS = dict([(f"{index:02d}", "south") for index in range(8)] +
+SPARE_BANDS = dict([(f"{index:02d}", "south") for index in list(range(8)) + [23, 24]] +
                    [(f"{index:02d}", "central") for index in range(8, 17)] +
                    [(f"{index:02d}", "north") for index in range(17, 23)] + [("rf", "central")])
 TIE_LOADS = 8
