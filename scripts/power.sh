@@ -102,17 +102,20 @@ done
 python3 scripts/power_netlist.py gated --netlist "$out/netlist.v" "${libs[@]}" >> "$out/figures.txt" \
   || fail "flops behind clock gates not counted"
 
-# spare cells in the idle window
-awk '$5 ~ /^spare_/ && $4 ~ /^[-+.0-9eE]+$/ { total += $4; count++ }
-  END { printf "spares idle %.6f %d\n", total * 1e3, count }' "$out/idle.instances" >> "$out/figures.txt" \
-  || fail "no power of the spare cells"
+# spare cells in the idle window, with the clock leaves that serve them alone
+python3 scripts/power_netlist.py spares --netlist "$out/netlist.v" "${libs[@]}" > "$out/spares.txt" \
+  || fail "spare cells not listed"
+awk 'FNR == NR { kind[$2] = $1; next }
+  ($5 in kind) && $4 ~ /^[-+.0-9eE]+$/ { total[kind[$5]] += $4; count[kind[$5]]++ }
+  END { printf "spares idle %.6f %d %.6f %d\n", total["spare"] * 1e3, count["spare"], total["serving"] * 1e3, count["serving"] }' \
+  "$out/spares.txt" "$out/idle.instances" >> "$out/figures.txt" || fail "no power of the spare cells"
 
 # figures against the limits
 echo "power at the typical corner, clock period ${CORE_PERIOD:-of the constraints} ns, bench ${BENCH_PLUSARGS:-at its own period}, $basis"
 awk -v windows="$windows" '
   $1 == "power" { cells[$2] = $3; macro[$2] = $4; annotated[$2] = $6 / $7 }
   $1 == "gated_flops" { gated = $2; flops = $3 }
-  $1 == "spares" { spares = $3; spare_cells = $4 }
+  $1 == "spares" { spares = $3; spare_cells = $4; serving = $5; serving_cells = $6 }
   END {
     count = split(windows, list, " ")
     for (i = 1; i <= count; i++) {
@@ -139,8 +142,9 @@ awk -v windows="$windows" '
     printf "idle_mw            %8.3f  %5.1f%% of full load, limit 15%%%s\n", cells["idle"], 100 * ratio, flag
     printf "idle_stray_mw      %8.3f  %5.1f%% of full load, %d cycles of stray events in test=idle\n", \
       cells["idle_stray"], 100 * cells["idle_stray"] / full, cycles["idle_stray"]
-    printf "spares_idle_mw     %8.3f  %5.2f%% of idle, %d cells named spare_*\n", \
-      spares, (cells["idle"] > 0 ? 100 * spares / cells["idle"] : 0), spare_cells
+    if (spare_cells == 0) { print "FAIL no spare cell in the idle window"; exit 1 }
+    printf "spares_idle_mw     %8.3f  %5.2f%% of idle, %d spare cells and %d buffers that serve them alone (%.3f mW)\n", \
+      spares + serving, (cells["idle"] > 0 ? 100 * (spares + serving) / cells["idle"] : 0), spare_cells, serving_cells, serving
     printf "macro_mw           %8.3f  %.3f two channels, %.3f idle, %.3f idle with stray events, apart from the above\n", \
       macro["workload"], macro["two_channel"], macro["idle"], macro["idle_stray"]
     if (flops == 0) { print "FAIL no flops counted"; exit 1 }

@@ -80,6 +80,35 @@ def gated_flops(args):
     print(f"gated_flops {gated} {flops}")
 
 
+def spare_cells(args):
+    """Spare cells, and the buffers whose loads are spare cells alone (the spare flops' clock leaves)."""
+    library = scan_shift.read_liberty(args.liberty)
+    netlist = scan_shift.read_netlist(args.netlist, library.directions)
+    serves = {}
+
+    def spares_only(name):
+        if name.startswith("spare_"):
+            return True
+        if name not in serves:
+            serves[name] = False
+            cell, pins = netlist.cells[name]
+            if scan_shift.passes_through(library, cell) and not scan_shift.is_clock_gate(cell):
+                outputs = [net for pin, net in pins.items() if library.directions[cell].get(pin) == "output"]
+                loads = [load for net in outputs for load, _ in netlist.loads.get(net, [])]
+                serves[name] = bool(loads) and all(spares_only(load) for load in loads)
+        return serves[name]
+
+    spares = [name for name in netlist.cells if name.startswith("spare_")]
+    if not spares:
+        raise SystemExit(f"{args.netlist}: no spare cells")
+    for name in netlist.cells:
+        spares_only(name)
+    for name in spares:
+        print(f"spare {name}")
+    for name in sorted(name for name, only in serves.items() if only):
+        print(f"serving {name}")
+
+
 GROUPS = ["port nets and input buffers", "input registers", "front end past the input registers",
           "clock tree and gates", "counters", "banks", "other"]
 COUNTERS = re.compile(r"\.(dropped_count|early_count|late_count)\[|^u_frame\.stray_shots\[")
@@ -205,8 +234,11 @@ def main():
     groups.add_argument("--netlist", required=True)
     groups.add_argument("--liberty", action="append", required=True)
     groups.add_argument("--window", action="append", required=True, help="NAME=instance power report")
+    spares = commands.add_parser("spares", help="spare cells and the buffers that serve them alone")
+    spares.add_argument("--netlist", required=True)
+    spares.add_argument("--liberty", action="append", required=True)
     args = parser.parse_args()
-    {"saif": pin_saif, "gated": gated_flops, "groups": power_groups}[args.command](args)
+    {"saif": pin_saif, "gated": gated_flops, "groups": power_groups, "spares": spare_cells}[args.command](args)
 
 
 if __name__ == "__main__":
