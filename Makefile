@@ -467,3 +467,34 @@ access-mutants-cases: $(BENCH_MODELS)
 	    $(BENCH_MODELS) > build/access_mutants_cases/$$case.log; then \
 	    echo "mutant check passed the $$case mutant"; exit 1; fi; \
 	  grep '^FAIL' build/access_mutants_cases/$$case.log || (cat build/access_mutants_cases/$$case.log; exit 1); done
+
+# fit of the CTRL channel mask onto the spare cells of a routed layout, which is read as it
+# stands and never rebuilt here
+MASK_FIT_DEF ?= $(BUILD)/final.def
+MASK_FIT_NETLIST ?= $(ECO)/6_final.v
+MASK_FIT = python3 scripts/mask_fit.py --netlist $(MASK_FIT_NETLIST) --def $(MASK_FIT_DEF) \
+           $(addprefix --lef ,$(LEFS)) $(addprefix --liberty ,$(LIBS_typ))
+
+.PHONY: mask-fit mask-fit-cases
+
+mask-fit:
+	@mkdir -p $(BUILD)
+	$(MASK_FIT) > $(BUILD)/mask_fit.txt || (cat $(BUILD)/mask_fit.txt; exit 1)
+	@cat $(BUILD)/mask_fit.txt
+
+# the fit must fail with one spare taken twice, a flop on reg_clk, a write data bit on the
+# wrong net and a register block short of one mux2
+mask-fit-cases:
+	@mkdir -p $(CASES)
+	@for case in twice:'spare_rf_flop_3 is used 2 times' reg_clock:'spare_21_flop_0 is clocked from reg_clk' \
+	  wrong_bit:'.* (bit 11 register) does not compute its new function'; do \
+	  name=$${case%%:*}; expect=$${case#*:}; \
+	  if $(MASK_FIT) --pin tests/cases/mask_fit_$$name.txt > $(CASES)/mask_fit_$$name.txt; then \
+	    echo "mask fit passed tests/cases/mask_fit_$$name.txt"; exit 1; fi; \
+	  grep "^FAIL $$expect" $(CASES)/mask_fit_$$name.txt || (cat $(CASES)/mask_fit_$$name.txt; exit 1); done
+	@sed -f tests/cases/mask_fit_short.sed $(MASK_FIT_NETLIST) > $(CASES)/mask_fit_short.v
+	@if $(subst $(MASK_FIT_NETLIST),$(CASES)/mask_fit_short.v,$(MASK_FIT)) > $(CASES)/mask_fit_short.txt; then \
+	  echo "mask fit passed a register block short of one mux2"; exit 1; fi
+	@grep '^FAIL spare_rf holds 15 mux2, the flow makes 16' $(CASES)/mask_fit_short.txt \
+	  || (cat $(CASES)/mask_fit_short.txt; exit 1)
+	@rm $(CASES)/mask_fit_short.v
