@@ -483,11 +483,13 @@ mask-fit:
 	@cat $(BUILD)/mask_fit.txt
 
 # the fit must fail with one spare taken twice, a flop on reg_clk, a write data bit on the
-# wrong net and a register block short of one mux2
+# wrong net, acceptance on the frame copy instead of its load mux, and a register block short
+# of one mux2
 mask-fit-cases:
 	@mkdir -p $(CASES)
 	@for case in twice:'spare_rf_flop_3 is used 2 times' reg_clock:'spare_21_flop_0 is clocked from reg_clk' \
-	  wrong_bit:'.* (bit 11 register) does not compute its new function'; do \
+	  wrong_bit:'.* (bit 11 register) does not compute its new function' \
+	  copy_output:'g_channel.3..u_frontend.f1_valid.* D does not compute its new function'; do \
 	  name=$${case%%:*}; expect=$${case#*:}; \
 	  if $(MASK_FIT) --pin tests/cases/mask_fit_$$name.txt > $(CASES)/mask_fit_$$name.txt; then \
 	    echo "mask fit passed tests/cases/mask_fit_$$name.txt"; exit 1; fi; \

@@ -706,9 +706,12 @@ def wire(design, elements, placed, spares, pinned_joins, limit, fanout):
                 rows.append((element.name, spare, shown, net,
                              f"joins {source.label}{' (pinned)' if forced else ''} at {cell}", length, [], None))
             else:
-                other = by_name[source.element]
+                forced = pinned_joins.get((element.name, pin))
+                if forced and forced not in by_name:
+                    raise Fault(f"no element {forced} to pin {element.name} {pin} to")
+                other = by_name[forced or source.element]
                 connect(element, shown, nets[other.name], design.place(placed[other.name]), targets, point,
-                        f"from {other.name}", nets[other.name])
+                        f"from {other.name}{' (pinned)' if forced else ''}", nets[other.name])
         for instance, pin in element.moves:
             old = design.netlist.cells[instance][1][pin]
             connect(element, OUTPUT.get(kind, "Y"), nets[element.name], point, [(instance, pin)],
@@ -960,7 +963,7 @@ def main():
     longest = max(rows, key=lambda row: row[5])
     total = sum(row[5] for row in rows)
     print(f"\n{len(rows)} connections, {total:.0f} um in all, longest {longest[5]:.0f} um "
-          f"({longest[0]} {longest[2]}), {len(used_buffers)} buffers")
+          f"({longest[0]} {longest[2]}), buffers: {len(used_buffers)}")
 
     print("\nFront ends: the cells that take the masked accept window, and the nets they drive")
     for channel in range(CHANNELS):
