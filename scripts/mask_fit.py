@@ -228,7 +228,7 @@ class Values:
 
     def q(self, register):
         name, net, inverted = self.design.register(register)
-        value = self.old[net]
+        value = self.old.get(net, 0)
         return self.full & ~value if inverted else value
 
     def state_is(self, code):
@@ -808,20 +808,20 @@ def expectations(design, elements, placed, new):
         held = flops[f"bit {bit} register"]
         copy = flops[f"bit {bit} frame copy"]
         data = write_data(bit)
-        mask = (lambda v, held=held, copy=copy: select(v, opening(v), v.old[held], v.old[copy]))
+        mask = (lambda v, held=held, copy=copy: select(v, opening(v), v.old.get(held, 0), v.old.get(copy, 0)))
         expected[(placed[f"bit {bit} register"], "D")] = \
-            lambda v, net, held=held, data=data: select(v, write(v) & address_ctrl(v), data(v), v.old[held])
+            lambda v, net, held=held, data=data: select(v, write(v) & address_ctrl(v), data(v), v.old.get(held, 0))
         expected[(placed[f"bit {bit} frame copy"], "D")] = lambda v, net, mask=mask: mask(v)
         expected[(design.register(f"u_reg_file.setting_value[{bit}]")[0], "D")] = \
-            lambda v, net, held=held: v.old[net] | (address_ctrl(v) & v.old[held])
+            lambda v, net, held=held: v.old[net] | (address_ctrl(v) & v.old.get(held, 0))
         valid = design.valid_in[channel]
         for endpoint in front_end_endpoints(design, channel):
             if endpoint[0].endswith("u_dropped_gate.u_cell"):
                 expected[endpoint] = lambda v, net, valid=valid, mask=mask: \
-                    v.old_low[net] | (v.old[valid] & (v.old_high[net] | mask(v)))
+                    v.old_low[net] | (v.old.get(valid, 0) & (v.old_high[net] | mask(v)))
             else:
                 expected[endpoint] = lambda v, net, valid=valid, mask=mask: \
-                    v.old_low[net] | (v.old[valid] & ~mask(v) & v.old_high[net])
+                    v.old_low[net] | (v.old.get(valid, 0) & ~mask(v) & v.old_high[net])
     return expected
 
 
