@@ -324,12 +324,12 @@ the central clusters.
 Checks
 ------
 
-``make mask-fit`` fails unless every assigned spare exists in the netlist,
-is free (inputs on its ties, outputs open), is taken once and, for a flop,
-is clocked from ``clk``, and unless no cluster gives more cells of a kind than
-``flow/spares.tcl`` makes. It then compares every data pin of a flop, clock
+``make mask-fit`` fails when an assigned spare is missing from the netlist,
+already connected (inputs off its ties or an output in use), taken twice or,
+for a flop, not clocked from ``clk``, and when a cluster would give more cells
+of a kind than ``flow/spares.tcl`` makes. It then compares every data pin of a flop, clock
 gate and bank and every output port of the changed netlist with the routed
-one on 3,072 random patterns. The 147 that the change reaches are also
+one on 3,072 random patterns. The 147 endpoints that the change reaches are also
 compared on every input combination where their cone has at most 20 inputs
 (131 of them). All must keep their function except the 56 that the change
 gives a new one (register, frame copy and read input of each bit, F1 valid,
