@@ -9,8 +9,8 @@ synthesize = $(SYNTHESIS_TOOL) --run-record $(1)/run.json tools/synth.tcl $(1) $
 # $(call count_by_module,OUT_DIR,SOURCES): writes OUT_DIR/cells_by_module.txt
 count_by_module = $(SYNTHESIS_TOOL) tools/synth.tcl -modules $(1) $(2)
 
-# the layout flow runs the layout tool where it would run OpenROAD
-FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT_TOOL)
+# the layout flow runs the layout tool where it would run OpenROAD, with OpenROAD's wire estimates
+FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT_TOOL) LAYER_PARASITICS_FILE=$(CURDIR)/tools/estimates.tcl
 
 # $(call simulate,WORDS) and $(call prove,JOB)
 simulate = $(SIMULATION_TOOL) sim $(1)
