@@ -12,6 +12,9 @@ count_by_module = $(SYNTHESIS_TOOL) tools/synth.tcl -modules $(1) $(2)
 # the layout flow runs the layout tool where it would run OpenROAD, with OpenROAD's wire estimates
 FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT_TOOL) LAYER_PARASITICS_FILE=$(CURDIR)/tools/estimates.tcl
 
+# $(TIMER_COMPARE) OUT_DIR DEF CLOCKS: the worst result output path in OpenROAD and the layout tool, arc by arc
+TIMER_COMPARE = tools/timer_compare.sh
+
 # $(call simulate,WORDS) and $(call prove,JOB)
 simulate = $(SIMULATION_TOOL) sim $(1)
 prove = $(EQUIVALENCE_TOOL) --config $(1)
