@@ -448,6 +448,34 @@ bank-pins: $(BUILD)/final.def scripts/bank_pins.tcl
 	  sed -n '/^bank /,$$p' $(BUILD)/bank_pins_$${mode}_$$role.log; \
 	done
 
+# the worst result output path in OpenROAD's timer and the layout tool's, arc by arc, each with
+# the wire estimate that the flow gives it; TIMER_CLOCKS=propagated for a design with its tree
+TIMER_DEF ?= $(BUILD)/placed.def
+TIMER_CLOCKS ?= ideal
+TIMER_COMPARISON := $(BUILD)/timer_compare
+
+.PHONY: timer-compare timer-compare-cases
+
+timer-compare:
+	$(TIMER_COMPARE) $(TIMER_COMPARISON) $(TIMER_DEF) $(TIMER_CLOCKS)
+
+# the comparison must fail on an output arc 10 ps late and on a report cut short
+timer-compare-cases: timer-compare
+	@mkdir -p $(CASES)
+	@rm -rf $(CASES)/timer_late $(CASES)/timer_cut
+	@cp -r $(TIMER_COMPARISON)/layout $(CASES)/timer_late
+	@python3 tests/cases/output_arc_late.py --report $(TIMER_COMPARISON)/layout/max.rpt --shift 0.01 \
+	  --out $(CASES)/timer_late/max.rpt
+	@if python3 scripts/compare_paths.py $(TIMER_COMPARISON)/openroad $(CASES)/timer_late > $(CASES)/timer_late.txt; then \
+	  echo "timer comparison passed an output arc 10 ps late"; exit 1; fi
+	@grep "^FAIL max: launch .*(out)' delay differs by +10.0 ps" $(CASES)/timer_late.txt || (tail $(CASES)/timer_late.txt; exit 1)
+	@cp -r $(TIMER_COMPARISON)/layout $(CASES)/timer_cut
+	@head -n 12 $(TIMER_COMPARISON)/layout/min.rpt > $(CASES)/timer_cut/min.rpt
+	@if python3 scripts/compare_paths.py $(TIMER_COMPARISON)/openroad $(CASES)/timer_cut > $(CASES)/timer_cut.txt; then \
+	  echo "timer comparison passed a report cut short"; exit 1; fi
+	@grep '^FAIL .*min.rpt: the path has no required time or slack' $(CASES)/timer_cut.txt \
+	  || (tail $(CASES)/timer_cut.txt; exit 1)
+
 # mutants of the bank access change, each applied to a copy of the RTL
 # and run through the bench runs that its line lists, every one of which must fail.
 ACCESS_MUTANTS := tests/cases/access_mutants.txt
