@@ -186,3 +186,11 @@ the cause and fix of each run that decided something.
      - 0
      - 0 (main decks and extra rules)
      - 149 cells added, 15 removed
+   * - 17 timer comparison, flow estimating as OpenROAD
+     - clock tree on the 3.0 placed design
+     - +0.175
+     - 0
+     - +0.100
+     -
+     -
+     - not recorded
