@@ -88,9 +88,9 @@ TIMER_DEF=... TIMER_CLOCKS=propagated``):
      - 1.6529, 0.4876
      - 1.6525, 0.4877
 
-Every clock and data arc agrees within 0.4 ps but two. OpenROAD counts the
-wire from the clock port to its first buffer into the port's arc, the layout
-tool gives it an arc of its own (7.3 ps), and the sum is the same.
+Every launch clock and data arc agrees within 0.4 ps but two. OpenROAD
+counts the wire from the clock port to its first buffer into the port's arc,
+the layout tool gives it an arc of its own (7.3 ps), and the sum is the same.
 
 The cause is the reference pin of the output delays. For an output delay with
 ``-reference_pin``, OpenSTA takes the reference pin's clock arrival on the
@@ -98,8 +98,8 @@ same side as the data, late for setup and early for hold, with no
 reconvergence credit (``VisitPathEnds::visitOutputDelayEnd``). The layout tool
 takes it on the capture side, early for setup and late for hold, and credits
 the clock path that the launching register and the reference pin share. Its
-reading of each output is worse in setup and in hold by the same amount:
-the reference pin's late minus early arrival, less that credit. The amount
+reading of each output is worse in setup and in hold by the same amount,
+which is the spread of the reference pin's arrival less that credit, and so
 depends on how much of the tree the two registers share:
 
 .. list-table::
@@ -194,5 +194,8 @@ either way.
 The estimate was chosen so that the flow repairs what OpenROAD reads. The
 whole flow was not run with it. The clock tree stage inserted 571 hold
 buffers with it and 430 without, and ended at +0.175 ns setup and +0.100 ns
-hold in its own reading (+0.169 and +0.100 without). The power difference of
+hold in its own reading (+0.169 and +0.100 without). ``make ci-flow`` with it
+placed the design at -0.154 ns setup in OpenROAD's reading (-0.152 ns on the
+placement that this run started from), the floorplan check reported its one
+open item, and the early sign-off at 140 MHz passed. The power difference of
 run 12 was not looked into.
