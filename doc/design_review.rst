@@ -297,7 +297,7 @@ and clock-arrival checks ran on the routed layout of the frozen design (run
        clock tree builder and held again once the tree is built.
      - ``make scan-shift`` through every chain with the spare flops counted
        (release 3.0 column of the chain table); the table of spare cells
-       written from the routed layout, held to the specification's 415; the
+       written from the routed layout, held to the specification's 445; the
        floorplan check's cases that fail on a layout with a spare cell missing
        or a spare flop unstitched (``make check-floorplan``, run in CI)
    * - DR-26
@@ -316,8 +316,8 @@ and clock-arrival checks ran on the routed layout of the frozen design (run
        between continuous frames.
    * - DR-27
      - The placed 2.0 design started at 54.53% on the frozen outline, over the
-       floorplan rule of 53% within 1.5 points. The spare cells add about
-       5,960 um2, about 0.23 points of the core, so the placed 3.0 design
+       floorplan rule of 53% within 1.5 points. The spare cells add 6,345 um2,
+       0.24 points of the core, so the placed 3.0 design
        starts further over the rule.
      - medium
      - The clusters are kept lean (15 cells, 190.5 um2), and area is looked

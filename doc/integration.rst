@@ -511,9 +511,9 @@ The chip places it in the site of release 2.1. For the chip, against release
    * - Pins, outline and abstract
      - None: the pin positions, outline and abstract of 2.1, in the same site.
    * - Scan chains
-     - The spare flops join the chains, 38 of them on ``clk`` and one on
+     - The spare flops join the chains, 40 of them on ``clk`` and one on
        ``reg_clk`` (table above).
    * - Spare cells
-     - 415 cells, about 5,960 um2 over the core, so that a fault found after
+     - 445 cells, 6,345 um2 over the core, so that a fault found after
        tape-out can be fixed in the metal and via masks alone, with no cell
        added, removed or moved.

@@ -139,11 +139,11 @@ changes after tape-out. It keeps the function, ports, pin positions, outline
 and abstract of 2.1, so the chip places it in the 2.1 site, and one layout
 serves both grades, 7.14 ns and 8.70 ns. Against 2.1:
 
-* 415 spare cells, in 23 clusters across the three bands and a register block
-  beside the register file, take about 5,960 um2 (the specification, Spare
+* 445 spare cells, in 25 clusters across the three bands and a register block
+  beside the register file, take 6,345 um2 (the specification, Spare
   cells). They are made after the floorplan and before the chains are
   stitched.
-* The spare flops join the scan chains, 38 on ``clk`` and one on ``reg_clk``.
+* The spare flops join the scan chains, 40 on ``clk`` and one on ``reg_clk``.
   The lengths are in the chain table of the specification (section Scan).
 * Both clock pins of each bank are put on one net by the clock script as the
   tree is built, where 2.1 moved ``B_CLK`` on the routed database. Nothing

@@ -732,9 +732,9 @@ Spare cells
 
 Spare cells allow a fault found after tape-out to be fixed in metal alone.
 Only the metal and via masks change, and no cell is added, removed or moved.
-Release 3.0 has 23 clusters spread over the three bands and a register block
-beside the register file, 415 cells in all. They take about 5,960 um2, about
-0.23 points of the core.
+Release 3.0 has 25 clusters spread over the three bands and a register block
+beside the register file, 445 cells in all. They take 6,345 um2, 0.24 points
+of the core.
 
 .. list-table::
    :header-rows: 1
@@ -801,6 +801,10 @@ A cluster's buffer is meant for a long wire. The register block holds one
      - south
      - the middle of the event pins of channels 0 to 7, so each front end has
        one
+   * - ``spare_23``, ``spare_24``
+     - south
+     - 25 um inside the west and east ends of the core, whose corners lie
+       over 200 um from the front ends' clusters
    * - ``spare_08`` to ``spare_16``
      - central
      - evenly across the core, about 228 um apart
@@ -816,8 +820,9 @@ Every site lies at the middle of its band's height, and a group's cells fill
 the rows nearest it within a strip 30 um wide (60 um for the register block).
 No spare cell is placed in a bank halo or in a channel between bank columns,
 which stay free for the crossing signals and the clock trunk. Every point of
-a band lies within about 200 um of a cluster. Cells in the channels are
-further away.
+a band lies within 200 um of a cluster, and every point of a channel or of the
+strips beside the outer bank columns within 300 um. The floorplan check holds
+every placed cell to these distances.
 
 Every gate input and every flop's data input is tied low by a tie cell of the
 same group, which drives at most eight pins, and every output is left open.
@@ -828,7 +833,7 @@ synchronized reset of their domain, so that a flop taken into use starts at 0
 like the registers it extends. Every spare flop is stitched by location into
 the scan chain of its region (chain lengths under Scan), so scan tests it.
 
-The cells are named ``spare_NN_<kind>_<i>`` in cluster NN (00 to 22) and
+The cells are named ``spare_NN_<kind>_<i>`` in cluster NN (00 to 24) and
 ``spare_rf_<kind>_<i>`` in the register block, with the kinds of the table
 above. They are made after the floorplan and before the chains are stitched,
 at fixed sites, and are held through stitching, placement and repair. The
