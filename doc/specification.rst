@@ -328,28 +328,29 @@ marks from the stage that forms them.
      - D, e and m
    * - seed
      - divider
-     - seed table, h times each byte of N
+     - seed table
    * - trial
      - divider
-     - m times each byte of R0, P from its two byte products
+     - m times each byte of R0
    * - error
      - divider
      - T from its two byte products, Eh
    * - refined
      - divider
-     - R0 times Eh[9:0] and times Eh[18:10]
+     - R0 times Eh[9:0] and times Eh[18:10], h times each byte of N
    * - reciprocal
      - divider
-     - R1 from the two products
+     - R1 from the two products, P from its two byte products
    * - term
      - divider
      - four terms, P[15:0] and P[31:16] times R1[10:0] and times R1[20:11]
    * - partial
      - divider
-     - P[15:0] * R1 and P[31:16] * R1, each from two terms
+     - P[15:0] * R1 and P[31:16] * R1, each from two terms, the first from
+       bit 16 up with the OR of its lower bits
    * - quotient
      - divider
-     - Q
+     - Q from bit 19 up, with the OR of its lower bits
    * - round
      - divider
      - Q >> s, the rounding decision and the overflow above 16 bits
@@ -425,6 +426,11 @@ ideal clocks.
 The readout takes four cycles more than the 4,125 of release 1.0, 4,129 of the
 4,160 allowed. The pair sums had a register with a fan-out of six and
 1.1 ns of delay at their start, which is left to placement and repair.
+
+The divider carries h to the refined stage, which forms the byte products of P,
+so that P (32 bits) is held in the reciprocal stage alone. Below bit 19, Q
+enters only the sticky part of the rounding, so the partial and quotient
+stages keep the OR of those bits in place of the bits.
 
 Pileup correction
 ~~~~~~~~~~~~~~~~~

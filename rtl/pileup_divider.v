@@ -186,7 +186,7 @@ module pileup_divider (
     end
   end
 
-  // seed, and h * N by bytes of N
+  // seed
   wire [15:0] table_seed;
 
   seed_rom u_seed_rom (
@@ -197,63 +197,60 @@ module pileup_divider (
   reg [13:0] seed_meta;
   reg        seed_clamp;
   reg        seed_saturated;
+  reg [15:0] seed_count;
   reg [15:0] seed_mantissa;
   reg [3:0]  seed_exponent;
   reg [15:0] seed_reciprocal;
-  reg [23:0] seed_numerator_low;
-  reg [23:0] seed_numerator_high;
 
   always @(posedge seed_clk or negedge rst_n) begin
     if (!rst_n) begin
       seed_meta <= 14'd0;
       seed_clamp <= 1'b0;
       seed_saturated <= 1'b0;
+      seed_count <= 16'd0;
       seed_mantissa <= 16'd0;
       seed_exponent <= 4'd0;
       seed_reciprocal <= 16'd0;
-      seed_numerator_low <= 24'd0;
-      seed_numerator_high <= 24'd0;
     end else begin
       seed_meta <= scaled_meta;
       seed_clamp <= scaled_clamp;
       seed_saturated <= scaled_saturated;
+      seed_count <= scaled_count;
       seed_mantissa <= scaled_mantissa;
       seed_exponent <= scaled_exponent;
       seed_reciprocal <= table_seed;
-      seed_numerator_low <= scaled_count * shots[7:0];
-      seed_numerator_high <= scaled_count * shots[15:8];
     end
   end
 
-  // m * R0 by bytes of R0, and P = h * N
+  // m * R0 by bytes of R0
   reg [13:0] trial_meta;
   reg        trial_clamp;
   reg        trial_saturated;
+  reg [15:0] trial_count;
   reg [3:0]  trial_exponent;
   reg [15:0] trial_reciprocal;
   reg [23:0] trial_low;
   reg [23:0] trial_high;
-  reg [31:0] trial_numerator;
 
   always @(posedge trial_clk or negedge rst_n) begin
     if (!rst_n) begin
       trial_meta <= 14'd0;
       trial_clamp <= 1'b0;
       trial_saturated <= 1'b0;
+      trial_count <= 16'd0;
       trial_exponent <= 4'd0;
       trial_reciprocal <= 16'd0;
       trial_low <= 24'd0;
       trial_high <= 24'd0;
-      trial_numerator <= 32'd0;
     end else begin
       trial_meta <= seed_meta;
       trial_clamp <= seed_clamp;
       trial_saturated <= seed_saturated;
+      trial_count <= seed_count;
       trial_exponent <= seed_exponent;
       trial_reciprocal <= seed_reciprocal;
       trial_low <= seed_mantissa * seed_reciprocal[7:0];
       trial_high <= seed_mantissa * seed_reciprocal[15:8];
-      trial_numerator <= {8'd0, seed_numerator_low} + {seed_numerator_high, 8'd0};
     end
   end
 
@@ -267,39 +264,40 @@ module pileup_divider (
   reg [13:0] error_meta;
   reg        error_clamp;
   reg        error_saturated;
+  reg [15:0] error_count;
   reg [3:0]  error_exponent;
   reg [15:0] error_reciprocal;
   reg [18:0] error_high;
-  reg [31:0] error_numerator;
 
   always @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_meta <= 14'd0;
       error_clamp <= 1'b0;
       error_saturated <= 1'b0;
+      error_count <= 16'd0;
       error_exponent <= 4'd0;
       error_reciprocal <= 16'd0;
       error_high <= 19'd0;
-      error_numerator <= 32'd0;
     end else begin
       error_meta <= trial_meta;
       error_clamp <= trial_clamp;
       error_saturated <= trial_saturated;
+      error_count <= trial_count;
       error_exponent <= trial_exponent;
       error_reciprocal <= trial_reciprocal;
       error_high <= error_next;
-      error_numerator <= trial_numerator;
     end
   end
 
-  // newton step, R0 * Eh in two parts of Eh
+  // newton step, R0 * Eh in two parts of Eh, and h * N by bytes of N
   reg [13:0] refined_meta;
   reg        refined_clamp;
   reg        refined_saturated;
   reg [3:0]  refined_exponent;
   reg [25:0] refined_low;
   reg [24:0] refined_high;
-  reg [31:0] refined_numerator;
+  reg [23:0] refined_numerator_low;
+  reg [23:0] refined_numerator_high;
 
   always @(posedge refined_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -309,7 +307,8 @@ module pileup_divider (
       refined_exponent <= 4'd0;
       refined_low <= 26'd0;
       refined_high <= 25'd0;
-      refined_numerator <= 32'd0;
+      refined_numerator_low <= 24'd0;
+      refined_numerator_high <= 24'd0;
     end else begin
       refined_meta <= error_meta;
       refined_clamp <= error_clamp;
@@ -317,11 +316,12 @@ module pileup_divider (
       refined_exponent <= error_exponent;
       refined_low <= error_reciprocal * error_high[9:0];
       refined_high <= error_reciprocal * error_high[18:10];
-      refined_numerator <= error_numerator;
+      refined_numerator_low <= error_count * shots[7:0];
+      refined_numerator_high <= error_count * shots[15:8];
     end
   end
 
-  // R1 = (R0 * Eh) >> 14
+  // R1 = (R0 * Eh) >> 14, and P = h * N
   wire [20:0] reciprocal_next;
   wire [13:0] unused_reciprocal_low;
 
@@ -348,7 +348,7 @@ module pileup_divider (
       reciprocal_saturated <= refined_saturated;
       reciprocal_exponent <= refined_exponent;
       reciprocal_value <= reciprocal_next;
-      reciprocal_numerator <= refined_numerator;
+      reciprocal_numerator <= {8'd0, refined_numerator_low} + {refined_numerator_high, 8'd0};
     end
   end
 
@@ -384,11 +384,16 @@ module pileup_divider (
     end
   end
 
+  // Bits of Q below bit 19 count only through the rounding's sticky bit, so the low half
+  // keeps its bits from bit 16 up and the OR of the rest.
+  wire [36:0] partial_low_next = {term_low_high, 11'd0} + {10'd0, term_low_low};
+
   reg [13:0] partial_meta;
   reg        partial_clamp;
   reg        partial_saturated;
   reg [3:0]  partial_exponent;
-  reg [36:0] partial_low;
+  reg [20:0] partial_low;
+  reg        partial_sticky;
   reg [36:0] partial_high;
 
   always @(posedge partial_clk or negedge rst_n) begin
@@ -397,23 +402,29 @@ module pileup_divider (
       partial_clamp <= 1'b0;
       partial_saturated <= 1'b0;
       partial_exponent <= 4'd0;
-      partial_low <= 37'd0;
+      partial_low <= 21'd0;
+      partial_sticky <= 1'b0;
       partial_high <= 37'd0;
     end else begin
       partial_meta <= term_meta;
       partial_clamp <= term_clamp;
       partial_saturated <= term_saturated;
       partial_exponent <= term_exponent;
-      partial_low <= {term_low_high, 11'd0} + {10'd0, term_low_low};
+      partial_low <= partial_low_next[36:16];
+      partial_sticky <= |partial_low_next[15:0];
       partial_high <= {term_high_high, 11'd0} + {10'd0, term_high_low};
     end
   end
+
+  // Q >> 16, kept from bit 19 up
+  wire [36:0] quotient_next = partial_high + {16'd0, partial_low};
 
   reg [13:0] quotient_meta;
   reg        quotient_clamp;
   reg        quotient_saturated;
   reg [3:0]  quotient_exponent;
-  reg [52:0] quotient_full;
+  reg [33:0] quotient_upper;
+  reg        quotient_sticky;
 
   always @(posedge quotient_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -421,22 +432,23 @@ module pileup_divider (
       quotient_clamp <= 1'b0;
       quotient_saturated <= 1'b0;
       quotient_exponent <= 4'd0;
-      quotient_full <= 53'd0;
+      quotient_upper <= 34'd0;
+      quotient_sticky <= 1'b0;
     end else begin
       quotient_meta <= partial_meta;
       quotient_clamp <= partial_clamp;
       quotient_saturated <= partial_saturated;
       quotient_exponent <= partial_exponent;
-      quotient_full <= {16'd0, partial_low} + {partial_high, 16'd0};
+      quotient_upper <= quotient_next[36:3];
+      quotient_sticky <= partial_sticky | (|quotient_next[2:0]);
     end
   end
 
   // q = Q >> (20 + e) and its rounding bit, to nearest even
-  wire [32:0] truncated = quotient_full[52:20] >> quotient_exponent;
-  wire [5:0]  half_position = 6'd19 + {2'd0, quotient_exponent};
-  wire        half_bit = quotient_full[half_position];
-  wire [34:0] sticky_mask = ~({35{1'b1}} << half_position);
-  wire        sticky = |(quotient_full[34:0] & sticky_mask);
+  wire [32:0] truncated = quotient_upper[33:1] >> quotient_exponent;
+  wire        half_bit = quotient_upper[{2'd0, quotient_exponent}];
+  wire [15:0] sticky_mask = ~(16'hffff << quotient_exponent);
+  wire        sticky = quotient_sticky | (|(quotient_upper[15:0] & sticky_mask));
 
   reg [13:0] round_meta;
   reg        round_clamp;
