@@ -138,11 +138,13 @@ The macro's behaviour when one port reads an address on the edge on which the
 other writes it is undefined, and a read before a write returns the old count.
 An event read on edge r therefore sees the writes of the events read on edges
 r-1 (written on r+1) and r-2 (written on r, the same edge) wrongly. The unit
-keeps the two newest written counts and their bins, and uses the newest one
-whose bin matches in place of the read data. The bin compares are registered
-one cycle ahead, so the loop that must close in one period is the forward
-select, the 16-bit saturating increment and the setup of the write data at
-the macro and of the newest-count register.
+keeps the two newest written counts, and uses the newest one whose bin matches
+in place of the read data. The event's bin is compared with the bin written on
+edge r as the event is read (the compare of the bank access rule below), and
+with the bin written on edge r+1 in the next cycle. Both matches are registered
+a cycle ahead of the select, so the loop that must close in one period is the
+forward select, the 16-bit saturating increment and the setup of the write
+data at the macro and of the newest-count register.
 
 .. list-table::
    :header-rows: 1
@@ -191,14 +193,17 @@ event read's bin equals the bin that port B writes with an update count:
    ram_read_enable = (event_valid | read_valid) & ~read_conflict
 
 Only the macro's enables drop. The read stage loads ``rd_bin`` and ``rd_valid``
-and its gate opens as in release 2.0. The forward select already takes such a
-count from the write stage (``match_older``, and ``match_newer`` when the bin
-was also read on r-1), and the data that the macro holds from its last read,
-which the capture stage then loads, is never selected. Every count, and so
-every result bit, is that of release 2.0. The compare takes registered bins
-and valids only (the arrival register and the capture stage), five gate levels
-or so into the enable pins. Each bank's ``B_CLK`` moves onto the net of the
-buffer that drives its ``A_CLK`` (bank clocks below).
+and its gate opens as in release 2.0, and it registers ``read_conflict`` as the
+forward select's older match (``match_older``). The forward select thus takes
+such a count from the write stage (``match_older``, and ``match_newer`` when
+the bin was also read on r-1), and the data that the macro holds from its last
+read, which the capture stage then loads, is never selected. A readout read has
+no older match, since no update write comes within four edges of it (table
+below). Every count, and so every result bit, is that of release 2.0. The
+compare takes registered bins and valids only (the arrival register and the
+capture stage), five gate levels or so into the enable pins. Each bank's
+``B_CLK`` moves onto the net of the buffer that drives its ``A_CLK`` (bank
+clocks below).
 
 Which port B writes can meet which port A reads, from the frame controller's
 sequence:

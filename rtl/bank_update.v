@@ -25,7 +25,6 @@ module bank_update (
   wire        port_b_enable;
   wire [15:0] port_b_data;
   wire        match_newer;
-  wire        match_older;
   wire [15:0] count;
   wire        saturated;
   wire [15:0] count_next;
@@ -39,6 +38,7 @@ module bank_update (
 
   // read stage
   reg  [8:0]  rd_bin;
+  reg         match_older;
 
   // capture stage
   reg  [15:0] rd_data;
@@ -49,7 +49,6 @@ module bank_update (
   // the two newest written counts
   reg  [15:0] new_count;
   reg  [15:0] old_count;
-  reg  [8:0]  new_bin;
 
   // port A serves events in a frame and the engine in a readout, never both
   assign port_a_enable = event_valid | read_valid;
@@ -115,19 +114,22 @@ module bank_update (
     end
   end
 
-  always @(posedge read_clk or negedge rst_n) begin
-    if (!rst_n)
-      rd_bin <= 9'd0;
-    else
-      rd_bin <= port_a_bin;
-  end
-
   // A read misses the writes on its own edge and on the next one, so those two
   // counts are forwarded, with the bins compared a cycle ahead of the select.
-  // When the write stage is empty the count registers do not shift, and the
-  // older match is then still in new_count.
+  // The write on the read edge is the one that read_conflict finds, so its
+  // compare is registered with the read. When the write stage is empty the
+  // count registers do not shift, and the older match is then still in new_count.
+  always @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_bin <= 9'd0;
+      match_older <= 1'b0;
+    end else begin
+      rd_bin <= port_a_bin;
+      match_older <= read_conflict;
+    end
+  end
+
   assign match_newer = wr_valid & (rd_bin == wr_bin);
-  assign match_older = new_valid & (rd_bin == new_bin);
 
   always @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -152,11 +154,9 @@ module bank_update (
     if (!rst_n) begin
       new_count <= 16'd0;
       old_count <= 16'd0;
-      new_bin <= 9'd0;
     end else begin
       new_count <= count_next;
       old_count <= new_count;
-      new_bin <= wr_bin;
     end
   end
 
