@@ -582,15 +582,17 @@ port returns to idle when it sees the acknowledge low. The captured address, dat
 and the core's read data, are stable whenever the other side samples them, so
 they cross as qualified data.
 
-The read select has two register stages. On the access edge each group of
-sources gives one value, zero where the address lies outside the group, into a
-register of the first stage: the settings and status registers (18 bits), the
-early, late and drop counts (16 bits), and the weights and calibration tables
-(8 bits). On the next edge the read-data register takes the OR of the three,
-or zero for a write, and the acknowledge rises. The first stage is clocked
-through a gate enabled by the access and the read-data register through one
-enabled by the stage after it. A write takes effect on the access edge. No new
-access starts until the acknowledge has risen and fallen.
+The read select has two register stages. On the access edge the first stage
+takes the calibration entries of all eight channels at the table index (7 bits
+each) and one value of the other registers, zero where the address lies outside
+them (18 bits). The settings, status, weights and the early, late and drop
+counts lie at separate addresses, so that value is the OR of their selects. On
+the next edge the read-data register (18 bits, the port's upper bits are zero)
+takes the OR of that value and the addressed channel's entry, or zero for a
+write, and the acknowledge rises. The first stage is clocked through a gate
+enabled by the access and the read-data register through one enabled by the
+stage after it. A write takes effect on the access edge. No new access starts
+until the acknowledge has risen and fallen.
 
 In release 1.0 the whole select lay between the address register and the
 read-data register. Timed at 7.14 ns, its worst path (``access_addr[7]``

@@ -9,7 +9,7 @@ module reg_file #(
   input  wire [9:0]               request_addr,
   input  wire [17:0]              request_wdata,
   output reg                      ack,
-  output reg  [31:0]              read_data,
+  output reg  [17:0]              read_data,
   input  wire [2:0]               state,
   input  wire                     start_pending,
   input  wire [15:0]              frames,
@@ -75,6 +75,7 @@ module reg_file #(
   wire                 select_clk;
   reg  [17:0]          setting_value;
   reg  [15:0]          count_value;
+  reg  [17:0]          register_value;
   reg  [8*7-1:0]       cal_values;
   wire [6:0]           cal_value;
 
@@ -296,9 +297,42 @@ module reg_file #(
   assign cal_data = access_wdata[6:0];
 
   // read select, first stage
-  // It takes every channel's calibration entry at table_index and one value of
-  // each other group, zero outside the group, so that the way out to the front
-  // ends' tables and back is split over two cycles.
+  // It takes every channel's calibration entry at table_index and the value of
+  // the other registers, zero outside them, so that the way out to the front
+  // ends' tables and back is split over two cycles. The settings and counts
+  // never share an address, and their values are joined by an OR.
+  always @* begin
+    setting_value = 18'd0;
+    if (access_addr == CTRL)
+      setting_value = {15'd0, calib, continuous, start_pending};
+    else if (access_addr == STATUS)
+      setting_value = {8'd0, live_table, refused, 5'd0, state};
+    else if (access_addr == FRAMES)
+      setting_value = {2'd0, frames};
+    else if (access_addr == STRAY_SHOTS)
+      setting_value = {2'd0, stray_shots};
+    else if (access_addr == SHOTS)
+      setting_value = {2'd0, shots};
+    else if (access_addr == TAIL)
+      setting_value = {2'd0, tail};
+    else if (access_addr == WINDOW)
+      setting_value = window;
+    else if (access_addr == BINEXP)
+      setting_value = {14'd0, binexp};
+    else if (access_addr == SEPARATION)
+      setting_value = {13'd0, separation};
+    else if (weight_select)
+      setting_value = {10'd0, weight_table[8*tap +: 8]};
+
+    count_value = 16'd0;
+    if (early_select)
+      count_value = early_counts[16*access_addr[2:0] +: 16];
+    else if (late_select)
+      count_value = late_counts[16*access_addr[2:0] +: 16];
+    else if (dropped_select)
+      count_value = dropped_counts[16*access_addr[2:0] +: 16];
+  end
+
   clock_gate u_select_gate (
     .clk         (clk),
     .enable      (access),
@@ -307,36 +341,7 @@ module reg_file #(
   );
 
   always @(posedge select_clk) begin
-    setting_value <= 18'd0;
-    if (access_addr == CTRL)
-      setting_value <= {15'd0, calib, continuous, start_pending};
-    else if (access_addr == STATUS)
-      setting_value <= {8'd0, live_table, refused, 5'd0, state};
-    else if (access_addr == FRAMES)
-      setting_value <= {2'd0, frames};
-    else if (access_addr == STRAY_SHOTS)
-      setting_value <= {2'd0, stray_shots};
-    else if (access_addr == SHOTS)
-      setting_value <= {2'd0, shots};
-    else if (access_addr == TAIL)
-      setting_value <= {2'd0, tail};
-    else if (access_addr == WINDOW)
-      setting_value <= window;
-    else if (access_addr == BINEXP)
-      setting_value <= {14'd0, binexp};
-    else if (access_addr == SEPARATION)
-      setting_value <= {13'd0, separation};
-    else if (weight_select)
-      setting_value <= {10'd0, weight_table[8*tap +: 8]};
-
-    count_value <= 16'd0;
-    if (early_select)
-      count_value <= early_counts[16*access_addr[2:0] +: 16];
-    else if (late_select)
-      count_value <= late_counts[16*access_addr[2:0] +: 16];
-    else if (dropped_select)
-      count_value <= dropped_counts[16*access_addr[2:0] +: 16];
-
+    register_value <= setting_value | {2'd0, count_value};
     cal_values <= cal_read_data;
   end
 
@@ -351,7 +356,7 @@ module reg_file #(
   );
 
   always @(posedge read_clk) begin
-    read_data <= {14'd0, setting_value | {2'd0, count_value} | {11'd0, cal_value}} & {32{~access_we}};
+    read_data <= (register_value | {11'd0, cal_value}) & {18{~access_we}};
   end
 
 endmodule

@@ -33,7 +33,7 @@ module tof_hist #(
   wire [9:0]               request_addr;
   wire [17:0]              request_wdata;
   wire                     core_ack;
-  wire [31:0]              core_rdata;
+  wire [17:0]              core_rdata;
 
   // settings and status
   wire                     start_write;
@@ -102,7 +102,7 @@ module tof_hist #(
     .rst_n_out (port_rst_n)
   );
 
-  // register port, with only the written field bits carried across
+  // register port, with only the field bits carried across
   reg_port u_reg_port (
     .reg_clk       (reg_clk),
     .port_rst_n    (port_rst_n),
@@ -119,7 +119,7 @@ module tof_hist #(
     .request_addr  (request_addr),
     .request_wdata (request_wdata),
     .core_ack      (core_ack),
-    .core_rdata    (core_rdata)
+    .core_rdata    ({14'd0, core_rdata})
   );
 
   reg_file #(
