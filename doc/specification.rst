@@ -139,11 +139,13 @@ The macro's behaviour when one port reads an address on the edge on which the
 other writes it is undefined, and a read before a write returns the old count.
 An event read on edge r therefore sees the writes of the events read on edges
 r-1 (written on r+1) and r-2 (written on r, the same edge) wrongly. The unit
-keeps the two newest written counts and their bins, and uses the newest one
-whose bin matches in place of the read data. The bin compares are registered
-one cycle ahead, so the loop that must close in one period is the forward
-select, the 16-bit saturating increment and the setup of the write data at
-the macro and of the newest-count register.
+keeps the two newest written counts, and uses the newest one whose bin matches
+in place of the read data. The event's bin is compared with the bin written on
+edge r as the event is read (the compare of the bank access rule below), and
+with the bin written on edge r+1 in the next cycle. Both matches are registered
+a cycle ahead of the select, so the loop that must close in one period is the
+forward select, the 16-bit saturating increment and the setup of the write
+data at the macro and of the newest-count register.
 
 .. list-table::
    :header-rows: 1
@@ -193,14 +195,16 @@ event read's bin equals the bin that port B writes with an update count:
    ram_read_enable = (event_valid | read_valid) & ~read_conflict
 
 Only the macro's enables drop. The read stage loads ``rd_bin`` and ``rd_valid``
-and its gate opens as in release 2.0. The forward select already takes such a
-count from the write stage (``match_older``, and ``match_newer`` when the bin
-was also read on r-1), and the data that the macro holds from its last read,
-which the capture stage then loads, is never selected. Every count, and so
-every result bit, is that of release 2.0. The compare takes registered bins
-and valids only (the arrival register and the capture stage), five gate levels
-or so into the enable pins. Both clock pins of each bank are on one net
-(Bank clocks below).
+and its gate opens as in release 2.0, and it registers ``read_conflict`` as the
+forward select's older match (``match_older``). The forward select thus takes
+such a count from the write stage (``match_older``, and ``match_newer`` when
+the bin was also read on r-1), and the data that the macro holds from its last
+read, which the capture stage then loads, is never selected. A readout read has
+no older match, since no update write comes within four edges of it (table
+below). Every count, and so every result bit, is that of release 2.0. The
+compare takes registered bins and valids only (the arrival register and the
+capture stage), five gate levels or so into the enable pins. Both clock pins
+of each bank are on one net (Bank clocks below).
 
 Which port B writes can meet which port A reads, from the frame controller's
 sequence:
@@ -330,28 +334,29 @@ marks from the stage that forms them.
      - D, e and m
    * - seed
      - divider
-     - seed table, h times each byte of N
+     - seed table
    * - trial
      - divider
-     - m times each byte of R0, P from its two byte products
+     - m times each byte of R0
    * - error
      - divider
      - T from its two byte products, Eh
    * - refined
      - divider
-     - R0 times Eh[9:0] and times Eh[18:10]
+     - R0 times Eh[9:0] and times Eh[18:10], h times each byte of N
    * - reciprocal
      - divider
-     - R1 from the two products
+     - R1 from the two products, P from its two byte products
    * - term
      - divider
      - four terms, P[15:0] and P[31:16] times R1[10:0] and times R1[20:11]
    * - partial
      - divider
-     - P[15:0] * R1 and P[31:16] * R1, each from two terms
+     - P[15:0] * R1 and P[31:16] * R1, each from two terms, the first from
+       bit 16 up with the OR of its lower bits
    * - quotient
      - divider
-     - Q
+     - Q from bit 19 up, with the OR of its lower bits
    * - round
      - divider
      - Q >> s, the rounding decision and the overflow above 16 bits
@@ -427,6 +432,11 @@ ideal clocks.
 The readout takes four cycles more than the 4,125 of release 1.0, 4,129 of the
 4,160 allowed. The pair sums had a register with a fan-out of six and
 1.1 ns of delay at their start, which is left to placement and repair.
+
+The divider carries h to the refined stage, which forms the byte products of P,
+so that P (32 bits) is held in the reciprocal stage alone. Below bit 19, Q
+enters only the sticky part of the rounding, so the partial and quotient
+stages keep the OR of those bits in place of the bits.
 
 Pileup correction
 ~~~~~~~~~~~~~~~~~
@@ -573,15 +583,17 @@ port returns to idle when it sees the acknowledge low. The captured address, dat
 and the core's read data, are stable whenever the other side samples them, so
 they cross as qualified data.
 
-The read select has two register stages. On the access edge each group of
-sources gives one value, zero where the address lies outside the group, into a
-register of the first stage: the settings and status registers (18 bits), the
-early, late and drop counts (16 bits), and the weights and calibration tables
-(8 bits). On the next edge the read-data register takes the OR of the three,
-or zero for a write, and the acknowledge rises. The first stage is clocked
-through a gate enabled by the access and the read-data register through one
-enabled by the stage after it. A write takes effect on the access edge. No new
-access starts until the acknowledge has risen and fallen.
+The read select has two register stages. On the access edge the first stage
+takes the calibration entries of all eight channels at the table index (7 bits
+each) and one value of the other registers, zero where the address lies outside
+them (18 bits). The settings, status, weights and the early, late and drop
+counts lie at separate addresses, so that value is the OR of their selects. On
+the next edge the read-data register (18 bits, the port's upper bits are zero)
+takes the OR of that value and the addressed channel's entry, or zero for a
+write, and the acknowledge rises. The first stage is clocked through a gate
+enabled by the access and the read-data register through one enabled by the
+stage after it. A write takes effect on the access edge. No new access starts
+until the acknowledge has risen and fallen.
 
 In release 1.0 the whole select lay between the address register and the
 read-data register. Timed at 7.14 ns, its worst path (``access_addr[7]``
