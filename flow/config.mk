@@ -48,7 +48,10 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spares.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable.tcl
-export PLACE_DENSITY = 0.60
+# At 0.60 the central band fills and the divider's trial and seed stages spread through the
+# strip beside bank 0 into the south band, up to 880 um from the rest of the divider. At 0.66
+# the divider stays in the central band and the strip next to it.
+export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

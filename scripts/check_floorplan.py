@@ -217,7 +217,7 @@ def check_outline(design, settings, netlist_cells, faults):
     placed = sum((box[2] - box[0]) * (box[3] - box[1]) for kind, box, _ in design.cells.values()
                  if box and not kind.startswith("sg13g2_fill"))
     print(f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f}, "
-          f"utilization {start / area:.1%} at the start and {placed / area:.1%} placed")
+          f"utilization {start / area:.2%} at the start and {placed / area:.2%} placed")
     if abs(start / area - UTILIZATION) > UTILIZATION_TOLERANCE:
         faults.append(("floorplan_utilization",
                        f"starting utilization {start / area:.1%}, target {UTILIZATION:.0%} "
