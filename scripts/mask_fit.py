@@ -381,7 +381,7 @@ def plan_change(design, fanout, notes):
     elements = []
     carriers = {signal: design.carriers(signal) for signal in SIGNALS}
     cuts = front_end_cuts(design)
-    reads = [design.register(f"u_reg_file.setting_value[{FIRST_BIT + channel}]")[0] for channel in range(CHANNELS)]
+    reads = [design.register(f"u_reg_file.register_value[{FIRST_BIT + channel}]")[0] for channel in range(CHANNELS)]
     moved = collections.Counter(design.netlist.cells[name][1][pin]
                                 for high, low in cuts for name, pin in high + low)
     moved.update(design.netlist.cells[name][1]["D"] for name in reads)
@@ -812,7 +812,7 @@ def expectations(design, elements, placed, new):
         expected[(placed[f"bit {bit} register"], "D")] = \
             lambda v, net, held=held, data=data: select(v, write(v) & address_ctrl(v), data(v), v.old.get(held, 0))
         expected[(placed[f"bit {bit} frame copy"], "D")] = lambda v, net, mask=mask: mask(v)
-        expected[(design.register(f"u_reg_file.setting_value[{bit}]")[0], "D")] = \
+        expected[(design.register(f"u_reg_file.register_value[{bit}]")[0], "D")] = \
             lambda v, net, held=held: v.old[net] | (address_ctrl(v) & v.old.get(held, 0))
         valid = design.valid_in[channel]
         for endpoint in front_end_endpoints(design, channel):
