@@ -856,6 +856,130 @@ The spare flops take the clock in idle, and their share of idle power is
 measured by the power check. The cluster, cell, kind and location of every
 spare cell are written from the routed layout to ``doc/spares.csv``.
 
+Channel mask of release 3.1 on the spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 is to add a channel mask in ``CTRL`` bits 15:8, one bit per
+channel, reset to 0 and copied at each frame's opening like the other frame
+settings. Events of a masked channel are not histogrammed and are counted in
+``DROPPED[c]``, and its bank is still cleared and read. The change fits the
+3.0 spare cells with metal and via changes alone. For channel c and bit
+b = 8 + c:
+
+.. code-block:: text
+
+   ctrl_mask_next[c] = ctrl_write ? access_wdata[b] : ctrl_mask[c]
+   read_input[b]     = read_input_3_0[b] | (address_ctrl & ctrl_mask[c])
+   frame_mask[c]     = opening ? ctrl_mask[c] : frame_copy[c]
+   accept_window[c]  = accept_window & ~frame_mask[c]
+
+``read_input_3_0[b]`` is the D input of the read select's first stage
+(``register_value[b]``), which is 0 at address ``CTRL``. No net carries a
+write to ``CTRL``, since its registers take it as two clock gates in series,
+so a spare ``nand2`` forms it from the write and the ``CTRL`` address decode.
+The decode has room for four more loads under the fanout limit of 8, and the
+read gates take it through a spare ``buf_4``. Each front end's accept window
+enters at two cells, the accept NAND with the registered valid and the drop
+counter's enable term. A spare ``nor2`` of the inverted window and
+``frame_mask[c]`` takes the window's place at the first, and its inverse at
+the second, so a masked event is dropped, counted and leaves the channel's
+clock gate closed.
+
+The frame copy loads on the edge after the one that samples the opening shot,
+one edge too late for the event sampled on the opening edge. Acceptance
+therefore takes the load mux output, which passes the ``CTRL`` bit while the
+frame opens and the copy after it (DR-26). A ``CTRL`` write on the opening edge
+so masks the opening event and the rest of the frame alike. No cell is added
+for this, since the load mux is the one that loads the copy.
+
+On the 3.0 layout the fit takes the cells below (names without the
+``spare_`` prefix) and the write strobe ``spare_rf_nand2_3`` and address
+buffer ``spare_13_buf4_0``. It makes 147 connections with 15,960 um of wire,
+measured between cell centres. The longest is 551 um, under the 600 um at
+which a connection would take a spare buffer (about 0.107 pF, which the
+weakest cell of the change drives within the Liberty's transition limit at
+the slow corner), so no buffer is needed. Only the register block and the
+central clusters 12 to 14 give cells, and 25 flops, 25 mux2 and every other
+cluster remain free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit (channel)
+     - Register
+     - Write mux
+     - Read gate, inverter
+     - Frame copy, load mux
+     - Accept gate, drop inverter
+     - Longest wire
+   * - 8 (0)
+     - ``rf_flop_6``
+     - ``rf_mux2_3``
+     - ``rf_a21oi_7``, ``rf_inv_5``
+     - ``12_flop_0``, ``12_mux2_0``
+     - ``12_nor2_0``, ``13_inv_1``
+     - 431 um
+   * - 9 (1)
+     - ``rf_flop_0``
+     - ``rf_mux2_0``
+     - ``rf_a21oi_5``, ``rf_inv_6``
+     - ``13_flop_0``, ``13_mux2_0``
+     - ``12_nor2_1``, ``13_inv_0``
+     - 427 um
+   * - 10 (2)
+     - ``rf_flop_4``
+     - ``rf_mux2_5``
+     - ``14_a21oi_0``, ``14_nor2_0``
+     - ``rf_flop_9``, ``rf_mux2_4``
+     - ``rf_nor2_3``, ``rf_inv_7``
+     - 545 um
+   * - 11 (3)
+     - ``rf_flop_12``
+     - ``rf_mux2_7``
+     - ``rf_a21oi_6``, ``rf_inv_2``
+     - ``rf_flop_2``, ``rf_mux2_15``
+     - ``13_nor2_1``, ``rf_inv_3``
+     - 551 um
+   * - 12 (4)
+     - ``rf_flop_7``
+     - ``rf_mux2_2``
+     - ``rf_a21oi_0``, ``14_inv_0``
+     - ``rf_flop_13``, ``rf_mux2_6``
+     - ``rf_nor2_2``, ``rf_nand2_0``
+     - 333 um
+   * - 13 (5)
+     - ``rf_flop_10``
+     - ``rf_mux2_10``
+     - ``rf_a21oi_2``, ``14_inv_1``
+     - ``rf_flop_3``, ``rf_mux2_9``
+     - ``rf_nor2_0``, ``rf_nand2_1``
+     - 328 um
+   * - 14 (6)
+     - ``rf_flop_11``
+     - ``rf_mux2_13``
+     - ``rf_a21oi_3``, ``rf_inv_4``
+     - ``rf_flop_5``, ``rf_mux2_14``
+     - ``13_nor2_0``, ``rf_inv_1``
+     - 397 um
+   * - 15 (7)
+     - ``rf_flop_1``
+     - ``rf_mux2_1``
+     - ``rf_a21oi_1``, ``rf_inv_0``
+     - ``rf_flop_15``, ``rf_mux2_8``
+     - ``rf_nor2_1``, ``rf_nand2_2``
+     - 343 um
+
+
+``make mask-fit`` derives this fit from the routed netlist and DEF, checks
+that every spare used exists, is free and used once, and compares every
+register, clock gate, bank and output of the changed netlist with the routed
+one on random patterns, and exhaustively where a cone has at most 20 inputs.
+Only the 56 endpoints that the change gives a new function may differ.
+``make mask-fit-cases`` shows it failing on a spare taken twice, a flop on
+``reg_clk``, a write data bit on the wrong net, acceptance taken from the
+frame copy and a register block short of one ``mux2``. The timing of the
+changed paths and the routing of the metal change are left to release 3.1.
+
 Power grid
 ----------
 
