@@ -12,8 +12,9 @@ if {$::env(SPEF) ne ""} {
     if {![regexp {^ (\S+)$} $line -> name]} continue
     set pin [get_pins -quiet $name]
     if {$pin eq ""} { set pin [get_ports -quiet $name] }
+    # open outputs, such as the spare cells', have no net
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
       incr unannotated
     }
   }
