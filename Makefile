@@ -119,8 +119,8 @@ SIGNOFF_BARS ?= --release
 signoff: $(BUILD)/final.def $(DESIGN_115)
 	signoff run signoff/tof_hist_140.toml $(SIGNOFF_BARS)
 	signoff run signoff/tof_hist.toml $(SIGNOFF_BARS)
-	$(MAKE) insertion-delay scan-shift reset-check power power-115 check-floorplan-final view-check frames-wrap \
-	  worst-paths bank-pins access-mutants
+	$(MAKE) insertion-delay scan-shift reset-check power power-115 check-floorplan check-floorplan-final view-check \
+	  frames-wrap worst-paths bank-pins access-mutants mask-fit
 
 # the landing checks, as continuous integration runs them
 ci:
