@@ -149,5 +149,16 @@ serves both grades, 7.14 ns and 8.70 ns. Against 2.1:
   tree is built, where 2.1 moved ``B_CLK`` on the routed database. Nothing
   moves them afterwards.
 
+* Three changes take out area that the function does not need: the divider
+  carries the pileup count instead of its product through its middle stages,
+  the bank access compare serves as the forward select's older match, and the
+  register read select holds settings and counts in one register. They remove
+  175 flops, and the placed design starts at 54.34%, inside the floorplan
+  rule, with the spares counted.
+* A placement density of 0.66 keeps the divider out of the south band.
+* The layout tool gets OpenROAD's wire estimate in every stage (run 17).
+
 ``make signoff`` on the current sources builds the 3.0 layout from
-synthesis, signs it off at both grades and runs the own checks on it.
+synthesis, signs it off at both grades and runs the own checks on it. Run 18
+gives the spares against their plan, the area changes, the divider's
+placement, the timer comparison and the figures against 2.1.

@@ -852,9 +852,12 @@ at fixed sites, and are held through stitching, placement and repair. The
 gates stay held to the end. The flops are freed for the clock tree builder and
 held again once the tree is built.
 
-The spare flops take the clock in idle, and their share of idle power is
-measured by the power check. The cluster, cell, kind and location of every
-spare cell are written from the routed layout to ``doc/spares.csv``.
+The spare flops take the clock in idle. With the buffers that serve the
+spares alone (their clock leaves, reset fan-out and hold buffers on their
+scan inputs), the spares take 0.514 mW at 140 MHz and 0.423 mW at 115 MHz,
+18% of the idle figure, as measured by the power check on the 3.0 layout.
+The cluster, cell, kind and location of every spare cell are written from the
+routed layout to ``doc/spares.csv`` (``make spare-table``).
 
 Channel mask of release 3.1 on the spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -194,3 +194,19 @@ the cause and fix of each run that decided something.
      -
      -
      - not recorded
+   * - 18 release 3.0, 140 MHz
+     - new layout with spare cells, whole sign-off at 7.14 ns
+     - +0.170
+     - 0
+     - +0.054 (shift, fast)
+     - 0
+     - 0 (main decks)
+     - 1,535,130
+   * - 18 release 3.0, 115 MHz
+     - the same layout, whole sign-off at 8.70 ns
+     - +1.730
+     - 0
+     - +0.054 (shift, fast)
+     - 0
+     - 0 (main decks)
+     - 1,535,130
