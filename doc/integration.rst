@@ -204,34 +204,36 @@ short trees. ``reg_clk`` is asynchronous to ``clk``. The tree was built for an
 insertion delay of at most 2.7 ns at every corner. Both clock pins of each
 bank hang on a buffer of their own higher up the tree and run ahead of the
 registers that capture the bank's read data (the specification, Bank clocks).
-In release 2.0 only ``A_CLK`` did, and ``B_CLK`` stayed on its leaf.
+In release 2.0 only ``A_CLK`` did, and ``B_CLK`` stayed on its leaf. The
+figures are those of the 3.0 layout.
 
 .. list-table:: Insertion delay from the ``clk`` pin, ns (make insertion-delay)
    :header-rows: 1
 
    * - Corner
-     - Registers, 7,547
+     - Registers, 7,412
      - Bank clock pins, 16
      - Port registers, mean
    * - slow
-     - 1.651 to 1.859
-     - 1.142 to 1.546
-     - 1.692
+     - 1.602 to 1.888
+     - 0.895 to 1.328
+     - 1.671
    * - typical
-     - 1.027 to 1.155
-     - 0.704 to 0.952
-     - 1.084
+     - 0.999 to 1.178
+     - 0.564 to 0.823
+     - 1.067
    * - fast
-     - 0.675 to 0.762
-     - 0.461 to 0.624
-     - 0.734
+     - 0.658 to 0.778
+     - 0.382 to 0.543
+     - 0.724
 
 The TDC readout registers that launch the events, and the serializer that
 takes the results, should be balanced to the mean latency of the block's port
-registers, 1.69 ns at slow, 1.08 ns at typical and 0.73 ns at fast (sign-off
-``clocks``), so that the block's budgets hold as written. On ``reg_clk`` the
-port registers' mean latency is 0.77, 0.50 and 0.34 ns. Release 1.0 gave
-1.82, 1.15 and 0.77 ns on ``clk``.
+registers, 1.67 ns at slow, 1.07 ns at typical and 0.72 ns at fast on the 3.0
+layout (sign-off ``clocks``), so that the block's budgets hold as written. On
+``reg_clk`` the port registers' mean latency is 0.80, 0.51 and 0.34 ns. The
+2.0 layout gave 1.69, 1.08 and 0.73 ns on ``clk``, and release 1.0 1.82, 1.15
+and 0.77 ns.
 
 Resets
 ------
