@@ -1028,7 +1028,7 @@ estimate, so that the bank runs ahead of its read registers by its derived
 advance (Bank timing). It sits at that net's driver and drives the wire to
 the bank. Repeaters left without a load are removed. The clock script builds
 these nets as soon as the tree is built, and no later step moves them. In the
-release 2.0 layout the feeding nets lay two to five levels above the leaves.
+3.0 layout the feeding nets lie two to five levels above the leaves.
 
 With one net the macro sees one clock, as the RTL connects it, so a word
 written on one edge is read on the next edge exactly one period later at
@@ -1038,7 +1038,8 @@ which its slack covers. Release 2.0 kept ``B_CLK`` on its leaf for that loop,
 and its port B pins had 1.57 ns of setup slack or more at the slow corner.
 Release 2.1 moved ``B_CLK`` onto the ``A_CLK`` net on the routed layout, and
 its port B pins kept 1.27 ns or more (``make insertion-delay`` on the views'
-parasitics).
+parasitics). In release 3.0 the clock script builds the one net, and the port
+B pins keep 0.945 ns or more, at ``B_ADDR[0]`` of bank 1.
 
 ``make insertion-delay`` checks every bank at every corner. With
 ``BANK_CLOCK_PINS=together`` it fails a bank whose two clock pins arrive more
@@ -1046,21 +1047,21 @@ than 10 ps apart or are not on the clock network, it fails a bank that is not
 ahead of its read registers by its advance, and it reports each bank's worst
 setup slack at its ``B_DIN``, ``B_ADDR``, ``B_MEN`` and ``B_WEN`` pins.
 
-.. list-table:: Insertion delay of ``clk`` in the layout of the 140 MHz grade
+.. list-table:: Insertion delay of ``clk`` in the 3.0 layout
    :header-rows: 1
 
    * - Corner
      - Latest sink
-     - Earliest sink (an ``A_CLK``)
+     - Earliest sink (a bank's clock pins)
    * - slow
-     - 1.827 ns
-     - 0.900 ns
+     - 1.888 ns
+     - 0.895 ns
    * - typical
-     - 1.131 ns
-     - 0.556 ns
+     - 1.178 ns
+     - 0.564 ns
    * - fast
-     - 0.735 ns
-     - 0.362 ns
+     - 0.778 ns
+     - 0.382 ns
 
 Timing budget
 -------------
