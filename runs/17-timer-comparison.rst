@@ -192,7 +192,8 @@ with OpenROAD's estimate and at 1.978 ns with the layout tool's. Setup slack of
 the endpoints was off the extracted figures by 0.109 and 0.101 ns on average,
 either way.
 The estimate was chosen so that the flow repairs what OpenROAD reads. The
-whole flow was not run with it. The clock tree stage inserted 571 hold
+whole flow was not run with it in this run; the release 3.0 layout of run 18
+is. The clock tree stage inserted 571 hold
 buffers with it and 430 without, and ended at +0.175 ns setup and +0.100 ns
 hold in its own reading (+0.169 and +0.100 without). ``make ci-flow`` with it
 placed the design at -0.154 ns setup in OpenROAD's reading (-0.152 ns on the
