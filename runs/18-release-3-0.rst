@@ -222,4 +222,8 @@ passes with port groups within 8 ps of flat timing.
 The kit's extra DRC rules
 -------------------------
 
-Not yet run to its end on this layout.
+``signoff run signoff/tof_hist_140.toml --only drc -D decks=full`` on a copy of
+the release layout (the same DEF, and a GDS that differs only in its time
+stamps) ran the kit's 862 rules, the extra ones included, in 4,717 s and
+passed with no marker. The banks are black boxes, and the density rules were
+not run, since the layout has no fill.

@@ -200,7 +200,7 @@ the cause and fix of each run that decided something.
      - 0
      - +0.054 (shift, fast)
      - 0
-     - 0 (main decks)
+     - 0 (main decks and extra rules)
      - 1,535,130
    * - 18 release 3.0, 115 MHz
      - the same layout, whole sign-off at 8.70 ns
