@@ -8,6 +8,11 @@ layout. Figures are from ``make signoff`` on the layout whose DEF begins
 ``95c176ce``, which two builds from the same inputs gave byte for byte, unless
 a line says otherwise.
 
+One ``make signoff`` on a clean clone of ``a26fac2`` with ``build/`` empty (38
+minutes, exit 0) rebuilt this DEF and ended in ``SIGNOFF PASS tof_hist_140: 30
+passed`` and ``SIGNOFF PASS tof_hist: 30 passed``, both under the release
+bars, with every own check passing. Later commits change documents only.
+
 Spare cells
 -----------
 
