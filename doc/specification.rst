@@ -897,7 +897,7 @@ for this, since the load mux is the one that loads the copy.
 
 On the 3.0 layout the fit takes the cells below (names without the
 ``spare_`` prefix) and the write strobe ``spare_rf_nand2_3`` and address
-buffer ``spare_13_buf4_0``. It makes 147 connections with 15,960 um of wire,
+buffer ``spare_13_buf4_0``. It makes 147 connections with 15,976 um of wire,
 measured between cell centres. The longest is 551 um, under the 600 um at
 which a connection would take a spare buffer (about 0.107 pF, which the
 weakest cell of the change drives within the Liberty's transition limit at
@@ -916,62 +916,61 @@ cluster remain free.
      - Accept gate, drop inverter
      - Longest wire
    * - 8 (0)
-     - ``rf_flop_6``
-     - ``rf_mux2_3``
-     - ``rf_a21oi_7``, ``rf_inv_5``
+     - ``rf_flop_0``
+     - ``rf_mux2_1``
+     - ``rf_a21oi_5``, ``rf_inv_1``
      - ``12_flop_0``, ``12_mux2_0``
      - ``12_nor2_0``, ``13_inv_1``
      - 431 um
    * - 9 (1)
-     - ``rf_flop_0``
-     - ``rf_mux2_0``
-     - ``rf_a21oi_5``, ``rf_inv_6``
-     - ``13_flop_0``, ``13_mux2_0``
+     - ``rf_flop_11``
+     - ``rf_mux2_14``
+     - ``rf_a21oi_3``, ``rf_inv_3``
+     - ``rf_flop_5``, ``rf_mux2_13``
      - ``12_nor2_1``, ``13_inv_0``
      - 427 um
    * - 10 (2)
-     - ``rf_flop_4``
-     - ``rf_mux2_5``
-     - ``14_a21oi_0``, ``14_nor2_0``
-     - ``rf_flop_9``, ``rf_mux2_4``
-     - ``rf_nor2_3``, ``rf_inv_7``
+     - ``rf_flop_10``
+     - ``rf_mux2_4``
+     - ``rf_a21oi_2``, ``rf_inv_0``
+     - ``rf_flop_9``, ``rf_mux2_9``
+     - ``rf_nor2_2``, ``rf_inv_7``
      - 545 um
    * - 11 (3)
      - ``rf_flop_12``
-     - ``rf_mux2_7``
-     - ``rf_a21oi_6``, ``rf_inv_2``
+     - ``rf_mux2_6``
+     - ``rf_a21oi_7``, ``14_nand2_1``
      - ``rf_flop_2``, ``rf_mux2_15``
-     - ``13_nor2_1``, ``rf_inv_3``
+     - ``13_nor2_1``, ``rf_inv_5``
      - 551 um
    * - 12 (4)
-     - ``rf_flop_7``
-     - ``rf_mux2_2``
-     - ``rf_a21oi_0``, ``14_inv_0``
-     - ``rf_flop_13``, ``rf_mux2_6``
-     - ``rf_nor2_2``, ``rf_nand2_0``
-     - 333 um
+     - ``rf_flop_13``
+     - ``rf_mux2_7``
+     - ``14_a21oi_0``, ``14_nor2_0``
+     - ``rf_flop_7``, ``rf_mux2_2``
+     - ``rf_nor2_3``, ``rf_inv_6``
+     - 336 um
    * - 13 (5)
-     - ``rf_flop_10``
-     - ``rf_mux2_10``
-     - ``rf_a21oi_2``, ``14_inv_1``
-     - ``rf_flop_3``, ``rf_mux2_9``
+     - ``rf_flop_1``
+     - ``rf_mux2_0``
+     - ``rf_a21oi_0``, ``14_inv_0``
+     - ``rf_flop_3``, ``rf_mux2_8``
      - ``rf_nor2_0``, ``rf_nand2_1``
      - 328 um
    * - 14 (6)
-     - ``rf_flop_11``
-     - ``rf_mux2_13``
-     - ``rf_a21oi_3``, ``rf_inv_4``
-     - ``rf_flop_5``, ``rf_mux2_14``
-     - ``13_nor2_0``, ``rf_inv_1``
+     - ``rf_flop_6``
+     - ``rf_mux2_3``
+     - ``rf_a21oi_6``, ``rf_inv_4``
+     - ``13_flop_0``, ``13_mux2_0``
+     - ``13_nor2_0``, ``rf_inv_2``
      - 397 um
    * - 15 (7)
-     - ``rf_flop_1``
-     - ``rf_mux2_1``
-     - ``rf_a21oi_1``, ``rf_inv_0``
-     - ``rf_flop_15``, ``rf_mux2_8``
+     - ``rf_flop_4``
+     - ``rf_mux2_5``
+     - ``rf_a21oi_1``, ``14_inv_1``
+     - ``rf_flop_15``, ``rf_mux2_10``
      - ``rf_nor2_1``, ``rf_nand2_2``
-     - 343 um
-
+     - 297 um
 
 ``make mask-fit`` derives this fit from the routed netlist and DEF, checks
 that every spare used exists, is free and used once, and compares every

@@ -6,6 +6,7 @@ import random
 import re
 import sys
 
+import check_floorplan as floorplan
 from scan_shift import clock_root, read_liberty, read_netlist
 
 CHANNELS = 8
@@ -29,38 +30,13 @@ class Fault(Exception):
 
 # layout
 
-def read_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        for line in open(path):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
-            elif macro and len(words) >= 4 and words[0] == "SIZE":
-                sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
-
-
-def read_places(path, sizes):
-    places = {}
-    units = 1000.0
-    inside = False
-    for line in open(path):
-        if line.startswith("UNITS DISTANCE MICRONS"):
-            units = float(line.split()[3])
-        elif line.startswith("COMPONENTS"):
-            inside = True
-        elif line.startswith("END COMPONENTS"):
-            break
-        elif inside:
-            found = re.match(r"\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", line)
-            if found:
-                name, cell, x, y, orient = found.groups()
-                width, height = sizes.get(cell, (0.0, 0.0))
-                if orient in ("E", "W", "FE", "FW"):
-                    width, height = height, width
-                places[name.replace("\\", "")] = (cell, int(x) / units + width / 2, int(y) / units + height / 2)
+def read_places(path, lefs):
+    """Centre of every placed cell, from the floorplan check's reading of the DEF."""
+    # Centres are rounded to the DEF's grid, so that the assignment does not turn on the
+    # last bit of a sum.
+    design = floorplan.Design(path, floorplan.read_sizes(lefs))
+    places = {name: (cell, round((box[0] + box[2]) / 2, 3), round((box[1] + box[3]) / 2, 3))
+              for name, (cell, box, _) in design.cells.items() if box}
     if not places:
         raise Fault(f"{path}: no placed components")
     return places
@@ -928,7 +904,7 @@ def main():
     try:
         library = read_liberty(args.liberty)
         netlist = read_netlist(args.netlist, library.directions)
-        places = read_places(args.layout, read_sizes(args.lef))
+        places = read_places(args.layout, args.lef)
         design = Design(netlist, library, places, args.seed)
         content = read_content(args.spares)
         pinned, pinned_joins = read_pins(args.pin)
