@@ -61,7 +61,8 @@ $(SYNTH)/synth.v: $(BUILD)/synth.digest
 	@cat $(SYNTH)/results.txt $(SYNTH)/cells_by_module.txt
 
 $(BUILD)/floorplan.digest: $(SYNTH)/synth.v $(wildcard constraints/*.sdc) flow/config.mk flow/tracks.tcl \
-                           flow/fastroute.tcl flow/scan_replace.tcl flow/floorplan.tcl flow/pdn.tcl FORCE
+                           flow/fastroute.tcl flow/scan_replace.tcl flow/floorplan.tcl flow/pdn.tcl \
+                           tools/estimates.tcl FORCE
 	$(digest)
 
 $(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.digest
