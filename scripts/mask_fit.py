@@ -13,11 +13,8 @@ CHANNELS = 8
 FIRST_BIT = 8
 BATCH = 1024
 EXHAUSTIVE = 20
-KINDS = {
-    "sg13g2_sdfrbpq_1": "flop", "sg13g2_mux2_1": "mux2", "sg13g2_nand2_1": "nand2", "sg13g2_nor2_1": "nor2",
-    "sg13g2_inv_1": "inv", "sg13g2_xor2_1": "xor2", "sg13g2_a21oi_1": "a21oi", "sg13g2_o21ai_1": "o21ai",
-    "sg13g2_buf_4": "buf4", "sg13g2_tielo": "tielo",
-}
+# kind of each spare master, as the floorplan check names them
+KINDS = {master: kind for kind, (master, _) in {**floorplan.CLUSTER, **floorplan.REGISTER_BLOCK}.items()}
 # an inverter may be made from a nand2 or nor2 with both inputs on one net
 STAND_INS = {"inv": ("inv", "nand2", "nor2")}
 OUTPUT = {"flop": "Q", "mux2": "X", "nand2": "Y", "nor2": "Y", "inv": "Y", "a21oi": "Y", "buf4": "X"}
@@ -495,17 +492,18 @@ def read_content(path):
 def spare_inventory(design):
     spares = {}
     for name, (cell, pins) in design.netlist.cells.items():
-        found = re.fullmatch(r"(spare_(?:\d\d|rf))_(\w+?)_(\d+)", name)
+        found = floorplan.SPARE.match(name)
         if not found or KINDS.get(cell) != found.group(2):
             continue
+        group = f"spare_{found.group(1)}"
         kind = found.group(2)
-        tie = f"{found.group(1)}_tielo_"
+        tie = f"{group}_tielo_"
         free = all(net.startswith(tie) for pin, net in pins.items()
                    if design.logic.direction(cell, pin) == "input" and pin not in ("CLK", "RESET_B", "SCD", "SCE"))
         if kind != "flop":
             free = free and not any(design.logic.direction(cell, pin) == "output" for pin in pins)
         clock = clock_root(design.netlist, design.library, pins.get("CLK")) if kind == "flop" else None
-        spares[name] = (found.group(1), kind, free, clock)
+        spares[name] = (group, kind, free, clock)
     return spares
 
 
