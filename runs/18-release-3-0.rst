@@ -13,6 +13,25 @@ minutes, exit 0) rebuilt this DEF and ended in ``SIGNOFF PASS tof_hist_140: 30
 passed`` and ``SIGNOFF PASS tof_hist: 30 passed``, both under the release
 bars, with every own check passing. Later commits change documents only.
 
+From that run::
+
+   PASS  slack        39 of 39 items passed, 144 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tof_hist_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  slack        39 of 39 items passed, 107 s
+   SIGNOFF PASS tof_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SCAN SHIFT PASS
+   POWER PASS
+   floorplan check passed
+   PASS views
+   3 of 3 mutants killed
+   MASK FIT PASS
+
+After that run the mask fit came to read cell places through the floorplan
+check's readers. Its assignment then chose other spares, and the
+specification's fit table comes from the newer ``make mask-fit`` on the same
+layout (147 connections, 15,976 um, longest 551 um; 15,960 um before).
+
 Spare cells
 -----------
 
