@@ -167,5 +167,6 @@ One ``make signoff`` on a clean clone of ``a26fac2`` with ``build/`` empty (38
 minutes, exit 0) rebuilt the 3.0 layout (DEF ``95c176ce...``) and ended in
 ``SIGNOFF PASS tof_hist_140: 30 passed`` and ``SIGNOFF PASS tof_hist: 30
 passed``, both under the release bars, with every own check passing. Later
-commits change documents only. The kit's extra DRC rules passed on the same
-layout with no marker in 4,717 s.
+commits change documents, the mask fit's readers and the layout's rebuild
+rule; the layout rebuilt after them is the same DEF. The kit's extra DRC rules
+passed on the same layout with no marker in 4,717 s.
