@@ -11,8 +11,9 @@ a line says otherwise.
 One ``make signoff`` on a clean clone of ``a26fac2`` with ``build/`` empty (38
 minutes, exit 0) rebuilt this DEF and ended in ``SIGNOFF PASS tof_hist_140: 30
 passed`` and ``SIGNOFF PASS tof_hist: 30 passed``, both under the release
-bars, with every own check passing. Later commits change documents, the mask fit's readers and the layout's
-rebuild rule; the layout rebuilt after them is the same DEF.
+bars, with every own check passing. Later commits change documents, the mask
+fit's readers and the layout's rebuild rule; the layout rebuilt after them is
+the same DEF.
 
 From that run::
 
