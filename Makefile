@@ -516,7 +516,7 @@ MASK_FIT = python3 scripts/mask_fit.py --netlist $(MASK_FIT_NETLIST) --def $(MAS
 
 mask-fit:
 	@mkdir -p $(BUILD)
-	$(MASK_FIT) > $(BUILD)/mask_fit.txt || (cat $(BUILD)/mask_fit.txt; exit 1)
+	$(MASK_FIT) --changes $(BUILD)/mask_changes.json > $(BUILD)/mask_fit.txt || (cat $(BUILD)/mask_fit.txt; exit 1)
 	@cat $(BUILD)/mask_fit.txt
 
 # the fit must fail with one spare taken twice, a flop on reg_clk, a write data bit on the

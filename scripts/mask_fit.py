@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import json
 import math
 import random
 import re
@@ -885,6 +886,18 @@ def read_pins(path):
     return spares, joins
 
 
+def write_changes(path, design, changes, placed, used_buffers):
+    """The pin changes that make the fit: each pin, the net it joins and the net it leaves
+    (none for an open spare output), with the spares that the fit takes."""
+    pins = []
+    for (instance, pin), net in sorted(changes.items()):
+        pins.append({"instance": instance, "pin": pin, "net": net,
+                     "old_net": design.netlist.cells[instance][1].get(pin)})
+    with open(path, "w") as out:
+        json.dump({"pins": pins, "spares": sorted(set(placed.values()) | set(used_buffers))}, out, indent=1)
+        out.write("\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Fit of the CTRL channel mask onto the spare cells of the routed layout.")
     parser.add_argument("--netlist", required=True)
@@ -896,6 +909,7 @@ def main():
     parser.add_argument("--limit", type=float, default=600.0, help="longest connection without a buffer, um")
     parser.add_argument("--pin", help="elements held to given spares or nets")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--changes", help="writes every pin of the change with its new and old net, as JSON")
     args = parser.parse_args()
 
     notes = []
@@ -1000,6 +1014,8 @@ def main():
         function_faults, summary = [str(fault)], "not checked"
     faults += function_faults
     print(f"\nFunction: {summary}")
+    if args.changes:
+        write_changes(args.changes, design, changes, placed, used_buffers)
     for fault in faults:
         print(f"FAIL {fault}")
     print("MASK FIT " + ("FAIL" if faults else "PASS"))
