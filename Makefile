@@ -51,6 +51,8 @@ check-floorplan-final: $(BUILD)/final.def
 spare-table: $(BUILD)/final.def
 	python3 scripts/spare_table.py $(addprefix --lef ,$(LEFS)) --def $< --out doc/spares.csv
 
+# layouts; a second make with CHECKS_ONLY=1 runs the checks on another layout and builds none
+ifneq ($(CHECKS_ONLY),1)
 $(BUILD)/synth.digest: $(RTL) tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
 	$(digest)
 
@@ -183,6 +185,122 @@ $(BUILD)/final.def: $(ECO)/5_route.odb
 	cp $(ECO)/6_final.def $@
 
 $(BUILD)/final.gds: $(BUILD)/final.def
+
+# release 3.1: the channel mask, made on the routed 3.0 layout with metal and vias alone
+# The patch is applied to a copy of the sources, which is synthesized with the 3.0 script.
+# The layout takes the spare cells of the mask fit, and only the changed nets are routed.
+REL := build/tof_hist_3_1
+REL_SOURCES := $(REL)/src
+REL_PATCH := eco/channel_mask.patch
+REL_RTL := $(addprefix $(REL_SOURCES)/,$(RTL))
+REL_SYNTH := $(REL)/synth
+REL_RESULTS := $(REL)/results/ihp-sg13g2/tof_hist/eco
+REL_SIGNOFF := build/signoff/tof_hist_3_1
+REL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+           WORK_HOME=$(CURDIR)/$(REL) BUILD_DIR=$(CURDIR)/$(REL) FLOW_VARIANT=eco $(FLOW_TOOLS)
+COPIED := rtl model tb tests design.json
+
+.PHONY: rel-sources rel-synth rel-netlist rel-prove rel-final
+
+rel-sources: $(REL)/sources.digest
+rel-synth: $(REL_SYNTH)/synth.v
+rel-netlist: $(REL)/mask/netlist.v
+rel-prove: $(REL)/mask/proved
+rel-final: $(REL)/final.def $(REL)/final.gds
+
+# the copy is made again whenever the patch or a copied file changes; a patch that no
+# longer applies without fuzz stops here
+$(REL)/copy.digest: $(REL_PATCH) scripts/release_design.py $(shell git ls-files $(COPIED)) FORCE
+	$(digest)
+
+$(REL)/sources.digest: $(REL)/copy.digest
+	rm -rf $(REL_SOURCES)
+	mkdir -p $(REL_SOURCES)
+	tar -cf - $(COPIED) | tar -xf - -C $(REL_SOURCES)
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(REL_SOURCES) < $(REL_PATCH)
+	python3 scripts/release_design.py --sources $(REL_SOURCES) --out $(REL)/design.json
+	cat $< > $@
+
+$(REL)/synth.digest: $(REL)/sources.digest tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
+	$(digest)
+
+$(REL_SYNTH)/synth.v: $(REL)/synth.digest
+	@mkdir -p $(REL_SYNTH)
+	SYNTH_THREADS=4 $(call synthesize,$(REL_SYNTH),$(REL_RTL)) > $(REL_SYNTH)/synth.log 2>&1 \
+	  || (tail -20 $(REL_SYNTH)/synth.log; exit 1)
+	@cat $(REL_SYNTH)/results.txt
+
+# the fit on the routed 3.0 layout, as make mask-fit writes it
+$(BUILD)/mask_changes.json: $(BUILD)/final.def scripts/mask_fit.py scripts/check_floorplan.py flow/spares.tcl
+	$(MASK_FIT) --changes $@ > $(BUILD)/mask_fit.txt || (cat $(BUILD)/mask_fit.txt; rm -f $@; exit 1)
+
+$(ECO)/6_final.odb $(ECO)/6_final.v: $(BUILD)/final.def
+
+$(REL)/mask/changes.tsv: $(BUILD)/mask_changes.json
+	@mkdir -p $(@D)
+	python3 -c "import json, sys; [print(p['instance'], p['pin'], p['net'], p['old_net'] or '', sep='\t') \
+	  for p in json.load(open(sys.argv[1]))['pins']]" $< > $@
+
+# The change and its route run in one session, which saves the netlist database before
+# routing. Only the changed nets get wires, on Metal3 to Metal5.
+$(REL)/change.digest: $(REL)/mask/changes.tsv $(ECO)/6_final.odb flow/mask_change.tcl flow/eco_routing.tcl FORCE
+	$(digest)
+
+$(REL_RESULTS)/6_1_fill.odb: $(REL)/change.digest
+	@mkdir -p $(REL_RESULTS)
+	$(REL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mask_change.tcl RUN_LOG_NAME_STEM=5_5_mask \
+	  ECO_INPUT=$(CURDIR)/$(ECO)/6_final.odb MASK_CHANGES=$(CURDIR)/$(REL)/mask/changes.tsv \
+	  ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_LAYERS=Metal3-Metal5 \
+	  ECO_NETS=$(CURDIR)/$(REL)/mask/nets.txt ECO_NETLIST=$(CURDIR)/$(REL_RESULTS)/5_5_mask_netlist.odb \
+	  ECO_VERILOG=$(CURDIR)/$(REL)/mask/netlist.v ECO_OUTPUT=$(CURDIR)/$@ \
+	  ECO_OUTPUT_SDC=$(CURDIR)/$(REL_RESULTS)/6_1_fill.sdc > $(REL)/mask/change.log 2>&1 \
+	  || (tail -30 $(REL)/mask/change.log; exit 1)
+	@grep -h "FLW-098" $(REL)/mask/change.log
+
+$(REL)/mask/netlist.v: $(REL_RESULTS)/6_1_fill.odb
+
+# the changed netlist against the 3.1 RTL, before the layout is finished
+$(REL)/mask/proved: $(REL)/mask/netlist.v $(REL_SYNTH)/synth.v
+	EQUIV_THREADS=4 $(call prove_rtl,$(REL)/equiv,$(REL)/mask/netlist.v,$(REL_SYNTH)/stages,$(REL_RTL)) \
+	  > $(REL)/mask/equiv.log 2>&1 || (tail -20 $(REL)/mask/equiv.log; exit 1)
+	touch $@
+
+$(REL)/final.def: $(REL)/mask/proved
+	$(REL_FLOW) do-6_report do-gds > $(REL)/mask/finish.log 2>&1 || (tail -30 $(REL)/mask/finish.log; exit 1)
+	cp $(REL_RESULTS)/6_final.gds $(REL)/final.gds
+	cp $(REL_RESULTS)/6_final.def $@
+
+$(REL)/final.gds: $(REL)/final.def
+
+# the 115 MHz grade's copy of the release design file
+REL_DESIGN_115 := $(REL)/design_115.json
+
+.PHONY: rel-design-115
+
+rel-design-115: $(REL_DESIGN_115)
+
+$(REL_DESIGN_115): $(REL)/sources.digest scripts/grade_design.py
+	python3 scripts/grade_design.py --design $(REL)/design.json --period 8.70 --out $@
+
+# The own checks and views of release 3.1 run in a second make, with BUILD set to its layout and
+# the rules that build layouts left out. Its bench is that of the patched copy.
+REL_CHECKS = $(MAKE) --no-print-directory CHECKS_ONLY=1 BUILD=$(REL) RTL="$(REL_RTL)" CHECKS=build/checks_3_1 \
+             SIGNOFF_OUT=$(REL_SIGNOFF) SCAN_RELEASE=3.1 POWER_BENCH=$(REL_SOURCES)/tb/tof_hist_tb.sv \
+             POWER_PLUSARGS=+cases=$(REL_SOURCES)/tests/cases/
+
+.PHONY: rel-views rel-checks rel-changed-paths
+
+rel-views: $(REL)/final.def
+	$(REL_CHECKS) views
+
+rel-checks: rel-views
+	$(REL_CHECKS) insertion-delay scan-shift reset-check power power-115 view-check worst-paths bank-pins
+
+# the changed nets at both grades, from each grade's sign-off
+rel-changed-paths: $(REL)/final.def
+	$(REL_CHECKS) changed-paths
+	$(REL_CHECKS) changed-paths SIGNOFF_OUT=$(REL_SIGNOFF)_115
+endif
 
 
 # hand-off views
@@ -325,8 +443,10 @@ POWER_GRADE ?= 140
 POWER_PERIOD_140 := 7.14
 POWER_PERIOD_115 := 8.70
 POWER_PERIOD = $(POWER_PERIOD_$(POWER_GRADE))
+POWER_BENCH ?= tb/tof_hist_tb.sv
+POWER_MODELS ?= $(BENCH_MODELS)
 POWER := $(CHECK_ENV) LEFS="$(LEFS)" LIBS="$(LIBS_typ)" SDC=constraints/func.sdc CORE_PERIOD=$(POWER_PERIOD) \
-         BENCH=tb/tof_hist_tb.sv BENCH_PLUSARGS="+period_ns=$(POWER_PERIOD)" \
+         BENCH=$(POWER_BENCH) BENCH_PLUSARGS="+period_ns=$(POWER_PERIOD) $(POWER_PLUSARGS)" \
          PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 scripts/power.sh
 
 .PHONY: scan-shift reset-check power power-115 scan-shift-cases reset-check-cases power-cases
@@ -346,7 +466,7 @@ reset-check: $(CHECK_NETLIST)
 	$(RESET_CHECK) $(CHECKS)/reset_$(CHECK_STAGE) $< $(CELL_MODELS)
 
 power: $(CHECK_NETLIST) $(CHECK_PARASITICS)
-	$(POWER) $(CHECKS)/power_$(CHECK_STAGE)_$(POWER_GRADE) $(CHECK_NETLIST) $(CHECK_PARASITICS) $(BENCH_MODELS)
+	$(POWER) $(CHECKS)/power_$(CHECK_STAGE)_$(POWER_GRADE) $(CHECK_NETLIST) $(CHECK_PARASITICS) $(POWER_MODELS)
 
 power-115:
 	$(MAKE) --no-print-directory power POWER_GRADE=115
@@ -455,6 +575,26 @@ bank-pins: $(BUILD)/final.def scripts/bank_pins.tcl
 	    openroad -exit -no_init -no_splash scripts/bank_pins.tcl > $(BUILD)/bank_pins_$${mode}_$$role.log 2>&1 \
 	    || { tail $(BUILD)/bank_pins_$${mode}_$$role.log; exit 1; }; \
 	  sed -n '/^bank /,$$p' $(BUILD)/bank_pins_$${mode}_$$role.log; \
+	done
+
+# setup and hold slack through each net of a metal-only change, from the sign-off's parasitics
+# and constraints of each mode at the slow and fast corners
+CHANGED_NETS ?= $(BUILD)/mask/nets.txt
+
+.PHONY: changed-paths
+
+changed-paths: $(BUILD)/final.def scripts/changed_paths.tcl
+	@for run in func:slow:slow_1p08V_125C func:fast:fast_1p32V_m40C shift:slow:slow_1p08V_125C shift:fast:fast_1p32V_m40C; do \
+	  set -- $$(echo $$run | tr : ' '); mode=$$1 role=$$2 corner=$$3; \
+	  libs="$(LIBS_slow)"; [ $$role = fast ] && libs="$(LIBS_fast)"; \
+	  for file in $(CHANGED_NETS) $(SIGNOFF_OUT)/parasitics/$$corner.spef $(SIGNOFF_OUT)/timing/$$mode/$$corner/effective.sdc; do \
+	    [ -f $$file ] || { echo "FAIL no input $$file"; exit 1; }; done; \
+	  echo "$$mode, $$corner"; \
+	  LEFS="$(LEFS)" LIBS="$$libs" DEF=$(BUILD)/final.def SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    SDC=$(SIGNOFF_OUT)/timing/$$mode/$$corner/effective.sdc NETS=$(CHANGED_NETS) \
+	    openroad -exit -no_init -no_splash scripts/changed_paths.tcl > $(BUILD)/changed_paths_$${mode}_$$role.log 2>&1 \
+	    || { tail $(BUILD)/changed_paths_$${mode}_$$role.log; exit 1; }; \
+	  grep -h '^worst over\|^PASS\|^FAIL' $(BUILD)/changed_paths_$${mode}_$$role.log; \
 	done
 
 # the worst result output path in OpenROAD's timer and the layout tool's, arc by arc, each with
