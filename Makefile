@@ -246,18 +246,16 @@ $(REL)/mask/changes.tsv: $(BUILD)/mask_changes.json
 $(REL)/change.digest: $(REL)/mask/changes.tsv $(ECO)/6_final.odb flow/mask_change.tcl flow/eco_routing.tcl FORCE
 	$(digest)
 
-$(REL_RESULTS)/6_1_fill.odb: $(REL)/change.digest
+$(REL_RESULTS)/6_1_fill.odb $(REL)/mask/netlist.v $(REL)/mask/nets.txt &: $(REL)/change.digest
 	@mkdir -p $(REL_RESULTS)
 	$(REL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mask_change.tcl RUN_LOG_NAME_STEM=5_5_mask \
 	  ECO_INPUT=$(CURDIR)/$(ECO)/6_final.odb MASK_CHANGES=$(CURDIR)/$(REL)/mask/changes.tsv \
 	  ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_LAYERS=Metal3-Metal5 \
 	  ECO_NETS=$(CURDIR)/$(REL)/mask/nets.txt ECO_NETLIST=$(CURDIR)/$(REL_RESULTS)/5_5_mask_netlist.odb \
-	  ECO_VERILOG=$(CURDIR)/$(REL)/mask/netlist.v ECO_OUTPUT=$(CURDIR)/$@ \
+	  ECO_VERILOG=$(CURDIR)/$(REL)/mask/netlist.v ECO_OUTPUT=$(CURDIR)/$(REL_RESULTS)/6_1_fill.odb \
 	  ECO_OUTPUT_SDC=$(CURDIR)/$(REL_RESULTS)/6_1_fill.sdc > $(REL)/mask/change.log 2>&1 \
 	  || (tail -30 $(REL)/mask/change.log; exit 1)
 	@grep -h "FLW-098" $(REL)/mask/change.log
-
-$(REL)/mask/netlist.v: $(REL_RESULTS)/6_1_fill.odb
 
 # the changed netlist against the 3.1 RTL, before the layout is finished
 $(REL)/mask/proved: $(REL)/mask/netlist.v $(REL_SYNTH)/synth.v
@@ -265,7 +263,7 @@ $(REL)/mask/proved: $(REL)/mask/netlist.v $(REL_SYNTH)/synth.v
 	  > $(REL)/mask/equiv.log 2>&1 || (tail -20 $(REL)/mask/equiv.log; exit 1)
 	touch $@
 
-$(REL)/final.def: $(REL)/mask/proved
+$(REL)/final.def: $(REL)/mask/proved $(REL_RESULTS)/6_1_fill.odb
 	$(REL_FLOW) do-6_report do-gds > $(REL)/mask/finish.log 2>&1 || (tail -30 $(REL)/mask/finish.log; exit 1)
 	cp $(REL_RESULTS)/6_final.gds $(REL)/final.gds
 	cp $(REL_RESULTS)/6_final.def $@
@@ -649,8 +647,11 @@ access-mutants-cases: $(BENCH_MODELS)
 # stands and never rebuilt here
 MASK_FIT_DEF ?= $(BUILD)/final.def
 MASK_FIT_NETLIST ?= $(ECO)/6_final.v
+# Channel 0's accept gate drives its wires through a spare buffer. Its nor2_1 alone took 1.07 ns
+# to rise through 430 um to the accept nand, and the channel gate's enable then missed setup
+# by 0.265 ns at 7.14 ns on the first 3.1 layout.
 MASK_FIT = python3 scripts/mask_fit.py --netlist $(MASK_FIT_NETLIST) --def $(MASK_FIT_DEF) \
-           $(addprefix --lef ,$(LEFS)) $(addprefix --liberty ,$(LIBS_typ))
+           $(addprefix --lef ,$(LEFS)) $(addprefix --liberty ,$(LIBS_typ)) --drive "channel 0 accept gate"
 
 .PHONY: mask-fit mask-fit-cases
 

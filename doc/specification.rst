@@ -897,13 +897,16 @@ for this, since the load mux is the one that loads the copy.
 
 On the 3.0 layout the fit takes the cells below (names without the
 ``spare_`` prefix) and the write strobe ``spare_rf_nand2_3`` and address
-buffer ``spare_13_buf4_0``. It makes 147 connections with 15,976 um of wire,
+buffer ``spare_13_buf4_0``. It makes 148 connections with 15,993 um of wire,
 measured between cell centres. The longest is 551 um, under the 600 um at
 which a connection would take a spare buffer (about 0.107 pF, which the
 weakest cell of the change drives within the Liberty's transition limit at
-the slow corner), so no buffer is needed. Only the register block and the
-central clusters 12 to 14 give cells, and 25 flops, 25 mux2 and every other
-cluster remain free.
+the slow corner), so no connection needs a buffer for its length. Channel 0's
+accept gate drives its wires through ``spare_12_buf4_0`` beside it, because
+its ``nor2_1`` alone rises too slowly through the 430 um to the accept NAND
+for the channel clock gate's enable, which missed setup by 0.265 ns at
+7.14 ns without it. Only the register block and the central clusters 12 to 14
+give cells, and 25 flops, 25 mux2 and every other cluster remain free.
 
 .. list-table::
    :header-rows: 1
@@ -920,8 +923,8 @@ cluster remain free.
      - ``rf_mux2_1``
      - ``rf_a21oi_5``, ``rf_inv_1``
      - ``12_flop_0``, ``12_mux2_0``
-     - ``12_nor2_0``, ``13_inv_1``
-     - 431 um
+     - ``12_nor2_0`` with ``12_buf4_0``, ``13_inv_1``
+     - 422 um
    * - 9 (1)
      - ``rf_flop_11``
      - ``rf_mux2_14``

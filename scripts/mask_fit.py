@@ -608,7 +608,7 @@ def assign(design, elements, spares, pinned, limit, seed):
     return placed
 
 
-def wire(design, elements, placed, spares, pinned_joins, limit, fanout):
+def wire(design, elements, placed, spares, pinned_joins, limit, fanout, driven=()):
     """Connections of the change with their lengths, buffers on those over the limit, and the
     pin changes that make it."""
     by_name = {element.name: element for element in elements}
@@ -636,29 +636,51 @@ def wire(design, elements, placed, spares, pinned_joins, limit, fanout):
         chain = []
         point = source_point
         net = source_net
+        path = None
         if length > limit:
             path = buffer_path(design, [name for name in buffers if name not in used_buffers],
                                source_point, target_point, limit)
             if path is None:
                 misfits.append(f"{element.name} {pin}: {length:.0f} um and no chain of free spare buf_4 within "
                                f"{limit:.0f} um of each other")
-            for buffer in path or []:
-                buffered = re.sub(r"\W", "_", f"{source_net}_buffered{len(chain)}")
-                used_buffers[buffer] = element.name
-                changes[(buffer, "A")] = net
-                changes[(buffer, "X")] = buffered
-                chain.append((buffer, distance(point, design.place(buffer))))
-                point = design.place(buffer)
-                net = buffered
+        for buffer in path or []:
+            buffered = re.sub(r"\W", "_", f"{source_net}_buffered{len(chain)}")
+            used_buffers[buffer] = element.name
+            changes[(buffer, "A")] = net
+            changes[(buffer, "X")] = buffered
+            chain.append((buffer, distance(point, design.place(buffer))))
+            point = design.place(buffer)
+            net = buffered
         for target in targets:
             changes[target] = net
         rows.append((element.name, placed[element.name], pin, shown_net, label, length, chain,
                      distance(point, target_point) if chain else None))
 
+    # A weak output that must reach far drives the nearest free buffer, whose output then
+    # carries the element's signal to every cell that takes it.
+    origin = {element.name: design.place(placed[element.name]) for element in elements}
+    driven_rows = {}
+    for name in driven:
+        free = [buffer for buffer in buffers if buffer not in used_buffers]
+        if not free:
+            misfits.append(f"{name}: no free spare buf_4 to drive its wires")
+            continue
+        buffer = min(free, key=lambda buffer: (distance(origin[name], design.place(buffer)), buffer))
+        buffered = re.sub(r"\W", "_", f"{nets[name]}_driven")
+        used_buffers[buffer] = name
+        changes[(buffer, "A")] = nets[name]
+        changes[(buffer, "X")] = buffered
+        driven_rows[name] = (f"{name} buffer", buffer, "A", nets[name], f"from {name}",
+                             distance(origin[name], design.place(buffer)), [], None)
+        nets[name] = buffered
+        origin[name] = design.place(buffer)
+
     for element in elements:
         spare = placed[element.name]
         point = design.place(spare)
         kind = spares[spare][1] if spare in spares else element.kind
+        if element.name in driven_rows:
+            rows.append(driven_rows[element.name])
         if element.kind != "flop":
             changes[(spare, OUTPUT.get(kind, "Y"))] = element.net
         for pin, source in element.inputs.items():
@@ -685,11 +707,11 @@ def wire(design, elements, placed, spares, pinned_joins, limit, fanout):
                 if forced and forced not in by_name:
                     raise Fault(f"no element {forced} to pin {element.name} {pin} to")
                 other = by_name[forced or source.element]
-                connect(element, shown, nets[other.name], design.place(placed[other.name]), targets, point,
+                connect(element, shown, nets[other.name], origin[other.name], targets, point,
                         f"from {other.name}{' (pinned)' if forced else ''}", nets[other.name])
         for instance, pin in element.moves:
             old = design.netlist.cells[instance][1][pin]
-            connect(element, OUTPUT.get(kind, "Y"), nets[element.name], point, [(instance, pin)],
+            connect(element, OUTPUT.get(kind, "Y"), nets[element.name], origin[element.name], [(instance, pin)],
                     design.place(instance), f"to {instance} {pin}, off {old}", nets[element.name])
     left_open = [net for net in loads if count(net) == 0]
     return rows, changes, used_buffers, misfits, joined, left_open
@@ -909,6 +931,8 @@ def main():
     parser.add_argument("--limit", type=float, default=600.0, help="longest connection without a buffer, um")
     parser.add_argument("--pin", help="elements held to given spares or nets")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--drive", action="append", default=[],
+                        help="element whose wires to the cells it takes over start at a spare buf_4")
     parser.add_argument("--changes", help="writes every pin of the change with its new and old net, as JSON")
     args = parser.parse_args()
 
@@ -928,14 +952,18 @@ def main():
             if name not in names:
                 raise Fault(f"no element {name} to pin")
         placed = assign(design, elements, spares, pinned, args.limit, args.seed)
+        for name in args.drive:
+            if name not in names:
+                raise Fault(f"no element {name} to drive")
         rows, changes, used_buffers, misfits, joined, left_open = wire(design, elements, placed, spares, pinned_joins,
-                                                            args.limit, fanout)
+                                                            args.limit, fanout, args.drive)
     except (Fault, OSError) as fault:
         print(f"FAIL {fault}")
         return 1
 
     faults = list(misfits)
-    print(f"Mask fit on {args.layout}, connections over {args.limit:.0f} um buffered\n")
+    driven = f", and from {', '.join(args.drive)}" if args.drive else ""
+    print(f"Mask fit on {args.layout}, connections over {args.limit:.0f} um buffered{driven}\n")
     line = "{:26} {:18} {:5} {:28} {:56} {:>6}"
     print(line.format("element", "spare", "pin", "net", "connection", "um"))
     last = None
