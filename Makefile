@@ -265,6 +265,7 @@ $(REL)/mask/proved: $(REL)/mask/netlist.v $(REL_SYNTH)/synth.v
 
 $(REL)/final.def: $(REL)/mask/proved $(REL_RESULTS)/6_1_fill.odb
 	$(REL_FLOW) do-6_report do-gds > $(REL)/mask/finish.log 2>&1 || (tail -30 $(REL)/mask/finish.log; exit 1)
+	cp $(REL_RESULTS)/6_1_fill.sdc $(REL_RESULTS)/6_final.sdc
 	cp $(REL_RESULTS)/6_final.gds $(REL)/final.gds
 	cp $(REL_RESULTS)/6_final.def $@
 
