@@ -537,3 +537,44 @@ mask-fit-cases:
 	@grep '^FAIL spare_rf holds 15 mux2, the flow makes 16' $(CASES)/mask_fit_short.txt \
 	  || (cat $(CASES)/mask_fit_short.txt; exit 1)
 	@rm $(CASES)/mask_fit_short.v
+
+# checks of a metal-only change's layout against the routed layout it was made on, which
+# are both read as they stand
+MASK_BUILD ?= build/tof_hist_3_1
+MASK_CHANGES ?= $(BUILD)/mask_changes.json
+
+# GDS layers that differ, named from the kit's layer properties, in the Python that has the
+# klayout module
+PYTHON_EXE ?= python3
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+GDS_BEFORE ?= $(BUILD)/final.gds
+GDS_AFTER ?= $(MASK_BUILD)/final.gds
+GDS_LAYERS = $(PYTHON_EXE) scripts/gds_layers.py --layers $(KIT_LAYERS)
+
+.PHONY: gds-layers gds-layers-cases
+
+gds-layers:
+	$(GDS_LAYERS) $(GDS_BEFORE) $(GDS_AFTER)
+
+# The comparison must pass the file against itself and against a copy with new time stamps,
+# list Metal3 alone for a copy with one more Metal3 square, and fail a GatPoly square and a
+# nand2 moved by one site.
+gds-layers-cases:
+	@mkdir -p $(CASES)
+	@for case in same: copy: metal3:--add=30/0 gatpoly:--add=5/0 moved:--move=sg13g2_nand2_1; do \
+	  name=$${case%%:*}; edit=$${case#*:}; copy=$(CASES)/gds_$$name.gds; \
+	  if [ $$name = same ]; then copy=$(GDS_BEFORE); \
+	  else $(PYTHON_EXE) tests/cases/gds_edit.py --gds $(GDS_BEFORE) --out $$copy $$edit > /dev/null || exit 1; fi; \
+	  $(GDS_LAYERS) $(GDS_BEFORE) $$copy > $(CASES)/gds_$$name.txt; echo "$$?" > $(CASES)/gds_$$name.status; \
+	  [ $$name = same ] || rm $$copy; done
+	@for name in same copy; do \
+	  grep -q '^no layer differs' $(CASES)/gds_$$name.txt && grep -q '^GDS LAYERS PASS' $(CASES)/gds_$$name.txt \
+	    || { cat $(CASES)/gds_$$name.txt; echo "GDS layer comparison found a difference in $$name"; exit 1; }; done
+	@grep -q '^1 layer differs' $(CASES)/gds_metal3.txt && grep -q '^30/0 *Metal3.drawing ' $(CASES)/gds_metal3.txt \
+	  && grep -q '^GDS LAYERS PASS' $(CASES)/gds_metal3.txt \
+	  || { cat $(CASES)/gds_metal3.txt; echo "GDS layer comparison did not pass a Metal3 square alone"; exit 1; }
+	@for case in gatpoly:'5/0 GatPoly.drawing differs' moved:'1/0 Activ.drawing differs'; do \
+	  name=$${case%%:*}; expect=$${case#*:}; \
+	  if [ "$$(cat $(CASES)/gds_$$name.status)" = 0 ]; then echo "GDS layer comparison passed the $$name copy"; exit 1; fi; \
+	  grep "^FAIL $$expect" $(CASES)/gds_$$name.txt || { cat $(CASES)/gds_$$name.txt; exit 1; }; done
+
