@@ -578,3 +578,30 @@ gds-layers-cases:
 	  if [ "$$(cat $(CASES)/gds_$$name.status)" = 0 ]; then echo "GDS layer comparison passed the $$name copy"; exit 1; fi; \
 	  grep "^FAIL $$expect" $(CASES)/gds_$$name.txt || { cat $(CASES)/gds_$$name.txt; exit 1; }; done
 
+# the changed netlist against the routed one with the fit's pin changes made
+NETLIST_BEFORE ?= $(ECO)/6_final.v
+NETLIST_AFTER ?= $(MASK_BUILD)/results/ihp-sg13g2/tof_hist/eco/6_final.v
+NETLIST_CHANGE = python3 scripts/netlist_change.py --before $(NETLIST_BEFORE) --changes $(MASK_CHANGES)
+
+.PHONY: netlist-change netlist-change-cases
+
+netlist-change:
+	$(NETLIST_CHANGE) --after $(NETLIST_AFTER)
+
+# The routed netlist with the fit's changes made must pass, and each edit of it must fail
+# with the fault of its "# expect:" line.
+netlist-change-cases:
+	@mkdir -p $(CASES)
+	python3 tests/cases/apply_changes.py --netlist $(NETLIST_BEFORE) --changes $(MASK_CHANGES) --out $(CASES)/netlist_changed.v
+	@$(NETLIST_CHANGE) --after $(CASES)/netlist_changed.v > $(CASES)/netlist_changed.txt \
+	  || { cat $(CASES)/netlist_changed.txt; echo "netlist change check failed the fit's own changes"; exit 1; }
+	@grep '^NETLIST CHANGE PASS' $(CASES)/netlist_changed.txt
+	@for case in tests/cases/netlist_change_*.sed; do \
+	  name=$$(basename $$case .sed); expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  sed -f $$case $(CASES)/netlist_changed.v > $(CASES)/$$name.v; \
+	  if $(NETLIST_CHANGE) --after $(CASES)/$$name.v > $(CASES)/$$name.txt; then \
+	    echo "netlist change check passed $$case"; exit 1; fi; \
+	  grep -F "FAIL $$expect" $(CASES)/$$name.txt || { cat $(CASES)/$$name.txt; exit 1; }; \
+	  rm $(CASES)/$$name.v; done
+	@rm $(CASES)/netlist_changed.v
+
