@@ -605,3 +605,35 @@ netlist-change-cases:
 	  rm $(CASES)/$$name.v; done
 	@rm $(CASES)/netlist_changed.v
 
+# the floorplan rules on the change's layout, where the fit's spares may be connected
+FLOORPLAN_3_1_DEF ?= $(MASK_BUILD)/final.def
+
+.PHONY: check-floorplan-3-1 check-floorplan-used-cases
+
+check-floorplan-3-1:
+	$(CHECK_FLOORPLAN) --config flow/config.mk --netlist $(SYNTH)/synth.v --used-spares $(MASK_CHANGES) \
+	  --def $(FLOORPLAN_3_1_DEF)
+
+# The floorplan case with two spares taken must fail without their list and pass with it,
+# apart from its utilization. With the list, it must still fail with an unlisted spare
+# connected and with a taken flop's scan input open.
+USED_CASE := tests/cases/used_spares.json
+USED_CHECK = $(CHECK_FLOORPLAN) --config tests/cases/floorplan_settings.mk --pending $(CASES)/used_pending
+
+check-floorplan-used-cases:
+	@mkdir -p $(CASES)
+	@printf 'floorplan_utilization  open in these cases\n' > $(CASES)/used_pending
+	@sed -f tests/cases/used_spare_connected.sed tests/cases/floorplan_base.def > $(CASES)/used_spare.def
+	@if $(USED_CHECK) --def $(CASES)/used_spare.def > $(CASES)/used_spare_unlisted_all.txt; then \
+	  echo "floorplan check passed taken spares without their list"; exit 1; fi
+	@grep '^FAIL spare spare_12_nor2_0: output Y connected' $(CASES)/used_spare_unlisted_all.txt \
+	  || { cat $(CASES)/used_spare_unlisted_all.txt; exit 1; }
+	@$(USED_CHECK) --used-spares $(USED_CASE) --def $(CASES)/used_spare.def > $(CASES)/used_spare.txt \
+	  || { cat $(CASES)/used_spare.txt; echo "floorplan check failed taken spares with their list"; exit 1; }
+	@grep '^floorplan check open, 1 listed' $(CASES)/used_spare.txt
+	@for case in tests/cases/used_spare_unlisted.sed tests/cases/used_spare_scan_open.sed; do \
+	  name=$$(basename $$case .sed); expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  sed -f tests/cases/used_spare_connected.sed -f $$case tests/cases/floorplan_base.def > $(CASES)/$$name.def; \
+	  if $(USED_CHECK) --used-spares $(USED_CASE) --def $(CASES)/$$name.def > $(CASES)/$$name.txt; then \
+	    echo "floorplan check passed $$case"; exit 1; fi; \
+	  grep -F "FAIL $$expect" $(CASES)/$$name.txt || { cat $(CASES)/$$name.txt; exit 1; }; done

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import math
 import re
 import sys
@@ -457,7 +458,7 @@ def on_row(design, box, orientation):
     return False
 
 
-def check_spares(design, pins, chained, faults):
+def check_spares(design, pins, chained, faults, used=()):
     master = {name: cell[0] for name, cell in design.cells.items()}
     bands, channels = regions(design)
     if not bands:
@@ -492,6 +493,10 @@ def check_spares(design, pins, chained, faults):
     core = (design.core[2] - design.core[0]) * (design.core[3] - design.core[1])
     print(f"spares: {len(present)} of {len(expected)} cells in {len(groups - {'rf'})} clusters"
           f"{' and the register block' if 'rf' in groups else ''}, {area:.1f} um2 ({area / core:.2%} of the core)")
+    if used:
+        print(f"spares taken by the change: {len(used)}, whose inputs and outputs may be connected")
+    for name in sorted(set(used) - set(expected)):
+        faults.append(f"{name} is listed as a used spare, but no such spare is specified")
 
     # sites
     keep_outs = [(box[0] - HALO, box[1] - HALO, box[2] + HALO, box[3] + HALO)
@@ -540,6 +545,8 @@ def check_spares(design, pins, chained, faults):
             foreign = [member for member, _ in loads if not member.startswith(f"spare_{group}_")]
             if foreign:
                 fault(name, f"drives {foreign[0]}, outside its group")
+            continue
+        if name in used:
             continue
         if master[name] not in pins:
             faults.append(f"no LEF pins for {master[name]} ({name})")
@@ -654,6 +661,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, for sizes")
     parser.add_argument("--netlist", help="synthesized netlist, whose cells alone count at the start")
     parser.add_argument("--pending", help="list of open items; a fault whose key it lists is reported as open")
+    parser.add_argument("--used-spares", help="pin changes of a metal-only change (JSON), whose spares may be connected")
     arguments = parser.parse_args()
 
     sizes = read_sizes(arguments.lef)
@@ -665,6 +673,12 @@ def main():
             netlist_cells = {unescape(found.group(1)) for found in
                              re.finditer(r"^\s+\w+\s+(\\\S+|\w+)\s+\(", netlist.read(), re.M)}
     design = Design(arguments.layout, sizes)
+    used = set()
+    if arguments.used_spares:
+        with open(arguments.used_spares) as changes:
+            used = set(json.load(changes).get("spares") or [])
+        if not used:
+            raise SystemExit(f"{arguments.used_spares}: no spares")
 
     faults = []
     check_outline(design, settings, netlist_cells, faults)
@@ -672,7 +686,7 @@ def main():
     check_pins(design, banks, faults)
     check_layers(design, settings, faults)
     chained = check_chains(design, faults)
-    check_spares(design, pins, chained, faults)
+    check_spares(design, pins, chained, faults, used)
 
     # A fault with a key stays open where the pending list names that key, and a listed key
     # under which nothing fails is itself a fault, so that the row is removed.
