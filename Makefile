@@ -605,6 +605,17 @@ netlist-change-cases:
 	  rm $(CASES)/$$name.v; done
 	@rm $(CASES)/netlist_changed.v
 
+# the spare table of the change's layout, with the spares that it connects marked, which
+# must be exactly the spares that the fit takes
+SPARE_TABLE_3_1_DEF ?= $(MASK_BUILD)/final.def
+SPARE_TABLE_3_1 ?= doc/spares_3_1.csv
+
+.PHONY: spare-table-3-1 spare-table-cases
+
+spare-table-3-1:
+	python3 scripts/spare_table.py $(addprefix --lef ,$(LEFS)) --def $(SPARE_TABLE_3_1_DEF) --changes $(MASK_CHANGES) \
+	  --target spare-table-3-1 --out $(SPARE_TABLE_3_1)
+
 # the floorplan rules on the change's layout, where the fit's spares may be connected
 FLOORPLAN_3_1_DEF ?= $(MASK_BUILD)/final.def
 
@@ -637,3 +648,16 @@ check-floorplan-used-cases:
 	  if $(USED_CHECK) --used-spares $(USED_CASE) --def $(CASES)/$$name.def > $(CASES)/$$name.txt; then \
 	    echo "floorplan check passed $$case"; exit 1; fi; \
 	  grep -F "FAIL $$expect" $(CASES)/$$name.txt || { cat $(CASES)/$$name.txt; exit 1; }; done
+
+# the table must mark exactly the two spares of the floorplan case, and fail the base
+# layout, which connects neither
+spare-table-cases:
+	@mkdir -p $(CASES)
+	@sed -f tests/cases/used_spare_connected.sed tests/cases/floorplan_base.def > $(CASES)/used_spare.def
+	python3 scripts/spare_table.py $(addprefix --lef ,$(LEFS)) --def $(CASES)/used_spare.def --changes $(USED_CASE) \
+	  --out $(CASES)/used_spares.csv
+	@if python3 scripts/spare_table.py $(addprefix --lef ,$(LEFS)) --def tests/cases/floorplan_base.def \
+	  --changes $(USED_CASE) --out $(CASES)/unused_spares.csv > $(CASES)/unused_spares.txt; then \
+	  echo "spare table passed a layout without the change"; exit 1; fi
+	@grep '^FAIL spare_12_nor2_0 is taken by the change but not connected' $(CASES)/unused_spares.txt \
+	  || { cat $(CASES)/unused_spares.txt; exit 1; }

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import json
 import sys
 from pathlib import Path
 
@@ -36,12 +37,52 @@ def chains(design):
     return placed
 
 
+def scan_only(design, net, driver, depth=0):
+    """Whether a flop output reaches nothing but the next scan input or a scan output port."""
+    for member, pin in design.nets.get(net, []):
+        kind = design.cells.get(member, ("",))[0]
+        if (member, pin) == driver:
+            continue
+        if member == "PIN":
+            if not pin.startswith("scan_out["):
+                return False
+        elif kind.startswith(("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")) and pin == "A" and depth < 16:
+            output = (member, "Y" if kind.startswith("sg13g2_inv_") else "X")
+            if not scan_only(design, design.net_of.get(output), output, depth + 1):
+                return False
+        elif not (kind.startswith("sg13g2_sdf") and pin == "SCD"):
+            return False
+    return True
+
+
+def used(design, pins, name, kind, group):
+    """Whether the layout connects a spare: an input off its tie net, or an output that drives a load."""
+    master = design.cells[name][0]
+    if kind == "tielo":
+        loads = design.nets.get(design.net_of.get((name, "L_LO")), [])
+        return any(not member.startswith(f"spare_{group}_") for member, _ in loads)
+    for pin, direction in pins.get(master, {}).items():
+        net = design.net_of.get((name, pin))
+        if net is None or (kind == "flop" and pin in ("CLK", "RESET_B", "SCD", "SCE")):
+            continue
+        if direction == "OUTPUT":
+            if kind == "flop" and not scan_only(design, net, (name, pin)) or kind != "flop" and len(design.nets.get(net, [])) > 1:
+                return True
+        elif not any(design.cells.get(member, ("",))[0] == "sg13g2_tielo" for member, _ in design.nets.get(net, [])):
+            return True
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser(description="Table of the spare cells of a layout.")
     parser.add_argument("--def", dest="layout", required=True, help="routed design")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", action="store_true", help="adds a column that marks the spares the layout connects")
+    parser.add_argument("--target", default="spare-table", help="make target named in the file's first line")
+    parser.add_argument("--changes", help="pin changes of a metal-only change (JSON), whose spares alone must be used")
     arguments = parser.parse_args()
+    marked = bool(arguments.used or arguments.changes)
 
     design = floorplan.Design(arguments.layout, floorplan.read_sizes(arguments.lef))
     pins = floorplan.read_pins(arguments.lef)
@@ -74,16 +115,28 @@ def main():
             row["clock_port"] = clock[1] if clock and clock[0] == "PIN" else "none"
             row["reset_net"] = design.net_of.get((name, "RESET_B"), "none")
             row.update(scan.get(name, {"chain": "none"}))
+        if marked:
+            row["used"] = "yes" if used(design, pins, name, kind, group) else "no"
         rows.append(((group, order.index(kind), int(index)), row))
 
     with open(arguments.out, "w", newline="") as out:
-        out.write(f"# made by scripts/spare_table.py (make spare-table) from {arguments.layout}, "
+        out.write(f"# made by scripts/spare_table.py (make {arguments.target}) from {arguments.layout}, "
                   "x and y at the lower left corner\n")
-        writer = csv.DictWriter(out, COLUMNS, restval="", lineterminator="\n")
+        writer = csv.DictWriter(out, COLUMNS + ["used"] * marked, restval="", lineterminator="\n")
         writer.writeheader()
         writer.writerows(row for _, row in sorted(rows, key=lambda item: item[0]))
-    print(f"{len(rows)} spare cells written to {arguments.out}")
+    taken = {row["cell"] for _, row in rows if row.get("used") == "yes"}
+    print(f"{len(rows)} spare cells written to {arguments.out}" + (f", {len(taken)} used" if marked else ""))
+    if arguments.changes:
+        with open(arguments.changes) as changes:
+            listed = set(json.load(changes)["spares"])
+        for name in sorted(listed - taken):
+            print(f"FAIL {name} is taken by the change but not connected")
+        for name in sorted(taken - listed):
+            print(f"FAIL {name} is connected but not taken by the change")
+        print(f"{len(listed)} spares taken by the change, {len(listed & taken)} of them connected")
+        return 1 if listed != taken else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
