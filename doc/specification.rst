@@ -982,6 +982,45 @@ Only the 56 endpoints that the change gives a new function may differ.
 frame copy and a register block short of one ``mux2``. The timing of the
 changed paths and the routing of the metal change are left to release 3.1.
 
+The layout of the change is held to the 3.0 layout and to the fit by the
+checks below. Each reads both layouts as they stand. ``MASK_BUILD`` names the
+changed layout's build folder (``build/tof_hist_3_1`` unless set), and the
+fit's pin changes are read from the ``mask_changes.json`` that ``make
+mask-fit`` writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - The changed layout must show
+     - Seen to fail on
+   * - ``gds-layers``
+     - differences on the drawing, label, pin and text layers of Metal1 to
+       Metal5, TopMetal1, TopMetal2, Via1 to Via4, TopVia1 and TopVia2 alone.
+       The GDS files are compared cell by cell, and an instance that is added,
+       removed or moved counts on every layer of its cell. The listed layers,
+       with the kit's names, are those of the mask order.
+     - a GatPoly square, a ``nand2`` moved by one site
+       (``gds-layers-cases``)
+   * - ``netlist-change``
+     - every pin change of the fit, and otherwise the routed netlist's cells,
+       masters, ports and connections
+     - a fit connection undone, an open spare output joined, a master changed
+       (``netlist-change-cases``)
+   * - ``check-floorplan-3-1``
+     - the floorplan rules, where only the spares that the fit takes may leave
+       the tie and open-output rule. They keep their sites, clock, reset and
+       scan chain.
+     - an unlisted spare connected, a taken flop's scan input open
+       (``check-floorplan-used-cases``)
+   * - ``spare-table-3-1``
+     - connections on exactly the spares that the fit takes. The table is
+       written to ``doc/spares_3_1.csv`` with a ``used`` column read from the
+       DEF.
+     - a layout that connects none of them (``spare-table-cases``)
+
+GDS time stamps and properties are not compared, since they make no mask.
+
 Power grid
 ----------
 
