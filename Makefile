@@ -541,7 +541,7 @@ mask-fit-cases:
 # checks of a metal-only change's layout against the routed layout it was made on, which
 # are both read as they stand
 MASK_BUILD ?= build/tof_hist_3_1
-MASK_CHANGES ?= $(BUILD)/mask_changes.json
+FIT_CHANGES ?= $(BUILD)/mask_changes.json
 
 # GDS layers that differ, named from the kit's layer properties, in the Python that has the
 # klayout module
@@ -581,7 +581,7 @@ gds-layers-cases:
 # the changed netlist against the routed one with the fit's pin changes made
 NETLIST_BEFORE ?= $(ECO)/6_final.v
 NETLIST_AFTER ?= $(MASK_BUILD)/results/ihp-sg13g2/tof_hist/eco/6_final.v
-NETLIST_CHANGE = python3 scripts/netlist_change.py --before $(NETLIST_BEFORE) --changes $(MASK_CHANGES)
+NETLIST_CHANGE = python3 scripts/netlist_change.py --before $(NETLIST_BEFORE) --changes $(FIT_CHANGES)
 
 .PHONY: netlist-change netlist-change-cases
 
@@ -592,7 +592,7 @@ netlist-change:
 # with the fault of its "# expect:" line.
 netlist-change-cases:
 	@mkdir -p $(CASES)
-	python3 tests/cases/apply_changes.py --netlist $(NETLIST_BEFORE) --changes $(MASK_CHANGES) --out $(CASES)/netlist_changed.v
+	python3 tests/cases/apply_changes.py --netlist $(NETLIST_BEFORE) --changes $(FIT_CHANGES) --out $(CASES)/netlist_changed.v
 	@$(NETLIST_CHANGE) --after $(CASES)/netlist_changed.v > $(CASES)/netlist_changed.txt \
 	  || { cat $(CASES)/netlist_changed.txt; echo "netlist change check failed the fit's own changes"; exit 1; }
 	@grep '^NETLIST CHANGE PASS' $(CASES)/netlist_changed.txt
@@ -613,7 +613,7 @@ SPARE_TABLE_3_1 ?= doc/spares_3_1.csv
 .PHONY: spare-table-3-1 spare-table-cases
 
 spare-table-3-1:
-	python3 scripts/spare_table.py $(addprefix --lef ,$(LEFS)) --def $(SPARE_TABLE_3_1_DEF) --changes $(MASK_CHANGES) \
+	python3 scripts/spare_table.py $(addprefix --lef ,$(LEFS)) --def $(SPARE_TABLE_3_1_DEF) --changes $(FIT_CHANGES) \
 	  --target spare-table-3-1 --out $(SPARE_TABLE_3_1)
 
 # the floorplan rules on the change's layout, where the fit's spares may be connected
@@ -622,7 +622,7 @@ FLOORPLAN_3_1_DEF ?= $(MASK_BUILD)/final.def
 .PHONY: check-floorplan-3-1 check-floorplan-used-cases
 
 check-floorplan-3-1:
-	$(CHECK_FLOORPLAN) --config flow/config.mk --netlist $(SYNTH)/synth.v --used-spares $(MASK_CHANGES) \
+	$(CHECK_FLOORPLAN) --config flow/config.mk --netlist $(SYNTH)/synth.v --used-spares $(FIT_CHANGES) \
 	  --def $(FLOORPLAN_3_1_DEF)
 
 # The floorplan case with two spares taken must fail without their list and pass with it,
