@@ -679,3 +679,127 @@ mask-fit-cases:
 	@grep '^FAIL spare_rf holds 15 mux2, the flow makes 16' $(CASES)/mask_fit_short.txt \
 	  || (cat $(CASES)/mask_fit_short.txt; exit 1)
 	@rm $(CASES)/mask_fit_short.v
+
+# checks of a metal-only change's layout against the routed layout it was made on, which
+# are both read as they stand
+MASK_BUILD ?= build/tof_hist_3_1
+FIT_CHANGES ?= $(BUILD)/mask_changes.json
+
+# GDS layers that differ, named from the kit's layer properties, in the Python that has the
+# klayout module
+PYTHON_EXE ?= python3
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+GDS_BEFORE ?= $(BUILD)/final.gds
+GDS_AFTER ?= $(MASK_BUILD)/final.gds
+GDS_LAYERS = $(PYTHON_EXE) scripts/gds_layers.py --layers $(KIT_LAYERS)
+
+.PHONY: gds-layers gds-layers-cases
+
+gds-layers:
+	$(GDS_LAYERS) $(GDS_BEFORE) $(GDS_AFTER)
+
+# The comparison must pass the file against itself and against a copy with new time stamps,
+# list Metal3 alone for a copy with one more Metal3 square, and fail a GatPoly square and a
+# nand2 moved by one site.
+gds-layers-cases:
+	@mkdir -p $(CASES)
+	@for case in same: copy: metal3:--add=30/0 gatpoly:--add=5/0 moved:--move=sg13g2_nand2_1; do \
+	  name=$${case%%:*}; edit=$${case#*:}; copy=$(CASES)/gds_$$name.gds; \
+	  if [ $$name = same ]; then copy=$(GDS_BEFORE); \
+	  else $(PYTHON_EXE) tests/cases/gds_edit.py --gds $(GDS_BEFORE) --out $$copy $$edit > /dev/null || exit 1; fi; \
+	  $(GDS_LAYERS) $(GDS_BEFORE) $$copy > $(CASES)/gds_$$name.txt; echo "$$?" > $(CASES)/gds_$$name.status; \
+	  [ $$name = same ] || rm $$copy; done
+	@for name in same copy; do \
+	  grep -q '^no layer differs' $(CASES)/gds_$$name.txt && grep -q '^GDS LAYERS PASS' $(CASES)/gds_$$name.txt \
+	    || { cat $(CASES)/gds_$$name.txt; echo "GDS layer comparison found a difference in $$name"; exit 1; }; done
+	@grep -q '^1 layer differs' $(CASES)/gds_metal3.txt && grep -q '^30/0 *Metal3.drawing ' $(CASES)/gds_metal3.txt \
+	  && grep -q '^GDS LAYERS PASS' $(CASES)/gds_metal3.txt \
+	  || { cat $(CASES)/gds_metal3.txt; echo "GDS layer comparison did not pass a Metal3 square alone"; exit 1; }
+	@for case in gatpoly:'5/0 GatPoly.drawing differs' moved:'1/0 Activ.drawing differs'; do \
+	  name=$${case%%:*}; expect=$${case#*:}; \
+	  if [ "$$(cat $(CASES)/gds_$$name.status)" = 0 ]; then echo "GDS layer comparison passed the $$name copy"; exit 1; fi; \
+	  grep "^FAIL $$expect" $(CASES)/gds_$$name.txt || { cat $(CASES)/gds_$$name.txt; exit 1; }; done
+
+# the changed netlist against the routed one with the fit's pin changes made
+NETLIST_BEFORE ?= $(ECO)/6_final.v
+NETLIST_AFTER ?= $(MASK_BUILD)/results/ihp-sg13g2/tof_hist/eco/6_final.v
+NETLIST_CHANGE = python3 scripts/netlist_change.py --before $(NETLIST_BEFORE) --changes $(FIT_CHANGES)
+
+.PHONY: netlist-change netlist-change-cases
+
+netlist-change:
+	$(NETLIST_CHANGE) --after $(NETLIST_AFTER)
+
+# The routed netlist with the fit's changes made must pass, and each edit of it must fail
+# with the fault of its "# expect:" line.
+netlist-change-cases:
+	@mkdir -p $(CASES)
+	python3 tests/cases/apply_changes.py --netlist $(NETLIST_BEFORE) --changes $(FIT_CHANGES) --out $(CASES)/netlist_changed.v
+	@$(NETLIST_CHANGE) --after $(CASES)/netlist_changed.v > $(CASES)/netlist_changed.txt \
+	  || { cat $(CASES)/netlist_changed.txt; echo "netlist change check failed the fit's own changes"; exit 1; }
+	@grep '^NETLIST CHANGE PASS' $(CASES)/netlist_changed.txt
+	@for case in tests/cases/netlist_change_*.sed; do \
+	  name=$$(basename $$case .sed); expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  sed -f $$case $(CASES)/netlist_changed.v > $(CASES)/$$name.v; \
+	  if $(NETLIST_CHANGE) --after $(CASES)/$$name.v > $(CASES)/$$name.txt; then \
+	    echo "netlist change check passed $$case"; exit 1; fi; \
+	  grep -F "FAIL $$expect" $(CASES)/$$name.txt || { cat $(CASES)/$$name.txt; exit 1; }; \
+	  rm $(CASES)/$$name.v; done
+	@rm $(CASES)/netlist_changed.v
+
+# the spare table of the change's layout, with the spares that it connects marked, which
+# must be exactly the spares that the fit takes
+SPARE_TABLE_3_1_DEF ?= $(MASK_BUILD)/final.def
+SPARE_TABLE_3_1 ?= doc/spares_3_1.csv
+
+.PHONY: spare-table-3-1 spare-table-cases
+
+spare-table-3-1:
+	python3 scripts/spare_table.py $(addprefix --lef ,$(LEFS)) --def $(SPARE_TABLE_3_1_DEF) --changes $(FIT_CHANGES) \
+	  --target spare-table-3-1 --out $(SPARE_TABLE_3_1)
+
+# the floorplan rules on the change's layout, where the fit's spares may be connected
+FLOORPLAN_3_1_DEF ?= $(MASK_BUILD)/final.def
+
+.PHONY: check-floorplan-3-1 check-floorplan-used-cases
+
+check-floorplan-3-1:
+	$(CHECK_FLOORPLAN) --config flow/config.mk --netlist $(SYNTH)/synth.v --used-spares $(FIT_CHANGES) \
+	  --def $(FLOORPLAN_3_1_DEF)
+
+# The floorplan case with two spares taken must fail without their list and pass with it,
+# apart from its utilization. With the list, it must still fail with an unlisted spare
+# connected and with a taken flop's scan input open.
+USED_CASE := tests/cases/used_spares.json
+USED_CHECK = $(CHECK_FLOORPLAN) --config tests/cases/floorplan_settings.mk --pending $(CASES)/used_pending
+
+check-floorplan-used-cases:
+	@mkdir -p $(CASES)
+	@printf 'floorplan_utilization  open in these cases\n' > $(CASES)/used_pending
+	@sed -f tests/cases/used_spare_connected.sed tests/cases/floorplan_base.def > $(CASES)/used_spare.def
+	@if $(USED_CHECK) --def $(CASES)/used_spare.def > $(CASES)/used_spare_unlisted_all.txt; then \
+	  echo "floorplan check passed taken spares without their list"; exit 1; fi
+	@grep '^FAIL spare spare_12_nor2_0: output Y connected' $(CASES)/used_spare_unlisted_all.txt \
+	  || { cat $(CASES)/used_spare_unlisted_all.txt; exit 1; }
+	@$(USED_CHECK) --used-spares $(USED_CASE) --def $(CASES)/used_spare.def > $(CASES)/used_spare.txt \
+	  || { cat $(CASES)/used_spare.txt; echo "floorplan check failed taken spares with their list"; exit 1; }
+	@grep '^floorplan check open, 1 listed' $(CASES)/used_spare.txt
+	@for case in tests/cases/used_spare_unlisted.sed tests/cases/used_spare_scan_open.sed; do \
+	  name=$$(basename $$case .sed); expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  sed -f tests/cases/used_spare_connected.sed -f $$case tests/cases/floorplan_base.def > $(CASES)/$$name.def; \
+	  if $(USED_CHECK) --used-spares $(USED_CASE) --def $(CASES)/$$name.def > $(CASES)/$$name.txt; then \
+	    echo "floorplan check passed $$case"; exit 1; fi; \
+	  grep -F "FAIL $$expect" $(CASES)/$$name.txt || { cat $(CASES)/$$name.txt; exit 1; }; done
+
+# the table must mark exactly the two spares of the floorplan case, and fail the base
+# layout, which connects neither
+spare-table-cases:
+	@mkdir -p $(CASES)
+	@sed -f tests/cases/used_spare_connected.sed tests/cases/floorplan_base.def > $(CASES)/used_spare.def
+	python3 scripts/spare_table.py $(addprefix --lef ,$(LEFS)) --def $(CASES)/used_spare.def --changes $(USED_CASE) \
+	  --out $(CASES)/used_spares.csv
+	@if python3 scripts/spare_table.py $(addprefix --lef ,$(LEFS)) --def tests/cases/floorplan_base.def \
+	  --changes $(USED_CASE) --out $(CASES)/unused_spares.csv > $(CASES)/unused_spares.txt; then \
+	  echo "spare table passed a layout without the change"; exit 1; fi
+	@grep '^FAIL spare_12_nor2_0 is taken by the change but not connected' $(CASES)/unused_spares.txt \
+	  || { cat $(CASES)/unused_spares.txt; exit 1; }
