@@ -124,6 +124,10 @@ signoff: $(BUILD)/final.def $(DESIGN_115)
 	signoff run signoff/tof_hist.toml $(SIGNOFF_BARS)
 	$(MAKE) insertion-delay scan-shift reset-check power power-115 check-floorplan check-floorplan-final view-check \
 	  frames-wrap worst-paths bank-pins access-mutants mask-fit
+	$(MAKE) rel-final rel-design-115
+	signoff run signoff/tof_hist_3_1.toml $(SIGNOFF_BARS)
+	signoff run signoff/tof_hist_3_1_115.toml $(SIGNOFF_BARS)
+	$(MAKE) rel-checks rel-changed-paths mask-mutants gds-layers netlist-change check-floorplan-3-1 changed-nets
 
 # the landing checks, as continuous integration runs them
 ci:
@@ -263,9 +267,12 @@ $(REL)/mask/proved: $(REL)/mask/netlist.v $(REL_SYNTH)/synth.v
 	  > $(REL)/mask/equiv.log 2>&1 || (tail -20 $(REL)/mask/equiv.log; exit 1)
 	touch $@
 
+# The change keeps the constraints of the 3.0 layout: its own are written beside the database,
+# and the views take the shift constraints of the 3.0 shift pass.
 $(REL)/final.def: $(REL)/mask/proved $(REL_RESULTS)/6_1_fill.odb
 	$(REL_FLOW) do-6_report do-gds > $(REL)/mask/finish.log 2>&1 || (tail -30 $(REL)/mask/finish.log; exit 1)
 	cp $(REL_RESULTS)/6_1_fill.sdc $(REL_RESULTS)/6_final.sdc
+	cp $(ECO)/5_4_eco_shift.sdc $(REL_RESULTS)/5_4_eco_shift.sdc
 	cp $(REL_RESULTS)/6_final.gds $(REL)/final.gds
 	cp $(REL_RESULTS)/6_final.def $@
 
@@ -575,6 +582,23 @@ bank-pins: $(BUILD)/final.def scripts/bank_pins.tcl
 	    || { tail $(BUILD)/bank_pins_$${mode}_$$role.log; exit 1; }; \
 	  sed -n '/^bank /,$$p' $(BUILD)/bank_pins_$${mode}_$$role.log; \
 	done
+
+# routed length of each changed net against the fit's figure between cell centres
+.PHONY: changed-nets changed-nets-cases
+
+changed-nets:
+	python3 scripts/changed_nets.py --def $(MASK_BUILD)/final.def --nets $(MASK_BUILD)/mask/nets.txt \
+	  --fit $(BUILD)/mask_fit.txt > $(CHECKS)/changed_nets.txt || (cat $(CHECKS)/changed_nets.txt; exit 1)
+	@tail -4 $(CHECKS)/changed_nets.txt
+
+# the check must fail on a changed net that the layout lacks
+changed-nets-cases:
+	@mkdir -p $(CASES)
+	@cat $(MASK_BUILD)/mask/nets.txt tests/cases/changed_nets_missing.txt > $(CASES)/changed_nets_missing.txt
+	@if python3 scripts/changed_nets.py --def $(MASK_BUILD)/final.def --nets $(CASES)/changed_nets_missing.txt \
+	  --fit $(BUILD)/mask_fit.txt > $(CASES)/changed_nets_missing.out; then \
+	  echo "changed nets passed a net that the layout lacks"; exit 1; fi
+	@grep '^FAIL accept_window_gone is not in' $(CASES)/changed_nets_missing.out || (tail $(CASES)/changed_nets_missing.out; exit 1)
 
 # setup and hold slack through each net of a metal-only change, from the sign-off's parasitics
 # and constraints of each mode at the slow and fast corners
