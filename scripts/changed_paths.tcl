@@ -24,7 +24,10 @@ set all_setup ""
 set all_hold ""
 set missing 0
 foreach name $names {
+  set name [string map {\\ {}} $name]
   set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+  # a new net's index reads as a bus bit
+  if {$net eq ""} { set net [get_nets -quiet $name] }
   if {$net eq ""} {
     puts "FAIL no net $name"
     incr missing
