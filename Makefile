@@ -278,6 +278,15 @@ $(REL)/final.def: $(REL)/mask/proved $(REL_RESULTS)/6_1_fill.odb
 
 $(REL)/final.gds: $(REL)/final.def
 
+# mutants of the channel mask, each applied to a copy of the patched RTL and run through the
+# bench runs that its line lists, every one of which must fail
+MASK_MUTANTS := tests/cases/mask_mutants.txt
+
+.PHONY: mask-mutants
+
+mask-mutants: $(REL)/sources.digest
+	$(ACCESS_MUTANT_CHECK) $(MASK_MUTANTS) $(REL_SOURCES) build/mask_mutants $(BENCH_MODELS)
+
 # the 115 MHz grade's copy of the release design file
 REL_DESIGN_115 := $(REL)/design_115.json
 

@@ -7,7 +7,8 @@ specification, and the bench run, check or flow run that covers it. Rows
 R2-1 to R2-3 come from a second review of the plan, DR-12 to DR-15 from
 the review of the release 1.1 change, DR-16 to DR-19 from the review of
 the 140 MHz grade, DR-20 to DR-24 from the review of the release 2.1 change,
-and DR-25 to DR-27 from the review of release 3.0. The power, insertion-delay
+DR-25 to DR-27 from the review of release 3.0, and DR-28 and DR-29 from the
+review of release 3.1. The power, insertion-delay
 and clock-arrival checks ran on the routed layout of the frozen design (run
 08, sign-off of the frozen design).
 
@@ -301,19 +302,21 @@ and clock-arrival checks ran on the routed layout of the frozen design (run
        floorplan check's cases that fail on a layout with a spare cell missing
        or a spare flop unstitched (``make check-floorplan``, run in CI)
    * - DR-26
-     - Release 3.1 adds a channel mask in ``CTRL`` bits 15:8, copied into a
-       frame register on the opening edge as the other settings are. An event
-       sampled on the opening edge is accepted, but if acceptance reads the
-       copy, that edge still sees the previous frame's mask. A channel
-       unmasked by the write that starts the frame loses its first event, and
-       a channel masked by it keeps one.
+     - The first event of a frame is judged with the previous frame's mask.
+       After reset, a write of ``CTRL`` = 0x0801 (start, channel 3 masked)
+       with channel 3 firing every cycle lets the opening-edge event into bank
+       3 if acceptance used the copy, so its result words differ and
+       ``DROPPED[3]`` is one short.
      - high (release 3.1)
-     - Acceptance takes the mask from the copy's load multiplexer, the value
-       that the opening edge loads, so that every event of a frame is judged
-       with that frame's mask.
-     - Not covered until release 3.1 is built. A bench case will then set and
-       clear a mask bit with the ``CTRL`` write that starts a frame and
-       between continuous frames.
+     - Acceptance takes the copy's load multiplexer output, so that every
+       event of a frame is judged with that frame's mask.
+     - bench ``test=mask`` (case ``mask_one``, that write as the first after
+       reset) and ``test=mask_edges`` (case ``mask_frames``, every channel set
+       and cleared at the openings of four continuous frames, with each mask
+       written with the start, between frames, mid-frame, on the edge before
+       the opening, on the opening edge and on the edge after it), against
+       the model with ``DROPPED`` read after every frame; the mask mutants of
+       acceptance from the copy and of the copy one edge late are killed
    * - DR-27
      - The placed 2.0 design started at 54.53% on the frozen outline, over the
        floorplan rule of 53% within 1.5 points. The spare cells add 6,345 um2,
@@ -324,6 +327,39 @@ and clock-arrival checks ran on the routed layout of the frozen design (run
        for in the synthesized netlist.
      - ``make check-floorplan`` on the placed 3.0 design; the area table of
        the release 3.0 run record
+   * - DR-28
+     - A read-modify-write of ``CTRL`` can start a frame that was not asked
+       for. In single-frame mode firmware queues frame k+1 by writing
+       ``START`` while frame k is in readout, so ``CTRL`` bit 0 reads back 1.
+       To mask channel 3 for frame k+1 it reads ``CTRL``, sets bit 11 and
+       writes back 0x0801. If frame k ends between the read and the write (45
+       to 56 ``clk`` cycles apart at 140 MHz), the pending start is taken,
+       frame k+1 opens with channel 3 unmasked, and the write-back starts
+       frame k+2, whose 16 result words (64 in calibration) nobody asked for.
+     - medium (release 3.1)
+     - The interface states the firmware rule. ``CTRL`` is written whole from
+       a firmware copy and never read, modified and written back, because
+       bit 0 reads as a pending start, and bit 0 is set only in a write meant
+       to start a frame. The case is listed among the requests that meet on
+       one resource.
+     - bench ``test=mask`` (case ``mask_restart``: the queued start is read
+       back and written back with channel 3 masked after the frame that it
+       started has opened, and exactly one more frame follows, with the
+       mask), against the model
+   * - DR-29
+     - The flow's repair steps would add cells to a metal-only change. Its
+       routing of a change inserts antenna diodes, and its repair sizes and
+       buffers cells for setup, hold and slew, so any of them can add, resize
+       or move a cell and change the base layers.
+     - high (release 3.1)
+     - The change routes only its own nets, with diode insertion and every
+       sizing and buffering repair off. An antenna violation is fixed by
+       layer assignment, a hold violation by a spare cell or an inverter
+       pair, and a slew violation by a spare ``buf_4``, each named in the run
+       record.
+     - ``[frozen]`` with ``base_layers`` and zero bounds on cells added,
+       removed, resized and moved in the sign-off of both grades; a layer by
+       layer comparison of the 3.0 and 3.1 GDS
 
 
 The review of the release 1.1 change also left two checks for its layout. A new flop

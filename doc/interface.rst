@@ -146,16 +146,18 @@ Frames
 A frame is started by writing 1 to ``CTRL.START``. The block then waits
 (*armed*) for the first edge that samples ``ev_shot`` high. That edge *opens*
 the frame: the settings ``SHOTS``, ``TAIL``, ``WINDOW``, ``BINEXP``,
-``SEPARATION`` and ``CTRL.CALIB`` are copied for the frame, the per-frame
-counters ``EARLY`` and ``LATE`` are cleared, and the shot count becomes 1.
-Each further edge that samples ``ev_shot`` high adds one shot. The edge that
-samples the N-th shot (N = ``SHOTS``) ends acquisition. It may be the opening
-edge itself when N is 1. The ``TAIL`` edges that follow it form the tail.
+``SEPARATION``, ``CTRL.CALIB`` and, from release 3.1, ``CTRL.MASK`` are copied
+for the frame, the per-frame counters ``EARLY`` and ``LATE`` are cleared, and
+the shot count becomes 1. Each further edge that samples ``ev_shot`` high adds
+one shot. The edge that samples the N-th shot (N = ``SHOTS``) ends
+acquisition. It may be the opening edge itself when N is 1. The ``TAIL`` edges
+that follow it form the tail.
 
 An event on channel c is the sampling of ``ev_valid[c]`` high together with
-that channel's ``ev_therm`` and ``ev_coarse`` bits. An event is *accepted* when
-it is sampled on the opening edge, on any edge up to and including the edge of
-the N-th shot, or on a tail edge. Every other event is dropped and counted in
+that channel's ``ev_therm`` and ``ev_coarse`` bits. An event is *accepted*
+when it is sampled on the opening edge, on any edge up to and including the
+edge of the N-th shot, or on a tail edge, and its channel is not masked for
+the frame (Channel mask below). Every other event is dropped and counted in
 ``DROPPED[c]``. Shots sampled while no frame is armed or acquiring (including
 during the tail) are counted in ``STRAY_SHOTS`` and have no other effect.
 
@@ -168,6 +170,34 @@ with ``CTRL.CONTINUOUS`` set it arms the next frame without a new start. A
 ``START`` written while a frame is running is kept and starts the next frame
 once the block is idle. A second ``START`` before the first is taken has no
 further effect.
+
+Channel mask
+~~~~~~~~~~~~
+
+From release 3.1, ``CTRL`` bit 8 + c masks channel c. Every ``CTRL`` write
+loads the mask, which is copied at each frame's opening. A channel masked for a
+frame accepts none of its events, which are counted in ``DROPPED[c]``, and
+sends the words of an empty histogram in their usual place: peak words with
+``found``, ``clamped``, ``saturated``, ``bin`` and ``score`` at 0, and
+calibration words of 0. Its histogram is cleared by the readout as usual.
+Calibration frames are masked in the same way.
+
+The mask that a frame takes depends on the edge on which the ``CTRL`` write
+takes effect (Register transfers) against the frame's opening edge E:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write takes effect
+     - Mask of the frame opened on E
+   * - Before E, or on E
+     - The written mask, for every event of the frame including the one
+       sampled on E
+   * - On E + 1 or later in the frame
+     - The mask held before the write. The written mask applies from the next
+       opening
+
+A mask written during a frame therefore takes effect at the next frame.
 
 The time from the end of the tail to the transfer of the last result word is
 called ``readout_cycles``. It is measured from the edge of the N-th shot plus
@@ -283,7 +313,8 @@ fields are acknowledged and ignored. Fields not listed read as 0.
      - R/W
      - 0
      - Bit 0 ``START`` (write 1 to start a frame; reads as the pending start).
-       Bit 1 ``CONTINUOUS``. Bit 2 ``CALIB`` (calibration frames)
+       Bit 1 ``CONTINUOUS``. Bit 2 ``CALIB`` (calibration frames). Bits 15:8
+       ``MASK``, bit 8 + c masks channel c (release 3.1)
    * - 0x001
      - ``STATUS``
      - R, W1C
@@ -345,7 +376,8 @@ fields are acknowledged and ignored. Fields not listed read as 0.
      - ``DROPPED[c]``
      - R, W clears
      - 0
-     - Events of channel c outside an accepting frame, 16 bits, saturating
+     - Events of channel c that were not accepted, outside an accepting frame
+       or masked, 16 bits, saturating
    * - 0x040 + k
      - ``WEIGHT[k]``
      - R/W
@@ -368,6 +400,12 @@ written while the block is idle apply in full to the next frame.
 
 The block has ``FILTER_TAPS`` weights (4 as built, 4 to 12 allowed).
 
+``CTRL`` must be written whole from a copy that firmware keeps, and never
+read, modified and written back. Its bit 0 reads as a pending start, so a
+read taken while a start is queued returns it set. If the running frame ends
+before the write-back, the queued start is taken, and the write-back starts
+one more frame. Bit 0 is set only in a write meant to start a frame.
+
 Register transfers
 ------------------
 
@@ -383,7 +421,10 @@ value.
 
 The core acknowledges on the fifth ``clk`` edge from the first edge that
 samples the request, one edge later than in release 1.0, because the read
-select has a register stage. Counting the ``reg_clk`` edge that first samples
+select has a register stage, and a write takes effect on the fourth. With the
+port idle, the first edge that samples the request is the first ``clk`` edge
+after the ``reg_clk`` edge that takes ``reg_req``, or the second when the
+synchronizer adds an edge. Counting the ``reg_clk`` edge that first samples
 ``reg_req`` high as the first, ``reg_ack`` is high after the fourth edge with
 ``clk`` at 7.14 ns and after the fourth or fifth with ``clk`` at 8.70 ns
 (release 1.0: the fourth at both). Each of the two synchronizers can add one
@@ -402,6 +443,11 @@ Requests that meet on one resource:
      - The flag stays set
    * - A ``CTRL`` write with ``START`` set while a start is pending
      - One frame starts
+   * - A ``CTRL`` write with ``START`` set after the pending start was taken,
+       such as a read ``CTRL`` written back
+     - One more frame starts after the running one
+   * - A ``CTRL`` write on the edge that opens a frame
+     - The frame takes the written mask
    * - ``CTRL.CONTINUOUS`` cleared during a frame
      - The frame completes and the block goes idle
    * - Reading ``EARLY``, ``LATE``, ``DROPPED`` or ``STRAY_SHOTS`` while it counts

@@ -19,10 +19,11 @@ slow corner (1.08 V, 125 C). Releases 1.0 and 1.1 were built for 115 MHz
 alone. Release 2.1 changed the 2.0 layout so that no bank word is read on the
 edge that writes it (bank access rule). Release 3.0 lays that function out
 anew with spare cells for changes after tape-out, and shows at the ports what
-2.1 shows. What is seen at the ports and registers is given in the interface
-document. This document gives the
-internal design, the arithmetic bit-exactly, and the physical plan with its
-derivations.
+2.1 shows. Release 3.1 adds a channel mask in ``CTRL`` (Frame control), made
+on the routed 3.0 layout with metal and via changes alone. What is seen at the
+ports and registers is given in the interface document. This document gives
+the internal design, the arithmetic bit-exactly, and the physical plan with
+its derivations.
 
 Units
 -----
@@ -123,8 +124,10 @@ slack at the slow corner. ``ev_therm`` and ``ev_coarse`` keep about 1.8 ns.
 The acceptance decision uses the frame state of the edge that sampled the
 event (F0), and the shot strobe of that same edge: an event is accepted in
 acquire and tail, and in armed when the same edge sampled the opening shot.
-Dropped events increment ``DROPPED[c]``. Early and late events increment
-``EARLY[c]`` and ``LATE[c]`` at F3 and do not reach the bank.
+From release 3.1 an event of a channel that is masked for the frame is not
+accepted (Channel mask). Dropped events increment ``DROPPED[c]``. Early and
+late events increment ``EARLY[c]`` and ``LATE[c]`` at F3 and do not reach the
+bank.
 
 Update unit
 -----------
@@ -285,6 +288,60 @@ write), and the first readout read comes later than that.
 Settings are copied into frame registers on the opening edge. ``EARLY`` and
 ``LATE`` are cleared on that edge too, so they count the current frame and
 remain readable after it.
+
+Channel mask (release 3.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 adds an eight-bit channel mask in ``CTRL`` bits 15:8, bit 8 + c
+for channel c. The events of a channel that is masked for a frame are not
+accepted. They are dropped and counted in ``DROPPED[c]`` like events outside a
+frame, and the channel gate stays closed for them, while the input registers'
+own gate still opens on ``ev_valid`` in an open frame. The channel's bank is
+cleared by the sweep and by each readout and is read as usual, so its result
+words leave in their place. Calibration frames are masked in the same way. In
+release 3.0 the bits read as 0 and every event of an accepting frame is
+accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Loads
+     - Reset
+   * - ``ctrl_mask``
+     - 8
+     - ``CTRL`` bits 15:8 on every ``CTRL`` write, on its access edge, as
+       ``CONTINUOUS`` and ``CALIB`` load
+     - 0 by ``rst_n``, kept through ``reg_rst_n`` alone
+   * - ``frame_copy``
+     - 8
+     - ``frame_mask`` on every ``clk`` edge
+     - 0 by ``rst_n``
+
+``ctrl_mask`` is read back in bits 15:8 of ``CTRL``. For channel c:
+
+.. code-block:: text
+
+   ctrl_mask_next[c] = ctrl_write ? access_wdata[8 + c] : ctrl_mask[c]
+   frame_mask[c]     = opening ? ctrl_mask[c] : frame_copy[c]
+   accepted[c]       = valid_in[c] & (accepting | opening) & ~frame_mask[c]
+
+``opening`` is high in the cycle after the edge that samples the opening shot,
+so the copy takes ``ctrl_mask`` on the edge that ends that cycle and holds it
+until the next opening. The copy alone comes one edge too late for the event
+sampled on the opening edge, which would then be judged with the previous
+frame's mask (DR-26). Acceptance therefore takes the copy's load multiplexer,
+which passes ``ctrl_mask`` in the opening cycle and the copy after it. A
+``CTRL`` write that takes effect on the opening edge or earlier masks the
+opening event and the rest of the frame alike, and one that takes effect on
+any later edge of the frame applies from the next opening.
+
+A masked channel has no accepted event, so ``EARLY[c]`` stays 0 and every raw
+count is 0. Then S = 0 and D' = N, which is at least 1, so the clamp mark stays
+clear, every corrected count and filter output is 0, no peak is found and no
+bin holds 65,535. Each peak word of the channel therefore carries only its
+channel and ``second`` bits, and each calibration word is 0.
 
 Peak engine
 -----------
@@ -862,18 +919,15 @@ routed layout to ``doc/spares.csv`` (``make spare-table``).
 Channel mask of release 3.1 on the spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 3.1 is to add a channel mask in ``CTRL`` bits 15:8, one bit per
-channel, reset to 0 and copied at each frame's opening like the other frame
-settings. Events of a masked channel are not histogrammed and are counted in
-``DROPPED[c]``, and its bank is still cleared and read. The change fits the
-3.0 spare cells with metal and via changes alone. For channel c and bit
-b = 8 + c:
+The channel mask (Frame control) fits the 3.0 spare cells with
+metal and via changes alone. ``ctrl_mask`` and the frame copy are spare flops,
+each loaded through a spare ``mux2`` (``ctrl_mask_next`` and the load
+multiplexer). For channel c and bit b = 8 + c, the read-back and the
+acceptance enter the 3.0 nets as:
 
 .. code-block:: text
 
-   ctrl_mask_next[c] = ctrl_write ? access_wdata[b] : ctrl_mask[c]
    read_input[b]     = read_input_3_0[b] | (address_ctrl & ctrl_mask[c])
-   frame_mask[c]     = opening ? ctrl_mask[c] : frame_copy[c]
    accept_window[c]  = accept_window & ~frame_mask[c]
 
 ``read_input_3_0[b]`` is the D input of the read select's first stage
@@ -888,12 +942,8 @@ counter's enable term. A spare ``nor2`` of the inverted window and
 the second, so a masked event is dropped, counted and leaves the channel's
 clock gate closed.
 
-The frame copy loads on the edge after the one that samples the opening shot,
-one edge too late for the event sampled on the opening edge. Acceptance
-therefore takes the load mux output, which passes the ``CTRL`` bit while the
-frame opens and the copy after it (DR-26). A ``CTRL`` write on the opening edge
-so masks the opening event and the rest of the frame alike. No cell is added
-for this, since the load mux is the one that loads the copy.
+Acceptance takes the load multiplexer's output (DR-26), and no cell is added
+for it, since that multiplexer is the one that loads the copy.
 
 On the 3.0 layout the fit takes the cells below (names without the
 ``spare_`` prefix) and the write strobe ``spare_rf_nand2_3`` and address
