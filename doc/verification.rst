@@ -530,3 +530,65 @@ bench, the fastest of three rounds on a shared machine. ``hits`` grows from
 1.5 s to 3.2 s and ``reset_both`` from 1.5 s to 1.9 s, and the longest run is
 ``peaks`` at 3.4 s. The mutant check took 43 s in the four-state simulator
 on the 2.1 release commit.
+
+Channel mask (release 3.1)
+--------------------------
+
+The mask of release 3.1 is checked by the bench of the patch
+``eco/channel_mask.patch``, which make applies to a copy of the sources. The
+bench of the main sources is that of 3.0. The patched model takes the mask of
+each frame, and the status word of channel c carries the channel's mask bit
+in bit 48 and its ``DROPPED`` count in bits 47:32. Both are 0 in every case
+that has no mask, and the 19 cases of 3.0 regenerate unchanged. Eight
+generated cases (``mask_one``, ``mask_all``, ``mask_calib``, ``mask_walk``,
+``mask_frames``, ``mask_restart``, ``mask_reset`` and ``mask_after_reset``)
+are run by three new bench runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``test=mask``
+     - one channel masked at full rate (its ``DROPPED`` equals its events,
+       its result words those of an empty histogram, the other seven
+       unchanged), every channel masked, a calibration frame with a mask, a
+       mask set and cleared mid-frame, which takes effect at the next frame,
+       and read-back of every mask bit
+   * - ``test=mask_edges``
+     - a mask set and cleared by the write that starts a frame and between
+       continuous frames, with the write landing between frames, mid-frame,
+       on the edge before the opening, on the opening edge and on the edge
+       after it (DR-26), and a ``CTRL`` write with ``START`` set that lands
+       after a queued start was taken, which starts exactly one more frame
+       (DR-28)
+   * - ``test=mask_resets``
+     - ``rst_n`` alone with a mask set (the mask reads 0 after it),
+       ``reg_rst_n`` alone (the mask keeps its value), and a ``CTRL`` access
+       in the first cycle after each reset
+
+To land a write on a known ``clk`` edge, the 3.1 bench raises the register
+request from one process, half a nanosecond after each falling edge of
+``reg_clk``. With the request raised from the access tasks, the compiled
+simulation started every access one ``reg_clk`` edge later than the four-state
+simulation. Both now agree, and every run of 3.0 passes in both.
+
+On the 3.0 RTL each mask case fails, for example ``mask_frames, masks written
+on the opening edge frame 0: EARLY[0] reads 3, the case has 0``, and ``regs``
+and ``reset_both`` fail on the read-back of bits 15:8. The sustained workload
+still gives 1,000 per mille and 4,129 readout cycles on 3.1.
+
+``make mask-mutants`` runs the 13 mutants of ``tests/cases/mask_mutants.txt``
+on the copy, and each fails the runs its line names: a mask bit stuck at 0 or
+at 1 in ``CTRL`` and in the frame path, acceptance taken from the frame copy,
+the copy loading one edge late, the load multiplexer held one edge too long,
+the opening taking the mask of the edge before, a masked event not counted in
+``DROPPED``, read-back of the wrong bit, a mask that ``rst_n`` does not clear,
+and a mask written only with ``START`` or by every register write. The last
+two timing mutants are killed only by the writes on the opening edge and the
+edge after it.
+
+The bench does not see that a masked channel's clock gate stays closed, which
+shows in power alone, and it holds ``CALIB`` unchanged in the writes on the
+opening edge. The edge alignment holds in zero-delay RTL simulation; no
+gate-level simulation of the mask was run.

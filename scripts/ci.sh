@@ -38,6 +38,7 @@ step frames_wrap make frames-wrap frames-wrap-cases
 # release 3.1: the patch must apply to the sources as they stand, and its bench pass on the copy
 step release_sources make rel-sources
 step release_model bash -c "cd build/tof_hist_3_1/src && python3 -m pytest model -q && python3 model/gen_cases.py --check"
+step release_checks make check-floorplan-used-cases spare-table-cases
 step release_function signoff run signoff/tof_hist_3_1.toml --only lock,design,bench --out build/ci/signoff_3_1
 step signoff_function signoff run signoff/tof_hist_140.toml --only ${SIGNOFF_FUNCTION:-lock,design,bench,mutants,coverage} \
   --out build/ci/signoff_function
