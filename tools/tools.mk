@@ -12,6 +12,9 @@ count_by_module = $(SYNTHESIS_TOOL) tools/synth.tcl -modules $(1) $(2)
 # the layout flow runs the layout tool where it would run OpenROAD, with OpenROAD's wire estimates
 FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT_TOOL) LAYER_PARASITICS_FILE=$(CURDIR)/tools/estimates.tcl
 
+# the router's steps of a metal-only change: layers for the changed nets, antennas cured by bridges
+MASK_ROUTE_STEPS = $(CURDIR)/tools/mask_route.tcl
+
 # $(TIMER_COMPARE) OUT_DIR DEF CLOCKS: the worst result output path in OpenROAD and the layout tool, arc by arc
 TIMER_COMPARE = tools/timer_compare.sh
 
