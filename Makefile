@@ -251,14 +251,15 @@ $(REL)/mask/changes.tsv: $(BUILD)/mask_changes.json
 
 # The change and its route run in one session, which saves the netlist database before
 # routing. Only the changed nets get wires, on Metal3 to Metal5.
-$(REL)/change.digest: $(REL)/mask/changes.tsv $(ECO)/6_final.odb flow/mask_change.tcl flow/eco_routing.tcl FORCE
+$(REL)/change.digest: $(REL)/mask/changes.tsv $(ECO)/6_final.odb flow/mask_change.tcl flow/eco_routing.tcl \
+                      tools/mask_route.tcl FORCE
 	$(digest)
 
 $(REL_RESULTS)/6_1_fill.odb $(REL)/mask/netlist.v $(REL)/mask/nets.txt &: $(REL)/change.digest
 	@mkdir -p $(REL_RESULTS)
 	$(REL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mask_change.tcl RUN_LOG_NAME_STEM=5_5_mask \
 	  ECO_INPUT=$(CURDIR)/$(ECO)/6_final.odb MASK_CHANGES=$(CURDIR)/$(REL)/mask/changes.tsv \
-	  ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_LAYERS=Metal3-Metal5 \
+	  ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_LAYERS=Metal3-Metal5 ECO_ROUTE_STEPS=$(MASK_ROUTE_STEPS) \
 	  ECO_NETS=$(CURDIR)/$(REL)/mask/nets.txt ECO_NETLIST=$(CURDIR)/$(REL_RESULTS)/5_5_mask_netlist.odb \
 	  ECO_VERILOG=$(CURDIR)/$(REL)/mask/netlist.v ECO_OUTPUT=$(CURDIR)/$(REL_RESULTS)/6_1_fill.odb \
 	  ECO_OUTPUT_SDC=$(CURDIR)/$(REL_RESULTS)/6_1_fill.sdc > $(REL)/mask/change.log 2>&1 \

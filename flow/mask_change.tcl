@@ -86,7 +86,8 @@ write_verilog $::env(ECO_VERILOG)
 
 # route of the changed nets alone
 # Every other net is held, so the router leaves its wires as they are. The change's nets
-# get the upper layers, which keeps the gates' antenna ratios low without diodes.
+# get the upper layers, which keeps the gates' antenna ratios low without diodes. The
+# router's own steps for this come from the tools folder.
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {[lsearch -exact -sorted $changed_names [$net getName]] < 0} { $net setDoNotTouch 1 }
@@ -95,11 +96,8 @@ foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-if {[info exists ::env(ECO_LAYERS)]} {
-  set_net_routing -layers $::env(ECO_LAYERS) $changed
-}
-global_route -end_incremental
-detailed_route -bridge_antennas -output_drc $::env(REPORTS_DIR)/5_5_mask_drc.rpt -verbose 1
+source $::env(ECO_ROUTE_STEPS)
+route_changed_nets $changed $::env(ECO_LAYERS) $::env(REPORTS_DIR)/5_5_mask_drc.rpt
 
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 
@@ -109,7 +107,7 @@ if {$cells_after ne $cells_before} {
   utl::error FLW 986 "routing touched cells"
 }
 set antennas [check_antennas]
-set opens [check_wiring]
+set opens [wiring_faults]
 utl::info FLW 987 "antenna violations $antennas, wiring faults $opens"
 
 write_db $::env(ECO_OUTPUT)
