@@ -310,8 +310,8 @@ and clock-arrival checks ran on the routed layout of the frozen design (run
      - high (release 3.1)
      - Acceptance takes the copy's load multiplexer output, so that every
        event of a frame is judged with that frame's mask.
-     - bench ``test=mask`` (case ``mask_one``, that write as the first after
-       reset) and ``test=mask_edges`` (case ``mask_frames``, every channel set
+     - 3.1 bench ``test=calib`` (case ``mask_one``, that write as the first
+       after reset) and ``test=frames`` (case ``mask_frames``, every channel set
        and cleared at the openings of four continuous frames, with each mask
        written with the start, between frames, mid-frame, on the edge before
        the opening, on the opening edge and on the edge after it), against
@@ -342,7 +342,7 @@ and clock-arrival checks ran on the routed layout of the frozen design (run
        bit 0 reads as a pending start, and bit 0 is set only in a write meant
        to start a frame. The case is listed among the requests that meet on
        one resource.
-     - bench ``test=mask`` (case ``mask_restart``: the queued start is read
+     - 3.1 bench ``test=calib`` (case ``mask_restart``: the queued start is read
        back and written back with channel 3 masked after the frame that it
        started has opened, and exactly one more frame follows, with the
        mask), against the model
@@ -358,8 +358,13 @@ and clock-arrival checks ran on the routed layout of the frozen design (run
        pair, and a slew violation by a spare ``buf_4``, each named in the run
        record.
      - ``[frozen]`` with ``base_layers`` and zero bounds on cells added,
-       removed, resized and moved in the sign-off of both grades; a layer by
-       layer comparison of the 3.0 and 3.1 GDS
+       removed, resized and moved in the sign-off of both grades (all 0 on
+       the 3.1 layout); ``make gds-layers``, a layer by layer comparison of
+       the 3.0 and 3.1 GDS (only Metal1 to Metal5 and Via1 to Via4 differ);
+       ``make netlist-change`` (every pin of the fit changed and no other).
+       The one setup miss of the first 3.1 layout (channel 0's clock gate
+       enable, -0.265 ns) was fixed by the spare ``buf_4`` of cluster 12,
+       and no antenna violation or hold miss arose (run 19)
 
 
 The review of the release 1.1 change also left two checks for its layout. A new flop

@@ -519,3 +519,39 @@ The chip places it in the site of release 2.1. For the chip, against release
      - 445 cells, 6,345 um2 over the core, so that a fault found after
        tape-out can be fixed in the metal and via masks alone, with no cell
        added, removed or moved.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with the channel mask, made on the routed 3.0
+layout with metal and via changes alone. For the chip, against release 3.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change from release 3.0
+   * - Function and registers
+     - ``CTRL`` bits 15:8 hold a mask, one bit per channel, cleared by
+       ``rst_n`` and kept through ``reg_rst_n`` alone, and copied at each
+       frame's opening. A masked channel's events are counted in
+       ``DROPPED[c]``, and its bank is still cleared and read, so its result
+       words still leave (the interface, Channel mask).
+   * - Firmware
+     - ``CTRL`` is written whole from a firmware copy and never read,
+       modified and written back, because bit 0 reads as a pending start and
+       a write-back of it can start a frame that nobody asked for. Bit 0 is
+       set only in a write meant to start a frame.
+   * - Masks
+     - Metal1 to Metal5 and Via1 to Via4 change. TopMetal1, TopMetal2 and
+       every base layer are those of 3.0 (``make gds-layers``).
+   * - Ports, pins, outline and abstract
+     - None: the LEF is that of 3.0 byte for byte.
+   * - Timing models
+     - The same pins, arcs and timing types. Worst setup inside the block at
+       7.14 ns is +0.127 ns.
+   * - Scan chains
+     - None: 16 spare flops now hold the mask and its frame copy in their
+       3.0 places in the chains.
+   * - Power and latency
+     - Within 0.01 mW of 3.0 with no mask set; latencies unchanged.

@@ -170,3 +170,32 @@ passed``, both under the release bars, with every own check passing. Later
 commits change documents, the mask fit's readers and the layout's rebuild
 rule; the layout rebuilt after them is the same DEF. The kit's extra DRC rules
 passed on the same layout with no marker in 4,717 s.
+
+Release 3.1
+-----------
+
+Release 3.1 adds the channel mask in ``CTRL`` bits 15:8 (the specification,
+Channel mask) to the routed 3.0 layout with metal and via changes alone, so
+that the chip team can take it on metal masks. Function, bench and cases are
+the patch ``eco/channel_mask.patch``, which make applies to a copy of the
+sources, and the main sources stay those of 3.0, so that ``make`` still
+rebuilds the 3.0 layout byte for byte.
+
+* The change takes 67 spare cells: the 66 of the specification's fit, in the
+  register block and clusters 12 to 14, and ``spare_12_buf4_0``, which drives
+  channel 0's masked accept window. Without it the channel's clock gate
+  enable missed setup by 0.265 ns at 7.14 ns on the first layout.
+* ``flow/mask_change.tcl`` moves the 203 pins of the fit, saves the netlist
+  database, proves its netlist equal to the 3.1 RTL, holds every other net
+  and routes the 116 changed nets on Metal3 to Metal5 with no repair.
+* No cell is added, removed, resized or moved, and 133 nets are rerouted (17
+  of them neighbours that the router moved). Only the masks of Metal1 to
+  Metal5 and Via1 to Via4 change.
+* Setup at 7.14 ns falls from +0.170 to +0.127 ns, on the read-back of mask
+  bit 15. The views equal those of 3.0 in abstract, pins and arcs.
+
+``make signoff`` builds 3.0, then 3.1 on it, and signs off both at both
+grades (``signoff/tof_hist_3_1.toml``, ``signoff/tof_hist_3_1_115.toml``) with
+the own checks of each. Run 19 gives the change, the frozen figures, the
+changed paths and wires, and the figures against 3.0. The kit's extra DRC
+rules passed on the 3.1 layout in 4,670 s.

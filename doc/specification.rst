@@ -1032,8 +1032,9 @@ one on random patterns, and exhaustively where a cone has at most 20 inputs.
 Only the 56 endpoints that the change gives a new function may differ.
 ``make mask-fit-cases`` shows it failing on a spare taken twice, a flop on
 ``reg_clk``, a write data bit on the wrong net, acceptance taken from the
-frame copy and a register block short of one ``mux2``. The timing of the
-changed paths and the routing of the metal change are left to release 3.1.
+frame copy and a register block short of one ``mux2``. Release 3.1 is built
+from this fit on the routed 3.0 layout, and its changed nets are timed and
+measured by ``make rel-changed-paths`` and ``make changed-nets``.
 
 The layout of the change is held to the 3.0 layout and to the fit by the
 checks below. Each reads both layouts as they stand. ``MASK_BUILD`` names the

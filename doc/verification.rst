@@ -542,27 +542,28 @@ in bit 48 and its ``DROPPED`` count in bits 47:32. Both are 0 in every case
 that has no mask, and the 19 cases of 3.0 regenerate unchanged. Eight
 generated cases (``mask_one``, ``mask_all``, ``mask_calib``, ``mask_walk``,
 ``mask_frames``, ``mask_restart``, ``mask_reset`` and ``mask_after_reset``)
-are run by three new bench runs.
+are run by three sequences, which follow the sequences of three runs of 3.0
+after both resets, since the sign-off takes at most 12 runs.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Checks
-   * - ``test=mask``
+     - Mask checks after the run's own
+   * - ``test=calib``
      - one channel masked at full rate (its ``DROPPED`` equals its events,
        its result words those of an empty histogram, the other seven
        unchanged), every channel masked, a calibration frame with a mask, a
        mask set and cleared mid-frame, which takes effect at the next frame,
        and read-back of every mask bit
-   * - ``test=mask_edges``
+   * - ``test=frames``
      - a mask set and cleared by the write that starts a frame and between
        continuous frames, with the write landing between frames, mid-frame,
        on the edge before the opening, on the opening edge and on the edge
        after it (DR-26), and a ``CTRL`` write with ``START`` set that lands
        after a queued start was taken, which starts exactly one more frame
        (DR-28)
-   * - ``test=mask_resets``
+   * - ``test=reset_reg``
      - ``rst_n`` alone with a mask set (the mask reads 0 after it),
        ``reg_rst_n`` alone (the mask keeps its value), and a ``CTRL`` access
        in the first cycle after each reset

@@ -210,3 +210,19 @@ the cause and fix of each run that decided something.
      - 0
      - 0 (main decks)
      - 1,535,130
+   * - 19 release 3.1, 140 MHz
+     - channel mask on the 3.0 spares with metal alone, whole sign-off at 7.14 ns
+     - +0.127
+     - 0
+     - +0.054 (shift, fast)
+     - 0
+     - 0 (main decks and extra rules)
+     - 1,535,130
+   * - 19 release 3.1, 115 MHz
+     - the same layout, whole sign-off at 8.70 ns
+     - +1.687
+     - 0
+     - +0.054 (shift, fast)
+     - 0
+     - 0 (main decks)
+     - 1,535,130
