@@ -2,12 +2,7 @@ source [file join [file dirname [info script]] timing_session.tcl]
 
 # worst setup and hold slack of each bank at its port A enables and port B inputs
 proc worst {pins side} {
-  set worst ""
-  foreach pin $pins {
-    set value [get_property $pin slack_$side]
-    if {$value eq "" || abs($value) > 1e20} continue
-    if {$worst eq "" || $value < $worst} { set worst $value }
-  }
+  set worst [worst_slack_at $pins $side]
   if {$worst eq ""} { return "-" }
   format %.3f $worst
 }

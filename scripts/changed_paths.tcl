@@ -1,16 +1,5 @@
 source [file join [file dirname [info script]] timing_session.tcl]
 
-# worst setup and hold slack through each net of the change, taken at its loads
-proc worst {pins side} {
-  set worst ""
-  foreach pin $pins {
-    set value [get_property $pin slack_$side]
-    if {$value eq "" || abs($value) > 1e20} continue
-    if {$worst eq "" || $value < $worst} { set worst $value }
-  }
-  return $worst
-}
-
 set file [open $::env(NETS)]
 set names [split [string trim [read $file]] "\n"]
 close $file
@@ -19,6 +8,7 @@ if {[llength $names] == 0} {
   exit 1
 }
 
+# worst setup and hold slack through each net of the change, taken at its loads
 puts [format "%-40s %5s %8s %8s" net loads setup hold]
 set all_setup ""
 set all_hold ""
@@ -34,8 +24,8 @@ foreach name $names {
     continue
   }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  set setup [worst $loads max]
-  set hold [worst $loads min]
+  set setup [worst_slack_at $loads max]
+  set hold [worst_slack_at $loads min]
   foreach {value side} [list $setup all_setup $hold all_hold] {
     if {$value ne "" && ([set $side] eq "" || $value < [set $side])} { set $side $value }
   }

@@ -12,3 +12,14 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
+
+# worst setup (max) or hold (min) slack at the pins, empty where none of them is timed
+proc worst_slack_at {pins side} {
+  set worst ""
+  foreach pin $pins {
+    set value [get_property $pin slack_$side]
+    if {$value eq "" || abs($value) > 1e20} continue
+    if {$worst eq "" || $value < $worst} { set worst $value }
+  }
+  return $worst
+}
