@@ -199,3 +199,11 @@ grades (``signoff/tof_hist_3_1.toml``, ``signoff/tof_hist_3_1_115.toml``) with
 the own checks of each. Run 19 gives the change, the frozen figures, the
 changed paths and wires, and the figures against 3.0. The kit's extra DRC
 rules passed on the 3.1 layout in 4,670 s.
+
+One ``make signoff`` on a clean clone of ``d22a083`` with ``build/`` empty (80
+minutes, exit 0) rebuilt both layouts (DEFs ``95c176ce...`` and
+``762be273...``) and ended in ``SIGNOFF PASS`` for ``tof_hist_140``,
+``tof_hist``, ``tof_hist_3_1`` and ``tof_hist_3_1_115``, all under the release
+bars, with every own check passing. Later commits move the router's own steps
+into the tools folder (the same DEF rebuilt after it), share a timing proc and
+change documents.

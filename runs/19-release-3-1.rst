@@ -9,6 +9,26 @@ specification's fit, read from ``make mask-fit``, and routes only its own
 nets. Figures are from the layout whose DEF begins ``762be273``, which every
 build of the change gave byte for byte, unless a line says otherwise.
 
+One ``make signoff`` on a clean clone of ``d22a083`` with ``build/`` empty (80
+minutes, exit 0) rebuilt the 3.0 layout (DEF ``95c176ce``) and this one, and
+ended in four passes under the release bars, with every own check of both
+layouts passing. Later commits move the router's own steps of the change into
+the tools folder, after which ``make rel-final`` gave the same DEF, share a
+timing proc between two scripts and change documents.
+
+From that run::
+
+   SIGNOFF PASS tof_hist_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tof_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 230 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tof_hist_3_1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS tof_hist_3_1_115: 31 passed; not applicable: rebuilt, levels, faults
+   PASS views 3.1: the abstract, and the models' pins and arcs, are those of 3.0
+   13 of 13 mutants killed
+   GDS LAYERS PASS
+
 The change
 ----------
 
