@@ -252,7 +252,7 @@ $(REL)/mask/changes.tsv: $(BUILD)/mask_changes.json
 # The change and its route run in one session, which saves the netlist database before
 # routing. Only the changed nets get wires, on Metal3 to Metal5.
 $(REL)/change.digest: $(REL)/mask/changes.tsv $(ECO)/6_final.odb flow/mask_change.tcl flow/eco_routing.tcl \
-                      tools/mask_route.tcl FORCE
+                      $(MASK_ROUTE_STEPS) FORCE
 	$(digest)
 
 $(REL_RESULTS)/6_1_fill.odb $(REL)/mask/netlist.v $(REL)/mask/nets.txt &: $(REL)/change.digest
@@ -641,7 +641,7 @@ bank-pins: $(BUILD)/final.def scripts/bank_pins.tcl
 
 changed-nets:
 	python3 scripts/changed_nets.py --def $(MASK_BUILD)/final.def --nets $(MASK_BUILD)/mask/nets.txt \
-	  --fit $(BUILD)/mask_fit.txt > $(CHECKS)/changed_nets.txt || (cat $(CHECKS)/changed_nets.txt; exit 1)
+	  --fit $(FIT_CHANGES) > $(CHECKS)/changed_nets.txt || (cat $(CHECKS)/changed_nets.txt; exit 1)
 	@tail -4 $(CHECKS)/changed_nets.txt
 
 # the check must fail on a changed net that the layout lacks
@@ -649,7 +649,7 @@ changed-nets-cases:
 	@mkdir -p $(CASES)
 	@cat $(MASK_BUILD)/mask/nets.txt tests/cases/changed_nets_missing.txt > $(CASES)/changed_nets_missing.txt
 	@if python3 scripts/changed_nets.py --def $(MASK_BUILD)/final.def --nets $(CASES)/changed_nets_missing.txt \
-	  --fit $(BUILD)/mask_fit.txt > $(CASES)/changed_nets_missing.out; then \
+	  --fit $(FIT_CHANGES) > $(CASES)/changed_nets_missing.out; then \
 	  echo "changed nets passed a net that the layout lacks"; exit 1; fi
 	@grep '^FAIL accept_window_gone is not in' $(CASES)/changed_nets_missing.out || (tail $(CASES)/changed_nets_missing.out; exit 1)
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import json
 import re
 import sys
 
@@ -41,17 +42,10 @@ def routed_lengths(path, names):
 def fit_lengths(path):
     """Centre-to-centre length of the fit's connections, summed by the net they join."""
     sums = collections.Counter()
-    for line in open(path):
-        fields = line.split()
-        if len(fields) < 4 or not re.fullmatch(r"\d+\.\d", fields[-1]):
-            continue
-        labels = ("from", "joins", "to")
-        index = next((i for i, field in enumerate(fields) if field in labels), None)
-        if index is None or index < 2:
-            continue
-        sums[fields[index - 1]] += float(fields[-1])
+    for connection in json.load(open(path)).get("connections", []):
+        sums[connection["net"]] += connection["um"]
     if not sums:
-        raise SystemExit(f"FAIL {path}: no connection rows")
+        raise SystemExit(f"FAIL {path}: no connections")
     return sums
 
 
@@ -59,7 +53,7 @@ def main():
     parser = argparse.ArgumentParser(description="Routed length of each changed net against the fit's figure.")
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--nets", required=True, help="changed nets, one a line")
-    parser.add_argument("--fit", required=True, help="output of the mask fit")
+    parser.add_argument("--fit", required=True, help="pin changes of the mask fit, with its connections")
     args = parser.parse_args()
 
     names = [line.strip().replace("\\", "") for line in open(args.nets) if line.strip()]

@@ -908,15 +908,18 @@ def read_pins(path):
     return spares, joins
 
 
-def write_changes(path, design, changes, placed, used_buffers):
+def write_changes(path, design, changes, placed, used_buffers, rows):
     """The pin changes that make the fit: each pin, the net it joins and the net it leaves
-    (none for an open spare output), with the spares that the fit takes."""
+    (none for an open spare output), the spares that the fit takes, and each connection's
+    net and length between cell centres."""
     pins = []
     for (instance, pin), net in sorted(changes.items()):
         pins.append({"instance": instance, "pin": pin, "net": net,
                      "old_net": design.netlist.cells[instance][1].get(pin)})
     with open(path, "w") as out:
-        json.dump({"pins": pins, "spares": sorted(set(placed.values()) | set(used_buffers))}, out, indent=1)
+        connections = [{"element": row[0], "pin": row[2], "net": row[3], "um": round(row[5], 1)} for row in rows]
+        json.dump({"pins": pins, "spares": sorted(set(placed.values()) | set(used_buffers)),
+                   "connections": connections}, out, indent=1)
         out.write("\n")
 
 
@@ -1043,7 +1046,7 @@ def main():
     faults += function_faults
     print(f"\nFunction: {summary}")
     if args.changes:
-        write_changes(args.changes, design, changes, placed, used_buffers)
+        write_changes(args.changes, design, changes, placed, used_buffers, rows)
     for fault in faults:
         print(f"FAIL {fault}")
     print("MASK FIT " + ("FAIL" if faults else "PASS"))
