@@ -205,5 +205,5 @@ minutes, exit 0) rebuilt both layouts (DEFs ``95c176ce...`` and
 ``762be273...``) and ended in ``SIGNOFF PASS`` for ``tof_hist_140``,
 ``tof_hist``, ``tof_hist_3_1`` and ``tof_hist_3_1_115``, all under the release
 bars, with every own check passing. Later commits move the router's own steps
-into the tools folder (the same DEF rebuilt after it), share a timing proc and
-change documents.
+into the tools folder (the same DEF rebuilt after it), share a timing proc,
+take the fit's connection lengths from its JSON and change documents.

@@ -14,7 +14,8 @@ minutes, exit 0) rebuilt the 3.0 layout (DEF ``95c176ce``) and this one, and
 ended in four passes under the release bars, with every own check of both
 layouts passing. Later commits move the router's own steps of the change into
 the tools folder, after which ``make rel-final`` gave the same DEF, share a
-timing proc between two scripts and change documents.
+timing proc between two scripts, have the changed-net check read the fit's
+lengths from its JSON (same report), and change documents.
 
 From that run::
 
@@ -58,7 +59,8 @@ no cell may be removed.
 The spares taken are the 66 of the fit and ``spare_12_buf4_0`` (below): 16
 flops, 16 mux2, 4 nand2, 9 nor2, 12 inverters, 8 a21oi and 2 buf_4, all in
 the register block and clusters 12 to 14 (``doc/spares_3_1.csv``, ``make
-spare-table-3-1``). No spare was needed for hold, slew or antennas.
+spare-table-3-1``), and ``doc/layout_3_1.png`` (``make rel-picture``) marks
+them on the floorplan. No spare was needed for hold, slew or antennas.
 
 The first layout
 ----------------
