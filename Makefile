@@ -55,6 +55,15 @@ spare-table: $(BUILD)/final.def
 # kit's macro model around the kit's core.
 BENCH_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                tb/bank_model.sv $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+# a metal-only change on the routed layout, which the checks of changes below read as well
+# CHANGE names the change's build folder. Its pin changes (CHANGE_PINS, JSON) list each pin
+# with the net it joins and the net it leaves, the spares taken and the connections with
+# their length between cell centres. CHANGE_RTL gives the changed sources, against which the
+# changed netlist is proved.
+CHANGE ?= build/change
+CHANGE_PINS ?= $(CHANGE)/changes.json
+CHANGE_RTL ?= $(RTL)
+
 # layouts; a second make with CHECKS_ONLY=1 runs the checks on another layout and builds none
 ifneq ($(CHECKS_ONLY),1)
 $(BUILD)/synth.digest: $(RTL) tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
@@ -116,22 +125,15 @@ design-115: $(DESIGN_115)
 $(DESIGN_115): design.json scripts/grade_design.py
 	python3 scripts/grade_design.py --period 8.70 --out $@
 
-# the whole sign-off of both speed grades on the 3.0 layout and on the 3.1 change made on it, from
-# the committed files, with the project's own checks, under the release bars unless SIGNOFF_BARS
-# is set empty
+# the whole sign-off of both speed grades, from the committed files, with the project's own
+# checks, under the release bars unless SIGNOFF_BARS is set empty
 SIGNOFF_BARS ?= --release
 signoff: $(BUILD)/final.def $(DESIGN_115)
 	signoff run signoff/tof_hist_140.toml $(SIGNOFF_BARS)
 	signoff run signoff/tof_hist.toml $(SIGNOFF_BARS)
 	$(MAKE) insertion-delay scan-shift reset-check power power-115 check-floorplan check-floorplan-final view-check \
-	  frames-wrap worst-paths bank-pins access-mutants mask-fit
-	$(MAKE) rel-final rel-design-115
-	signoff run signoff/tof_hist_3_1.toml $(SIGNOFF_BARS)
-	signoff run signoff/tof_hist_3_1_115.toml $(SIGNOFF_BARS)
-	$(MAKE) rel-checks rel-changed-paths rel-views-compare mask-mutants gds-layers netlist-change check-floorplan-3-1 \
-	  changed-nets
-	$(MAKE) rel-views-compare-cases gds-layers-cases netlist-change-cases changed-nets-cases check-floorplan-used-cases \
-	  spare-table-cases
+	  frames-wrap worst-paths bank-pins access-mutants mask-mutants
+	$(MAKE) gds-layers-cases check-floorplan-used-cases spare-table-cases
 
 # the landing checks, as continuous integration runs them
 ci:
@@ -194,171 +196,66 @@ $(BUILD)/final.def: $(ECO)/5_route.odb
 
 $(BUILD)/final.gds: $(BUILD)/final.def
 
-# release 3.1: the channel mask, made on the routed 3.0 layout with metal and vias alone
-# The patch is applied to a copy of the sources, which is synthesized with the 3.0 script.
-# The layout takes the spare cells of the mask fit, and only the changed nets are routed.
-REL := build/tof_hist_3_1
-REL_SOURCES := $(REL)/src
-REL_PATCH := eco/channel_mask.patch
-REL_RTL := $(addprefix $(REL_SOURCES)/,$(RTL))
-REL_SYNTH := $(REL)/synth
-REL_RESULTS := $(REL)/results/ihp-sg13g2/tof_hist/eco
-REL_SIGNOFF := build/signoff/tof_hist_3_1
-REL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-           WORK_HOME=$(CURDIR)/$(REL) BUILD_DIR=$(CURDIR)/$(REL) FLOW_VARIANT=eco $(FLOW_TOOLS)
-COPIED := rtl model tb tests design.json
+# a metal-only change on the routed layout
+CHANGE_SYNTH = $(CHANGE)/synth
+CHANGE_RESULTS = $(CHANGE)/results/ihp-sg13g2/tof_hist/eco
+CHANGE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+              WORK_HOME=$(CURDIR)/$(CHANGE) BUILD_DIR=$(CURDIR)/$(CHANGE) FLOW_VARIANT=eco $(FLOW_TOOLS)
 
-.PHONY: rel-sources rel-synth rel-netlist rel-prove rel-final
+.PHONY: change-synth change-final
 
-rel-sources: $(REL)/sources.digest
-rel-synth: $(REL_SYNTH)/synth.v
-rel-netlist: $(REL)/mask/netlist.v
-rel-prove: $(REL)/mask/proved
-rel-final: $(REL)/final.def $(REL)/final.gds
+change-synth: $(CHANGE_SYNTH)/synth.v
+change-final: $(CHANGE)/final.def $(CHANGE)/final.gds
 
-# the copy is made again whenever the patch or a copied file changes; a patch that no
-# longer applies without fuzz stops here
-$(REL)/copy.digest: $(REL_PATCH) scripts/release_design.py $(shell git ls-files $(COPIED)) FORCE
+$(CHANGE)/synth.digest: $(CHANGE_RTL) tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
 	$(digest)
 
-$(REL)/sources.digest: $(REL)/copy.digest
-	rm -rf $(REL_SOURCES)
-	mkdir -p $(REL_SOURCES)
-	tar -cf - $(COPIED) | tar -xf - -C $(REL_SOURCES)
-	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(REL_SOURCES) < $(REL_PATCH)
-	python3 scripts/release_design.py --sources $(REL_SOURCES) --out $(REL)/design.json
-	cat $< > $@
-
-$(REL)/synth.digest: $(REL)/sources.digest tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
-	$(digest)
-
-$(REL_SYNTH)/synth.v: $(REL)/synth.digest
-	@mkdir -p $(REL_SYNTH)
-	SYNTH_THREADS=4 $(call synthesize,$(REL_SYNTH),$(REL_RTL)) > $(REL_SYNTH)/synth.log 2>&1 \
-	  || (tail -20 $(REL_SYNTH)/synth.log; exit 1)
-	@cat $(REL_SYNTH)/results.txt
-
-# the fit on the routed 3.0 layout, as make mask-fit writes it
-$(BUILD)/mask_changes.json: $(BUILD)/final.def scripts/mask_fit.py scripts/check_floorplan.py flow/spares.tcl
-	$(MASK_FIT) --changes $@ > $(BUILD)/mask_fit.txt || (cat $(BUILD)/mask_fit.txt; rm -f $@; exit 1)
+$(CHANGE_SYNTH)/synth.v: $(CHANGE)/synth.digest
+	@mkdir -p $(CHANGE_SYNTH)
+	SYNTH_THREADS=4 $(call synthesize,$(CHANGE_SYNTH),$(CHANGE_RTL)) > $(CHANGE_SYNTH)/synth.log 2>&1 \
+	  || (tail -20 $(CHANGE_SYNTH)/synth.log; exit 1)
+	@cat $(CHANGE_SYNTH)/results.txt
 
 $(ECO)/6_final.odb $(ECO)/6_final.v: $(BUILD)/final.def
 
-$(REL)/mask/changes.tsv: $(BUILD)/mask_changes.json
+$(CHANGE)/change/changes.tsv: $(CHANGE_PINS)
 	@mkdir -p $(@D)
 	python3 -c "import json, sys; [print(p['instance'], p['pin'], p['net'], p['old_net'] or '', sep='\t') \
 	  for p in json.load(open(sys.argv[1]))['pins']]" $< > $@
 
 # The change and its route run in one session, which saves the netlist database before
 # routing. Only the changed nets get wires, on Metal3 to Metal5.
-$(REL)/change.digest: $(REL)/mask/changes.tsv $(ECO)/6_final.odb flow/mask_change.tcl flow/eco_routing.tcl \
-                      $(MASK_ROUTE_STEPS) FORCE
+$(CHANGE)/change.digest: $(CHANGE)/change/changes.tsv $(ECO)/6_final.odb flow/metal_change.tcl flow/eco_routing.tcl \
+                         $(MASK_ROUTE_STEPS) FORCE
 	$(digest)
 
-$(REL_RESULTS)/6_1_fill.odb $(REL)/mask/netlist.v $(REL)/mask/nets.txt &: $(REL)/change.digest
-	@mkdir -p $(REL_RESULTS)
-	$(REL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mask_change.tcl RUN_LOG_NAME_STEM=5_5_mask \
-	  ECO_INPUT=$(CURDIR)/$(ECO)/6_final.odb MASK_CHANGES=$(CURDIR)/$(REL)/mask/changes.tsv \
+$(CHANGE_RESULTS)/6_1_fill.odb $(CHANGE)/change/netlist.v $(CHANGE)/change/nets.txt &: $(CHANGE)/change.digest
+	@mkdir -p $(CHANGE_RESULTS)
+	$(CHANGE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/metal_change.tcl RUN_LOG_NAME_STEM=5_5_change \
+	  ECO_INPUT=$(CURDIR)/$(ECO)/6_final.odb CHANGE_LIST=$(CURDIR)/$(CHANGE)/change/changes.tsv \
 	  ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_LAYERS=Metal3-Metal5 ECO_ROUTE_STEPS=$(MASK_ROUTE_STEPS) \
-	  ECO_NETS=$(CURDIR)/$(REL)/mask/nets.txt ECO_NETLIST=$(CURDIR)/$(REL_RESULTS)/5_5_mask_netlist.odb \
-	  ECO_VERILOG=$(CURDIR)/$(REL)/mask/netlist.v ECO_OUTPUT=$(CURDIR)/$(REL_RESULTS)/6_1_fill.odb \
-	  ECO_OUTPUT_SDC=$(CURDIR)/$(REL_RESULTS)/6_1_fill.sdc > $(REL)/mask/change.log 2>&1 \
-	  || (tail -30 $(REL)/mask/change.log; exit 1)
-	@grep -h "FLW-098" $(REL)/mask/change.log
+	  ECO_NETS=$(CURDIR)/$(CHANGE)/change/nets.txt ECO_NETLIST=$(CURDIR)/$(CHANGE_RESULTS)/5_5_change_netlist.odb \
+	  ECO_VERILOG=$(CURDIR)/$(CHANGE)/change/netlist.v ECO_OUTPUT=$(CURDIR)/$(CHANGE_RESULTS)/6_1_fill.odb \
+	  ECO_OUTPUT_SDC=$(CURDIR)/$(CHANGE_RESULTS)/6_1_fill.sdc > $(CHANGE)/change/change.log 2>&1 \
+	  || (tail -30 $(CHANGE)/change/change.log; exit 1)
+	@grep -h "FLW-098" $(CHANGE)/change/change.log
 
-# the changed netlist against the 3.1 RTL, before the layout is finished
-$(REL)/mask/proved: $(REL)/mask/netlist.v $(REL_SYNTH)/synth.v
-	EQUIV_THREADS=4 $(call prove_rtl,$(REL)/equiv,$(REL)/mask/netlist.v,$(REL_SYNTH)/stages,$(REL_RTL)) \
-	  > $(REL)/mask/equiv.log 2>&1 || (tail -20 $(REL)/mask/equiv.log; exit 1)
+# the changed netlist against the changed RTL, before the layout is finished
+$(CHANGE)/change/proved: $(CHANGE)/change/netlist.v $(CHANGE_SYNTH)/synth.v
+	EQUIV_THREADS=4 $(call prove_rtl,$(CHANGE)/equiv,$(CHANGE)/change/netlist.v,$(CHANGE_SYNTH)/stages,$(CHANGE_RTL)) \
+	  > $(CHANGE)/change/equiv.log 2>&1 || (tail -20 $(CHANGE)/change/equiv.log; exit 1)
 	touch $@
 
-# The change keeps the constraints of the 3.0 layout: its own are written beside the database,
-# and the views take the shift constraints of the 3.0 shift pass.
-$(REL)/final.def: $(REL)/mask/proved $(REL_RESULTS)/6_1_fill.odb
-	$(REL_FLOW) do-6_report do-gds > $(REL)/mask/finish.log 2>&1 || (tail -30 $(REL)/mask/finish.log; exit 1)
-	cp $(REL_RESULTS)/6_1_fill.sdc $(REL_RESULTS)/6_final.sdc
-	cp $(ECO)/5_4_eco_shift.sdc $(REL_RESULTS)/5_4_eco_shift.sdc
-	cp $(REL_RESULTS)/6_final.gds $(REL)/final.gds
-	cp $(REL_RESULTS)/6_final.def $@
+# the layout's shift constraints are those of the base layout, whose tree the change keeps
+$(CHANGE)/final.def: $(CHANGE)/change/proved $(CHANGE_RESULTS)/6_1_fill.odb
+	$(CHANGE_FLOW) do-6_report do-gds > $(CHANGE)/change/finish.log 2>&1 || (tail -30 $(CHANGE)/change/finish.log; exit 1)
+	cp $(CHANGE_RESULTS)/6_1_fill.sdc $(CHANGE_RESULTS)/6_final.sdc
+	cp $(ECO)/5_4_eco_shift.sdc $(CHANGE_RESULTS)/5_4_eco_shift.sdc
+	cp $(CHANGE_RESULTS)/6_final.gds $(CHANGE)/final.gds
+	cp $(CHANGE_RESULTS)/6_final.def $@
 
-$(REL)/final.gds: $(REL)/final.def
+$(CHANGE)/final.gds: $(CHANGE)/final.def
 
-# mutants of the channel mask, each applied to a copy of the patched RTL and run through the
-# bench runs that its line lists, every one of which must fail
-MASK_MUTANTS := tests/cases/mask_mutants.txt
-
-.PHONY: mask-mutants
-
-mask-mutants: $(REL)/sources.digest
-	$(ACCESS_MUTANT_CHECK) $(MASK_MUTANTS) $(REL_SOURCES) build/mask_mutants $(BENCH_MODELS)
-
-# the 115 MHz grade's copy of the release design file
-REL_DESIGN_115 := $(REL)/design_115.json
-
-.PHONY: rel-design-115
-
-rel-design-115: $(REL_DESIGN_115)
-
-$(REL_DESIGN_115): $(REL)/sources.digest scripts/grade_design.py
-	python3 scripts/grade_design.py --design $(REL)/design.json --period 8.70 --out $@
-
-# the 3.1 abstract against 3.0's, antenna figures aside, and the pins and arcs of each model
-REL_LEF ?= $(REL)/views/tof_hist.lef
-
-.PHONY: rel-views-compare rel-views-compare-cases
-
-rel-views-compare: rel-views
-	@mkdir -p $(CHECKS)/views_3_1
-	@grep -v ANTENNA $(VIEWS)/tof_hist.lef > $(CHECKS)/views_3_1/lef_3_0.txt
-	@grep -v ANTENNA $(REL_LEF) > $(CHECKS)/views_3_1/lef_3_1.txt
-	@cmp -s $(CHECKS)/views_3_1/lef_3_0.txt $(CHECKS)/views_3_1/lef_3_1.txt \
-	  || { echo "FAIL the 3.1 LEF differs from 3.0's beyond antenna figures"; exit 1; }
-	@for corner in slow fast; do \
-	  for release in 3_0:$(VIEWS) 3_1:$(REL)/views; do \
-	    grep -E '^ *(pin|direction|related_pin|timing_type|timing_sense) ' $${release#*:}/tof_hist_$$corner.lib \
-	      > $(CHECKS)/views_3_1/arcs_$${corner}_$${release%%:*}.txt; done; \
-	  cmp -s $(CHECKS)/views_3_1/arcs_$${corner}_3_0.txt $(CHECKS)/views_3_1/arcs_$${corner}_3_1.txt \
-	    || { echo "FAIL the 3.1 $$corner model's pins or arcs differ from 3.0's"; exit 1; }; done
-	@cmp -s $(VIEWS)/tof_hist.lef $(REL_LEF) && echo "3.1 LEF equals 3.0's byte for byte" \
-	  || echo "3.1 LEF equals 3.0's but for antenna figures"
-	@echo "PASS views 3.1: the abstract, and the models' pins and arcs, are those of 3.0"
-
-# the comparison must fail on a 3.1 abstract with one pin moved
-rel-views-compare-cases: rel-views
-	@mkdir -p $(CASES)
-	python3 tests/cases/lef_pin_moved.py --lef $(REL)/views/tof_hist.lef --pin res_valid --out $(CASES)/lef_3_1_pin_moved.lef
-	@if $(MAKE) --no-print-directory rel-views-compare REL_LEF=$(CASES)/lef_3_1_pin_moved.lef > $(CASES)/lef_3_1_pin_moved.txt 2>&1; then \
-	  echo "views comparison passed a moved pin"; exit 1; fi
-	@grep '^FAIL the 3.1 LEF differs' $(CASES)/lef_3_1_pin_moved.txt || (tail $(CASES)/lef_3_1_pin_moved.txt; exit 1)
-
-# floorplan picture of release 3.1 with the spares that the change takes marked (doc/layout_3_1.png
-# is generated by make rel-picture)
-.PHONY: rel-picture
-
-rel-picture: $(REL)/final.def $(BUILD)/mask_changes.json scripts/layout_picture.py
-	python3 scripts/layout_picture.py $(addprefix --lef ,$(LEFS)) --def $< --out doc/layout_3_1.png --spares \
-	  --highlight $$(python3 -c "import json; print(' '.join(json.load(open('$(BUILD)/mask_changes.json'))['spares']))") \
-	  > $(REL)/layout_picture.log 2>&1 || (tail $(REL)/layout_picture.log; exit 1)
-	@cat $(REL)/layout_picture.log
-
-# The own checks and views of release 3.1 run in a second make, with BUILD set to its layout and
-# the rules that build layouts left out. Its bench is that of the patched copy.
-REL_CHECKS = $(MAKE) --no-print-directory CHECKS_ONLY=1 BUILD=$(REL) RTL="$(REL_RTL)" CHECKS=build/checks_3_1 \
-             SIGNOFF_OUT=$(REL_SIGNOFF) SCAN_RELEASE=3.1 POWER_BENCH=$(REL_SOURCES)/tb/tof_hist_tb.sv \
-             POWER_PLUSARGS=+cases=$(REL_SOURCES)/tests/cases/
-
-.PHONY: rel-views rel-checks rel-changed-paths
-
-rel-views: $(REL)/final.def
-	$(REL_CHECKS) views
-
-rel-checks: rel-views
-	$(REL_CHECKS) insertion-delay scan-shift reset-check power power-115 view-check worst-paths bank-pins
-
-# the changed nets at both grades, from each grade's sign-off
-rel-changed-paths: $(REL)/final.def
-	$(REL_CHECKS) changed-paths changed-paths-cases
-	$(REL_CHECKS) changed-paths SIGNOFF_OUT=$(REL_SIGNOFF)_115 CHANGED_PATHS=$(REL)/changed_paths_115
 endif
 
 
@@ -640,22 +537,23 @@ bank-pins: $(BUILD)/final.def scripts/bank_pins.tcl
 .PHONY: changed-nets changed-nets-cases
 
 changed-nets:
-	python3 scripts/changed_nets.py --def $(MASK_BUILD)/final.def --nets $(MASK_BUILD)/mask/nets.txt \
-	  --fit $(FIT_CHANGES) > $(CHECKS)/changed_nets.txt || (cat $(CHECKS)/changed_nets.txt; exit 1)
+	python3 scripts/changed_nets.py --def $(CHANGE)/final.def --nets $(CHANGE)/change/nets.txt \
+	  --fit $(CHANGE_PINS) > $(CHECKS)/changed_nets.txt || (cat $(CHECKS)/changed_nets.txt; exit 1)
 	@tail -4 $(CHECKS)/changed_nets.txt
 
 # the check must fail on a changed net that the layout lacks
 changed-nets-cases:
 	@mkdir -p $(CASES)
-	@cat $(MASK_BUILD)/mask/nets.txt tests/cases/changed_nets_missing.txt > $(CASES)/changed_nets_missing.txt
-	@if python3 scripts/changed_nets.py --def $(MASK_BUILD)/final.def --nets $(CASES)/changed_nets_missing.txt \
-	  --fit $(FIT_CHANGES) > $(CASES)/changed_nets_missing.out; then \
+	@cat $(CHANGE)/change/nets.txt tests/cases/changed_nets_missing.txt > $(CASES)/changed_nets_missing.txt
+	@if python3 scripts/changed_nets.py --def $(CHANGE)/final.def --nets $(CASES)/changed_nets_missing.txt \
+	  --fit $(CHANGE_PINS) > $(CASES)/changed_nets_missing.out; then \
 	  echo "changed nets passed a net that the layout lacks"; exit 1; fi
 	@grep '^FAIL accept_window_gone is not in' $(CASES)/changed_nets_missing.out || (tail $(CASES)/changed_nets_missing.out; exit 1)
 
 # setup and hold slack through each net of a metal-only change, from the sign-off's parasitics
-# and constraints of each mode at the slow and fast corners
-CHANGED_NETS ?= $(BUILD)/mask/nets.txt
+# and constraints of each mode at the slow and fast corners, run on the change's layout with
+# BUILD=$(CHANGE), CHECKS_ONLY=1 and its sign-off's SIGNOFF_OUT
+CHANGED_NETS ?= $(CHANGE)/change/nets.txt
 CHANGED_PATHS ?= $(BUILD)/changed_paths
 
 .PHONY: changed-paths
@@ -724,6 +622,14 @@ ACCESS_MUTANT_CHECK = BENCH_SIM=$(BENCH_SIM) scripts/access_mutants.sh
 access-mutants: $(BENCH_MODELS)
 	$(ACCESS_MUTANT_CHECK) $(ACCESS_MUTANTS) . build/access_mutants $(BENCH_MODELS)
 
+# mutants of the channel mask, run in the same way
+MASK_MUTANTS := tests/cases/mask_mutants.txt
+
+.PHONY: mask-mutants
+
+mask-mutants: $(BENCH_MODELS)
+	$(ACCESS_MUTANT_CHECK) $(MASK_MUTANTS) . build/mask_mutants $(BENCH_MODELS)
+
 # the check must fail on an edit that matches nothing and on a mutant that no run sees
 access-mutants-cases: $(BENCH_MODELS)
 	@mkdir -p build/access_mutants_cases
@@ -734,53 +640,15 @@ access-mutants-cases: $(BENCH_MODELS)
 	    echo "mutant check passed the $$case mutant"; exit 1; fi; \
 	  grep '^FAIL' build/access_mutants_cases/$$case.log || (cat build/access_mutants_cases/$$case.log; exit 1); done
 
-# fit of the CTRL channel mask onto the spare cells of a routed layout, which is read as it
-# stands and never rebuilt here
-MASK_FIT_DEF ?= $(BUILD)/final.def
-MASK_FIT_NETLIST ?= $(ECO)/6_final.v
-# Channel 0's accept gate drives its wires through a spare buffer. Its nor2_1 alone took 1.07 ns
-# to rise through 430 um to the accept nand, and the channel gate's enable then missed setup
-# by 0.265 ns at 7.14 ns on the first 3.1 layout.
-MASK_FIT = python3 scripts/mask_fit.py --netlist $(MASK_FIT_NETLIST) --def $(MASK_FIT_DEF) \
-           $(addprefix --lef ,$(LEFS)) $(addprefix --liberty ,$(LIBS_typ)) --drive "channel 0 accept gate"
-
-.PHONY: mask-fit mask-fit-cases
-
-mask-fit:
-	@mkdir -p $(BUILD)
-	$(MASK_FIT) --changes $(BUILD)/mask_changes.json > $(BUILD)/mask_fit.txt || (cat $(BUILD)/mask_fit.txt; exit 1)
-	@cat $(BUILD)/mask_fit.txt
-
-# the fit must fail with one spare taken twice, a flop on reg_clk, a write data bit on the
-# wrong net, acceptance on the frame copy instead of its load mux, and a register block short
-# of one mux2
-mask-fit-cases:
-	@mkdir -p $(CASES)
-	@for case in twice:'spare_rf_flop_3 is used 2 times' reg_clock:'spare_21_flop_0 is clocked from reg_clk' \
-	  wrong_bit:'.* (bit 11 register) does not compute its new function' \
-	  copy_output:'g_channel.3..u_frontend.f1_valid.* D does not compute its new function'; do \
-	  name=$${case%%:*}; expect=$${case#*:}; \
-	  if $(MASK_FIT) --pin tests/cases/mask_fit_$$name.txt > $(CASES)/mask_fit_$$name.txt; then \
-	    echo "mask fit passed tests/cases/mask_fit_$$name.txt"; exit 1; fi; \
-	  grep "^FAIL $$expect" $(CASES)/mask_fit_$$name.txt || (cat $(CASES)/mask_fit_$$name.txt; exit 1); done
-	@sed -f tests/cases/mask_fit_short.sed $(MASK_FIT_NETLIST) > $(CASES)/mask_fit_short.v
-	@if $(subst $(MASK_FIT_NETLIST),$(CASES)/mask_fit_short.v,$(MASK_FIT)) > $(CASES)/mask_fit_short.txt; then \
-	  echo "mask fit passed a register block short of one mux2"; exit 1; fi
-	@grep '^FAIL spare_rf holds 15 mux2, the flow makes 16' $(CASES)/mask_fit_short.txt \
-	  || (cat $(CASES)/mask_fit_short.txt; exit 1)
-	@rm $(CASES)/mask_fit_short.v
-
 # checks of a metal-only change's layout against the routed layout it was made on, which
 # are both read as they stand
-MASK_BUILD ?= build/tof_hist_3_1
-FIT_CHANGES ?= $(BUILD)/mask_changes.json
 
 # GDS layers that differ, named from the kit's layer properties, in the Python that has the
 # klayout module
 PYTHON_EXE ?= python3
 KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 GDS_BEFORE ?= $(BUILD)/final.gds
-GDS_AFTER ?= $(MASK_BUILD)/final.gds
+GDS_AFTER ?= $(CHANGE)/final.gds
 GDS_LAYERS = $(PYTHON_EXE) scripts/gds_layers.py --layers $(KIT_LAYERS)
 
 .PHONY: gds-layers gds-layers-cases
@@ -812,8 +680,8 @@ gds-layers-cases:
 
 # the changed netlist against the routed one with the fit's pin changes made
 NETLIST_BEFORE ?= $(ECO)/6_final.v
-NETLIST_AFTER ?= $(MASK_BUILD)/results/ihp-sg13g2/tof_hist/eco/6_final.v
-NETLIST_CHANGE = python3 scripts/netlist_change.py --before $(NETLIST_BEFORE) --changes $(FIT_CHANGES)
+NETLIST_AFTER ?= $(CHANGE)/results/ihp-sg13g2/tof_hist/eco/6_final.v
+NETLIST_CHANGE = python3 scripts/netlist_change.py --before $(NETLIST_BEFORE) --changes $(CHANGE_PINS)
 
 .PHONY: netlist-change netlist-change-cases
 
@@ -824,7 +692,7 @@ netlist-change:
 # with the fault of its "# expect:" line.
 netlist-change-cases:
 	@mkdir -p $(CASES)
-	python3 tests/cases/apply_changes.py --netlist $(NETLIST_BEFORE) --changes $(FIT_CHANGES) --out $(CASES)/netlist_changed.v
+	python3 tests/cases/apply_changes.py --netlist $(NETLIST_BEFORE) --changes $(CHANGE_PINS) --out $(CASES)/netlist_changed.v
 	@$(NETLIST_CHANGE) --after $(CASES)/netlist_changed.v > $(CASES)/netlist_changed.txt \
 	  || { cat $(CASES)/netlist_changed.txt; echo "netlist change check failed the fit's own changes"; exit 1; }
 	@grep '^NETLIST CHANGE PASS' $(CASES)/netlist_changed.txt
@@ -839,23 +707,20 @@ netlist-change-cases:
 
 # the spare table of the change's layout, with the spares that it connects marked, which
 # must be exactly the spares that the fit takes
-SPARE_TABLE_3_1_DEF ?= $(MASK_BUILD)/final.def
-SPARE_TABLE_3_1 ?= doc/spares_3_1.csv
+SPARE_TABLE_CHANGE ?= $(CHANGE)/spares.csv
 
-.PHONY: spare-table-3-1 spare-table-cases
+.PHONY: spare-table-change spare-table-cases
 
-spare-table-3-1:
-	python3 scripts/spare_table.py $(addprefix --lef ,$(LEFS)) --def $(SPARE_TABLE_3_1_DEF) --changes $(FIT_CHANGES) \
-	  --target spare-table-3-1 --out $(SPARE_TABLE_3_1)
+spare-table-change:
+	python3 scripts/spare_table.py $(addprefix --lef ,$(LEFS)) --def $(CHANGE)/final.def --changes $(CHANGE_PINS) \
+	  --target spare-table-change --out $(SPARE_TABLE_CHANGE)
 
 # the floorplan rules on the change's layout, where the fit's spares may be connected
-FLOORPLAN_3_1_DEF ?= $(MASK_BUILD)/final.def
+.PHONY: check-floorplan-change check-floorplan-used-cases
 
-.PHONY: check-floorplan-3-1 check-floorplan-used-cases
-
-check-floorplan-3-1:
-	$(CHECK_FLOORPLAN) --config flow/config.mk --netlist $(SYNTH)/synth.v --used-spares $(FIT_CHANGES) \
-	  --def $(FLOORPLAN_3_1_DEF)
+check-floorplan-change:
+	$(CHECK_FLOORPLAN) --config flow/config.mk --netlist $(SYNTH)/synth.v --used-spares $(CHANGE_PINS) \
+	  --def $(CHANGE)/final.def
 
 # The floorplan case with two spares taken must fail without their list and pass with it,
 # apart from its utilization. With the list, it must still fail with an unlisted spare

@@ -82,9 +82,14 @@ foreach bterm [$block getBTerms] {
   regexp {\[(\d+)\]} [$bterm getName] -> index
   set inst [odb::dbInst_create $block $input_buffer scan_input_${index}_buf]
   set load_net [odb::dbNet_create $block scan_input_${index}_net]
+  # a held first load, such as a spare flop, is freed only while its pin moves
   foreach iterm $loads {
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
     $iterm disconnect
     $iterm connect $load_net
+    $load setDoNotTouch $held
   }
   [$inst findITerm A] connect $net
   [$inst findITerm X] connect $load_net

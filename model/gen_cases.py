@@ -87,6 +87,7 @@ class Case:
     bubble_rate: int = 0
     table_kind: int = 0
     live: LiveWrite = None
+    masks: list = field(default_factory=list)
     intent: list = field(default_factory=list)
 
     def settings(self):
@@ -96,6 +97,10 @@ class Case:
 
     def calib(self, frame):
         return self.calib_first ^ (self.alternate & frame)
+
+    # CTRL bits 15:8 that frame f takes at its opening, carried in its status words
+    def mask(self, frame):
+        return self.masks[frame] if self.masks else 0
 
     def header(self):
         def fields(values):
@@ -127,6 +132,9 @@ class Case:
             assert 0 <= part.start <= 0xFFFF and 1 <= part.width <= 0xFFFF
         assert 0 <= self.shift <= 0xFFFF and 0 <= self.bubble_rate <= 1024
         assert self.table_kind in (0, 1)
+        assert not self.masks or len(self.masks) == self.frames
+        assert all(0 <= mask < 1 << CHANNELS for mask in self.masks)
+        assert not (self.masks and self.live)
         if self.live:
             assert self.frames == 1 and not self.alternate and not self.calib_first
             assert self.live.cal_entry() or self.live.weight_index() is not None
@@ -168,7 +176,7 @@ def run_frames(case, divider=DIVIDER):
     frames = []
     histograms = []
     for frame in range(case.frames):
-        model = Frame(settings, calib=bool(case.calib(frame)))
+        model = Frame(settings, calib=bool(case.calib(frame)), mask=case.mask(frame))
         for _, channel, therm, coarse in frame_events(case, generator):
             model.event(channel, therm, coarse)
         frames.append((model.status_words(), model.result_words(divider)))
@@ -457,6 +465,85 @@ def calibration_bit_57(case, frames):
     expect(COUNT_MAX in counts, case, "no position at 65,535")
 
 
+# channel mask
+
+def events_per_channel(case):
+    generator = Xorshift32(case.seed)
+    counts = []
+    for frame in range(case.frames):
+        frame_counts = [0] * CHANNELS
+        for _, channel, _, _ in frame_events(case, generator):
+            frame_counts[channel] += 1
+        counts.append(frame_counts)
+    return counts
+
+
+def empty_words(channel, calib):
+    if calib:
+        return [0] * 8
+    return [peak_word(channel, second, 0, 0, None, 0) for second in (0, 1)]
+
+
+def channel_words(case, frame, results, channel):
+    count = 8 if case.calib(frame) else 2
+    return results[count * channel:count * (channel + 1)]
+
+
+# Every event of a masked channel is dropped, which DROPPED must show without
+# saturating, and its words are those of an empty histogram.
+def masked_channels_empty(case, frames):
+    events = events_per_channel(case)
+    for frame, (status, results) in enumerate(frames):
+        for channel in range(CHANNELS):
+            if not case.mask(frame) >> channel & 1:
+                continue
+            expect(events[frame][channel] > 0, case, f"frame {frame}: masked channel {channel} has no event")
+            expect(status[channel] == events[frame][channel] << 32 | 1 << 48, case,
+                   f"frame {frame}: channel {channel} status {status[channel]:x}")
+            expect(channel_words(case, frame, results, channel) == empty_words(channel, case.calib(frame)), case,
+                   f"frame {frame}: masked channel {channel} has words")
+    drops = sum(events[frame][channel] for frame in range(case.frames) for channel in range(CHANNELS)
+                if case.mask(frame) >> channel & 1)
+    expect(drops < COUNT_MAX, case, "DROPPED could saturate")
+
+
+# The channels left unmasked give the words and counts of the same case without a mask, and
+# each of them has a peak or counts that tell it from an empty channel.
+def unmasked_unchanged(case, frames):
+    plain = run_frames(replace(case, masks=[]))
+    for frame, ((status, results), (plain_status, plain_results)) in enumerate(zip(frames, plain)):
+        for channel in range(CHANNELS):
+            if case.mask(frame) >> channel & 1:
+                continue
+            words = channel_words(case, frame, results, channel)
+            expect(status[channel] == plain_status[channel], case, f"frame {frame}: channel {channel} counts moved")
+            expect(words == channel_words(case, frame, plain_results, channel), case,
+                   f"frame {frame}: channel {channel} words moved")
+            expect(words != empty_words(channel, case.calib(frame)), case,
+                   f"frame {frame}: unmasked channel {channel} looks masked")
+
+
+# Every channel is masked in some frame and unmasked in another, and each channel whose bit
+# changes at an opening has events on that opening edge and on the edge after it, so that a
+# mask taken one edge early or late moves DROPPED.
+def masks_change_at_openings(case, frames):
+    generator = Xorshift32(case.seed)
+    for frame in range(case.frames):
+        opening = {(cycle, channel) for cycle, channel, _, _ in frame_events(case, generator) if cycle < 2}
+        changed = case.mask(frame) ^ case.mask(frame - 1) if frame else case.mask(frame)
+        for channel in range(CHANNELS):
+            if changed >> channel & 1:
+                expect({(0, channel), (1, channel)} <= opening, case,
+                       f"frame {frame}: channel {channel} changes its mask without events on the opening edges")
+    for channel in range(CHANNELS):
+        bits = {case.mask(frame) >> channel & 1 for frame in range(case.frames)}
+        expect(bits == {0, 1}, case, f"channel {channel} is never set and cleared")
+
+
+def one_channel_per_frame(case, frames):
+    expect(case.masks[:CHANNELS] == [1 << channel for channel in range(CHANNELS)], case, "masks do not walk")
+
+
 # Bank access. Each frame's events as the bins that the banks see, cycle by cycle, with None
 # for a cycle without an event or with one that stops early or arrives late.
 def frame_bins(case):
@@ -635,6 +722,37 @@ CASES += [
     replace(ACCESS, name="access_drain", frames=1, shots=65535, tail=300, alternate=0, seed=0x9B05688C,
             rates=[1000, 1000, 700, 1000, 400, 1000, 200, 900], first=Return(100, 1, 1000), second=NOTHING,
             background=NOTHING, shift=64, intent=[bin_0_to_the_end]),
+]
+
+
+# Channel mask. Every channel is at full rate and finds its peaks unmasked, and frames are
+# short so that the frames of a run and the drops that DROPPED counts stay few.
+MASKED = Case(
+    name="mask_one", frames=1, shots=3000, tail=64, window=1024, binexp=4, separation=8,
+    rates=[1000] * CHANNELS, first=Return(700, 12, 250), second=Return(1500, 20, 150),
+    background=Return(150, 2300), weights=PULSE, seed=0x243F6A88, shift=8, bubble_rate=40, table_kind=1,
+    masks=[0x08], intent=[masked_channels_empty, unmasked_unchanged],
+)
+
+CASES += [
+    # channel 3 masked at full rate, as the first frame after reset
+    MASKED,
+    replace(MASKED, name="mask_all", frames=2, shots=1000, seed=0x85A308D3, masks=[0xFF, 0x00],
+            intent=[masked_channels_empty, unmasked_unchanged]),
+    replace(MASKED, name="mask_calib", frames=2, shots=1000, calib_first=1, seed=0x13198A2E, masks=[0x5A, 0xA5],
+            intent=[masked_channels_empty, unmasked_unchanged]),
+    replace(MASKED, name="mask_walk", frames=CHANNELS + 1, shots=200, tail=8, seed=0x03707344,
+            masks=[1 << channel for channel in range(CHANNELS)] + [0],
+            intent=[masked_channels_empty, unmasked_unchanged, one_channel_per_frame]),
+    replace(MASKED, name="mask_frames", frames=4, shots=300, tail=16, seed=0xA4093822, masks=[0x0F, 0xF0, 0x3C, 0xC3],
+            intent=[masked_channels_empty, unmasked_unchanged, masks_change_at_openings]),
+    # frame 1 is the queued start, and the write-back with START set gives frame 2
+    replace(MASKED, name="mask_restart", frames=3, shots=300, tail=16, seed=0x299F31D0, masks=[0x00, 0x00, 0x08],
+            intent=[masked_channels_empty, unmasked_unchanged]),
+    replace(MASKED, name="mask_reset", frames=2, shots=600, tail=16, seed=0x082EFA98, masks=[0x5A, 0x5A],
+            intent=[masked_channels_empty, unmasked_unchanged]),
+    replace(MASKED, name="mask_after_reset", frames=1, shots=300, tail=16, seed=0xEC4E6C89, masks=[0x3C],
+            intent=[masked_channels_empty, unmasked_unchanged]),
 ]
 
 

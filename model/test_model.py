@@ -4,7 +4,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from gen_cases import Xorshift32  # noqa: E402
 from tof_hist_model import (  # noqa: E402
-    BINS, CHANNELS, COUNT_MAX, Frame, Settings, bubble_filter, calibration_words, channel_peak_words,
+    BINS, CHANNELS, COUNT_MAX, Frame, MaskPath, Settings, bubble_filter, calibration_words, channel_peak_words,
     corrected_count, fine_position, peak_word, peaks_by_definition, peaks_streaming, pileup_correction, reciprocal,
     seed_table, therm_position,
 )
@@ -189,3 +189,60 @@ def test_divider_faults():
     assert reciprocal(39943, error_offset=1) == 860217
     assert reciprocal(51211, [seed ^ 1 for seed in seed_table()]) == reciprocal(51211) + 2
     assert corrected_count(40089, 40123, 39943, error_offset=1) == corrected_count(40089, 40123, 39943) + 1
+
+
+def test_masked_channel_words_are_empty():
+    frame = Frame(Settings(shots=100, window=0, binexp=0), mask=0x08)
+    for _ in range(50):
+        frame.event(3, (1 << 4) - 1, 1)
+        frame.event(4, (1 << 4) - 1, 1)
+    assert frame.histograms[3] == [0] * BINS and frame.dropped[3] == 50
+    assert frame.histograms[4][140] == 50 and frame.dropped[4] == 0
+    words = frame.result_words()
+    assert words[6:8] == [peak_word(3, 0, 0, 0, None, 0), peak_word(3, 1, 0, 0, None, 0)]
+    assert words[8] >> 59 & 1
+    assert frame.status_words()[3] == 50 << 32 | 1 << 48 and frame.status_words()[4] == 0
+
+
+def test_masked_channel_in_a_calibration_frame():
+    frame = Frame(Settings(), calib=True, mask=0x81)
+    for channel in range(CHANNELS):
+        frame.event(channel, (1 << 6) - 1, 0)
+    words = frame.result_words()
+    assert words[0:8] == [0] * 8 and words[56:64] == [0] * 8
+    assert words[9] == 1 << 16
+
+
+# Channel 3 has an event on every edge, and the frame opens on edge 10. The write takes
+# effect on the given edge and sets channel 3's mask bit; the result is the acceptance of
+# the events sampled on edges 10 to 15.
+def opening_acceptance(write_edge, path=None):
+    path = path or MaskPath()
+    opening_edge = 10
+    accepted = []
+    for cycle in range(20):
+        opening = cycle == opening_edge
+        window = cycle > opening_edge
+        if cycle >= opening_edge and len(accepted) < 6:
+            accepted.append(path.accepted(3, True, window, opening))
+        path.edge(opening, 0x0801 if cycle + 1 == write_edge else None)
+    return accepted
+
+
+def test_mask_written_before_or_on_the_opening_edge():
+    assert opening_acceptance(5) == [False] * 6
+    assert opening_acceptance(9) == [False] * 6
+    assert opening_acceptance(10) == [False] * 6
+
+
+def test_mask_written_after_the_opening_edge():
+    assert opening_acceptance(11) == [True] * 6
+    assert opening_acceptance(13) == [True] * 6
+    path = MaskPath()
+    opening_acceptance(11, path)
+    assert path.ctrl_mask == 0x08 and path.frame_copy == 0
+
+
+def test_acceptance_from_the_copy_admits_the_opening_event():
+    # after reset CTRL = 0x0801 with channel 3 on every edge: the copy still holds 0
+    assert opening_acceptance(5, MaskPath(copy_for_acceptance=True)) == [True] + [False] * 5

@@ -228,15 +228,25 @@ class Settings:
                    for row in self.calibration)
 
 
+# A masked channel's events are dropped, and its histogram stays empty.
 class Frame:
-    def __init__(self, settings, calib=False):
+    def __init__(self, settings, calib=False, mask=0):
+        assert 0 <= mask < 1 << CHANNELS
         self.settings = settings
         self.calib = calib
+        self.mask = mask
         self.histograms = [[0] * BINS for _ in range(CHANNELS)]
         self.early = [0] * CHANNELS
         self.late = [0] * CHANNELS
+        self.dropped = [0] * CHANNELS
+
+    def masked(self, channel):
+        return self.mask >> channel & 1
 
     def event(self, channel, therm, coarse):
+        if self.masked(channel):
+            self.dropped[channel] = saturating_increment(self.dropped[channel])
+            return
         position = therm_position(therm)
         if self.calib:
             target = position
@@ -253,7 +263,8 @@ class Frame:
         histogram[target] = saturating_increment(histogram[target])
 
     def status_words(self):
-        return [self.early[channel] | self.late[channel] << 16 for channel in range(CHANNELS)]
+        return [self.early[channel] | self.late[channel] << 16 | self.dropped[channel] << 32
+                | self.masked(channel) << 48 for channel in range(CHANNELS)]
 
     def result_words(self, divider=DIVIDER):
         words = []
@@ -264,3 +275,29 @@ class Frame:
                 words += channel_peak_words(channel, self.histograms[channel],
                                             self.early[channel], self.settings, divider)
         return words
+
+
+# channel mask, edge by edge
+
+# CTRL bits 15:8 load on the access edge of every CTRL write. The frame copy loads the
+# frame mask on every edge, and acceptance takes the frame mask, the copy's load
+# multiplexer, so the event sampled on the opening edge already sees the new mask.
+class MaskPath:
+    def __init__(self, copy_for_acceptance=False):
+        self.ctrl_mask = 0
+        self.frame_copy = 0
+        self.copy_for_acceptance = copy_for_acceptance
+
+    def frame_mask(self, opening):
+        return self.ctrl_mask if opening else self.frame_copy
+
+    # the event sampled on the edge that starts this cycle
+    def accepted(self, channel, valid, window, opening):
+        mask = self.frame_copy if self.copy_for_acceptance else self.frame_mask(opening)
+        return bool(valid and (window or opening) and not mask >> channel & 1)
+
+    # the edge that ends this cycle, with the CTRL write that takes effect on it
+    def edge(self, opening, ctrl_write=None):
+        self.frame_copy = self.frame_mask(opening)
+        if ctrl_write is not None:
+            self.ctrl_mask = ctrl_write >> 8 & 0xFF

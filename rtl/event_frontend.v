@@ -10,6 +10,7 @@ module event_frontend (
   input  wire        accepting,
   input  wire        shot,
   input  wire        opening,
+  input  wire        masked,
   input  wire        frame_calib,
   input  wire [17:0] frame_window,
   input  wire [3:0]  frame_binexp,
@@ -116,7 +117,7 @@ module event_frontend (
   end
 
   // acceptance
-  assign accepted = valid_in & (accepting | (armed & shot));
+  assign accepted = valid_in & (accepting | (armed & shot)) & ~masked;
   assign drop = valid_in & ~accepted;
 
   // bubble filter

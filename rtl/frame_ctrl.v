@@ -12,6 +12,7 @@ module frame_ctrl (
   input  wire [17:0] window_setting,
   input  wire [3:0]  binexp_setting,
   input  wire [4:0]  separation_setting,
+  input  wire [7:0]  mask_setting,
   input  wire        reads_done,
   input  wire        frame_done,
   output reg  [2:0]  state,
@@ -30,6 +31,7 @@ module frame_ctrl (
   output reg  [17:0] frame_window,
   output reg  [3:0]  frame_binexp,
   output reg  [18:0] frame_late_start,
+  output wire [7:0]  frame_mask,
   output reg  [15:0] frames,
   output reg  [15:0] stray_shots
 );
@@ -206,6 +208,19 @@ module frame_ctrl (
       frame_binexp <= copy_binexp;
       frame_late_start <= late_start;
     end
+  end
+
+  // The mask copy is judged through its load mux, so that the event sampled on
+  // the opening edge already sees the new frame's mask.
+  reg  [7:0]  mask_copy;
+
+  assign frame_mask = opening ? mask_setting : mask_copy;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      mask_copy <= 8'd0;
+    else
+      mask_copy <= frame_mask;
   end
 
   // shots still to come

@@ -23,6 +23,7 @@ module reg_file #(
   output wire [7:0]               dropped_clear,
   output reg                      continuous,
   output reg                      calib,
+  output reg  [7:0]               channel_mask,
   output reg  [15:0]              shots,
   output reg  [15:0]              tail,
   output reg  [17:0]              window,
@@ -193,6 +194,15 @@ module reg_file #(
     end
   end
 
+  // The mask sits on the ungated clock with a load enable, as the spare cells of
+  // the 3.0 layout hold it.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      channel_mask <= 8'd0;
+    else if (write & (access_addr == CTRL))
+      channel_mask <= access_wdata[15:8];
+  end
+
   clock_gate u_shots_gate (
     .clk         (storage_clk),
     .enable      (~rst_n | ((access_addr == SHOTS) & ~shots_zero)),
@@ -304,7 +314,7 @@ module reg_file #(
   always @* begin
     setting_value = 18'd0;
     if (access_addr == CTRL)
-      setting_value = {15'd0, calib, continuous, start_pending};
+      setting_value = {2'd0, channel_mask, 5'd0, calib, continuous, start_pending};
     else if (access_addr == STATUS)
       setting_value = {8'd0, live_table, refused, 5'd0, state};
     else if (access_addr == FRAMES)

@@ -41,6 +41,7 @@ module tof_hist #(
   wire [7:0]               dropped_clear;
   wire                     continuous;
   wire                     calib;
+  wire [7:0]               channel_mask;
   wire [15:0]              shots;
   wire [15:0]              tail;
   wire [17:0]              window;
@@ -70,6 +71,7 @@ module tof_hist #(
   wire                     frame_calib;
   wire [15:0]              frame_shots;
   wire [4:0]               frame_separation;
+  wire [7:0]               frame_mask;
   wire [17:0]              frame_window;
   wire [3:0]               frame_binexp;
   wire [18:0]              frame_late_start;
@@ -147,6 +149,7 @@ module tof_hist #(
     .dropped_clear  (dropped_clear),
     .continuous     (continuous),
     .calib          (calib),
+    .channel_mask   (channel_mask),
     .shots          (shots),
     .tail           (tail),
     .window         (window),
@@ -173,6 +176,7 @@ module tof_hist #(
     .window_setting     (window),
     .binexp_setting     (binexp),
     .separation_setting (separation),
+    .mask_setting       (channel_mask),
     .reads_done         (reads_done),
     .frame_done         (frame_done),
     .state              (state),
@@ -191,6 +195,7 @@ module tof_hist #(
     .frame_window       (frame_window),
     .frame_binexp       (frame_binexp),
     .frame_late_start   (frame_late_start),
+    .frame_mask         (frame_mask),
     .frames             (frames),
     .stray_shots        (stray_shots)
   );
@@ -216,6 +221,7 @@ module tof_hist #(
         .accepting       (accepting),
         .shot            (shot),
         .opening         (opening),
+        .masked          (frame_mask[c]),
         .frame_calib     (frame_calib),
         .frame_window    (frame_window),
         .frame_binexp    (frame_binexp),

@@ -23,7 +23,6 @@ step() {
 # the flow runs on 8 threads beside the simulations
 ( step flow make ci-flow
   step equivalence make equiv
-  step mask_fit_cases make mask-fit-cases MASK_FIT_NETLIST=build/tof_hist/placed.v MASK_FIT_DEF=build/tof_hist/placed.def
   step early_140 signoff run signoff/tof_hist_140.toml --early build/tof_hist/placed.def --out build/ci/early_140
   step design_115 make design-115
   step early_115 signoff run signoff/tof_hist.toml --early build/tof_hist/placed.def --out build/ci/early_115
@@ -35,11 +34,8 @@ step model_arithmetic python3 model/check_arith.py
 step model_cases_current python3 model/gen_cases.py --check
 step frames_wrap make frames-wrap frames-wrap-cases
 
-# release 3.1: the patch must apply to the sources as they stand, and its bench pass on the copy
-step release_sources make rel-sources
-step release_model bash -c "cd build/tof_hist_3_1/src && python3 -m pytest model -q && python3 model/gen_cases.py --check"
-step release_checks make check-floorplan-used-cases spare-table-cases
-step release_function signoff run signoff/tof_hist_3_1.toml --only lock,design,bench --out build/ci/signoff_3_1
+step mask_mutants make mask-mutants
+step change_checks make check-floorplan-used-cases spare-table-cases
 step signoff_function signoff run signoff/tof_hist_140.toml --only ${SIGNOFF_FUNCTION:-lock,design,bench,mutants,coverage} \
   --out build/ci/signoff_function
 

@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] eco_routing.tcl]
 set before [net_pins]
 
-# cells and wires of the 3.0 layout
+# cells and wires of the routed layout
 proc cell_places {} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -26,10 +26,10 @@ foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} { lappend wired_before [$net getName] }
 }
 
-# pin changes of the fit
+# pin changes
 # Each line holds an instance, a pin, the net it joins and the net it leaves.
 set changes {}
-set file [open $::env(MASK_CHANGES)]
+set file [open $::env(CHANGE_LIST)]
 foreach line [split [read $file] "\n"] {
   if {$line ne ""} { lappend changes [split $line "\t"] }
 }
@@ -48,7 +48,7 @@ foreach change $changes {
   set old [$iterm getNet]
   set found [expr {$old eq "NULL" ? "" : [$old getName]}]
   if {$found ne $old_name} {
-    utl::error FLW 982 "$inst_name/$pin is on '$found', the fit expects '$old_name'"
+    utl::error FLW 982 "$inst_name/$pin is on '$found', the change expects '$old_name'"
   }
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
@@ -97,7 +97,7 @@ foreach net $changed {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 source $::env(ECO_ROUTE_STEPS)
-route_changed_nets $changed $::env(ECO_LAYERS) $::env(REPORTS_DIR)/5_5_mask_drc.rpt
+route_changed_nets $changed $::env(ECO_LAYERS) $::env(REPORTS_DIR)/5_5_change_drc.rpt
 
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 
