@@ -1,4 +1,4 @@
-# laypnr's own steps of the metal-only change, sourced by flow/mask_change.tcl
+# laypnr's own steps of a metal-only change, sourced by flow/metal_change.tcl
 
 # The changed nets keep to the given layers, and detailed_route cures antennas with metal
 # bridges alone, so that no diode or repeater is added.
