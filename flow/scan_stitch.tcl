@@ -66,13 +66,19 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 lappend chains [snake [dict get $domains reg_clk]]
 
-# synchronizers
-# A chain must not end on a synchronizer stage, whose output may reach only the next stage.
+# chain ends
+# A chain must not end on a synchronizer stage, whose output may reach only the next stage,
+# nor on a spare flop: its held output net takes no port buffer, and the netlist then joins
+# the scan output to it by an assignment.
+proc ends_badly {flop} {
+  set name [$flop getName]
+  expr {[string match -nocase *sync* $name] || [string match spare_* $name]}
+}
 set ordered {}
 foreach chain $chains {
   set last [llength $chain]
-  while {$last > 0 && [string match -nocase *sync* [[lindex $chain $last-1] getName]]} { incr last -1 }
-  if {$last == 0} { utl::error FLW 924 "a scan chain holds only synchronizer flops" }
+  while {$last > 0 && [ends_badly [lindex $chain $last-1]]} { incr last -1 }
+  if {$last == 0} { utl::error FLW 924 "a scan chain holds only synchronizer and spare flops" }
   lappend ordered [concat [lrange $chain $last end] [lrange $chain 0 $last-1]]
 }
 
