@@ -57,10 +57,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/parent_gates.tcl
-export CTS_CLUSTER_SIZE = 8
-# Strong cells only. With the weak buffers on the trunk the slow corner's insertion delay
-# came to 2.38 ns, with these to about 2.05 ns.
-export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16
+# Leaves get buf_2 and the tree may size down to it. With buf_8, buf_16, inv_8 and inv_16
+# alone the leaf clusters had buffers four to eight times stronger than their loads need,
+# and the tree took 14.6 mW at the slow corner with every clock running; with these, 11.6 mW
+# for 0.2 ns more insertion delay. Cluster size stays at the cells' fanout limit of 8.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16} \
+  -sink_clustering_buffer sg13g2_buf_2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
