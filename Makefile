@@ -170,7 +170,7 @@ check-global-route-cases: $(RESULTS)/5_1_grt.odb
 	@grep 'FLW-0961' $(BUILD)/grt_check_case.log || (tail $(BUILD)/grt_check_case.log; exit 1)
 
 # changes on the routed design
-$(BUILD)/eco.digest: $(BUILD)/grt.digest flow/eco.tcl flow/eco_routing.tcl flow/parasitics.tcl FORCE
+$(BUILD)/eco.digest: $(BUILD)/grt.digest flow/eco.tcl flow/eco_routing.tcl flow/parasitics.tcl flow/recover_power.tcl FORCE
 	$(digest)
 
 # The functional pass runs first, and its constraints are kept for the final stage. The
@@ -179,12 +179,20 @@ $(BUILD)/eco.digest: $(BUILD)/grt.digest flow/eco.tcl flow/eco_routing.tcl flow/
 ECO_PASS = $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) ECO_MODE=$(1) \
            ECO_INPUT=$(CURDIR)/$(2) ECO_SDC=$(CURDIR)/constraints/$(1).sdc ECO_OUTPUT=$(CURDIR)/$(3) > /dev/null
 
+# Power recovery then sizes cells down on the routed design, keeping RECOVERY_ROOM of setup
+# slack at the 140 MHz period on every path that had it, for later metal-only changes.
+RECOVERY_PERIOD := 7.14
+RECOVERY_ROOM := 0.5
+
 $(ECO)/5_route.odb: $(BUILD)/eco.digest $(RESULTS)/5_route.odb
 	@mkdir -p $(ECO)
 	$(call ECO_PASS,func,$(RESULTS)/5_route.odb,$(ECO)/5_4_eco_func.odb)
 	$(call ECO_PASS,shift,$(ECO)/5_4_eco_func.odb,$(ECO)/5_4_eco_shift.odb)
+	$(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/recover_power.tcl RUN_LOG_NAME_STEM=5_4_eco_power \
+	  ECO_INPUT=$(CURDIR)/$(ECO)/5_4_eco_shift.odb ECO_SDC=$(CURDIR)/constraints/func.sdc \
+	  ECO_OUTPUT=$(CURDIR)/$(ECO)/5_4_eco_power.odb RECOVERY_PERIOD=$(RECOVERY_PERIOD) RECOVERY_ROOM=$(RECOVERY_ROOM) > /dev/null
 	cp $(ECO)/5_4_eco_func.sdc $(ECO)/5_route.sdc
-	cp $(ECO)/5_4_eco_shift.odb $@
+	cp $(ECO)/5_4_eco_power.odb $@
 
 # final database, DEF and GDS
 $(BUILD)/final.def: $(ECO)/5_route.odb
