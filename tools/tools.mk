@@ -31,3 +31,7 @@ prove_rtl = tools/equiv.sh $(1) $(2) $(3) $(4)
 # $(BENCH_SIM) OUT_DIR RUN SOURCES..: one bench run in the four-state simulator
 BENCH_SIM = tools/bench_sim.sh
 
+
+# $(SIMULATE_TIMED) [--sdf SCOPE SDF] [--define NAME=VALUE].. [--activity SAIF SCOPE FROM_PS TO_PS] FILE_LIST TOPS LOG [PLUSARGS..]:
+# a run with typical delays from SDF, or without delays, on one thread
+SIMULATE_TIMED = tools/timed_sim.sh
