@@ -766,3 +766,35 @@ spare-table-cases:
 	  echo "spare table passed a layout without the change"; exit 1; fi
 	@grep '^FAIL spare_12_nor2_0 is taken by the change but not connected' $(CASES)/unused_spares.txt \
 	  || { cat $(CASES)/unused_spares.txt; exit 1; }
+
+# glitches in the toggles of release 3.1's full-load window: a timed run of the routed netlist
+# with typical delays beside a zero-delay run, both in the harness of tests/glitch
+GLITCH ?= build/glitch
+GLITCH_NETLIST ?= $(REL_RESULTS)/6_final.v
+GLITCH_SPEF ?= $(REL_SIGNOFF)/parasitics/typ_1p20V_25C.spef
+GLITCH_SOURCES ?= $(REL_SOURCES)
+# latest clk insertion delay at the typical corner, from make insertion-delay
+GLITCH_INPUT_DELAY ?= 1.18
+GLITCH_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+GLITCH_RUN = SIMULATE_TIMED=$(SIMULATE_TIMED) SIMULATION_TOOL=$(SIMULATION_TOOL) LEFS="$(LEFS)" LIBS="$(LIBS_typ)" \
+             SDC=constraints/func.sdc BENCH=$(GLITCH_SOURCES)/tb/tof_hist_tb.sv BANK_MODEL=$(GLITCH_SOURCES)/tb/bank_model.sv \
+             CASES=$(GLITCH_SOURCES)/tests/cases CELL_MODELS="$(GLITCH_MODELS)" PERIOD=$(POWER_PERIOD_140) \
+             INPUT_DELAY_NS=$(GLITCH_INPUT_DELAY) scripts/glitch.sh
+
+.PHONY: glitch glitch-cases
+
+glitch:
+	@mkdir -p $(GLITCH)
+	@$(GLITCH_RUN) $(GLITCH) $(GLITCH_NETLIST) $(GLITCH_SPEF) > $(GLITCH).txt; status=$$?; cat $(GLITCH).txt; exit $$status
+
+# the timed run must fail the bench's checks once the bank model answers on its clock edge
+glitch-cases:
+	@test -s $(GLITCH)/window.txt || { echo "FAIL glitch cases: no window in $(GLITCH), make glitch first"; exit 1; }
+	@mkdir -p $(GLITCH)_cases
+	@if WINDOW_NS="$$(cat $(GLITCH)/window.txt)" RUNS=timed BANK_ACCESS_NS="0 0" $(GLITCH_RUN) $(GLITCH)_cases/bank_zero \
+	  $(GLITCH_NETLIST) $(GLITCH_SPEF) > $(GLITCH)_cases/bank_zero.txt; then \
+	  echo "glitch harness passed banks without access time"; exit 1; fi
+	@grep "^FAIL glitch: the bench's checks fail over the window in the timed run" $(GLITCH)_cases/bank_zero.txt \
+	  && grep '^timed: WINDOW FAIL: .* result words differ' $(GLITCH)_cases/bank_zero.txt \
+	  || { cat $(GLITCH)_cases/bank_zero.txt; exit 1; }
