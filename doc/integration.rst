@@ -308,6 +308,12 @@ reset.
      - 3.409 (16.1%)
      -
 
+Glitches are counted in a timed simulation of the release 3.1 netlist over
+the full-load window at 140 MHz (``make glitch``, run 20). They make up 12.2%
+of the toggles, from none in the clock tree to 39.6% in the divider, and
+raise standard-cell power from 25.883 to 27.018 mW (4.4%) on the sign-off's
+typical extraction.
+
 The banks draw 38.245 mW at full load, 9.558 mW with two channels and
 0.001 mW in idle at 140 MHz (31.392, 7.844 and 0.001 mW at 115 MHz), apart
 from the figures above. The sign-off's own power figure for the full-load

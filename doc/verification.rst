@@ -593,3 +593,47 @@ The bench does not see that a masked channel's clock gate stays closed, which
 shows in power alone, and it holds ``CALIB`` unchanged in the writes on the
 opening edge. The edge alignment holds in zero-delay RTL simulation; no
 gate-level simulation of the mask was run.
+
+Timed gate-level simulation
+---------------------------
+
+The glitch share of the power figures comes from a timed simulation of the
+routed netlist (``make glitch``, run 20). It runs in the harness of
+``tests/glitch``, which wraps the bench and its bank model without changing
+them and adds three modules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Role
+   * - ``tof_hist``
+     - the netlist's top, renamed ``tof_hist_routed``, with its data and
+       control inputs delayed by ``INPUT_DELAY_NS`` and its clocks not
+   * - ``bank_timed``
+     - the bench's bank model with its read data delayed by the access time
+       ``BANK_RISE_NS`` and ``BANK_FALL_NS``
+   * - ``glitch_window``
+     - the verdict of the bench's checks over the window
+       (``+window_from_ns``, ``+window_to_ns``)
+
+Each delay must be given, and a missing one stops the run. The input delay
+is the typical insertion delay of ``clk`` (1.18 ns), and the access time is
+the mean of the banks' typical ``A_CLK`` to ``A_DOUT`` arcs in the SDF. The
+clock of each bank leads that of its read registers by 0.28 to 0.48 ns at the
+typical corner (``make insertion-delay``), so a bank model without its access time lets the read registers take
+the word of the read issued on the same edge.
+
+The timed run takes the typical SDF written from the sign-off's typical
+extraction. The zero-delay run takes no SDF, with the same harness, delays
+and window, which is the power check's full-load window taken from a whole
+bench run in the harness. Activity counts only when the window's verdict
+passes in both runs. The verdict fails on any bench or bank access error up
+to the window's end, on a result word of the first frame that differs from
+the case (the bench compares the words only after the second frame), and on
+a window without events, bank reads or checked register reads. A timing
+check violation inside the window fails the comparison too, except at the
+first stage of a synchronizer.
+
+``make glitch-cases`` runs the timed window with an access time of zero and
+requires the window's verdict to fail.
