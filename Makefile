@@ -767,24 +767,23 @@ spare-table-cases:
 	@grep '^FAIL spare_12_nor2_0 is taken by the change but not connected' $(CASES)/unused_spares.txt \
 	  || { cat $(CASES)/unused_spares.txt; exit 1; }
 
-# glitches in the toggles of release 3.1's full-load window: a timed run of the routed netlist
-# with typical delays beside a zero-delay run, both in the harness of tests/glitch
+# glitches in the toggles of the full-load window: a timed run of the routed netlist with
+# typical delays beside a zero-delay run, both in the harness of tests/glitch
 GLITCH ?= build/glitch
-GLITCH_NETLIST ?= $(REL_RESULTS)/6_final.v
-GLITCH_SPEF ?= $(REL_SIGNOFF)/parasitics/typ_1p20V_25C.spef
-GLITCH_SOURCES ?= $(REL_SOURCES)
+GLITCH_NETLIST ?= $(ECO)/6_final.v
+GLITCH_SPEF ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
 # latest clk insertion delay at the typical corner, from make insertion-delay
 GLITCH_INPUT_DELAY ?= 1.18
 GLITCH_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 GLITCH_RUN = SIMULATE_TIMED=$(SIMULATE_TIMED) SIMULATION_TOOL=$(SIMULATION_TOOL) LEFS="$(LEFS)" LIBS="$(LIBS_typ)" \
-             SDC=constraints/func.sdc BENCH=$(GLITCH_SOURCES)/tb/tof_hist_tb.sv BANK_MODEL=$(GLITCH_SOURCES)/tb/bank_model.sv \
-             CASES=$(GLITCH_SOURCES)/tests/cases CELL_MODELS="$(GLITCH_MODELS)" PERIOD=$(POWER_PERIOD_140) \
+             SDC=constraints/func.sdc BENCH=tb/tof_hist_tb.sv BANK_MODEL=tb/bank_model.sv CASES=tests/cases \
+             CELL_MODELS="$(GLITCH_MODELS)" PERIOD=$(POWER_PERIOD_140) \
              INPUT_DELAY_NS=$(GLITCH_INPUT_DELAY) scripts/glitch.sh
 
 .PHONY: glitch glitch-cases
 
-glitch:
+glitch: $(GLITCH_NETLIST)
 	@mkdir -p $(GLITCH)
 	@$(GLITCH_RUN) $(GLITCH) $(GLITCH_NETLIST) $(GLITCH_SPEF) > $(GLITCH).txt; status=$$?; cat $(GLITCH).txt; exit $$status
 

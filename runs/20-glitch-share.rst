@@ -6,7 +6,11 @@ glitches. This run simulates the routed 3.1 netlist with the typical delays of
 the sign-off's extraction beside a zero-delay run of the same harness, over the
 same window of ``test=workload``, and compares the toggles unit by unit.
 ``make glitch`` rebuilds every figure below in about 11 minutes on at most three
-threads.
+threads. It takes main's routed netlist and sign-off SPEF by default. The
+figures are those of release 3.1, given as ``GLITCH_NETLIST`` (the 3.1
+``6_final.v``) and ``GLITCH_SPEF`` (``typ_1p20V_25C.spef`` of the 3.1
+sign-off), with the bench, bank model and cases of release 3.1, which main's
+``tb/`` and ``tests/cases/`` equal.
 
 Harness
 -------
@@ -173,7 +177,7 @@ over the timed toggles.
      - 37.138
 
 The zero-delay activity of the harness equals that of the power check's
-full-load window (``make rel-checks``) on every unit. On the same activity
+full-load window on release 3.1 (``make power``) on every net. On the same activity
 the power check reads 26.087 mW because it takes the flow's extraction
 (``6_final.spef``). Run on the sign-off's SPEF that activity gives
 25.883 mW, the figure above.
