@@ -409,7 +409,12 @@ POWER_PERIOD_115 := 8.70
 POWER_PERIOD = $(POWER_PERIOD_$(POWER_GRADE))
 POWER_BENCH ?= tb/tof_hist_tb.sv
 POWER_MODELS ?= $(BENCH_MODELS)
+# each grade's sign-off, whose power split the breakdown quotes
+POWER_SIGNOFF_140 ?= $(SIGNOFF_OUT)
+POWER_SIGNOFF_115 ?= build/signoff/tof_hist
+POWER_SIGNOFF = $(POWER_SIGNOFF_$(POWER_GRADE))
 POWER := $(CHECK_ENV) LEFS="$(LEFS)" LIBS="$(LIBS_typ)" SDC=constraints/func.sdc CORE_PERIOD=$(POWER_PERIOD) \
+         SIGNOFF_REPORT=$(POWER_SIGNOFF)/report.json \
          BENCH=$(POWER_BENCH) BENCH_PLUSARGS="+period_ns=$(POWER_PERIOD) $(POWER_PLUSARGS)" \
          PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 scripts/power.sh
 

@@ -6,9 +6,9 @@ set -uo pipefail
 out=$1 netlist=$2 parasitics=$3
 shift 3
 mkdir -p "$out"
-rm -f "$out"/*.saif "$out"/*.log "$out"/*.status "$out"/*.instances "$out/figures.txt"
+rm -f "$out"/*.saif "$out"/*.log "$out"/*.status "$out"/*.instances "$out"/*.flops "$out/figures.txt" "$out"/breakdown.*
 simulate=${SIMULATE:-tools/simulate.sh}
-: "${LEFS:?}" "${LIBS:?}" "${SDC:?}"
+: "${LEFS:?}" "${LIBS:?}" "${SDC:?}" "${SIGNOFF_REPORT:?}"
 
 fail() {
   echo "FAIL power: $*"
@@ -90,7 +90,7 @@ done
 # power of each window, in sessions of their own
 for window in $windows; do
   name=${window%%:*}
-  env "${design[@]}" SAIF="$out/$name.saif" WINDOW=$name INSTANCES="$out/$name.instances" \
+  env "${design[@]}" SAIF="$out/$name.saif" WINDOW=$name INSTANCES="$out/$name.instances" FLOP_CLOCK="$out/$name.flops" \
     openroad -threads 4 -exit -no_init -no_splash scripts/power.tcl > "$out/$name.power.log" 2>&1 &
 done
 wait
@@ -161,4 +161,10 @@ echo "idle with and without stray events, mW by group"
 python3 scripts/power_netlist.py groups --netlist "$out/netlist.v" "${libs[@]}" \
   --window idle="$out/idle.instances" --window idle_stray="$out/idle_stray.instances" | tee "$out/groups.txt"
 [ "${PIPESTATUS[0]}" = 0 ] || fail "no power by group"
+
+# every window by group, beside the sign-off's own split
+python3 scripts/power_netlist.py breakdown --netlist "$out/netlist.v" "${libs[@]}" --dir "$out" \
+  --windows workload two_channel idle --signoff "$SIGNOFF_REPORT" \
+  --title "typical corner, clock period ${CORE_PERIOD:-of the constraints} ns" \
+  || fail "no breakdown by group, or one that does not add up, see $out/breakdown.txt"
 echo "POWER PASS"

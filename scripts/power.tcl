@@ -48,3 +48,29 @@ puts [format "power %s %.4f %.4f %.4f %d %d" $::env(WINDOW) $cells $power(Macro)
 if {[info exists ::env(INSTANCES)]} {
   report_power -instances [get_cells *] -digits 9 > $::env(INSTANCES)
 }
+
+# The flops once more with every pin but the clock at its duty and without toggles, which
+# leaves the internal power that the clock alone costs them. This runs last, because it
+# overrides the window's activity.
+if {[info exists ::env(FLOP_CLOCK)]} {
+  set flops {}
+  foreach cell [all_registers -edge_triggered -cells] {
+    if {![string match RM_IHPSG13* [get_property $cell ref_name]]} {
+      lappend flops $cell
+    }
+  }
+  # Every duty is read before the first change, because each change makes the next read
+  # propagate the whole design's activity again.
+  set held {}
+  foreach cell $flops {
+    foreach pin [get_pins -of_objects $cell] {
+      if {![get_property $pin is_register_clock]} {
+        lappend held $pin [lindex [get_property $pin activity] 1]
+      }
+    }
+  }
+  foreach {pin duty} $held {
+    set_power_activity -pins $pin -activity 0 -duty $duty
+  }
+  report_power -instances $flops -digits 9 > $::env(FLOP_CLOCK)
+}
