@@ -487,6 +487,31 @@ power-cases: $(CHECK_NETLIST) $(CHECK_PARASITICS)
 	@if $(POWER) $(CASES)/power_discrete_gates $(CASES)/power_discrete_gates.v $(CHECK_PARASITICS) $(BENCH_MODELS) \
 	  > $(CASES)/power_discrete_gates.txt; then echo "power passed a netlist without clock gate cells"; exit 1; fi
 	@grep '^gated_flops_pct.*FAIL' $(CASES)/power_discrete_gates.txt || (cat $(CASES)/power_discrete_gates.txt; exit 1)
+	$(MAKE) --no-print-directory power-breakdown-cases
+
+# The breakdown must not add up when the largest cells are missing from a window. It reads the
+# folder of the last power run at this grade.
+POWER_OUT = $(CHECKS)/power_$(CHECK_STAGE)_$(POWER_GRADE)
+POWER_CELL_DROPPED := $(CASES)/power_cell_dropped
+
+.PHONY: power-breakdown-cases
+
+power-breakdown-cases:
+	@for file in netlist.v figures.txt $(foreach window,workload two_channel idle,$(window).instances $(window).flops $(window).power.log); do \
+	  [ -f $(POWER_OUT)/$$file ] || { echo "FAIL power-breakdown-cases: no $(POWER_OUT)/$$file, which make power leaves"; exit 1; }; done
+	rm -rf $(POWER_CELL_DROPPED)
+	mkdir -p $(POWER_CELL_DROPPED)
+	cp $(POWER_OUT)/figures.txt $(POWER_OUT)/*.instances $(POWER_OUT)/*.flops $(POWER_OUT)/*.power.log $(POWER_CELL_DROPPED)/
+	python3 tests/cases/power_cell_dropped.py --netlist $(POWER_OUT)/netlist.v --instances $(POWER_OUT)/workload.instances \
+	  --out $(POWER_CELL_DROPPED)/workload.instances
+	@if python3 scripts/power_netlist.py breakdown --netlist $(POWER_OUT)/netlist.v $(addprefix --liberty ,$(LIBS_typ)) \
+	  --dir $(POWER_CELL_DROPPED) --windows workload two_channel idle --signoff $(POWER_SIGNOFF)/report.json \
+	  > $(POWER_CELL_DROPPED).txt; then echo "the breakdown added up without the largest cells"; exit 1; fi
+	@grep '^FAIL power breakdown, workload: the groups sum' $(POWER_CELL_DROPPED).txt || (cat $(POWER_CELL_DROPPED).txt; exit 1)
+	@if python3 scripts/power_netlist.py breakdown --netlist $(POWER_OUT)/netlist.v $(addprefix --liberty ,$(LIBS_typ)) \
+	  --dir $(POWER_OUT) --windows workload two_channel idle --signoff $(CASES)/no_signoff/report.json \
+	  > $(CASES)/power_no_signoff.txt; then echo "the breakdown passed without a sign-off report"; exit 1; fi
+	@grep '^FAIL power breakdown: no sign-off split' $(CASES)/power_no_signoff.txt || (cat $(CASES)/power_no_signoff.txt; exit 1)
 
 # FRAMES wrapping at 16 bits, checked on the frame controller alone because 65,536 frames
 # of the whole block take about 270 million cycles

@@ -335,6 +335,11 @@ def breakdown_groups(netlist, library, layout_picture):
     return group
 
 
+def stop(message):
+    print(f"FAIL {message}")
+    sys.exit(1)
+
+
 def read_report_groups(path):
     groups = {}
     with open(path) as text:
@@ -344,7 +349,7 @@ def read_report_groups(path):
                 groups[fields[0]] = float(fields[4]) * 1e3
     missing = [name for name in REPORT_GROUPS if name not in groups]
     if missing:
-        raise SystemExit(f"FAIL power breakdown: no {', '.join(missing)} row in {path}")
+        stop(f"power breakdown: no {', '.join(missing)} row in {path}")
     return groups
 
 
@@ -374,12 +379,12 @@ def power_breakdown(args):
             counts[kind] += 1
     for window in args.windows:
         if window not in cells_mw:
-            raise SystemExit(f"FAIL power breakdown: no total for {window} in {folder / 'figures.txt'}")
+            stop(f"power breakdown: no total for {window} in {folder / 'figures.txt'}")
         power = read_instance_power(folder / f"{window}.instances")
         clock = read_instance_power(folder / f"{window}.flops", column=0)
         unknown = [name for name in power if name not in group]
         if unknown:
-            raise SystemExit(f"FAIL power breakdown: {len(unknown)} instances of {window} not in the netlist, such as {unknown[0]}")
+            stop(f"power breakdown: {len(unknown)} instances of {window} not in the netlist, such as {unknown[0]}")
         totals = {key: 0.0 for key, _ in rows}
         for name, watts in power.items():
             kind = group[name]
@@ -387,7 +392,7 @@ def power_breakdown(args):
                 continue
             if kind == "register":
                 if name not in clock:
-                    raise SystemExit(f"FAIL power breakdown: flop {name} has no clock-only power in {window}.flops")
+                    stop(f"power breakdown: flop {name} has no clock-only power in {window}.flops")
                 totals["register_clock"] += clock[name] * 1e3
                 totals["register_data"] += (watts - clock[name]) * 1e3
             else:
@@ -405,7 +410,7 @@ def power_breakdown(args):
             figures = json.load(text)["figures"]
         signoff = {key: float(figures[key]) for key in SIGNOFF_SPLIT}
     except (OSError, ValueError, KeyError, TypeError) as error:
-        raise SystemExit(f"FAIL power breakdown: no sign-off split in {args.signoff} ({error!r})")
+        stop(f"power breakdown: no sign-off split in {args.signoff} ({error!r})")
 
     lines = [f"standard-cell power by group, mW, {args.title}"]
     lines.append(f"{'group':50} {'cells':>6}" + "".join(f" {window:>12}" for window in args.windows))
