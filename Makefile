@@ -513,6 +513,17 @@ power-breakdown-cases:
 	  > $(CASES)/power_no_signoff.txt; then echo "the breakdown passed without a sign-off report"; exit 1; fi
 	@grep '^FAIL power breakdown: no sign-off split' $(CASES)/power_no_signoff.txt || (cat $(CASES)/power_no_signoff.txt; exit 1)
 
+# DR-33: the update clock gate of a masked channel stays closed while its events arrive, from
+# a bench run with a mask, and the bank of that channel takes its readout clears alone
+MASK_GATE_PLUSARGS ?= $(POWER_PLUSARGS)
+MASK_GATE := $(CHECK_ENV) LIBS="$(LIBS_typ)" BENCH=$(POWER_BENCH) \
+             BENCH_PLUSARGS="+period_ns=$(POWER_PERIOD_140) $(MASK_GATE_PLUSARGS)" scripts/mask_gate.sh
+
+.PHONY: mask-gate
+
+mask-gate: $(CHECK_NETLIST)
+	$(MASK_GATE) $(CHECKS)/mask_gate_$(CHECK_STAGE) $< $(POWER_MODELS)
+
 # FRAMES wrapping at 16 bits, checked on the frame controller alone because 65,536 frames
 # of the whole block take about 270 million cycles
 FRAMES_WRAP := $(CHECK_ENV) scripts/sim_check.sh "frames wrap" tests/frames/frames_wrap_tb.sv frames_wrap_tb
