@@ -519,10 +519,21 @@ MASK_GATE_PLUSARGS ?= $(POWER_PLUSARGS)
 MASK_GATE := $(CHECK_ENV) LIBS="$(LIBS_typ)" BENCH=$(POWER_BENCH) \
              BENCH_PLUSARGS="+period_ns=$(POWER_PERIOD_140) $(MASK_GATE_PLUSARGS)" scripts/mask_gate.sh
 
-.PHONY: mask-gate
+.PHONY: mask-gate mask-gate-cases
 
 mask-gate: $(CHECK_NETLIST)
 	$(MASK_GATE) $(CHECKS)/mask_gate_$(CHECK_STAGE) $< $(POWER_MODELS)
+
+mask-gate-cases: $(CHECK_NETLIST)
+	@mkdir -p $(CASES)
+	python3 tests/cases/mask_gate_unmasked.py --netlist $< $(addprefix --liberty ,$(LIBS_typ)) --channel 3 \
+	  --out $(CASES)/mask_gate_unmasked.v
+	@if $(MASK_GATE) $(CASES)/mask_gate_unmasked $(CASES)/mask_gate_unmasked.v $(POWER_MODELS) \
+	  > $(CASES)/mask_gate_unmasked.txt; then echo "the mask gate check passed an update gate without the mask"; exit 1; fi
+	@grep '^FAIL mask gate: the update gate of masked channel 3, .*, opens' $(CASES)/mask_gate_unmasked.txt \
+	  || (cat $(CASES)/mask_gate_unmasked.txt; exit 1)
+	@grep '^FAIL mask gate: channel 3: the enable of the update gate .* does not depend on' $(CASES)/mask_gate_unmasked.txt \
+	  || (cat $(CASES)/mask_gate_unmasked.txt; exit 1)
 
 # FRAMES wrapping at 16 bits, checked on the frame controller alone because 65,536 frames
 # of the whole block take about 270 million cycles

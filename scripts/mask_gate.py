@@ -312,6 +312,10 @@ def check(args):
                 faults.append(f"the bank of unmasked channel {number} is never written ({pin} {net})")
         if number not in masked:
             continue
+        for gate, clock, _ in channel.parents:
+            result = toggles(events, clock, "events")
+            if result:
+                print(f"events window: channel {number} parent gate {gate}: {result[1]} toggles")
         for gate, clock, _ in channel.others:
             result = toggles(events, clock, "events")
             if result:
