@@ -251,7 +251,7 @@ def breakdown_rows():
 
 
 def breakdown_groups(netlist, library, layout_picture):
-    """Group of every standard cell; flops are "register" and are split by power later."""
+    """Group of every standard cell. Flops stay "register" until their power is split."""
     group = {}
     spares, serving = find_spares(netlist, library)
     for name in spares + serving:
@@ -421,7 +421,8 @@ def power_breakdown(args):
     lines.append("")
     lines.append("Register clock pins are each flop's internal power in a second report of the same window, in")
     lines.append("which every flop pin but the clock keeps its duty and has no toggles. Register data and")
-    lines.append("internal is the rest of the flops' power. A buffer's power includes the nets that it drives.")
+    lines.append("internal is the rest of the flops' power. Each cell's power includes the switching of the")
+    lines.append("nets that it drives, so a clock buffer's row holds its clock nets.")
     lines.append("")
     lines.append("report_power groups, mW" + "".join(f" {window:>12}" for window in args.windows) + f"  {'sign-off':>12}")
     for name, key in zip(REPORT_GROUPS, SIGNOFF_SPLIT):
