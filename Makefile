@@ -409,7 +409,12 @@ POWER_PERIOD_115 := 8.70
 POWER_PERIOD = $(POWER_PERIOD_$(POWER_GRADE))
 POWER_BENCH ?= tb/tof_hist_tb.sv
 POWER_MODELS ?= $(BENCH_MODELS)
+# each grade's sign-off, whose power split the breakdown quotes
+POWER_SIGNOFF_140 ?= $(SIGNOFF_OUT)
+POWER_SIGNOFF_115 ?= build/signoff/tof_hist
+POWER_SIGNOFF = $(POWER_SIGNOFF_$(POWER_GRADE))
 POWER := $(CHECK_ENV) LEFS="$(LEFS)" LIBS="$(LIBS_typ)" SDC=constraints/func.sdc CORE_PERIOD=$(POWER_PERIOD) \
+         SIGNOFF_REPORT=$(POWER_SIGNOFF)/report.json \
          BENCH=$(POWER_BENCH) BENCH_PLUSARGS="+period_ns=$(POWER_PERIOD) $(POWER_PLUSARGS)" \
          PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 scripts/power.sh
 
@@ -482,6 +487,53 @@ power-cases: $(CHECK_NETLIST) $(CHECK_PARASITICS)
 	@if $(POWER) $(CASES)/power_discrete_gates $(CASES)/power_discrete_gates.v $(CHECK_PARASITICS) $(BENCH_MODELS) \
 	  > $(CASES)/power_discrete_gates.txt; then echo "power passed a netlist without clock gate cells"; exit 1; fi
 	@grep '^gated_flops_pct.*FAIL' $(CASES)/power_discrete_gates.txt || (cat $(CASES)/power_discrete_gates.txt; exit 1)
+	$(MAKE) --no-print-directory power-breakdown-cases
+
+# The breakdown must not add up when the largest cells are missing from a window. It reads the
+# folder of the last power run at this grade.
+POWER_OUT = $(CHECKS)/power_$(CHECK_STAGE)_$(POWER_GRADE)
+POWER_CELL_DROPPED := $(CASES)/power_cell_dropped
+
+.PHONY: power-breakdown-cases
+
+power-breakdown-cases:
+	@for file in netlist.v figures.txt $(foreach window,workload two_channel idle,$(window).instances $(window).flops $(window).power.log); do \
+	  [ -f $(POWER_OUT)/$$file ] || { echo "FAIL power-breakdown-cases: no $(POWER_OUT)/$$file, which make power leaves"; exit 1; }; done
+	rm -rf $(POWER_CELL_DROPPED)
+	mkdir -p $(POWER_CELL_DROPPED)
+	cp $(POWER_OUT)/figures.txt $(POWER_OUT)/*.instances $(POWER_OUT)/*.flops $(POWER_OUT)/*.power.log $(POWER_CELL_DROPPED)/
+	python3 tests/cases/power_cell_dropped.py --netlist $(POWER_OUT)/netlist.v --instances $(POWER_OUT)/workload.instances \
+	  --out $(POWER_CELL_DROPPED)/workload.instances
+	@if python3 scripts/power_netlist.py breakdown --netlist $(POWER_OUT)/netlist.v $(addprefix --liberty ,$(LIBS_typ)) \
+	  --dir $(POWER_CELL_DROPPED) --windows workload two_channel idle --signoff $(POWER_SIGNOFF)/report.json \
+	  > $(POWER_CELL_DROPPED).txt; then echo "the breakdown added up without the largest cells"; exit 1; fi
+	@grep '^FAIL power breakdown, workload: the groups sum' $(POWER_CELL_DROPPED).txt || (cat $(POWER_CELL_DROPPED).txt; exit 1)
+	@if python3 scripts/power_netlist.py breakdown --netlist $(POWER_OUT)/netlist.v $(addprefix --liberty ,$(LIBS_typ)) \
+	  --dir $(POWER_OUT) --windows workload two_channel idle --signoff $(CASES)/no_signoff/report.json \
+	  > $(CASES)/power_no_signoff.txt; then echo "the breakdown passed without a sign-off report"; exit 1; fi
+	@grep '^FAIL power breakdown: no sign-off split' $(CASES)/power_no_signoff.txt || (cat $(CASES)/power_no_signoff.txt; exit 1)
+
+# DR-33: the update clock gate of a masked channel stays closed while its events arrive, from
+# a bench run with a mask, and the bank of that channel takes its readout clears alone
+MASK_GATE_PLUSARGS ?= $(POWER_PLUSARGS)
+MASK_GATE := $(CHECK_ENV) LIBS="$(LIBS_typ)" BENCH=$(POWER_BENCH) \
+             BENCH_PLUSARGS="+period_ns=$(POWER_PERIOD_140) $(MASK_GATE_PLUSARGS)" scripts/mask_gate.sh
+
+.PHONY: mask-gate mask-gate-cases
+
+mask-gate: $(CHECK_NETLIST)
+	$(MASK_GATE) $(CHECKS)/mask_gate_$(CHECK_STAGE) $< $(POWER_MODELS)
+
+mask-gate-cases: $(CHECK_NETLIST)
+	@mkdir -p $(CASES)
+	python3 tests/cases/mask_gate_unmasked.py --netlist $< $(addprefix --liberty ,$(LIBS_typ)) --channel 3 \
+	  --out $(CASES)/mask_gate_unmasked.v
+	@if $(MASK_GATE) $(CASES)/mask_gate_unmasked $(CASES)/mask_gate_unmasked.v $(POWER_MODELS) \
+	  > $(CASES)/mask_gate_unmasked.txt; then echo "the mask gate check passed an update gate without the mask"; exit 1; fi
+	@grep '^FAIL mask gate: the update gate of masked channel 3, .*, opens' $(CASES)/mask_gate_unmasked.txt \
+	  || (cat $(CASES)/mask_gate_unmasked.txt; exit 1)
+	@grep '^FAIL mask gate: channel 3: the enable of the update gate .* does not depend on' $(CASES)/mask_gate_unmasked.txt \
+	  || (cat $(CASES)/mask_gate_unmasked.txt; exit 1)
 
 # FRAMES wrapping at 16 bits, checked on the frame controller alone because 65,536 frames
 # of the whole block take about 270 million cycles
