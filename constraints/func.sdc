@@ -11,6 +11,15 @@ set_case_analysis 0 [get_ports scan_en]
 # functional mode: reset synchronizers act, their test bypass is off
 set_case_analysis 0 [get_ports test_mode]
 
+# The spare flops' clock gates are off in functional mode, so their flops would have no
+# clock. They are timed open, as a change that takes one of their flops leaves its gate,
+# so that the tree reaches the spare flops and their clock is timed at every corner. The
+# gates are made in the layout, so synthesis finds none.
+set spare_gates [get_pins -quiet spare_gate_*/GATE]
+if {[llength $spare_gates]} {
+  set_case_analysis 1 $spare_gates
+}
+
 source constraints/ports.sdc
 
 # The scan ports carry nothing in functional mode and have no budget in it. They are bounded
