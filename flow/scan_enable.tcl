@@ -100,4 +100,26 @@ foreach bterm [$block getBTerms] {
   utl::info FLW 924 "scan input [$bterm getName] buffered by [$inst getName]"
 }
 
+# scan output buffers
+# A chain that ends on a held spare flop leaves its scan_out port on the flop's own net, which
+# the port buffering passes over, so such a port gets a buffer beside the flop.
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![[$driver getInst] isDoNotTouch]} continue
+  regexp {\[(\d+)\]} [$bterm getName] -> index
+  set inst [odb::dbInst_create $block $input_buffer scan_output_${index}_buf]
+  set port_net [odb::dbNet_create $block scan_output_${index}_net]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $port_net
+  lassign [centre [$driver getInst]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  utl::info FLW 925 "scan output [$bterm getName] of [[$driver getInst] getName] buffered by [$inst getName]"
+}
+
 global_connect
