@@ -34,6 +34,13 @@ REG_CLOCK_CLUSTER = "21"
 DOMAIN_REGISTERS = {"clk": "u_frame.state", "reg_clk": "u_reg_port.request"}
 SPARE_REACH = {"in the bands": 200.0, "in the channels": 300.0, "beside the outer bank columns": 300.0}
 
+# spare clock gates, each with a tie-low on GATE and a free tie-high, by the branch whose
+# spare flops they clock: the central band's share of each bank column, the outer bands and reg_clk
+SPARE_GATE = re.compile(r"spare_gate_(\d+)(?:_(tielo|tiehi))?$")
+GATE_CELLS = {None: "sg13g2_slgcp_1", "tielo": "sg13g2_tielo", "tiehi": "sg13g2_tiehi"}
+SPARE_GATES = {0: "column 0", 1: "column 1", 2: "column 2", 3: "column 3", 4: "south", 5: "north", 6: "reg_clk"}
+GATE_REACH = 30.0
+
 # faults that a pending list may hold open, by key
 KEYS = {"floorplan_utilization"}
 
@@ -458,6 +465,50 @@ def on_row(design, box, orientation):
     return False
 
 
+def spare_band(name):
+    gate = SPARE_GATE.match(name)
+    if gate:
+        branch = SPARE_GATES.get(int(gate.group(1)), "")
+        return "central" if branch.startswith("column") else "north" if branch == "reg_clk" else branch
+    return SPARE_BANDS[SPARE.match(name).group(1)]
+
+
+def gate_of(design, name):
+    """Index of the spare gate that should clock a spare flop."""
+    group = SPARE.match(name).group(1)
+    band = SPARE_BANDS[group]
+    if group == REG_CLOCK_CLUSTER:
+        return 6
+    if band != "central":
+        return 4 if band == "south" else 5
+    box = design.cells[name][1]
+    x = (box[0] + box[2]) / 2
+    columns = sorted({(box[0], box[2]) for master, box, _ in design.cells.values() if master == BANK and box})
+    centres = [(left + right) / 2 for left, right in columns]
+    return min(range(len(centres)), key=lambda index: abs(x - centres[index]))
+
+
+def clock_sinks(design, net):
+    """Pins behind a clock net, through buffers and inverters."""
+    reached = []
+    todo = [net]
+    seen = set()
+    while todo:
+        current = todo.pop()
+        if current is None or current in seen:
+            continue
+        seen.add(current)
+        for inst, pin in design.nets.get(current, []):
+            kind = design.cells.get(inst, ("",))[0]
+            if kind.startswith("sg13g2_buf_") and pin == "A":
+                todo.append(design.net_of.get((inst, "X")))
+            elif kind.startswith("sg13g2_inv_") and pin == "A":
+                todo.append(design.net_of.get((inst, "Y")))
+            elif not (kind.startswith(("sg13g2_buf_", "sg13g2_inv_")) or "lgcp" in kind and pin == "GCLK"):
+                reached.append((inst, pin))
+    return reached
+
+
 def check_spares(design, pins, chained, faults, used=()):
     master = {name: cell[0] for name, cell in design.cells.items()}
     bands, channels = regions(design)
@@ -475,6 +526,9 @@ def check_spares(design, pins, chained, faults, used=()):
         for kind, (cell, count) in (REGISTER_BLOCK if group == "rf" else CLUSTER).items():
             for index in range(count):
                 expected[f"spare_{group}_{kind}_{index}"] = cell
+    for index in SPARE_GATES:
+        for kind, cell in GATE_CELLS.items():
+            expected[f"spare_gate_{index}" + (f"_{kind}" if kind else "")] = cell
     for name, cell in expected.items():
         if name not in design.cells:
             fault(name, f"missing ({cell})")
@@ -488,11 +542,19 @@ def check_spares(design, pins, chained, faults, used=()):
     elif extra:
         faults.append(f"{len(extra)} cells are named as spares but not specified, such as {extra[0]}")
     present = [name for name in expected if name in design.cells and design.cells[name][1]]
-    groups = {SPARE.match(name).group(1) for name in present}
-    area = sum((box[2] - box[0]) * (box[3] - box[1]) for name in present for box in [design.cells[name][1]])
+    gated = [name for name in present if SPARE_GATE.match(name)]
+    present_cells = [name for name in present if SPARE.match(name)]
+    groups = {SPARE.match(name).group(1) for name in present_cells}
+
+    def area_of(names):
+        return sum((box[2] - box[0]) * (box[3] - box[1]) for name in names for box in [design.cells[name][1]])
+
+    area = area_of(present)
     core = (design.core[2] - design.core[0]) * (design.core[3] - design.core[1])
+    gates = {SPARE_GATE.match(name).group(1) for name in gated}
     print(f"spares: {len(present)} of {len(expected)} cells in {len(groups - {'rf'})} clusters"
-          f"{' and the register block' if 'rf' in groups else ''}, {area:.1f} um2 ({area / core:.2%} of the core)")
+          f"{' and the register block' if 'rf' in groups else ''} with {len(gates)} clock gates, "
+          f"{area:.1f} um2 ({area / core:.2%} of the core), the gates and their ties {area_of(gated):.1f} um2")
     if used:
         print(f"spares taken by the change: {len(used)}, whose inputs and outputs may be connected")
     for name in sorted(set(used) - set(expected)):
@@ -502,15 +564,15 @@ def check_spares(design, pins, chained, faults, used=()):
     keep_outs = [(box[0] - HALO, box[1] - HALO, box[2] + HALO, box[3] + HALO)
                  for kind, box, _ in design.cells.values() if kind == BANK and box]
     for name in present:
-        group = SPARE.match(name).group(1)
         _, box, orientation = design.cells[name]
         if design.status[name] != "FIXED":
             fault(name, f"{design.status[name]}, not FIXED")
         if not on_row(design, box, orientation):
             fault(name, "not on a row site")
-        bottom, top = bands[SPARE_BANDS[group]]
+        band = spare_band(name)
+        bottom, top = bands[band]
         if box[1] < bottom - 1e-3 or box[3] > top + 1e-3:
-            fault(name, f"outside the {SPARE_BANDS[group]} band ({bottom:.2f} to {top:.2f} um)")
+            fault(name, f"outside the {band} band ({bottom:.2f} to {top:.2f} um)")
         if any(overlap(keep_out, box) for keep_out in keep_outs):
             fault(name, f"within {HALO:.0f} um of a bank")
         if any(overlap(blockage, box) for blockage in design.blockages):
@@ -527,7 +589,7 @@ def check_spares(design, pins, chained, faults, used=()):
             width = {"therm": 32, "coarse": 11, "valid": 1}[event.group(1)]
             events.setdefault(int(event.group(2)) // width, []).append(position[0])
     for channel in range(8):
-        boxes = [design.cells[name][1] for name in present if name.startswith(f"spare_{channel:02d}_")]
+        boxes = [design.cells[name][1] for name in present_cells if name.startswith(f"spare_{channel:02d}_")]
         if boxes and channel in events:
             middle = sum((box[0] + box[2]) / 2 for box in boxes) / len(boxes)
             if not min(events[channel]) <= middle <= max(events[channel]):
@@ -535,7 +597,7 @@ def check_spares(design, pins, chained, faults, used=()):
                               f"channel {channel} ({min(events[channel]):.1f} to {max(events[channel]):.1f} um)")
 
     # ties and open outputs
-    for name in present:
+    for name in present_cells:
         group, kind, _ = SPARE.match(name).groups()
         if kind == "tielo":
             net = design.net_of.get((name, "L_LO"))
@@ -573,7 +635,8 @@ def check_spares(design, pins, chained, faults, used=()):
         references[domain] = (root, inversions % 2) if root else None
         if root is None:
             faults.append(f"no reset of a register {prefix} to hold the {domain} spares' resets to")
-    for name in present:
+    gated_flops = {}
+    for name in present_cells:
         group, kind, _ = SPARE.match(name).groups()
         if kind != "flop":
             continue
@@ -591,13 +654,14 @@ def check_spares(design, pins, chained, faults, used=()):
             fault(name, "in no scan chain")
 
         wanted = "reg_clk" if group == REG_CLOCK_CLUSTER else "clk"
+        gate = f"spare_gate_{gate_of(design, name)}"
         clock, _ = source(design, pins, design.net_of.get((name, "CLK")))
         if clock is None:
             fault(name, "clock CLK open")
-        elif "lgcp" in master.get(clock[0], ""):
-            fault(name, "clocked through a clock gate")
-        elif clock != ("PIN", wanted):
-            fault(name, f"clock not from the {wanted} port through buffers and inverters alone")
+        elif clock != (gate, "GCLK"):
+            fault(name, f"clock not from its spare gate {gate} through buffers and inverters alone")
+        else:
+            gated_flops.setdefault(gate, []).append(name)
         reset, inversions = source(design, pins, design.net_of.get((name, "RESET_B")))
         if reset is None or (reset, inversions % 2) != references[wanted]:
             fault(name, f"reset RESET_B not from the {wanted} domain's synchronized reset "
@@ -605,6 +669,45 @@ def check_spares(design, pins, chained, faults, used=()):
         enable, inversions = source(design, pins, design.net_of.get((name, "SCE")))
         if enable != ("PIN", "scan_en") or inversions % 2:
             fault(name, "scan enable SCE not from scan_en")
+
+    # spare gates: GATE tied low beside the gate, a free tie-high within reach, SCE on
+    # scan_en, CLK on the domain clock, GCLK to the gate's own spare flops alone
+    for index, branch in SPARE_GATES.items():
+        gate = f"spare_gate_{index}"
+        if gate not in present:
+            continue
+        domain = "reg_clk" if branch == "reg_clk" else "clk"
+        low, high = f"{gate}_tielo", f"{gate}_tiehi"
+        enable = design.net_of.get((gate, "GATE"))
+        if gate not in used and (low, "L_LO") not in design.nets.get(enable, []):
+            fault(gate, "GATE not tied low by its own tie-low cell")
+        elif low in present and len(design.nets.get(enable, [])) > 2:
+            fault(low, "drives more than its gate's GATE")
+        scan_enable, inversions = source(design, pins, design.net_of.get((gate, "SCE")))
+        if scan_enable != ("PIN", "scan_en") or inversions % 2:
+            fault(gate, "SCE not from scan_en")
+        clock, _ = source(design, pins, design.net_of.get((gate, "CLK")))
+        if clock != ("PIN", domain):
+            fault(gate, f"clock CLK not from the {domain} port through buffers and inverters alone")
+        if high in present and high not in used and len(design.nets.get(design.net_of.get((high, "L_HI")), [])) > 1:
+            fault(high, "output L_HI connected")
+        centre = ((design.cells[gate][1][0] + design.cells[gate][1][2]) / 2,
+                  (design.cells[gate][1][1] + design.cells[gate][1][3]) / 2)
+        for tie in (low, high):
+            if tie in present:
+                box = design.cells[tie][1]
+                distance = math.hypot((box[0] + box[2]) / 2 - centre[0], (box[1] + box[3]) / 2 - centre[1])
+                if distance > GATE_REACH:
+                    fault(tie, f"over {GATE_REACH:.0f} um from its gate")
+        loads = clock_sinks(design, design.net_of.get((gate, "GCLK")))
+        foreign = sorted(inst for inst, pin in loads if inst not in gated_flops.get(gate, []) or pin != "CLK")
+        if foreign:
+            fault(gate, f"GCLK clocks {foreign[0]}, not one of its spare flops")
+        if not gated_flops.get(gate):
+            fault(gate, "clocks no spare flop")
+        else:
+            print(f"spare gate {gate} ({branch}): {len(gated_flops[gate])} spare flops, "
+                  f"at {design.cells[gate][1][0]:.1f} {design.cells[gate][1][1]:.1f}")
 
     for what, names in found.items():
         names.sort()
@@ -614,7 +717,7 @@ def check_spares(design, pins, chained, faults, used=()):
     # coverage
     # The register block is kept for changes in the register file, so it covers no other cell.
     centres = {}
-    for name in present:
+    for name in present_cells:
         group = SPARE.match(name).group(1)
         if group != "rf":
             box = design.cells[name][1]
