@@ -9,7 +9,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check_floorplan as floorplan  # noqa: E402
 
 COLUMNS = ["cluster", "cell", "kind", "x_um", "y_um", "orientation", "band", "tie_nets", "clock_net", "clock_port",
-           "reset_net", "chain", "chain_position", "scan_from", "scan_to"]
+           "gate", "reset_net", "chain", "chain_position", "scan_from", "scan_to"]
 
 
 def chains(design):
@@ -55,9 +55,22 @@ def scan_only(design, net, driver, depth=0):
     return True
 
 
+def gate_used(design, name, kind):
+    """Whether the layout opens a spare gate: GATE off its tie-low, or either tie cell driving anything else."""
+    if kind == "gate":
+        members = design.nets.get(design.net_of.get((name, "GATE")), [])
+        return (f"{name}_tielo", "L_LO") not in members
+    pin = "L_LO" if kind == "tielo" else "L_HI"
+    gate = name.rsplit("_", 1)[0]
+    loads = [member for member in design.nets.get(design.net_of.get((name, pin)), []) if member != (name, pin)]
+    return loads != ([(gate, "GATE")] if kind == "tielo" else [])
+
+
 def used(design, pins, name, kind, group):
     """Whether the layout connects a spare: an input off its tie net, or an output that drives a load."""
     master = design.cells[name][0]
+    if group == "gate":
+        return gate_used(design, name, kind)
     if kind == "tielo":
         loads = design.nets.get(design.net_of.get((name, "L_LO")), [])
         return any(not member.startswith(f"spare_{group}_") for member, _ in loads)
@@ -87,20 +100,25 @@ def main():
     design = floorplan.Design(arguments.layout, floorplan.read_sizes(arguments.lef))
     pins = floorplan.read_pins(arguments.lef)
     bands, _ = floorplan.regions(design)
-    spares = sorted(name for name in design.cells if floorplan.SPARE.match(name))
+    spares = sorted(name for name in design.cells if floorplan.SPARE.match(name) or floorplan.SPARE_GATE.match(name))
     if not spares:
         raise SystemExit(f"{arguments.layout}: no spare cells")
     scan = chains(design)
 
     rows = []
     order = list(floorplan.CLUSTER) + [kind for kind in floorplan.REGISTER_BLOCK if kind not in floorplan.CLUSTER]
+    gate_order = ["gate", "tielo", "tiehi"]
     for name in spares:
-        group, kind, index = floorplan.SPARE.match(name).groups()
+        gate = floorplan.SPARE_GATE.match(name)
+        if gate:
+            group, kind, index = "gate", gate.group(2) or "gate", gate.group(1)
+        else:
+            group, kind, index = floorplan.SPARE.match(name).groups()
         master, box, orientation = design.cells[name]
         if box is None:
             raise SystemExit(f"{name} is not placed")
         y = (box[1] + box[3]) / 2
-        row = {"cluster": f"spare_{group}", "cell": name, "kind": master, "x_um": f"{box[0]:.2f}",
+        row = {"cluster": f"spare_gate_{index}" if gate else f"spare_{group}", "cell": name, "kind": master, "x_um": f"{box[0]:.2f}",
                "y_um": f"{box[1]:.2f}", "orientation": orientation,
                "band": next((band for band, (bottom, top) in bands.items() if bottom <= y <= top), "none")}
         ties = sorted({design.net_of[(name, pin)] for pin, direction in pins.get(master, {}).items()
@@ -108,16 +126,31 @@ def main():
                        and (name, pin) in design.net_of})
         if kind == "tielo":
             ties = [design.net_of.get((name, "L_LO"), "none")]
+        elif kind == "tiehi":
+            ties = [design.net_of.get((name, "L_HI"), "open")]
+        elif kind == "gate":
+            ties = [design.net_of.get((name, "GATE"), "none")]
         row["tie_nets"] = " ".join(ties)
-        if kind == "flop":
+        if kind == "gate":
             clock, _ = floorplan.source(design, pins, design.net_of.get((name, "CLK")))
             row["clock_net"] = design.net_of.get((name, "CLK"), "none")
+            row["clock_port"] = clock[1] if clock and clock[0] == "PIN" else "none"
+        if kind == "flop":
+            # the port behind the flop's spare gate, and the gate itself
+            clock, _ = floorplan.source(design, pins, design.net_of.get((name, "CLK")))
+            row["clock_net"] = design.net_of.get((name, "CLK"), "none")
+            row["gate"] = "none"
+            if clock and "lgcp" in design.cells.get(clock[0], ("",))[0]:
+                row["gate"] = clock[0]
+                clock, _ = floorplan.source(design, pins, design.net_of.get((clock[0], "CLK")))
             row["clock_port"] = clock[1] if clock and clock[0] == "PIN" else "none"
             row["reset_net"] = design.net_of.get((name, "RESET_B"), "none")
             row.update(scan.get(name, {"chain": "none"}))
         if marked:
             row["used"] = "yes" if used(design, pins, name, kind, group) else "no"
-        rows.append(((group, order.index(kind), int(index)), row))
+        # gates follow the clusters and the register block, each with its tie cells
+        key = (f"~{int(index):02d}", gate_order.index(kind), 0) if gate else (group, order.index(kind), int(index))
+        rows.append((key, row))
 
     with open(arguments.out, "w", newline="") as out:
         out.write(f"# made by scripts/spare_table.py (make {arguments.target}) from {arguments.layout}, "
