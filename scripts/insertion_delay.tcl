@@ -94,6 +94,90 @@ if {$latest > $limit} {
   incr faults
 }
 
+# spare flops against the functional flops round them
+# A spare flop times no path, so the tree builder may leave its arrival anywhere under the
+# limit, and a change that takes it would inherit that skew with the tree frozen. Each spare
+# flop is held within spare_window of the mean arrival of its region: the functional flops of
+# its clock whose centres lie within spare_radius of its own, or its spare_least nearest ones
+# where the radius holds fewer, as at the ends of the bands.
+set spare_window [expr {[info exists ::env(SPARE_WINDOW)] ? $::env(SPARE_WINDOW) : 0.100}]
+set spare_radius 150.0
+set spare_least 32
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+
+proc pin_centre {pin} {
+  set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]
+}
+
+set spare_worst 0.0
+set spare_worst_name ""
+set spare_count 0
+foreach clock {clk reg_clk} {
+  set functional {}
+  set spares {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match "*.u_sram/*" $name]} continue
+    set time [arrival $pin]
+    if {$time eq ""} {
+      if {$clock ne "clk"} {
+        puts "FAIL clock pin $name without a clock arrival"
+        incr faults
+      }
+      continue
+    }
+    if {[string match spare_* $name]} {
+      lappend spares [list $name $time {*}[pin_centre $pin]]
+    } else {
+      lappend functional [list $time {*}[pin_centre $pin]]
+    }
+  }
+  foreach spare $spares {
+    lassign $spare name time x y
+    set distances {}
+    foreach flop $functional {
+      lassign $flop other other_x other_y
+      lappend distances [list [expr {hypot($other_x - $x, $other_y - $y)}] $other]
+    }
+    set distances [lsort -real -index 0 $distances]
+    set count 0
+    foreach entry $distances {
+      if {[lindex $entry 0] > $spare_radius} break
+      incr count
+    }
+    set count [expr {min(max($count, $spare_least), [llength $distances])}]
+    incr spare_count
+    if {$count < $spare_least} {
+      puts [format "FAIL spare %s: %d functional flops of %s, fewer than %d" $name $count $clock $spare_least]
+      incr faults
+      continue
+    }
+    set near [lmap entry [lrange $distances 0 $count-1] { lindex $entry 1 }]
+    set reach [lindex $distances $count-1 0]
+    set region [expr {[tcl::mathop::+ {*}$near] / [llength $near]}]
+    set offset [expr {$time - $region}]
+    puts [format "  spare %s (%s): %.3f ns, region mean %.3f ns over %d flops within %.0f um, off by %+.3f ns" \
+      $name $clock $time $region $count $reach $offset]
+    if {abs($offset) > abs($spare_worst) || $spare_worst_name eq ""} {
+      set spare_worst $offset
+      set spare_worst_name $name
+    }
+    if {abs($offset) > $spare_window} {
+      puts [format "FAIL spare %s: clock arrives %+.3f ns from its region's mean, over %.3f ns" \
+        $name $offset $spare_window]
+      incr faults
+    }
+  }
+}
+if {$spare_count == 0} {
+  puts "FAIL no spare flop on clk or reg_clk"
+  incr faults
+} else {
+  puts [format "%s: %d spare flops, worst %s off by %+.3f ns from its region's mean (window %.3f ns)" \
+    $corner $spare_count $spare_worst_name $spare_worst $spare_window]
+}
+
 # bank clock ahead of its read registers
 # The read registers are the endpoints of paths from the bank's A_DOUT pins. The advance is
 # taken from late arrivals, which carry the late derate on both branches below their split,
