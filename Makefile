@@ -484,6 +484,29 @@ power-cases: $(CHECK_NETLIST) $(CHECK_PARASITICS)
 	  > $(CASES)/power_discrete_gates.txt; then echo "power passed a netlist without clock gate cells"; exit 1; fi
 	@grep '^gated_flops_pct.*FAIL' $(CASES)/power_discrete_gates.txt || (cat $(CASES)/power_discrete_gates.txt; exit 1)
 
+# spare flops behind their clock gates in functional mode: on copies of the netlist with every
+# spare flop's D high, none loads with the gates closed, and opening one gate loads its flops alone
+SPARE_GATES := $(CHECK_ENV) python3 scripts/spare_gates.py $(addprefix --liberty ,$(LIBS_typ)) \
+               $(addprefix --model ,$(CELL_MODELS))
+
+.PHONY: spare-gates spare-gates-cases
+
+spare-gates: $(CHECK_NETLIST)
+	$(SPARE_GATES) --netlist $< --out $(CHECKS)/spare_gates_$(CHECK_STAGE)
+
+# the check must fail with one gate tied open and with one spare flop clocked past its gate
+spare-gates-cases: $(CHECK_NETLIST)
+	@mkdir -p $(CASES)
+	@for case in tied_open:spare_gate_2 bypass:spare_05_flop_0; do \
+	  edit=$${case%%:*}; cell=$${case#*:}; copy=$(CASES)/spare_gate_$$edit; \
+	  python3 tests/cases/spare_gate_edit.py --netlist $< $(addprefix --liberty ,$(LIBS_typ)) --$$edit $$cell \
+	    --out $$copy.v || exit 1; \
+	  if $(SPARE_GATES) --netlist $$copy.v --out $$copy > $$copy.txt; then \
+	    echo "spare gate check passed $$cell $$edit"; exit 1; fi; \
+	  grep -m 1 "^FAIL spare gates closed: spare_.* loads 1 in functional mode with its gate closed" $$copy.txt \
+	    || { cat $$copy.txt; exit 1; }; \
+	  rm $$copy.v; done
+
 # FRAMES wrapping at 16 bits, checked on the frame controller alone because 65,536 frames
 # of the whole block take about 270 million cycles
 FRAMES_WRAP := $(CHECK_ENV) scripts/sim_check.sh "frames wrap" tests/frames/frames_wrap_tb.sv frames_wrap_tb
