@@ -306,7 +306,7 @@ insertion-delay: $(VIEW_FILES)
 
 # the check must fail on a limit that no tree meets, on banks whose clock is short of
 # figures raised by 0.5 ns, on two banks whose B_CLK pins are swapped, on
-# banks with B_CLK or B_WEN left open, and on a spare flop moved onto the clock port's net
+# banks with B_CLK or B_WEN left open, and on a spare flop swapped onto a bank's clock net
 insertion-delay-cases: $(VIEW_FILES)
 	@if INSERTION_LIMIT=0.1 $(call insertion_delay,slow) > $(BUILD)/insertion_delay_tight.log 2>&1; then \
 	  echo "insertion delay passed a limit of 0.1 ns"; exit 1; fi
@@ -336,14 +336,17 @@ insertion-delay-cases: $(VIEW_FILES)
 	@echo "bank pin checks fail with B_CLK and B_WEN open:"
 	@grep '^FAIL bank g_channel\[[23]\].*: \(no arrival\|setup paths\)' $(BUILD)/insertion_delay_open.log
 	@rm $(BUILD)/insertion_delay_open.def
-	@sed -f tests/cases/spare_clock_root.sed $(BUILD)/final.def > $(BUILD)/insertion_delay_spare.def
-	@if $(call insertion_delay,slow,together,$(BUILD)/insertion_delay_spare.def) > $(BUILD)/insertion_delay_spare.log 2>&1; then \
-	  echo "spare arrival check passed a spare flop on the clock port's net"; exit 1; fi
+	@python3 tests/cases/clock_pins_swapped.py --def $(BUILD)/final.def --spef $(INSERTION_SPEF_slow) \
+	  --pins spare_12_flop_0/CLK 'g_channel[2].u_update.u_ram.u_sram/A_CLK' \
+	  --out-def $(BUILD)/insertion_delay_spare.def --out-spef $(BUILD)/insertion_delay_spare.spef
+	@if $(call insertion_delay,slow,together,$(BUILD)/insertion_delay_spare.def,$(BUILD)/insertion_delay_spare.spef) \
+	  > $(BUILD)/insertion_delay_spare.log 2>&1; then \
+	  echo "spare arrival check passed a spare flop on a bank's clock net"; exit 1; fi
 	@grep -q '^FAIL spare spare_12_flop_0/CLK: clock arrives' $(BUILD)/insertion_delay_spare.log \
 	  || (tail $(BUILD)/insertion_delay_spare.log; exit 1)
-	@echo "spare arrival check fails with a spare flop on the clock port's net:"
+	@echo "spare arrival check fails with a spare flop on a bank's clock net:"
 	@grep '^  spare spare_12_flop_0/CLK\|^FAIL spare spare_12' $(BUILD)/insertion_delay_spare.log
-	@rm $(BUILD)/insertion_delay_spare.def
+	@rm $(BUILD)/insertion_delay_spare.def $(BUILD)/insertion_delay_spare.spef
 
 # hand-off views against the layout: abstract pins, and each model against flat timing
 VIEW_CHECK = python3 scripts/view_check.py --def $(BUILD)/final.def --views $(VIEWS) \
