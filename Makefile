@@ -170,7 +170,7 @@ check-global-route-cases: $(RESULTS)/5_1_grt.odb
 	@grep 'FLW-0961' $(BUILD)/grt_check_case.log || (tail $(BUILD)/grt_check_case.log; exit 1)
 
 # changes on the routed design
-$(BUILD)/eco.digest: $(BUILD)/grt.digest flow/eco.tcl flow/eco_routing.tcl flow/parasitics.tcl FORCE
+$(BUILD)/eco.digest: $(BUILD)/grt.digest flow/eco.tcl flow/eco_routing.tcl flow/parasitics.tcl flow/spare_taps.tcl FORCE
 	$(digest)
 
 # The functional pass runs first, and its constraints are kept for the final stage. The

@@ -45,6 +45,9 @@ proc report_state {stage} {
 }
 
 extract_corners $stem
+if {$::env(ECO_MODE) eq "func"} {
+  source [file join [file dirname [info script]] spare_taps.tcl]
+}
 report_state "routed"
 set found [violations]
 

@@ -1,0 +1,176 @@
+# spare gate taps
+# A spare flop times no path, so the tree builder leaves its arrival free within the limit.
+# On the extracted layout each spare gate's CLK therefore moves to the tree net, within
+# tap_reach of the gate, whose arrival brings the gate's flops nearest the mean arrival of
+# the functional flops round each of them: those of its clock within region_radius, or its
+# region_least nearest where the radius holds fewer. The insertion delay script checks the
+# same rule. A net's arrival at the gate is taken from its load nearest the gate, so the
+# choice needs no trial routes, and only the moved connections are routed again.
+set tap_reach 300.0
+set tap_fanout 8
+set tap_gain 0.005
+set region_radius 150.0
+set region_least 32
+set block [ord::get_db_block]
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+}
+
+proc pin_arrival {iterm} {
+  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+proc is_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}
+}
+
+# port and inversions behind a clock net, through buffers and inverters
+proc net_root {net} {
+  set inversions 0
+  for {set level 0} {$level < 64} {incr level} {
+    foreach bterm [$net getBTerms] { return [list [$bterm getName] $inversions] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} { return {} }
+    if {[string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} { incr inversions }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return {}
+}
+
+# spare flop clock pins behind a net, through buffers and inverters
+proc flops_behind {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      set output [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]
+      set found [concat $found [flops_behind [[$inst findITerm $output] getNet]]]
+    } elseif {[string match spare_* [$inst getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# functional flops of each clock, with their places and arrivals
+set functional {}
+foreach clock {clk reg_clk} {
+  dict set functional $clock {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match "*.u_sram/*" $name] || [string match spare_* $name]} continue
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {$inst eq "NULL"} continue
+    dict lappend functional $clock [list [get_property $pin arrival_max_rise] {*}[inst_centre $inst]]
+  }
+}
+
+proc region_mean {clock x y} {
+  set distances {}
+  foreach flop [dict get $::functional $clock] {
+    lassign $flop time other_x other_y
+    lappend distances [list [expr {hypot($other_x - $x, $other_y - $y)}] $time]
+  }
+  set distances [lsort -real -index 0 $distances]
+  set count 0
+  foreach entry $distances {
+    if {[lindex $entry 0] > $::region_radius} break
+    incr count
+  }
+  set count [expr {min(max($count, $::region_least), [llength $distances])}]
+  set times [lmap entry [lrange $distances 0 $count-1] { lindex $entry 1 }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc worst_of {offsets shift} {
+  set worst 0.0
+  foreach offset $offsets {
+    if {abs($offset + $shift) > abs($worst)} { set worst [expr {$offset + $shift}] }
+  }
+  return $worst
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_gate_\d+$} [$inst getName]]} { lappend gates $inst }
+}
+set before [net_pins]
+set moves {}
+foreach gate $gates {
+  set clock_pin [$gate findITerm CLK]
+  set current [$clock_pin getNet]
+  set root [net_root $current]
+  set flops [flops_behind [[$gate findITerm GCLK] getNet]]
+  if {$root eq "" || [llength $flops] == 0} {
+    utl::error FLW 943 "spare gate [$gate getName]: no clock port behind CLK or no spare flop behind GCLK"
+  }
+  set offsets [lmap flop $flops {
+    expr {[pin_arrival $flop] - [region_mean [lindex $root 0] {*}[inst_centre [$flop getInst]]]}
+  }]
+  set tap [pin_arrival $clock_pin]
+  set worst [worst_of $offsets 0.0]
+
+  # tree nets of the same clock and sense, driven within reach, with room for one more load
+  lassign [inst_centre $gate] gate_x gate_y
+  set best $current
+  set best_worst $worst
+  set tried 0
+  foreach net [$block getNets] {
+    if {$net eq $current || ![string match clknet_* [$net getName]] || [string match *spare_gate* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} continue
+    if {[llength [$net getITerms]] - 1 >= $tap_fanout} continue
+    lassign [inst_centre [$driver getInst]] x y
+    if {hypot($x - $gate_x, $y - $gate_y) > $tap_reach || [net_root $net] ne $root} continue
+    set nearest ""
+    set distance 1e9
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [inst_centre [$iterm getInst]] x y
+      if {hypot($x - $gate_x, $y - $gate_y) < $distance} {
+        set distance [expr {hypot($x - $gate_x, $y - $gate_y)}]
+        set nearest $iterm
+      }
+    }
+    if {$nearest eq ""} continue
+    incr tried
+    set candidate [worst_of $offsets [expr {[pin_arrival $nearest] - $tap}]]
+    if {abs($candidate) < abs($best_worst) - $tap_gain} {
+      set best $net
+      set best_worst $candidate
+    }
+  }
+  utl::info FLW 944 "spare gate [$gate getName]: [llength $flops] flops, worst offset from the regions\
+    [format %+.3f $worst] ns on [$current getName], [format %+.3f $best_worst] ns on [$best getName] ($tried nets tried)"
+  if {$best ne $current} { lappend moves $gate $best }
+}
+
+# the moves, repeaters left without a load removed, and the moved connections routed again
+if {[llength $moves]} {
+  remove_fillers
+  global_route -start_incremental
+  foreach {gate net} $moves {
+    set clock_pin [$gate findITerm CLK]
+    set old [$clock_pin getNet]
+    $gate setDoNotTouch 0
+    $clock_pin disconnect
+    $clock_pin connect $net
+    $gate setDoNotTouch 1
+    while {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+      set driver [$old getFirstOutput]
+      if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
+      set upper [[[$driver getInst] findITerm A] getNet]
+      utl::info FLW 945 "[[$driver getInst] getName] drives nothing after [$gate getName] moved, removed"
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $old
+      set old $upper
+    }
+  }
+  route_changes [changed_nets $before] $stem
+  extract_corners $stem
+}
