@@ -102,7 +102,8 @@ foreach bterm [$block getBTerms] {
 
 # scan output buffers
 # A chain that ends on a held spare flop leaves its scan_out port on the flop's own net, which
-# the port buffering passes over, so such a port gets a buffer beside the flop.
+# the port buffering passes over, so such a port gets a buffer beside the flop. The port's
+# net takes the port's name, or the netlist joins the two with an assign.
 foreach bterm [$block getBTerms] {
   if {![string match scan_out* [$bterm getName]]} continue
   set net [$bterm getNet]
@@ -110,7 +111,10 @@ foreach bterm [$block getBTerms] {
   if {$driver eq "NULL" || ![[$driver getInst] isDoNotTouch]} continue
   regexp {\[(\d+)\]} [$bterm getName] -> index
   set inst [odb::dbInst_create $block $input_buffer scan_output_${index}_buf]
-  set port_net [odb::dbNet_create $block scan_output_${index}_net]
+  if {[$block findNet [$bterm getName]] ne "NULL"} {
+    utl::error FLW 926 "net [$bterm getName] exists beside the net of its port"
+  }
+  set port_net [odb::dbNet_create $block [$bterm getName]]
   $bterm disconnect
   $bterm connect $port_net
   [$inst findITerm A] connect $net
