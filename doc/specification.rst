@@ -895,12 +895,54 @@ every placed cell to these distances.
 
 Every gate input and every flop's data input is tied low by a tie cell of the
 same group, which drives at most eight pins, and every output is left open.
-The flops are clocked from an ungated leaf of their region's clock, which is
-``clk`` for all of them except the flop of ``spare_21``, the north cluster
+The flops run on ``clk`` except the flop of ``spare_21``, the north cluster
 nearest the register port, which is on ``reg_clk``. Their reset pins take the
 synchronized reset of their domain, so that a flop taken into use starts at 0
 like the registers it extends. Every spare flop is stitched by location into
 the scan chain of its region (chain lengths under Scan), so scan tests it.
+
+From release 4.0 the spare flops of each branch of the clock tree are clocked
+through a spare clock gate (``sg13g2_slgcp_1``), so they take no clock in
+functional operation. Each gate has its own tie-low on ``GATE`` and a free
+tie-high beside it, within 30 um, so a change that takes a spare flop opens
+its gate by metal alone. ``SCE`` is on ``scan_en``, so the flops still shift,
+and ``CLK`` is on the domain clock. The seven gates with their tie cells take
+317.5 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Spare flops
+     - Place
+   * - ``spare_gate_0`` to ``spare_gate_3``
+     - the central band clusters nearest bank columns 0 to 3, with the
+       register block in its column
+     - central band, in the middle of its flops
+   * - ``spare_gate_4``
+     - the south band clusters
+     - middle of the south band
+   * - ``spare_gate_5``
+     - the north band clusters on ``clk``
+     - middle of the north band
+   * - ``spare_gate_6``
+     - the flop of ``spare_21`` on ``reg_clk``
+     - beside ``spare_21``
+
+The functional constraints time the spare gates open, as a change leaves the
+gate of a flop that it takes, so that the tree builder reaches the spare flops
+and their clock is timed at every corner. A spare flop starts and ends no
+timed path, so the builder may leave its arrival anywhere under the insertion
+delay limit, and a change that takes it would inherit that skew with the tree
+frozen. A spare flop's arrival must therefore lie within 100 ps of the mean
+arrival of the functional flops of its clock within 150 um of it, or of its
+32 nearest where the radius holds fewer, at every corner
+(``make insertion-delay``). To hold it there, each gate's ``CLK`` moves on the
+routed and extracted layout to the net of the ungated tree, within 300 um of
+the gate, whose arrival brings the gate's flops nearest their regions, and
+only the moved connections are routed again. A tap chosen when the tree is
+built rests on placement estimates, which missed the routed arrivals by up to
+110 ps.
 
 The cells are named ``spare_NN_<kind>_<i>`` in cluster NN (00 to 24) and
 ``spare_rf_<kind>_<i>`` in the register block, with the kinds of the table
@@ -909,12 +951,14 @@ at fixed sites, and are held through stitching, placement and repair. The
 gates stay held to the end. The flops are freed for the clock tree builder and
 held again once the tree is built.
 
-The spare flops take the clock in idle. With the buffers that serve the
-spares alone (their clock leaves, reset fan-out and hold buffers on their
-scan inputs), the spares take 0.514 mW at 140 MHz and 0.423 mW at 115 MHz,
-18% of the idle figure, as measured by the power check on the 3.0 layout.
-The cluster, cell, kind and location of every spare cell are written from the
-routed layout to ``doc/spares.csv`` (``make spare-table``).
+In release 3.0 the spare flops took the clock in idle. With the buffers that
+served the spares alone (their clock leaves, reset fan-out and hold buffers on
+their scan inputs), the spares took 0.514 mW at 140 MHz and 0.423 mW at
+115 MHz, 18% of the idle figure, as measured by the power check on the 3.0
+layout. This is the power that the spare gates of release 4.0 remove.
+The cluster, cell, kind and location of every spare cell, and each spare
+flop's gate, are written from the routed layout to ``doc/spares.csv``
+(``make spare-table``).
 
 Channel mask of release 3.1 on the spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
