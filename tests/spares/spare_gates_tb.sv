@@ -1,7 +1,5 @@
 `timescale 1ns/1ps
 
-// Spare flops of one netlist copy in functional mode. The copy ties every spare flop's D
-// high, and the run's +expect string marks with a 1 the flops whose gate it opened.
 module spare_gates_tb;
   import spare_gate_list::*;
 
@@ -44,6 +42,7 @@ module spare_gates_tb;
 
   spare_gate_probes probes (.q(q));
 
+  // one flag a spare flop, 1 where the copy opened its gate
   string run = "";
   string expect_bits = "";
   int cycles = 16;
