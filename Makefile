@@ -170,7 +170,8 @@ check-global-route-cases: $(RESULTS)/5_1_grt.odb
 	@grep 'FLW-0961' $(BUILD)/grt_check_case.log || (tail $(BUILD)/grt_check_case.log; exit 1)
 
 # changes on the routed design
-$(BUILD)/eco.digest: $(BUILD)/grt.digest flow/eco.tcl flow/eco_routing.tcl flow/parasitics.tcl flow/recover_power.tcl FORCE
+$(BUILD)/eco.digest: $(BUILD)/grt.digest flow/eco.tcl flow/eco_routing.tcl flow/parasitics.tcl flow/spare_taps.tcl \
+                    flow/recover_power.tcl FORCE
 	$(digest)
 
 # The functional pass runs first, and its constraints are kept for the final stage. The
@@ -309,11 +310,12 @@ insertion-delay: $(VIEW_FILES)
 	  grep -h -A 12 'insertion delay max' $(BUILD)/insertion_delay_$$corner.log; \
 	  grep -h -A 1 '^  bank .*: A_CLK' $(BUILD)/insertion_delay_$$corner.log | grep -v '^--'; \
 	  grep -h '^  bank .*, clock pins \|^  bank .*, port B ' $(BUILD)/insertion_delay_$$corner.log; \
+	  grep -h '^[a-z]*: .* spare flops, worst' $(BUILD)/insertion_delay_$$corner.log; \
 	  grep -h '^PASS' $(BUILD)/insertion_delay_$$corner.log; done
 
 # the check must fail on a limit that no tree meets, on banks whose clock is short of
-# figures raised by 0.5 ns, on two banks whose B_CLK pins are swapped, and on
-# banks with B_CLK or B_WEN left open
+# figures raised by 0.5 ns, on two banks whose B_CLK pins are swapped, on
+# banks with B_CLK or B_WEN left open, and on a spare flop swapped onto a bank's clock net
 insertion-delay-cases: $(VIEW_FILES)
 	@if INSERTION_LIMIT=0.1 $(call insertion_delay,slow) > $(BUILD)/insertion_delay_tight.log 2>&1; then \
 	  echo "insertion delay passed a limit of 0.1 ns"; exit 1; fi
@@ -343,6 +345,17 @@ insertion-delay-cases: $(VIEW_FILES)
 	@echo "bank pin checks fail with B_CLK and B_WEN open:"
 	@grep '^FAIL bank g_channel\[[23]\].*: \(no arrival\|setup paths\)' $(BUILD)/insertion_delay_open.log
 	@rm $(BUILD)/insertion_delay_open.def
+	@python3 tests/cases/clock_pins_swapped.py --def $(BUILD)/final.def --spef $(INSERTION_SPEF_slow) \
+	  --pins spare_12_flop_0/CLK 'g_channel[2].u_update.u_ram.u_sram/A_CLK' \
+	  --out-def $(BUILD)/insertion_delay_spare.def --out-spef $(BUILD)/insertion_delay_spare.spef
+	@if $(call insertion_delay,slow,together,$(BUILD)/insertion_delay_spare.def,$(BUILD)/insertion_delay_spare.spef) \
+	  > $(BUILD)/insertion_delay_spare.log 2>&1; then \
+	  echo "spare arrival check passed a spare flop on a bank's clock net"; exit 1; fi
+	@grep -q '^FAIL spare spare_12_flop_0/CLK: clock arrives' $(BUILD)/insertion_delay_spare.log \
+	  || (tail $(BUILD)/insertion_delay_spare.log; exit 1)
+	@echo "spare arrival check fails with a spare flop on a bank's clock net:"
+	@grep '^  spare spare_12_flop_0/CLK\|^FAIL spare spare_12' $(BUILD)/insertion_delay_spare.log
+	@rm $(BUILD)/insertion_delay_spare.def $(BUILD)/insertion_delay_spare.spef
 
 # hand-off views against the layout: abstract pins, and each model against flat timing
 VIEW_CHECK = python3 scripts/view_check.py --def $(BUILD)/final.def --views $(VIEWS) \
@@ -534,6 +547,29 @@ mask-gate-cases: $(CHECK_NETLIST)
 	  || (cat $(CASES)/mask_gate_unmasked.txt; exit 1)
 	@grep '^FAIL mask gate: channel 3: the enable of the update gate .* does not depend on' $(CASES)/mask_gate_unmasked.txt \
 	  || (cat $(CASES)/mask_gate_unmasked.txt; exit 1)
+
+# spare flops behind their clock gates in functional mode: on copies of the netlist with every
+# spare flop's D high, none loads with the gates closed, and opening one gate loads its flops alone
+SPARE_GATES := $(CHECK_ENV) python3 scripts/spare_gates.py $(addprefix --liberty ,$(LIBS_typ)) \
+               $(addprefix --model ,$(CELL_MODELS))
+
+.PHONY: spare-gates spare-gates-cases
+
+spare-gates: $(CHECK_NETLIST)
+	$(SPARE_GATES) --netlist $< --out $(CHECKS)/spare_gates_$(CHECK_STAGE)
+
+# the check must fail with one gate tied open and with one spare flop clocked past its gate
+spare-gates-cases: $(CHECK_NETLIST)
+	@mkdir -p $(CASES)
+	@for case in tied_open:spare_gate_2 bypass:spare_05_flop_0; do \
+	  edit=$${case%%:*}; cell=$${case#*:}; copy=$(CASES)/spare_gate_$$edit; \
+	  python3 tests/cases/spare_gate_edit.py --netlist $< $(addprefix --liberty ,$(LIBS_typ)) --$$edit $$cell \
+	    --out $$copy.v || exit 1; \
+	  if $(SPARE_GATES) --netlist $$copy.v --out $$copy > $$copy.txt; then \
+	    echo "spare gate check passed $$cell $$edit"; exit 1; fi; \
+	  grep -m 1 "^FAIL spare gates closed: spare_.* loads 1 in functional mode with its gate closed" $$copy.txt \
+	    || { cat $$copy.txt; exit 1; }; \
+	  rm $$copy.v; done
 
 # FRAMES wrapping at 16 bits, checked on the frame controller alone because 65,536 frames
 # of the whole block take about 270 million cycles
