@@ -131,9 +131,10 @@ SIGNOFF_BARS ?= --release
 signoff: $(BUILD)/final.def $(DESIGN_115)
 	signoff run signoff/tof_hist_140.toml $(SIGNOFF_BARS)
 	signoff run signoff/tof_hist.toml $(SIGNOFF_BARS)
-	$(MAKE) insertion-delay scan-shift reset-check power power-115 check-floorplan check-floorplan-final view-check \
-	  frames-wrap worst-paths bank-pins access-mutants mask-mutants
-	$(MAKE) gds-layers-cases check-floorplan-used-cases spare-table-cases
+	$(MAKE) insertion-delay scan-shift reset-check power power-115 ir-estimate check-floorplan check-floorplan-final \
+	  view-check views-compare frames-wrap worst-paths bank-pins spare-gates mask-gate glitch access-mutants mask-mutants
+	$(MAKE) insertion-delay-cases spare-gates-cases mask-gate-cases views-compare-cases gds-layers-cases \
+	  check-floorplan-used-cases spare-table-cases
 
 # the landing checks, as continuous integration runs them
 ci:
@@ -170,8 +171,7 @@ check-global-route-cases: $(RESULTS)/5_1_grt.odb
 	@grep 'FLW-0961' $(BUILD)/grt_check_case.log || (tail $(BUILD)/grt_check_case.log; exit 1)
 
 # changes on the routed design
-$(BUILD)/eco.digest: $(BUILD)/grt.digest flow/eco.tcl flow/eco_routing.tcl flow/parasitics.tcl flow/spare_taps.tcl \
-                    flow/recover_power.tcl FORCE
+$(BUILD)/eco.digest: $(BUILD)/grt.digest flow/eco.tcl flow/eco_routing.tcl flow/parasitics.tcl flow/spare_taps.tcl FORCE
 	$(digest)
 
 # The functional pass runs first, and its constraints are kept for the final stage. The
@@ -180,20 +180,12 @@ $(BUILD)/eco.digest: $(BUILD)/grt.digest flow/eco.tcl flow/eco_routing.tcl flow/
 ECO_PASS = $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) ECO_MODE=$(1) \
            ECO_INPUT=$(CURDIR)/$(2) ECO_SDC=$(CURDIR)/constraints/$(1).sdc ECO_OUTPUT=$(CURDIR)/$(3) > /dev/null
 
-# Power recovery then sizes cells down on the routed design, keeping RECOVERY_ROOM of setup
-# slack at the 140 MHz period on every path that had it, for later metal-only changes.
-RECOVERY_PERIOD := 7.14
-RECOVERY_ROOM := 0.5
-
 $(ECO)/5_route.odb: $(BUILD)/eco.digest $(RESULTS)/5_route.odb
 	@mkdir -p $(ECO)
 	$(call ECO_PASS,func,$(RESULTS)/5_route.odb,$(ECO)/5_4_eco_func.odb)
 	$(call ECO_PASS,shift,$(ECO)/5_4_eco_func.odb,$(ECO)/5_4_eco_shift.odb)
-	$(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/recover_power.tcl RUN_LOG_NAME_STEM=5_4_eco_power \
-	  ECO_INPUT=$(CURDIR)/$(ECO)/5_4_eco_shift.odb ECO_SDC=$(CURDIR)/constraints/func.sdc \
-	  ECO_OUTPUT=$(CURDIR)/$(ECO)/5_4_eco_power.odb RECOVERY_PERIOD=$(RECOVERY_PERIOD) RECOVERY_ROOM=$(RECOVERY_ROOM) > /dev/null
 	cp $(ECO)/5_4_eco_func.sdc $(ECO)/5_route.sdc
-	cp $(ECO)/5_4_eco_power.odb $@
+	cp $(ECO)/5_4_eco_shift.odb $@
 
 # final database, DEF and GDS
 $(BUILD)/final.def: $(ECO)/5_route.odb
@@ -384,6 +376,39 @@ view-check-cases: $(VIEW_FILES)
 	  > $(CASES)/model_arcs_shifted.txt; then echo "view check passed result arcs 100 ps late"; exit 1; fi
 	@grep '^FAIL results at slow' $(CASES)/model_arcs_shifted.txt || (cat $(CASES)/model_arcs_shifted.txt; exit 1)
 
+# The abstract and the models' pins and arcs must be those of release 3.1, so that the chip
+# places this layout in the same site. tests/fixtures/views_3_1.sha256 holds their digests,
+# written from the 3.1 views by make views-reference REFERENCE_VIEWS=<folder>.
+VIEWS_REFERENCE := tests/fixtures/views_3_1.sha256
+view_digests = grep -v ANTENNA $(1)/tof_hist.lef | sha256sum | sed 's/ .*/ abstract/' && \
+  for corner in slow fast; do \
+    grep -E '^ *(pin|direction|related_pin|timing_type|timing_sense) ' $(1)/tof_hist_$$corner.lib \
+      | sha256sum | sed "s/ .*/ $$corner model pins and arcs/" || exit 1; done
+
+.PHONY: views-reference views-compare views-compare-cases
+
+views-reference:
+	( $(call view_digests,$(REFERENCE_VIEWS)) ) > $(VIEWS_REFERENCE)
+
+views-compare: $(VIEW_FILES)
+	@mkdir -p $(CHECKS)
+	@( $(call view_digests,$(or $(COMPARED_VIEWS),$(VIEWS))) ) > $(CHECKS)/view_digests.txt
+	@[ "$$(wc -l < $(CHECKS)/view_digests.txt)" = 3 ] || { echo "FAIL views not all read"; exit 1; }
+	@awk 'FNR == NR { reference[substr($$0, 66)] = $$1; next } \
+	  !(substr($$0, 66) in reference) { print "FAIL " substr($$0, 66) " has no reference"; failed = 1; next } \
+	  reference[substr($$0, 66)] != $$1 { print "FAIL " substr($$0, 66) " differs from release 3.1"; failed = 1 } \
+	  END { exit failed }' $(VIEWS_REFERENCE) $(CHECKS)/view_digests.txt
+	@echo "PASS views: the abstract beyond antenna figures, and the models' pins and arcs, are those of release 3.1"
+
+# the comparison must fail on an abstract with one pin moved
+views-compare-cases: $(VIEW_FILES)
+	@mkdir -p $(CASES)/views_moved
+	python3 tests/cases/lef_pin_moved.py --lef $(VIEWS)/tof_hist.lef --pin res_valid --out $(CASES)/views_moved/tof_hist.lef
+	@cp $(VIEWS)/tof_hist_slow.lib $(VIEWS)/tof_hist_fast.lib $(CASES)/views_moved/
+	@if $(MAKE) --no-print-directory views-compare COMPARED_VIEWS=$(CASES)/views_moved > $(CASES)/views_moved.txt 2>&1; then \
+	  echo "view comparison passed an abstract with res_valid moved"; exit 1; fi
+	@grep '^FAIL abstract differs from release 3.1' $(CASES)/views_moved.txt || (cat $(CASES)/views_moved.txt; exit 1)
+
 # picture of the layout, spare groups marked
 # doc/layout.png is generated by make layout-picture and committed. Another layout is drawn
 # with LAYOUT_DEF and LAYOUT_PICTURE given on the command line.
@@ -410,8 +435,8 @@ LIBS_typ := $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_sram/
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CHECK_ENV := SIMULATE=$(SIMULATE_CHECK) SIMULATION_TOOL=$(SIMULATION_TOOL)
-SCAN_RELEASE ?= 3.0
-SCAN_OTHER_RELEASE = 2.1
+SCAN_RELEASE ?= 4.0
+SCAN_OTHER_RELEASE = 3.1
 SCAN_SHIFT := $(CHECK_ENV) python3 scripts/scan_shift.py $(addprefix --liberty ,$(LIBS_typ)) \
               $(addprefix --model ,$(CELL_MODELS)) --lengths doc/scan_chains.csv --release $(SCAN_RELEASE)
 RESET_CHECK := $(CHECK_ENV) scripts/sim_check.sh "reset check" tests/reset/reset_check_tb.sv reset_check_tb
@@ -423,6 +448,7 @@ POWER_PERIOD = $(POWER_PERIOD_$(POWER_GRADE))
 POWER_BENCH ?= tb/tof_hist_tb.sv
 POWER_MODELS ?= $(BENCH_MODELS)
 # each grade's sign-off, whose power split the breakdown quotes
+SIGNOFF_OUT ?= build/signoff/tof_hist_140
 POWER_SIGNOFF_140 ?= $(SIGNOFF_OUT)
 POWER_SIGNOFF_115 ?= build/signoff/tof_hist
 POWER_SIGNOFF = $(POWER_SIGNOFF_$(POWER_GRADE))
@@ -590,7 +616,6 @@ frames-wrap-cases:
 
 # worst paths and clock branches of the sign-off's timing, by item of delay
 # Each run reads the sign-off's parasitics and effective constraints of its mode and corner.
-SIGNOFF_OUT ?= build/signoff/tof_hist_140
 WORST_PATHS := $(BUILD)/worst_paths
 
 worst-paths: $(BUILD)/final.def

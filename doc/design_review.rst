@@ -7,8 +7,9 @@ specification, and the bench run, check or flow run that covers it. Rows
 R2-1 to R2-3 come from a second review of the plan, DR-12 to DR-15 from
 the review of the release 1.1 change, DR-16 to DR-19 from the review of
 the 140 MHz grade, DR-20 to DR-24 from the review of the release 2.1 change,
-DR-25 to DR-27 from the review of release 3.0, and DR-28 and DR-29 from the
-review of release 3.1. The power, insertion-delay
+DR-25 to DR-27 from the review of release 3.0, DR-28 and DR-29 from the
+review of release 3.1, and DR-30 to DR-35 from the review of the release 4.0
+plan. The power, insertion-delay
 and clock-arrival checks ran on the routed layout of the frozen design (run
 08, sign-off of the frozen design).
 
@@ -365,6 +366,85 @@ and clock-arrival checks ran on the routed layout of the frozen design (run
        The one setup miss of the first 3.1 layout (channel 0's clock gate
        enable, -0.265 ns) was fixed by the spare ``buf_4`` of cluster 12,
        and no antenna violation or hold miss arose (run 19)
+
+   * - DR-30
+     - Data gating cannot be paid for by sizing or hold buffers. The floorplan
+       rule counts cells at the start of placement (53% within 1.5 points),
+       and 3.0 left about 3,400 um2. The merged mask takes about 1,650 um2 and
+       the spare gates with their ties about 320 um2. Gating the eight banks'
+       write buses takes 1,450 to 1,810 um2 and goes over 54.5%, and at full
+       load every bank writes every cycle, so it saves nothing in the measured
+       windows.
+     - medium (release 4.0)
+     - Data gating only where the breakdown shows logic toggling without use.
+       A measure that adds cells before placement is paid for by area taken
+       from the synthesized netlist. The run record gives each measure's area
+       and the headroom after it.
+     - ``make check-floorplan`` on the 4.0 placement, and the table of
+       measures with area and headroom (run 20)
+   * - DR-31
+     - Power recovery takes the room of later metal-only changes. Sizing
+       down at 7.14 ns brings many paths near zero slack, and a change that
+       takes a spare gate 200 um away adds 0.40 to 0.59 ns at the slow corner.
+       Spare flops behind their own gates start and end no timed path, so the
+       tree builder could leave their arrival 0.3 ns off their neighbours.
+     - medium (release 4.0)
+     - Recovery never takes a path's setup slack at 7.14 ns under +0.5 ns and
+       leaves a path already under it alone. Each spare flop's clock arrives
+       within 100 ps of the mean arrival of its region's functional flops at
+       every corner.
+     - Run 20 gives the slack histogram before and after the recovery trial,
+       which saved 0.047 mW and was left out of the flow because held paths
+       still moved across 0.5 ns with their neighbours' routes;
+       ``make insertion-delay`` checks every spare flop's arrival, and
+       ``make insertion-delay-cases`` fails on a spare flop clocked from a
+       bank's clock net
+   * - DR-32
+     - The timed simulation for glitches races at the banks. The bank clock
+       leads its read registers by about 0.3 ns at typical, so a zero-delay
+       bank model hands the read registers the word read on the same edge,
+       and inputs driven less than the insertion delay after the port edge
+       shift by a cycle.
+     - medium (release 4.0)
+     - The timed simulation runs in a harness of its own, with the bank's
+       typical access time on its outputs and the inputs delayed by the
+       typical insertion delay. Its activity counts only if the bench's
+       checks pass over the window. The locked bench and bank model are
+       unchanged.
+     - ``make glitch``, which reports the window's checks beside the glitch
+       share, and ``make glitch-cases``, which fails with the access time
+       set to zero (run 20)
+   * - DR-33
+     - A check that no clock gate of a masked channel toggles fails on a
+       correct design. The input registers sample every event before
+       acceptance is decided, and ``DROPPED`` counts the masked events, so
+       their gates open every cycle.
+     - medium (release 4.0)
+     - The check names the update gate, whose enable takes the masked accept
+       window, and the bank's writes. The input registers and the drop
+       counter clock as designed.
+     - ``make mask-gate`` on the routed netlist (``mask_one``), and
+       ``make mask-gate-cases``, which fails with the mask left out of the
+       update gate's enable
+   * - DR-34
+     - Hold chains on the event ports cannot be cut by moving their clock.
+       Their budgets count from the mean clock arrival at the port
+       registers, and the launch is outside the block.
+     - low (release 4.0)
+     - The hold measure covers internal nets, the bank inputs above all. On
+       the event ports only the spread of arrivals around the mean can
+       change.
+     - The table of measures (run 20)
+   * - DR-35
+     - 3.1's chains held 41 spare flops, 16 of them taken by the mask. 4.0 has
+       the 16 mask flops in the logic and a full set of 41 spares, so the
+       ``clk`` chains grow by 16 flops, and 3.1's lengths would be wrong for
+       the tester.
+     - low (release 4.0)
+     - The specification, interface and integration notes give the 4.0 chain
+       lengths.
+     - ``make scan-shift`` through every chain of the 4.0 layout against the
+       4.0 column of ``doc/scan_chains.csv``
 
 
 The review of the release 1.1 change also left two checks for its layout. A new flop

@@ -43,6 +43,12 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# The floorplan's setup repair times the reset and clock nets, not yet buffered, on wire load
+# models and strings them with buffer chains: 967 cells, one chain of 70 to a channel's
+# read registers, whose recovery then missed by 1.2 ns at placement. The flow's buffer
+# removal takes their place, and the buffering waits for placement.
+export REMOVE_ABC_BUFFERS = 1
+
 # placement
 # Spares are made before the chains are stitched, so that their flops join the chains.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spares.tcl
