@@ -587,7 +587,7 @@ spare-gates: $(CHECK_NETLIST)
 # the check must fail with one gate tied open and with one spare flop clocked past its gate
 spare-gates-cases: $(CHECK_NETLIST)
 	@mkdir -p $(CASES)
-	@for case in tied_open:spare_gate_2 bypass:spare_05_flop_0; do \
+	@for case in tied_open:spare_gate_13 bypass:spare_05_flop_0; do \
 	  edit=$${case%%:*}; cell=$${case#*:}; copy=$(CASES)/spare_gate_$$edit; \
 	  python3 tests/cases/spare_gate_edit.py --netlist $< $(addprefix --liberty ,$(LIBS_typ)) --$$edit $$cell \
 	    --out $$copy.v || exit 1; \

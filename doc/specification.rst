@@ -886,7 +886,7 @@ A cluster's buffer is meant for a long wire. The register block holds one
        sits, and the register port's pins
 
 Every site lies at the middle of its band's height, and a group's cells fill
-the rows nearest it within a strip 30 um wide (60 um for the register block).
+the rows nearest it within a strip 36 um wide (60 um for the register block).
 No spare cell is placed in a bank halo or in a channel between bank columns,
 which stay free for the crossing signals and the clock trunk. Every point of
 a band lies within 200 um of a cluster, and every point of a channel or of the
@@ -901,33 +901,18 @@ synchronized reset of their domain, so that a flop taken into use starts at 0
 like the registers it extends. Every spare flop is stitched by location into
 the scan chain of its region (chain lengths under Scan), so scan tests it.
 
-From release 4.0 the spare flops of each branch of the clock tree are clocked
-through a spare clock gate (``sg13g2_slgcp_1``), so they take no clock in
-functional operation. Each gate has its own tie-low on ``GATE`` and a free
-tie-high beside it, within 30 um, so a change that takes a spare flop opens
-its gate by metal alone. ``SCE`` is on ``scan_en``, so the flops still shift,
-and ``CLK`` is on the domain clock. The seven gates with their tie cells take
-317.5 um2.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Gate
-     - Spare flops
-     - Place
-   * - ``spare_gate_0`` to ``spare_gate_3``
-     - the central band clusters nearest bank columns 0 to 3, with the
-       register block in its column
-     - central band, in the middle of its flops
-   * - ``spare_gate_4``
-     - the south band clusters
-     - middle of the south band
-   * - ``spare_gate_5``
-     - the north band clusters on ``clk``
-     - middle of the north band
-   * - ``spare_gate_6``
-     - the flop of ``spare_21`` on ``reg_clk``
-     - beside ``spare_21``
+From release 4.0 the spare flops of each cluster and of the register block
+are clocked through a spare clock gate of their own (``sg13g2_slgcp_1``,
+named ``spare_gate_NN`` and ``spare_gate_rf``), placed among the group's
+cells, so they take no clock in functional operation. Each gate has its own
+tie-low on ``GATE`` and a free tie-high beside it, within 30 um, so a change
+that takes a spare flop opens its gate by metal alone. ``SCE`` is on
+``scan_en``, so the flops still shift, and ``CLK`` is on the domain clock
+(``reg_clk`` for ``spare_gate_21``). A gate for each branch of the tree (a
+band, or the central band's share of a bank column) was tried first. The
+functional flops' arrivals differ by more than 0.2 ns along a band, so such a
+gate left six of its flops 116 to 131 ps off their regions, and one gate per
+group holds each flop to its own neighbours.
 
 The functional constraints time the spare gates open, as a change leaves the
 gate of a flop that it takes, so that the tree builder reaches the spare flops

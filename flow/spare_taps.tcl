@@ -4,9 +4,17 @@
 # tap_reach of the gate, whose arrival brings the gate's flops nearest the mean arrival of
 # the functional flops round each of them: those of its clock within region_radius, or its
 # region_least nearest where the radius holds fewer. The insertion delay script checks the
-# same rule. A net's arrival at the gate is taken from its load nearest the gate, so the
-# choice needs no trial routes, and only the moved connections are routed again.
+# same rule. A net's arrival at the gate is taken from its load nearest the gate, and the
+# wire to the gate adds tap_wire per um, since the leaves are buf_2 cells and a gate 250 um
+# from the leaf it joined came 0.23 ns later than its load there foretold. The choice needs
+# no trial routes, and only the moved connections are routed again. A gate whose flops are
+# early drives them through a buffer beside it, which adds about delay_estimate at the slow
+# corner, since an early gate seldom finds a later net with room for one more load.
 set tap_reach 300.0
+set tap_wire 0.0005
+set tap_good 0.07
+set delay_master sg13g2_buf_1
+set delay_estimate 0.1
 set tap_fanout 8
 set tap_gain 0.005
 set region_radius 150.0
@@ -97,10 +105,11 @@ proc worst_of {offsets shift} {
 
 set gates {}
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_gate_\d+$} [$inst getName]]} { lappend gates $inst }
+  if {[regexp {^spare_gate_(\d\d|rf)$} [$inst getName]]} { lappend gates $inst }
 }
 set before [net_pins]
 set moves {}
+set delays {}
 foreach gate $gates {
   set clock_pin [$gate findITerm CLK]
   set current [$clock_pin getNet]
@@ -115,34 +124,41 @@ foreach gate $gates {
   set tap [pin_arrival $clock_pin]
   set worst [worst_of $offsets 0.0]
 
-  # tree nets of the same clock and sense, driven within reach, with room for one more load
   lassign [inst_centre $gate] gate_x gate_y
   set best $current
   set best_worst $worst
   set tried 0
-  foreach net [$block getNets] {
-    if {$net eq $current || ![string match clknet_* [$net getName]] || [string match *spare_gate* [$net getName]]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} continue
-    if {[llength [$net getITerms]] - 1 >= $tap_fanout} continue
-    lassign [inst_centre [$driver getInst]] x y
-    if {hypot($x - $gate_x, $y - $gate_y) > $tap_reach || [net_root $net] ne $root} continue
-    set nearest ""
-    set distance 1e9
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      lassign [inst_centre [$iterm getInst]] x y
-      if {hypot($x - $gate_x, $y - $gate_y) < $distance} {
-        set distance [expr {hypot($x - $gate_x, $y - $gate_y)}]
-        set nearest $iterm
+  if {$worst < -$tap_good} {
+    lappend delays $gate
+    set best_worst [expr {$worst + $delay_estimate}]
+  }
+  # a late gate moves to the tree net, of the same clock and sense, driven within reach and
+  # with room for one more load, that brings its flops nearest their regions
+  if {$best_worst > $tap_good} {
+    foreach net [$block getNets] {
+      if {$net eq $current || ![string match clknet_* [$net getName]] || [string match *spare_gate* [$net getName]]} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} continue
+      if {[llength [$net getITerms]] - 1 >= $tap_fanout} continue
+      lassign [inst_centre [$driver getInst]] x y
+      if {hypot($x - $gate_x, $y - $gate_y) > $tap_reach || [net_root $net] ne $root} continue
+      set nearest ""
+      set distance 1e9
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [inst_centre [$iterm getInst]] x y
+        if {hypot($x - $gate_x, $y - $gate_y) < $distance} {
+          set distance [expr {hypot($x - $gate_x, $y - $gate_y)}]
+          set nearest $iterm
+        }
       }
-    }
-    if {$nearest eq ""} continue
-    incr tried
-    set candidate [worst_of $offsets [expr {[pin_arrival $nearest] - $tap}]]
-    if {abs($candidate) < abs($best_worst) - $tap_gain} {
-      set best $net
-      set best_worst $candidate
+      if {$nearest eq ""} continue
+      incr tried
+      set candidate [worst_of $offsets [expr {[pin_arrival $nearest] - $tap + $tap_wire * $distance}]]
+      if {abs($candidate) < abs($best_worst) - $tap_gain} {
+        set best $net
+        set best_worst $candidate
+      }
     }
   }
   utl::info FLW 944 "spare gate [$gate getName]: [llength $flops] flops, worst offset from the regions\
@@ -151,9 +167,33 @@ foreach gate $gates {
 }
 
 # the moves, repeaters left without a load removed, and the moved connections routed again
-if {[llength $moves]} {
+# A gate whose flops stay early with every tap in reach drives them through a buffer
+# beside it, about 0.1 ns at the slow corner.
+if {[llength $moves] || [llength $delays]} {
   remove_fillers
   global_route -start_incremental
+  foreach gate $delays {
+    set output [$gate findITerm GCLK]
+    set net [$output getNet]
+    set name [string map {spare_gate_ clkbuf_spare_} [$gate getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] $name]
+    set inner [odb::dbNet_create $block ${name}_in]
+    $inner setSigType CLOCK
+    $gate setDoNotTouch 0
+    $output disconnect
+    $output connect $inner
+    $gate setDoNotTouch 1
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    utl::info FLW 947 "[$gate getName] drives its flops through $name"
+  }
+  if {[llength $delays]} {
+    detailed_placement
+    check_placement -verbose
+  }
   foreach {gate net} $moves {
     set clock_pin [$gate findITerm CLK]
     set old [$clock_pin getNet]
@@ -173,4 +213,13 @@ if {[llength $moves]} {
   }
   route_changes [changed_nets $before] $stem
   extract_corners $stem
+  foreach gate [concat $delays [dict keys $moves]] {
+    set net [[$gate findITerm CLK] getNet]
+    set flops [flops_behind [[$gate findITerm GCLK] getNet]]
+    set root [net_root [[$gate findITerm CLK] getNet]]
+    set offsets [lmap flop $flops {
+      expr {[pin_arrival $flop] - [region_mean [lindex $root 0] {*}[inst_centre [$flop getInst]]]}
+    }]
+    utl::info FLW 946 "spare gate [$gate getName] on [$net getName]: worst offset [format %+.3f [worst_of $offsets 0.0]] ns once routed"
+  }
 }

@@ -3,7 +3,7 @@
 # the floorplan's bands, rows and halos, held in place and kept from every repair. The flops
 # are freed for the clock tree (flow/parent_gates.tcl) and held again after it.
 # The flow sources its hooks inside a procedure, so what the procedures below share is global.
-global bands rows row_ys taken domains tie_master tie_loads column_centres gates
+global bands rows row_ys taken domains tie_master tie_loads gate_master scan_enable
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
@@ -35,8 +35,9 @@ set register_cells {
 }
 set tie_master sg13g2_tielo
 set tie_loads 8
-# width of the strip of rows that a group fills, in um
-set cluster_strip 30.0
+# width of the strip of rows that a group fills, in um (36 keeps a cluster with its gate
+# and ties to the two rows that a 3.0 cluster took)
+set cluster_strip 36.0
 set register_strip 60.0
 set halo 20.0
 
@@ -264,35 +265,18 @@ proc make_group {name content domain clock} {
 }
 
 # spare clock gates
-# The spare flops of one branch of the tree share a gate: the central band's share of each
-# bank column (the register block joins the column that holds it), the south band, the north
-# band and the reg_clk flop. The tree reaches the central band from its trunk and the outer
-# bands through the channels, so these are the branches that leave the ungated tree. GATE is
-# tied low and the tie-high beside it stays free, so a change that takes a flop of the group
-# opens the gate by metal alone. SCE is on scan_en, so the flops still shift.
+# Each cluster and the register block has a gate of its own beside it. A gate for a whole
+# band could not hold its flops near their neighbours' arrivals, which differ by more than
+# 0.2 ns along a band. GATE is tied low and the tie-high beside it stays free, so a change
+# that takes a flop of the group opens the gate by metal alone. SCE is on scan_en, so the
+# flops still shift.
 set gate_master sg13g2_slgcp_1
-set column_centres [lmap left [lsort -integer [dict keys $columns]] {
-  um [expr {($left + [dict get $columns $left]) / 2}]
-}]
-proc gate_group {band x domain} {
-  if {$domain eq "reg_clk"} { return reg_clk }
-  if {$band ne "central"} { return $band }
-  set nearest 0
-  set index 0
-  foreach centre $::column_centres {
-    if {abs($x - $centre) < abs($x - [lindex $::column_centres $nearest])} { set nearest $index }
-    incr index
-  }
-  return "column $nearest"
-}
-set gate_order {{column 0} {column 1} {column 2} {column 3} south north reg_clk}
 set scan_enable [[$block findBTerm scan_en] getNet]
-set gates {}
-set index 0
-foreach group $gate_order {
-  set name spare_gate_$index
-  set domain [expr {$group eq "reg_clk" ? "reg_clk" : "clk"}]
-  set gate [odb::dbInst_create $block [$db findMaster $gate_master] $name]
+proc make_gate {group domain} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set name spare_gate_$group
+  set gate [odb::dbInst_create $block [$db findMaster $::gate_master] $name]
   set low [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${name}_tielo]
   set high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tiehi]
   set enable [odb::dbNet_create $block ${name}_enable]
@@ -300,58 +284,33 @@ foreach group $gate_order {
   $clock setSigType CLOCK
   [$low findITerm L_LO] connect $enable
   [$gate findITerm GATE] connect $enable
-  [$gate findITerm SCE] connect $scan_enable
-  [$gate findITerm CLK] connect [lindex [dict get $domains $domain] 0]
+  [$gate findITerm SCE] connect $::scan_enable
+  [$gate findITerm CLK] connect [lindex [dict get $::domains $domain] 0]
   [$gate findITerm GCLK] connect $clock
-  dict set gates $group [dict create name $name cells [list $gate $low $high] clock $clock domain $domain xs {} flops 0]
-  incr index
-}
-proc gate_of {band x domain count} {
-  set group [gate_group $band $x $domain]
-  dict update ::gates $group entry {
-    dict lappend entry xs $x
-    dict incr entry flops $count
-  }
-  dict get $::gates $group clock
+  foreach cell [list $gate $low $high] { $cell setDoNotTouch 1 }
+  list $clock [list $gate $low $high]
 }
 
 set made 0
 set index 0
 foreach site $sites {
   lassign $site band x y what
-  set name [format spare_%02d $index]
+  set group [format %02d $index]
+  set name spare_$group
   set domain [expr {$index == $reg_cluster ? "reg_clk" : "clk"}]
-  set cells [make_group $name $cluster_cells $domain [gate_of $band $x $domain 1]]
+  lassign [make_gate $group $domain] clock gate_cells
+  set cells [concat [make_group $name $cluster_cells $domain $clock] $gate_cells]
   place_group $cells $x $y $cluster_strip $band
   incr made [llength $cells]
-  utl::info FLW 986 "$name: [llength $cells] cells at [format {%.1f %.1f} $x $y] ($what, flop on $domain)"
+  utl::info FLW 986 "$name: [llength $cells] cells with spare_gate_$group at [format {%.1f %.1f} $x $y] ($what, flop on $domain)"
   incr index
 }
 lassign $register_site band x y what
-foreach {kind master count} $register_cells {
-  if {$kind eq "flop"} { set clock [gate_of $band $x clk $count] }
-}
-set cells [make_group spare_rf $register_cells clk $clock]
+lassign [make_gate rf clk] clock gate_cells
+set cells [concat [make_group spare_rf $register_cells clk $clock] $gate_cells]
 place_group $cells $x $y $register_strip $band
 incr made [llength $cells]
-utl::info FLW 986 "spare_rf: [llength $cells] cells at [format {%.1f %.1f} $x $y] ($what, flops on clk)"
-
-# Each gate sits at the middle of its flops' sites, in the band's middle rows.
-foreach group $gate_order {
-  set entry [dict get $gates $group]
-  set name [dict get $entry name]
-  set flops [dict get $entry flops]
-  if {$flops == 0} { utl::error FLW 988 "spare gate $name ($group) clocks no flop" }
-  set band [expr {$group eq "reg_clk" ? "north" : [string match column* $group] ? "central" : $group}]
-  set xs [dict get $entry xs]
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set cells [dict get $entry cells]
-  foreach cell $cells { $cell setDoNotTouch 1 }
-  place_group $cells $x [band_middle $band] $cluster_strip $band
-  incr made [llength $cells]
-  utl::info FLW 989 "$name: gate of $flops spare flops on [dict get $entry domain] ($group),\
-    at [format {%.1f %.1f} $x [band_middle $band]]"
-}
+utl::info FLW 986 "spare_rf: [llength $cells] cells with spare_gate_rf at [format {%.1f %.1f} $x $y] ($what, flops on clk)"
 
 global_connect
-utl::info FLW 987 "$made spare cells in $index clusters, the register block and [dict size $gates] gates"
+utl::info FLW 987 "$made spare cells in $index clusters and the register block, each with its gate"

@@ -34,11 +34,11 @@ REG_CLOCK_CLUSTER = "21"
 DOMAIN_REGISTERS = {"clk": "u_frame.state", "reg_clk": "u_reg_port.request"}
 SPARE_REACH = {"in the bands": 200.0, "in the channels": 300.0, "beside the outer bank columns": 300.0}
 
-# spare clock gates, each with a tie-low on GATE and a free tie-high, by the branch whose
-# spare flops they clock: the central band's share of each bank column, the outer bands and reg_clk
-SPARE_GATE = re.compile(r"spare_gate_(\d+)(?:_(tielo|tiehi))?$")
+# spare clock gates, one beside each cluster and the register block, each with a tie-low on
+# GATE and a free tie-high
+SPARE_GATE = re.compile(r"spare_gate_(\d\d|rf)(?:_(tielo|tiehi))?$")
 GATE_CELLS = {None: "sg13g2_slgcp_1", "tielo": "sg13g2_tielo", "tiehi": "sg13g2_tiehi"}
-SPARE_GATES = {0: "column 0", 1: "column 1", 2: "column 2", 3: "column 3", 4: "south", 5: "north", 6: "reg_clk"}
+SPARE_GATES = {group: ("reg_clk" if group == REG_CLOCK_CLUSTER else band) for group, band in SPARE_BANDS.items()}
 GATE_REACH = 30.0
 
 # faults that a pending list may hold open, by key
@@ -467,25 +467,12 @@ def on_row(design, box, orientation):
 
 def spare_band(name):
     gate = SPARE_GATE.match(name)
-    if gate:
-        branch = SPARE_GATES.get(int(gate.group(1)), "")
-        return "central" if branch.startswith("column") else "north" if branch == "reg_clk" else branch
-    return SPARE_BANDS[SPARE.match(name).group(1)]
+    return SPARE_BANDS[(gate or SPARE.match(name)).group(1)]
 
 
-def gate_of(design, name):
-    """Index of the spare gate that should clock a spare flop."""
-    group = SPARE.match(name).group(1)
-    band = SPARE_BANDS[group]
-    if group == REG_CLOCK_CLUSTER:
-        return 6
-    if band != "central":
-        return 4 if band == "south" else 5
-    box = design.cells[name][1]
-    x = (box[0] + box[2]) / 2
-    columns = sorted({(box[0], box[2]) for master, box, _ in design.cells.values() if master == BANK and box})
-    centres = [(left + right) / 2 for left, right in columns]
-    return min(range(len(centres)), key=lambda index: abs(x - centres[index]))
+def gate_of(name):
+    """Name of the spare gate that should clock a spare flop: that of its own group."""
+    return f"spare_gate_{SPARE.match(name).group(1)}"
 
 
 def clock_sinks(design, net):
@@ -526,9 +513,9 @@ def check_spares(design, pins, chained, faults, used=()):
         for kind, (cell, count) in (REGISTER_BLOCK if group == "rf" else CLUSTER).items():
             for index in range(count):
                 expected[f"spare_{group}_{kind}_{index}"] = cell
-    for index in SPARE_GATES:
+    for group in SPARE_GATES:
         for kind, cell in GATE_CELLS.items():
-            expected[f"spare_gate_{index}" + (f"_{kind}" if kind else "")] = cell
+            expected[f"spare_gate_{group}" + (f"_{kind}" if kind else "")] = cell
     for name, cell in expected.items():
         if name not in design.cells:
             fault(name, f"missing ({cell})")
@@ -654,7 +641,7 @@ def check_spares(design, pins, chained, faults, used=()):
             fault(name, "in no scan chain")
 
         wanted = "reg_clk" if group == REG_CLOCK_CLUSTER else "clk"
-        gate = f"spare_gate_{gate_of(design, name)}"
+        gate = gate_of(name)
         clock, _ = source(design, pins, design.net_of.get((name, "CLK")))
         if clock is None:
             fault(name, "clock CLK open")
@@ -672,8 +659,8 @@ def check_spares(design, pins, chained, faults, used=()):
 
     # spare gates: GATE tied low beside the gate, a free tie-high within reach, SCE on
     # scan_en, CLK on the domain clock, GCLK to the gate's own spare flops alone
-    for index, branch in SPARE_GATES.items():
-        gate = f"spare_gate_{index}"
+    for group, branch in SPARE_GATES.items():
+        gate = f"spare_gate_{group}"
         if gate not in present:
             continue
         domain = "reg_clk" if branch == "reg_clk" else "clk"

@@ -236,7 +236,7 @@ def main():
     groups = {}
     if args.spares:
         for name, box in boxes.items():
-            group = re.match(r"(spare_gate_\d+|spare_[^_]+)(_|$)", name)
+            group = re.match(r"spare_(?:gate_)?([^_]+)(_|$)", name)
             if group:
                 groups[group.group(1)] = groups.get(group.group(1), db.DBox()) + box
         if not groups:

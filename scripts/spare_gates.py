@@ -10,7 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import scan_shift  # noqa: E402
 
-GATE = re.compile(r"spare_gate_(\d+)$")
+GATE = re.compile(r"spare_gate_(\d\d|rf)$")
 FLOP = re.compile(r"spare_(\d\d|rf)_flop_(\d+)$")
 INSTANCE = re.compile(r"^(\s*)(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
@@ -55,7 +55,7 @@ def main():
 
     library = scan_shift.read_liberty(args.liberty)
     netlist = scan_shift.read_netlist(args.netlist, library.directions)
-    gates = sorted((name for name in netlist.cells if GATE.match(name)), key=lambda name: int(GATE.match(name).group(1)))
+    gates = sorted(name for name in netlist.cells if GATE.match(name))
     flops = sorted(name for name in netlist.cells if FLOP.match(name))
     faults = []
     if not gates:

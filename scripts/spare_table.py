@@ -118,7 +118,7 @@ def main():
         if box is None:
             raise SystemExit(f"{name} is not placed")
         y = (box[1] + box[3]) / 2
-        row = {"cluster": f"spare_gate_{index}" if gate else f"spare_{group}", "cell": name, "kind": master, "x_um": f"{box[0]:.2f}",
+        row = {"cluster": f"spare_{index}" if gate else f"spare_{group}", "cell": name, "kind": master, "x_um": f"{box[0]:.2f}",
                "y_um": f"{box[1]:.2f}", "orientation": orientation,
                "band": next((band for band, (bottom, top) in bands.items() if bottom <= y <= top), "none")}
         ties = sorted({design.net_of[(name, pin)] for pin, direction in pins.get(master, {}).items()
@@ -148,8 +148,8 @@ def main():
             row.update(scan.get(name, {"chain": "none"}))
         if marked:
             row["used"] = "yes" if used(design, pins, name, kind, group) else "no"
-        # gates follow the clusters and the register block, each with its tie cells
-        key = (f"~{int(index):02d}", gate_order.index(kind), 0) if gate else (group, order.index(kind), int(index))
+        # each group's gate and its tie cells follow the group's own cells
+        key = (index, len(order) + gate_order.index(kind), 0) if gate else (group, order.index(kind), int(index))
         rows.append((key, row))
 
     with open(arguments.out, "w", newline="") as out:

@@ -1,2 +1,2 @@
-# expect: spare spare_gate_0_tiehi: over 30 um from its gate
-/^    - spare_gate_0_tiehi /s/( 244320 721980 )/( 292320 721980 )/
+# expect: spare spare_gate_08_tiehi: over 30 um from its gate
+/^    - spare_gate_08_tiehi /s/( 157440 721980 )/( 205440 721980 )/

@@ -1,2 +1,2 @@
-# expect: spare spare_gate_5: SCE not from scan_en
-s/ ( spare_gate_5 SCE )//
+# expect: spare spare_gate_17: SCE not from scan_en
+s/ ( spare_gate_17 SCE )//
