@@ -361,7 +361,8 @@ def main():
     parser.add_argument("--events", required=True, help="net activity while the masked events arrive")
     parser.add_argument("--frame", required=True, help="net activity from the first event to the next case")
     parser.add_argument("--masked", type=lambda text: int(text, 16), required=True, help="mask, hexadecimal")
-    parser.add_argument("--mask-net", default="frame_mask[{channel}]", help="each channel's frame mask net")
+    parser.add_argument("--mask-net", default="u_frame.mask_copy[{channel}]",
+                        help="each channel's frame mask register, whose net the update gate's enable must take")
     check(parser.parse_args())
 
 

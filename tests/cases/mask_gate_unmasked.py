@@ -14,7 +14,7 @@ parser = argparse.ArgumentParser(
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--liberty", action="append", required=True)
 parser.add_argument("--channel", type=int, default=3)
-parser.add_argument("--mask-net", default="frame_mask[{channel}]")
+parser.add_argument("--mask-net", default="u_frame.mask_copy[{channel}]")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
