@@ -253,7 +253,8 @@ walking one through every chain of the final netlist and holds the chains to
 the lengths below, which differ between the releases (DR-15 of the design
 review). A test program must take the column of the release it tests. From
 release 3.0 the chains also hold the spare flops (specification, Spare
-cells).
+cells), and the ``clk`` chains of release 4.0 hold 16 flops more than those of
+3.1.
 
 .. csv-table:: Scan chain lengths in flip-flops
    :file: scan_chains.csv

@@ -501,7 +501,9 @@ chain's clock shifts one bit from ``scan_in[i]`` towards ``scan_out[i]``.
 ``test_mode`` high holds the reset synchronizers transparent, so the reset
 pins follow ``rst_n`` and ``reg_rst_n`` directly. From release 3.0 the chains
 also hold the spare flops (specification, Spare cells), which are shifted and
-captured like the others. The chains are stitched after placement, and their
+captured like the others. Release 4.0 has the mask's 16 registers in the logic
+and a full set of 41 spare flops again, so its ``clk`` chains hold 16 flops
+more than those of 3.1. The chains are stitched after placement, and their
 lengths differ between releases:
 
 .. csv-table:: Scan chain lengths in flip-flops

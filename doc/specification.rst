@@ -289,8 +289,8 @@ Settings are copied into frame registers on the opening edge. ``EARLY`` and
 ``LATE`` are cleared on that edge too, so they count the current frame and
 remain readable after it.
 
-Channel mask (release 3.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Channel mask
+~~~~~~~~~~~~
 
 Release 3.1 adds an eight-bit channel mask in ``CTRL`` bits 15:8, bit 8 + c
 for channel c. The events of a channel that is masked for a frame are not
@@ -728,7 +728,10 @@ ends on a synchronizer's first stage. The SRAMs' BIST ports are tied off, and
 The chains are stitched by location after placement. Release 1.1 puts each of
 its twelve new flops into the chain of its neighbour, just ahead of it, so four
 chains grow. From release 3.0 the chains also hold the spare flops (Spare
-cells). ``make scan-shift`` holds the traced chains to this table.
+cells). Release 4.0 has the mask's 16 registers in the logic and a full set of
+41 spare flops, so its ``clk`` chains hold 16 flops more than those of 3.1
+(1,061 in chains 0 to 5 and 1,062 in chain 6). ``make scan-shift`` holds the
+traced chains to this table.
 
 .. csv-table:: Scan chain lengths in flip-flops
    :file: scan_chains.csv
@@ -945,131 +948,24 @@ The cluster, cell, kind and location of every spare cell, and each spare
 flop's gate, are written from the routed layout to ``doc/spares.csv``
 (``make spare-table``).
 
-Channel mask of release 3.1 on the spare cells
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
 
-The channel mask (Frame control) fits the 3.0 spare cells with
-metal and via changes alone. ``ctrl_mask`` and the frame copy are spare flops,
-each loaded through a spare ``mux2`` (``ctrl_mask_next`` and the load
-multiplexer). For channel c and bit b = 8 + c, the read-back and the
-acceptance enter the 3.0 nets as:
+Release 3.1 built the channel mask on the routed 3.0 layout from spare cells
+alone. The fit, cell by cell, is in the specification of the 3.1 release
+commit (``0c8a32f``). From release 4.0 the mask is synthesized with the rest
+of the logic, and the spares are a full set again.
 
-.. code-block:: text
-
-   read_input[b]     = read_input_3_0[b] | (address_ctrl & ctrl_mask[c])
-   accept_window[c]  = accept_window & ~frame_mask[c]
-
-``read_input_3_0[b]`` is the D input of the read select's first stage
-(``register_value[b]``), which is 0 at address ``CTRL``. No net carries a
-write to ``CTRL``, since its registers take it as two clock gates in series,
-so a spare ``nand2`` forms it from the write and the ``CTRL`` address decode.
-The decode has room for four more loads under the fanout limit of 8, and the
-read gates take it through a spare ``buf_4``. Each front end's accept window
-enters at two cells, the accept NAND with the registered valid and the drop
-counter's enable term. A spare ``nor2`` of the inverted window and
-``frame_mask[c]`` takes the window's place at the first, and its inverse at
-the second, so a masked event is dropped, counted and leaves the channel's
-clock gate closed.
-
-Acceptance takes the load multiplexer's output (DR-26), and no cell is added
-for it, since that multiplexer is the one that loads the copy.
-
-On the 3.0 layout the fit takes the cells below (names without the
-``spare_`` prefix) and the write strobe ``spare_rf_nand2_3`` and address
-buffer ``spare_13_buf4_0``. It makes 148 connections with 15,993 um of wire,
-measured between cell centres. The longest is 551 um, under the 600 um at
-which a connection would take a spare buffer (about 0.107 pF, which the
-weakest cell of the change drives within the Liberty's transition limit at
-the slow corner), so no connection needs a buffer for its length. Channel 0's
-accept gate drives its wires through ``spare_12_buf4_0`` beside it, because
-its ``nor2_1`` alone rises too slowly through the 430 um to the accept NAND
-for the channel clock gate's enable, which missed setup by 0.265 ns at
-7.14 ns without it. Only the register block and the central clusters 12 to 14
-give cells, and 25 flops, 25 mux2 and every other cluster remain free.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bit (channel)
-     - Register
-     - Write mux
-     - Read gate, inverter
-     - Frame copy, load mux
-     - Accept gate, drop inverter
-     - Longest wire
-   * - 8 (0)
-     - ``rf_flop_0``
-     - ``rf_mux2_1``
-     - ``rf_a21oi_5``, ``rf_inv_1``
-     - ``12_flop_0``, ``12_mux2_0``
-     - ``12_nor2_0`` with ``12_buf4_0``, ``13_inv_1``
-     - 422 um
-   * - 9 (1)
-     - ``rf_flop_11``
-     - ``rf_mux2_14``
-     - ``rf_a21oi_3``, ``rf_inv_3``
-     - ``rf_flop_5``, ``rf_mux2_13``
-     - ``12_nor2_1``, ``13_inv_0``
-     - 427 um
-   * - 10 (2)
-     - ``rf_flop_10``
-     - ``rf_mux2_4``
-     - ``rf_a21oi_2``, ``rf_inv_0``
-     - ``rf_flop_9``, ``rf_mux2_9``
-     - ``rf_nor2_2``, ``rf_inv_7``
-     - 545 um
-   * - 11 (3)
-     - ``rf_flop_12``
-     - ``rf_mux2_6``
-     - ``rf_a21oi_7``, ``14_nand2_1``
-     - ``rf_flop_2``, ``rf_mux2_15``
-     - ``13_nor2_1``, ``rf_inv_5``
-     - 551 um
-   * - 12 (4)
-     - ``rf_flop_13``
-     - ``rf_mux2_7``
-     - ``14_a21oi_0``, ``14_nor2_0``
-     - ``rf_flop_7``, ``rf_mux2_2``
-     - ``rf_nor2_3``, ``rf_inv_6``
-     - 336 um
-   * - 13 (5)
-     - ``rf_flop_1``
-     - ``rf_mux2_0``
-     - ``rf_a21oi_0``, ``14_inv_0``
-     - ``rf_flop_3``, ``rf_mux2_8``
-     - ``rf_nor2_0``, ``rf_nand2_1``
-     - 328 um
-   * - 14 (6)
-     - ``rf_flop_6``
-     - ``rf_mux2_3``
-     - ``rf_a21oi_6``, ``rf_inv_4``
-     - ``13_flop_0``, ``13_mux2_0``
-     - ``13_nor2_0``, ``rf_inv_2``
-     - 397 um
-   * - 15 (7)
-     - ``rf_flop_4``
-     - ``rf_mux2_5``
-     - ``rf_a21oi_1``, ``14_inv_1``
-     - ``rf_flop_15``, ``rf_mux2_10``
-     - ``rf_nor2_1``, ``rf_nand2_2``
-     - 297 um
-
-``make mask-fit`` derives this fit from the routed netlist and DEF, checks
-that every spare used exists, is free and used once, and compares every
-register, clock gate, bank and output of the changed netlist with the routed
-one on random patterns, and exhaustively where a cone has at most 20 inputs.
-Only the 56 endpoints that the change gives a new function may differ.
-``make mask-fit-cases`` shows it failing on a spare taken twice, a flop on
-``reg_clk``, a write data bit on the wrong net, acceptance taken from the
-frame copy and a register block short of one ``mux2``. Release 3.1 is built
-from this fit on the routed 3.0 layout, and its changed nets are timed and
-measured by ``make rel-changed-paths`` and ``make changed-nets``.
-
-The layout of the change is held to the 3.0 layout and to the fit by the
-checks below. Each reads both layouts as they stand. ``MASK_BUILD`` names the
-changed layout's build folder (``build/tof_hist_3_1`` unless set), and the
-fit's pin changes are read from the ``mask_changes.json`` that ``make
-mask-fit`` writes.
+A change on the routed 4.0 layout is given as a list of pin changes (JSON,
+``CHANGE_PINS``): each pin with the net it joins and the net it leaves, the
+spares that it takes and its connections with their length between cell
+centres. ``make change-final CHANGE=build/NAME`` makes the change on the routed
+database, proves the changed netlist equal to the changed RTL
+(``CHANGE_RTL``) and routes only the changed nets, on Metal3 to Metal5 with
+antennas cured by metal bridges. A change that takes a spare flop moves its
+gate's ``GATE`` pin from the tie-low to the tie-high beside it. The change's
+layout is held to the routed layout by the checks below, each of which reads
+both layouts as they stand.
 
 .. list-table::
    :header-rows: 1
@@ -1081,26 +977,28 @@ mask-fit`` writes.
      - differences on the drawing, label, pin and text layers of Metal1 to
        Metal5, TopMetal1, TopMetal2, Via1 to Via4, TopVia1 and TopVia2 alone.
        The GDS files are compared cell by cell, and an instance that is added,
-       removed or moved counts on every layer of its cell. The listed layers,
-       with the kit's names, are those of the mask order.
+       removed or moved counts on every layer of its cell.
      - a GatPoly square, a ``nand2`` moved by one site
        (``gds-layers-cases``)
    * - ``netlist-change``
-     - every pin change of the fit, and otherwise the routed netlist's cells,
+     - every listed pin change, and otherwise the routed netlist's cells,
        masters, ports and connections
-     - a fit connection undone, an open spare output joined, a master changed
+     - a connection undone, an open spare output joined, a master changed
        (``netlist-change-cases``)
-   * - ``check-floorplan-3-1``
-     - the floorplan rules, where only the spares that the fit takes may leave
-       the tie and open-output rule. They keep their sites, clock, reset and
-       scan chain.
+   * - ``check-floorplan-change``
+     - the floorplan rules, where only the listed spares may leave the tie and
+       open-output rule. They keep their sites, clock, reset and scan chain.
      - an unlisted spare connected, a taken flop's scan input open
        (``check-floorplan-used-cases``)
-   * - ``spare-table-3-1``
-     - connections on exactly the spares that the fit takes. The table is
-       written to ``doc/spares_3_1.csv`` with a ``used`` column read from the
-       DEF.
+   * - ``spare-table-change``
+     - connections on exactly the listed spares
      - a layout that connects none of them (``spare-table-cases``)
+   * - ``changed-paths``, ``changed-nets``
+     - setup and hold through each changed net in both modes at the slow and
+       fast corners, on the change's sign-off parasitics, and each changed
+       net's routed length against its length between cell centres
+     - a changed net that the layout lacks (``changed-paths-cases``,
+       ``changed-nets-cases``)
 
 GDS time stamps and properties are not compared, since they make no mask.
 

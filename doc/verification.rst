@@ -531,19 +531,17 @@ bench, the fastest of three rounds on a shared machine. ``hits`` grows from
 ``peaks`` at 3.4 s. The mutant check took 43 s in the four-state simulator
 on the 2.1 release commit.
 
-Channel mask (release 3.1)
---------------------------
+Channel mask
+------------
 
-The mask of release 3.1 is checked by the bench of the patch
-``eco/channel_mask.patch``, which make applies to a copy of the sources. The
-bench of the main sources is that of 3.0. The patched model takes the mask of
-each frame, and the status word of channel c carries the channel's mask bit
-in bit 48 and its ``DROPPED`` count in bits 47:32. Both are 0 in every case
-that has no mask, and the 19 cases of 3.0 regenerate unchanged. Eight
-generated cases (``mask_one``, ``mask_all``, ``mask_calib``, ``mask_walk``,
-``mask_frames``, ``mask_restart``, ``mask_reset`` and ``mask_after_reset``)
-are run by three sequences, which follow the sequences of three runs of 3.0
-after both resets, since the sign-off takes at most 12 runs.
+The channel mask came with release 3.1 and is part of the main RTL, model,
+bench and cases from release 4.0. The model takes the mask of each frame, and
+the status word of channel c carries the channel's mask bit in bit 48 and its
+``DROPPED`` count in bits 47:32. Both are 0 in every case that has no mask.
+Eight generated cases (``mask_one``, ``mask_all``, ``mask_calib``,
+``mask_walk``, ``mask_frames``, ``mask_restart``, ``mask_reset`` and
+``mask_after_reset``) are run by three sequences, which follow the sequences
+of three runs after both resets, since the sign-off takes at most 12 runs.
 
 .. list-table::
    :header-rows: 1
@@ -568,7 +566,7 @@ after both resets, since the sign-off takes at most 12 runs.
        ``reg_rst_n`` alone (the mask keeps its value), and a ``CTRL`` access
        in the first cycle after each reset
 
-To land a write on a known ``clk`` edge, the 3.1 bench raises the register
+To land a write on a known ``clk`` edge, the bench raises the register
 request from one process, half a nanosecond after each falling edge of
 ``reg_clk``. With the request raised from the access tasks, the compiled
 simulation started every access one ``reg_clk`` edge later than the four-state
@@ -579,8 +577,8 @@ on the opening edge frame 0: EARLY[0] reads 3, the case has 0``, and ``regs``
 and ``reset_both`` fail on the read-back of bits 15:8. The sustained workload
 still gives 1,000 per mille and 4,129 readout cycles on 3.1.
 
-``make mask-mutants`` runs the 13 mutants of ``tests/cases/mask_mutants.txt``
-on the copy, and each fails the runs its line names: a mask bit stuck at 0 or
+``make mask-mutants`` runs the 13 mutants of ``tests/cases/mask_mutants.txt``,
+and each fails the runs its line names: a mask bit stuck at 0 or
 at 1 in ``CTRL`` and in the frame path, acceptance taken from the frame copy,
 the copy loading one edge late, the load multiplexer held one edge too long,
 the opening taking the mask of the edge before, a masked event not counted in
@@ -589,10 +587,43 @@ and a mask written only with ``START`` or by every register write. The last
 two timing mutants are killed only by the writes on the opening edge and the
 edge after it.
 
-The bench does not see that a masked channel's clock gate stays closed, which
+The bench cannot see that a masked channel's clock gate stays closed, which
 shows in power alone, and it holds ``CALIB`` unchanged in the writes on the
-opening edge. The edge alignment holds in zero-delay RTL simulation; no
-gate-level simulation of the mask was run.
+opening edge. ``make mask-gate`` runs ``test=calib`` on the routed netlist and
+reads the activity of the window in which ``mask_one`` sends channel 3's
+events at full rate with the channel masked (DR-33). It finds the channel's
+update gate, the clock gate whose enable the mask register
+``u_frame.mask_copy[3]`` reaches and whose flops reach the bank, and requires
+its gated clock to stay still and the bank to take no write but the readout
+clear, while every unmasked channel's update gate opens. The input registers
+and the drop counter clock on, as designed. ``make mask-gate-cases`` fails it
+on a copy of the netlist whose update gate takes the accept window without
+the mask.
+
+Power and spare gates
+---------------------
+
+The power check (``make power``, ``make power-115``) gives full load, two
+channels and idle at the typical corner over the bench's windows, and breaks
+each window down by group from each cell's power: clock tree buffers with
+their nets, clock gates, register clock pins, register data and internal
+power, logic by unit, the event ports with their buffers and input
+registers, hold buffers at the bank inputs and the spares. Register clock
+pins are each flop's internal power in a second report of the window in
+which every flop pin but the clock has no toggles. The groups must add up to
+the window's total within 0.1%, and the sign-off's own split is printed
+beside them. ``make power-cases`` fails it on a netlist without clock gate
+cells, on a window that does not add up and on a missing sign-off report.
+
+``make spare-gates`` simulates copies of the routed netlist with every spare
+flop's data input high in functional mode. With every gate tied low no spare
+flop loads, and with one gate's enable moved to its tie-high exactly that
+gate's flops load. ``make spare-gates-cases`` fails it with one gate tied open
+and with one spare flop clocked past its gate. The insertion delay script
+holds each spare flop's clock arrival within 100 ps of the mean arrival of
+the functional flops of its clock within 150 um (or its 32 nearest) at every
+corner (DR-31), and ``make insertion-delay-cases`` fails it with a spare
+flop clocked from a bank's clock net.
 
 Timed gate-level simulation
 ---------------------------
