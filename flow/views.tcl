@@ -45,10 +45,12 @@ write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
 
 # abstract and constraints
 # The written constraints bind the driving cell to the slow library. That binding is left
-# out of the hand-off copies, so that they read at either corner.
+# out of the hand-off copies, so that they read at either corner. The spare gates' case
+# analysis is the layout's own and names pins inside the block, so it stays out too.
 proc write_hand_off_sdc {lines path} {
   set sdc [open $path w]
   foreach line $lines {
+    if {[regexp {^\s*set_case_analysis\M.*spare_gate_} $line]} continue
     if {[regexp {^\s*set_driving_cell\M} $line]} { regsub { -library \S+} $line {} line }
     puts $sdc $line
   }
