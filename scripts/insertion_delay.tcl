@@ -121,7 +121,7 @@ foreach clock {clk reg_clk} {
     if {[string match "*.u_sram/*" $name]} continue
     set time [arrival $pin]
     if {$time eq ""} {
-      if {$clock ne "clk"} {
+      if {$clock ne "clk" || [string match spare_* $name]} {
         puts "FAIL clock pin $name without a clock arrival"
         incr faults
       }
