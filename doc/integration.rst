@@ -562,3 +562,38 @@ layout with metal and via changes alone. For the chip, against release 3.0:
        3.0 places in the chains.
    * - Power and latency
      - Within 0.01 mW of 3.0 with no mask set; latencies unchanged.
+
+Release 4.0
+-----------
+
+Release 4.0 is a new layout, from synthesis, of the release 3.1 function, laid
+out for power. The chip places it in the site of release 3.1. For the chip,
+against release 3.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change from release 3.1
+   * - Function, ports and registers
+     - None: the channel mask is synthesized with the rest of the logic.
+   * - Pins, outline and abstract
+     - None: the abstract equals that of 3.1 but for antenna figures, and the
+       timing models have the same pins, arcs and timing types
+       (``make views-compare``).
+   * - Scan chains
+     - The ``clk`` chains hold 16 flops more: 1,061 in chains 0 to 5, 1,062 in
+       chain 6, and 70 in chain 7 on ``reg_clk`` (table above).
+   * - Spare cells
+     - A full set of 41 spare flops again, and each cluster and the register
+       block has a clock gate with its ``GATE`` tied low and a free tie-high
+       beside it. A metal-only change that takes a spare flop moves that
+       ``GATE`` to the tie-high (specification, Spare cells).
+   * - Power
+     - Standard cells at the typical corner over the bench's windows: full
+       load 22.889 mW at 140 MHz and 18.793 mW at 115 MHz, two channels 8.545
+       and 7.019 mW, idle 2.273 and 1.873 mW, against 26.087, 9.577 and
+       2.841 mW at 140 MHz on 3.1. The banks take the same.
+   * - Clock and latency
+     - Insertion delay 2.257 ns at the slow corner (1.893 ns on 3.1), with
+       port budgets met and latencies in cycles unchanged.

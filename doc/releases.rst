@@ -194,7 +194,7 @@ rebuilds the 3.0 layout byte for byte.
 * Setup at 7.14 ns falls from +0.170 to +0.127 ns, on the read-back of mask
   bit 15. The views equal those of 3.0 in abstract, pins and arcs.
 
-``make signoff`` builds 3.0, then 3.1 on it, and signs off both at both
+At ``0c8a32f``, ``make signoff`` builds 3.0, then 3.1 on it, and signs off both at both
 grades (``signoff/tof_hist_3_1.toml``, ``signoff/tof_hist_3_1_115.toml``) with
 the own checks of each. Run 19 gives the change, the frozen figures, the
 changed paths and wires, and the figures against 3.0. The kit's extra DRC
@@ -207,3 +207,32 @@ minutes, exit 0) rebuilt both layouts (DEFs ``95c176ce...`` and
 bars, with every own check passing. Later commits move the router's own steps
 into the tools folder (the same DEF rebuilt after it), share a timing proc,
 take the fit's connection lengths from its JSON and change documents.
+
+Release 4.0
+-----------
+
+Release 4.0 lays the 3.1 function out anew for power, in the site of 3.1. The
+3.1 patch became part of the main RTL, model, bench and cases, and the
+locked bench is the 3.1 bench. No RTL changed after that, so every result
+at the ports is that of 3.1 cycle for cycle. The measures were chosen from a
+breakdown of the 3.1 layout's power by group (run 20):
+
+* The clock tree's leaves are ``buf_2`` cells and the tree may size down to
+  ``buf_2``, where it held ``buf_8`` and stronger cells alone. The tree's
+  group fell from 8.41 to 5.76 mW at full load and 140 MHz.
+* The spare flops stand behind clock gates, one in each cluster and in the
+  register block, tied low with a free tie-high beside each. The spares'
+  share of idle fell from 0.514 to 0.173 mW. Each spare flop's clock is held
+  within 100 ps of its region's flops at every corner.
+* The floorplan's setup repair on wire load models gave way to the flow's
+  buffer removal, which took 967 buffers off the reset and logic paths.
+* Power recovery by sizing after routing saved 0.047 mW, and is not in the
+  flow, because it could not hold every path's room for metal-only changes.
+  Data gating and fewer hold buffers at the banks were not made, since the
+  breakdown showed under 0.2 mW in the logic and buffers they act on.
+
+Full load is 22.889 mW at 140 MHz and 18.793 mW at 115 MHz, 12% below 3.1,
+and idle 2.273 and 1.873 mW, 20% below, with two channels at 37.3% and 37.4%
+of full load. One ``make signoff`` on a clean clone with ``build/`` empty (66 minutes, exit 0)
+passed both grades under the release bars with every own check, and the
+kit's extra DRC rules passed on the same layout in 4,737 s (run 20).

@@ -943,7 +943,8 @@ In release 3.0 the spare flops took the clock in idle. With the buffers that
 served the spares alone (their clock leaves, reset fan-out and hold buffers on
 their scan inputs), the spares took 0.514 mW at 140 MHz and 0.423 mW at
 115 MHz, 18% of the idle figure, as measured by the power check on the 3.0
-layout. This is the power that the spare gates of release 4.0 remove.
+layout. The spare gates of release 4.0 bring it to 0.173 mW at 140 MHz, most
+of it in the gates' own clock pins on the ungated tree (run 20).
 The cluster, cell, kind and location of every spare cell, and each spare
 flop's gate, are written from the routed layout to ``doc/spares.csv``
 (``make spare-table``).
@@ -1272,4 +1273,11 @@ cannot exceed 65,535, so each channel's events exceed its shots by the 600
 events of the tail, and the last bins of each channel clamp D at 1.
 
 Idle clocks only the tree down to the parent gates, the frame controller, the
-registered event valids, the handshake and the spare flops.
+registered event valids, the handshake and the spare gates' clock pins.
+
+Release 4.0 holds full load to at most 23.48 mW at 140 MHz and 19.28 mW at
+115 MHz, and idle to at most 2.41 and 1.99 mW, 10% and 15% below release 3.1
+(26.087 and 21.422 mW, 2.841 and 2.342 mW). The power check gives full load,
+two channels and idle at both grades with their breakdown by group, the
+spares' share of idle and the sign-off's own split (run 20: 22.889 and
+18.793 mW full load, 2.273 and 1.873 mW idle).

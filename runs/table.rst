@@ -226,3 +226,19 @@ the cause and fix of each run that decided something.
      - 0
      - 0 (main decks)
      - 1,535,130
+   * - 20 release 4.0, 140 MHz
+     - new layout of the 3.1 function for power, whole sign-off at 7.14 ns
+     - +0.142
+     - 0
+     - +0.111 (shift, fast)
+     - 0
+     - 0 (main decks and extra rules)
+     - 828,441
+   * - 20 release 4.0, 115 MHz
+     - the same layout, whole sign-off at 8.70 ns
+     - +1.702
+     - 0
+     - +0.111 (shift, fast)
+     - 0
+     - 0 (main decks)
+     - 828,441
