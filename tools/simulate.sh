@@ -2,6 +2,7 @@
 # tools/simulate.sh [--activity SAIF SCOPE FROM_PS TO_PS] FILE_LIST TOPS LOG [PLUSARGS..]
 # Runs Poppy in four states from X, without timing, on four threads. With --activity it
 # writes the nets' activity of SCOPE between the two times and stops the run at the second.
+# SIMULATE_TIMING and SIMULATE_THREADS take the place of -nospecify and the four threads.
 set -uo pipefail
 
 activity=()
@@ -20,7 +21,8 @@ shift 3
 status=$log.status
 rm -f "$status"
 
-${SIMULATION_TOOL:-poppy} sim -f "$files" "${tops[@]}" --seed 1 -nospecify --threads 4 \
+timing=(${SIMULATE_TIMING:--nospecify})
+${SIMULATION_TOOL:-poppy} sim -f "$files" "${tops[@]}" --seed 1 "${timing[@]}" --threads "${SIMULATE_THREADS:-4}" \
   --status "$status" --status-ended "${activity[@]}" "$@" > "$log" 2>&1
 code=$?
 

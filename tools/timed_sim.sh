@@ -7,51 +7,28 @@
 # LOG.sdf gets the annotation counts as "annotated NAME COUNT OF".
 set -uo pipefail
 
-timing=(-nospecify)
+timing=-nospecify
 sdf=
 defines=()
 while [ "${1:-}" = --sdf ] || [ "${1:-}" = --define ]; do
   if [ "$1" = --sdf ]; then
     sdf=$3
-    timing=(-sdf "typ:$2=$3")
+    timing="-sdf typ:$2=$3"
     shift 3
   else
     defines+=("-D$2")
     shift 2
   fi
 done
-activity=()
-to=
-if [ "${1:-}" = --activity ]; then
-  activity=(--activity "$2" --activity-scope "$3" --activity-from "$4" -timeout "$5")
-  to=$5
-  shift 5
-fi
-files=$1 log=$3
-tops=()
-for top in $2; do
-  tops+=(--top "$top")
-done
-shift 3
-status=$log.status
+log=$3
+[ "${1:-}" = --activity ] && log=$8
 violations=$log.violations
-rm -f "$status" "$violations" "$log.sdf" "$log.tchk"
+rm -f "$violations" "$log.sdf" "$log.tchk"
 
-[ -n "$sdf" ] && timing+=(-tchk_report "$log.tchk")
-${SIMULATION_TOOL:-poppy} sim -f "$files" "${tops[@]}" --seed 1 --threads 1 "${timing[@]}" "${defines[@]}" \
-  "${activity[@]}" --status "$status" --status-ended "$@" > "$log" 2>&1
-code=$?
-
-# Poppy exits 1 at its time-out, which ends every activity run; any error ends it earlier.
-if [ -n "$to" ]; then
-  if grep -q -E '^(ERROR|FATAL)' "$log" || ! grep -q '^timeout ' "$status" 2> /dev/null; then
-    echo "simulation of $files did not reach $to ps, see $log" >&2
-    exit 1
-  fi
-elif [ $code -ne 0 ] || ! grep -q '^finish ' "$status" 2> /dev/null; then
-  echo "simulation of $files did not finish, see $log" >&2
-  exit 1
-fi
+# the run itself is simulate.sh's, on one thread and with the SDF's timing
+[ -n "$sdf" ] && timing+=" -tchk_report $log.tchk"
+SIMULATE_TIMING=$timing SIMULATE_THREADS=1 "$(dirname "$0")/simulate.sh" "$@" "${defines[@]}" \
+  || { echo "simulation for $log did not run through, see $log" >&2; exit 1; }
 [ -n "$sdf" ] || exit 0
 
 summary=$(grep -m 1 '^\[sdf\] ' "$log")
