@@ -1281,3 +1281,74 @@ Release 4.0 holds full load to at most 23.48 mW at 140 MHz and 19.28 mW at
 two channels and idle at both grades with their breakdown by group, the
 spares' share of idle and the sign-off's own split (run 20: 22.889 and
 18.793 mW full load, 2.273 and 1.873 mW idle).
+
+The 1,024-bin build
+-------------------
+
+The derivative ``tof_hist_1k`` counts 1,024 bins per channel at the same bin
+width, in ``RM_IHPSG13_2P_1024x16_c2_bm_bist`` banks (402.61 x 385.37 um,
+pins on one long edge). It is built from the same RTL as the 512-bin build.
+The top's parameter ``BIN_BITS`` gives the bin width (9 or 10), and the define
+``TOF_HIST_1K`` in the derivative's design description sets it to 10. The
+bench, the bank model and the reference model take the same define or
+parameter, and the bank wrapper picks the macro from ``BIN_BITS``. The
+derivative is signed off at 115 MHz (8.70 ns) only, because the 1024x16's
+read arc at the slow corner (7.21 to 7.51 ns) leaves no room for the update
+loop's one-cycle read at 7.14 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 512-bin build
+     - 1,024-bin build
+   * - Bin index
+     - 9 bits
+     - 10 bits
+   * - Window span
+     - 512 << ``BINEXP`` quarter taps, 25 bits
+     - 1,024 << ``BINEXP`` quarter taps, 26 bits
+   * - Front-end distance (bin taken from bit ``BINEXP``)
+     - 24 bits
+     - 25 bits
+   * - Clearing sweep after reset
+     - bins 0 to 511, 512 cycles
+     - bins 0 to 1,023, 1,024 cycles
+   * - Readout reads per frame
+     - 4,096
+     - 8,192
+   * - ``readout_cycles``
+     - at most 4,160 (4,129 taken)
+     - at most 8,256: 8 of drain, 8,192 reads and 56 of pipeline and FIFO
+   * - Peak word ``bin``
+     - bits 56:48
+     - bin[8:0] in bits 56:48 and bin[9] in bit 47
+   * - Bank
+     - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - ``RM_IHPSG13_2P_1024x16_c2_bm_bist``
+   * - Core clock
+     - 7.14 ns and 8.70 ns
+     - 8.70 ns
+
+Bit 47 of the peak word is 0 in the 512-bin build, so that build's words are
+unchanged. ``SEPARATION`` keeps its range of 1 to 31 bins, and calibration
+frames, tables, the filter, the pileup arithmetic, the registers, the channel
+mask, the resets and the spare cells behave as in the 512-bin build. Every
+other rule of this document holds with 1,024 in place of 512 bins.
+
+The window span is sized from ``BIN_BITS`` because ``1,024 << 15`` = 2^25 does
+not fit the 25 bits that hold ``512 << 15``. With those 25 bits the span
+would wrap to 0 at ``BINEXP`` 15, the first late timestamp would equal
+``WINDOW`` and every event would be late. The first late timestamp is
+``WINDOW`` + 1,024 << ``BINEXP``, held at 2^18 when it passes the 18-bit
+timestamp range, so that no event is late at ``BINEXP`` 8 to 15 (bin d is at
+most (2^18 - 1 - ``WINDOW``) >> ``BINEXP``). The distance from ``WINDOW``
+carries ``BINEXP`` + 10 bits, 25 at ``BINEXP`` 15.
+
+The pileup sum S counts the early stops and the raw counts of the bins before
+bin b. Accepted events have no bound within a frame: 65,535 shots with a long
+tail at full rate give more than 2^26 events on one channel. S still fits its
+26 bits, because every raw count and ``EARLY[c]`` saturate at 65,535. For the
+last bin S holds ``EARLY[c]`` and the counts of bins 0 to 1,022, at most
+1,024 x 65,535 = 67,107,840, below 2^26 = 67,108,864. The 512-bin build's sum
+reaches at most 512 x 65,535 in the same 26 bits.
