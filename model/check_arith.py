@@ -6,7 +6,9 @@ from fractions import Fraction
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from tof_hist_model import COUNT_MAX, SEED_BITS, corrected_count, reciprocal, seed_table  # noqa: E402
+from tof_hist_model import (  # noqa: E402
+    BIN_COUNTS, COUNT_MAX, SEED_BITS, SUM_BITS, corrected_count, pileup_correction, reciprocal, seed_table,
+)
 
 ERROR_LIMIT = 8.32e-6
 DISTANCE_LIMIT = Fraction(105, 100)
@@ -50,8 +52,19 @@ def check_quotient(table, draws, seed):
     return in_range, worst, worst_case
 
 
+# EARLY and every raw count at 65,535 give the largest sum S, reached at the last bin
+def check_pileup_sum(bins):
+    largest = COUNT_MAX * bins
+    try:
+        counts, clamped = pileup_correction([COUNT_MAX] * bins, COUNT_MAX, COUNT_MAX)
+    except AssertionError:
+        return largest, False
+    return largest, clamped and counts == [COUNT_MAX] * bins
+
+
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--bins", type=int, nargs="+", choices=BIN_COUNTS, default=list(BIN_COUNTS))
     parser.add_argument("--seed-bits", type=int, default=SEED_BITS)
     parser.add_argument("--draws", type=int, default=200000)
     parser.add_argument("--seed", type=int, default=20240611)
@@ -70,6 +83,11 @@ def main():
           f"limit {float(DISTANCE_LIMIT):.2f}")
 
     failures = []
+    for bins in arguments.bins:
+        largest, passed = check_pileup_sum(bins)
+        print(f"pileup sum: {bins} bins reach at most {largest:,} at the last bin, limit 2^{SUM_BITS} = {1 << SUM_BITS:,}")
+        if largest >= 1 << SUM_BITS or not passed:
+            failures.append(f"pileup sum of {bins} bins out of range")
     if worst > ERROR_LIMIT:
         failures.append("reciprocal error above the limit")
     if above:

@@ -1,12 +1,14 @@
 import sys
 from pathlib import Path
 
+import pytest
+
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from gen_cases import Xorshift32  # noqa: E402
 from tof_hist_model import (  # noqa: E402
-    BINS, CHANNELS, COUNT_MAX, Frame, MaskPath, Settings, bubble_filter, calibration_words, channel_peak_words,
-    corrected_count, fine_position, peak_word, peaks_by_definition, peaks_streaming, pileup_correction, reciprocal,
-    seed_table, therm_position,
+    BIN_COUNTS, BINS, CHANNELS, COUNT_MAX, SUM_BITS, Frame, MaskPath, Settings, bubble_filter, calibration_table,
+    calibration_words, channel_peak_words, corrected_count, fine_position, peak_word, peaks_by_definition,
+    peaks_streaming, pileup_correction, reciprocal, seed_table, therm_position, timestamp, word_bin,
 )
 
 
@@ -31,18 +33,63 @@ def test_encoder_all_zero():
     assert therm_position(1) == 0
 
 
-def test_window_boundaries():
-    # window 1000 is coarse 7 with fine 104 (tap 26), bins are 4 quarter taps wide
-    frame = Frame(Settings(shots=100, window=1000, binexp=2))
+@pytest.mark.parametrize("bins", BIN_COUNTS)
+def test_window_boundaries(bins):
+    # window 1000 is coarse 7 with fine 104 (tap 26), bins are 4 quarter taps wide, so the
+    # first late timestamp is 32 coarse counts up for every 1,024 bins
+    frame = Frame(Settings(shots=100, window=1000, binexp=2, bins=bins))
     first_bin_therm = (1 << 27) - 1
     below_therm = (1 << 26) - 1
+    late_coarse = 7 + bins // 32
     frame.event(0, below_therm, 7)
     frame.event(0, first_bin_therm, 7)
-    frame.event(0, below_therm, 23)
-    frame.event(0, first_bin_therm, 23)
+    frame.event(0, below_therm, late_coarse)
+    frame.event(0, first_bin_therm, late_coarse)
     assert frame.early[0] == 1 and frame.late[0] == 1
-    assert frame.histograms[0][0] == 1 and frame.histograms[0][BINS - 1] == 1
+    assert frame.histograms[0][0] == 1 and frame.histograms[0][bins - 1] == 1
     assert sum(frame.histograms[0]) == 2
+
+
+@pytest.mark.parametrize("bins", BIN_COUNTS)
+def test_late_start_by_binexp(bins):
+    # with table 0 tap t has timestamp 4t, and the held late start must give the bins
+    # that the distance from WINDOW gives at every width
+    window = 5000
+    for binexp in range(16):
+        edge = (window + (bins << binexp)) // 4
+        frame = Frame(Settings(window=window, binexp=binexp, bins=bins))
+        taps = sorted({tap for tap in (window // 4, edge - 1, edge, edge + 1, 65535) if window // 4 <= tap < 65536})
+        for tap in taps:
+            frame.event(1, (2 << (tap & 31)) - 1, tap >> 5)
+        late = sum(1 for tap in taps if (4 * tap - window) >> binexp >= bins)
+        assert frame.late[1] == late and sum(frame.histograms[1]) == len(taps) - late
+        assert late == 0 or binexp < (18 - (bins.bit_length() - 1))
+
+
+def test_late_start_held_at_binexp_15():
+    # 1,024 << 15 is 2^25, far past the timestamp: nothing is late, and the largest
+    # timestamp, coarse 2047 with fine 127, lands in bin (2^18 - 1 - WINDOW) >> 15
+    window = (1 << 17) + 5
+    settings = Settings(window=window, binexp=15, bins=1024, calibration=calibration_table(1))
+    assert settings.late_start() == 1 << 18
+    frame = Frame(settings)
+    for channel in range(CHANNELS):
+        frame.event(channel, 0xFFFFFFFF, 2047)
+    assert frame.late == [0] * CHANNELS
+    target = ((1 << 18) - 1 - window) >> 15
+    assert target == 3
+    assert all(histogram[target] == 1 for histogram in frame.histograms)
+
+
+def test_first_late_timestamp_at_binexp_0():
+    # with table 1 every channel has fine 127 at position 31 and 0 at position 0, so
+    # coarse k + 1 follows coarse k with fine 127 at a distance of one quarter tap
+    window = 128 * 3
+    frame = Frame(Settings(window=window, binexp=0, bins=1024, calibration=calibration_table(1)))
+    frame.event(2, 0xFFFFFFFF, 10)
+    frame.event(2, 1, 11)
+    frame.event(2, 1, 3)
+    assert frame.histograms[2][1023] == 1 and frame.histograms[2][0] == 1 and frame.late[2] == 1
 
 
 def test_calibration_frame_uses_fine_position():
@@ -93,6 +140,9 @@ def test_no_positive_output():
 
 def test_peak_word_layout():
     assert peak_word(7, 1, 1, 0, 511, 0x1234) == 0xFDFF000000001234
+    assert peak_word(7, 1, 1, 0, 1023, 0x1234) == 0xFDFF800000001234
+    assert peak_word(3, 0, 0, 0, 512, 7) == 0x6800800000000007
+    assert [word_bin(peak_word(1, 0, 0, 0, target, 1)) for target in (0, 511, 512, 1023)] == [0, 511, 512, 1023]
     assert peak_word(2, 0, 0, 0, None, 0) == 0x4000000000000000
     assert peak_word(7, 1, 1, 1, 511, 0x1234) == 0xFFFF000000001234
     assert peak_word(2, 0, 0, 1, None, 0) == 0x4200000000000000
@@ -114,14 +164,35 @@ def test_saturated_flag_at_exactly_65535():
     assert flags(channel_peak_words(1, histogram, 0, settings)) == [0, 0]
 
 
-def test_saturated_flag_on_the_last_bin():
-    settings = Settings(shots=COUNT_MAX)
-    histogram = [0] * BINS
-    histogram[BINS - 1] = COUNT_MAX
+@pytest.mark.parametrize("bins", BIN_COUNTS)
+def test_saturated_flag_on_the_last_bin(bins):
+    settings = Settings(shots=COUNT_MAX, bins=bins)
+    histogram = [0] * bins
+    histogram[bins - 1] = COUNT_MAX
     histogram[100] = 1000
     words = channel_peak_words(6, histogram, 0, settings)
     assert flags(words) == [1, 1]
-    assert [word >> 48 & 0x1FF for word in words] == [BINS - 1, 100]
+    assert [word_bin(word) for word in words] == [bins - 1, 100]
+
+
+@pytest.mark.parametrize("bins", BIN_COUNTS)
+def test_pileup_sum_of_a_saturated_channel(bins):
+    # EARLY and every bin at 65,535: the last bin's S is bins x 65,535, below 2^26
+    frame = Frame(Settings(shots=COUNT_MAX, bins=bins))
+    frame.fill(4)
+    frame.early[4] = COUNT_MAX
+    last_sum = COUNT_MAX + sum(frame.histograms[4][:-1])
+    assert last_sum == bins * COUNT_MAX < 1 << SUM_BITS
+    counts, clamped = pileup_correction(frame.histograms[4], frame.early[4], COUNT_MAX)
+    assert clamped and counts == [COUNT_MAX] * bins
+    words = frame.result_words()[8:10]
+    assert flags(words) == [1, 1] and all(word >> 58 & 1 for word in words)
+    assert [word_bin(word) for word in words] == [0, 8] and all(word & 0xFFFFFFFF == COUNT_MAX for word in words)
+
+
+def test_pileup_sum_bound_is_checked():
+    with pytest.raises(AssertionError):
+        pileup_correction([COUNT_MAX] * 1025, COUNT_MAX, COUNT_MAX)
 
 
 def test_saturated_flag_past_65535():
@@ -191,12 +262,13 @@ def test_divider_faults():
     assert corrected_count(40089, 40123, 39943, error_offset=1) == corrected_count(40089, 40123, 39943) + 1
 
 
-def test_masked_channel_words_are_empty():
-    frame = Frame(Settings(shots=100, window=0, binexp=0), mask=0x08)
+@pytest.mark.parametrize("bins", BIN_COUNTS)
+def test_masked_channel_words_are_empty(bins):
+    frame = Frame(Settings(shots=100, window=0, binexp=0, bins=bins), mask=0x08)
     for _ in range(50):
         frame.event(3, (1 << 4) - 1, 1)
         frame.event(4, (1 << 4) - 1, 1)
-    assert frame.histograms[3] == [0] * BINS and frame.dropped[3] == 50
+    assert frame.histograms[3] == [0] * bins and frame.dropped[3] == 50
     assert frame.histograms[4][140] == 50 and frame.dropped[4] == 0
     words = frame.result_words()
     assert words[6:8] == [peak_word(3, 0, 0, 0, None, 0), peak_word(3, 1, 0, 0, None, 0)]

@@ -3,7 +3,10 @@ from functools import lru_cache
 
 CHANNELS = 8
 BINS = 512
+BIN_COUNTS = (512, 1024)
 TAPS = 32
+TIMESTAMP_BITS = 18
+SUM_BITS = 26
 FILTER_TAPS = 4
 COUNT_MAX = 0xFFFF
 SEED_BITS = 8
@@ -102,13 +105,13 @@ def pileup_correction(histogram, early, shots, divider=DIVIDER):
     counts = []
     clamped = False
     for raw in histogram:
+        assert stopped < 1 << SUM_BITS
         remaining = shots - stopped
         if remaining < 1:
             remaining = 1
             clamped = True
         counts.append(corrected_count(raw, shots, remaining, divider.seeds, divider.error_offset))
         stopped += raw
-    assert stopped < 1 << 26
     return counts, clamped
 
 
@@ -174,11 +177,17 @@ def find_peaks(outputs, separation):
 
 # result words
 
+# bin[8:0] sits in bits 56:48 and bin[9] in bit 47, which stays 0 with 512 bins
 def peak_word(channel, second, clamped, saturated, peak_bin, score):
     word = channel << 61 | second << 60 | clamped << 58 | saturated << 57
     if peak_bin is not None:
-        word |= 1 << 59 | peak_bin << 48 | (score & 0xFFFFFFFF)
+        assert 0 <= peak_bin < max(BIN_COUNTS)
+        word |= 1 << 59 | (peak_bin & 0x1FF) << 48 | (peak_bin >> 9) << 47 | (score & 0xFFFFFFFF)
     return word
+
+
+def word_bin(word):
+    return (word >> 48 & 0x1FF) | (word >> 47 & 1) << 9
 
 
 # A bin saturates when it reaches 65,535, so a count of exactly 65,535 counts too. The raw
@@ -214,8 +223,10 @@ class Settings:
     separation: int = 8
     weights: list = field(default_factory=lambda: [1] + [0] * (FILTER_TAPS - 1))
     calibration: list = field(default_factory=lambda: calibration_table(0))
+    bins: int = BINS
 
     def __post_init__(self):
+        assert self.bins in BIN_COUNTS
         assert 1 <= self.shots <= COUNT_MAX
         assert 0 <= self.tail <= COUNT_MAX
         assert 0 <= self.window < 1 << 18
@@ -227,6 +238,11 @@ class Settings:
         assert all(len(row) == TAPS and all(0 <= entry < 128 for entry in row)
                    for row in self.calibration)
 
+    # From BINEXP 9 with 512 bins, and from 8 with 1,024, the bins reach past the 18-bit
+    # timestamp, so the first late timestamp is held at 2^18 and no event is late.
+    def late_start(self):
+        return min(self.window + (self.bins << self.binexp), 1 << TIMESTAMP_BITS)
+
 
 # A masked channel's events are dropped, and its histogram stays empty.
 class Frame:
@@ -235,7 +251,7 @@ class Frame:
         self.settings = settings
         self.calib = calib
         self.mask = mask
-        self.histograms = [[0] * BINS for _ in range(CHANNELS)]
+        self.histograms = [[0] * settings.bins for _ in range(CHANNELS)]
         self.early = [0] * CHANNELS
         self.late = [0] * CHANNELS
         self.dropped = [0] * CHANNELS
@@ -255,12 +271,16 @@ class Frame:
             if stamp < self.settings.window:
                 self.early[channel] = saturating_increment(self.early[channel])
                 return
-            target = (stamp - self.settings.window) >> self.settings.binexp
-            if target >= BINS:
+            if stamp >= self.settings.late_start():
                 self.late[channel] = saturating_increment(self.late[channel])
                 return
+            target = (stamp - self.settings.window) >> self.settings.binexp
         histogram = self.histograms[channel]
         histogram[target] = saturating_increment(histogram[target])
+
+    # every bin of the channel set to one count, as the bench loads the bank before the frame
+    def fill(self, channel, count=COUNT_MAX):
+        self.histograms[channel] = [count] * self.settings.bins
 
     def status_words(self):
         return [self.early[channel] | self.late[channel] << 16 | self.dropped[channel] << 32
