@@ -80,9 +80,8 @@ proc band_middle {band} {
 
 # cluster sites
 # South band: one at the middle of each channel's event pins, so that every front end has one.
-# Central and north bands: evenly spaced, so that every point of the band lies within about
-# 200 um of one (9 clusters at about 228 um in the central band's 326 um, 6 at about 342 um
-# in the north band's 165 um).
+# Central and north bands: SPARE_CENTRAL_CLUSTERS and SPARE_NORTH_CLUSTERS evenly spaced, as
+# many as keep every point of the band within 200 um of one (the specification, Spare cells).
 set sites {}
 set events {}
 foreach bterm [$block getBTerms] {
@@ -101,7 +100,7 @@ foreach channel {0 1 2 3 4 5 6 7} {
   lappend sites [list south [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
     [band_middle south] "front end of channel $channel"]
 }
-foreach {band count} {central 9 north 6} {
+foreach {band count} [list central $::env(SPARE_CENTRAL_CLUSTERS) north $::env(SPARE_NORTH_CLUSTERS)] {
   set pitch [expr {($core_right - $core_left) / $count}]
   for {set i 0} {$i < $count} {incr i} {
     lappend sites [list $band [expr {$core_left + ($i + 0.5) * $pitch}] [band_middle $band] "$band band"]
@@ -111,6 +110,24 @@ foreach {band count} {central 9 north 6} {
 # band has one more.
 lappend sites [list south [expr {$core_left + 25}] [band_middle south] "south band, west end"]
 lappend sites [list south [expr {$core_right - 25}] [band_middle south] "south band, east end"]
+
+# With SPARE_CHANNEL_CLUSTERS set, every channel beside a bank column gets one at its middle
+# beside each bank row, for bank rows too tall for the bands' clusters to reach.
+set channel_sites {}
+if {$::env(SPARE_CHANNEL_CLUSTERS)} {
+  set edges [lsort -real [concat $core_left $core_right {*}[lmap {left right} $columns {
+    list [expr {[um $left] - $halo}] [expr {[um $right] + $halo}]
+  }]]]
+  foreach {left right} $edges {
+    if {$right - $left < $cluster_strip} continue
+    foreach {row_bottom row_top} [list [um $lower_bottom] [um $lower_top] [um $upper_bottom] [um $upper_top]] {
+      set band channel_[llength $channel_sites]
+      dict set bands $band [list $row_bottom $row_top]
+      lappend channel_sites [list $band [expr {($left + $right) / 2}] [expr {($row_bottom + $row_top) / 2}] \
+        "channel beside bank row"]
+    }
+  }
+}
 
 # the register port's pins, on the north edge
 set port_xs {}
@@ -293,7 +310,7 @@ proc make_gate {group domain} {
 
 set made 0
 set index 0
-foreach site $sites {
+foreach site [concat $sites $channel_sites] {
   lassign $site band x y what
   set group [format %02d $index]
   set name spare_$group

@@ -26,11 +26,8 @@ CLUSTER = {"flop": ("sg13g2_sdfrbpq_1", 1), "mux2": ("sg13g2_mux2_1", 1), "nand2
 REGISTER_BLOCK = {"flop": ("sg13g2_sdfrbpq_1", 16), "mux2": ("sg13g2_mux2_1", 16), "a21oi": ("sg13g2_a21oi_1", 8),
                   "inv": ("sg13g2_inv_1", 8), "nand2": ("sg13g2_nand2_1", 4), "nor2": ("sg13g2_nor2_1", 4),
                   "tielo": ("sg13g2_tielo", 14)}
-SPARE_BANDS = dict([(f"{index:02d}", "south") for index in list(range(8)) + [23, 24]] +
-                   [(f"{index:02d}", "central") for index in range(8, 17)] +
-                   [(f"{index:02d}", "north") for index in range(17, 23)] + [("rf", "central")])
 TIE_LOADS = 8
-REG_CLOCK_CLUSTER = "21"
+CLUSTER_STRIP = 36.0
 DOMAIN_REGISTERS = {"clk": "u_frame.state", "reg_clk": "u_reg_port.request"}
 SPARE_REACH = {"in the bands": 200.0, "in the channels": 300.0, "beside the outer bank columns": 300.0}
 
@@ -38,7 +35,6 @@ SPARE_REACH = {"in the bands": 200.0, "in the channels": 300.0, "beside the oute
 # GATE and a free tie-high
 SPARE_GATE = re.compile(r"spare_gate_(\d\d|rf)(?:_(tielo|tiehi))?$")
 GATE_CELLS = {None: "sg13g2_slgcp_1", "tielo": "sg13g2_tielo", "tiehi": "sg13g2_tiehi"}
-SPARE_GATES = {group: ("reg_clk" if group == REG_CLOCK_CLUSTER else band) for group, band in SPARE_BANDS.items()}
 GATE_REACH = 30.0
 
 # faults that a pending list may hold open, by key
@@ -465,9 +461,46 @@ def on_row(design, box, orientation):
     return False
 
 
-def spare_band(name):
-    gate = SPARE_GATE.match(name)
-    return SPARE_BANDS[(gate or SPARE.match(name)).group(1)]
+def spare_layout(design, bands, settings):
+    """Clusters as the settings give them: the band or channel of each, and the one clocked by reg_clk.
+
+    South: one over each channel's event pins, then one at each end of the band. Central and
+    north: the given counts, evenly spaced. Channels, when asked for: one beside each bank row
+    in every channel beside a bank column."""
+    try:
+        counts = {band: int(settings[f"SPARE_{band.upper()}_CLUSTERS"]) for band in ("central", "north", "channel")}
+    except (KeyError, ValueError) as error:
+        raise SystemExit(f"settings give no spare cluster count: {error}")
+    width = design.core[2] - design.core[0]
+    events = {}
+    for pin, (_, _, position) in design.pins.items():
+        event = re.fullmatch(r"ev_(therm|coarse|valid)\[(\d+)\]", pin)
+        if event and position:
+            size = {"therm": 32, "coarse": 11, "valid": 1}[event.group(1)]
+            events.setdefault(int(event.group(2)) // size, []).append(position[0])
+    sites = [("south", (min(xs) + max(xs)) / 2) for _, xs in sorted(events.items())]
+    for band in ("central", "north"):
+        sites += [(band, design.core[0] + (index + 0.5) * width / counts[band]) for index in range(counts[band])]
+    sites += [("south", design.core[0] + 25), ("south", design.core[2] - 25)]
+    if counts["channel"]:
+        banks = [box for master, box, _ in design.cells.values() if master == BANK and box]
+        middle = (design.core[1] + design.core[3]) / 2
+        rows = [[box for box in banks if box[1] < middle], [box for box in banks if box[1] >= middle]]
+        edges = sorted({design.core[0], design.core[2]} | {box[0] - HALO for box in banks} |
+                       {box[2] + HALO for box in banks})
+        for left, right in zip(edges[::2], edges[1::2]):
+            if right - left >= CLUSTER_STRIP:
+                sites += [((left, min(box[1] for box in row), right, max(box[3] for box in row)), (left + right) / 2)
+                          for row in rows]
+    layout = {f"{index:02d}": site[0] for index, site in enumerate(sites)}
+    layout["rf"] = "central"
+    ports = [position[0] for pin, (_, _, position) in design.pins.items()
+             if position and re.match(r"reg_(req|we|addr|wdata|ack|rdata)", pin)]
+    north = [f"{index:02d}" for index, site in enumerate(sites) if site[0] == "north"]
+    if not ports:
+        return layout, None
+    port_x = sum(ports) / len(ports)
+    return layout, min(north, key=lambda group: abs(sites[int(group)][1] - port_x), default=None)
 
 
 def gate_of(name):
@@ -496,7 +529,7 @@ def clock_sinks(design, net):
     return reached
 
 
-def check_spares(design, pins, chained, faults, used=()):
+def check_spares(design, settings, pins, chained, faults, used=()):
     master = {name: cell[0] for name, cell in design.cells.items()}
     bands, channels = regions(design)
     if not bands:
@@ -507,13 +540,17 @@ def check_spares(design, pins, chained, faults, used=()):
     def fault(name, what):
         found.setdefault(what, []).append(name)
 
+    layout, reg_group = spare_layout(design, bands, settings)
+    branches = {group: "reg_clk" if group == reg_group else place if isinstance(place, str) else "channel"
+                for group, place in layout.items()}
+
     # count and content
     expected = {}
-    for group in SPARE_BANDS:
+    for group in layout:
         for kind, (cell, count) in (REGISTER_BLOCK if group == "rf" else CLUSTER).items():
             for index in range(count):
                 expected[f"spare_{group}_{kind}_{index}"] = cell
-    for group in SPARE_GATES:
+    for group in layout:
         for kind, cell in GATE_CELLS.items():
             expected[f"spare_gate_{group}" + (f"_{kind}" if kind else "")] = cell
     for name, cell in expected.items():
@@ -556,16 +593,20 @@ def check_spares(design, pins, chained, faults, used=()):
             fault(name, f"{design.status[name]}, not FIXED")
         if not on_row(design, box, orientation):
             fault(name, "not on a row site")
-        band = spare_band(name)
-        bottom, top = bands[band]
-        if box[1] < bottom - 1e-3 or box[3] > top + 1e-3:
-            fault(name, f"outside the {band} band ({bottom:.2f} to {top:.2f} um)")
+        place = layout[(SPARE_GATE.match(name) or SPARE.match(name)).group(1)]
+        if isinstance(place, str):
+            bottom, top = bands[place]
+            if box[1] < bottom - 1e-3 or box[3] > top + 1e-3:
+                fault(name, f"outside the {place} band ({bottom:.2f} to {top:.2f} um)")
+        elif not contains(place, box):
+            fault(name, f"outside its channel beside the bank row ({place[0]:.2f} {place[1]:.2f} "
+                        f"to {place[2]:.2f} {place[3]:.2f} um)")
         if any(overlap(keep_out, box) for keep_out in keep_outs):
             fault(name, f"within {HALO:.0f} um of a bank")
         if any(overlap(blockage, box) for blockage in design.blockages):
             fault(name, "on a placement blockage")
         for index, channel in enumerate(channels):
-            if overlap(channel, box):
+            if overlap(channel, box) and isinstance(place, str):
                 fault(name, f"in the channel between bank columns {index // 2} and {index // 2 + 1}")
 
     # south clusters under their channel's event pins
@@ -640,7 +681,7 @@ def check_spares(design, pins, chained, faults, used=()):
         if name not in chained:
             fault(name, "in no scan chain")
 
-        wanted = "reg_clk" if group == REG_CLOCK_CLUSTER else "clk"
+        wanted = "reg_clk" if group == reg_group else "clk"
         gate = gate_of(name)
         clock, _ = source(design, pins, design.net_of.get((name, "CLK")))
         if clock is None:
@@ -659,7 +700,7 @@ def check_spares(design, pins, chained, faults, used=()):
 
     # spare gates: GATE tied low beside the gate, a free tie-high within reach, SCE on
     # scan_en, CLK on the domain clock, GCLK to the gate's own spare flops alone
-    for group, branch in SPARE_GATES.items():
+    for group, branch in branches.items():
         gate = f"spare_gate_{group}"
         if gate not in present:
             continue
@@ -776,7 +817,7 @@ def main():
     check_pins(design, banks, faults)
     check_layers(design, settings, faults)
     chained = check_chains(design, faults)
-    check_spares(design, pins, chained, faults, used)
+    check_spares(design, settings, pins, chained, faults, used)
 
     # A fault with a key stays open where the pending list names that key, and a listed key
     # under which nothing fails is itself a fault, so that the row is removed.

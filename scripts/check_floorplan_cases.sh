@@ -26,7 +26,7 @@ fi
 # each case must fail with the fault of its "# expect:" line, which the base case lacks
 failed=0
 passed=0
-for case in $cases/floorplan_*.sed $cases/floorplan_layers.mk; do
+for case in $cases/floorplan_*.sed $cases/floorplan_layers.mk $cases/floorplan_spare_channel_clusters.mk; do
   name=$(basename "$case")
   expect=$(sed -n 's/^# expect: //p' "$case")
   config=$cases/floorplan_settings.mk
