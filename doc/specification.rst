@@ -1352,3 +1352,27 @@ tail at full rate give more than 2^26 events on one channel. S still fits its
 last bin S holds ``EARLY[c]`` and the counts of bins 0 to 1,022, at most
 1,024 x 65,535 = 67,107,840, below 2^26 = 67,108,864. The 512-bin build's sum
 reaches at most 512 x 65,535 in the same 26 bits.
+
+Clock tree of the 1,024-bin build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree keeps the plan of the 512-bin build: ``clk`` enters at the middle of
+the north edge, one trunk runs down the channel between bank columns 1 and 2,
+which lies under the pin at the die's middle, and enters the central band at
+its middle, where the parent gates sit at the roots of their branches. The
+trunk and branch nets are routed on Metal4 and Metal5 at double width and
+spacing, the tree builder takes ``sg13g2_buf_16``, ``sg13g2_buf_8``,
+``sg13g2_inv_16`` and ``sg13g2_inv_8`` for the trunk and branches, and the
+leaves keep ``sg13g2_buf_2`` and the two gate levels of release 4.0.
+
+The trunk is longer, because the upper bank row is 385.37 um tall. From the
+pin to the middle of the central band it runs about 735 um, against about
+600 um in the 512-bin build, and the farthest sink, a front end in a south
+corner, lies about 2,720 um of wire from the pin, against 2,300 um. Release 4.0
+reached 2.257 ns at the slow corner. At 0.8 ps/um the 420 um more give an
+expected 2.59 ns, 0.11 ns under the 2.7 ns cap. The trunk down the channel is
+one straight run of about 560 um between the north band and the central band,
+with no sink on it, so its repeaters can be the strongest buffers at their
+longest spacing, and about 0.1 ns of that estimate can be taken back there.
+The plan therefore expects 2.45 to 2.6 ns at the slow corner, with the aim of
+2.5 ns or less, and about 1.5 and 1.0 ns at the typical and fast corners.
