@@ -1,14 +1,16 @@
-module bank_update (
+module bank_update #(
+  parameter integer BIN_BITS = 9
+) (
   input  wire        clk,
   input  wire        channel_clk,
   input  wire        rst_n,
   input  wire        scan_en,
   input  wire        event_valid,
-  input  wire [8:0]  event_bin,
+  input  wire [BIN_BITS-1:0] event_bin,
   input  wire        read_valid,
-  input  wire [8:0]  read_bin,
+  input  wire [BIN_BITS-1:0] read_bin,
   input  wire        sweep,
-  input  wire [8:0]  sweep_bin,
+  input  wire [BIN_BITS-1:0] sweep_bin,
   output wire [15:0] read_data,
   output wire        busy
 );
@@ -17,11 +19,11 @@ module bank_update (
   wire        capture_clk;
   wire        write_clk;
   wire [15:0] ram_data;
-  wire [8:0]  port_a_bin;
+  wire [BIN_BITS-1:0] port_a_bin;
   wire        port_a_enable;
   wire        read_conflict;
   wire        ram_read_enable;
-  wire [8:0]  port_b_bin;
+  wire [BIN_BITS-1:0] port_b_bin;
   wire        port_b_enable;
   wire [15:0] port_b_data;
   wire        match_newer;
@@ -37,12 +39,12 @@ module bank_update (
   reg         new_valid;
 
   // read stage
-  reg  [8:0]  rd_bin;
+  reg  [BIN_BITS-1:0] rd_bin;
   reg         match_older;
 
   // capture stage
   reg  [15:0] rd_data;
-  reg  [8:0]  wr_bin;
+  reg  [BIN_BITS-1:0] wr_bin;
   reg         use_new;
   reg         use_old;
 
@@ -65,7 +67,7 @@ module bank_update (
   assign port_b_bin = sweep ? sweep_bin : wr_bin;
   assign port_b_data = count_next & {16{wr_valid}};
 
-  bank_ram u_ram (
+  bank_ram #(.BIN_BITS(BIN_BITS)) u_ram (
     .clk           (clk),
     .read_enable   (ram_read_enable),
     .read_address  (port_a_bin),
@@ -121,7 +123,7 @@ module bank_update (
   // count registers do not shift, and the older match is then still in new_count.
   always @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_bin <= 9'd0;
+      rd_bin <= {BIN_BITS{1'b0}};
       match_older <= 1'b0;
     end else begin
       rd_bin <= port_a_bin;
@@ -134,7 +136,7 @@ module bank_update (
   always @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_data <= 16'd0;
-      wr_bin <= 9'd0;
+      wr_bin <= {BIN_BITS{1'b0}};
       use_new <= 1'b0;
       use_old <= 1'b0;
     end else begin

@@ -1,4 +1,6 @@
-module event_frontend (
+module event_frontend #(
+  parameter integer BIN_BITS = 9
+) (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        scan_en,
@@ -27,7 +29,7 @@ module event_frontend (
   output reg  [15:0] dropped_count,
   output wire        channel_clk,
   output reg         event_valid,
-  output reg  [8:0]  event_bin
+  output reg  [BIN_BITS-1:0] event_bin
 );
 
   wire         input_clk;
@@ -47,8 +49,8 @@ module event_frontend (
   wire [6:0]   fine;
   wire [18:0]  difference;
   wire         early;
-  wire [23:0]  distance;
-  wire [8:0]   offset;
+  wire [BIN_BITS+14:0] distance;
+  wire [BIN_BITS-1:0] offset;
   wire         late;
   integer      tap;
 
@@ -201,8 +203,8 @@ module event_frontend (
   // beside the subtraction and not after the shift.
   assign difference = {1'b0, f2_time} - {1'b0, frame_window};
   assign early = difference[18];
-  assign distance = {6'd0, difference[17:0]};
-  assign offset = distance[{1'b0, frame_binexp} +: 9];
+  assign distance = {{(BIN_BITS-3){1'b0}}, difference[17:0]};
+  assign offset = distance[{1'b0, frame_binexp} +: BIN_BITS];
   assign late = {1'b0, f2_time} >= frame_late_start;
 
   clock_gate u_f3_gate (
@@ -214,7 +216,7 @@ module event_frontend (
 
   always @(posedge f3_clk or negedge rst_n) begin
     if (!rst_n)
-      event_bin <= 9'd0;
+      event_bin <= {BIN_BITS{1'b0}};
     else
       event_bin <= offset;
   end

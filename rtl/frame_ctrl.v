@@ -1,4 +1,6 @@
-module frame_ctrl (
+module frame_ctrl #(
+  parameter integer BIN_BITS = 9
+) (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        scan_en,
@@ -23,7 +25,7 @@ module frame_ctrl (
   output wire        opening,
   output wire        frame_open_next,
   output wire        sweep,
-  output reg  [8:0]  sweep_bin,
+  output reg  [BIN_BITS-1:0] sweep_bin,
   output reg         readout_start,
   output reg         frame_calib,
   output reg  [15:0] frame_shots,
@@ -46,6 +48,7 @@ module frame_ctrl (
   localparam [2:0] FLUSH   = 3'd7;
 
   localparam [15:0] DRAIN_CYCLES = 16'd8;
+  localparam [BIN_BITS+15:0] BINS = 1 << BIN_BITS;
 
   reg  [2:0]  state_next;
   reg  [15:0] frame_tail;
@@ -54,8 +57,8 @@ module frame_ctrl (
   wire        last_shot;
   wire [17:0] copy_window;
   wire [3:0]  copy_binexp;
-  wire [24:0] window_span;
-  wire [24:0] late_sum;
+  wire [BIN_BITS+15:0] window_span;
+  wire [BIN_BITS+15:0] late_sum;
   wire [18:0] late_start;
   wire [15:0] tail_length;
   wire        load_tail;
@@ -168,9 +171,9 @@ module frame_ctrl (
 
   always @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n)
-      sweep_bin <= 9'd0;
+      sweep_bin <= {BIN_BITS{1'b0}};
     else
-      sweep_bin <= sweep_bin + 9'd1;
+      sweep_bin <= sweep_bin + 1'b1;
   end
 
   // frame copies, with a zero window and exponent in a calibration frame
@@ -178,10 +181,10 @@ module frame_ctrl (
   assign copy_binexp = binexp_setting & {4{~calib_setting}};
 
   // Timestamps from late_start on are late. It stops at 2^18, above every
-  // timestamp, when the 512 bins reach past the coarse range.
-  assign window_span = 25'd512 << copy_binexp;
-  assign late_sum = {7'd0, copy_window} + window_span;
-  assign late_start = (late_sum[24:18] != 7'd0) ? 19'h40000 : late_sum[18:0];
+  // timestamp, when the bins reach past the coarse range.
+  assign window_span = BINS << copy_binexp;
+  assign late_sum = {{(BIN_BITS-2){1'b0}}, copy_window} + window_span;
+  assign late_start = (late_sum[BIN_BITS+15:18] != {(BIN_BITS-2){1'b0}}) ? 19'h40000 : late_sum[18:0];
 
   clock_gate u_copy_gate (
     .clk         (clk),
@@ -198,7 +201,7 @@ module frame_ctrl (
       frame_separation <= 5'd8;
       frame_window <= 18'd0;
       frame_binexp <= 4'd0;
-      frame_late_start <= 19'd512;
+      frame_late_start <= BINS[18:0];
     end else begin
       frame_calib <= calib_setting;
       frame_shots <= shots_setting;

@@ -1,18 +1,19 @@
 module matched_filter #(
   parameter FILTER_TAPS = 8,
+  parameter META_BITS = 14,
   parameter SUM_WIDTH = 27
 ) (
   input  wire                     clk,
   input  wire                     rst_n,
   input  wire                     scan_en,
   input  wire                     in_valid,
-  input  wire [13:0]              in_meta,
+  input  wire [META_BITS-1:0]     in_meta,
   input  wire                     in_clamp,
   input  wire                     in_saturated,
   input  wire [15:0]              in_count,
   input  wire [FILTER_TAPS*8-1:0] weights,
   output reg                      out_valid,
-  output reg  [13:0]              out_meta,
+  output reg  [META_BITS-1:0]     out_meta,
   output reg                      out_clamp,
   output reg                      out_saturated,
   output reg  [SUM_WIDTH-1:0]     out_sum
@@ -79,7 +80,7 @@ module matched_filter #(
     end
   endgenerate
 
-  reg [13:0]               product_meta;
+  reg [META_BITS-1:0]               product_meta;
   reg                      product_clamp;
   reg                      product_saturated;
   reg [24*FILTER_TAPS-1:0] product;
@@ -87,7 +88,7 @@ module matched_filter #(
   always @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       history <= {16*(FILTER_TAPS-1){1'b0}};
-      product_meta <= 14'd0;
+      product_meta <= {META_BITS{1'b0}};
       product_clamp <= 1'b0;
       product_saturated <= 1'b0;
       product <= {24*FILTER_TAPS{1'b0}};
@@ -115,14 +116,14 @@ module matched_filter #(
     end
   endgenerate
 
-  reg [13:0]         pair_meta;
+  reg [META_BITS-1:0]         pair_meta;
   reg                pair_clamp;
   reg                pair_saturated;
   reg [25*PAIRS-1:0] pair_sum;
 
   always @(posedge pair_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_meta <= 14'd0;
+      pair_meta <= {META_BITS{1'b0}};
       pair_clamp <= 1'b0;
       pair_saturated <= 1'b0;
       pair_sum <= {25*PAIRS{1'b0}};
@@ -146,7 +147,7 @@ module matched_filter #(
 
   always @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_meta <= 14'd0;
+      out_meta <= {META_BITS{1'b0}};
       out_clamp <= 1'b0;
       out_saturated <= 1'b0;
       out_sum <= {SUM_WIDTH{1'b0}};

@@ -1,5 +1,6 @@
 module peak_engine #(
-  parameter FILTER_TAPS = 8
+  parameter FILTER_TAPS = 8,
+  parameter BIN_BITS = 9
 ) (
   input  wire                     clk,
   input  wire                     rst_n,
@@ -12,7 +13,7 @@ module peak_engine #(
   input  wire [FILTER_TAPS*8-1:0] weights,
   output reg                      scan_valid,
   output reg  [2:0]               scan_chan,
-  output reg  [8:0]               scan_bin,
+  output reg  [BIN_BITS-1:0]      scan_bin,
   input  wire [8*16-1:0]          bank_rdata,
   output wire                     reads_done,
   output wire                     frame_done,
@@ -34,6 +35,7 @@ module peak_engine #(
 
   localparam SUM_WIDTH = 24 + log2_ceiling(FILTER_TAPS);
   localparam SCORE_WIDTH = SUM_WIDTH - 1;
+  localparam META_BITS = BIN_BITS + 5;
 
   // engine parent gate, open from readout_start to frame_done. Every gate in the engine is
   // also open during reset, since a register behind a closed gate would miss a reset that is
@@ -59,14 +61,14 @@ module peak_engine #(
 
   // scan order and FIFO room
   reg        scan_busy;
-  reg [11:0] next_read;
+  reg [BIN_BITS+2:0] next_read;
   reg [4:0]  in_flight;
   reg        last_read;
   reg        scan_first;
   reg        scan_last;
 
   wire       scan_running = readout_start | scan_busy;
-  wire       channel_start = next_read[8:0] == 9'd0;
+  wire       channel_start = next_read[BIN_BITS-1:0] == {BIN_BITS{1'b0}};
   wire       final_read = &next_read;
   wire [4:0] channel_words = calib ? 5'd8 : 5'd2;
   wire [5:0] words_needed = {1'b0, in_flight} + {1'b0, channel_words};
@@ -77,14 +79,14 @@ module peak_engine #(
   always @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_busy <= 1'b0;
-      next_read <= 12'd0;
+      next_read <= {(BIN_BITS+3){1'b0}};
       in_flight <= 5'd0;
       scan_valid <= 1'b0;
       last_read <= 1'b0;
     end else begin
       scan_busy <= scan_running & !(issue & final_read);
       if (issue)
-        next_read <= next_read + 12'd1;
+        next_read <= next_read + 1'b1;
       in_flight <= in_flight + words_started - {4'd0, push};
       scan_valid <= issue;
       last_read <= issue & final_read;
@@ -105,14 +107,14 @@ module peak_engine #(
   always @(posedge scan_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_chan <= 3'd0;
-      scan_bin <= 9'd0;
+      scan_bin <= {BIN_BITS{1'b0}};
       scan_first <= 1'b0;
       scan_last <= 1'b0;
     end else begin
-      scan_chan <= next_read[11:9];
-      scan_bin <= next_read[8:0];
+      scan_chan <= next_read[BIN_BITS+2:BIN_BITS];
+      scan_bin <= next_read[BIN_BITS-1:0];
       scan_first <= channel_start;
-      scan_last <= &next_read[8:0];
+      scan_last <= &next_read[BIN_BITS-1:0];
     end
   end
 
@@ -122,11 +124,11 @@ module peak_engine #(
   reg        gather_valid;
   reg        select_valid;
   reg        accumulate_valid;
-  reg [13:0] read_meta;
-  reg [13:0] capture_meta;
-  reg [13:0] gather_meta;
-  reg [13:0] select_meta;
-  reg [13:0] accumulate_meta;
+  reg [META_BITS-1:0] read_meta;
+  reg [META_BITS-1:0] capture_meta;
+  reg [META_BITS-1:0] gather_meta;
+  reg [META_BITS-1:0] select_meta;
+  reg [META_BITS-1:0] accumulate_meta;
 
   wire accumulate = select_valid & !calib;
 
@@ -189,27 +191,27 @@ module peak_engine #(
 
   always @(posedge read_clk or negedge rst_n) begin
     if (!rst_n)
-      read_meta <= 14'd0;
+      read_meta <= {META_BITS{1'b0}};
     else
       read_meta <= {scan_chan, scan_bin, scan_first, scan_last};
   end
 
   always @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n)
-      capture_meta <= 14'd0;
+      capture_meta <= {META_BITS{1'b0}};
     else
       capture_meta <= read_meta;
   end
 
   always @(posedge gather_clk or negedge rst_n) begin
     if (!rst_n)
-      gather_meta <= 14'd0;
+      gather_meta <= {META_BITS{1'b0}};
     else
       gather_meta <= capture_meta;
   end
 
   // gather, one register per bank column
-  wire [2:0]  capture_chan = capture_meta[13:11];
+  wire [2:0]  capture_chan = capture_meta[META_BITS-1:META_BITS-3];
   wire [63:0] gather_data;
 
   genvar column;
@@ -246,17 +248,17 @@ module peak_engine #(
 
   always @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
-      select_meta <= 14'd0;
+      select_meta <= {META_BITS{1'b0}};
       select_count <= 16'd0;
       select_early <= 16'd0;
     end else begin
       select_meta <= gather_meta;
-      select_count <= gather_data[16*gather_meta[13:12] +: 16];
-      select_early <= early_count[16*gather_meta[13:11] +: 16];
+      select_count <= gather_data[16*gather_meta[META_BITS-1:META_BITS-2] +: 16];
+      select_early <= early_count[16*gather_meta[META_BITS-1:META_BITS-3] +: 16];
     end
   end
 
-  wire [2:0] select_chan = select_meta[13:11];
+  wire [2:0] select_chan = select_meta[META_BITS-1:META_BITS-3];
 
   // S, the early stops and the counts of the bins before this one, and D' = N - S
   reg [25:0] running_sum;
@@ -273,7 +275,7 @@ module peak_engine #(
       accumulate_exhausted <= 1'b0;
       accumulate_remaining <= 16'd0;
       accumulate_count <= 16'd0;
-      accumulate_meta <= 14'd0;
+      accumulate_meta <= {META_BITS{1'b0}};
       accumulate_saturated <= 1'b0;
     end else begin
       running_sum <= sum_base + {10'd0, select_count};
@@ -289,12 +291,14 @@ module peak_engine #(
 
   // pileup correction, filter and peak search
   wire        corrected_valid;
-  wire [13:0] corrected_meta;
+  wire [META_BITS-1:0] corrected_meta;
   wire        corrected_clamp;
   wire        corrected_saturated;
   wire [15:0] corrected_count;
 
-  pileup_divider u_divider (
+  pileup_divider #(
+    .META_BITS(META_BITS)
+  ) u_divider (
     .clk(engine_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -313,13 +317,14 @@ module peak_engine #(
   );
 
   wire                 filtered_valid;
-  wire [13:0]          filtered_meta;
+  wire [META_BITS-1:0] filtered_meta;
   wire                 filtered_clamp;
   wire                 filtered_saturated;
   wire [SUM_WIDTH-1:0] filtered_sum;
 
   matched_filter #(
     .FILTER_TAPS(FILTER_TAPS),
+    .META_BITS(META_BITS),
     .SUM_WIDTH(SUM_WIDTH)
   ) u_filter (
     .clk(engine_clk),
@@ -343,14 +348,15 @@ module peak_engine #(
   wire                   peak_clamped;
   wire                   peak_saturated;
   wire                   first_found;
-  wire [8:0]             first_bin;
+  wire [BIN_BITS-1:0]    first_bin;
   wire [SCORE_WIDTH-1:0] first_score;
   wire                   second_found;
-  wire [8:0]             second_bin;
+  wire [BIN_BITS-1:0]    second_bin;
   wire [SCORE_WIDTH-1:0] second_score;
 
   peak_search #(
-    .SUM_WIDTH(SUM_WIDTH)
+    .SUM_WIDTH(SUM_WIDTH),
+    .BIN_BITS(BIN_BITS)
   ) u_search (
     .clk(engine_clk),
     .rst_n(rst_n),
@@ -374,7 +380,7 @@ module peak_engine #(
   );
 
   // calibration words, four raw counts of bins 0 to 31
-  wire       calib_bin = select_valid & calib & (select_meta[10:7] == 4'd0);
+  wire       calib_bin = select_valid & calib & (select_meta[BIN_BITS+1:7] == {(BIN_BITS-5){1'b0}});
   wire       calib_word_ready = calib_bin & (select_meta[3:2] == 2'd3);
   wire       slot_clk;
   reg [47:0] calib_slots;
@@ -409,7 +415,7 @@ module peak_engine #(
   reg                   frame_final;
   reg [63:0]            word;
   reg                   held_found;
-  reg [8:0]             held_bin;
+  reg [BIN_BITS-1:0]    held_bin;
   reg [SCORE_WIDTH-1:0] held_score;
 
   wire load_word = peak_done | second_pending | calib_word_ready;
@@ -446,7 +452,7 @@ module peak_engine #(
   always @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_found <= 1'b0;
-      held_bin <= 9'd0;
+      held_bin <= {BIN_BITS{1'b0}};
       held_score <= {SCORE_WIDTH{1'b0}};
     end else begin
       held_found <= second_found;
@@ -455,10 +461,13 @@ module peak_engine #(
     end
   end
 
-  wire [63:0] first_word = {peak_chan, 1'b0, first_found, peak_clamped, peak_saturated, first_bin, 16'd0,
-                            {(32-SCORE_WIDTH){1'b0}}, first_score};
-  wire [63:0] second_word = {word[63:61], 1'b1, held_found, word[58], word[57], held_bin, 16'd0,
-                             {(32-SCORE_WIDTH){1'b0}}, held_score};
+  // bin bits 8:0 in word bits 56:48 and bin bit 9, when there is one, in bit 47
+  wire [9:0]  first_field = first_bin;
+  wire [9:0]  second_field = held_bin;
+  wire [63:0] first_word = {peak_chan, 1'b0, first_found, peak_clamped, peak_saturated, first_field[8:0],
+                            first_field[9], 15'd0, {(32-SCORE_WIDTH){1'b0}}, first_score};
+  wire [63:0] second_word = {word[63:61], 1'b1, held_found, word[58], word[57], second_field[8:0],
+                             second_field[9], 15'd0, {(32-SCORE_WIDTH){1'b0}}, held_score};
   wire [63:0] calib_word = {select_count, calib_slots};
 
   always @(posedge word_clk or negedge rst_n) begin

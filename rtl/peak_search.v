@@ -1,11 +1,12 @@
 module peak_search #(
-  parameter SUM_WIDTH = 27
+  parameter SUM_WIDTH = 27,
+  parameter BIN_BITS = 9
 ) (
   input  wire                 clk,
   input  wire                 rst_n,
   input  wire                 scan_en,
   input  wire                 in_valid,
-  input  wire [13:0]          in_meta,
+  input  wire [BIN_BITS+4:0]  in_meta,
   input  wire                 in_clamp,
   input  wire                 in_saturated,
   input  wire [SUM_WIDTH-1:0] in_sum,
@@ -15,10 +16,10 @@ module peak_search #(
   output reg                  clamped,
   output reg                  saturated,
   output wire                 first_found,
-  output wire [8:0]           first_bin,
+  output wire [BIN_BITS-1:0]  first_bin,
   output wire [SUM_WIDTH-2:0] first_score,
   output wire                 second_found,
-  output wire [8:0]           second_bin,
+  output wire [BIN_BITS-1:0]  second_bin,
   output wire [SUM_WIDTH-2:0] second_score
 );
 
@@ -41,8 +42,8 @@ module peak_search #(
     .gated_clk   (search_clk)
   );
 
-  wire [2:0]             in_chan = in_meta[13:11];
-  wire [8:0]             in_bin = in_meta[10:2];
+  wire [2:0]             in_chan = in_meta[BIN_BITS+4:BIN_BITS+2];
+  wire [BIN_BITS-1:0]    in_bin = in_meta[BIN_BITS+1:2];
   wire                   in_first = in_meta[1];
   wire                   positive = !in_sum[SUM_WIDTH-1] & (|in_sum[SUM_WIDTH-2:0]);
   wire [SCORE_WIDTH-1:0] score = in_sum[SCORE_WIDTH-1:0];
@@ -51,16 +52,16 @@ module peak_search #(
   // channel's first bin
   reg                   peak_found;
   reg [SCORE_WIDTH-1:0] peak_score;
-  reg [8:0]             peak_bin;
+  reg [BIN_BITS-1:0]    peak_bin;
   reg                   prefix_found;
   reg [SCORE_WIDTH-1:0] prefix_score;
-  reg [8:0]             prefix_bin;
+  reg [BIN_BITS-1:0]    prefix_bin;
   reg                   before_found;
   reg [SCORE_WIDTH-1:0] before_score;
-  reg [8:0]             before_bin;
+  reg [BIN_BITS-1:0]    before_bin;
   reg                   after_found;
   reg [SCORE_WIDTH-1:0] after_score;
-  reg [8:0]             after_bin;
+  reg [BIN_BITS-1:0]    after_bin;
 
   wire peak_held = peak_found & !in_first;
   wire prefix_held = prefix_found & !in_first;
@@ -93,17 +94,17 @@ module peak_search #(
     end
   end
 
-  wire [8:0] tap_bin = in_bin - {4'd0, separation};
+  wire [BIN_BITS-1:0] tap_bin = in_bin - {{(BIN_BITS-5){1'b0}}, separation};
 
   // M over bins 0 to b - SEPARATION
   wire                   prefix_take = tap_positive & !in_first & (!prefix_held | (tap_score > prefix_score));
   wire                   prefix_next_found = prefix_take | prefix_held;
   wire [SCORE_WIDTH-1:0] prefix_next_score = prefix_take ? tap_score : prefix_score;
-  wire [8:0]             prefix_next_bin = prefix_take ? tap_bin : prefix_bin;
+  wire [BIN_BITS-1:0]    prefix_next_bin = prefix_take ? tap_bin : prefix_bin;
 
   // P1, and A after it
   wire       becomes_peak = positive & (!peak_held | (score > peak_score));
-  wire [9:0] after_start = {1'b0, peak_bin} + {5'd0, separation};
+  wire [BIN_BITS:0] after_start = {1'b0, peak_bin} + {{(BIN_BITS-4){1'b0}}, separation};
   wire       after_far = {1'b0, in_bin} >= after_start;
   wire       after_take = !becomes_peak & peak_held & positive & after_far & (!after_held | (score > after_score));
 
@@ -111,16 +112,16 @@ module peak_search #(
     if (!rst_n) begin
       peak_found <= 1'b0;
       peak_score <= {SCORE_WIDTH{1'b0}};
-      peak_bin <= 9'd0;
+      peak_bin <= {BIN_BITS{1'b0}};
       prefix_found <= 1'b0;
       prefix_score <= {SCORE_WIDTH{1'b0}};
-      prefix_bin <= 9'd0;
+      prefix_bin <= {BIN_BITS{1'b0}};
       before_found <= 1'b0;
       before_score <= {SCORE_WIDTH{1'b0}};
-      before_bin <= 9'd0;
+      before_bin <= {BIN_BITS{1'b0}};
       after_found <= 1'b0;
       after_score <= {SCORE_WIDTH{1'b0}};
-      after_bin <= 9'd0;
+      after_bin <= {BIN_BITS{1'b0}};
       line_positive <= {LINE{1'b0}};
       line_score <= {SCORE_WIDTH*LINE{1'b0}};
       tap_positive <= 1'b0;
@@ -168,11 +169,11 @@ module peak_search #(
   wire before_wins = before_found & (!after_found | (before_score >= after_score));
 
   assign first_found = peak_found;
-  assign first_bin = peak_found ? peak_bin : 9'd0;
+  assign first_bin = peak_found ? peak_bin : {BIN_BITS{1'b0}};
   assign first_score = peak_found ? peak_score : {SCORE_WIDTH{1'b0}};
 
   assign second_found = before_wins | after_found;
-  assign second_bin = before_wins ? before_bin : (after_found ? after_bin : 9'd0);
+  assign second_bin = before_wins ? before_bin : (after_found ? after_bin : {BIN_BITS{1'b0}});
   assign second_score = before_wins ? before_score : (after_found ? after_score : {SCORE_WIDTH{1'b0}});
 
 endmodule

@@ -1,16 +1,18 @@
-module pileup_divider (
+module pileup_divider #(
+  parameter META_BITS = 14
+) (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        scan_en,
   input  wire        in_valid,
-  input  wire [13:0] in_meta,
+  input  wire [META_BITS-1:0] in_meta,
   input  wire        in_exhausted,
   input  wire [15:0] in_remaining,
   input  wire [15:0] in_count,
   input  wire        in_saturated,
   input  wire [15:0] shots,
   output reg         out_valid,
-  output reg  [13:0] out_meta,
+  output reg  [META_BITS-1:0] out_meta,
   output reg         out_clamp,
   output reg         out_saturated,
   output reg  [15:0] out_count
@@ -161,7 +163,7 @@ module pileup_divider (
   wire [3:0]  divisor_exponent = leading_one(divisor);
   wire [15:0] divisor_mantissa = divisor << (4'd15 - divisor_exponent);
 
-  reg [13:0] scaled_meta;
+  reg [META_BITS-1:0] scaled_meta;
   reg        scaled_clamp;
   reg        scaled_saturated;
   reg [15:0] scaled_count;
@@ -170,7 +172,7 @@ module pileup_divider (
 
   always @(posedge scaled_clk or negedge rst_n) begin
     if (!rst_n) begin
-      scaled_meta <= 14'd0;
+      scaled_meta <= {META_BITS{1'b0}};
       scaled_clamp <= 1'b0;
       scaled_saturated <= 1'b0;
       scaled_count <= 16'd0;
@@ -194,7 +196,7 @@ module pileup_divider (
     .seed(table_seed)
   );
 
-  reg [13:0] seed_meta;
+  reg [META_BITS-1:0] seed_meta;
   reg        seed_clamp;
   reg        seed_saturated;
   reg [15:0] seed_count;
@@ -204,7 +206,7 @@ module pileup_divider (
 
   always @(posedge seed_clk or negedge rst_n) begin
     if (!rst_n) begin
-      seed_meta <= 14'd0;
+      seed_meta <= {META_BITS{1'b0}};
       seed_clamp <= 1'b0;
       seed_saturated <= 1'b0;
       seed_count <= 16'd0;
@@ -223,7 +225,7 @@ module pileup_divider (
   end
 
   // m * R0 by bytes of R0
-  reg [13:0] trial_meta;
+  reg [META_BITS-1:0] trial_meta;
   reg        trial_clamp;
   reg        trial_saturated;
   reg [15:0] trial_count;
@@ -234,7 +236,7 @@ module pileup_divider (
 
   always @(posedge trial_clk or negedge rst_n) begin
     if (!rst_n) begin
-      trial_meta <= 14'd0;
+      trial_meta <= {META_BITS{1'b0}};
       trial_clamp <= 1'b0;
       trial_saturated <= 1'b0;
       trial_count <= 16'd0;
@@ -261,7 +263,7 @@ module pileup_divider (
 
   assign {error_next, unused_error_low} = 32'd0 - trial_product;
 
-  reg [13:0] error_meta;
+  reg [META_BITS-1:0] error_meta;
   reg        error_clamp;
   reg        error_saturated;
   reg [15:0] error_count;
@@ -271,7 +273,7 @@ module pileup_divider (
 
   always @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
-      error_meta <= 14'd0;
+      error_meta <= {META_BITS{1'b0}};
       error_clamp <= 1'b0;
       error_saturated <= 1'b0;
       error_count <= 16'd0;
@@ -290,7 +292,7 @@ module pileup_divider (
   end
 
   // newton step, R0 * Eh in two parts of Eh, and h * N by bytes of N
-  reg [13:0] refined_meta;
+  reg [META_BITS-1:0] refined_meta;
   reg        refined_clamp;
   reg        refined_saturated;
   reg [3:0]  refined_exponent;
@@ -301,7 +303,7 @@ module pileup_divider (
 
   always @(posedge refined_clk or negedge rst_n) begin
     if (!rst_n) begin
-      refined_meta <= 14'd0;
+      refined_meta <= {META_BITS{1'b0}};
       refined_clamp <= 1'b0;
       refined_saturated <= 1'b0;
       refined_exponent <= 4'd0;
@@ -327,7 +329,7 @@ module pileup_divider (
 
   assign {reciprocal_next, unused_reciprocal_low} = {refined_high, 10'd0} + {9'd0, refined_low};
 
-  reg [13:0] reciprocal_meta;
+  reg [META_BITS-1:0] reciprocal_meta;
   reg        reciprocal_clamp;
   reg        reciprocal_saturated;
   reg [3:0]  reciprocal_exponent;
@@ -336,7 +338,7 @@ module pileup_divider (
 
   always @(posedge reciprocal_clk or negedge rst_n) begin
     if (!rst_n) begin
-      reciprocal_meta <= 14'd0;
+      reciprocal_meta <= {META_BITS{1'b0}};
       reciprocal_clamp <= 1'b0;
       reciprocal_saturated <= 1'b0;
       reciprocal_exponent <= 4'd0;
@@ -353,7 +355,7 @@ module pileup_divider (
   end
 
   // Q = P * R1 in four terms, halves of P by halves of R1
-  reg [13:0] term_meta;
+  reg [META_BITS-1:0] term_meta;
   reg        term_clamp;
   reg        term_saturated;
   reg [3:0]  term_exponent;
@@ -364,7 +366,7 @@ module pileup_divider (
 
   always @(posedge term_clk or negedge rst_n) begin
     if (!rst_n) begin
-      term_meta <= 14'd0;
+      term_meta <= {META_BITS{1'b0}};
       term_clamp <= 1'b0;
       term_saturated <= 1'b0;
       term_exponent <= 4'd0;
@@ -388,7 +390,7 @@ module pileup_divider (
   // keeps its bits from bit 16 up and the OR of the rest.
   wire [36:0] partial_low_next = {term_low_high, 11'd0} + {10'd0, term_low_low};
 
-  reg [13:0] partial_meta;
+  reg [META_BITS-1:0] partial_meta;
   reg        partial_clamp;
   reg        partial_saturated;
   reg [3:0]  partial_exponent;
@@ -398,7 +400,7 @@ module pileup_divider (
 
   always @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_meta <= 14'd0;
+      partial_meta <= {META_BITS{1'b0}};
       partial_clamp <= 1'b0;
       partial_saturated <= 1'b0;
       partial_exponent <= 4'd0;
@@ -419,7 +421,7 @@ module pileup_divider (
   // Q >> 16, kept from bit 19 up
   wire [36:0] quotient_next = partial_high + {16'd0, partial_low};
 
-  reg [13:0] quotient_meta;
+  reg [META_BITS-1:0] quotient_meta;
   reg        quotient_clamp;
   reg        quotient_saturated;
   reg [3:0]  quotient_exponent;
@@ -428,7 +430,7 @@ module pileup_divider (
 
   always @(posedge quotient_clk or negedge rst_n) begin
     if (!rst_n) begin
-      quotient_meta <= 14'd0;
+      quotient_meta <= {META_BITS{1'b0}};
       quotient_clamp <= 1'b0;
       quotient_saturated <= 1'b0;
       quotient_exponent <= 4'd0;
@@ -450,7 +452,7 @@ module pileup_divider (
   wire [15:0] sticky_mask = ~(16'hffff << quotient_exponent);
   wire        sticky = quotient_sticky | (|(quotient_upper[15:0] & sticky_mask));
 
-  reg [13:0] round_meta;
+  reg [META_BITS-1:0] round_meta;
   reg        round_clamp;
   reg        round_saturated;
   reg [15:0] round_count;
@@ -459,7 +461,7 @@ module pileup_divider (
 
   always @(posedge round_clk or negedge rst_n) begin
     if (!rst_n) begin
-      round_meta <= 14'd0;
+      round_meta <= {META_BITS{1'b0}};
       round_clamp <= 1'b0;
       round_saturated <= 1'b0;
       round_count <= 16'd0;
@@ -481,7 +483,7 @@ module pileup_divider (
 
   always @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_meta <= 14'd0;
+      out_meta <= {META_BITS{1'b0}};
       out_clamp <= 1'b0;
       out_saturated <= 1'b0;
       out_count <= 16'd0;

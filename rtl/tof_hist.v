@@ -1,5 +1,12 @@
+`ifdef TOF_HIST_1K
+`define TOF_HIST_BIN_BITS 10
+`else
+`define TOF_HIST_BIN_BITS 9
+`endif
+
 module tof_hist #(
-  parameter FILTER_TAPS = 4
+  parameter FILTER_TAPS = 4,
+  parameter BIN_BITS = `TOF_HIST_BIN_BITS
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -66,7 +73,7 @@ module tof_hist #(
   wire                     opening;
   wire                     frame_open_next;
   wire                     sweep;
-  wire [8:0]               sweep_bin;
+  wire [BIN_BITS-1:0]      sweep_bin;
   wire                     readout_start;
   wire                     frame_calib;
   wire [15:0]              frame_shots;
@@ -81,7 +88,7 @@ module tof_hist #(
   // readout
   wire                     scan_valid;
   wire [2:0]               scan_chan;
-  wire [8:0]               scan_bin;
+  wire [BIN_BITS-1:0]      scan_bin;
   wire [8*16-1:0]          bank_rdata;
   wire                     reads_done;
   wire                     frame_done;
@@ -162,7 +169,9 @@ module tof_hist #(
     .cal_data       (cal_data)
   );
 
-  frame_ctrl u_frame (
+  frame_ctrl #(
+    .BIN_BITS (BIN_BITS)
+  ) u_frame (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
@@ -206,10 +215,12 @@ module tof_hist #(
     for (c = 0; c < 8; c = c + 1) begin : g_channel
       wire       channel_clk;
       wire       event_valid;
-      wire [8:0] event_bin;
+      wire [BIN_BITS-1:0] event_bin;
       wire       update_busy;
 
-      event_frontend u_frontend (
+      event_frontend #(
+        .BIN_BITS (BIN_BITS)
+      ) u_frontend (
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_en         (scan_en),
@@ -241,7 +252,9 @@ module tof_hist #(
         .event_bin       (event_bin)
       );
 
-      bank_update u_update (
+      bank_update #(
+        .BIN_BITS (BIN_BITS)
+      ) u_update (
         .clk         (clk),
         .channel_clk (channel_clk),
         .rst_n       (core_rst_n),
@@ -260,7 +273,8 @@ module tof_hist #(
 
   // readout
   peak_engine #(
-    .FILTER_TAPS (FILTER_TAPS)
+    .FILTER_TAPS (FILTER_TAPS),
+    .BIN_BITS    (BIN_BITS)
   ) u_engine (
     .clk           (clk),
     .rst_n         (core_rst_n),
