@@ -1376,3 +1376,136 @@ with no sink on it, so its repeaters can be the strongest buffers at their
 longest spacing, and about 0.1 ns of that estimate can be taken back there.
 The plan therefore expects 2.45 to 2.6 ns at the slow corner, with the aim of
 2.5 ns or less, and about 1.5 and 1.0 ns at the typical and fast corners.
+
+Outline and floorplan of the 1,024-bin build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 834b4fc, the outline follows from
+its synthesized netlist by the 512-bin build's rule: 53% starting utilization
+within 1.5 points, counted as the standard cells with their scan flops and the
+spares, and the banks, over the core, at about 1.6:1. Synthesis gives 33,990
+cells, 32,714 of them logic cells (buffers and ties aside), against 33,804 and
+32,534 at 512 bins. A trial floorplan and placement on that netlist measured
+the cells at the start of placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Banks, 8 x 402.61 x 385.37 um
+     - 1,241,231 um2
+   * - Standard cells with scan flops and spares, at the start of placement
+     - about 729,100 um2
+   * - Core at 53%, 1.6:1
+     - 2443.20 x 1527.12 um (5,090 sites by 404 rows), 3,731,062 um2
+   * - Starting utilization
+     - 52.8%
+   * - Die, with 9.60 and 11.34 um margins
+     - 2462.40 x 1549.80 um, 3,816,276 um2
+
+The floorplan script is that of the 512-bin build and takes the bank's size
+from its LEF. The two bank rows leave 756.38 um for the three bands, which
+take it in the proportion 240 to 300 to 150. With the 20 um halos the bands
+are 244.60 um (south), 289.05 um (central) and 142.73 um (north) tall, and the
+bank rows start at 275.94 and 990.36 um. The four bank columns leave five
+channels of 166.2 to 166.7 um, almost twice the 88 um of the 512-bin build,
+with 126 um free between the halos.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band or channel, south to north
+     - Holds
+   * - south band
+     - front ends with their calibration tables, under their bank columns
+   * - channels beside the lower bank row
+     - the bin, valid and flags of the even channels on their way to the
+       update units, and front-end logic of channels 2 to 5 beside the
+       middle channel
+   * - central band
+     - update units at their banks' pins, frame control, register file, the
+       engine's gather, select and filter, the peak search
+   * - channels beside the upper bank row
+     - the clock trunk (middle channel), and the divider's later stages
+       between the central and north bands east of the middle
+   * - north band
+     - result FIFO and register port, the divider's first stages
+
+The engine, which needs about a third of the standard-cell area, no longer fits
+the central band's 289 um, and the placer spreads its divider through the
+channels east of the middle into the north band. Its stages are registered
+one to the next, and at 8.70 ns the trial placement met setup everywhere.
+
+Spare cells of the 1,024-bin build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clusters follow the rule of the 512-bin build, every standard cell within
+200 um of one. The central band's 289 um allow a pitch of
+2 x (200^2 - 144.5^2)^0.5 = 277 um, so 2,443 um take 9 clusters, and the
+north band's 143 um a pitch of 374 um, so 7. In the south band, with the
+front ends' clusters at the middles of their event pins, a cell below a
+channel between bank columns would lie about 220 um from them, so each of the
+three inner channels gets one more in the south band below it. Bank rows of
+385 um put the middle of a channel about 330 um from the nearest band
+cluster, so each of the five channels gets one beside each bank row. That
+makes 8 + 9 + 7 + 2 + 3 + 10 = 39 clusters and the register block
+(``spare_00`` to ``spare_38``, ``spare_rf``), each behind its own gate. The
+trial placement put every standard cell within 196 um of a cluster in the
+bands and 197 um in the channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters
+     - Where
+   * - ``spare_00`` to ``spare_07``
+     - south band, at the middle of each channel's event pins
+   * - ``spare_08`` to ``spare_16``
+     - central band, evenly spaced
+   * - ``spare_17`` to ``spare_23``
+     - north band, evenly spaced; ``spare_22``, nearest the register port, clocks its flop from ``reg_clk``
+   * - ``spare_24``, ``spare_25``
+     - south band, west and east ends
+   * - ``spare_26`` to ``spare_28``
+     - south band, below the channels between bank columns
+   * - ``spare_29`` to ``spare_38``
+     - channels, beside the lower and the upper bank row, west to east
+
+Bank timing of the 1,024-bin build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1024x16 has the 512x16's setup and hold tables and the same pins, but a
+longer read. Its Liberty gives ``A_CLK`` to ``A_DOUT`` as 7.21 to 7.51 ns at
+the slow corner over its load and slew range (512x16: 6.36 to 6.67 ns), 4.31
+to 4.52 ns at the typical corner and 2.65 to 2.78 ns at the fast corner. At a
+read register beside the data pins (about 5 fF and a 0.19 ns clock slew) it is
+7.28 ns at the slow corner, 7.64 ns with the 5% derate. With the register's
+setup of about 0.33 ns, the 0.26 ns setup uncertainty and about 0.12 ns of
+d_branch, the advance that a bank needs (Bank timing) is
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - t_cq, derated
+     - Advance needed at 8.70 ns
+   * - slow
+     - 7.64 ns
+     - -0.35 ns
+   * - typical
+     - 4.58 ns
+     - about -3.6 ns
+   * - fast
+     - 2.82 ns
+     - about -5.4 ns
+
+At 8.70 ns the read therefore meets setup with ``A_CLK`` up to 0.35 ns behind
+its read register at the slow corner, and over the Liberty's whole range it
+keeps 0.24 to 0.56 ns before any advance. That margin is small, so the read
+register stays within 50 um of the data pins and the bank clock keeps the
+512-bin build's advance (Bank clocks). ``make insertion-delay`` derives the
+need of each bank at each corner from its worst read path and checks the
+advance, and the port B pins' setup, on the 1,024-bin layout as on the
+512-bin one. The update loop from ``rd_data`` to ``B_DIN`` is that of the
+512-bin build and keeps its period of 8.70 ns.
