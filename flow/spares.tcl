@@ -111,13 +111,17 @@ foreach {band count} [list central $::env(SPARE_CENTRAL_CLUSTERS) north $::env(S
 lappend sites [list south [expr {$core_left + 25}] [band_middle south] "south band, west end"]
 lappend sites [list south [expr {$core_right - 25}] [band_middle south] "south band, east end"]
 
-# With SPARE_CHANNEL_CLUSTERS set, every channel beside a bank column gets one at its middle
-# beside each bank row, for bank rows too tall for the bands' clusters to reach.
+# With SPARE_CHANNEL_CLUSTERS set, for bank rows too tall for the bands' clusters to reach,
+# the south band gets one below each channel between bank columns, and every channel beside a
+# bank column one at its middle beside each bank row.
 set channel_sites {}
 if {$::env(SPARE_CHANNEL_CLUSTERS)} {
   set edges [lsort -real [concat $core_left $core_right {*}[lmap {left right} $columns {
     list [expr {[um $left] - $halo}] [expr {[um $right] + $halo}]
   }]]]
+  foreach {left right} [lrange $edges 2 end-2] {
+    lappend channel_sites [list south [expr {($left + $right) / 2}] [band_middle south] "south band, below a channel"]
+  }
   foreach {left right} $edges {
     if {$right - $left < $cluster_strip} continue
     foreach {row_bottom row_top} [list [um $lower_bottom] [um $lower_top] [um $upper_bottom] [um $upper_top]] {

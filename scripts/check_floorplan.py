@@ -465,8 +465,9 @@ def spare_layout(design, bands, settings):
     """Clusters as the settings give them: the band or channel of each, and the one clocked by reg_clk.
 
     South: one over each channel's event pins, then one at each end of the band. Central and
-    north: the given counts, evenly spaced. Channels, when asked for: one beside each bank row
-    in every channel beside a bank column."""
+    north: the given counts, evenly spaced. Channels, when asked for: one in the south band below
+    each channel between bank columns, and one beside each bank row in every channel beside a
+    bank column."""
     try:
         counts = {band: int(settings[f"SPARE_{band.upper()}_CLUSTERS"]) for band in ("central", "north", "channel")}
     except (KeyError, ValueError) as error:
@@ -488,6 +489,7 @@ def spare_layout(design, bands, settings):
         rows = [[box for box in banks if box[1] < middle], [box for box in banks if box[1] >= middle]]
         edges = sorted({design.core[0], design.core[2]} | {box[0] - HALO for box in banks} |
                        {box[2] + HALO for box in banks})
+        sites += [("south", (left + right) / 2) for left, right in zip(edges[2:-2:2], edges[3:-2:2])]
         for left, right in zip(edges[::2], edges[1::2]):
             if right - left >= CLUSTER_STRIP:
                 sites += [((left, min(box[1] for box in row), right, max(box[3] for box in row)), (left + right) / 2)

@@ -1,4 +1,4 @@
-# expect: 10 spares: missing (sg13g2_slgcp_1), such as spare_gate_25
+# expect: 13 spares: missing (sg13g2_slgcp_1), such as spare_gate_25
 export SPARE_CENTRAL_CLUSTERS = 9
 export SPARE_NORTH_CLUSTERS = 6
 export SPARE_CHANNEL_CLUSTERS = 1
