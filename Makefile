@@ -3,14 +3,29 @@ include tools/tools.mk
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-BUILD := build/tof_hist
+# LEVEL=tof_hist_1k builds the 1,024-bin block from the same RTL, with the settings of
+# flow/tof_hist_1k.mk
+LEVEL ?= tof_hist
+ifeq ($(wildcard flow/$(LEVEL).mk),)
+$(error no settings flow/$(LEVEL).mk for LEVEL=$(LEVEL))
+endif
+include flow/$(LEVEL).mk
+
+# The design description's defines select the level in the RTL.
+DEFINES := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1])).get("defines", []))' $(DESIGN_FILE))
+ifneq ($(.SHELLSTATUS),0)
+$(error no defines read from $(DESIGN_FILE))
+endif
+export VERILOG_DEFINES := $(foreach name,$(DEFINES),-D $(name))
+
+BUILD := build/$(LEVEL)
 RTL ?= $(sort $(wildcard rtl/*.v))
 SYNTH := $(BUILD)/synth
-RESULTS := $(BUILD)/results/ihp-sg13g2/tof_hist/base
-ECO := $(BUILD)/results/ihp-sg13g2/tof_hist/eco
+RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN_NICKNAME)/base
+ECO := $(BUILD)/results/ihp-sg13g2/$(DESIGN_NICKNAME)/eco
 VIEWS := $(BUILD)/views
 
-FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk LEVEL=$(LEVEL) \
         WORK_HOME=$(CURDIR)/$(BUILD) BUILD_DIR=$(CURDIR)/$(BUILD) $(FLOW_TOOLS)
 
 .PHONY: synth floorplan place check-floorplan check-floorplan-final spare-table ci-flow equiv ci bench-sim signoff cts grt route eco final views insertion-delay \
@@ -35,7 +50,8 @@ define digest
 endef
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
-BANK_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
+BANK_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SRAM).lef
+FLOW_SETTINGS := flow/config.mk flow/$(LEVEL).mk
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py \
                    --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(BANK_LEF)
 
@@ -45,7 +61,7 @@ FLOORPLAN_PENDING := $(addprefix --pending ,$(wildcard tb/pending))
 
 # the same rules on the routed design
 check-floorplan-final: $(BUILD)/final.def
-	$(CHECK_FLOORPLAN) --config flow/config.mk --netlist $(SYNTH)/synth.v --def $<
+	$(CHECK_FLOORPLAN) $(addprefix --config ,$(FLOW_SETTINGS)) --netlist $(SYNTH)/synth.v --def $<
 
 # spare cells for metal-only changes, from the routed design
 spare-table: $(BUILD)/final.def
@@ -66,7 +82,7 @@ CHANGE_RTL ?= $(RTL)
 
 # layouts; a second make with CHECKS_ONLY=1 runs the checks on another layout and builds none
 ifneq ($(CHECKS_ONLY),1)
-$(BUILD)/synth.digest: $(RTL) tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
+$(BUILD)/synth.digest: $(RTL) $(DESIGN_FILE) flow/$(LEVEL).mk tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
 	$(digest)
 
 $(SYNTH)/synth.v: $(BUILD)/synth.digest
@@ -75,7 +91,7 @@ $(SYNTH)/synth.v: $(BUILD)/synth.digest
 	$(call count_by_module,$(SYNTH),$(RTL)) > $(SYNTH)/modules.log 2>&1 || (tail -20 $(SYNTH)/modules.log; exit 1)
 	@cat $(SYNTH)/results.txt $(SYNTH)/cells_by_module.txt
 
-$(BUILD)/floorplan.digest: $(SYNTH)/synth.v $(wildcard constraints/*.sdc) flow/config.mk flow/tracks.tcl \
+$(BUILD)/floorplan.digest: $(SYNTH)/synth.v $(wildcard constraints/*.sdc) $(FLOW_SETTINGS) flow/tracks.tcl \
                            flow/fastroute.tcl flow/scan_replace.tcl flow/floorplan.tcl flow/pdn.tcl \
                            tools/estimates.tcl FORCE
 	$(digest)
@@ -94,7 +110,7 @@ $(BUILD)/placed.def: $(BUILD)/place.digest $(RESULTS)/2_floorplan.odb
 
 check-floorplan: $(BUILD)/placed.def
 	scripts/check_floorplan_cases.sh $(BUILD)/floorplan_cases $(CHECK_FLOORPLAN)
-	$(CHECK_FLOORPLAN) $(FLOORPLAN_PENDING) --config flow/config.mk --netlist $(SYNTH)/synth.v --def $<
+	$(CHECK_FLOORPLAN) $(FLOORPLAN_PENDING) $(addprefix --config ,$(FLOW_SETTINGS)) --netlist $(SYNTH)/synth.v --def $<
 
 ci-flow: place check-floorplan
 
@@ -199,7 +215,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 
 # a metal-only change on the routed layout
 CHANGE_SYNTH = $(CHANGE)/synth
-CHANGE_RESULTS = $(CHANGE)/results/ihp-sg13g2/tof_hist/eco
+CHANGE_RESULTS = $(CHANGE)/results/ihp-sg13g2/$(DESIGN_NICKNAME)/eco
 CHANGE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
               WORK_HOME=$(CURDIR)/$(CHANGE) BUILD_DIR=$(CURDIR)/$(CHANGE) FLOW_VARIANT=eco $(FLOW_TOOLS)
 
@@ -261,7 +277,7 @@ endif
 
 
 # hand-off views
-VIEW_FILES := $(addprefix $(VIEWS)/tof_hist,.lef _slow.lib _fast.lib _slow.spef _fast.spef .v .sdc _func.sdc _shift.sdc .gds)
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN_NICKNAME),.lef _slow.lib _fast.lib _slow.spef _fast.spef .v .sdc _func.sdc _shift.sdc .gds)
 views: $(VIEW_FILES)
 
 $(BUILD)/views.digest: $(BUILD)/final.def flow/views.tcl flow/parasitics.tcl FORCE
@@ -274,19 +290,18 @@ $(VIEW_FILES) &: $(BUILD)/views.digest
 	  $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEWS_DIR=$(CURDIR)/$(VIEWS) > /dev/null || exit 1; \
 	done
-	cp $(ECO)/6_final.v $(VIEWS)/tof_hist.v
-	cp $(BUILD)/final.gds $(VIEWS)/tof_hist.gds
+	cp $(ECO)/6_final.v $(VIEWS)/$(DESIGN_NICKNAME).v
+	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN_NICKNAME).gds
 
 # clock insertion delay, one corner a session
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM := RM_IHPSG13_2P_512x16_c2_bm_bist
 # the cells' Liberty of the flow's platform, which the layout and the sign-off read
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 LIBS_slow := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 LIBS_fast := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(BANK_LEF)
-INSERTION_SPEF_slow := $(VIEWS)/tof_hist_slow.spef
-INSERTION_SPEF_fast := $(VIEWS)/tof_hist_fast.spef
+INSERTION_SPEF_slow := $(VIEWS)/$(DESIGN_NICKNAME)_slow.spef
+INSERTION_SPEF_fast := $(VIEWS)/$(DESIGN_NICKNAME)_fast.spef
 INSERTION_SPEF_typ := $(ECO)/6_final.spef
 # both clock pins of every bank on one arrival (BANK_CLOCK_PINS=apart for a layout that has them apart)
 BANK_CLOCK_PINS ?= together
@@ -800,7 +815,7 @@ gds-layers-cases:
 
 # the changed netlist against the routed one with the fit's pin changes made
 NETLIST_BEFORE ?= $(ECO)/6_final.v
-NETLIST_AFTER ?= $(CHANGE)/results/ihp-sg13g2/tof_hist/eco/6_final.v
+NETLIST_AFTER ?= $(CHANGE)/results/ihp-sg13g2/$(DESIGN_NICKNAME)/eco/6_final.v
 NETLIST_CHANGE = python3 scripts/netlist_change.py --before $(NETLIST_BEFORE) --changes $(CHANGE_PINS)
 
 .PHONY: netlist-change netlist-change-cases
@@ -839,7 +854,7 @@ spare-table-change:
 .PHONY: check-floorplan-change check-floorplan-used-cases
 
 check-floorplan-change:
-	$(CHECK_FLOORPLAN) --config flow/config.mk --netlist $(SYNTH)/synth.v --used-spares $(CHANGE_PINS) \
+	$(CHECK_FLOORPLAN) $(addprefix --config ,$(FLOW_SETTINGS)) --netlist $(SYNTH)/synth.v --used-spares $(CHANGE_PINS) \
 	  --def $(CHANGE)/final.def
 
 # The floorplan case with two spares taken must fail without their list and pass with it,

@@ -1,12 +1,15 @@
 export DESIGN_NAME = tof_hist
-export DESIGN_NICKNAME = tof_hist
 export PLATFORM = ihp-sg13g2
 
 PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
 FLOW_DIR := $(PROJECT_DIR)/flow
-BUILD_DIR ?= $(PROJECT_DIR)/build/tof_hist
+
+# the level's own settings: bank, outline
+LEVEL ?= tof_hist
+include $(FLOW_DIR)/$(LEVEL).mk
+
+BUILD_DIR ?= $(PROJECT_DIR)/build/$(LEVEL)
 KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM = RM_IHPSG13_2P_512x16_c2_bm_bist
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 # netlist and constraints
@@ -32,8 +35,6 @@ export LAYER_PARASITICS_FILE ?= $(PLATFORM_DIR)/setRC.tcl
 export NUM_CORES = 8
 
 # floorplan
-export DIE_AREA = 0 0 2069.76 1304.10
-export CORE_AREA = 9.60 11.34 2060.16 1292.76
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl

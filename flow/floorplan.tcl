@@ -12,7 +12,7 @@ set row_height 3.78
 # The channel of a bank is the first decimal number in its instance path (g_channel[3]...).
 set banks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_512x16_c2_bm_bist"} continue
+  if {[[$inst getMaster] getName] ne $::env(SRAM)} continue
   if {![regexp {(\d+)} [$inst getName] -> channel]} {
     utl::error FLW 910 "no channel number in bank [$inst getName]"
   }

@@ -19,7 +19,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # bank grid
 # The banks' VDD!, VDDARRAY! and VSS! pins run upright on Metal4. Metal5 straps cross them
 # every 15 um, so that VDD!, which covers only 47 um of the bank's height, meets three.
-define_pdn_grid -name banks -macro -cells RM_IHPSG13_2P_512x16_c2_bm_bist -voltage_domains CORE
+define_pdn_grid -name banks -macro -cells $::env(SRAM) -voltage_domains CORE
 add_pdn_stripe -grid banks -layer Metal5 -width 2.0 -spacing 2.0 -pitch 15.12 -offset 4.0
 add_pdn_connect -grid banks -layers {Metal4 Metal5}
 add_pdn_connect -grid banks -layers {Metal5 TopMetal1}

@@ -1,6 +1,6 @@
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
-set name $::env(DESIGN_NAME)
+set name $::env(DESIGN_NICKNAME)
 
 # one corner in the session
 # With several corners loaded the fast model takes the slow clock-to-output times. The

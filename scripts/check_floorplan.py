@@ -13,6 +13,7 @@ HALO = 20.0
 CHANNEL = 60.0
 TOP_LAYER = "Metal5"
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+# bank master where the settings name none (SRAM)
 BANK = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 CORE_CHAINS = 7
 PHYSICAL = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
@@ -86,13 +87,15 @@ def read_pins(paths):
     return pins
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Exported settings of the flow's files, a later file's over an earlier one's."""
     settings = {}
-    with open(path) as config:
-        for line in config:
-            found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if found:
-                settings[found.group(1)] = found.group(2)
+    for path in paths:
+        with open(path) as config:
+            for line in config:
+                found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+                if found:
+                    settings[found.group(1)] = found.group(2)
     return settings
 
 
@@ -747,7 +750,8 @@ def check_spares(design, pins, chained, faults, used=()):
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed design to the floorplan and scan targets.")
     parser.add_argument("--def", dest="layout", required=True, help="placed design")
-    parser.add_argument("--config", required=True, help="the flow's settings (config.mk)")
+    parser.add_argument("--config", action="append", required=True,
+                        help="the flow's settings (config.mk, then the level's file)")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, for sizes")
     parser.add_argument("--netlist", help="synthesized netlist, whose cells alone count at the start")
     parser.add_argument("--pending", help="list of open items; a fault whose key it lists is reported as open")
@@ -757,6 +761,8 @@ def main():
     sizes = read_sizes(arguments.lef)
     pins = read_pins(arguments.lef)
     settings = read_settings(arguments.config)
+    global BANK
+    BANK = settings.get("SRAM", BANK)
     netlist_cells = None
     if arguments.netlist:
         with open(arguments.netlist) as netlist:

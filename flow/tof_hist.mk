@@ -1,0 +1,8 @@
+# 512 bins a channel, release 4.0
+DESIGN_FILE = design.json
+export DESIGN_NICKNAME = tof_hist
+export SRAM = RM_IHPSG13_2P_512x16_c2_bm_bist
+
+# floorplan
+export DIE_AREA = 0 0 2069.76 1304.10
+export CORE_AREA = 9.60 11.34 2060.16 1292.76
