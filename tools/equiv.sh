@@ -2,6 +2,7 @@
 # tools/equiv.sh OUT_DIR NETLIST STAGES RTL_SOURCES..
 # Proves a placed or routed netlist of tof_hist equal to the RTL, with scan held off. STAGES
 # is the folder of synthesis stages, which guides the search. EQUIV_THREADS caps the threads.
+# SRAM names the bank macro, and VERILOG_DEFINES (-D NAME..) selects the level in the RTL.
 set -euo pipefail
 out=$1
 netlist=$2
@@ -9,7 +10,7 @@ stages=$3
 shift 3
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-bank=$kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+bank=$kit/sg13g2_sram/lib/${SRAM:?}_slow_1p08V_125C.lib
 
 # the checker refuses paths through links and inputs in its own folder
 rm -rf "$out"
@@ -18,7 +19,7 @@ out=$(realpath "$out")
 
 # reference: the RTL without the scan outputs, which it ties low
 gatesyn ref --top tof_hist --lib "$cells" --lib "$bank" --remove-port scan_out \
-  --findings "$out/in/findings.txt" -o "$out/in/ref.v" "$@"
+  --findings "$out/in/findings.txt" -o "$out/in/ref.v" ${VERILOG_DEFINES:-} "$@"
 
 # candidate: the netlist with its scan outputs made internal
 python3 scripts/drop_output.py scan_out < "$netlist" > "$out/in/net.v"

@@ -1,11 +1,16 @@
 # gatesyn tools/synth.tcl [-modules] OUT_DIR SOURCES..
 # With -modules the hierarchy is kept only to count cells by module, and no netlist is written.
+# SRAM names the bank macro, and VERILOG_DEFINES (-D NAME..) selects the level in the RTL.
 set by_module [expr {[lindex $argv 0] eq "-modules"}]
 if {$by_module} { set argv [lrange $argv 1 end] }
 set out_dir [lindex $argv 0]
 set sources [lrange $argv 1 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram RM_IHPSG13_2P_512x16_c2_bm_bist
+set sram $::env(SRAM)
+set defines {}
+if {[info exists ::env(VERILOG_DEFINES)]} {
+  foreach {flag name} $::env(VERILOG_DEFINES) { lappend defines -define $name }
+}
 file mkdir $out_dir
 
 # SYNTH_THREADS caps the threads where runs share the machine; the netlist does not depend on it
@@ -34,7 +39,7 @@ set_keep_registers
 set_design_rules -same_polarity
 if {$by_module} { set_keep_hierarchy -all -across }
 
-read_rtl -top tof_hist {*}$sources
+read_rtl -top tof_hist {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 if {!$by_module} {

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # tools/timer_compare.sh OUT_DIR DEF [ideal|propagated]
-# CORNER=fast times the fast corner, LAYOUT_ESTIMATES gives laypnr another estimate file, and
-# COMPARE_OPTIONS=--report-only lists the differences without failing. laypnr reads the
-# constraints as OpenROAD wrote them, so that both time against the same reference pin.
+# CORNER=fast times the fast corner, LAYOUT_ESTIMATES gives laypnr another estimate file,
+# COMPARE_OPTIONS=--report-only lists the differences without failing, and SRAM names the
+# bank. laypnr reads the constraints as OpenROAD wrote them, so that both time against the
+# same reference pin.
 set -uo pipefail
 out=$1
 def=$2
@@ -17,13 +18,13 @@ config=$root/flow/config.mk
 layers=$(sed -n 's/^export MIN_ROUTING_LAYER = //p' "$config")-$(sed -n 's/^export MAX_ROUTING_LAYER = //p' "$config")
 [ "$layers" != - ] || { echo "FAIL no routing layers in $config"; exit 1; }
 
-export LEFS="$platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $banks/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef"
+export LEFS="$platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $banks/lef/${SRAM:?}.lef"
 case ${CORNER:-slow} in
   slow) cells=slow_1p08V_125C bank=slow_1p08V_125C ;;
   fast) cells=fast_1p32V_m40C bank=fast_1p32V_m55C ;;
   *) echo "FAIL no corner ${CORNER}"; exit 1 ;;
 esac
-export LIBS="$platform/lib/sg13g2_stdcell_$cells.lib $banks/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_$bank.lib"
+export LIBS="$platform/lib/sg13g2_stdcell_$cells.lib $banks/lib/${SRAM}_$bank.lib"
 export DEF=$(realpath "$def") PROJECT=$root CLOCKS=$clocks ROUTING_LAYERS=$layers PLATFORM_DIR=$platform
 export CORE_PERIOD=${CORE_PERIOD:-7.14}
 estimates=${LAYOUT_ESTIMATES:-$root/tools/estimates.tcl}
