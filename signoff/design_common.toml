@@ -1,9 +1,5 @@
-# the design's macro, ports, scan and crossings, shared by both speed grades
-# The bench checks the bank access rule at the macro's pins through its own model of the
-# macro, which wraps the kit's core.
-[[macro]]
-name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
-model = ["tb/bank_model.sv"]
+# the design's ports, scan and crossings, shared by both builds and both speed grades
+# Each build names its own bank macro, since an included entry cannot be overridden.
 
 # clock and reset ports are driven like every other input
 [[timing.port]]

@@ -19,3 +19,9 @@ vars = { CORE_PERIOD = "7.14" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# The bench checks the bank access rule at the macro's pins through its own model of the
+# macro, which wraps the kit's core.
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+model = ["tb/bank_model.sv"]
