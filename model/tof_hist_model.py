@@ -100,13 +100,14 @@ def corrected_count(raw, shots, remaining, table=SEED_TABLE, error_offset=0):
     return min(quotient, COUNT_MAX)
 
 
-def pileup_correction(histogram, early, shots, divider=DIVIDER):
+# The generator also runs the sum S with fewer bits, to find cases that show its top bit.
+def pileup_correction(histogram, early, shots, divider=DIVIDER, sum_bits=SUM_BITS):
     stopped = early
     counts = []
     clamped = False
     for raw in histogram:
         assert stopped < 1 << SUM_BITS
-        remaining = shots - stopped
+        remaining = shots - stopped % (1 << sum_bits)
         if remaining < 1:
             remaining = 1
             clamped = True
