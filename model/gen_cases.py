@@ -93,6 +93,8 @@ class Case:
     live: LiveWrite = None
     masks: list = field(default_factory=list)
     fill: int = 0
+    part_fill: int = 0
+    part_count: int = 0
     bins: int = BINS
     intent: list = field(default_factory=list)
 
@@ -125,7 +127,7 @@ class Case:
             fields((self.first.start, self.first.width, self.first.share)),
             fields((self.second.start, self.second.width, self.second.share)),
             fields((self.background.start, self.background.width)),
-            fields((self.shift, self.bubble_rate, self.fill)),
+            fields((self.shift, self.bubble_rate, self.fill | self.part_fill << 8, self.part_count)),
         ] + weights + [self.table_kind, words_per_frame, 0, live]
         assert len(header) == HEADER_WORDS
         return header
@@ -141,7 +143,9 @@ class Case:
         assert not self.masks or len(self.masks) == self.frames
         assert all(0 <= mask < 1 << CHANNELS for mask in self.masks)
         assert not (self.masks and self.live)
-        assert 0 <= self.fill < 1 << CHANNELS and not (self.fill and self.frames != 1)
+        assert 0 <= self.fill < 1 << CHANNELS and 0 <= self.part_fill < 1 << CHANNELS and not self.fill & self.part_fill
+        assert (0 < self.part_count < COUNT_MAX) == bool(self.part_fill)
+        assert not ((self.fill or self.part_fill) and self.frames != 1)
         assert self.bins in BIN_COUNTS
         if self.live:
             assert self.frames == 1 and not self.alternate and not self.calib_first
@@ -188,6 +192,8 @@ def run_frames(case, divider=DIVIDER):
         for channel in range(CHANNELS):
             if case.fill >> channel & 1:
                 model.fill(channel)
+            if case.part_fill >> channel & 1:
+                model.fill(channel, case.part_count)
         for _, channel, therm, coarse in frame_events(case, generator):
             model.event(channel, therm, coarse)
         frames.append((model.status_words(), model.result_words(divider)))
@@ -893,6 +899,27 @@ def sum_at_its_bound(case, frames):
             expect(first["saturated"] and first["clamped"] and second["saturated"], case, f"channel {channel} flags")
 
 
+# Once S reaches SHOTS every nonzero bin corrects to 65,535, so a sum that lost its top bit
+# shows only on a channel whose S passes 2^25 with counts below 65,535, and only where the
+# weights make a lower count a peak.
+def sum_top_bit_shown(case, frames):
+    settings = case.settings()
+    status, results = frames[0]
+    shown = []
+    for channel in range(CHANNELS):
+        if not case.part_fill >> channel & 1:
+            continue
+        histogram = HISTOGRAMS[case.name][0][channel]
+        expect((status[channel] & 0xFFFF) + sum(histogram[:-1]) >= 1 << (SUM_BITS - 1), case, f"channel {channel}: S below 2^25")
+        counts, clamped = pileup_correction(histogram, status[channel] & 0xFFFF, settings.shots, sum_bits=SUM_BITS - 1)
+        outputs = matched_filter(counts, settings.weights)
+        peaks = find_peaks(outputs, settings.separation)
+        words = [peak_word(channel, index, int(clamped), int(any_bin_saturated(histogram)), peak,
+                           outputs[peak] if peak is not None else 0) for index, peak in enumerate(peaks)]
+        shown.append(words != results[2 * channel:2 * channel + 2])
+    expect(shown and all(shown), case, "a sum of 25 bits gives the same words")
+
+
 # WINDOW = 384 is coarse 3 with fine 0. Table 1 has fine 127 at position 31 and fine 0 at
 # position 0 on every channel, so tap 351 (coarse 10, position 31) falls in bin 1,023 and tap
 # 352 is the first late timestamp.
@@ -912,8 +939,10 @@ def cases_1024():
 
     # The workload covers the 2,048 taps of the 512-bin build with bins of 2 taps in place of 4,
     # so its early and late counts stay. The readout takes 8,225 cycles, and SHOTS stops at
-    # 65,535, so acquisition with its tail can no longer be sixteen times the readout.
-    cases = [scaled(name, binexp=3) for name in ("workload", "two_channel", "idle")]
+    # 65,535, so acquisition with its tail can no longer be sixteen times the readout. One
+    # frame gives the power window, as in two_channel.
+    cases = [scaled("workload", binexp=3, frames=1)]
+    cases += [scaled(name, binexp=3) for name in ("two_channel", "idle")]
     cases += [scaled(name) for name in ("calib", "peaks_sep1", "peaks_sep31", "peak_at_sep", "no_second", "clamp",
                                         "cal_live", "calib_saturated", "access_patterns", "access_drain")]
     cases += [scaled(case.name) for case in CASES if case.masks]
@@ -928,8 +957,12 @@ def cases_1024():
         scaled("saturated_pipeline", binexp=8,
                intent=[saturation_pattern([0, 1, 0, 0, 0, 0, 1, 0], [(1, 10), (6, 1023)])]),
         scaled("saturated_bins", binexp=8),
-        # the saturation frame with the banks of channels 0, 3 and 7 filled with 65,535 before it
-        scaled("saturation", name="saturated_channel", fill=0x89, intent=[saturated_stops, sum_at_its_bound]),
+        # The saturation frame with the banks of channels 0, 3 and 7 filled with 65,535 before
+        # it, and channel 4's with 40,000. With weights -1 and 1 a positive output marks a
+        # count below the one before it, which every filled bin corrects to 65,535 unless S
+        # loses its top bit.
+        scaled("saturation", name="saturated_channel", fill=0x89, part_fill=0x10, part_count=40000, weights=[-1, 1, 0, 0],
+               intent=[saturated_stops, sum_at_its_bound, sum_top_bit_shown]),
         replace(divider_case(), bins=1024),
         LATE_EDGE,
         # Tap 65,535 is coarse 2047 with fine 127, the largest timestamp, and bins of 2^15
