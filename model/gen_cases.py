@@ -939,8 +939,10 @@ def cases_1024():
 
     # The workload covers the 2,048 taps of the 512-bin build with bins of 2 taps in place of 4,
     # so its early and late counts stay. The readout takes 8,225 cycles, and SHOTS stops at
-    # 65,535, so acquisition with its tail can no longer be sixteen times the readout.
-    cases = [scaled(name, binexp=3) for name in ("workload", "two_channel", "idle")]
+    # 65,535, so acquisition with its tail can no longer be sixteen times the readout. One
+    # frame gives the power window, as in two_channel, and keeps the runs within their time.
+    cases = [scaled("workload", binexp=3, frames=1)]
+    cases += [scaled(name, binexp=3) for name in ("two_channel", "idle")]
     cases += [scaled(name) for name in ("calib", "peaks_sep1", "peaks_sep31", "peak_at_sep", "no_second", "clamp",
                                         "cal_live", "calib_saturated", "access_patterns", "access_drain")]
     cases += [scaled(case.name) for case in CASES if case.masks]
