@@ -47,4 +47,16 @@ budget_wall_s: 1500
 JOB
 
 cd "$out"
-eqcheck --config job.yaml
+status=0
+eqcheck --config job.yaml || status=$?
+
+# a plain verdict for the make targets, whichever way the checker ended
+verdict=$(python3 -c 'import json; print(json.load(open("report.json"))["verdict"])' 2> /dev/null)
+if [ $status -eq 0 ]; then
+  echo "PASS the netlist equals the reference"
+elif [ "$verdict" = NOT-EQUIVALENT ]; then
+  echo "FAIL the netlist differs from the reference: $(python3 -c 'import json; print(json.load(open("report.json"))["why"])')"
+else
+  echo "FAIL no verdict on the netlist (exit $status, ${verdict:-no report})"
+fi
+exit $status
