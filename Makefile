@@ -122,6 +122,36 @@ $(BUILD)/placed.v: $(BUILD)/placed.def
 equiv: $(BUILD)/placed.v
 	$(call prove_rtl,$(BUILD)/equiv,$<,$(SYNTH)/stages,$(RTL))
 
+# The 512-bin netlist of today's RTL against the RTL of release 4.0, which is taken from the
+# commit whose design files the README's figures come from.
+RELEASE_4_0 := 4340dd1
+RTL_4_0 := build/rtl_4_0
+
+.PHONY: equiv-4-0 equiv-4-0-cases rtl-4-0
+
+rtl-4-0:
+	@rm -rf $(RTL_4_0)
+	@mkdir -p $(RTL_4_0)/rtl
+	@for file in $$(git ls-tree --name-only $(RELEASE_4_0) rtl/); do \
+	  git show $(RELEASE_4_0):$$file > $(RTL_4_0)/$$file || exit 1; done
+	@ls $(RTL_4_0)/rtl/*.v > /dev/null
+
+equiv-4-0: $(SYNTH)/synth.v rtl-4-0
+	@[ "$(LEVEL)" = tof_hist ] || { echo "FAIL equiv-4-0 proves the 512-bin build, not LEVEL=$(LEVEL)"; exit 1; }
+	$(call prove_rtl,$(BUILD)/equiv_4_0,$<,$(SYNTH)/stages,$(wildcard $(RTL_4_0)/rtl/*.v))
+
+# the proof must fail once one line of the reference is changed
+equiv-4-0-cases: $(SYNTH)/synth.v rtl-4-0
+	@[ "$(LEVEL)" = tof_hist ] || { echo "FAIL equiv-4-0-cases proves the 512-bin build, not LEVEL=$(LEVEL)"; exit 1; }
+	@rm -rf $(RTL_4_0)_case
+	@cp -r $(RTL_4_0) $(RTL_4_0)_case
+	@sed -f tests/cases/equiv_4_0_register_moved.sed $(RTL_4_0)/rtl/reg_file.v > $(RTL_4_0)_case/rtl/reg_file.v
+	@[ "$$(diff $(RTL_4_0)/rtl/reg_file.v $(RTL_4_0)_case/rtl/reg_file.v | grep -c '^>')" = 1 ] \
+	  || { echo "FAIL the case changes no line or more than one"; exit 1; }
+	@if $(call prove_rtl,$(BUILD)/equiv_4_0_case,$<,$(SYNTH)/stages,$(patsubst $(RTL_4_0)/%,$(RTL_4_0)_case/%,$(wildcard $(RTL_4_0)/rtl/*.v))) \
+	  > $(BUILD)/equiv_4_0_case.log 2>&1; then echo "equivalence passed a reference with TAIL moved"; exit 1; fi
+	@grep '^FAIL the netlist differs from the reference' $(BUILD)/equiv_4_0_case.log || (tail $(BUILD)/equiv_4_0_case.log; exit 1)
+
 # every bench run in the four-state simulator, beside sign-off's compiled runs
 BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
 BENCH_SOURCES = $(BENCH_MODELS) $(RTL) tb/tof_hist_tb.sv
