@@ -54,6 +54,10 @@ BANK_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SRAM).lef
 FLOW_SETTINGS := flow/config.mk flow/$(LEVEL).mk
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py \
                    --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(BANK_LEF)
+# the floorplan cases are cut from a 512-bin layout, whatever the level
+CASES_BANK_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(shell sed -n 's/^export SRAM = //p' flow/tof_hist.mk).lef
+CASES_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(CASES_BANK_LEF)
+CHECK_FLOORPLAN_CASES := python3 scripts/check_floorplan.py $(addprefix --lef ,$(CASES_LEFS))
 
 # Open items that the floorplan rules report without failing. They are read on the placed
 # design, where the starting utilization is measured with the placed cell sizes.
@@ -109,7 +113,7 @@ $(BUILD)/placed.def: $(BUILD)/place.digest $(RESULTS)/2_floorplan.odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_place_check PLACED_DEF=$(CURDIR)/$@
 
 check-floorplan: $(BUILD)/placed.def
-	scripts/check_floorplan_cases.sh $(BUILD)/floorplan_cases $(CHECK_FLOORPLAN)
+	scripts/check_floorplan_cases.sh $(BUILD)/floorplan_cases $(CHECK_FLOORPLAN_CASES)
 	$(CHECK_FLOORPLAN) $(FLOORPLAN_PENDING) $(addprefix --config ,$(FLOW_SETTINGS)) --netlist $(SYNTH)/synth.v --def $<
 
 ci-flow: place check-floorplan
@@ -891,7 +895,7 @@ check-floorplan-change:
 # apart from its utilization. With the list, it must still fail with an unlisted spare
 # connected and with a taken flop's scan input open.
 USED_CASE := tests/cases/used_spares.json
-USED_CHECK = $(CHECK_FLOORPLAN) --config tests/cases/floorplan_settings.mk --pending $(CASES)/used_pending
+USED_CHECK = $(CHECK_FLOORPLAN_CASES) --config tests/cases/floorplan_settings.mk --pending $(CASES)/used_pending
 
 check-floorplan-used-cases:
 	@mkdir -p $(CASES)
@@ -916,9 +920,9 @@ check-floorplan-used-cases:
 spare-table-cases:
 	@mkdir -p $(CASES)
 	@sed -f tests/cases/used_spare_connected.sed tests/cases/floorplan_base.def > $(CASES)/used_spare.def
-	python3 scripts/spare_table.py $(addprefix --lef ,$(LEFS)) --def $(CASES)/used_spare.def --changes $(USED_CASE) \
+	python3 scripts/spare_table.py $(addprefix --lef ,$(CASES_LEFS)) --def $(CASES)/used_spare.def --changes $(USED_CASE) \
 	  --out $(CASES)/used_spares.csv
-	@if python3 scripts/spare_table.py $(addprefix --lef ,$(LEFS)) --def tests/cases/floorplan_base.def \
+	@if python3 scripts/spare_table.py $(addprefix --lef ,$(CASES_LEFS)) --def tests/cases/floorplan_base.def \
 	  --changes $(USED_CASE) --out $(CASES)/unused_spares.csv > $(CASES)/unused_spares.txt; then \
 	  echo "spare table passed a layout without the change"; exit 1; fi
 	@grep '^FAIL spare_12_nor2_0 is taken by the change but not connected' $(CASES)/unused_spares.txt \

@@ -3,6 +3,15 @@ DESIGN_FILE = design.json
 export DESIGN_NICKNAME = tof_hist
 export SRAM = RM_IHPSG13_2P_512x16_c2_bm_bist
 
+# functional clock, the 140 MHz grade, which the 115 MHz grade signs off on the same layout
+export CORE_PERIOD = 7.14
+
 # floorplan
 export DIE_AREA = 0 0 2069.76 1304.10
 export CORE_AREA = 9.60 11.34 2060.16 1292.76
+
+# spare clusters in the central and north bands (9 and 6 keep every cell of bands 326 and
+# 165 um tall within 200 um of one), none in the channels
+export SPARE_CENTRAL_CLUSTERS = 9
+export SPARE_NORTH_CLUSTERS = 6
+export SPARE_CHANNEL_CLUSTERS = 0
