@@ -53,11 +53,6 @@ export REMOVE_ABC_BUFFERS = 1
 # placement
 # Spares are made before the chains are stitched, so that their flops join the chains.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spares.tcl
-# spare clusters in the central and north bands (9 and 6 keep every cell of bands 326 and
-# 165 um tall within 200 um of one), none in the channels
-export SPARE_CENTRAL_CLUSTERS = 9
-export SPARE_NORTH_CLUSTERS = 6
-export SPARE_CHANNEL_CLUSTERS = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable.tcl
 # At 0.60 the central band fills and the divider's trial and seed stages spread through the
