@@ -69,7 +69,8 @@ check-floorplan-final: $(BUILD)/final.def
 
 # spare cells for metal-only changes, from the routed design
 spare-table: $(BUILD)/final.def
-	python3 scripts/spare_table.py $(addprefix --lef ,$(LEFS)) --def $< --out doc/spares.csv
+	python3 scripts/spare_table.py $(addprefix --lef ,$(LEFS)) $(addprefix --config ,$(FLOW_SETTINGS)) --def $< \
+	  --target "spare-table LEVEL=$(LEVEL)" --out $(SPARE_TABLE)
 
 # The bench checks the banks through its own model of the macro, which takes the place of the
 # kit's macro model around the kit's core.
@@ -86,7 +87,14 @@ CHANGE_RTL ?= $(RTL)
 
 # layouts; a second make with CHECKS_ONLY=1 runs the checks on another layout and builds none
 ifneq ($(CHECKS_ONLY),1)
-$(BUILD)/synth.digest: $(RTL) $(DESIGN_FILE) flow/$(LEVEL).mk tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
+# The layout reads only the level's exported settings, so the checks' settings beside them
+# start no stage again.
+$(BUILD)/level.digest: flow/$(LEVEL).mk FORCE
+	@mkdir -p $(@D)
+	@grep '^export' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth.digest: $(RTL) $(DESIGN_FILE) $(BUILD)/level.digest tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
 	$(digest)
 
 $(SYNTH)/synth.v: $(BUILD)/synth.digest
@@ -95,7 +103,7 @@ $(SYNTH)/synth.v: $(BUILD)/synth.digest
 	$(call count_by_module,$(SYNTH),$(RTL)) > $(SYNTH)/modules.log 2>&1 || (tail -20 $(SYNTH)/modules.log; exit 1)
 	@cat $(SYNTH)/results.txt $(SYNTH)/cells_by_module.txt
 
-$(BUILD)/floorplan.digest: $(SYNTH)/synth.v $(wildcard constraints/*.sdc) $(FLOW_SETTINGS) flow/tracks.tcl \
+$(BUILD)/floorplan.digest: $(SYNTH)/synth.v $(wildcard constraints/*.sdc) flow/config.mk $(BUILD)/level.digest flow/tracks.tcl \
                            flow/fastroute.tcl flow/scan_replace.tcl flow/floorplan.tcl flow/pdn.tcl \
                            tools/estimates.tcl FORCE
 	$(digest)
@@ -157,12 +165,13 @@ equiv-4-0-cases: $(SYNTH)/synth.v rtl-4-0
 	@grep '^FAIL the netlist differs from the reference' $(BUILD)/equiv_4_0_case.log || (tail $(BUILD)/equiv_4_0_case.log; exit 1)
 
 # every bench run in the four-state simulator, beside sign-off's compiled runs
-BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
-BENCH_SOURCES = $(BENCH_MODELS) $(RTL) tb/tof_hist_tb.sv
+BENCH_RUNS = $(shell python3 -c "import json, sys; print(' '.join(p.split('=')[1] for p in json.load(open(sys.argv[1]))['bench']['plusargs']))" $(DESIGN_FILE))
+SIM_DEFINES := $(addprefix +define+,$(DEFINES))
+BENCH_SOURCES = $(SIM_DEFINES) $(BENCH_MODELS) $(RTL) tb/tof_hist_tb.sv
 
 bench-sim:
 	@failed=0; for run in $(BENCH_RUNS); do \
-	  $(BENCH_SIM) build/bench_sim $$run $(BENCH_SOURCES) || failed=1; done; exit $$failed
+	  $(BENCH_SIM) $(BUILD)/bench_sim $$run $(BENCH_SOURCES) || failed=1; done; exit $$failed
 
 # The 115 MHz sign-off reads a copy of the design file with its own period, so that its bench
 # runs at that period and its target is that of the grade.
@@ -362,11 +371,11 @@ insertion-delay-cases: $(VIEW_FILES)
 	  echo "insertion delay passed a limit of 0.1 ns"; exit 1; fi
 	@grep -q '^FAIL insertion delay' $(BUILD)/insertion_delay_tight.log || (tail $(BUILD)/insertion_delay_tight.log; exit 1)
 	@echo "insertion delay check fails at 0.1 ns: $$(grep '^FAIL' $(BUILD)/insertion_delay_tight.log)"
-	@if FIGURE_RAISE=0.5 $(call insertion_delay,slow) > $(BUILD)/insertion_delay_raised.log 2>&1; then \
-	  echo "bank clock check passed with every figure raised by 0.5 ns"; exit 1; fi
+	@if FIGURE_RAISE=$(BANK_ADVANCE_RAISE) $(call insertion_delay,slow) > $(BUILD)/insertion_delay_raised.log 2>&1; then \
+	  echo "bank clock check passed with every figure raised by $(BANK_ADVANCE_RAISE) ns"; exit 1; fi
 	@grep -q '^FAIL bank .* ahead of its read registers' $(BUILD)/insertion_delay_raised.log \
 	  || (tail $(BUILD)/insertion_delay_raised.log; exit 1)
-	@echo "bank clock check fails with its figures raised by 0.5 ns: $$(grep -m 1 '^FAIL bank' $(BUILD)/insertion_delay_raised.log)"
+	@echo "bank clock check fails with its figures raised by $(BANK_ADVANCE_RAISE) ns: $$(grep -m 1 '^FAIL bank' $(BUILD)/insertion_delay_raised.log)"
 	@python3 tests/cases/bank_clock_swapped.py --def $(BUILD)/final.def --spef $(INSERTION_SPEF_slow) --banks 0 1 \
 	  --out-def $(BUILD)/insertion_delay_apart.def --out-spef $(BUILD)/insertion_delay_apart.spef
 	@if $(call insertion_delay,slow,together,$(BUILD)/insertion_delay_apart.def,$(BUILD)/insertion_delay_apart.spef) \
@@ -399,7 +408,7 @@ insertion-delay-cases: $(VIEW_FILES)
 	@rm $(BUILD)/insertion_delay_spare.def $(BUILD)/insertion_delay_spare.spef
 
 # hand-off views against the layout: abstract pins, and each model against flat timing
-VIEW_CHECK = python3 scripts/view_check.py --def $(BUILD)/final.def --views $(VIEWS) \
+VIEW_CHECK = python3 scripts/view_check.py --def $(BUILD)/final.def --views $(VIEWS) --name $(DESIGN_NICKNAME) \
              $(addprefix --liberty slow=,$(LIBS_slow)) $(addprefix --liberty fast=,$(LIBS_fast))
 
 .PHONY: view-check view-check-cases
@@ -410,16 +419,16 @@ view-check: $(VIEW_FILES)
 # each case looks for the fault of its own damage; the timing case runs at the slow corner only
 view-check-cases: $(VIEW_FILES)
 	@mkdir -p $(CASES)/views
-	python3 tests/cases/lef_pin_moved.py --lef $(VIEWS)/tof_hist.lef --pin res_valid --out $(CASES)/lef_pin_moved.lef
+	python3 tests/cases/lef_pin_moved.py --lef $(VIEWS)/$(DESIGN_NICKNAME).lef --pin res_valid --out $(CASES)/lef_pin_moved.lef
 	@if $(VIEW_CHECK) --parts abstract --lef $(CASES)/lef_pin_moved.lef --out $(CASES)/views \
 	  > $(CASES)/lef_pin_moved.txt; then echo "view check passed res_valid on the south edge"; exit 1; fi
 	@grep '^FAIL abstract: pin res_valid on the south edge' $(CASES)/lef_pin_moved.txt || (cat $(CASES)/lef_pin_moved.txt; exit 1)
-	python3 tests/cases/lef_pin_renamed.py --lef $(VIEWS)/tof_hist.lef --pin reg_ack --out $(CASES)/lef_pin_renamed.lef
+	python3 tests/cases/lef_pin_renamed.py --lef $(VIEWS)/$(DESIGN_NICKNAME).lef --pin reg_ack --out $(CASES)/lef_pin_renamed.lef
 	@if $(VIEW_CHECK) --parts abstract --lef $(CASES)/lef_pin_renamed.lef --out $(CASES)/views \
 	  > $(CASES)/lef_pin_renamed.txt; then echo "view check passed a renamed reg_ack"; exit 1; fi
 	@grep '^FAIL abstract: pin reg_ack of the DEF is not in the LEF' $(CASES)/lef_pin_renamed.txt \
 	  || (cat $(CASES)/lef_pin_renamed.txt; exit 1)
-	python3 tests/cases/model_arcs_shifted.py --lib $(VIEWS)/tof_hist_slow.lib --pins "res_valid res_data" --shift 0.1 \
+	python3 tests/cases/model_arcs_shifted.py --lib $(VIEWS)/$(DESIGN_NICKNAME)_slow.lib --pins "res_valid res_data" --shift 0.1 \
 	  --out $(CASES)/model_arcs_shifted.lib
 	@if $(VIEW_CHECK) --parts timing --corners slow --model slow=$(CASES)/model_arcs_shifted.lib --out $(CASES)/views \
 	  > $(CASES)/model_arcs_shifted.txt; then echo "view check passed result arcs 100 ps late"; exit 1; fi
@@ -462,7 +471,6 @@ views-compare-cases: $(VIEW_FILES)
 # doc/layout.png is generated by make layout-picture and committed. Another layout is drawn
 # with LAYOUT_DEF and LAYOUT_PICTURE given on the command line.
 LAYOUT_DEF ?= $(BUILD)/final.def
-LAYOUT_PICTURE ?= doc/layout.png
 layout-picture: $(LAYOUT_DEF) scripts/layout_picture.py
 	@mkdir -p $(BUILD)
 	python3 scripts/layout_picture.py $(addprefix --lef ,$(LEFS)) --def $(LAYOUT_DEF) --out $(LAYOUT_PICTURE) --spares \
@@ -472,7 +480,7 @@ layout-picture: $(LAYOUT_DEF) scripts/layout_picture.py
 # own checks: scan shift, reset from X, power
 # CHECK_STAGE=placed takes the netlist of the placed design, whose power then rests on
 # parasitics estimated from the placement.
-CHECKS := build/checks
+CHECKS := $(BUILD)/checks
 CHECK_STAGE ?= final
 CHECK_NETLIST_final := $(ECO)/6_final.v
 CHECK_PARASITICS_final := $(ECO)/6_final.spef
@@ -484,22 +492,21 @@ LIBS_typ := $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_sram/
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CHECK_ENV := SIMULATE=$(SIMULATE_CHECK) SIMULATION_TOOL=$(SIMULATION_TOOL)
-SCAN_RELEASE ?= 4.0
-SCAN_OTHER_RELEASE = 3.1
-SCAN_SHIFT := $(CHECK_ENV) python3 scripts/scan_shift.py $(addprefix --liberty ,$(LIBS_typ)) \
-              $(addprefix --model ,$(CELL_MODELS)) --lengths doc/scan_chains.csv --release $(SCAN_RELEASE)
+SCAN_SHIFT = $(CHECK_ENV) python3 scripts/scan_shift.py $(addprefix --liberty ,$(LIBS_typ)) \
+             $(addprefix --model ,$(CELL_MODELS)) --lengths doc/scan_chains.csv
 RESET_CHECK := $(CHECK_ENV) scripts/sim_check.sh "reset check" tests/reset/reset_check_tb.sv reset_check_tb
 # power at each grade's clock: the bench runs at its period and the constraints time it
-POWER_GRADE ?= 140
+POWER_GRADE ?= $(firstword $(GRADES))
 POWER_PERIOD_140 := 7.14
 POWER_PERIOD_115 := 8.70
 POWER_PERIOD = $(POWER_PERIOD_$(POWER_GRADE))
 POWER_BENCH ?= tb/tof_hist_tb.sv
-POWER_MODELS ?= $(BENCH_MODELS)
-# each grade's sign-off, whose power split the breakdown quotes
-SIGNOFF_OUT ?= build/signoff/tof_hist_140
-POWER_SIGNOFF_140 ?= $(SIGNOFF_OUT)
-POWER_SIGNOFF_115 ?= build/signoff/tof_hist
+POWER_MODELS ?= $(SIM_DEFINES) $(BENCH_MODELS)
+# each grade's sign-off, whose power split the breakdown quotes, and the first grade's, which
+# the timing checks read
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_$(firstword $(GRADES)))
+POWER_SIGNOFF_$(firstword $(GRADES)) ?= $(SIGNOFF_OUT)
+$(foreach grade,$(GRADES),$(eval POWER_SIGNOFF_$(grade) ?= build/signoff/$(SIGNOFF_$(grade))))
 POWER_SIGNOFF = $(POWER_SIGNOFF_$(POWER_GRADE))
 POWER := $(CHECK_ENV) LEFS="$(LEFS)" LIBS="$(LIBS_typ)" SDC=constraints/func.sdc CORE_PERIOD=$(POWER_PERIOD) \
          SIGNOFF_REPORT=$(POWER_SIGNOFF)/report.json \
@@ -516,11 +523,11 @@ $(CHECKS)/placed.v: $(BUILD)/placed.def
 	  > $(CHECKS)/placed_netlist.log 2>&1 || (tail $(CHECKS)/placed_netlist.log; exit 1)
 
 scan-shift: $(CHECK_NETLIST)
-	$(SCAN_SHIFT) --netlist $< --out $(CHECKS)/scan_$(CHECK_STAGE)
+	$(SCAN_SHIFT) --column "$(SCAN_COLUMN)" --netlist $< --out $(CHECKS)/scan_$(CHECK_STAGE)
 
 reset-check: $(CHECK_NETLIST)
-	$(RESET_CHECK) $(CHECKS)/reset_rtl $(RTL) $(CELL_MODELS)
-	$(RESET_CHECK) $(CHECKS)/reset_$(CHECK_STAGE) $< $(CELL_MODELS)
+	$(RESET_CHECK) $(CHECKS)/reset_rtl $(SIM_DEFINES) $(RTL) $(CELL_MODELS)
+	$(RESET_CHECK) $(CHECKS)/reset_$(CHECK_STAGE) $(SIM_DEFINES) $< $(CELL_MODELS)
 
 power: $(CHECK_NETLIST) $(CHECK_PARASITICS)
 	$(POWER) $(CHECKS)/power_$(CHECK_STAGE)_$(POWER_GRADE) $(CHECK_NETLIST) $(CHECK_PARASITICS) $(POWER_MODELS)
@@ -538,7 +545,7 @@ IR_PITCHES ?= 50 100 200 400 800 edges north south
 ir-estimate: $(BUILD)/final.def $(ECO)/6_final.spef
 	@mkdir -p $(IR_ESTIMATE)
 	LEFS="$(LEFS)" LIBS="$(LIBS_typ)" SDC=constraints/func.sdc DEF=$(BUILD)/final.def SPEF=$(ECO)/6_final.spef \
-	  SAIF=$(CHECKS)/power_final_140/workload.saif PITCHES="$(IR_PITCHES)" OUT=$(IR_ESTIMATE) \
+	  SAIF=$(CHECKS)/power_final_$(firstword $(GRADES))/workload.saif PITCHES="$(IR_PITCHES)" OUT=$(IR_ESTIMATE) \
 	  openroad -threads 4 -exit -no_init -no_splash scripts/ir_estimate.tcl > $(IR_ESTIMATE)/ir_estimate.log 2>&1 \
 	  || (tail -20 $(IR_ESTIMATE)/ir_estimate.log; exit 1)
 	@cat $(IR_ESTIMATE)/table.txt
@@ -549,15 +556,17 @@ CASES := $(CHECKS)/cases
 scan-shift-cases: $(CHECK_NETLIST)
 	@mkdir -p $(CASES)
 	python3 tests/cases/scan_cut_link.py --netlist $< $(addprefix --liberty ,$(LIBS_typ)) --out $(CASES)/scan_cut_link.v
-	@if $(SCAN_SHIFT) --netlist $(CASES)/scan_cut_link.v --out $(CASES)/scan_cut_link > $(CASES)/scan_cut_link.txt; then \
+	@if $(SCAN_SHIFT) --column "$(SCAN_COLUMN)" --netlist $(CASES)/scan_cut_link.v --out $(CASES)/scan_cut_link \
+	  > $(CASES)/scan_cut_link.txt; then \
 	  echo "scan shift passed a cut chain"; exit 1; fi
 	@grep '^FAIL scan chain 3 breaks' $(CASES)/scan_cut_link.txt || (cat $(CASES)/scan_cut_link.txt; exit 1)
 	python3 tests/cases/scan_gate_closed.py --netlist $< --out $(CASES)/scan_gate_closed.v
-	@if $(SCAN_SHIFT) --netlist $(CASES)/scan_gate_closed.v --out $(CASES)/scan_gate_closed > $(CASES)/scan_gate_closed.txt; then \
+	@if $(SCAN_SHIFT) --column "$(SCAN_COLUMN)" --netlist $(CASES)/scan_gate_closed.v --out $(CASES)/scan_gate_closed \
+	  > $(CASES)/scan_gate_closed.txt; then \
 	  echo "scan shift passed a chain behind a closed clock gate"; exit 1; fi
 	@grep -m 1 '^FAIL scan chain .*: scan_out is' $(CASES)/scan_gate_closed.txt || (cat $(CASES)/scan_gate_closed.txt; exit 1)
-	@if $(SCAN_SHIFT) --netlist $< --release $(SCAN_OTHER_RELEASE) --out $(CASES)/scan_other_release \
-	  > $(CASES)/scan_other_release.txt; then echo "scan shift passed the chain lengths of release $(SCAN_OTHER_RELEASE)"; exit 1; fi
+	@if $(SCAN_SHIFT) --column "$(SCAN_OTHER_COLUMN)" --netlist $< --out $(CASES)/scan_other_release \
+	  > $(CASES)/scan_other_release.txt; then echo "scan shift passed the chain lengths of $(SCAN_OTHER_COLUMN)"; exit 1; fi
 	@grep -m 1 '^FAIL scan chain .* the table states' $(CASES)/scan_other_release.txt \
 	  || (cat $(CASES)/scan_other_release.txt; exit 1)
 
@@ -565,14 +574,14 @@ reset-check-cases: $(CHECK_NETLIST)
 	@mkdir -p $(CASES)
 	python3 tests/cases/reset_valid_unreset.py --netlist $< $(addprefix --liberty ,$(LIBS_typ)) \
 	  --out $(CASES)/reset_valid_unreset.v
-	@if $(RESET_CHECK) $(CASES)/reset_valid_unreset $(CASES)/reset_valid_unreset.v $(CELL_MODELS) \
+	@if $(RESET_CHECK) $(CASES)/reset_valid_unreset $(SIM_DEFINES) $(CASES)/reset_valid_unreset.v $(CELL_MODELS) \
 	  > $(CASES)/reset_valid_unreset.txt; then echo "reset check passed a res_valid without reset"; exit 1; fi
 	@grep -m 1 '^FAIL res_valid is x' $(CASES)/reset_valid_unreset.txt || (cat $(CASES)/reset_valid_unreset.txt; exit 1)
 
 power-cases: $(CHECK_NETLIST) $(CHECK_PARASITICS)
 	@mkdir -p $(CASES)
 	python3 tests/cases/power_discrete_gates.py --netlist $< --out $(CASES)/power_discrete_gates.v
-	@if $(POWER) $(CASES)/power_discrete_gates $(CASES)/power_discrete_gates.v $(CHECK_PARASITICS) $(BENCH_MODELS) \
+	@if $(POWER) $(CASES)/power_discrete_gates $(CASES)/power_discrete_gates.v $(CHECK_PARASITICS) $(POWER_MODELS) \
 	  > $(CASES)/power_discrete_gates.txt; then echo "power passed a netlist without clock gate cells"; exit 1; fi
 	@grep '^gated_flops_pct.*FAIL' $(CASES)/power_discrete_gates.txt || (cat $(CASES)/power_discrete_gates.txt; exit 1)
 	$(MAKE) --no-print-directory power-breakdown-cases

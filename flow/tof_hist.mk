@@ -15,3 +15,20 @@ export CORE_AREA = 9.60 11.34 2060.16 1292.76
 export SPARE_CENTRAL_CLUSTERS = 9
 export SPARE_NORTH_CLUSTERS = 6
 export SPARE_CHANNEL_CLUSTERS = 0
+
+# speed grades with their sign-off configurations, and the own checks that make signoff runs
+GRADES = 140 115
+SIGNOFF_140 = tof_hist_140
+SIGNOFF_115 = tof_hist
+OWN_CHECKS = insertion-delay scan-shift reset-check power power-115 ir-estimate check-floorplan check-floorplan-final \
+  view-check views-compare frames-wrap worst-paths bank-pins spare-gates mask-gate glitch access-mutants mask-mutants
+OWN_CASES = insertion-delay-cases spare-gates-cases mask-gate-cases views-compare-cases gds-layers-cases \
+  check-floorplan-used-cases spare-table-cases
+
+# columns of doc/scan_chains.csv that the chains must match, and must not
+SCAN_COLUMN = release 4.0
+SCAN_OTHER_COLUMN = release 3.1
+# the bank clock case raises each bank's needed advance by this much (ns)
+BANK_ADVANCE_RAISE = 0.5
+SPARE_TABLE = doc/spares.csv
+LAYOUT_PICTURE = doc/layout.png

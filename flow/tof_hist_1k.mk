@@ -16,3 +16,18 @@ export CORE_AREA = 9.60 11.34 2452.80 1538.46
 export SPARE_CENTRAL_CLUSTERS = 9
 export SPARE_NORTH_CLUSTERS = 7
 export SPARE_CHANNEL_CLUSTERS = 1
+
+# speed grades with their sign-off configurations, and the own checks that make signoff runs
+GRADES = 115
+SIGNOFF_115 = tof_hist_1k
+OWN_CHECKS = insertion-delay scan-shift reset-check power ir-estimate check-floorplan check-floorplan-final \
+  view-check worst-paths bank-pins
+OWN_CASES = insertion-delay-cases
+
+# columns of doc/scan_chains.csv that the chains must match, and must not
+SCAN_COLUMN = tof_hist_1k
+SCAN_OTHER_COLUMN = release 4.0
+# The 1024x16's read needs -0.35 ns of advance at 8.70 ns, so the case raises it by more.
+BANK_ADVANCE_RAISE = 1.5
+SPARE_TABLE = doc/spares_1k.csv
+LAYOUT_PICTURE = doc/layout_1k.png

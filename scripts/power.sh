@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # scripts/power.sh OUT_DIR NETLIST PARASITICS MODELS..
-# PARASITICS is an extracted SPEF, or the placed DEF, from which they are estimated.
+# PARASITICS is an extracted SPEF, or the placed DEF, from which they are estimated. A model
+# that starts with + (+define+NAME) is an option of the file list.
 # LEFS, LIBS (typical), SDC and PLATFORM_DIR come from the environment.
 set -uo pipefail
 out=$1 netlist=$2 parasitics=$3
@@ -21,7 +22,7 @@ figure() {
 
 # The inputs are copied, so that a flow run beside this one cannot change them halfway.
 for file in "$netlist" "$parasitics" "$@" $LIBS; do
-  [ -f "$file" ] || fail "no file $file"
+  [ "${file#+}" != "$file" ] || [ -f "$file" ] || fail "no file $file"
 done
 cp "$netlist" "$out/netlist.v"
 case $parasitics in

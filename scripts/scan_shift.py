@@ -264,10 +264,9 @@ def find_chains(netlist, library):
     return chains, faults
 
 
-def length_faults(chains, path, release):
+def length_faults(chains, path, column):
     with open(path, newline="") as table:
         rows = list(csv.DictReader(table))
-    column = f"release {release}"
     if not rows or column not in rows[0]:
         return [f"{path} has no column {column}"]
     stated = {int(row["chain"]): int(row[column]) for row in rows}
@@ -291,6 +290,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--lengths", help="table of the stated chain lengths, one column a release")
     parser.add_argument("--release", help="the release whose column the chains must match")
+    parser.add_argument("--column", help="the column that the chains must match, in place of the release's")
     args = parser.parse_args()
 
     library = read_liberty(args.liberty)
@@ -300,7 +300,7 @@ def main():
         print(f"scan chain {chain}: {len(flops)} flops on {clock}, {flops[0]} to {flops[-1]}"
               + (", inverting" if inverted else ""))
     if args.lengths:
-        faults += length_faults(chains, args.lengths, args.release)
+        faults += length_faults(chains, args.lengths, args.column or f"release {args.release}")
     if faults:
         for fault in faults:
             print(f"FAIL {fault}")

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # scripts/sim_check.sh LABEL TESTBENCH TOP OUT_DIR SOURCES..
 # The testbench prints lines that start with LABEL or FAIL, and LABEL PASS in capitals last.
+# A source that starts with + (+define+NAME) is an option of the file list.
 set -uo pipefail
 label=$1 testbench=$2 top=$3 out=$4
 shift 4
@@ -9,7 +10,7 @@ verdict="${label^^} PASS"
 log="$out/${top%_tb}.log"
 
 for source in "$testbench" "$@"; do
-  if [ ! -f "$source" ]; then
+  if [ "${source#+}" = "$source" ] && [ ! -f "$source" ]; then
     echo "FAIL $label: no file $source"
     exit 1
   fi

@@ -94,8 +94,10 @@ def main():
     parser.add_argument("--used", action="store_true", help="adds a column that marks the spares the layout connects")
     parser.add_argument("--target", default="spare-table", help="make target named in the file's first line")
     parser.add_argument("--changes", help="pin changes of a metal-only change (JSON), whose spares alone must be used")
+    parser.add_argument("--config", action="append", default=[], help="the flow's settings, which name the bank")
     arguments = parser.parse_args()
     marked = bool(arguments.used or arguments.changes)
+    floorplan.BANK = floorplan.read_settings(arguments.config).get("SRAM", floorplan.BANK)
 
     design = floorplan.Design(arguments.layout, floorplan.read_sizes(arguments.lef))
     pins = floorplan.read_pins(arguments.lef)

@@ -354,11 +354,11 @@ def check_timing(args, corner, layout):
     views = Path(args.views)
     out = Path(args.out)
     libraries = args.liberty[corner]
-    model = args.model.get(corner, str(views / f"tof_hist_{corner}.lib"))
-    netlist = views / "tof_hist.v"
-    spef = views / f"tof_hist_{corner}.spef"
+    model = args.model.get(corner, str(views / f"{args.name}_{corner}.lib"))
+    netlist = views / f"{args.name}.v"
+    spef = views / f"{args.name}_{corner}.spef"
     groups = " ".join(f"{label} {{{patterns}}} {side}" for label, patterns, side in GROUPS)
-    sdc = views / "tof_hist_func.sdc"
+    sdc = views / f"{args.name}_func.sdc"
     try:
         references = sorted(set(REFERENCE.findall(sdc.read_text())))
     except OSError as error:
@@ -367,7 +367,7 @@ def check_timing(args, corner, layout):
 
     shift = run_session(f"shift constraints at {corner}", out / f"shift_{corner}.log", {
         "LIBS": " ".join(libraries), "NETLIST": str(netlist), "TOP": "tof_hist",
-        "SDC": str(views / "tof_hist_shift.sdc"), "SPEF": str(spef)})
+        "SDC": str(views / f"{args.name}_shift.sdc"), "SPEF": str(spef)})
     if shift:
         check_warnings(f"shift constraints at {corner}", shift["warnings"], layout.masters)
         print(f"  shift mode: worst setup slack {shift['worst']['max']:.3f} ns, hold {shift['worst']['min']:.3f} ns")
@@ -436,6 +436,7 @@ def figure(value):
 parser = argparse.ArgumentParser(description="Checks the hand-off views against the routed layout.")
 parser.add_argument("--def", dest="def_path", required=True)
 parser.add_argument("--views", required=True, help="folder of the views")
+parser.add_argument("--name", default="tof_hist", help="name of the view files, NAME.lef, NAME_slow.lib and so on")
 parser.add_argument("--lef", help="abstract to check in place of the one in --views")
 parser.add_argument("--model", action="append", default=[], metavar="CORNER=LIB",
                     help="timing model to check in place of the one in --views")
@@ -459,13 +460,13 @@ except (OSError, ValueError, IndexError) as error:
     layout = None
 
 if layout and "abstract" in args.parts:
-    check_abstract(args.lef or str(Path(args.views) / "tof_hist.lef"), layout)
+    check_abstract(args.lef or str(Path(args.views) / f"{args.name}.lef"), layout)
 
 if layout and "timing" in args.parts:
     print("timing: one instance of the model against the flat routed netlist, functional mode")
     rows = []
     try:
-        write_top(Path(args.views) / "tof_hist.v", Path(args.out) / "top.v")
+        write_top(Path(args.views) / f"{args.name}.v", Path(args.out) / "top.v")
     except (OSError, ValueError) as error:
         fail(f"timing: cannot read {error}")
     else:

@@ -5,7 +5,11 @@ module reset_check_tb;
   localparam real REG_PERIOD_NS = 40.0;
   localparam real REG_PHASE_NS = 7.0;
   localparam real RESET_NS = 160.0;
+`ifdef TOF_HIST_1K
+  localparam int CLEAR_CYCLES = 1024;
+`else
   localparam int CLEAR_CYCLES = 512;
+`endif
   localparam int ACK_LIMIT = 12;
   localparam int ADDR_STATUS = 'h001;
   localparam int REPORT_LIMIT = 5;
