@@ -184,16 +184,39 @@ design-115: $(DESIGN_115)
 $(DESIGN_115): design.json scripts/grade_design.py
 	python3 scripts/grade_design.py --period 8.70 --out $@
 
-# the whole sign-off of both speed grades, from the committed files, with the project's own
-# checks, under the release bars unless SIGNOFF_BARS is set empty
+# The whole sign-off from the committed files: both layouts, side by side in build folders of
+# their own, the sign-off of the 512-bin build at both grades and of the 1,024-bin build at
+# 115 MHz, one at a time, under the release bars unless SIGNOFF_BARS is set empty, and then
+# the own checks of both layouts. Every part runs, and any failure fails the target.
 SIGNOFF_BARS ?= --release
-signoff: $(BUILD)/final.def $(DESIGN_115)
-	signoff run signoff/tof_hist_140.toml $(SIGNOFF_BARS)
-	signoff run signoff/tof_hist.toml $(SIGNOFF_BARS)
-	$(MAKE) insertion-delay scan-shift reset-check power power-115 ir-estimate check-floorplan check-floorplan-final \
-	  view-check views-compare frames-wrap worst-paths bank-pins spare-gates mask-gate glitch access-mutants mask-mutants
-	$(MAKE) insertion-delay-cases spare-gates-cases mask-gate-cases views-compare-cases gds-layers-cases \
-	  check-floorplan-used-cases spare-table-cases
+LEVELS := tof_hist tof_hist_1k
+SIGNOFF_CONFIGS := tof_hist_140 tof_hist tof_hist_1k
+# threads of each layout flow while both run
+LAYOUT_CORES ?= 7
+
+.PHONY: layouts $(addprefix layout-,$(LEVELS)) own-checks
+
+layouts:
+	$(MAKE) --no-print-directory -j2 $(addprefix layout-,$(LEVELS))
+
+$(addprefix layout-,$(LEVELS)): layout-%:
+	$(MAKE) --no-print-directory -j1 LEVEL=$* NUM_CORES=$(LAYOUT_CORES) SYNTH_THREADS=$(LAYOUT_CORES) final views
+
+signoff: layouts $(DESIGN_115)
+	@failed=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_BARS) || failed="$$failed $$config"; done; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level own-checks || failed="$$failed $$level:own-checks"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
+	echo "PASS make signoff: $(SIGNOFF_CONFIGS) and the own checks of $(LEVELS)"
+
+# the level's own checks and their cases
+own-checks:
+	@failed=0; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || failed=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CASES) || failed=1; \
+	exit $$failed
 
 # the landing checks, as continuous integration runs them
 ci:
