@@ -474,7 +474,7 @@ Against 3.1
    * - Wire length
      - 2,606,950 um
      - 2,538,114 um
-   * - Cell area with banks (sign-off)
+   * - Standard-cell area without the banks (sign-off's ``cell_area_um2``)
      - 827,277 um2
      - 828,441 um2
    * - Cells after synthesis
@@ -507,6 +507,14 @@ where chip straps on TopMetal2 cross them. Fed at every crossing of a 50 to
 800 um grid the worst drop is 0.73 to 1.16 mV (under 0.1%); fed from the
 edges alone 2.58 mV (0.22%), and from the north or south edge alone 6.89 and
 5.90 mV (0.57% and 0.49%), all well within 3%.
+
+The worst setup paths at the slow corner on the sign-off's parasitics (``make
+worst-paths`` on each grade's sign-off output) are those of 3.1 in kind. At
+7.14 ns the input ``res_ready`` to ``u_results.held[4]`` keeps +0.142 ns
+(nine cells, 1.771 ns, after the 4.3 ns input delay), and the bank read of
+channel 0 to ``g_channel[0].u_update.rd_data[4]`` +0.159 ns (6.710 ns from
+``A_CLK`` with the derate). At 8.70 ns the same two paths lead with +1.702
+and +1.719 ns.
 
 The kit's extra DRC rules (``signoff run signoff/tof_hist_140.toml --only drc
 -D decks=full``) passed on the 4.0 layout: 862 rules, no marker, 4,737 s.
