@@ -1383,10 +1383,10 @@ Outline and floorplan of the 1,024-bin build
 The derivative's RTL is frozen at commit 834b4fc, the outline follows from
 its synthesized netlist by the 512-bin build's rule: 53% starting utilization
 within 1.5 points, counted as the standard cells with their scan flops and the
-spares, and the banks, over the core, at about 1.6:1. Synthesis gives 33,990
-cells, 32,714 of them logic cells (buffers and ties aside), against 33,804 and
-32,534 at 512 bins. A trial floorplan and placement on that netlist measured
-the cells at the start of placement.
+spares, and the banks, over the core, at about 1.6:1. Synthesis at 8.70 ns
+gives 33,716 cells, 32,235 of them logic cells (buffers and ties aside),
+against 33,804 and 32,534 for the 512-bin build at 7.14 ns. The floorplan
+check measured the cells at the start of placement on the placed design.
 
 .. list-table::
    :header-rows: 1
@@ -1396,11 +1396,11 @@ the cells at the start of placement.
    * - Banks, 8 x 402.61 x 385.37 um
      - 1,241,231 um2
    * - Standard cells with scan flops and spares, at the start of placement
-     - about 729,100 um2
+     - 727,100 um2
    * - Core at 53%, 1.6:1
      - 2443.20 x 1527.12 um (5,090 sites by 404 rows), 3,731,062 um2
    * - Starting utilization
-     - 52.8%
+     - 52.76%
    * - Die, with 9.60 and 11.34 um margins
      - 2462.40 x 1549.80 um, 3,816,276 um2
 
@@ -1421,21 +1421,23 @@ with 126 um free between the halos.
      - front ends with their calibration tables, under their bank columns
    * - channels beside the lower bank row
      - the bin, valid and flags of the even channels on their way to the
-       update units, and front-end logic of channels 2 to 5 beside the
-       middle channel
+       update units, with front-end logic of channels 2 to 7 beside the
+       middle channel and the one east of it
    * - central band
-     - update units at their banks' pins, frame control, register file, the
-       engine's gather, select and filter, the peak search
+     - update units at their banks' pins, the divider (west), the filter,
+       frame control, register file and the odd channels' front-end logic
+       (east)
    * - channels beside the upper bank row
-     - the clock trunk (middle channel), and the divider's later stages
-       between the central and north bands east of the middle
+     - the clock trunk (middle channel), the result stream's path to the
+       engine (west) and the peak search's (east of the middle)
    * - north band
-     - result FIFO and register port, the divider's first stages
+     - result FIFO (west), peak search (east) and register port
 
-The engine, which needs about a third of the standard-cell area, no longer fits
-the central band's 289 um, and the placer spreads its divider through the
-channels east of the middle into the north band. Its stages are registered
-one to the next, and at 8.70 ns the trial placement met setup everywhere.
+The engine, which needs about a third of the standard-cell area, does not fit
+the central band's 289 um, and the placer moves the peak search into the
+north band, as in the 512-bin build, through the channel east of the middle.
+Every engine stage is registered one to the next, and at 8.70 ns the layout
+keeps its slack on these paths (run 21).
 
 Spare cells of the 1,024-bin build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
