@@ -8,8 +8,9 @@ R2-1 to R2-3 come from a second review of the plan, DR-12 to DR-15 from
 the review of the release 1.1 change, DR-16 to DR-19 from the review of
 the 140 MHz grade, DR-20 to DR-24 from the review of the release 2.1 change,
 DR-25 to DR-27 from the review of release 3.0, DR-28 and DR-29 from the
-review of release 3.1, and DR-30 to DR-35 from the review of the release 4.0
-plan. The power, insertion-delay
+review of release 3.1, DR-30 to DR-35 from the review of the release 4.0
+plan, and DR-36 to DR-41 from the review of the release 5.0 plan, the
+1,024-bin build. The power, insertion-delay
 and clock-arrival checks ran on the routed layout of the frozen design (run
 08, sign-off of the frozen design).
 
@@ -445,6 +446,67 @@ and clock-arrival checks ran on the routed layout of the frozen design (run
        lengths.
      - ``make scan-shift`` through every chain of the 4.0 layout against the
        4.0 column of ``doc/scan_chains.csv``
+   * - DR-36
+     - The shared sign-off file, which every configuration includes, declared
+       the 512x16 bank with the bench's bank model. The 1,024-bin build's
+       1024x16 banks would get the kit's model without the access monitor,
+       and every bench run would fail with no bank carrying it. An included
+       entry cannot be overridden.
+     - high (release 5.0)
+     - The bank's entry moves into each build's own configuration. The bank
+       model takes the build's define for its module name, address width
+       and 1,024-cycle sweep.
+     - The bench runs of both builds in CI (``lock,design,bench`` of each
+       configuration), with the access monitor reporting eight banks in each
+   * - DR-37
+     - The power frames need acquisition at least sixteen times the readout.
+       At 1,024 bins the readout takes 8,225 cycles and ``SHOTS`` stops at
+       65,535, so the readout weighs twice as much in the window, and the
+       two-channel ratio passes 40% if readout power is high enough.
+     - medium (release 5.0)
+     - The derivative's workload is stated with its reason, and the
+       two-channel ratio is estimated from 4.0's power by frame phase before
+       the first layout.
+     - ``make power-phases`` on the 4.0 layout (estimate), and ``make
+       LEVEL=tof_hist_1k power`` on the derivative's layout at 115 MHz, the
+       two beside each other in run 21
+   * - DR-38
+     - The window span was formed as ``512 << BINEXP`` in 25 bits. With the
+       bin count alone made a parameter, ``1,024 << 15`` wraps to 0, the
+       first late timestamp equals ``WINDOW``, and every event at ``BINEXP``
+       15 is late. The front end's 24-bit distance fails the same way.
+     - medium (release 5.0)
+     - Both widths follow the bin parameter (26 and 25 bits at 1,024 bins).
+     - The derivative's window cases at ``BINEXP`` 0 and 15 against the
+       model, with events on the first and last bins and the first late value
+   * - DR-39
+     - 8.70 ns less 0.26 ns and 7.51 ns x 1.05 leaves 0.55 ns before the read
+       register's setup of about 0.31 ns, so only 0.24 to 0.56 ns remain over
+       the 1024x16's read arcs, not 0.5 to 0.7 ns.
+     - low (release 5.0)
+     - The specification states the corrected figure and derives the advance
+       at every corner. The read register stays within 50 um of the data pins.
+     - ``make LEVEL=tof_hist_1k insertion-delay`` (advance per bank), the
+       bank pin check and the sign-off's setup at the slow corner on the
+       derivative's layout
+   * - DR-40
+     - Accepted events have no bound in a frame: 65,535 shots 2,000 cycles
+       apart at full rate give about 131 million events on one channel, more
+       than 2^26. The pileup sum fits its 26 bits only because each bin
+       saturates.
+     - low (release 5.0)
+     - The specification derives the bound from bin saturation, with the
+       early-stop count included (1,024 x 65,535 < 2^26).
+     - The derivative's case with every bin of a channel saturated, against
+       the model
+   * - DR-41
+     - The farthest sink lies about 440 um further from the pin. At 0.8 ps/um
+       the 4.0 tree's 2.257 ns becomes about 2.62 ns against the 2.7 ns cap.
+     - medium (release 5.0)
+     - The trunk is planned before the first tree, with its layers, buffers,
+       entry into the central band and expected insertion delay.
+     - ``make LEVEL=tof_hist_1k insertion-delay`` at every corner, with the
+       plan's estimate beside the measured figure in run 21
 
 
 The review of the release 1.1 change also left two checks for its layout. A new flop
