@@ -514,3 +514,41 @@ Shift and capture clock the histogram banks with arbitrary enables and
 addresses, so their contents are undefined after a scan test. The sweep that
 follows the release of ``rst_n`` clears them, and no frame starts before it
 ends.
+
+The 1,024-bin build
+-------------------
+
+``tof_hist_1k`` has the ports, registers, resets and scan ports of the
+512-bin build and behaves as that build but for the bin count. It runs at
+115 MHz (8.70 ns) only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour
+     - 512-bin build
+     - 1,024-bin build
+   * - Bins per channel
+     - 512, index 0 to 511
+     - 1,024, index 0 to 1,023
+   * - Late event
+     - d >= 512
+     - d >= 1,024
+   * - Readout, without stalls
+     - 4,096 cycles
+     - 8,192 cycles
+   * - ``readout_cycles``
+     - at most 4,160 (4,129 taken)
+     - at most 8,256
+   * - Clearing after ``rst_n``
+     - 512 cycles
+     - 1,024 cycles
+   * - Peak word ``bin``
+     - bits 56:48
+     - bits 56:48 hold bin[8:0], bit 47 holds bin[9]
+
+Bit 47 is 0 in every word of the 512-bin build. The timestamp has 18 bits, so
+at ``BINEXP`` 8 and above the first late value, ``WINDOW`` + 1,024 <<
+``BINEXP``, lies beyond every timestamp and no event is late. ``SEPARATION``
+keeps its range of 1 to 31 bins. Calibration frames use bins 0 to 31 and send
+the same words as in the 512-bin build.
