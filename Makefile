@@ -386,6 +386,9 @@ insertion-delay: $(VIEW_FILES)
 	  grep -h '^[a-z]*: .* spare flops, worst' $(BUILD)/insertion_delay_$$corner.log; \
 	  grep -h '^PASS' $(BUILD)/insertion_delay_$$corner.log; done
 
+# port B inputs of a bank: data, address, B_MEN and B_WEN
+BANK_PORT_B := $(shell echo $$(( $$(grep -c 'PIN B_\(ADDR\|DIN\)\[' $(BANK_LEF)) + 2 )))
+
 # the check must fail on a limit that no tree meets, on banks whose clock is short of
 # figures raised by 0.5 ns, on two banks whose B_CLK pins are swapped, on
 # banks with B_CLK or B_WEN left open, and on a spare flop swapped onto a bank's clock net
@@ -413,7 +416,8 @@ insertion-delay-cases: $(VIEW_FILES)
 	@if $(call insertion_delay,slow,together,$(BUILD)/insertion_delay_open.def) > $(BUILD)/insertion_delay_open.log 2>&1; then \
 	  echo "bank pin checks passed banks with B_CLK and B_WEN open"; exit 1; fi
 	@grep -q '^FAIL bank g_channel\[2\].*: no arrival at B_CLK' $(BUILD)/insertion_delay_open.log \
-	  && grep -q '^FAIL bank g_channel\[3\].*: setup paths to 26 of 27 port B pins' $(BUILD)/insertion_delay_open.log \
+	  && grep -q '^FAIL bank g_channel\[3\].*: setup paths to $(shell expr $(BANK_PORT_B) - 1) of $(BANK_PORT_B) port B pins' \
+	    $(BUILD)/insertion_delay_open.log \
 	  || (tail $(BUILD)/insertion_delay_open.log; exit 1)
 	@echo "bank pin checks fail with B_CLK and B_WEN open:"
 	@grep '^FAIL bank g_channel\[[23]\].*: \(no arrival\|setup paths\)' $(BUILD)/insertion_delay_open.log

@@ -122,7 +122,10 @@ def main():
         y = (box[1] + box[3]) / 2
         row = {"cluster": f"spare_{index}" if gate else f"spare_{group}", "cell": name, "kind": master, "x_um": f"{box[0]:.2f}",
                "y_um": f"{box[1]:.2f}", "orientation": orientation,
-               "band": next((band for band, (bottom, top) in bands.items() if bottom <= y <= top), "none")}
+               "band": next((band for band, (bottom, top) in bands.items() if bottom <= y <= top), None)}
+        if row["band"] is None:
+            # beside a bank row, in a channel between bank columns or at the core's edge
+            row["band"] = "lower channels" if y < bands["central"][0] else "upper channels"
         ties = sorted({design.net_of[(name, pin)] for pin, direction in pins.get(master, {}).items()
                        if direction == "INPUT" and pin not in ("CLK", "RESET_B", "SCD", "SCE")
                        and (name, pin) in design.net_of})
