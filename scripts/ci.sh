@@ -20,12 +20,16 @@ step() {
   fi
 }
 
-# the flow runs on 8 threads beside the simulations
+# the flow runs on 8 threads beside the simulations, one build after the other
 ( step flow make ci-flow
   step equivalence make equiv
+  step equivalence_4_0 make equiv-4-0 equiv-4-0-cases
   step early_140 signoff run signoff/tof_hist_140.toml --early build/tof_hist/placed.def --out build/ci/early_140
   step design_115 make design-115
   step early_115 signoff run signoff/tof_hist.toml --early build/tof_hist/placed.def --out build/ci/early_115
+  step flow_1k make ci-flow LEVEL=tof_hist_1k
+  step equivalence_1k make equiv LEVEL=tof_hist_1k
+  step early_1k signoff run signoff/tof_hist_1k.toml --early build/tof_hist_1k/placed.def --out build/ci/early_1k
   echo "$pass $fail" > "$log/layout.count" ) > "$log/layout.out" 2>&1 &
 layout=$!
 
@@ -38,6 +42,7 @@ step mask_mutants make mask-mutants
 step change_checks make check-floorplan-used-cases spare-table-cases
 step signoff_function signoff run signoff/tof_hist_140.toml --only ${SIGNOFF_FUNCTION:-lock,design,bench,mutants,coverage} \
   --out build/ci/signoff_function
+step signoff_function_1k signoff run signoff/tof_hist_1k.toml --only lock,design,bench --out build/ci/signoff_function_1k
 
 wait $layout
 cat "$log/layout.out"
