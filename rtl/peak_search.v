@@ -122,8 +122,6 @@ module peak_search #(
       after_found <= 1'b0;
       after_score <= {SCORE_WIDTH{1'b0}};
       after_bin <= {BIN_BITS{1'b0}};
-      line_positive <= {LINE{1'b0}};
-      line_score <= {SCORE_WIDTH*LINE{1'b0}};
       tap_positive <= 1'b0;
       tap_score <= {SCORE_WIDTH{1'b0}};
       clamped <= 1'b0;
@@ -154,8 +152,6 @@ module peak_search #(
         end
       end
 
-      line_positive <= {line_positive[LINE-2:0] & {(LINE-1){!in_first}}, positive};
-      line_score <= {line_score[SCORE_WIDTH*(LINE-1)-1:0], score};
       tap_positive <= tap_next_positive;
       tap_score <= tap_next_score;
 
@@ -164,6 +160,50 @@ module peak_search #(
       done_chan <= in_chan;
     end
   end
+
+  // delay line in groups of five entries
+  // With 1,024 bins the readout weighs twice as much in a frame, so each group shifts only
+  // while SEPARATION reaches into it. A group past the tap holds stale outputs, which are
+  // never read, and its first bin of a channel comes through the groups before it.
+  localparam GROUP = 5;
+  genvar g;
+  generate
+    if (BIN_BITS >= 10) begin : g_line
+      for (g = 0; g < LINE / GROUP; g = g + 1) begin : g_group
+        wire group_clk;
+
+        clock_gate u_group_gate (
+          .clk         (clk),
+          .enable      (~rst_n | (in_valid & (separation >= GROUP * g + 2))),
+          .test_enable (scan_en),
+          .gated_clk   (group_clk)
+        );
+
+        always @(posedge group_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            line_positive[GROUP*g +: GROUP] <= {GROUP{1'b0}};
+            line_score[SCORE_WIDTH*GROUP*g +: SCORE_WIDTH*GROUP] <= {SCORE_WIDTH*GROUP{1'b0}};
+          end else if (g == 0) begin
+            line_positive[GROUP-1:0] <= {line_positive[GROUP-2:0] & {(GROUP-1){!in_first}}, positive};
+            line_score[SCORE_WIDTH*GROUP-1:0] <= {line_score[SCORE_WIDTH*(GROUP-1)-1:0], score};
+          end else begin
+            line_positive[GROUP*g +: GROUP] <= line_positive[GROUP*g-1 +: GROUP] & {GROUP{!in_first}};
+            line_score[SCORE_WIDTH*GROUP*g +: SCORE_WIDTH*GROUP] <= line_score[SCORE_WIDTH*(GROUP*g-1) +: SCORE_WIDTH*GROUP];
+          end
+        end
+      end
+    end else begin : g_line
+      always @(posedge search_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          line_positive <= {LINE{1'b0}};
+          line_score <= {SCORE_WIDTH*LINE{1'b0}};
+        end else begin
+          line_positive <= {line_positive[LINE-2:0] & {(LINE-1){!in_first}}, positive};
+          line_score <= {line_score[SCORE_WIDTH*(LINE-1)-1:0], score};
+        end
+      end
+    end
+  endgenerate
 
   // peak 2: L wins a tie, being earlier
   wire before_wins = before_found & (!after_found | (before_score >= after_score));
