@@ -54,6 +54,10 @@ BANK_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SRAM).lef
 FLOW_SETTINGS := flow/config.mk flow/$(LEVEL).mk
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py \
                    --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(BANK_LEF)
+# the floorplan cases are cut from a 512-bin layout, whatever the level
+CASES_BANK_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(shell sed -n 's/^export SRAM = //p' flow/tof_hist.mk).lef
+CASES_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(CASES_BANK_LEF)
+CHECK_FLOORPLAN_CASES := python3 scripts/check_floorplan.py $(addprefix --lef ,$(CASES_LEFS))
 
 # Open items that the floorplan rules report without failing. They are read on the placed
 # design, where the starting utilization is measured with the placed cell sizes.
@@ -65,7 +69,8 @@ check-floorplan-final: $(BUILD)/final.def
 
 # spare cells for metal-only changes, from the routed design
 spare-table: $(BUILD)/final.def
-	python3 scripts/spare_table.py $(addprefix --lef ,$(LEFS)) --def $< --out doc/spares.csv
+	python3 scripts/spare_table.py $(addprefix --lef ,$(LEFS)) $(addprefix --config ,$(FLOW_SETTINGS)) --def $< \
+	  --target "spare-table LEVEL=$(LEVEL)" --out $(SPARE_TABLE)
 
 # The bench checks the banks through its own model of the macro, which takes the place of the
 # kit's macro model around the kit's core.
@@ -82,7 +87,14 @@ CHANGE_RTL ?= $(RTL)
 
 # layouts; a second make with CHECKS_ONLY=1 runs the checks on another layout and builds none
 ifneq ($(CHECKS_ONLY),1)
-$(BUILD)/synth.digest: $(RTL) $(DESIGN_FILE) flow/$(LEVEL).mk tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
+# The layout reads only the level's exported settings, so the checks' settings beside them
+# start no stage again.
+$(BUILD)/level.digest: flow/$(LEVEL).mk FORCE
+	@mkdir -p $(@D)
+	@grep '^export' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth.digest: $(RTL) $(DESIGN_FILE) $(BUILD)/level.digest tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
 	$(digest)
 
 $(SYNTH)/synth.v: $(BUILD)/synth.digest
@@ -91,7 +103,7 @@ $(SYNTH)/synth.v: $(BUILD)/synth.digest
 	$(call count_by_module,$(SYNTH),$(RTL)) > $(SYNTH)/modules.log 2>&1 || (tail -20 $(SYNTH)/modules.log; exit 1)
 	@cat $(SYNTH)/results.txt $(SYNTH)/cells_by_module.txt
 
-$(BUILD)/floorplan.digest: $(SYNTH)/synth.v $(wildcard constraints/*.sdc) $(FLOW_SETTINGS) flow/tracks.tcl \
+$(BUILD)/floorplan.digest: $(SYNTH)/synth.v $(wildcard constraints/*.sdc) flow/config.mk $(BUILD)/level.digest flow/tracks.tcl \
                            flow/fastroute.tcl flow/scan_replace.tcl flow/floorplan.tcl flow/pdn.tcl \
                            tools/estimates.tcl FORCE
 	$(digest)
@@ -109,7 +121,7 @@ $(BUILD)/placed.def: $(BUILD)/place.digest $(RESULTS)/2_floorplan.odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_place_check PLACED_DEF=$(CURDIR)/$@
 
 check-floorplan: $(BUILD)/placed.def
-	scripts/check_floorplan_cases.sh $(BUILD)/floorplan_cases $(CHECK_FLOORPLAN)
+	scripts/check_floorplan_cases.sh $(BUILD)/floorplan_cases $(CHECK_FLOORPLAN_CASES)
 	$(CHECK_FLOORPLAN) $(FLOORPLAN_PENDING) $(addprefix --config ,$(FLOW_SETTINGS)) --netlist $(SYNTH)/synth.v --def $<
 
 ci-flow: place check-floorplan
@@ -122,13 +134,44 @@ $(BUILD)/placed.v: $(BUILD)/placed.def
 equiv: $(BUILD)/placed.v
 	$(call prove_rtl,$(BUILD)/equiv,$<,$(SYNTH)/stages,$(RTL))
 
+# The 512-bin netlist of today's RTL against the RTL of release 4.0, which is taken from the
+# commit whose design files the README's figures come from.
+RELEASE_4_0 := 4340dd1
+RTL_4_0 := build/rtl_4_0
+
+.PHONY: equiv-4-0 equiv-4-0-cases rtl-4-0
+
+rtl-4-0:
+	@rm -rf $(RTL_4_0)
+	@mkdir -p $(RTL_4_0)/rtl
+	@for file in $$(git ls-tree --name-only $(RELEASE_4_0) rtl/); do \
+	  git show $(RELEASE_4_0):$$file > $(RTL_4_0)/$$file || exit 1; done
+	@ls $(RTL_4_0)/rtl/*.v > /dev/null
+
+equiv-4-0: $(SYNTH)/synth.v rtl-4-0
+	@[ "$(LEVEL)" = tof_hist ] || { echo "FAIL equiv-4-0 proves the 512-bin build, not LEVEL=$(LEVEL)"; exit 1; }
+	$(call prove_rtl,$(BUILD)/equiv_4_0,$<,$(SYNTH)/stages,$(wildcard $(RTL_4_0)/rtl/*.v))
+
+# the proof must fail once one line of the reference is changed
+equiv-4-0-cases: $(SYNTH)/synth.v rtl-4-0
+	@[ "$(LEVEL)" = tof_hist ] || { echo "FAIL equiv-4-0-cases proves the 512-bin build, not LEVEL=$(LEVEL)"; exit 1; }
+	@rm -rf $(RTL_4_0)_case
+	@cp -r $(RTL_4_0) $(RTL_4_0)_case
+	@sed -f tests/cases/equiv_4_0_register_moved.sed $(RTL_4_0)/rtl/reg_file.v > $(RTL_4_0)_case/rtl/reg_file.v
+	@[ "$$(diff $(RTL_4_0)/rtl/reg_file.v $(RTL_4_0)_case/rtl/reg_file.v | grep -c '^>')" = 1 ] \
+	  || { echo "FAIL the case changes no line or more than one"; exit 1; }
+	@if $(call prove_rtl,$(BUILD)/equiv_4_0_case,$<,$(SYNTH)/stages,$(patsubst $(RTL_4_0)/%,$(RTL_4_0)_case/%,$(wildcard $(RTL_4_0)/rtl/*.v))) \
+	  > $(BUILD)/equiv_4_0_case.log 2>&1; then echo "equivalence passed a reference with TAIL moved"; exit 1; fi
+	@grep '^FAIL the netlist differs from the reference' $(BUILD)/equiv_4_0_case.log || (tail $(BUILD)/equiv_4_0_case.log; exit 1)
+
 # every bench run in the four-state simulator, beside sign-off's compiled runs
-BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
-BENCH_SOURCES = $(BENCH_MODELS) $(RTL) tb/tof_hist_tb.sv
+BENCH_RUNS = $(shell python3 -c "import json, sys; print(' '.join(p.split('=')[1] for p in json.load(open(sys.argv[1]))['bench']['plusargs']))" $(DESIGN_FILE))
+SIM_DEFINES := $(addprefix +define+,$(DEFINES))
+BENCH_SOURCES = $(SIM_DEFINES) $(BENCH_MODELS) $(RTL) tb/tof_hist_tb.sv
 
 bench-sim:
 	@failed=0; for run in $(BENCH_RUNS); do \
-	  $(BENCH_SIM) build/bench_sim $$run $(BENCH_SOURCES) || failed=1; done; exit $$failed
+	  $(BENCH_SIM) $(BUILD)/bench_sim $$run $(BENCH_SOURCES) || failed=1; done; exit $$failed
 
 # The 115 MHz sign-off reads a copy of the design file with its own period, so that its bench
 # runs at that period and its target is that of the grade.
@@ -141,16 +184,39 @@ design-115: $(DESIGN_115)
 $(DESIGN_115): design.json scripts/grade_design.py
 	python3 scripts/grade_design.py --period 8.70 --out $@
 
-# the whole sign-off of both speed grades, from the committed files, with the project's own
-# checks, under the release bars unless SIGNOFF_BARS is set empty
+# The whole sign-off from the committed files: both layouts, side by side in build folders of
+# their own, the sign-off of the 512-bin build at both grades and of the 1,024-bin build at
+# 115 MHz, one at a time, under the release bars unless SIGNOFF_BARS is set empty, and then
+# the own checks of both layouts. Every part runs, and any failure fails the target.
 SIGNOFF_BARS ?= --release
-signoff: $(BUILD)/final.def $(DESIGN_115)
-	signoff run signoff/tof_hist_140.toml $(SIGNOFF_BARS)
-	signoff run signoff/tof_hist.toml $(SIGNOFF_BARS)
-	$(MAKE) insertion-delay scan-shift reset-check power power-115 ir-estimate check-floorplan check-floorplan-final \
-	  view-check views-compare frames-wrap worst-paths bank-pins spare-gates mask-gate glitch access-mutants mask-mutants
-	$(MAKE) insertion-delay-cases spare-gates-cases mask-gate-cases views-compare-cases gds-layers-cases \
-	  check-floorplan-used-cases spare-table-cases
+LEVELS := tof_hist tof_hist_1k
+SIGNOFF_CONFIGS := tof_hist_140 tof_hist tof_hist_1k
+# threads of each layout flow while both run
+LAYOUT_CORES ?= 7
+
+.PHONY: layouts $(addprefix layout-,$(LEVELS)) own-checks
+
+layouts:
+	$(MAKE) --no-print-directory -j2 $(addprefix layout-,$(LEVELS))
+
+$(addprefix layout-,$(LEVELS)): layout-%:
+	$(MAKE) --no-print-directory -j1 LEVEL=$* NUM_CORES=$(LAYOUT_CORES) SYNTH_THREADS=$(LAYOUT_CORES) final views
+
+signoff: layouts $(DESIGN_115)
+	@failed=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_BARS) || failed="$$failed $$config"; done; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level own-checks || failed="$$failed $$level:own-checks"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
+	echo "PASS make signoff: $(SIGNOFF_CONFIGS) and the own checks of $(LEVELS)"
+
+# the level's own checks and their cases
+own-checks:
+	@failed=0; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || failed=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CASES) || failed=1; \
+	exit $$failed
 
 # the landing checks, as continuous integration runs them
 ci:
@@ -320,6 +386,9 @@ insertion-delay: $(VIEW_FILES)
 	  grep -h '^[a-z]*: .* spare flops, worst' $(BUILD)/insertion_delay_$$corner.log; \
 	  grep -h '^PASS' $(BUILD)/insertion_delay_$$corner.log; done
 
+# port B inputs of a bank: data, address, B_MEN and B_WEN
+BANK_PORT_B := $(shell echo $$(( $$(grep -c 'PIN B_\(ADDR\|DIN\)\[' $(BANK_LEF)) + 2 )))
+
 # the check must fail on a limit that no tree meets, on banks whose clock is short of
 # figures raised by 0.5 ns, on two banks whose B_CLK pins are swapped, on
 # banks with B_CLK or B_WEN left open, and on a spare flop swapped onto a bank's clock net
@@ -328,11 +397,11 @@ insertion-delay-cases: $(VIEW_FILES)
 	  echo "insertion delay passed a limit of 0.1 ns"; exit 1; fi
 	@grep -q '^FAIL insertion delay' $(BUILD)/insertion_delay_tight.log || (tail $(BUILD)/insertion_delay_tight.log; exit 1)
 	@echo "insertion delay check fails at 0.1 ns: $$(grep '^FAIL' $(BUILD)/insertion_delay_tight.log)"
-	@if FIGURE_RAISE=0.5 $(call insertion_delay,slow) > $(BUILD)/insertion_delay_raised.log 2>&1; then \
-	  echo "bank clock check passed with every figure raised by 0.5 ns"; exit 1; fi
+	@if FIGURE_RAISE=$(BANK_ADVANCE_RAISE) $(call insertion_delay,slow) > $(BUILD)/insertion_delay_raised.log 2>&1; then \
+	  echo "bank clock check passed with every figure raised by $(BANK_ADVANCE_RAISE) ns"; exit 1; fi
 	@grep -q '^FAIL bank .* ahead of its read registers' $(BUILD)/insertion_delay_raised.log \
 	  || (tail $(BUILD)/insertion_delay_raised.log; exit 1)
-	@echo "bank clock check fails with its figures raised by 0.5 ns: $$(grep -m 1 '^FAIL bank' $(BUILD)/insertion_delay_raised.log)"
+	@echo "bank clock check fails with its figures raised by $(BANK_ADVANCE_RAISE) ns: $$(grep -m 1 '^FAIL bank' $(BUILD)/insertion_delay_raised.log)"
 	@python3 tests/cases/bank_clock_swapped.py --def $(BUILD)/final.def --spef $(INSERTION_SPEF_slow) --banks 0 1 \
 	  --out-def $(BUILD)/insertion_delay_apart.def --out-spef $(BUILD)/insertion_delay_apart.spef
 	@if $(call insertion_delay,slow,together,$(BUILD)/insertion_delay_apart.def,$(BUILD)/insertion_delay_apart.spef) \
@@ -347,7 +416,8 @@ insertion-delay-cases: $(VIEW_FILES)
 	@if $(call insertion_delay,slow,together,$(BUILD)/insertion_delay_open.def) > $(BUILD)/insertion_delay_open.log 2>&1; then \
 	  echo "bank pin checks passed banks with B_CLK and B_WEN open"; exit 1; fi
 	@grep -q '^FAIL bank g_channel\[2\].*: no arrival at B_CLK' $(BUILD)/insertion_delay_open.log \
-	  && grep -q '^FAIL bank g_channel\[3\].*: setup paths to 26 of 27 port B pins' $(BUILD)/insertion_delay_open.log \
+	  && grep -q '^FAIL bank g_channel\[3\].*: setup paths to $(shell expr $(BANK_PORT_B) - 1) of $(BANK_PORT_B) port B pins' \
+	    $(BUILD)/insertion_delay_open.log \
 	  || (tail $(BUILD)/insertion_delay_open.log; exit 1)
 	@echo "bank pin checks fail with B_CLK and B_WEN open:"
 	@grep '^FAIL bank g_channel\[[23]\].*: \(no arrival\|setup paths\)' $(BUILD)/insertion_delay_open.log
@@ -365,7 +435,7 @@ insertion-delay-cases: $(VIEW_FILES)
 	@rm $(BUILD)/insertion_delay_spare.def $(BUILD)/insertion_delay_spare.spef
 
 # hand-off views against the layout: abstract pins, and each model against flat timing
-VIEW_CHECK = python3 scripts/view_check.py --def $(BUILD)/final.def --views $(VIEWS) \
+VIEW_CHECK = python3 scripts/view_check.py --def $(BUILD)/final.def --views $(VIEWS) --name $(DESIGN_NICKNAME) \
              $(addprefix --liberty slow=,$(LIBS_slow)) $(addprefix --liberty fast=,$(LIBS_fast))
 
 .PHONY: view-check view-check-cases
@@ -376,16 +446,16 @@ view-check: $(VIEW_FILES)
 # each case looks for the fault of its own damage; the timing case runs at the slow corner only
 view-check-cases: $(VIEW_FILES)
 	@mkdir -p $(CASES)/views
-	python3 tests/cases/lef_pin_moved.py --lef $(VIEWS)/tof_hist.lef --pin res_valid --out $(CASES)/lef_pin_moved.lef
+	python3 tests/cases/lef_pin_moved.py --lef $(VIEWS)/$(DESIGN_NICKNAME).lef --pin res_valid --out $(CASES)/lef_pin_moved.lef
 	@if $(VIEW_CHECK) --parts abstract --lef $(CASES)/lef_pin_moved.lef --out $(CASES)/views \
 	  > $(CASES)/lef_pin_moved.txt; then echo "view check passed res_valid on the south edge"; exit 1; fi
 	@grep '^FAIL abstract: pin res_valid on the south edge' $(CASES)/lef_pin_moved.txt || (cat $(CASES)/lef_pin_moved.txt; exit 1)
-	python3 tests/cases/lef_pin_renamed.py --lef $(VIEWS)/tof_hist.lef --pin reg_ack --out $(CASES)/lef_pin_renamed.lef
+	python3 tests/cases/lef_pin_renamed.py --lef $(VIEWS)/$(DESIGN_NICKNAME).lef --pin reg_ack --out $(CASES)/lef_pin_renamed.lef
 	@if $(VIEW_CHECK) --parts abstract --lef $(CASES)/lef_pin_renamed.lef --out $(CASES)/views \
 	  > $(CASES)/lef_pin_renamed.txt; then echo "view check passed a renamed reg_ack"; exit 1; fi
 	@grep '^FAIL abstract: pin reg_ack of the DEF is not in the LEF' $(CASES)/lef_pin_renamed.txt \
 	  || (cat $(CASES)/lef_pin_renamed.txt; exit 1)
-	python3 tests/cases/model_arcs_shifted.py --lib $(VIEWS)/tof_hist_slow.lib --pins "res_valid res_data" --shift 0.1 \
+	python3 tests/cases/model_arcs_shifted.py --lib $(VIEWS)/$(DESIGN_NICKNAME)_slow.lib --pins "res_valid res_data" --shift 0.1 \
 	  --out $(CASES)/model_arcs_shifted.lib
 	@if $(VIEW_CHECK) --parts timing --corners slow --model slow=$(CASES)/model_arcs_shifted.lib --out $(CASES)/views \
 	  > $(CASES)/model_arcs_shifted.txt; then echo "view check passed result arcs 100 ps late"; exit 1; fi
@@ -428,7 +498,6 @@ views-compare-cases: $(VIEW_FILES)
 # doc/layout.png is generated by make layout-picture and committed. Another layout is drawn
 # with LAYOUT_DEF and LAYOUT_PICTURE given on the command line.
 LAYOUT_DEF ?= $(BUILD)/final.def
-LAYOUT_PICTURE ?= doc/layout.png
 layout-picture: $(LAYOUT_DEF) scripts/layout_picture.py
 	@mkdir -p $(BUILD)
 	python3 scripts/layout_picture.py $(addprefix --lef ,$(LEFS)) --def $(LAYOUT_DEF) --out $(LAYOUT_PICTURE) --spares \
@@ -438,7 +507,7 @@ layout-picture: $(LAYOUT_DEF) scripts/layout_picture.py
 # own checks: scan shift, reset from X, power
 # CHECK_STAGE=placed takes the netlist of the placed design, whose power then rests on
 # parasitics estimated from the placement.
-CHECKS := build/checks
+CHECKS := $(BUILD)/checks
 CHECK_STAGE ?= final
 CHECK_NETLIST_final := $(ECO)/6_final.v
 CHECK_PARASITICS_final := $(ECO)/6_final.spef
@@ -450,22 +519,21 @@ LIBS_typ := $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_sram/
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CHECK_ENV := SIMULATE=$(SIMULATE_CHECK) SIMULATION_TOOL=$(SIMULATION_TOOL)
-SCAN_RELEASE ?= 4.0
-SCAN_OTHER_RELEASE = 3.1
-SCAN_SHIFT := $(CHECK_ENV) python3 scripts/scan_shift.py $(addprefix --liberty ,$(LIBS_typ)) \
-              $(addprefix --model ,$(CELL_MODELS)) --lengths doc/scan_chains.csv --release $(SCAN_RELEASE)
+SCAN_SHIFT = $(CHECK_ENV) python3 scripts/scan_shift.py $(addprefix --liberty ,$(LIBS_typ)) \
+             $(addprefix --model ,$(CELL_MODELS)) --lengths doc/scan_chains.csv
 RESET_CHECK := $(CHECK_ENV) scripts/sim_check.sh "reset check" tests/reset/reset_check_tb.sv reset_check_tb
 # power at each grade's clock: the bench runs at its period and the constraints time it
-POWER_GRADE ?= 140
+POWER_GRADE ?= $(firstword $(GRADES))
 POWER_PERIOD_140 := 7.14
 POWER_PERIOD_115 := 8.70
 POWER_PERIOD = $(POWER_PERIOD_$(POWER_GRADE))
 POWER_BENCH ?= tb/tof_hist_tb.sv
-POWER_MODELS ?= $(BENCH_MODELS)
-# each grade's sign-off, whose power split the breakdown quotes
-SIGNOFF_OUT ?= build/signoff/tof_hist_140
-POWER_SIGNOFF_140 ?= $(SIGNOFF_OUT)
-POWER_SIGNOFF_115 ?= build/signoff/tof_hist
+POWER_MODELS ?= $(SIM_DEFINES) $(BENCH_MODELS)
+# each grade's sign-off, whose power split the breakdown quotes, and the first grade's, which
+# the timing checks read
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_$(firstword $(GRADES)))
+POWER_SIGNOFF_$(firstword $(GRADES)) ?= $(SIGNOFF_OUT)
+$(foreach grade,$(GRADES),$(eval POWER_SIGNOFF_$(grade) ?= build/signoff/$(SIGNOFF_$(grade))))
 POWER_SIGNOFF = $(POWER_SIGNOFF_$(POWER_GRADE))
 POWER := $(CHECK_ENV) LEFS="$(LEFS)" LIBS="$(LIBS_typ)" SDC=constraints/func.sdc CORE_PERIOD=$(POWER_PERIOD) \
          SIGNOFF_REPORT=$(POWER_SIGNOFF)/report.json \
@@ -482,11 +550,11 @@ $(CHECKS)/placed.v: $(BUILD)/placed.def
 	  > $(CHECKS)/placed_netlist.log 2>&1 || (tail $(CHECKS)/placed_netlist.log; exit 1)
 
 scan-shift: $(CHECK_NETLIST)
-	$(SCAN_SHIFT) --netlist $< --out $(CHECKS)/scan_$(CHECK_STAGE)
+	$(SCAN_SHIFT) --column "$(SCAN_COLUMN)" --netlist $< --out $(CHECKS)/scan_$(CHECK_STAGE)
 
 reset-check: $(CHECK_NETLIST)
-	$(RESET_CHECK) $(CHECKS)/reset_rtl $(RTL) $(CELL_MODELS)
-	$(RESET_CHECK) $(CHECKS)/reset_$(CHECK_STAGE) $< $(CELL_MODELS)
+	$(RESET_CHECK) $(CHECKS)/reset_rtl $(SIM_DEFINES) $(RTL) $(CELL_MODELS)
+	$(RESET_CHECK) $(CHECKS)/reset_$(CHECK_STAGE) $(SIM_DEFINES) $< $(CELL_MODELS)
 
 power: $(CHECK_NETLIST) $(CHECK_PARASITICS)
 	$(POWER) $(CHECKS)/power_$(CHECK_STAGE)_$(POWER_GRADE) $(CHECK_NETLIST) $(CHECK_PARASITICS) $(POWER_MODELS)
@@ -504,7 +572,7 @@ IR_PITCHES ?= 50 100 200 400 800 edges north south
 ir-estimate: $(BUILD)/final.def $(ECO)/6_final.spef
 	@mkdir -p $(IR_ESTIMATE)
 	LEFS="$(LEFS)" LIBS="$(LIBS_typ)" SDC=constraints/func.sdc DEF=$(BUILD)/final.def SPEF=$(ECO)/6_final.spef \
-	  SAIF=$(CHECKS)/power_final_140/workload.saif PITCHES="$(IR_PITCHES)" OUT=$(IR_ESTIMATE) \
+	  SAIF=$(CHECKS)/power_final_$(firstword $(GRADES))/workload.saif PITCHES="$(IR_PITCHES)" OUT=$(IR_ESTIMATE) \
 	  openroad -threads 4 -exit -no_init -no_splash scripts/ir_estimate.tcl > $(IR_ESTIMATE)/ir_estimate.log 2>&1 \
 	  || (tail -20 $(IR_ESTIMATE)/ir_estimate.log; exit 1)
 	@cat $(IR_ESTIMATE)/table.txt
@@ -515,15 +583,17 @@ CASES := $(CHECKS)/cases
 scan-shift-cases: $(CHECK_NETLIST)
 	@mkdir -p $(CASES)
 	python3 tests/cases/scan_cut_link.py --netlist $< $(addprefix --liberty ,$(LIBS_typ)) --out $(CASES)/scan_cut_link.v
-	@if $(SCAN_SHIFT) --netlist $(CASES)/scan_cut_link.v --out $(CASES)/scan_cut_link > $(CASES)/scan_cut_link.txt; then \
+	@if $(SCAN_SHIFT) --column "$(SCAN_COLUMN)" --netlist $(CASES)/scan_cut_link.v --out $(CASES)/scan_cut_link \
+	  > $(CASES)/scan_cut_link.txt; then \
 	  echo "scan shift passed a cut chain"; exit 1; fi
 	@grep '^FAIL scan chain 3 breaks' $(CASES)/scan_cut_link.txt || (cat $(CASES)/scan_cut_link.txt; exit 1)
 	python3 tests/cases/scan_gate_closed.py --netlist $< --out $(CASES)/scan_gate_closed.v
-	@if $(SCAN_SHIFT) --netlist $(CASES)/scan_gate_closed.v --out $(CASES)/scan_gate_closed > $(CASES)/scan_gate_closed.txt; then \
+	@if $(SCAN_SHIFT) --column "$(SCAN_COLUMN)" --netlist $(CASES)/scan_gate_closed.v --out $(CASES)/scan_gate_closed \
+	  > $(CASES)/scan_gate_closed.txt; then \
 	  echo "scan shift passed a chain behind a closed clock gate"; exit 1; fi
 	@grep -m 1 '^FAIL scan chain .*: scan_out is' $(CASES)/scan_gate_closed.txt || (cat $(CASES)/scan_gate_closed.txt; exit 1)
-	@if $(SCAN_SHIFT) --netlist $< --release $(SCAN_OTHER_RELEASE) --out $(CASES)/scan_other_release \
-	  > $(CASES)/scan_other_release.txt; then echo "scan shift passed the chain lengths of release $(SCAN_OTHER_RELEASE)"; exit 1; fi
+	@if $(SCAN_SHIFT) --column "$(SCAN_OTHER_COLUMN)" --netlist $< --out $(CASES)/scan_other_release \
+	  > $(CASES)/scan_other_release.txt; then echo "scan shift passed the chain lengths of $(SCAN_OTHER_COLUMN)"; exit 1; fi
 	@grep -m 1 '^FAIL scan chain .* the table states' $(CASES)/scan_other_release.txt \
 	  || (cat $(CASES)/scan_other_release.txt; exit 1)
 
@@ -531,14 +601,14 @@ reset-check-cases: $(CHECK_NETLIST)
 	@mkdir -p $(CASES)
 	python3 tests/cases/reset_valid_unreset.py --netlist $< $(addprefix --liberty ,$(LIBS_typ)) \
 	  --out $(CASES)/reset_valid_unreset.v
-	@if $(RESET_CHECK) $(CASES)/reset_valid_unreset $(CASES)/reset_valid_unreset.v $(CELL_MODELS) \
+	@if $(RESET_CHECK) $(CASES)/reset_valid_unreset $(SIM_DEFINES) $(CASES)/reset_valid_unreset.v $(CELL_MODELS) \
 	  > $(CASES)/reset_valid_unreset.txt; then echo "reset check passed a res_valid without reset"; exit 1; fi
 	@grep -m 1 '^FAIL res_valid is x' $(CASES)/reset_valid_unreset.txt || (cat $(CASES)/reset_valid_unreset.txt; exit 1)
 
 power-cases: $(CHECK_NETLIST) $(CHECK_PARASITICS)
 	@mkdir -p $(CASES)
 	python3 tests/cases/power_discrete_gates.py --netlist $< --out $(CASES)/power_discrete_gates.v
-	@if $(POWER) $(CASES)/power_discrete_gates $(CASES)/power_discrete_gates.v $(CHECK_PARASITICS) $(BENCH_MODELS) \
+	@if $(POWER) $(CASES)/power_discrete_gates $(CASES)/power_discrete_gates.v $(CHECK_PARASITICS) $(POWER_MODELS) \
 	  > $(CASES)/power_discrete_gates.txt; then echo "power passed a netlist without clock gate cells"; exit 1; fi
 	@grep '^gated_flops_pct.*FAIL' $(CASES)/power_discrete_gates.txt || (cat $(CASES)/power_discrete_gates.txt; exit 1)
 	$(MAKE) --no-print-directory power-breakdown-cases
@@ -861,7 +931,7 @@ check-floorplan-change:
 # apart from its utilization. With the list, it must still fail with an unlisted spare
 # connected and with a taken flop's scan input open.
 USED_CASE := tests/cases/used_spares.json
-USED_CHECK = $(CHECK_FLOORPLAN) --config tests/cases/floorplan_settings.mk --pending $(CASES)/used_pending
+USED_CHECK = $(CHECK_FLOORPLAN_CASES) --config tests/cases/floorplan_settings.mk --pending $(CASES)/used_pending
 
 check-floorplan-used-cases:
 	@mkdir -p $(CASES)
@@ -886,9 +956,9 @@ check-floorplan-used-cases:
 spare-table-cases:
 	@mkdir -p $(CASES)
 	@sed -f tests/cases/used_spare_connected.sed tests/cases/floorplan_base.def > $(CASES)/used_spare.def
-	python3 scripts/spare_table.py $(addprefix --lef ,$(LEFS)) --def $(CASES)/used_spare.def --changes $(USED_CASE) \
+	python3 scripts/spare_table.py $(addprefix --lef ,$(CASES_LEFS)) --def $(CASES)/used_spare.def --changes $(USED_CASE) \
 	  --out $(CASES)/used_spares.csv
-	@if python3 scripts/spare_table.py $(addprefix --lef ,$(LEFS)) --def tests/cases/floorplan_base.def \
+	@if python3 scripts/spare_table.py $(addprefix --lef ,$(CASES_LEFS)) --def tests/cases/floorplan_base.def \
 	  --changes $(USED_CASE) --out $(CASES)/unused_spares.csv > $(CASES)/unused_spares.txt; then \
 	  echo "spare table passed a layout without the change"; exit 1; fi
 	@grep '^FAIL spare_12_nor2_0 is taken by the change but not connected' $(CASES)/unused_spares.txt \
