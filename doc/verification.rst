@@ -171,7 +171,7 @@ Bench runs
        start state
 
 The bench stages each cycle's stimulus and a single process writes the event
-ports half a nanosecond after each falling edge. When the stimulus thread and a
+ports on each falling edge (Run time below). When the stimulus thread and a
 second process both wrote the ports, the compiled gate-level simulation lost
 the clears and events repeated on the netlists, though the RTL passed.
 
@@ -567,8 +567,7 @@ of three runs after both resets, since the sign-off takes at most 12 runs.
        in the first cycle after each reset
 
 To land a write on a known ``clk`` edge, the bench raises the register
-request from one process, half a nanosecond after each falling edge of
-``reg_clk``. With the request raised from the access tasks, the compiled
+request from one process on each falling edge of ``reg_clk``. With the request raised from the access tasks, the compiled
 simulation started every access one ``reg_clk`` edge later than the four-state
 simulation. Both now agree, and every run of 3.0 passes in both.
 
