@@ -113,7 +113,7 @@ lappend sites [list south [expr {$core_right - 25}] [band_middle south] "south b
 
 # With SPARE_CHANNEL_CLUSTERS set, for bank rows too tall for the bands' clusters to reach,
 # the south band gets one below each channel between bank columns, and every channel beside a
-# bank column one at its middle beside each bank row.
+# bank column one beside each bank row.
 set channel_sites {}
 if {$::env(SPARE_CHANNEL_CLUSTERS)} {
   set edges [lsort -real [concat $core_left $core_right {*}[lmap {left right} $columns {
@@ -124,11 +124,13 @@ if {$::env(SPARE_CHANNEL_CLUSTERS)} {
   }
   foreach {left right} $edges {
     if {$right - $left < $cluster_strip} continue
-    foreach {row_bottom row_top} [list [um $lower_bottom] [um $lower_top] [um $upper_bottom] [um $upper_top]] {
+    # Each sits 40 um from its row's end at the central band, among the update units' leaves,
+    # and the bands' clusters cover the far half of the row.
+    foreach {row_bottom row_top y} [list [um $lower_bottom] [um $lower_top] [expr {[um $lower_top] - 40}] \
+                                          [um $upper_bottom] [um $upper_top] [expr {[um $upper_bottom] + 40}]] {
       set band channel_[llength $channel_sites]
       dict set bands $band [list $row_bottom $row_top]
-      lappend channel_sites [list $band [expr {($left + $right) / 2}] [expr {($row_bottom + $row_top) / 2}] \
-        "channel beside bank row"]
+      lappend channel_sites [list $band [expr {($left + $right) / 2}] $y "channel beside bank row"]
     }
   }
 }

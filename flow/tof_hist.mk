@@ -16,6 +16,14 @@ export SPARE_CENTRAL_CLUSTERS = 9
 export SPARE_NORTH_CLUSTERS = 6
 export SPARE_CHANNEL_CLUSTERS = 0
 
+# spare gate taps: a gate moves when its flops' estimated offset from their region passes
+# 70 ps, in one round
+export SPARE_TAP_GOOD = 0.07
+export SPARE_TAP_ROUNDS = 1
+export SPARE_TAP_NETS = clknet_*
+export SPARE_TAP_STRONGER = 
+export SPARE_TAP_DELAYED = 0
+
 # speed grades with their sign-off configurations, and the own checks that make signoff runs
 GRADES = 140 115
 SIGNOFF_140 = tof_hist_140

@@ -17,6 +17,19 @@ export SPARE_CENTRAL_CLUSTERS = 9
 export SPARE_NORTH_CLUSTERS = 7
 export SPARE_CHANNEL_CLUSTERS = 1
 
+# spare gate taps: the clusters in the channels and below them sit far from any leaf with
+# room for a load. On the first layout seven gates came 14 to 78 ps past the 100 ps window,
+# late, with no net in reach to take them earlier, and a gate moved onto a net above the
+# leaves slowed every leaf below it by up to 0.12 ns. The taps aim at 50 ps, take leaf nets
+# alone, move a gate only to a leaf with no other spare gate, try again from the routed
+# timing for up to four rounds, and give a late gate's leaf a stronger buffer where no leaf
+# serves.
+export SPARE_TAP_GOOD = 0.05
+export SPARE_TAP_ROUNDS = 4
+export SPARE_TAP_NETS = clknet_leaf_*
+export SPARE_TAP_STRONGER = sg13g2_buf_8
+export SPARE_TAP_DELAYED = 0
+
 # speed grades with their sign-off configurations, and the own checks that make signoff runs
 GRADES = 115
 SIGNOFF_115 = tof_hist_1k
