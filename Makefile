@@ -17,6 +17,7 @@ ifneq ($(.SHELLSTATUS),0)
 $(error no defines read from $(DESIGN_FILE))
 endif
 export VERILOG_DEFINES := $(foreach name,$(DEFINES),-D $(name))
+SIM_DEFINES := $(addprefix +define+,$(DEFINES))
 
 BUILD := build/$(LEVEL)
 RTL ?= $(sort $(wildcard rtl/*.v))
@@ -166,7 +167,6 @@ equiv-4-0-cases: $(SYNTH)/synth.v rtl-4-0
 
 # every bench run in the four-state simulator, beside sign-off's compiled runs
 BENCH_RUNS = $(shell python3 -c "import json, sys; print(' '.join(p.split('=')[1] for p in json.load(open(sys.argv[1]))['bench']['plusargs']))" $(DESIGN_FILE))
-SIM_DEFINES := $(addprefix +define+,$(DEFINES))
 BENCH_SOURCES = $(SIM_DEFINES) $(BENCH_MODELS) $(RTL) tb/tof_hist_tb.sv
 
 bench-sim:
