@@ -1452,9 +1452,20 @@ three inner channels gets one more in the south band below it. Bank rows of
 385 um put the middle of a channel about 330 um from the nearest band
 cluster, so each of the five channels gets one beside each bank row. That
 makes 8 + 9 + 7 + 2 + 3 + 10 = 39 clusters and the register block
-(``spare_00`` to ``spare_38``, ``spare_rf``), each behind its own gate. The
-trial placement put every standard cell within 196 um of a cluster in the
-bands and 197 um in the channels.
+(``spare_00`` to ``spare_38``, ``spare_rf``), each behind its own gate. A
+channel's cluster sits 40 um from its bank row's end at the central band,
+among the update units' clock leaves, and the bands' clusters cover the far
+half of the row. On the release layout every standard cell lies within 196 um
+of a cluster in the bands and 252 um in the channels, whose limit is 300 um.
+
+The spare gates' clock taps follow the 512-bin build's rule with four
+differences, set in the level's file, because the channel and band-end
+clusters lie far from any clock leaf with room for a load. A gate moves only
+to a leaf net, and only to one that holds no other spare gate, since a gate
+moved onto a net above the leaves slowed every leaf below it by up to 0.12 ns
+on the first layout. The taps aim at 50 ps, and are tried again from the
+routed timing for up to four rounds. A gate that stays late with no leaf to
+serve it gives its leaf buffer the strength of ``sg13g2_buf_8``.
 
 .. list-table::
    :header-rows: 1
