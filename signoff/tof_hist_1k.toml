@@ -25,4 +25,4 @@ sdc = ["constraints/shift.sdc"]
 # macro, which wraps the kit's core.
 [[macro]]
 name = "RM_IHPSG13_2P_1024x16_c2_bm_bist"
-model = ["tb/bank_model.sv"]
+model = ["tb/bank_model.sv", "tb/bank_model_1k.sv"]
