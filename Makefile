@@ -390,7 +390,7 @@ insertion-delay: $(VIEW_FILES)
 BANK_PORT_B := $(shell echo $$(( $$(grep -c 'PIN B_\(ADDR\|DIN\)\[' $(BANK_LEF)) + 2 )))
 
 # the check must fail on a limit that no tree meets, on banks whose clock is short of
-# figures raised by 0.5 ns, on two banks whose B_CLK pins are swapped, on
+# figures raised by BANK_ADVANCE_RAISE, on two banks whose B_CLK pins are swapped, on
 # banks with B_CLK or B_WEN left open, and on a spare flop swapped onto a bank's clock net
 insertion-delay-cases: $(VIEW_FILES)
 	@if INSERTION_LIMIT=0.1 $(call insertion_delay,slow) > $(BUILD)/insertion_delay_tight.log 2>&1; then \
