@@ -10,7 +10,6 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import layout_picture  # noqa: E402
 import scan_shift  # noqa: E402
 
-BANK = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 NET = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)\)$")
 ACCESS = re.compile(r"\(IOPATH A_CLK A_DOUT\[\d+\] \(([\d.]+):([\d.]+):([\d.]+)\) \(([\d.]+):([\d.]+):([\d.]+)\)\)")
 
@@ -19,7 +18,7 @@ def prepare(args):
     """Renames the netlist's top and banks for the harness, and takes the banks' access time from the SDF."""
     text = Path(args.netlist).read_text()
     text, tops = re.subn(r"^module tof_hist \(", "module tof_hist_routed (", text, flags=re.M)
-    text, banks = re.subn(rf"^ {BANK} ", " bank_timed ", text, flags=re.M)
+    text, banks = re.subn(rf"^ {re.escape(args.bank)} ", " bank_timed ", text, flags=re.M)
     if tops != 1 or banks != 8:
         raise SystemExit(f"FAIL {args.netlist}: {tops} tops and {banks} banks renamed, not 1 and 8")
     Path(args.out_netlist).write_text(text)
@@ -152,6 +151,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     ready = commands.add_parser("prepare", help="netlist and SDF for the harness, and the banks' access time")
     ready.add_argument("--netlist", required=True)
+    ready.add_argument("--bank", required=True, help="the banks' macro, which the harness replaces")
     ready.add_argument("--sdf", required=True)
     ready.add_argument("--out-netlist", required=True)
     ready.add_argument("--out-sdf", required=True)

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # scripts/glitch.sh OUT_DIR NETLIST SPEF
-# LEFS, LIBS (typical), SDC, BENCH, BANK_MODEL, CASES, CELL_MODELS, PERIOD and INPUT_DELAY_NS
-# come from the environment. WINDOW_NS="START END" skips the bench run that finds the window,
-# RUNS limits the window runs to timed or zero, and BANK_ACCESS_NS="RISE FALL" replaces the
-# access time taken from the SDF.
+# LEFS, LIBS (typical), SDC, BENCH, BANK_MODEL, CASES, CELL_MODELS, PERIOD, INPUT_DELAY_NS
+# and SRAM, the banks' macro, come from the environment. WINDOW_NS="START END" skips the
+# bench run that finds the window, RUNS limits the window runs to timed or zero, and
+# BANK_ACCESS_NS="RISE FALL" replaces the access time taken from the SDF.
 set -uo pipefail
 out=$1 netlist=$2 spef=$3
 mkdir -p "$out"
@@ -11,7 +11,7 @@ rm -f "$out"/*.log "$out"/*.saif "$out"/*.txt "$out"/*.status "$out"/*.violation
 simulate=${SIMULATE_TIMED:-tools/timed_sim.sh}
 runs=${RUNS:-timed zero}
 : "${LEFS:?}" "${LIBS:?}" "${SDC:?}" "${BENCH:?}" "${BANK_MODEL:?}" "${CASES:?}" "${CELL_MODELS:?}" "${PERIOD:?}" \
-  "${INPUT_DELAY_NS:?}"
+  "${INPUT_DELAY_NS:?}" "${SRAM:?}"
 
 fail() {
   echo "FAIL glitch: $*"
@@ -35,7 +35,7 @@ LEFS="$LEFS" LIBS="$LIBS" NETLIST="$out/netlist.v" SDC="$SDC" SPEF="$out/parasit
   || fail "no SDF, see $out/sdf_write.log"
 grep -q '^wrote ' "$out/sdf_write.log" || fail "no SDF, see $out/sdf_write.log"
 
-python3 scripts/glitch.py prepare --netlist "$out/netlist.v" --sdf "$out/typical.sdf" \
+python3 scripts/glitch.py prepare --netlist "$out/netlist.v" --bank "$SRAM" --sdf "$out/typical.sdf" \
   --out-netlist "$out/harness_netlist.v" --out-sdf "$out/harness.sdf" > "$out/prepare.txt" \
   || fail "netlist or SDF not prepared: $(tail -1 "$out/prepare.txt")"
 read -r rise fall <<< "$(sed -n 's/^bank_access_ns \([0-9.]*\) \([0-9.]*\) .*/\1 \2/p' "$out/prepare.txt")"
