@@ -375,16 +375,19 @@ insertion_delay = LEFS="$(LEFS)" LIBS="$(LIBS_$(1))" CORNER=$(1) DEF=$(or $(3),$
                   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 BANK_CLOCK_PINS=$(or $(2),$(BANK_CLOCK_PINS)) \
                   SPEF=$(or $(4),$(INSERTION_SPEF_$(1))) openroad -exit -no_init -no_splash scripts/insertion_delay.tcl
 
+# every corner runs, and the check fails after them if one failed
 insertion-delay: $(VIEW_FILES)
-	$(call insertion_delay,slow) > $(BUILD)/insertion_delay_slow.log 2>&1 || (tail -30 $(BUILD)/insertion_delay_slow.log; exit 1)
-	$(call insertion_delay,typ) > $(BUILD)/insertion_delay_typ.log 2>&1 || (tail -30 $(BUILD)/insertion_delay_typ.log; exit 1)
-	$(call insertion_delay,fast) > $(BUILD)/insertion_delay_fast.log 2>&1 || (tail -30 $(BUILD)/insertion_delay_fast.log; exit 1)
-	@for corner in slow typ fast; do \
+	@failed=; \
+	$(call insertion_delay,slow) > $(BUILD)/insertion_delay_slow.log 2>&1 || failed="$$failed slow"; \
+	$(call insertion_delay,typ) > $(BUILD)/insertion_delay_typ.log 2>&1 || failed="$$failed typical"; \
+	$(call insertion_delay,fast) > $(BUILD)/insertion_delay_fast.log 2>&1 || failed="$$failed fast"; \
+	for corner in slow typ fast; do \
 	  grep -h -A 12 'insertion delay max' $(BUILD)/insertion_delay_$$corner.log; \
 	  grep -h -A 1 '^  bank .*: A_CLK' $(BUILD)/insertion_delay_$$corner.log | grep -v '^--'; \
 	  grep -h '^  bank .*, clock pins \|^  bank .*, port B ' $(BUILD)/insertion_delay_$$corner.log; \
 	  grep -h '^[a-z]*: .* spare flops, worst' $(BUILD)/insertion_delay_$$corner.log; \
-	  grep -h '^PASS' $(BUILD)/insertion_delay_$$corner.log; done
+	  grep -h '^PASS\|^FAIL' $(BUILD)/insertion_delay_$$corner.log; done; \
+	if [ -n "$$failed" ]; then echo "FAIL insertion delay at$$failed"; exit 1; fi
 
 # port B inputs of a bank: data, address, B_MEN and B_WEN
 BANK_PORT_B := $(shell echo $$(( $$(grep -c 'PIN B_\(ADDR\|DIN\)\[' $(BANK_LEF)) + 2 )))
