@@ -1380,7 +1380,7 @@ The plan therefore expects 2.45 to 2.6 ns at the slow corner, with the aim of
 Outline and floorplan of the 1,024-bin build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's RTL is frozen at commit 834b4fc, the outline follows from
+The derivative's outline follows from
 its synthesized netlist by the 512-bin build's rule: 53% starting utilization
 within 1.5 points, counted as the standard cells with their scan flops and the
 spares, and the banks, over the core, at about 1.6:1. Synthesis at 8.70 ns
@@ -1402,7 +1402,12 @@ check measured the cells at the start of placement on the placed design.
    * - Starting utilization
      - 52.76%
    * - Die, with 9.60 and 11.34 um margins
-     - 2462.40 x 1549.80 um, 3,816,276 um2
+     - 2462.40 x 1549.80 um, 3,816,228 um2
+
+The outline was derived on the RTL of commit 834b4fc. The delay line gating
+of the peak search (Power of the 1,024-bin build) came after it, and the
+derivative's RTL is frozen at commit 7f9d6a2, whose layout starts at 52.76%
+as well.
 
 The floorplan script is that of the 512-bin build and takes the bank's size
 from its LEF. The two bank rows leave 756.38 um for the three bands, which
@@ -1522,3 +1527,25 @@ need of each bank at each corner from its worst read path and checks the
 advance, and the port B pins' setup, on the 1,024-bin layout as on the
 512-bin one. The update loop from ``rd_data`` to ``B_DIN`` is that of the
 512-bin build and keeps its period of 8.70 ns.
+
+Power of the 1,024-bin build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is held to the power targets of the requirements at 115 MHz:
+idle at most 15% and two channels at most 40% of full load, and at least 90%
+of flops behind clock gates. Its workload is the 512-bin build's, 65,535 shots
+at one a cycle and a tail of 600 cycles, with every channel at an event a
+cycle for full load and channels 0 and 1 alone for two channels. ``SHOTS``
+stops at 65,535, so acquisition can no longer be sixteen times the readout of
+8,225 cycles, and each window holds the whole frame, 74,391 cycles.
+
+The readout's power does not depend on the number of busy channels. Measured
+by frame phase on the 512-bin layout (``make power-phases``) it is 24.8 mW at
+full load and 19.6 mW with two channels, against 18.3 and 6.2 mW in
+acquisition, most of it in the clock pins of the engine's flops. With the
+readout twice as long, two channels come to an estimated 40.3% of full load.
+In the 1,024-bin build the peak search's delay line of 30 outputs is therefore
+clocked in groups of five, each only while ``SEPARATION`` reaches into it
+(at ``SEPARATION`` 8, two groups). A group beyond the tap keeps stale outputs,
+which are never read, and its first bin of a channel is cleared through the
+groups before it. The 512-bin build keeps its line as in release 4.0.
