@@ -1433,14 +1433,16 @@ with 126 um free between the halos.
        frame control, register file and the odd channels' front-end logic
        (east)
    * - channels beside the upper bank row
-     - the clock trunk (middle channel), the result stream's path to the
-       engine (west) and the peak search's (east of the middle)
+     - the clock trunk with the filter's path to the peak search (middle
+       channel), the peak search's (east of it) and the result stream's path
+       to the engine (west)
    * - north band
      - result FIFO (west), peak search (east) and register port
 
 The engine, which needs about a third of the standard-cell area, does not fit
 the central band's 289 um, and the placer moves the peak search into the
-north band, as in the 512-bin build, through the channel east of the middle.
+north band, as in the 512-bin build, through the middle channel and the one
+east of it.
 Every engine stage is registered one to the next, and at 8.70 ns the layout
 keeps its slack on these paths (run 21).
 
