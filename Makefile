@@ -191,8 +191,9 @@ $(DESIGN_115): design.json scripts/grade_design.py
 SIGNOFF_BARS ?= --release
 LEVELS := tof_hist tof_hist_1k
 SIGNOFF_CONFIGS := tof_hist_140 tof_hist tof_hist_1k
-# threads of each layout flow while both run
-LAYOUT_CORES ?= 7
+# threads of each layout flow while both run; the placer's result depends on the count, so
+# it stays at the 8 of the flow's settings, with which the release layouts were built
+LAYOUT_CORES ?= 8
 
 .PHONY: layouts $(addprefix layout-,$(LEVELS)) own-checks
 
