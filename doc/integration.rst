@@ -597,3 +597,57 @@ against release 3.1:
    * - Clock and latency
      - Insertion delay 2.257 ns at the slow corner (1.893 ns on 3.1), with
        port budgets met and latencies in cycles unchanged.
+
+The 1,024-bin build, ``tof_hist_1k``
+------------------------------------
+
+``tof_hist_1k`` is a second hard block from the same RTL with 1,024 bins per
+channel in 1024x16 banks, for 115 MHz (8.70 ns) only. ``make LEVEL=tof_hist_1k
+views`` builds its views under ``build/tof_hist_1k/views``, named
+``tof_hist_1k.gds``, ``.lef``, ``_slow.lib``, ``_fast.lib``, ``.v``,
+``_slow.spef``, ``_fast.spef`` and ``_func.sdc``, and ``make LEVEL=tof_hist_1k
+view-check`` holds them to the routed layout. It is not signed off: its
+two-channel power ratio and three spare flops' clock arrival miss their
+targets (run 21).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``tof_hist_1k``, against the 512-bin build
+   * - Outline
+     - Die 2462.40 x 1549.80 um (512 bins: 2069.76 x 1304.10 um), core at
+       9.60 and 11.34 um from its edges. Signals on Metal2 to Metal5,
+       ``VDD`` and ``VSS`` on TopMetal1 straps over the core height.
+   * - Pins
+     - The same ports and sides: events along the south edge under their
+       bank columns in channel order, ``ev_shot`` at the middle; results,
+       register port, clocks, resets and scan on the north edge, ``clk`` at
+       the middle, the result stream centred at a quarter of the width and
+       the register port at three quarters.
+   * - Budgets and timing
+     - The port budgets of the 512-bin build at 8.70 ns. Setup keeps
+       +0.620 ns at the slow corner, hold +0.068 ns (func) and +0.052 ns
+       (shift) at the fast corner.
+   * - Insertion delay of ``clk``
+     - 2.139 ns slow, 1.301 ns typical, 0.830 ns fast at the latest sink,
+       1.386 ns at the earliest (a bank's clock pins) at the slow corner.
+   * - Function
+     - 1,024 bins, readout of 8,192 reads (``readout_cycles`` 8,225), clearing
+       of 1,024 cycles after ``rst_n``, bin bit 9 in bit 47 of the peak word
+       (interface, The 1,024-bin build).
+   * - Scan chains
+     - 1,070 flops in chains 0, 1, 3 and 5, 1,071 in chains 2, 4 and 6, 70 in
+       chain 7 on ``reg_clk`` (``doc/scan_chains.csv``, column
+       ``tof_hist_1k``).
+   * - Spare cells
+     - 39 clusters and the register block, each behind its own gate, 775
+       cells (``doc/spares_1k.csv``); ``spare_22`` is clocked from
+       ``reg_clk``.
+   * - Power, typical corner, 115 MHz
+     - Standard cells over the bench's windows of 74,391 cycles: full load
+       18.939 mW, two channels 7.722 mW (40.8%), idle 2.040 mW (10.8%). The
+       banks take 38.3 mW at full load, 9.7 mW with two channels. The
+       sign-off's power is 48.42 mW with the banks.
+   * - IR drop
+     - 0.561 mV static at the sign-off's power.
