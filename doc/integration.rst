@@ -605,7 +605,7 @@ The 1,024-bin build, ``tof_hist_1k``
 channel in 1024x16 banks, for 115 MHz (8.70 ns) only. ``make LEVEL=tof_hist_1k
 views`` builds its views under ``build/tof_hist_1k/views``, named
 ``tof_hist_1k.gds``, ``.lef``, ``_slow.lib``, ``_fast.lib``, ``.v``,
-``_slow.spef``, ``_fast.spef`` and ``_func.sdc``, and ``make LEVEL=tof_hist_1k
+``_slow.spef``, ``_fast.spef``, ``_func.sdc`` (also as ``.sdc``) and ``_shift.sdc``, and ``make LEVEL=tof_hist_1k
 view-check`` holds them to the routed layout. It is not signed off: its
 two-channel power ratio and three spare flops' clock arrival miss their
 targets (run 21).
