@@ -233,7 +233,7 @@ the cause and fix of each run that decided something.
      - +0.111 (shift, fast)
      - 0
      - 0 (main decks and extra rules)
-     - 828,441
+     - 1,536,294
    * - 20 release 4.0, 115 MHz
      - the same layout, whole sign-off at 8.70 ns
      - +1.702
@@ -241,4 +241,12 @@ the cause and fix of each run that decided something.
      - +0.111 (shift, fast)
      - 0
      - 0 (main decks)
-     - 828,441
+     - 1,536,294
+   * - 21 release 5.0, ``tof_hist_1k``, 115 MHz
+     - 1,024-bin derivative, new outline, whole sign-off at 8.70 ns
+     - +0.620
+     - 0
+     - +0.052 (shift, fast)
+     - 0
+     - 0 (main decks)
+     - 2,068,955
