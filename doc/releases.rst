@@ -236,3 +236,30 @@ and idle 2.273 and 1.873 mW, 20% below, with two channels at 37.3% and 37.4%
 of full load. One ``make signoff`` on a clean clone with ``build/`` empty (66 minutes, exit 0)
 passed both grades under the release bars with every own check, and the
 kit's extra DRC rules passed on the same layout in 4,737 s (run 20).
+
+Release 5.0
+-----------
+
+Release 5.0 adds a derivative, ``tof_hist_1k``, with 1,024 bins per channel in
+1024x16 banks, for long-range modules that need twice the bins at the same bin
+width. Both builds come from one RTL, model, bench and flow: the parameter
+``BIN_BITS`` gives the bin width, and the define ``TOF_HIST_1K`` in the
+derivative's design description sets it to 10. The 512-bin build stays release
+4.0's design. Its netlist equals 4.0's byte for byte, ``make equiv-4-0`` proves
+it equal to the RTL of ``4340dd1``, and its layout rebuilds to 4.0's DEF.
+
+The derivative runs at 115 MHz only, because the 1024x16's read at the slow
+corner is longer than 7.14 ns. Its outline follows from its own netlist by
+main's rule, 2462.40 by 1549.80 um at 52.76% utilization at the start of
+placement. The channels between bank columns are nearly twice as wide, and
+the spare clusters grow to 39 with some beside the tall bank rows. The clock
+trunk, planned before the first tree, reached 2.139 ns at the slow corner,
+under 4.0's 2.257 ns and the plan's 2.45 to 2.6 ns.
+
+The readout of 8,192 reads weighs twice as much in the power window, since
+``SHOTS`` stops at 65,535. Measured by frame phase on 4.0, this put two
+channels at an estimated 40.3% of full load, so the peak search's delay line
+is clocked in groups by ``SEPARATION`` in the derivative. The derivative
+signs off at 115 MHz, but two own targets stay open: two channels take 40.8%
+of full load, and three spare flops by the clock hub arrive up to 66 ps past
+their 100 ps window at the slow corner (run 21).
