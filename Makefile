@@ -62,7 +62,7 @@ CHECK_FLOORPLAN_CASES := python3 scripts/check_floorplan.py $(addprefix --lef ,$
 
 # Open items that the floorplan rules report without failing. They are read on the placed
 # design, where the starting utilization is measured with the placed cell sizes.
-FLOORPLAN_PENDING := $(addprefix --pending ,$(wildcard tb/pending))
+FLOORPLAN_PENDING := $(addprefix --pending ,$(wildcard signoff/pending))
 
 # the same rules on the routed design
 check-floorplan-final: $(BUILD)/final.def
