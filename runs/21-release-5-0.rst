@@ -262,7 +262,41 @@ Against 4.0 at 115 MHz
 Sign-off
 --------
 
-SIGNOFF_EXCERPTS
+One ``make signoff`` on a clean clone of ``30bab98`` with ``build/`` empty
+rebuilt both DEFs byte for byte (``f0398abc`` and ``5ce9697f``) and passed
+the 512-bin build at both grades under the release bars. Its run of the
+derivative's configuration stopped at once, because ``signoff/pending`` then
+held rows keyed by the configuration's name with no check of its own. With
+the rows keyed ``own-checks:`` (``e0175fa``, no other change), the
+derivative's configuration was run again in the same clone, on the same
+layout, under the release bars::
+
+   SIGNOFF PASS tof_hist_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tof_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 516 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tof_hist_1k: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The derivative's mutants leave six survivors: the filter's product gate
+enable stuck at 1, ``product_valid``, ``refined_valid`` and ``seed_valid``
+without reset, as in 4.0, and two that change power alone: a constant bit of
+the delay line's group enable, and the capture gate of channel 2 open
+whenever reset is released. No port can show them, so no test was added.
+
+The same ``make signoff`` (81 minutes, exit 2) ran every own check of both
+builds. The 512-bin build's checks and cases all passed, as in run 20. The
+derivative's scan shift (1,070 and 1,071 flops, 70 on ``reg_clk``), reset
+check on the RTL and the routed netlist, floorplan rules on the placed and
+routed designs, view check, worst paths, bank pins, drop estimate and the
+insertion delay cases passed; its insertion delay failed at the slow corner on
+the three spare flops and its power check on the two-channel ratio, the two
+open targets. The drop estimate with a chip grid reads at most 6.27 mV
+(0.52%) with only the north edge fed, and 0.62 mV with every strap fed.
+
+The kit's extra DRC rules (``signoff run signoff/tof_hist_1k.toml --only drc
+-D decks=full``) passed on the release layout: 862 rules, no marker, 7,865 s.
+``.ci/run`` on a clean clone of ``e0175fa`` with an empty HOME: 17 passed, 0
+failed, 5.9 minutes.
 
 What failed or went unchecked
 -----------------------------

@@ -248,5 +248,5 @@ the cause and fix of each run that decided something.
      - 0
      - +0.052 (shift, fast)
      - 0
-     - 0 (main decks)
+     - 0 (main decks and extra rules)
      - 2,068,955
