@@ -552,6 +552,21 @@ power-breakdown-cases:
 	  > $(CASES)/power_no_signoff.txt; then echo "the breakdown passed without a sign-off report"; exit 1; fi
 	@grep '^FAIL power breakdown: no sign-off split' $(CASES)/power_no_signoff.txt || (cat $(CASES)/power_no_signoff.txt; exit 1)
 
+# power of the acquisition and readout phases of the last power run's frames, at 115 MHz
+# unless POWER_GRADE is given, and the window of the 1,024-bin build's longer readout
+POWER_PHASES_OUT = $(CHECKS)/power_phases_$(POWER_GRADE)
+POWER_PHASES_ESTIMATE ?= --readout 8225 --reads 4096 8192
+POWER_PHASES = $(CHECK_ENV) LEFS="$(LEFS)" LIBS="$(LIBS_typ)" SDC=constraints/func.sdc CORE_PERIOD=$(POWER_PERIOD) \
+               SIGNOFF_REPORT=$(POWER_SIGNOFF)/report.json BENCH_PLUSARGS="+period_ns=$(POWER_PERIOD) $(POWER_PLUSARGS)" \
+               PHASE_ESTIMATE="$(POWER_PHASES_ESTIMATE)" scripts/power_phases.sh
+
+.PHONY: power-phases
+
+power-phases: POWER_GRADE = 115
+
+power-phases:
+	$(POWER_PHASES) $(POWER_OUT) $(POWER_PHASES_OUT)
+
 # DR-33: the update clock gate of a masked channel stays closed while its events arrive, from
 # a bench run with a mask, and the bank of that channel takes its readout clears alone
 MASK_GATE_PLUSARGS ?= $(POWER_PLUSARGS)
