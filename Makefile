@@ -559,13 +559,25 @@ POWER_PHASES_ESTIMATE ?= --readout 8225 --reads 4096 8192
 POWER_PHASES = $(CHECK_ENV) LEFS="$(LEFS)" LIBS="$(LIBS_typ)" SDC=constraints/func.sdc CORE_PERIOD=$(POWER_PERIOD) \
                SIGNOFF_REPORT=$(POWER_SIGNOFF)/report.json BENCH_PLUSARGS="+period_ns=$(POWER_PERIOD) $(POWER_PLUSARGS)" \
                PHASE_ESTIMATE="$(POWER_PHASES_ESTIMATE)" scripts/power_phases.sh
+POWER_PHASES_LONG := $(CASES)/power_phases_long
 
-.PHONY: power-phases
+.PHONY: power-phases power-phases-cases
 
-power-phases: POWER_GRADE = 115
+power-phases power-phases-cases: POWER_GRADE = 115
 
 power-phases:
 	$(POWER_PHASES) $(POWER_OUT) $(POWER_PHASES_OUT)
+
+# a readout that runs past the window must stop the phases
+power-phases-cases:
+	rm -rf $(POWER_PHASES_LONG)
+	mkdir -p $(POWER_PHASES_LONG)
+	for file in netlist.v parasitics.spef files.f figures.txt two_channel.log idle.instances idle.flops idle.power.log; do \
+	  ln -s $(abspath $(POWER_OUT))/$$file $(POWER_PHASES_LONG)/$$file || exit 1; done
+	sed -f tests/cases/power_phases_long.sed $(POWER_OUT)/workload.log > $(POWER_PHASES_LONG)/workload.log
+	@if $(POWER_PHASES) $(POWER_PHASES_LONG) $(POWER_PHASES_LONG)/out > $(POWER_PHASES_LONG).txt; then \
+	  echo "the phases passed a readout past the window"; exit 1; fi
+	@grep '^FAIL power phases: the readout of test=workload ends' $(POWER_PHASES_LONG).txt || (cat $(POWER_PHASES_LONG).txt; exit 1)
 
 # DR-33: the update clock gate of a masked channel stays closed while its events arrive, from
 # a bench run with a mask, and the bank of that channel takes its readout clears alone
