@@ -3,7 +3,7 @@ Run 21: release 5.0, the 1,024-bin derivative beside main's 512-bin build
 
 Release 5.0 builds ``tof_hist_1k``, 1,024 bins per channel in 1024x16 banks,
 from the RTL, model, bench and flow of main, and keeps the 512-bin build at
-release 4.0. The derivative is signed off at 115 MHz only. Figures of the
+release 4.0. The derivative is judged at 115 MHz only. Figures of the
 derivative are from the layout whose DEF begins ``5ce9697f``, those of the
 512-bin build from ``f0398abc``, unless a line says otherwise.
 
@@ -75,8 +75,9 @@ is 2.257 to 3.779 ns at the slow corner.
 Clock tree
 ----------
 
-The trunk plan was written before the first tree (specification, Clock tree of
-the 1,024-bin build): 2.45 to 2.6 ns expected at the slow corner, aiming at
+The trunk plan was committed before any tree of the derivative was read (a
+trial tree on a scratch copy of the flow was running at the time;
+specification, Clock tree of the 1,024-bin build): 2.45 to 2.6 ns expected at the slow corner, aiming at
 2.5 ns. The measured insertion delay is below the plan at every corner.
 
 .. list-table::
@@ -111,39 +112,53 @@ The 39 clusters and the register block hold 775 cells; the farthest cell lies
 is 300 um. The spare arrival rule failed on the first layout for seven flops,
 all late by 14 to 78 ps past the 100 ps window. Their gates sat on leaves far
 from the flops around them, and a leaf with room for one more load lay nowhere
-in reach. Four layouts followed, each from a cause read in the taps' log.
-Moving gates onto nets above the leaves slowed every leaf below them (up to
-0.12 ns on one layout); several gates on one leaf moved it as a whole. The
-flow's settings for the derivative now keep the taps on leaves without another
-spare gate, repeat them from the routed timing for up to four rounds, give a
-late gate's leaf buffer more strength, and put the channel clusters near the
-central band among the update units' leaves.
+in reach. Nine layouts followed, each changing the taps from a cause read in
+their log. Moving gates onto nets above the leaves slowed every leaf below
+them, by up to 0.12 ns; several gates on one leaf moved it as a whole; far
+taps came out up to 0.25 ns off the taps' estimate. The flow's settings for
+the derivative now keep the taps on leaves without another spare gate, repeat
+them from the routed timing for up to four rounds, give a late gate's leaf
+buffer more strength, and put the channel clusters near the central band
+among the update units' leaves.
 
-.. list-table:: Spare flops outside the 100 ps window at the slow corner
+.. list-table:: Spare flops outside the 100 ps window at the slow corner (``make LEVEL=tof_hist_1k insertion-delay``)
    :header-rows: 1
 
    * - Layout
-     - Change
+     - Taps
      - Flops outside
      - Worst
    * - first
-     - taps as in 4.0
+     - as in 4.0
      - 7
      - +0.178 ns
-   * - second
-     - aim at 20 ps, earlier nets through the delay buffer
-     - not checked, the taps' own report showed up to +0.246 ns
+   * - second to fourth
+     - aim at 20 ps, earlier nets through the delay buffer, reach 450 um,
+       rounds
+     - not run; the taps' own report after routing showed up to +0.264 ns
      -
-   * - third
-     - one moved gate a net, rounds, stronger leaf buffers
+   * - fifth
+     - one moved gate a net, stronger leaf buffers
      - 8
      - +0.151 ns
-   * - fourth
+   * - sixth
      - channel clusters near the central band
      - 4
      - +0.196 ns
-   * - fifth (release)
-     - leaf nets alone, no net with another spare gate
+   * - seventh
+     - leaf nets alone
+     - 4
+     - +0.145 ns
+   * - eighth
+     - no leaf with another spare gate
+     - 3
+     - +0.166 ns
+   * - ninth
+     - also the net above the gate's own leaf
+     - 7
+     - +0.247 ns
+   * - tenth (release)
+     - the eighth's settings again, the same DEF
      - 3
      - +0.166 ns
 
@@ -168,7 +183,12 @@ phase at 115 MHz. The readout takes 24.77 mW of standard cells at full load and
 the engine's flops clock on every readout cycle. Scaled to the longer readout
 this gave 40.3% for two channels, over the limit, so the peak search's 30-entry
 delay line was gated in groups of five by ``SEPARATION`` in the 1,024-bin build
-(at the workload's ``SEPARATION`` of 8, 10 of the 30 entries shift).
+(at the workload's ``SEPARATION`` of 8, 10 of the 30 entries shift). The
+readout's power is 1.35 times the eight-channel acquisition's, far above the
+0.73 of the plan's test, which held only if both windows' readouts were equal;
+the two-channel readout is 0.79 of the full-load one. The phase estimate
+assumes the data groups scale with the reads and the clock groups with the
+cycles; taking every group per cycle gives 40.30% against 40.32%.
 
 .. list-table:: Power at the typical corner, 115 MHz, standard cells (``make LEVEL=tof_hist_1k power``)
    :header-rows: 1
