@@ -171,13 +171,6 @@ for {set round 0} {$round < $::env(SPARE_TAP_ROUNDS)} {incr round} {
           set best_worst $candidate
           set buffered 0
         }
-        # with SPARE_TAP_DELAYED, an earlier net through the delay buffer
-        set candidate [expr {$candidate + $delay_estimate}]
-        if {$::env(SPARE_TAP_DELAYED) && $bufferable && abs($candidate) < abs($best_worst) - $tap_gain} {
-          set best $net
-          set best_worst $candidate
-          set buffered 1
-        }
       }
     }
     if {$buffered} { lappend delays $gate }

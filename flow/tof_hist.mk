@@ -22,7 +22,6 @@ export SPARE_TAP_GOOD = 0.07
 export SPARE_TAP_ROUNDS = 1
 export SPARE_TAP_NETS = clknet_*
 export SPARE_TAP_STRONGER = 
-export SPARE_TAP_DELAYED = 0
 
 # speed grades with their sign-off configurations, and the own checks that make signoff runs
 GRADES = 140 115

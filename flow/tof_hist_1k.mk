@@ -28,7 +28,6 @@ export SPARE_TAP_GOOD = 0.05
 export SPARE_TAP_ROUNDS = 4
 export SPARE_TAP_NETS = clknet_leaf_*
 export SPARE_TAP_STRONGER = sg13g2_buf_8
-export SPARE_TAP_DELAYED = 0
 
 # speed grades with their sign-off configurations, and the own checks that make signoff runs
 GRADES = 115
