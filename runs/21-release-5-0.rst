@@ -315,6 +315,8 @@ open targets. The drop estimate with a chip grid reads at most 6.27 mV
 
 The kit's extra DRC rules (``signoff run signoff/tof_hist_1k.toml --only drc
 -D decks=full``) passed on the release layout: 862 rules, no marker, 7,865 s.
+A later commit dropped the spare taps' delayed-net option, unused by both
+levels; ``make final`` of both levels after it gave the same two DEFs.
 ``.ci/run`` on a clean clone of ``e0175fa`` with an empty HOME: 17 passed, 0
 failed, 5.9 minutes.
 
