@@ -1551,3 +1551,17 @@ clocked in groups of five, each only while ``SEPARATION`` reaches into it
 (at ``SEPARATION`` 8, two groups). A group beyond the tap keeps stale outputs,
 which are never read, and its first bin of a channel is cleared through the
 groups before it. The 512-bin build keeps its line as in release 4.0.
+
+On the first layout this left two channels at 40.8% of full load. By frame
+phase the two-channel readout takes 16.6 mW, 8.4 mW of it in flop clock pins,
+and the divider's 821 flops take 3.7 mW of those, clocked on every read
+although six of the eight channels read only empty bins. The divider of the
+1,024-bin build therefore clocks each stage's data registers only for a bin
+whose count is not 0: the quotient of a count of 0 is 0 whatever the divisor.
+A flag per stage travels with the bin's meta on the stage's clock, so the
+valid, meta, clamp and saturation registers shift as before, and the output
+stage writes a count of 0 for a flagged bin. The data registers of a stage
+keep the values of the last bin with a count, which no later stage reads for a
+flagged bin. The corrected counts, and with them every word, are those of the
+512-bin divider, which keeps its clocks as in release 4.0; the change adds ten
+flags and ten gates.

@@ -297,7 +297,8 @@ module peak_engine #(
   wire [15:0] corrected_count;
 
   pileup_divider #(
-    .META_BITS(META_BITS)
+    .META_BITS(META_BITS),
+    .ZERO_SKIP(BIN_BITS >= 10)
   ) u_divider (
     .clk(engine_clk),
     .rst_n(rst_n),

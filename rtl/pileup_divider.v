@@ -1,5 +1,6 @@
 module pileup_divider #(
-  parameter META_BITS = 14
+  parameter META_BITS = 14,
+  parameter ZERO_SKIP = 0
 ) (
   input  wire        clk,
   input  wire        rst_n,
@@ -158,6 +159,61 @@ module pileup_divider #(
     .gated_clk   (out_clk)
   );
 
+  // data clocks
+  // With ZERO_SKIP (the 1,024-bin build), a bin whose count is 0 leaves the data registers
+  // of every stage as they are, since its quotient is 0 whatever its divisor: a flag goes
+  // down the stages with the bin's meta, and the output stage writes 0 for it. The valid,
+  // meta, clamp and saturation registers keep the stage clocks. In the two-channel workload
+  // six of the eight channels read only such bins.
+  wire scaled_data_clk;
+  wire seed_data_clk;
+  wire trial_data_clk;
+  wire error_data_clk;
+  wire refined_data_clk;
+  wire reciprocal_data_clk;
+  wire term_data_clk;
+  wire partial_data_clk;
+  wire quotient_data_clk;
+  wire round_data_clk;
+  wire round_zero;
+
+  wire [9:0] stage_clks = {round_clk, quotient_clk, partial_clk, term_clk, reciprocal_clk,
+                           refined_clk, error_clk, trial_clk, seed_clk, scaled_clk};
+  wire [9:0] data_clks;
+
+  assign {round_data_clk, quotient_data_clk, partial_data_clk, term_data_clk, reciprocal_data_clk,
+          refined_data_clk, error_data_clk, trial_data_clk, seed_data_clk, scaled_data_clk} = data_clks;
+
+  genvar s;
+  generate
+    if (ZERO_SKIP) begin : g_zero
+      wire [9:0] loads = {quotient_valid, partial_valid, term_valid, reciprocal_valid, refined_valid,
+                          error_valid, trial_valid, seed_valid, scaled_valid, in_valid};
+      reg  [9:0] zero;
+      wire [9:0] zero_in = {zero[8:0], in_count == 16'd0};
+
+      for (s = 0; s < 10; s = s + 1) begin : g_stage
+        clock_gate u_data_gate (
+          .clk         (clk),
+          .enable      (~rst_n | (loads[s] & ~zero_in[s])),
+          .test_enable (scan_en),
+          .gated_clk   (data_clks[s])
+        );
+
+        always @(posedge stage_clks[s] or negedge rst_n) begin
+          if (!rst_n)
+            zero[s] <= 1'b0;
+          else
+            zero[s] <= zero_in[s];
+        end
+      end
+      assign round_zero = zero[9];
+    end else begin : g_zero
+      assign data_clks = stage_clks;
+      assign round_zero = 1'b0;
+    end
+  endgenerate
+
   // normalization of D
   wire [15:0] divisor = in_exhausted ? 16'd1 : in_remaining;
   wire [3:0]  divisor_exponent = leading_one(divisor);
@@ -175,13 +231,19 @@ module pileup_divider #(
       scaled_meta <= {META_BITS{1'b0}};
       scaled_clamp <= 1'b0;
       scaled_saturated <= 1'b0;
-      scaled_count <= 16'd0;
-      scaled_mantissa <= 16'd0;
-      scaled_exponent <= 4'd0;
     end else begin
       scaled_meta <= in_meta;
       scaled_clamp <= in_exhausted;
       scaled_saturated <= in_saturated;
+    end
+  end
+
+  always @(posedge scaled_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled_count <= 16'd0;
+      scaled_mantissa <= 16'd0;
+      scaled_exponent <= 4'd0;
+    end else begin
       scaled_count <= in_count;
       scaled_mantissa <= divisor_mantissa;
       scaled_exponent <= divisor_exponent;
@@ -209,14 +271,20 @@ module pileup_divider #(
       seed_meta <= {META_BITS{1'b0}};
       seed_clamp <= 1'b0;
       seed_saturated <= 1'b0;
+    end else begin
+      seed_meta <= scaled_meta;
+      seed_clamp <= scaled_clamp;
+      seed_saturated <= scaled_saturated;
+    end
+  end
+
+  always @(posedge seed_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
       seed_count <= 16'd0;
       seed_mantissa <= 16'd0;
       seed_exponent <= 4'd0;
       seed_reciprocal <= 16'd0;
     end else begin
-      seed_meta <= scaled_meta;
-      seed_clamp <= scaled_clamp;
-      seed_saturated <= scaled_saturated;
       seed_count <= scaled_count;
       seed_mantissa <= scaled_mantissa;
       seed_exponent <= scaled_exponent;
@@ -239,15 +307,21 @@ module pileup_divider #(
       trial_meta <= {META_BITS{1'b0}};
       trial_clamp <= 1'b0;
       trial_saturated <= 1'b0;
+    end else begin
+      trial_meta <= seed_meta;
+      trial_clamp <= seed_clamp;
+      trial_saturated <= seed_saturated;
+    end
+  end
+
+  always @(posedge trial_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
       trial_count <= 16'd0;
       trial_exponent <= 4'd0;
       trial_reciprocal <= 16'd0;
       trial_low <= 24'd0;
       trial_high <= 24'd0;
     end else begin
-      trial_meta <= seed_meta;
-      trial_clamp <= seed_clamp;
-      trial_saturated <= seed_saturated;
       trial_count <= seed_count;
       trial_exponent <= seed_exponent;
       trial_reciprocal <= seed_reciprocal;
@@ -276,14 +350,20 @@ module pileup_divider #(
       error_meta <= {META_BITS{1'b0}};
       error_clamp <= 1'b0;
       error_saturated <= 1'b0;
+    end else begin
+      error_meta <= trial_meta;
+      error_clamp <= trial_clamp;
+      error_saturated <= trial_saturated;
+    end
+  end
+
+  always @(posedge error_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
       error_count <= 16'd0;
       error_exponent <= 4'd0;
       error_reciprocal <= 16'd0;
       error_high <= 19'd0;
     end else begin
-      error_meta <= trial_meta;
-      error_clamp <= trial_clamp;
-      error_saturated <= trial_saturated;
       error_count <= trial_count;
       error_exponent <= trial_exponent;
       error_reciprocal <= trial_reciprocal;
@@ -306,15 +386,21 @@ module pileup_divider #(
       refined_meta <= {META_BITS{1'b0}};
       refined_clamp <= 1'b0;
       refined_saturated <= 1'b0;
+    end else begin
+      refined_meta <= error_meta;
+      refined_clamp <= error_clamp;
+      refined_saturated <= error_saturated;
+    end
+  end
+
+  always @(posedge refined_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
       refined_exponent <= 4'd0;
       refined_low <= 26'd0;
       refined_high <= 25'd0;
       refined_numerator_low <= 24'd0;
       refined_numerator_high <= 24'd0;
     end else begin
-      refined_meta <= error_meta;
-      refined_clamp <= error_clamp;
-      refined_saturated <= error_saturated;
       refined_exponent <= error_exponent;
       refined_low <= error_reciprocal * error_high[9:0];
       refined_high <= error_reciprocal * error_high[18:10];
@@ -341,13 +427,19 @@ module pileup_divider #(
       reciprocal_meta <= {META_BITS{1'b0}};
       reciprocal_clamp <= 1'b0;
       reciprocal_saturated <= 1'b0;
-      reciprocal_exponent <= 4'd0;
-      reciprocal_value <= 21'd0;
-      reciprocal_numerator <= 32'd0;
     end else begin
       reciprocal_meta <= refined_meta;
       reciprocal_clamp <= refined_clamp;
       reciprocal_saturated <= refined_saturated;
+    end
+  end
+
+  always @(posedge reciprocal_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reciprocal_exponent <= 4'd0;
+      reciprocal_value <= 21'd0;
+      reciprocal_numerator <= 32'd0;
+    end else begin
       reciprocal_exponent <= refined_exponent;
       reciprocal_value <= reciprocal_next;
       reciprocal_numerator <= {8'd0, refined_numerator_low} + {refined_numerator_high, 8'd0};
@@ -369,15 +461,21 @@ module pileup_divider #(
       term_meta <= {META_BITS{1'b0}};
       term_clamp <= 1'b0;
       term_saturated <= 1'b0;
+    end else begin
+      term_meta <= reciprocal_meta;
+      term_clamp <= reciprocal_clamp;
+      term_saturated <= reciprocal_saturated;
+    end
+  end
+
+  always @(posedge term_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
       term_exponent <= 4'd0;
       term_low_low <= 27'd0;
       term_low_high <= 26'd0;
       term_high_low <= 27'd0;
       term_high_high <= 26'd0;
     end else begin
-      term_meta <= reciprocal_meta;
-      term_clamp <= reciprocal_clamp;
-      term_saturated <= reciprocal_saturated;
       term_exponent <= reciprocal_exponent;
       term_low_low <= reciprocal_numerator[15:0] * reciprocal_value[10:0];
       term_low_high <= reciprocal_numerator[15:0] * reciprocal_value[20:11];
@@ -403,14 +501,20 @@ module pileup_divider #(
       partial_meta <= {META_BITS{1'b0}};
       partial_clamp <= 1'b0;
       partial_saturated <= 1'b0;
+    end else begin
+      partial_meta <= term_meta;
+      partial_clamp <= term_clamp;
+      partial_saturated <= term_saturated;
+    end
+  end
+
+  always @(posedge partial_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
       partial_exponent <= 4'd0;
       partial_low <= 21'd0;
       partial_sticky <= 1'b0;
       partial_high <= 37'd0;
     end else begin
-      partial_meta <= term_meta;
-      partial_clamp <= term_clamp;
-      partial_saturated <= term_saturated;
       partial_exponent <= term_exponent;
       partial_low <= partial_low_next[36:16];
       partial_sticky <= |partial_low_next[15:0];
@@ -433,13 +537,19 @@ module pileup_divider #(
       quotient_meta <= {META_BITS{1'b0}};
       quotient_clamp <= 1'b0;
       quotient_saturated <= 1'b0;
-      quotient_exponent <= 4'd0;
-      quotient_upper <= 34'd0;
-      quotient_sticky <= 1'b0;
     end else begin
       quotient_meta <= partial_meta;
       quotient_clamp <= partial_clamp;
       quotient_saturated <= partial_saturated;
+    end
+  end
+
+  always @(posedge quotient_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quotient_exponent <= 4'd0;
+      quotient_upper <= 34'd0;
+      quotient_sticky <= 1'b0;
+    end else begin
       quotient_exponent <= partial_exponent;
       quotient_upper <= quotient_next[36:3];
       quotient_sticky <= partial_sticky | (|quotient_next[2:0]);
@@ -464,13 +574,19 @@ module pileup_divider #(
       round_meta <= {META_BITS{1'b0}};
       round_clamp <= 1'b0;
       round_saturated <= 1'b0;
-      round_count <= 16'd0;
-      round_overflow <= 1'b0;
-      round_up <= 1'b0;
     end else begin
       round_meta <= quotient_meta;
       round_clamp <= quotient_clamp;
       round_saturated <= quotient_saturated;
+    end
+  end
+
+  always @(posedge round_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_count <= 16'd0;
+      round_overflow <= 1'b0;
+      round_up <= 1'b0;
+    end else begin
       round_count <= truncated[15:0];
       round_overflow <= |truncated[32:16];
       round_up <= half_bit & (sticky | truncated[0]);
@@ -491,7 +607,7 @@ module pileup_divider #(
       out_meta <= round_meta;
       out_clamp <= round_clamp;
       out_saturated <= round_saturated;
-      out_count <= saturate ? 16'hffff : rounded[15:0];
+      out_count <= round_zero ? 16'd0 : saturate ? 16'hffff : rounded[15:0];
     end
   end
 
