@@ -43,16 +43,16 @@ tof_hist_1k,bench_readout_cycles,8225
 tof_hist_1k,bench_window_cycles,74391
 tof_hist_1k,bench_window_end_ns,719982
 tof_hist_1k,bench_window_start_ns,72780
-tof_hist_1k,cell_area_um2,827724
+tof_hist_1k,cell_area_um2,824692
 tof_hist_1k,core_area_um2,3.73106e+06
 tof_hist_1k,die_area_um2,3.81623e+06
-tof_hist_1k,excepted_endpoints,15852
+tof_hist_1k,excepted_endpoints,15896
 tof_hist_1k,exceptions,17
-tof_hist_1k,hold_slack_ns,0.052431
+tof_hist_1k,hold_slack_ns,0.078054
 tof_hist_1k,max_delays_ns,48.7
 tof_hist_1k,period_ns,8.7
-tof_hist_1k,power_mw,48.4237
-tof_hist_1k,setup_slack_ns,0.619695
-tof_hist_1k,synth_cells,33886
-tof_hist_1k,timed_endpoints,46539
-tof_hist_1k,wire_length_um,2.58224e+06
+tof_hist_1k,power_mw,48.5891
+tof_hist_1k,setup_slack_ns,0.655035
+tof_hist_1k,synth_cells,33865
+tof_hist_1k,timed_endpoints,46619
+tof_hist_1k,wire_length_um,2.61076e+06
