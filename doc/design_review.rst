@@ -469,7 +469,8 @@ and clock-arrival checks ran on the routed layout of the frozen design (run
        the first layout.
      - ``make power-phases`` on the 4.0 layout (estimate), and ``make
        LEVEL=tof_hist_1k power`` on the derivative's layout at 115 MHz, the
-       two beside each other in run 21
+       two beside each other in run 21: 40.3% estimated, 40.8% on the first
+       layout, 38.9% on the release layout after the divider's zero skip
    * - DR-38
      - The window span was formed as ``512 << BINEXP`` in 25 bits. With the
        bin count alone made a parameter, ``1,024 << 15`` wraps to 0, the
@@ -506,7 +507,8 @@ and clock-arrival checks ran on the routed layout of the frozen design (run
      - The trunk is planned before the first tree, with its layers, buffers,
        entry into the central band and expected insertion delay.
      - ``make LEVEL=tof_hist_1k insertion-delay`` at every corner, with the
-       plan's estimate beside the measured figure in run 21
+       plan's estimate beside the measured figure in run 21 (release layout
+       2.039 / 1.249 / 0.812 ns)
 
 
 The review of the release 1.1 change also left two checks for its layout. A new flop

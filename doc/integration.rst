@@ -627,18 +627,18 @@ targets (run 21).
        the register port at three quarters.
    * - Budgets and timing
      - The port budgets of the 512-bin build at 8.70 ns. Setup keeps
-       +0.620 ns at the slow corner, hold +0.068 ns (func) and +0.052 ns
+       +0.655 ns at the slow corner, hold +0.079 ns (func) and +0.078 ns
        (shift) at the fast corner.
    * - Insertion delay of ``clk``
-     - 2.139 ns slow, 1.301 ns typical, 0.830 ns fast at the latest sink,
-       1.386 ns at the earliest (a bank's clock pins) at the slow corner.
+     - 2.039 ns slow, 1.249 ns typical, 0.812 ns fast at the latest sink,
+       1.385 ns at the earliest (a bank's clock pins) at the slow corner.
    * - Function
      - 1,024 bins, readout of 8,192 reads (``readout_cycles`` 8,225), clearing
        of 1,024 cycles after ``rst_n``, bin bit 9 in bit 47 of the peak word
        (interface, The 1,024-bin build).
    * - Scan chains
-     - 1,070 flops in chains 0, 1, 3 and 5, 1,071 in chains 2, 4 and 6, 70 in
-       chain 7 on ``reg_clk`` (``doc/scan_chains.csv``, column
+     - 1,071 flops in chain 0, 1,072 in chains 1 to 6, 70 in chain 7 on
+       ``reg_clk`` (``doc/scan_chains.csv``, column
        ``tof_hist_1k``).
    * - Spare cells
      - 39 clusters and the register block, each behind its own gate, 775
@@ -646,8 +646,12 @@ targets (run 21).
        ``reg_clk``.
    * - Power, typical corner, 115 MHz
      - Standard cells over the bench's windows of 74,391 cycles: full load
-       18.939 mW, two channels 7.722 mW (40.8%), idle 2.040 mW (10.8%). The
-       banks take 38.3 mW at full load, 9.7 mW with two channels. The
-       sign-off's power is 48.42 mW with the banks.
+       19.118 mW, two channels 7.430 mW (38.9%), idle 2.130 mW (11.1%);
+       99.3% of flops behind clock gates. The workloads are the 512-bin
+       build's frames, all eight channels at an event a cycle for full load,
+       channels 0 and 1 alone for two channels, no frame for idle. The banks
+       take 38.3 mW at full load, 9.7 mW with two channels. The sign-off's
+       power is 48.59 mW with the banks.
    * - IR drop
-     - 0.561 mV static at the sign-off's power.
+     - 0.802 mV (0.07%) static at the sign-off's power; with the chip feeding
+       the straps from its north edge alone, at most 6.15 mV (0.51%).

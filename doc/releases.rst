@@ -250,16 +250,19 @@ it equal to the RTL of ``4340dd1``, and its layout rebuilds to 4.0's DEF.
 
 The derivative runs at 115 MHz only, because the 1024x16's read at the slow
 corner is longer than 7.14 ns. Its outline follows from its own netlist by
-main's rule, 2462.40 by 1549.80 um at 52.76% utilization at the start of
+main's rule, 2462.40 by 1549.80 um at 52.79% utilization at the start of
 placement. The channels between bank columns are nearly twice as wide, and
 the spare clusters grow to 39 with some beside the tall bank rows. The clock
-trunk, planned before the first tree, reached 2.139 ns at the slow corner,
+trunk, planned before the first tree, reached 2.039 ns at the slow corner,
 under 4.0's 2.257 ns and the plan's 2.45 to 2.6 ns.
 
 The readout of 8,192 reads weighs twice as much in the power window, since
 ``SHOTS`` stops at 65,535. Measured by frame phase on 4.0, this put two
 channels at an estimated 40.3% of full load, so the peak search's delay line
-is clocked in groups by ``SEPARATION`` in the derivative. The derivative
-signs off at 115 MHz, but two own targets stay open: two channels take 40.8%
-of full load, and three spare flops by the clock hub arrive up to 66 ps past
-their 100 ps window at the slow corner (run 21).
+is clocked in groups by ``SEPARATION`` in the derivative. On the first layout
+two channels still took 40.8% of full load, and three spare flops by the
+clock hub arrived up to 66 ps past their 100 ps window at the slow corner.
+The readout's power by frame phase lay mostly in the engine's clock pins, so
+the derivative's divider now clocks its stages' data only for bins with a
+count; on the release layout two channels take 38.9% and every spare flop
+arrives inside its window (run 21).

@@ -1406,8 +1406,10 @@ check measured the cells at the start of placement on the placed design.
 
 The outline was derived on the RTL of commit 834b4fc. The delay line gating
 of the peak search (Power of the 1,024-bin build) came after it, and the
-derivative's RTL is frozen at commit 7f9d6a2, whose layout starts at 52.76%
-as well.
+derivative's RTL was frozen at commit 7f9d6a2, whose layout starts at 52.76%
+as well. The divider's zero skip came after the first layout; the
+derivative's RTL is frozen at commit cd79e0d, whose layout starts at 52.79%,
+so the outline stands.
 
 The floorplan script is that of the 512-bin build and takes the bank's size
 from its LEF. The two bank rows leave 756.38 um for the three bands, which
@@ -1463,7 +1465,7 @@ makes 8 + 9 + 7 + 2 + 3 + 10 = 39 clusters and the register block
 channel's cluster sits 40 um from its bank row's end at the central band,
 among the update units' clock leaves, and the bands' clusters cover the far
 half of the row. On the release layout every standard cell lies within 196 um
-of a cluster in the bands and 252 um in the channels, whose limit is 300 um.
+of a cluster in the bands and 253 um in the channels, whose limit is 300 um.
 
 The spare gates' clock taps follow the 512-bin build's rule with four
 differences, set in the level's file, because the channel and band-end
@@ -1564,4 +1566,5 @@ stage writes a count of 0 for a flagged bin. The data registers of a stage
 keep the values of the last bin with a count, which no later stage reads for a
 flagged bin. The corrected counts, and with them every word, are those of the
 512-bin divider, which keeps its clocks as in release 4.0; the change adds ten
-flags and ten gates.
+flags and ten gates. On the release layout two channels take 38.9% of full
+load (run 21).

@@ -860,3 +860,21 @@ difference in readouts of 8,192 reads.
    * - Together
      - 28.1
      - 36.4
+
+The divider's zero skip
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1,024-bin divider clocks each stage's data registers only for bins with a
+count (specification, Power of the 1,024-bin build). Every 1,024-bin bench
+run passes through it: the two-channel run reads six channels of empty bins,
+and every run's channels hold empty bins between their peaks, each followed or
+preceded by bins with counts, so stale stage data would reach the filter and
+the words that the bench compares with the model. The 1,024-bin bench, its
+coverage and the sign-off's mutants passed on the changed RTL (run 21); the
+mutants' survivors are those of the first layout, and no draw mutated the
+zero flags. A flag stuck at 0, or a data gate that ignores it, changes power
+alone and no port can show it. An equivalence run of the changed divider
+against the 512-bin divider, outputs compared after reset, ended without a
+verdict after 835 s (the checker found no relation between the stale data
+registers and the golden's), so the skip rests on the bench and not on a
+proof. The 512-bin netlist equals release 4.0's byte for byte.

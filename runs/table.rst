@@ -242,7 +242,7 @@ the cause and fix of each run that decided something.
      - 0
      - 0 (main decks)
      - 1,536,294
-   * - 21 release 5.0, ``tof_hist_1k``, 115 MHz
+   * - 21 release 5.0, ``tof_hist_1k``, 115 MHz, first layout
      - 1,024-bin derivative, new outline, whole sign-off at 8.70 ns
      - +0.620
      - 0
@@ -250,3 +250,11 @@ the cause and fix of each run that decided something.
      - 0
      - 0 (main decks and extra rules)
      - 2,068,955
+   * - 21 release 5.0, ``tof_hist_1k``, release layout
+     - the divider's zero skip, whole sign-off at 8.70 ns
+     - +0.655
+     - 0
+     - +0.078 (shift, fast)
+     - 0
+     - 0 (main decks; extra rules below)
+     - 2,065,922
