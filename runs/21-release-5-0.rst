@@ -393,6 +393,12 @@ The derivative's figures in ``runs/signoff.csv`` come from ``signoff run
 signoff/tof_hist_1k.toml --record`` on the release layout in the working
 tree (``SIGNOFF PASS tof_hist_1k: 29 passed``).
 
+The kit's extra DRC rules (``signoff run signoff/tof_hist_1k.toml --only drc
+-D decks=full``) passed on the release layout (DEF ``39822321``): 862 rules,
+no marker, 7,637 s, the banks read as the kit's black boxes and density not
+checked. ``.ci/run`` on a clean clone of ``0d368cb`` with an empty HOME: 17
+passed, 0 failed, 6.2 minutes.
+
 On the first layout, one ``make signoff`` on a clean clone of ``30bab98``
 rebuilt ``f0398abc`` and ``5ce9697f`` and passed the three configurations
 under the release bars once the open rows of ``signoff/pending`` were keyed

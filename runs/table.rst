@@ -256,5 +256,5 @@ the cause and fix of each run that decided something.
      - 0
      - +0.078 (shift, fast)
      - 0
-     - 0 (main decks; extra rules below)
+     - 0 (main decks and extra rules)
      - 2,065,922
