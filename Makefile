@@ -642,7 +642,8 @@ power-breakdown-cases:
 	@grep '^FAIL power breakdown: no sign-off split' $(CASES)/power_no_signoff.txt || (cat $(CASES)/power_no_signoff.txt; exit 1)
 
 # power of the acquisition and readout phases of the last power run's frames, at 115 MHz
-# unless POWER_GRADE is given, and the window of the 1,024-bin build's longer readout
+# unless POWER_GRADE is given, and, on the 512-bin layout, the window of the 1,024-bin
+# build's longer readout estimated from them
 POWER_PHASES_OUT = $(CHECKS)/power_phases_$(POWER_GRADE)
 POWER_PHASES_ESTIMATE ?= --readout 8225 --reads 4096 8192
 POWER_PHASES = $(CHECK_ENV) LEFS="$(LEFS)" LIBS="$(LIBS_typ)" SDC=constraints/func.sdc CORE_PERIOD=$(POWER_PERIOD) \

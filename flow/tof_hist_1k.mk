@@ -42,4 +42,7 @@ SCAN_OTHER_COLUMN = release 4.0
 # The 1024x16's read needs -0.35 ns of advance at 8.70 ns, so the case raises it by more.
 BANK_ADVANCE_RAISE = 1.5
 SPARE_TABLE = doc/spares_1k.csv
+# make power-phases measures this layout's phases; the estimate of a 1,024-bin readout
+# from the 512-bin layout's phases has no meaning here
+POWER_PHASES_ESTIMATE =
 LAYOUT_PICTURE = doc/layout_1k.png

@@ -250,6 +250,15 @@ the cause and fix of each run that decided something.
      - 0
      - 0 (main decks and extra rules)
      - 2,068,955
+   * - 21 trial: spare gates joined to the tree after it is built
+     - clock tree; spare flops 1.2 ns early to 0.7 ns late by the taps'
+       placement estimate, dropped
+     - not recorded
+     - not recorded
+     - not recorded
+     -
+     -
+     - not recorded
    * - 21 release 5.0, ``tof_hist_1k``, release layout
      - the divider's zero skip, whole sign-off at 8.70 ns
      - +0.655
