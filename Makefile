@@ -751,6 +751,52 @@ worst-paths: $(BUILD)/final.def
 	  grep -h -A 6 '^Clock clk' $$out/skew_setup.rpt $$out/skew_hold.rpt; \
 	done
 
+# setup endpoints within PATH_CLASSES_BOUND ns of failing, by class of path (bank reads, the
+# update loop to port B, engine stages, port cones, register file, the rest), with the cause of
+# each class's worst paths and its planned fix, from the parasitics and effective constraints of
+# func at the slow corner in PATH_CLASSES_SIGNOFF; PATH_CLASSES_PERIOD, if set, times clk at that
+# period in place of the constraints' own
+PATH_CLASSES_BOUND ?= 0.8
+PATH_CLASSES_SIGNOFF ?= $(SIGNOFF_OUT)
+PATH_CLASSES_PERIOD ?=
+PATH_CLASSES ?= $(BUILD)/path_classes
+PATH_CLASSES_TABLE = python3 scripts/path_classes.py table --endpoints $(PATH_CLASSES)/endpoints.tsv \
+                     --selected $(PATH_CLASSES)/selected.txt --bound $(PATH_CLASSES_BOUND)
+
+.PHONY: path-classes path-classes-cases
+
+path-classes: $(BUILD)/final.def scripts/path_classes.tcl scripts/path_classes.py
+	@for file in $(PATH_CLASSES_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  $(PATH_CLASSES_SIGNOFF)/timing/func/slow_1p08V_125C/effective.sdc; do \
+	  [ -f $$file ] || { echo "FAIL no sign-off output $$file"; exit 1; }; done
+	@mkdir -p $(PATH_CLASSES)
+	@LEFS="$(LEFS)" LIBS="$(LIBS_slow)" DEF=$(BUILD)/final.def \
+	  SPEF=$(PATH_CLASSES_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  SDC=$(PATH_CLASSES_SIGNOFF)/timing/func/slow_1p08V_125C/effective.sdc OUT=$(PATH_CLASSES) \
+	  SLACK_BOUND=$(PATH_CLASSES_BOUND) PERIOD=$(PATH_CLASSES_PERIOD) \
+	  openroad -exit -no_init -no_splash scripts/path_classes.tcl > $(PATH_CLASSES)/session.log 2>&1 \
+	  || { grep '^FAIL' $(PATH_CLASSES)/session.log || tail $(PATH_CLASSES)/session.log; exit 1; }
+	@$(PATH_CLASSES_TABLE) --report $(PATH_CLASSES)/setup.rpt > $(PATH_CLASSES)/table.txt; \
+	  status=$$?; cat $(PATH_CLASSES)/table.txt; exit $$status
+
+# the table must fail on a path report cut short, on an endpoint list cut short and on a
+# missing report
+path-classes-cases: path-classes
+	@sed -f tests/cases/path_classes_cut.sed $(PATH_CLASSES)/setup.rpt > $(PATH_CLASSES)/cut.rpt
+	@if $(PATH_CLASSES_TABLE) --report $(PATH_CLASSES)/cut.rpt > $(PATH_CLASSES)/cut.txt; then \
+	  echo "path classes passed a report cut short"; exit 1; fi
+	@grep '^FAIL .*cut short' $(PATH_CLASSES)/cut.txt || (cat $(PATH_CLASSES)/cut.txt; exit 1)
+	@sed 1000q $(PATH_CLASSES)/endpoints.tsv > $(PATH_CLASSES)/cut.tsv
+	@if python3 scripts/path_classes.py table --endpoints $(PATH_CLASSES)/cut.tsv --selected $(PATH_CLASSES)/selected.txt \
+	  --report $(PATH_CLASSES)/setup.rpt > $(PATH_CLASSES)/cut_list.txt; then \
+	  echo "path classes passed an endpoint list cut short"; exit 1; fi
+	@grep '^FAIL .*no footer line' $(PATH_CLASSES)/cut_list.txt || (cat $(PATH_CLASSES)/cut_list.txt; exit 1)
+	@rm -f $(PATH_CLASSES)/missing.rpt
+	@if $(PATH_CLASSES_TABLE) --report $(PATH_CLASSES)/missing.rpt > $(PATH_CLASSES)/missing.txt; then \
+	  echo "path classes passed a missing report"; exit 1; fi
+	@grep '^FAIL no input report' $(PATH_CLASSES)/missing.txt || (cat $(PATH_CLASSES)/missing.txt; exit 1)
+	@rm $(PATH_CLASSES)/cut.rpt $(PATH_CLASSES)/cut.tsv
+
 # setup and hold at each bank's port A enables and port B inputs, from the sign-off's
 # parasitics and constraints of each mode at the slow and fast corners
 
