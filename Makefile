@@ -113,7 +113,8 @@ $(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.digest
 	$(FLOW) clean_synth clean_floorplan clean_place > /dev/null
 	$(FLOW) floorplan
 
-$(BUILD)/place.digest: $(BUILD)/floorplan.digest flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/check_placed.tcl FORCE
+$(BUILD)/place.digest: $(BUILD)/floorplan.digest flow/spares.tcl flow/regions.tcl flow/scan_stitch.tcl flow/scan_enable.tcl \
+                        flow/check_placed.tcl FORCE
 	$(digest)
 
 $(BUILD)/placed.def: $(BUILD)/place.digest $(RESULTS)/2_floorplan.odb
@@ -224,7 +225,7 @@ ci:
 	scripts/ci.sh
 
 # clock tree
-$(BUILD)/cts.digest: $(BUILD)/place.digest flow/parent_gates.tcl flow/post_cts.tcl FORCE
+$(BUILD)/cts.digest: $(BUILD)/place.digest flow/parent_gates.tcl flow/post_cts.tcl flow/spare_leaves.tcl FORCE
 	$(digest)
 
 $(RESULTS)/4_cts.odb: $(BUILD)/cts.digest $(BUILD)/placed.def

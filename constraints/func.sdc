@@ -6,6 +6,20 @@ if {[info exists ::env(CORE_PERIOD)]} {
 set register_period 40.0
 source constraints/clocks.sdc
 
+# Before the tree, the banks take the clock advance that the tree will give them
+# (BANK_ADVANCE_ESTIMATE, in ns, set by the 1,024-bin build at 8.00 ns), so that placement
+# works on the paths that the tree leaves short rather than on the bank reads. The stages
+# write it into their constraints, and a pin latency holds even on a propagated clock, so
+# it is taken off again once the tree is built.
+if {[info exists ::env(BANK_ADVANCE_ESTIMATE)] && $::env(BANK_ADVANCE_ESTIMATE) ne ""} {
+  set bank_clocks [get_pins -quiet *u_sram/?_CLK]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    unset_clock_latency $bank_clocks
+  } else {
+    set_clock_latency [expr {-$::env(BANK_ADVANCE_ESTIMATE)}] $bank_clocks
+  }
+}
+
 # functional mode: scan shift off
 set_case_analysis 0 [get_ports scan_en]
 # functional mode: reset synchronizers act, their test bypass is off

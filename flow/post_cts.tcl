@@ -12,12 +12,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 # bank clocks
 # A_CLK and B_CLK of each bank leave their leaves for one net of their own, driven by a buffer
 # fed from the lowest net up the ungated tree that gives the bank read bank_read_margin of
-# setup slack. The buffer sits at the driver of that net and drives the wire to the bank. One
+# setup slack (BANK_READ_MARGIN where the level sets it). The buffer sits at the driver of that net and drives the wire to the bank. One
 # net for both pins uses the macro as a single-clock memory (the specification, Bank clocks);
 # the update loop from rd_data to B_DIN gives up the advance, which its slack covers.
 set block [ord::get_db_block]
 set bank_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set bank_read_margin 0.15
+if {[info exists ::env(BANK_READ_MARGIN)] && $::env(BANK_READ_MARGIN) ne ""} {
+  set bank_read_margin $::env(BANK_READ_MARGIN)
+}
 set max_fanout 8
 
 proc driver_of {net} {
@@ -99,6 +102,10 @@ foreach bank $banks {
   }
   utl::info FLW 951 "[$bank getName]/A_CLK and B_CLK from [[[$buffer findITerm A] getNet] getName], $level levels above its leaf:\
     read slack [format %.3f $before] to [format %.3f $slack] ns"
+}
+
+if {[info exists ::env(SPARE_GATE_LEAVES)] && $::env(SPARE_GATE_LEAVES) ne ""} {
+  source [file join [file dirname [info script]] spare_leaves.tcl]
 }
 
 report_clock_latency

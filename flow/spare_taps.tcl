@@ -17,6 +17,9 @@ set delay_master sg13g2_buf_1
 set delay_estimate 0.1
 set tap_fanout 8
 set tap_gain 0.005
+foreach {setting name} {SPARE_TAP_REACH tap_reach SPARE_TAP_GAIN tap_gain} {
+  if {[info exists ::env($setting)] && $::env($setting) ne ""} { set $name $::env($setting) }
+}
 set region_radius 150.0
 set region_least 32
 set block [ord::get_db_block]
@@ -82,6 +85,18 @@ proc region_mean {clock x y} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
+# the pin that taps the tree for a gate: its clock pin, or the input of the leaf that the
+# tree kept for it (SPARE_GATE_LEAVES)
+proc tap_pin {gate} {
+  set pin [$gate findITerm CLK]
+  if {![info exists ::env(SPARE_GATE_LEAVES)] || $::env(SPARE_GATE_LEAVES) eq ""} { return $pin }
+  while 1 {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]] || ![[$driver getInst] isDoNotTouch]} { return $pin }
+    set pin [[$driver getInst] findITerm A]
+  }
+}
+
 proc worst_of {offsets shift} {
   set worst 0.0
   foreach offset $offsets {
@@ -116,7 +131,7 @@ for {set round 0} {$round < $::env(SPARE_TAP_ROUNDS)} {incr round} {
   set delays {}
   set stronger {}
   foreach gate $gates {
-    set clock_pin [$gate findITerm CLK]
+    set clock_pin [tap_pin $gate]
     set current [$clock_pin getNet]
     set root [net_root $current]
     set flops [flops_behind [[$gate findITerm GCLK] getNet]]
@@ -145,7 +160,7 @@ for {set round 0} {$round < $::env(SPARE_TAP_ROUNDS)} {incr round} {
       foreach net [$block getNets] {
         if {$net eq $current || ![string match $::env(SPARE_TAP_NETS) [$net getName]] || [string match *spare_gate* [$net getName]]} continue
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} continue
+        if {$driver eq "NULL" || ![is_repeater [$driver getInst]] || [$driver getInst] eq [$clock_pin getInst]} continue
         if {[llength [$net getITerms]] - 1 >= $tap_fanout} continue
         # Over several rounds a gate moves only to a net that holds no other spare gate, since
         # the estimate counts no other gate's load on it.
@@ -184,7 +199,7 @@ for {set round 0} {$round < $::env(SPARE_TAP_ROUNDS)} {incr round} {
       set output [$current getFirstOutput]
       if {$output ne "NULL" && [is_repeater [$output getInst]]} {
         set master [[[$output getInst] getMaster] getName]
-        if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+        if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} && ![[$output getInst] isDoNotTouch]} {
           lappend stronger [$output getInst]
         }
       }
@@ -224,12 +239,13 @@ for {set round 0} {$round < $::env(SPARE_TAP_ROUNDS)} {incr round} {
       check_placement -verbose
     }
     foreach {gate net} $moves {
-      set clock_pin [$gate findITerm CLK]
+      set clock_pin [tap_pin $gate]
       set old [$clock_pin getNet]
-      $gate setDoNotTouch 0
+      set tapping [$clock_pin getInst]
+      $tapping setDoNotTouch 0
       $clock_pin disconnect
       $clock_pin connect $net
-      $gate setDoNotTouch 1
+      $tapping setDoNotTouch 1
       while {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
         set driver [$old getFirstOutput]
         if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
@@ -243,7 +259,7 @@ for {set round 0} {$round < $::env(SPARE_TAP_ROUNDS)} {incr round} {
     route_changes [changed_nets $before] $stem
     extract_corners $stem
     foreach gate [concat $delays [dict keys $moves]] {
-      set net [[$gate findITerm CLK] getNet]
+      set net [[tap_pin $gate] getNet]
       set flops [flops_behind [[$gate findITerm GCLK] getNet]]
       set root [net_root [[$gate findITerm CLK] getNet]]
       set offsets [lmap flop $flops {

@@ -122,12 +122,18 @@ if {$::env(SPARE_CHANNEL_CLUSTERS)} {
   foreach {left right} [lrange $edges 2 end-2] {
     lappend channel_sites [list south [expr {($left + $right) / 2}] [band_middle south] "south band, below a channel"]
   }
+  # Each sits 40 um from its row's end at the central band, among the update units' leaves,
+  # and the bands' clusters cover the far half of the row. SPARE_CHANNEL_OFFSETS moves them
+  # further along the lower and the upper row.
+  set offsets {40 40}
+  if {[info exists ::env(SPARE_CHANNEL_OFFSETS)] && $::env(SPARE_CHANNEL_OFFSETS) ne ""} {
+    set offsets $::env(SPARE_CHANNEL_OFFSETS)
+  }
+  lassign $offsets lower_offset upper_offset
   foreach {left right} $edges {
     if {$right - $left < $cluster_strip} continue
-    # Each sits 40 um from its row's end at the central band, among the update units' leaves,
-    # and the bands' clusters cover the far half of the row.
-    foreach {row_bottom row_top y} [list [um $lower_bottom] [um $lower_top] [expr {[um $lower_top] - 40}] \
-                                          [um $upper_bottom] [um $upper_top] [expr {[um $upper_bottom] + 40}]] {
+    foreach {row_bottom row_top y} [list [um $lower_bottom] [um $lower_top] [expr {[um $lower_top] - $lower_offset}] \
+                                          [um $upper_bottom] [um $upper_top] [expr {[um $upper_bottom] + $upper_offset}]] {
       set band channel_[llength $channel_sites]
       dict set bands $band [list $row_bottom $row_top]
       lappend channel_sites [list $band [expr {($left + $right) / 2}] $y "channel beside bank row"]
@@ -337,3 +343,11 @@ utl::info FLW 986 "spare_rf: [llength $cells] cells with spare_gate_rf at [forma
 
 global_connect
 utl::info FLW 987 "$made spare cells in $index clusters and the register block, each with its gate"
+
+# placement regions of the derivative's stages, held through global placement
+foreach setting {ENGINE_REGIONS FRONT_END_REGIONS} {
+  if {![info exists ::env($setting)]} { set ::env($setting) "" }
+}
+if {$::env(ENGINE_REGIONS) ne "" || $::env(FRONT_END_REGIONS) ne ""} {
+  source [file join [file dirname [info script]] regions.tcl]
+}
