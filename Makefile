@@ -68,6 +68,23 @@ FLOORPLAN_PENDING := $(addprefix --pending ,$(wildcard signoff/pending))
 check-floorplan-final: $(BUILD)/final.def
 	$(CHECK_FLOORPLAN) $(addprefix --config ,$(FLOW_SETTINGS)) --netlist $(SYNTH)/synth.v --def $<
 
+# Release 5.0's channel clusters, put back in a copy of the derivative's layout, must fail the
+# floorplan check's limit in the channels.
+SPARE_REACH_MOVED = $(CASES)/spare_clusters_5_0.def
+
+.PHONY: spare-reach-cases
+
+spare-reach-cases: $(BUILD)/final.def
+	@[ "$(LEVEL)" = tof_hist_1k ] || { echo "FAIL spare-reach-cases moves the 1,024-bin build's clusters, not LEVEL=$(LEVEL)'s"; exit 1; }
+	@mkdir -p $(CASES)
+	python3 tests/cases/spare_clusters_moved.py --def $< --positions tests/cases/spare_clusters_5_0.txt --out $(SPARE_REACH_MOVED)
+	@if $(CHECK_FLOORPLAN) $(FLOORPLAN_PENDING) $(addprefix --config ,$(FLOW_SETTINGS)) --netlist $(SYNTH)/synth.v \
+	  --def $(SPARE_REACH_MOVED) > $(CASES)/spare_clusters_5_0.txt; then \
+	  echo "floorplan check passed the channel clusters of release 5.0"; exit 1; fi
+	@grep '^FAIL .* in the channels lie.* over $(SPARE_CHANNEL_REACH) um from the nearest spare cluster' \
+	  $(CASES)/spare_clusters_5_0.txt || { grep -v '^scan chain\|^spare gate' $(CASES)/spare_clusters_5_0.txt; exit 1; }
+	@rm $(SPARE_REACH_MOVED)
+
 # spare cells for metal-only changes, from the routed design
 spare-table: $(BUILD)/final.def
 	python3 scripts/spare_table.py $(addprefix --lef ,$(LEFS)) $(addprefix --config ,$(FLOW_SETTINGS)) --def $< \
@@ -191,7 +208,7 @@ $(DESIGN_115): design.json scripts/grade_design.py
 # the own checks of both layouts. Every part runs, and any failure fails the target.
 SIGNOFF_BARS ?= --release
 LEVELS := tof_hist tof_hist_1k
-SIGNOFF_CONFIGS := tof_hist_140 tof_hist tof_hist_1k
+SIGNOFF_CONFIGS := tof_hist_140 tof_hist tof_hist_1k_125 tof_hist_1k
 # threads of each layout flow while both run; the placer's result depends on the count, so
 # it stays at the 8 of the flow's settings, with which the release layouts were built
 LAYOUT_CORES ?= 8
@@ -206,12 +223,14 @@ $(addprefix layout-,$(LEVELS)): layout-%:
 
 signoff: layouts $(DESIGN_115)
 	@failed=""; \
+	$(MAKE) --no-print-directory main-def || failed="$$failed main-def"; \
+	$(MAKE) --no-print-directory main-def-cases || failed="$$failed main-def-cases"; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_BARS) || failed="$$failed $$config"; done; \
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level own-checks || failed="$$failed $$level:own-checks"; done; \
 	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
-	echo "PASS make signoff: $(SIGNOFF_CONFIGS) and the own checks of $(LEVELS)"
+	echo "PASS make signoff: release 4.0's 512-bin DEF, $(SIGNOFF_CONFIGS) and the own checks of $(LEVELS)"
 
 # the level's own checks and their cases
 own-checks:
@@ -219,6 +238,76 @@ own-checks:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || failed=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CASES) || failed=1; \
 	exit $$failed
+
+# The 512-bin layout must stay release 4.0's, byte for byte, whatever the derivative's flow
+# changes.
+MAIN_DEF ?= build/tof_hist/final.def
+MAIN_DEF_SHA256 := $(shell sed -n 's/^RELEASE_DEF_SHA256 = //p' flow/tof_hist.mk)
+MAIN_DEF_CASES := build/main_def_cases
+MAIN_DEF_CORES ?= 4
+MAIN_DEF_PLACE = $(MAKE) --no-print-directory LEVEL=tof_hist BUILD=$(MAIN_DEF_CASES)/$(1) NUM_CORES=$(MAIN_DEF_CORES) place
+# a setting's value in a level's file, as make reads it
+level_value = $(MAKE) -s --no-print-directory -f flow/$(1).mk --eval "value: ; @echo \"\$$($(2))\"" value
+MAIN_DEF_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk LEVEL=tof_hist \
+                WORK_HOME=$(CURDIR)/$(MAIN_DEF_CASES)/derivative BUILD_DIR=$(CURDIR)/$(MAIN_DEF_CASES)/derivative $(FLOW_TOOLS)
+
+.PHONY: main-def main-def-cases main-def-byte-case main-def-settings-case
+
+main-def:
+	@[ -n "$(MAIN_DEF_SHA256)" ] || { echo "FAIL main-def: flow/tof_hist.mk gives no RELEASE_DEF_SHA256"; exit 1; }
+	@[ -f $(MAIN_DEF) ] || { echo "FAIL main-def: no $(MAIN_DEF)"; exit 1; }
+	@digest=$$(sha256sum < $(MAIN_DEF) | cut -c1-64); \
+	if [ "$$digest" != "$(MAIN_DEF_SHA256)" ]; then \
+	  echo "FAIL $(MAIN_DEF) has sha256 $$digest, release 4.0's DEF $(MAIN_DEF_SHA256)"; exit 1; fi; \
+	echo "PASS main-def: $(MAIN_DEF) is release 4.0's DEF, sha256 $$digest"
+
+main-def-cases: main-def-byte-case main-def-settings-case
+
+# a copy of the DEF with one byte changed must fail
+main-def-byte-case:
+	@mkdir -p $(MAIN_DEF_CASES)
+	@sed '/^DESIGN /s/tof_hist ;/tof_hisT ;/' $(MAIN_DEF) > $(MAIN_DEF_CASES)/byte.def
+	@[ "$$(cmp -l $(MAIN_DEF) $(MAIN_DEF_CASES)/byte.def | wc -l)" = 1 ] \
+	  || { echo "FAIL the case changes no byte of $(MAIN_DEF) or more than one"; exit 1; }
+	@if $(MAKE) --no-print-directory main-def MAIN_DEF=$(MAIN_DEF_CASES)/byte.def > $(MAIN_DEF_CASES)/byte.txt 2>&1; then \
+	  echo "main-def passed a DEF with one byte changed"; exit 1; fi
+	@grep '^FAIL .* has sha256 [0-9a-f]*, release 4.0.s DEF' $(MAIN_DEF_CASES)/byte.txt || (cat $(MAIN_DEF_CASES)/byte.txt; exit 1)
+	@rm $(MAIN_DEF_CASES)/byte.def
+
+# The derivative's own layout settings, those that the 512-bin level leaves empty, must change
+# the 512-bin build's placement when given to it. The build is placed twice in folders of its
+# own: unchanged, from a copy of its synthesis, which must give build/tof_hist/placed.def, and
+# with the values of flow/tof_hist_1k.mk from synthesis on, since the constraints read them and
+# the digests hold only the level's file. A placement that fails the placed check loses its
+# DEF to make, so the check's script, which writes the DEF before it judges, then runs again
+# outside make's target.
+main-def-settings-case:
+	@for file in build/tof_hist/placed.def build/tof_hist/synth/synth.v build/tof_hist/synth.digest; do \
+	  [ -f $$file ] || { echo "FAIL main-def-settings-case: no $$file"; exit 1; }; done
+	@rm -rf $(MAIN_DEF_CASES)/unchanged $(MAIN_DEF_CASES)/derivative
+	@mkdir -p $(MAIN_DEF_CASES)/unchanged $(MAIN_DEF_CASES)/derivative
+	@cp -pr build/tof_hist/synth build/tof_hist/level.digest build/tof_hist/synth.digest $(MAIN_DEF_CASES)/unchanged/
+	$(call MAIN_DEF_PLACE,unchanged) > $(MAIN_DEF_CASES)/unchanged.log 2>&1 || (tail $(MAIN_DEF_CASES)/unchanged.log; exit 1)
+	@set --; for name in $$(sed -n 's/^export \([A-Z0-9_]*\) *[?:]*=.*/\1/p' flow/tof_hist_1k.mk); do \
+	  value=$$($(call level_value,tof_hist_1k,$$name)) && main=$$($(call level_value,tof_hist,$$name)) || exit 1; \
+	  [ -z "$$value" ] || [ -n "$$main" ] || set -- "$$@" "$$name=$$value"; done; \
+	[ $$# -gt 0 ] || { echo "FAIL flow/tof_hist_1k.mk sets no layout setting that the 512-bin level leaves empty"; exit 1; }; \
+	printf '%s\n' "$$@" | tee $(MAIN_DEF_CASES)/derivative/settings.txt; \
+	$(call MAIN_DEF_PLACE,derivative) "$$@" > $(MAIN_DEF_CASES)/derivative.log 2>&1 \
+	  || grep -q 'FLW-0930' $(MAIN_DEF_CASES)/derivative.log || { tail $(MAIN_DEF_CASES)/derivative.log; exit 1; }
+	@grep -h '^FAULT' $(MAIN_DEF_CASES)/derivative.log || true
+	@[ -f $(MAIN_DEF_CASES)/derivative/placed.def ] || $(MAIN_DEF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl \
+	  RUN_LOG_NAME_STEM=3_place_check PLACED_DEF=$(CURDIR)/$(MAIN_DEF_CASES)/derivative/placed.def > /dev/null 2>&1; \
+	[ -s $(MAIN_DEF_CASES)/derivative/placed.def ] || { echo "FAIL no placed DEF with the derivative's settings"; exit 1; }
+	@reference=$$(sha256sum < build/tof_hist/placed.def | cut -c1-64); \
+	unchanged=$$(sha256sum < $(MAIN_DEF_CASES)/unchanged/placed.def | cut -c1-64); \
+	changed=$$(sha256sum < $(MAIN_DEF_CASES)/derivative/placed.def | cut -c1-64); \
+	echo "placed DEF sha256: build/tof_hist/placed.def $$reference, unchanged $$unchanged, with the settings $$changed"; \
+	[ "$$unchanged" = "$$reference" ] \
+	  || { echo "FAIL the unchanged placement differs from build/tof_hist/placed.def, so the case shows nothing"; exit 1; }; \
+	[ "$$changed" != "$$reference" ] \
+	  || { echo "FAIL the derivative's settings leave the 512-bin placement unchanged"; exit 1; }; \
+	echo "the derivative's settings change the 512-bin placement"
 
 # the landing checks, as continuous integration runs them
 ci:
@@ -466,13 +555,15 @@ view-check-cases: $(VIEW_FILES)
 	  > $(CASES)/model_arcs_shifted.txt; then echo "view check passed result arcs 100 ps late"; exit 1; fi
 	@grep '^FAIL results at slow' $(CASES)/model_arcs_shifted.txt || (cat $(CASES)/model_arcs_shifted.txt; exit 1)
 
-# The abstract and the models' pins and arcs must be those of release 3.1, so that the chip
-# places this layout in the same site. tests/fixtures/views_3_1.sha256 holds their digests,
+# The abstract and the models' pins and arcs must be those of release 3.1 (the 1,024-bin
+# build's those of release 5.0), so that the chip places this layout in the same site.
+# VIEWS_REFERENCE holds their digests,
 # written from the 3.1 views by make views-reference REFERENCE_VIEWS=<folder>.
-VIEWS_REFERENCE := tests/fixtures/views_3_1.sha256
-view_digests = grep -v ANTENNA $(1)/tof_hist.lef | sha256sum | sed 's/ .*/ abstract/' && \
+VIEWS_REFERENCE ?= tests/fixtures/views_3_1.sha256
+VIEWS_RELEASE ?= 3.1
+view_digests = grep -v ANTENNA $(1)/$(DESIGN_NICKNAME).lef | sha256sum | sed 's/ .*/ abstract/' && \
   for corner in slow fast; do \
-    grep -E '^ *(pin|direction|related_pin|timing_type|timing_sense) ' $(1)/tof_hist_$$corner.lib \
+    grep -E '^ *(pin|direction|related_pin|timing_type|timing_sense) ' $(1)/$(DESIGN_NICKNAME)_$$corner.lib \
       | sha256sum | sed "s/ .*/ $$corner model pins and arcs/" || exit 1; done
 
 .PHONY: views-reference views-compare views-compare-cases
@@ -486,18 +577,19 @@ views-compare: $(VIEW_FILES)
 	@[ "$$(wc -l < $(CHECKS)/view_digests.txt)" = 3 ] || { echo "FAIL views not all read"; exit 1; }
 	@awk 'FNR == NR { reference[substr($$0, 66)] = $$1; next } \
 	  !(substr($$0, 66) in reference) { print "FAIL " substr($$0, 66) " has no reference"; failed = 1; next } \
-	  reference[substr($$0, 66)] != $$1 { print "FAIL " substr($$0, 66) " differs from release 3.1"; failed = 1 } \
+	  reference[substr($$0, 66)] != $$1 { print "FAIL " substr($$0, 66) " differs from release $(VIEWS_RELEASE)"; failed = 1 } \
 	  END { exit failed }' $(VIEWS_REFERENCE) $(CHECKS)/view_digests.txt
-	@echo "PASS views: the abstract beyond antenna figures, and the models' pins and arcs, are those of release 3.1"
+	@echo "PASS views: the abstract beyond antenna figures, and the models' pins and arcs, are those of release $(VIEWS_RELEASE)"
 
 # the comparison must fail on an abstract with one pin moved
 views-compare-cases: $(VIEW_FILES)
 	@mkdir -p $(CASES)/views_moved
-	python3 tests/cases/lef_pin_moved.py --lef $(VIEWS)/tof_hist.lef --pin res_valid --out $(CASES)/views_moved/tof_hist.lef
-	@cp $(VIEWS)/tof_hist_slow.lib $(VIEWS)/tof_hist_fast.lib $(CASES)/views_moved/
+	python3 tests/cases/lef_pin_moved.py --lef $(VIEWS)/$(DESIGN_NICKNAME).lef --pin res_valid \
+	  --out $(CASES)/views_moved/$(DESIGN_NICKNAME).lef
+	@cp $(VIEWS)/$(DESIGN_NICKNAME)_slow.lib $(VIEWS)/$(DESIGN_NICKNAME)_fast.lib $(CASES)/views_moved/
 	@if $(MAKE) --no-print-directory views-compare COMPARED_VIEWS=$(CASES)/views_moved > $(CASES)/views_moved.txt 2>&1; then \
 	  echo "view comparison passed an abstract with res_valid moved"; exit 1; fi
-	@grep '^FAIL abstract differs from release 3.1' $(CASES)/views_moved.txt || (cat $(CASES)/views_moved.txt; exit 1)
+	@grep '^FAIL abstract differs from release $(VIEWS_RELEASE)' $(CASES)/views_moved.txt || (cat $(CASES)/views_moved.txt; exit 1)
 
 # picture of the layout, spare groups marked
 # doc/layout.png is generated by make layout-picture and committed. Another layout is drawn
@@ -530,6 +622,7 @@ RESET_CHECK := $(CHECK_ENV) scripts/sim_check.sh "reset check" tests/reset/reset
 # power at each grade's clock: the bench runs at its period and the constraints time it
 POWER_GRADE ?= $(firstword $(GRADES))
 POWER_PERIOD_140 := 7.14
+POWER_PERIOD_125 := 8.00
 POWER_PERIOD_115 := 8.70
 POWER_PERIOD = $(POWER_PERIOD_$(POWER_GRADE))
 POWER_BENCH ?= tb/tof_hist_tb.sv
@@ -674,7 +767,7 @@ power-phases-cases:
 # a bench run with a mask, and the bank of that channel takes its readout clears alone
 MASK_GATE_PLUSARGS ?= $(POWER_PLUSARGS)
 MASK_GATE := $(CHECK_ENV) LIBS="$(LIBS_typ)" BENCH=$(POWER_BENCH) \
-             BENCH_PLUSARGS="+period_ns=$(POWER_PERIOD_140) $(MASK_GATE_PLUSARGS)" scripts/mask_gate.sh
+             BENCH_PLUSARGS="+period_ns=$(POWER_PERIOD_$(firstword $(GRADES))) $(MASK_GATE_PLUSARGS)" scripts/mask_gate.sh
 
 .PHONY: mask-gate mask-gate-cases
 
@@ -1050,11 +1143,14 @@ GLITCH_NETLIST ?= $(ECO)/6_final.v
 GLITCH_SPEF ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
 # latest clk insertion delay at the typical corner, from make insertion-delay
 GLITCH_INPUT_DELAY ?= 1.18
-GLITCH_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-                 $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+# the bench's cases and defines of the level
+GLITCH_CASES ?= tests/cases
+GLITCH_MODELS := $(strip $(SIM_DEFINES) $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 GLITCH_RUN = SIMULATE_TIMED=$(SIMULATE_TIMED) SIMULATION_TOOL=$(SIMULATION_TOOL) LEFS="$(LEFS)" LIBS="$(LIBS_typ)" \
-             SDC=constraints/func.sdc BENCH=tb/tof_hist_tb.sv BANK_MODEL=tb/bank_model.sv CASES=tests/cases \
-             CELL_MODELS="$(GLITCH_MODELS)" PERIOD=$(POWER_PERIOD_140) \
+             SDC=constraints/func.sdc BENCH=tb/tof_hist_tb.sv BANK_MODEL=tb/bank_model.sv CASES=$(GLITCH_CASES) \
+             CELL_MODELS="$(GLITCH_MODELS)" PERIOD=$(POWER_PERIOD_$(firstword $(GRADES))) \
              INPUT_DELAY_NS=$(GLITCH_INPUT_DELAY) scripts/glitch.sh
 
 .PHONY: glitch glitch-cases

@@ -39,3 +39,8 @@ SCAN_OTHER_COLUMN = release 3.1
 BANK_ADVANCE_RAISE = 0.5
 SPARE_TABLE = doc/spares.csv
 LAYOUT_PICTURE = doc/layout.png
+
+# release 4.0's routed layout has channel cells 298.6 um from a spare cluster
+SPARE_CHANNEL_REACH = 300
+# release 4.0's routed DEF, which every rebuild of this level must match byte for byte
+RELEASE_DEF_SHA256 = f0398abcf09b80d0959f17273d6b170c7ba5aafeff8c2a1e8c482f1d9b77cbf3

@@ -31,6 +31,8 @@ TIE_LOADS = 8
 CLUSTER_STRIP = 36.0
 DOMAIN_REGISTERS = {"clk": "u_frame.state", "reg_clk": "u_reg_port.request"}
 SPARE_REACH = {"in the bands": 200.0, "in the channels": 300.0, "beside the outer bank columns": 300.0}
+# a level's own limit for the channels and the strips beside the outer bank columns
+CHANNEL_REACH = "SPARE_CHANNEL_REACH"
 
 # spare clock gates, one beside each cluster and the register block, each with a tie-low on
 # GATE and a free tie-high
@@ -84,14 +86,19 @@ def read_pins(paths):
 
 
 def read_settings(paths):
-    """Exported settings of the flow's files, a later file's over an earlier one's."""
+    """Settings of the flow's files, a later file's over an earlier one's.
+
+    The checks' own settings are not exported, so that the layout's stages, which read the
+    exported ones alone, do not start again when they change."""
     settings = {}
     for path in paths:
         with open(path) as config:
             for line in config:
-                found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+                found = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
                 if found:
                     settings[found.group(1)] = found.group(2)
+                elif re.match(rf"\s*(?:export\s+)?{CHANNEL_REACH}\b", line):
+                    raise SystemExit(f"{path}: unread setting: {line.strip()}")
     return settings
 
 
@@ -761,7 +768,7 @@ def check_spares(design, settings, pins, chained, faults, used=()):
         faults.append("no spare cluster placed, so no coverage")
         return
     # Cells beside the outer bank columns lie between the bands as those in the channels do,
-    # so they are held to the channels' limit.
+    # so they are held to the channels' limit, which a level may set lower.
     farthest = {region: (0.0, None) for region in SPARE_REACH}
     over = dict.fromkeys(SPARE_REACH, 0)
     for name, (kind, box, _) in design.cells.items():
@@ -806,6 +813,12 @@ def main():
     settings = read_settings(arguments.config)
     global BANK
     BANK = settings.get("SRAM", BANK)
+    if CHANNEL_REACH in settings:
+        try:
+            reach = float(settings[CHANNEL_REACH])
+        except ValueError:
+            raise SystemExit(f"{CHANNEL_REACH} = {settings[CHANNEL_REACH]} is not a distance in um")
+        SPARE_REACH["in the channels"] = SPARE_REACH["beside the outer bank columns"] = reach
     netlist_cells = None
     if arguments.netlist:
         with open(arguments.netlist) as netlist:

@@ -48,5 +48,28 @@ for case in $cases/floorplan_*.sed $cases/floorplan_layers.mk $cases/floorplan_s
     passed=$((passed + 1))
   fi
 done
+
+# a level's own channel limit: 244 um into a channel passes 300 um, fails 200 um, and a
+# limit that cannot be read stops the check
+layout=$out/spare_clusters_channel.def
+sed -f $cases/spare_clusters_channel.sed $cases/floorplan_base.def > "$layout"
+"$@" --config $cases/floorplan_settings.mk --def "$layout" > "$out/spare_reach_300.txt"
+"$@" --config $cases/floorplan_settings.mk --config $cases/spare_clusters_reach.mk --def "$layout" \
+  > "$out/spare_reach_200.txt"
+sed 's/= 200/= 200 um/' $cases/spare_clusters_reach.mk > "$out/spare_reach_unread.mk"
+if grep -q 'in the channels lies over' "$out/spare_reach_300.txt"; then
+  echo "spare_clusters_reach.mk: the 300 um limit failed a cell 244 um from a cluster"
+  failed=$((failed + 1))
+elif ! grep -q '^FAIL 1 cell in the channels lies over 200 um' "$out/spare_reach_200.txt"; then
+  echo "spare_clusters_reach.mk: no fault on a cell 244 um from a cluster at 200 um"
+  failed=$((failed + 1))
+elif "$@" --config $cases/floorplan_settings.mk --config "$out/spare_reach_unread.mk" --def "$layout" \
+  > "$out/spare_reach_unread.txt" 2>&1 || ! grep -q 'is not a distance in um' "$out/spare_reach_unread.txt"; then
+  echo "spare_clusters_reach.mk: the check ran with a channel limit of \"200 um\""
+  failed=$((failed + 1))
+else
+  echo "spare_clusters_reach.mk: fails with \"$(grep -o '1 cell in the channels lies over 200 um' "$out/spare_reach_200.txt")\""
+  passed=$((passed + 1))
+fi
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]

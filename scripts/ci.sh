@@ -27,9 +27,12 @@ step() {
   step early_140 signoff run signoff/tof_hist_140.toml --early build/tof_hist/placed.def --out build/ci/early_140
   step design_115 make design-115
   step early_115 signoff run signoff/tof_hist.toml --early build/tof_hist/placed.def --out build/ci/early_115
+  step main_def_settings make main-def-settings-case
   step flow_1k make ci-flow LEVEL=tof_hist_1k
   step equivalence_1k make equiv LEVEL=tof_hist_1k
   step early_1k signoff run signoff/tof_hist_1k.toml --early build/tof_hist_1k/placed.def --out build/ci/early_1k
+  step early_1k_125 signoff run signoff/tof_hist_1k_125.toml --early build/tof_hist_1k/placed.def \
+    --out build/ci/early_1k_125
   echo "$pass $fail" > "$log/layout.count" ) > "$log/layout.out" 2>&1 &
 layout=$!
 

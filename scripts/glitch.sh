@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # scripts/glitch.sh OUT_DIR NETLIST SPEF
 # LEFS, LIBS (typical), SDC, BENCH, BANK_MODEL, CASES, CELL_MODELS, PERIOD, INPUT_DELAY_NS
-# and SRAM, the banks' macro, come from the environment. WINDOW_NS="START END" skips the
+# and SRAM, the banks' macro, come from the environment. A cell model that starts with +
+# (+define+NAME) is an option of the file list. WINDOW_NS="START END" skips the
 # bench run that finds the window, RUNS limits the window runs to timed or zero, and
 # BANK_ACCESS_NS="RISE FALL" replaces the access time taken from the SDF.
 set -uo pipefail
@@ -23,7 +24,7 @@ figure() {
 }
 
 for file in "$netlist" "$spef" "$BENCH" "$BANK_MODEL" $LIBS $CELL_MODELS; do
-  [ -f "$file" ] || fail "no file $file"
+  [ "${file#+}" != "$file" ] || [ -f "$file" ] || fail "no file $file"
 done
 [ -f "$CASES/workload.hex" ] || fail "no workload case in $CASES"
 cp "$netlist" "$out/netlist.v"

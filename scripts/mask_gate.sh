@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # scripts/mask_gate.sh OUT_DIR NETLIST MODELS..
+# A model that starts with + (+define+NAME) is an option of the file list.
 # LIBS (typical), BENCH, BENCH_PLUSARGS, MASK_RUN and MASK_CASE come from the environment.
 set -uo pipefail
 out=$1 netlist=$2
@@ -17,7 +18,7 @@ fail() {
 }
 
 for file in "$netlist" "$BENCH" "$@" $LIBS; do
-  [ -f "$file" ] || fail "no file $file"
+  [ "${file#+}" != "$file" ] || [ -f "$file" ] || fail "no file $file"
 done
 cp "$netlist" "$out/netlist.v"
 printf '%s\n' "$BENCH" scripts/mask_window.sv "$out/netlist.v" "$@" > "$out/files.f"

@@ -1,8 +1,8 @@
 include = ["signoff/tof_hist_1k.limits.toml", "signoff/decks_$decks.toml", "signoff/design_common.toml"]
 design = "designs/tof_hist_1k.json"
 
-# The 1,024-bin build, at 115 MHz only. -D decks=full adds the kit's extra DRC rules
-# (signoff/decks_full.toml).
+# The 1,024-bin build at 115 MHz, on the layout that signoff/tof_hist_1k_125.toml signs off
+# at 125 MHz. -D decks=full adds the kit's extra DRC rules (signoff/decks_full.toml).
 [vars]
 decks = "main"
 layout = "tof_hist_1k"

@@ -10,6 +10,14 @@
   `define BANK_FALL_NS -1
 `endif
 
+`ifdef TOF_HIST_1K
+  `define BANK_MACRO RM_IHPSG13_2P_1024x16_c2_bm_bist
+  `define BANK_ADDRESS_BITS 10
+`else
+  `define BANK_MACRO RM_IHPSG13_2P_512x16_c2_bm_bist
+  `define BANK_ADDRESS_BITS 9
+`endif
+
 // The routed netlist under the bench's name. The data and control inputs reach it late by
 // the insertion delay of clk, so that each change, which the bench makes in zero-delay
 // terms, lands at the registers where their own clock would have it. The clocks are not
@@ -105,7 +113,7 @@ module bank_timed (
   input  wire        A_MEN,
   input  wire        A_WEN,
   input  wire        A_REN,
-  input  wire [8:0]  A_ADDR,
+  input  wire [`BANK_ADDRESS_BITS - 1:0] A_ADDR,
   input  wire [15:0] A_DIN,
   input  wire        A_DLY,
   output wire [15:0] A_DOUT,
@@ -115,14 +123,14 @@ module bank_timed (
   input  wire        A_BIST_MEN,
   input  wire        A_BIST_WEN,
   input  wire        A_BIST_REN,
-  input  wire [8:0]  A_BIST_ADDR,
+  input  wire [`BANK_ADDRESS_BITS - 1:0] A_BIST_ADDR,
   input  wire [15:0] A_BIST_DIN,
   input  wire [15:0] A_BIST_BM,
   input  wire        B_CLK,
   input  wire        B_MEN,
   input  wire        B_WEN,
   input  wire        B_REN,
-  input  wire [8:0]  B_ADDR,
+  input  wire [`BANK_ADDRESS_BITS - 1:0] B_ADDR,
   input  wire [15:0] B_DIN,
   input  wire        B_DLY,
   output wire [15:0] B_DOUT,
@@ -132,7 +140,7 @@ module bank_timed (
   input  wire        B_BIST_MEN,
   input  wire        B_BIST_WEN,
   input  wire        B_BIST_REN,
-  input  wire [8:0]  B_BIST_ADDR,
+  input  wire [`BANK_ADDRESS_BITS - 1:0] B_BIST_ADDR,
   input  wire [15:0] B_BIST_DIN,
   input  wire [15:0] B_BIST_BM
 );
@@ -148,7 +156,7 @@ module bank_timed (
     assign #(`BANK_RISE_NS, `BANK_FALL_NS) B_DOUT[i] = b_read[i];
   end
 
-  RM_IHPSG13_2P_512x16_c2_bm_bist u_model (
+  `BANK_MACRO u_model (
     .A_CLK(A_CLK), .A_MEN(A_MEN), .A_WEN(A_WEN), .A_REN(A_REN), .A_ADDR(A_ADDR), .A_DIN(A_DIN),
     .A_DLY(A_DLY), .A_DOUT(a_read), .A_BM(A_BM), .A_BIST_CLK(A_BIST_CLK), .A_BIST_EN(A_BIST_EN),
     .A_BIST_MEN(A_BIST_MEN), .A_BIST_WEN(A_BIST_WEN), .A_BIST_REN(A_BIST_REN),
