@@ -19,6 +19,11 @@ name = "func"
 sdc = ["constraints/func.sdc"]
 vars = { CORE_PERIOD = "8.00" }
 
+# The power run takes the grade's period, at which every reg_clk edge meets clk at one
+# phase; the function and crossings are judged at the bench's own period.
+[power]
+workload = "test=workload +period_ns=8.00"
+
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
