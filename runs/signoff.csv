@@ -43,16 +43,35 @@ tof_hist_1k,bench_readout_cycles,8225
 tof_hist_1k,bench_window_cycles,74391
 tof_hist_1k,bench_window_end_ns,719982
 tof_hist_1k,bench_window_start_ns,72780
-tof_hist_1k,cell_area_um2,824692
+tof_hist_1k,cell_area_um2,824286
 tof_hist_1k,core_area_um2,3.73106e+06
 tof_hist_1k,die_area_um2,3.81623e+06
-tof_hist_1k,excepted_endpoints,15896
+tof_hist_1k,excepted_endpoints,15900
 tof_hist_1k,exceptions,17
-tof_hist_1k,hold_slack_ns,0.078054
+tof_hist_1k,hold_slack_ns,0.075791
 tof_hist_1k,max_delays_ns,48.7
 tof_hist_1k,period_ns,8.7
-tof_hist_1k,power_mw,48.5891
-tof_hist_1k,setup_slack_ns,0.655035
-tof_hist_1k,synth_cells,33865
-tof_hist_1k,timed_endpoints,46619
-tof_hist_1k,wire_length_um,2.61076e+06
+tof_hist_1k,power_mw,48.8823
+tof_hist_1k,setup_slack_ns,1.04539
+tof_hist_1k,synth_cells,34010
+tof_hist_1k,timed_endpoints,46623
+tof_hist_1k,wire_length_um,2.60151e+06
+tof_hist_1k_125,bench_cycles,83041
+tof_hist_1k_125,bench_event_rate_permille,1000
+tof_hist_1k_125,bench_readout_cycles,8225
+tof_hist_1k_125,bench_window_cycles,74391
+tof_hist_1k_125,bench_window_end_ns,719982
+tof_hist_1k_125,bench_window_start_ns,72780
+tof_hist_1k_125,cell_area_um2,824286
+tof_hist_1k_125,core_area_um2,3.73106e+06
+tof_hist_1k_125,die_area_um2,3.81623e+06
+tof_hist_1k_125,excepted_endpoints,15900
+tof_hist_1k_125,exceptions,17
+tof_hist_1k_125,hold_slack_ns,0.075791
+tof_hist_1k_125,max_delays_ns,48
+tof_hist_1k_125,period_ns,8
+tof_hist_1k_125,power_mw,53.3302
+tof_hist_1k_125,setup_slack_ns,0.34539
+tof_hist_1k_125,synth_cells,34010
+tof_hist_1k_125,timed_endpoints,46623
+tof_hist_1k_125,wire_length_um,2.60151e+06

@@ -267,3 +267,59 @@ the cause and fix of each run that decided something.
      - 0
      - 0 (main decks and extra rules)
      - 2,065,922
+   * - 22 trial: first placement at 8.00 ns
+     - placement, ideal clocks; the bank reads drew the timing-driven placer
+     - -1.542
+     - -25.515
+     -
+     -
+     -
+     - not recorded
+   * - 22 trial: eight front ends held in the south band
+     - global route, congestion out of the band, stopped
+     - not recorded
+     - not recorded
+     -
+     - 3,921 nets over 2,003 tracks
+     -
+     - not recorded
+   * - 22 trial: divider, filter and search held in data-flow order
+     - placement with the pre-tree bank advance
+     - -1.339
+     - not recorded
+     -
+     -
+     -
+     - not recorded
+   * - 22 trial: front ends of channels 0 and 1 held
+     - routed; 17% more wire, three spare flops late, dropped
+     - not recorded
+     - not recorded
+     -
+     - congestion 373 (18 without)
+     -
+     - not recorded
+   * - 22 trial: spare leaves on the placement's estimate alone
+     - routed; four spare flops 0.113 to 0.176 ns off, taps kept
+     - not recorded
+     - not recorded
+     -
+     -
+     -
+     - not recorded
+   * - 22 release 6.0, ``tof_hist_1k``, 125 MHz
+     - new layout at 8.00 ns, whole sign-off at 8.00 ns
+     - +0.345
+     - 0
+     - +0.076 (shift, fast)
+     - 0
+     - 0 (main decks)
+     - 2,065,517
+   * - 22 release 6.0, ``tof_hist_1k``, 115 MHz
+     - the same layout, whole sign-off at 8.70 ns
+     - +1.045
+     - 0
+     - +0.076 (shift, fast)
+     - 0
+     - 0 (main decks)
+     - 2,065,517
