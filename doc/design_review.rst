@@ -9,8 +9,9 @@ the review of the release 1.1 change, DR-16 to DR-19 from the review of
 the 140 MHz grade, DR-20 to DR-24 from the review of the release 2.1 change,
 DR-25 to DR-27 from the review of release 3.0, DR-28 and DR-29 from the
 review of release 3.1, DR-30 to DR-35 from the review of the release 4.0
-plan, and DR-36 to DR-41 from the review of the release 5.0 plan, the
-1,024-bin build. The power, insertion-delay
+plan, DR-36 to DR-41 from the review of the release 5.0 plan, the
+1,024-bin build, and DR-42 to DR-45 from the review of the release 6.0
+plan, the derivative's new layout for 125 MHz. The power, insertion-delay
 and clock-arrival checks ran on the routed layout of the frozen design (run
 08, sign-off of the frozen design).
 
@@ -509,6 +510,68 @@ and clock-arrival checks ran on the routed layout of the frozen design (run
      - ``make LEVEL=tof_hist_1k insertion-delay`` at every corner, with the
        plan's estimate beside the measured figure in run 21 (release layout
        2.039 / 1.249 / 0.812 ns)
+   * - DR-42
+     - With the channel clusters of release 5.0, 40 um from their bank rows'
+       ends at the central band, some channel cells lie more than 200 um
+       from every cluster. The two clusters at the ends of a channel segment
+       lie 437 to 488 um apart, and a cell at the side of the 126 um free
+       width lies about 253 and 228 um from them (253.2 um on the release
+       5.0 layout, run 21).
+     - medium (release 6.0)
+     - The ten channel clusters move to the middle of their bank rows
+       (``SPARE_CHANNEL_OFFSETS`` = 193 193 in the derivative's level file),
+       and the floorplan check holds the derivative's channel cells to
+       200 um (``SPARE_CHANNEL_REACH``).
+     - The floorplan check with spare coverage on the routed 6.0 layout
+       (farthest cell 195.7 um in the channels and in the bands, 175.4 um
+       beside the outer bank columns, run 22), ``make LEVEL=tof_hist_1k
+       spare-reach-cases``, which must fail with 5.0's channel clusters put
+       back into a copy of the DEF, and the same check failing at 253.2 um
+       on 5.0's own DEF. The spare arrival rule passes on the same layout
+       (``make LEVEL=tof_hist_1k insertion-delay``).
+   * - DR-43
+     - Nothing held the 512-bin layout to release 4.0 when a shared flow step
+       changed. A placement region found by a query on the divider would
+       match the 512-bin netlist as well, and ``make signoff`` would still
+       pass on a 512-bin layout that is no longer 4.0's.
+     - medium (release 6.0)
+     - Every new step is a setting of the derivative's level file that the
+       512-bin level leaves empty (``BANK_ADVANCE_ESTIMATE``,
+       ``BANK_READ_MARGIN``, ``FRONT_END_REGIONS``, ``ENGINE_REGIONS``,
+       ``SPARE_CHANNEL_OFFSETS``, ``SPARE_GATE_LEAVES``, ``SPARE_TAP_REACH``,
+       ``SPARE_TAP_GAIN``), and ``make signoff`` fails when the rebuilt
+       512-bin DEF differs from ``f0398abc``.
+     - ``make main-def`` in ``make signoff``, and ``make main-def-cases``, in
+       which a DEF with one byte changed fails and the derivative's settings
+       given to the 512-bin build change the digest of its placement. The
+       512-bin layout rebuilt from the 6.0 flow equals ``f0398abc`` byte for
+       byte (run 22).
+   * - DR-44
+     - The plan's advance arithmetic and hold direction were wrong in three
+       places. The need at 8.00 ns is that at 8.70 ns plus 0.70 ns, so
+       -0.35 + 0.70 = +0.35 ns at the slow corner, and not less. The
+       post-tree step's tap margin of 0.15 ns taps most banks again, not one.
+       A bank clock ahead of the registers that launch its inputs gives the
+       port A and port B pins more hold slack. It takes hold slack only at
+       the read registers, which ``A_DOUT`` reaches at least 2.6 ns after
+       the edge at the fast corner.
+     - low (release 6.0)
+     - The specification gives the corrected figures and direction
+       (The 125 MHz grade of the 1,024-bin build).
+     - The insertion delay check's need and advance per bank at every corner,
+       and hold at the fast corner in the sign-off
+   * - DR-45
+     - At 8.00 ns every ``reg_clk`` edge (40 ns, five core periods) meets
+       ``clk`` at one phase, so a bench run at 8.00 ns tries the register
+       port's crossings at that phase alone.
+     - low (release 6.0)
+     - The bench's functional and crossing runs stay at its default of
+       8.70 ns, because the 125 MHz sign-off configuration
+       (``signoff/tof_hist_1k_125.toml``) keeps the derivative's design
+       description. The record of the 125 MHz power runs states the fixed
+       phase.
+     - The sign-off's bench and crossing checks at 8.70 ns in both of the
+       derivative's configurations, and the note on the power runs in run 22
 
 
 The review of the release 1.1 change also left two checks for its layout. A new flop

@@ -602,13 +602,18 @@ The 1,024-bin build, ``tof_hist_1k``
 ------------------------------------
 
 ``tof_hist_1k`` is a second hard block from the same RTL with 1,024 bins per
-channel in 1024x16 banks, for 115 MHz (8.70 ns) only. ``make LEVEL=tof_hist_1k
-views`` builds its views under ``build/tof_hist_1k/views``, named
-``tof_hist_1k.gds``, ``.lef``, ``_slow.lib``, ``_fast.lib``, ``.v``,
-``_slow.spef``, ``_fast.spef``, ``_func.sdc`` (also as ``.sdc``) and ``_shift.sdc``, and ``make LEVEL=tof_hist_1k
-view-check`` holds them to the routed layout. It is not signed off: its
-two-channel power ratio and three spare flops' clock arrival miss their
-targets (run 21).
+channel in 1024x16 banks. Release 6.0's layout serves two grades, 125 MHz
+(8.00 ns) and 115 MHz (8.70 ns), in release 5.0's site with the same pins and
+firmware. ``make LEVEL=tof_hist_1k views`` builds its views under
+``build/tof_hist_1k/views``, named ``tof_hist_1k.gds``, ``.lef``,
+``_slow.lib``, ``_fast.lib``, ``.v``, ``_slow.spef``, ``_fast.spef``,
+``_func.sdc`` (also as ``.sdc``) and ``_shift.sdc``. The timing models are
+written at 8.00 ns, one corner a session, and the constraints are those of the
+125 MHz grade; the 115 MHz grade reads the same constraints with
+``CORE_PERIOD`` at 8.70. ``make LEVEL=tof_hist_1k view-check`` holds the views
+to the routed layout, and ``make LEVEL=tof_hist_1k views-compare`` holds the
+abstract, beyond its antenna figures, and the models' pins and arcs to
+release 5.0's. Figures below are from run 22.
 
 .. list-table::
    :header-rows: 1
@@ -626,12 +631,13 @@ targets (run 21).
        the middle, the result stream centred at a quarter of the width and
        the register port at three quarters.
    * - Budgets and timing
-     - The port budgets of the 512-bin build at 8.70 ns. Setup keeps
-       +0.655 ns at the slow corner, hold +0.079 ns (func) and +0.078 ns
-       (shift) at the fast corner.
+     - The port budgets of the 512-bin build in nanoseconds. Setup keeps
+       +0.345 ns at 8.00 ns and +1.045 ns at 8.70 ns at the slow corner,
+       hold +0.098 ns (func) and +0.076 ns (shift) at the fast corner.
    * - Insertion delay of ``clk``
-     - 2.039 ns slow, 1.249 ns typical, 0.812 ns fast at the latest sink,
-       1.385 ns at the earliest (a bank's clock pins) at the slow corner.
+     - 2.141 ns slow, 1.319 ns typical, 0.851 ns fast at the latest sink.
+       The banks' clock pins lead their read registers by 0.693 to 0.916 ns
+       at the slow corner.
    * - Function
      - 1,024 bins, readout of 8,192 reads (``readout_cycles`` 8,225), clearing
        of 1,024 cycles after ``rst_n``, bin bit 9 in bit 47 of the peak word
@@ -643,15 +649,16 @@ targets (run 21).
    * - Spare cells
      - 39 clusters and the register block, each behind its own gate, 775
        cells (``doc/spares_1k.csv``); ``spare_22`` is clocked from
-       ``reg_clk``.
-   * - Power, typical corner, 115 MHz
-     - Standard cells over the bench's windows of 74,391 cycles: full load
-       19.118 mW, two channels 7.430 mW (38.9%), idle 2.130 mW (11.1%);
-       99.3% of flops behind clock gates. The workloads are the 512-bin
-       build's frames, all eight channels at an event a cycle for full load,
-       channels 0 and 1 alone for two channels, no frame for idle. The banks
-       take 38.3 mW at full load, 9.7 mW with two channels. The sign-off's
-       power is 48.59 mW with the banks.
+       ``reg_clk``. Every cell lies within 196 um of a cluster.
+   * - Power, typical corner
+     - Standard cells over the bench's windows of 74,391 cycles at each
+       grade's clock: full load 21.127 mW at 125 MHz and 19.430 mW at
+       115 MHz, two channels 8.320 and 7.654 mW (39.4%), idle 2.546 and
+       2.344 mW (12.1%); 99.3% of flops behind clock gates. The workloads are
+       the 512-bin build's frames, all eight channels at an event a cycle for
+       full load, channels 0 and 1 alone for two channels, no frame for idle.
+       The banks take 41.7 and 38.3 mW at full load. The sign-off's power at
+       125 MHz is 53.33 mW with the banks (48.88 mW at 115 MHz).
    * - IR drop
-     - 0.802 mV (0.07%) static at the sign-off's power; with the chip feeding
-       the straps from its north edge alone, at most 6.15 mV (0.51%).
+     - 0.538 mV (0.045%) static at the sign-off's power at 125 MHz; with the chip
+       feeding the straps from its north edge alone, at most 6.67 mV (0.56%).

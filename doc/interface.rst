@@ -519,8 +519,9 @@ The 1,024-bin build
 -------------------
 
 ``tof_hist_1k`` has the ports, registers, resets and scan ports of the
-512-bin build and behaves as that build but for the bin count. It runs at
-115 MHz (8.70 ns) only.
+512-bin build and behaves as that build but for the bin count. Its layout
+serves two grades, 125 MHz (8.00 ns) and 115 MHz (8.70 ns), with the same
+registers, latencies in cycles and firmware at both.
 
 .. list-table::
    :header-rows: 1

@@ -266,3 +266,27 @@ The readout's power by frame phase lay mostly in the engine's clock pins, so
 the derivative's divider now clocks its stages' data only for bins with a
 count; on the release layout two channels take 38.9% and every spare flop
 arrives inside its window (run 21).
+
+Release 6.0
+-----------
+
+Release 6.0 gives the 1,024-bin derivative a 125 MHz grade, so that long-range
+modules win back part of the frame rate that its readout of 8,225 cycles
+takes. The derivative is laid out anew from release 5.0's RTL, outline, pins
+and banks for ``clk`` at 8.00 ns, and the same layout is signed off at
+8.70 ns as well, in 5.0's site with the same firmware. The 512-bin build stays
+release 4.0's design: every new flow step is a setting that its level leaves
+empty, and ``make signoff`` fails unless its rebuilt DEF is 4.0's.
+
+At 8.00 ns only the bank reads lacked slack on 5.0's layout, so no RTL
+changed. The banks' clocks lead their read registers by 0.69 to 0.92 ns at
+the slow corner against needs of 0.33 to 0.37 ns, and the worst setup slack is
++0.345 ns at 8.00 ns and +1.045 ns at 8.70 ns. Before the tree the constraints
+give the banks that advance, which took placement from -1.54 ns to +0.32 ns.
+The engine stays where the placer puts it; holding its stages or the front
+ends in data-flow order cost timing or routing (run 22).
+
+The channel spare clusters moved to the middle of their bank rows, so every
+channel cell lies within 200 um of a cluster, and each spare gate keeps a leaf
+of its own from the tree. Power at 125 MHz is 21.127 mW at full load, with
+two channels at 39.4% and idle at 12.1% of it (run 22).

@@ -756,19 +756,25 @@ its middle.
      - Holds
      - Height
    * - south band
-     - eight front ends with their calibration tables
+     - eight front ends with their calibration tables from bank column 1
+       eastwards, the band under bank column 0 nearly empty but for a row
+       of front-end cells at the event pins
      - 292 um
    * - lower bank row
-     - banks of channels 0, 2, 4, 6
+     - banks of channels 0, 2, 4, 6, with front-end logic in the channels
+       between columns 1 and 2 and between columns 2 and 3
      - 219.77 um
    * - central band
-     - update units at their banks' pins, frame control, peak engine
+     - update units at their banks' pins, the divider (west), the engine's
+       other stages, front-end logic, frame control and register file
+       (middle), the filter (east)
      - 366 um
    * - upper bank row
-     - banks of channels 1, 3, 5, 7
+     - banks of channels 1, 3, 5, 7, with register port and register file
+       cells in the channel between columns 2 and 3
      - 219.77 um
    * - north band
-     - register port and file, result FIFO
+     - result FIFO (west), peak search (east), register port
      - 183 um
 
 The outer bands take the height that the bank rows leave in the proportion
@@ -1291,10 +1297,12 @@ pins on one long edge). It is built from the same RTL as the 512-bin build.
 The top's parameter ``BIN_BITS`` gives the bin width (9 or 10), and the define
 ``TOF_HIST_1K`` in the derivative's design description sets it to 10. The
 bench, the bank model and the reference model take the same define or
-parameter, and the bank wrapper picks the macro from ``BIN_BITS``. The
-derivative is signed off at 115 MHz (8.70 ns) only, because the 1024x16's
-read arc at the slow corner (7.21 to 7.51 ns) leaves no room for the update
-loop's one-cycle read at 7.14 ns.
+parameter, and the bank wrapper picks the macro from ``BIN_BITS``. From
+release 6.0 one layout of the derivative is signed off at 125 MHz (8.00 ns)
+and at 115 MHz (8.70 ns), and The 125 MHz grade of the 1,024-bin build gives
+what the faster grade changes. The derivative has no 140 MHz grade, because
+the 1024x16's read arc at the slow corner (7.21 to 7.51 ns) leaves no room
+for the update loop's one-cycle read at 7.14 ns.
 
 .. list-table::
    :header-rows: 1
@@ -1328,7 +1336,7 @@ loop's one-cycle read at 7.14 ns.
      - ``RM_IHPSG13_2P_1024x16_c2_bm_bist``
    * - Core clock
      - 7.14 ns and 8.70 ns
-     - 8.70 ns
+     - 8.00 ns and 8.70 ns
 
 Bit 47 of the peak word is 0 in the 512-bin build, so that build's words are
 unchanged. ``SEPARATION`` keeps its range of 1 to 31 bins, and calibration
@@ -1425,34 +1433,55 @@ with 126 um free between the halos.
    * - Band or channel, south to north
      - Holds
    * - south band
-     - front ends with their calibration tables, under their bank columns
+     - front ends with their calibration tables from bank column 1
+       eastwards, the band under bank column 0 nearly empty but for a row
+       of front-end cells at the event pins
    * - channels beside the lower bank row
      - the bin, valid and flags of the even channels on their way to the
-       update units, with front-end logic of channels 2 to 7 beside the
-       middle channel and the one east of it
+       update units, with front-end logic in the channels between columns
+       1 and 2 (and some frame control cells) and between columns 2 and 3
    * - central band
-     - update units at their banks' pins, the divider (west), the filter,
-       frame control, register file and the odd channels' front-end logic
-       (east)
+     - update units at their banks' pins, and from west to east the peak
+       search, the filter and part of the divider, frame control and
+       register file just east of the middle, and front-end logic under
+       bank column 2. Under column 3 the band holds little besides the
+       update units.
    * - channels beside the upper bank row
-     - the clock trunk with the filter's path to the peak search (middle
-       channel), the peak search's (east of it) and the result stream's path
-       to the engine (west)
+     - the result FIFO with the engine's other stages below it (between
+       columns 0 and 1), the clock trunk with the divider (middle channel),
+       and the divider with register port and register file cells at its
+       foot (between columns 2 and 3)
    * - north band
-     - result FIFO (west), peak search (east) and register port
+     - result FIFO (west), the divider (east of the middle, from the
+       middle channel to the west end of bank column 3), register port
 
-The engine, which needs about a third of the standard-cell area, does not fit
-the central band's 289 um, and the placer moves the peak search into the
-north band, as in the 512-bin build, through the middle channel and the one
-east of it.
-Every engine stage is registered one to the next, and at 8.70 ns the layout
-keeps its slack on these paths (run 21).
+The layout pictures of release 5.0 (run 21) and release 6.0
+(``doc/layout_1k.png``, run 22) both show this arrangement. They differ in
+the central band between the peak search and the middle, where the filter
+lies west of the divider's cells in release 5.0 and east of them, reaching
+the middle channel, in release 6.0.
+
+The engine's stages are placed by the placer, not in data-flow order. The
+engine needs about a third of the standard-cell area and the central band's
+289 um cannot hold every stage, and placement regions that held stages
+there cost 1.3 to 1.9 ns of setup at placement, because the divider's
+registers held in the band left its logic behind. The front ends are not
+held either (``ENGINE_REGIONS`` and ``FRONT_END_REGIONS`` stay empty).
+Holding all eight under their bank columns overflowed global routing out of
+the south band (3,921 nets to cross its top edge against 2,003 tracks), and
+holding those of channels 0 and 1 alone added 17% of wire (run 22). They are
+drawn east by the nets that they share with one another and with the
+register file and frame control in the middle of the die, so front end 0's
+registers lie around x = 935 um while its event pins are under bank
+column 0. The release 6.0 layout keeps this arrangement (run 22).
+Every engine stage is registered one to the next, and at 8.70 ns the
+release 5.0 layout kept its slack on these paths (run 21).
 
 Spare cells of the 1,024-bin build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clusters follow the rule of the 512-bin build, every standard cell within
-200 um of one. The central band's 289 um allow a pitch of
+The clusters follow the bands' rule of the 512-bin build, every standard cell
+within 200 um of one. The central band's 289 um allow a pitch of
 2 x (200^2 - 144.5^2)^0.5 = 277 um, so 2,443 um take 9 clusters, and the
 north band's 143 um a pitch of 374 um, so 7. In the south band, with the
 front ends' clusters at the middles of their event pins, a cell below a
@@ -1462,19 +1491,31 @@ three inner channels gets one more in the south band below it. Bank rows of
 cluster, so each of the five channels gets one beside each bank row. That
 makes 8 + 9 + 7 + 2 + 3 + 10 = 39 clusters and the register block
 (``spare_00`` to ``spare_38``, ``spare_rf``), each behind its own gate. A
-channel's cluster sits 40 um from its bank row's end at the central band,
-among the update units' clock leaves, and the bands' clusters cover the far
-half of the row. On the release layout every standard cell lies within 196 um
-of a cluster in the bands and 253 um in the channels, whose limit is 300 um.
+channel's cluster sits halfway along its bank row, 193 um from the row's end
+at the central band (``SPARE_CHANNEL_OFFSETS``). Every cell in a channel or
+beside the outer bank columns must lie within 200 um of a cluster, as in the
+bands (``SPARE_CHANNEL_REACH``). The 512-bin build keeps 300 um there, since
+its cells in the 88 um channels reach 298.6 um (release 4.0 layout, run 22).
+On the release 6.0 layout the farthest cell lies 195.7 um from a cluster in
+the bands and in the channels, and 175.4 um beside the outer bank columns
+(run 22). In release 5.0 the
+channel clusters sat 40 um from their rows' ends at the central band, among
+the update units' clock leaves, and left channel cells up to 253.2 um from a
+cluster under a limit of 300 um (run 21).
 
-The spare gates' clock taps follow the 512-bin build's rule with four
+The spare gates' clock follows the 512-bin build's rule with these
 differences, set in the level's file, because the channel and band-end
-clusters lie far from any clock leaf with room for a load. A gate moves only
-to a leaf net, and only to one that holds no other spare gate, since a gate
-moved onto a net above the leaves slowed every leaf below it by up to 0.12 ns
-on the first layout. The taps aim at 50 ps, and are tried again from the
-routed timing for up to four rounds. A gate that stays late with no leaf to
-serve it gives its leaf buffer the strength of ``sg13g2_buf_8``.
+clusters lie far from any clock leaf with room for a load. Each spare gate
+keeps the leaf that the tree builder gives it, and once the tree is built the
+leaf's input moves to the tree net whose arrival brings the gate's flops
+nearest their region (``SPARE_GATE_LEAVES``, ``flow/spare_leaves.tcl``). The
+taps on the routed layout then move that leaf's input, not the gate's clock
+pin, and only to a net that holds no other spare gate and has a load within
+150 um, for at least 20 ps of estimated gain. The reach is short because a
+leaf moved 230 um to a register-clock leaf came 0.23 ns earlier than
+estimated. The taps aim at 50 ps, and are tried again from the routed timing
+for up to four rounds. A late gate that no net in reach serves gets the
+strength of ``sg13g2_buf_8`` on its net's driver.
 
 .. list-table::
    :header-rows: 1
@@ -1492,7 +1533,7 @@ serve it gives its leaf buffer the strength of ``sg13g2_buf_8``.
    * - ``spare_26`` to ``spare_28``
      - south band, below the channels between bank columns
    * - ``spare_29`` to ``spare_38``
-     - channels, beside the lower and the upper bank row, west to east
+     - channels, halfway along the lower and the upper bank row, west to east
 
 Bank timing of the 1,024-bin build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1535,7 +1576,8 @@ advance, and the port B pins' setup, on the 1,024-bin layout as on the
 Power of the 1,024-bin build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative is held to the power targets of the requirements at 115 MHz:
+The derivative is held to the power targets of the requirements at each
+grade's clock, 125 and 115 MHz:
 idle at most 15% and two channels at most 40% of full load, and at least 90%
 of flops behind clock gates. Its workload is the 512-bin build's, 65,535 shots
 at one a cycle and a tail of 600 cycles, with every channel at an event a
@@ -1568,3 +1610,72 @@ flagged bin. The corrected counts, and with them every word, are those of the
 512-bin divider, which keeps its clocks as in release 4.0; the change adds ten
 flags and ten gates. On the release layout two channels take 38.9% of full
 load (run 21).
+
+The 125 MHz grade of the 1,024-bin build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 6.0 lays the derivative out anew for ``clk`` at 8.00 ns (125 MHz) and
+signs the same layout off at 8.70 ns as well. Function, ports, pin positions,
+banks, outline and RTL are those of release 5.0. The targets at 8.00 ns are
+those of the requirements: 260 and 50 ps of uncertainty, 5% derates, scan
+shift and ``reg_clk`` at 25 MHz, the port budgets in nanoseconds, insertion
+delay at most 2.7 ns at every corner, and the power ratios with the workload
+run at each grade's clock. The limits are ``signoff/tof_hist_1k_125.limits.toml``.
+
+The update loop reads a bin in one cycle, so the 1024x16's read arc sets the
+grade. At 8.00 ns a bank's clock must run ahead of its read registers by the
+need at 8.70 ns plus the 0.70 ns taken from the period, -0.35 + 0.70 =
++0.35 ns at the slow corner; ``make insertion-delay`` derives +0.329 to
++0.373 ns per bank on the 6.0 layout. The post-tree step taps each bank for
+0.30 ns of read slack on the placement's estimate (``BANK_READ_MARGIN``), and
+the banks lead by 0.693 to 0.916 ns at the slow corner (run 22). The lead
+comes off port B, whose setup slack is at least 1.659 ns, and it gives the
+port A and B inputs hold slack. It takes hold only at the read registers,
+where ``A_DOUT`` comes at least 2.5 ns after the clock at the fast corner.
+
+Before the tree the constraints give the banks 0.5 ns of latency ahead of
+their clock (``BANK_ADVANCE_ESTIMATE``), the advance that the tree will give
+them, so that the timing-driven placer does not spend its weight on the bank
+reads. The latency is taken off once the tree is built.
+
+.. list-table:: The 6.0 layout at both grades (run 22)
+   :header-rows: 1
+
+   * - Item
+     - 125 MHz
+     - 115 MHz
+   * - Setup slack at the slow corner
+     - +0.345 ns (bank 0's read)
+     - +1.045 ns
+   * - Hold slack at the fast corner, ``func`` / ``shift``
+     - +0.098 / +0.076 ns
+     - the same
+   * - Insertion delay of ``clk``, slow / typical / fast
+     - 2.141 / 1.319 / 0.851 ns
+     - the same
+   * - Full load, standard cells, typical corner
+     - 21.127 mW
+     - 19.430 mW
+   * - Two channels against full load
+     - 39.4% (8.320 mW)
+     - 39.4% (7.654 mW)
+   * - Idle against full load
+     - 12.1% (2.546 mW)
+     - 12.1% (2.344 mW)
+   * - Flops behind clock gates
+     - 99.3%
+     - 99.3%
+
+The workloads are those of the 1,024-bin build at each grade's clock: every
+channel at an event a cycle for full load, channels 0 and 1 alone for two
+channels, no frame for idle, each over 74,391 cycles. At 8.00 ns ``reg_clk``
+is exactly five core periods, so every ``reg_clk`` edge meets ``clk`` at one
+phase. The bench's functional and crossing runs therefore stay at its 8.70 ns
+default in both sign-off configurations, and only the power runs take
+8.00 ns. The scan chains are those of release 5.0: 1,071 flops in chain 0,
+1,072 in chains 1 to 6 and 70 on ``reg_clk``.
+
+Against release 5.0 the layout differs in the channel spare clusters, which
+sit halfway along their bank rows, in each spare gate's kept leaf, in the bank
+taps and in the pre-tree advance; the placement of the engine's stages is the
+placer's, as in 5.0 (Outline and floorplan of the 1,024-bin build).

@@ -878,3 +878,54 @@ against the 512-bin divider, outputs compared after reset, ended without a
 verdict after 835 s (the checker found no relation between the stale data
 registers and the golden's), so the skip rests on the bench and not on a
 proof. The 512-bin netlist equals release 4.0's byte for byte.
+
+Checks of the 125 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is signed off at 8.00 ns (``signoff/tof_hist_1k_125.toml``) and
+at 8.70 ns (``signoff/tof_hist_1k.toml``) on one layout. Both keep the bench
+at its 8.70 ns default, because at 8.00 ns ``reg_clk`` is five core periods
+and every ``reg_clk`` edge would meet ``clk`` at one phase, so the register
+port's crossings would be exercised at that phase only (DR-45). The power runs
+alone take each grade's period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Case that must fail
+   * - ``make main-def``
+     - the rebuilt 512-bin DEF equals release 4.0's, ``f0398abc``, byte for
+       byte
+     - a copy with one byte changed; the derivative's layout settings given
+       to the 512-bin build must change its placed DEF
+       (``main-def-cases``)
+   * - ``make check-floorplan-final``
+     - every cell of the derivative within 200 um of a spare cluster, in the
+       bands and in the channels
+     - release 5.0's channel clusters put back into a copy of the DEF
+       (``spare-reach-cases``); 5.0's own DEF fails at 253.2 um
+   * - ``make views-compare``
+     - the abstract beyond antenna figures, and the models' pins and arcs,
+       equal release 5.0's
+     - an abstract with ``res_valid`` moved (``views-compare-cases``)
+   * - ``make insertion-delay``
+     - each bank ahead of its read registers by its need at the level's
+       period, at every corner, and the spare flops' arrival
+     - every figure raised by 1.5 ns (``insertion-delay-cases``)
+   * - ``make glitch``, ``make mask-gate``
+     - the glitch share of the full-load window at 125 MHz, and the masked
+       channel's update gate closed, on the derivative
+     - banks without access time, an update gate without the mask
+       (``glitch-cases``, ``mask-gate-cases``)
+   * - ``make path-classes``
+     - setup endpoints near failing by class, with the cause of each class's
+       worst paths
+     - a report or endpoint list cut short, a missing report
+       (``path-classes-cases``)
+
+The glitch harness and the mask gate take the level's defines and cases, and
+the glitch's timed run takes the layout's typical insertion delay, 1.319 ns.
+On the 6.0 layout the timed full-load window toggles 12.8% more than the
+zero-delay one and its standard cells take 5.4% more power (run 22).

@@ -55,10 +55,10 @@ Floorplan
 The floorplan script of main takes the bank's size from its LEF. The bands are
 244.6, 289.1 and 142.7 um tall and the five channels between and beside the
 bank columns 166.2 to 166.7 um wide, against 88 um in 4.0. The engine does not
-fit the central band, and the placer puts the peak search in the north band
-east of the middle, with the filter's outputs up the middle channel beside the
-clock trunk and the search's own cells down the channel between columns 2 and
-3. The picture is
+fit the central band, and the placer puts most of the divider in the north
+band east of the middle, with its cells down the middle channel beside the
+clock trunk and down the channel between columns 2 and 3, and the peak search
+in the central band west. The picture is
 ``doc/layout_1k.png`` (``make LEVEL=tof_hist_1k layout-picture``).
 
 Setup at 8.70 ns keeps +0.655 ns at the slow corner (sign-off; first layout
