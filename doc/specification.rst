@@ -1620,7 +1620,8 @@ banks, outline and RTL are those of release 5.0. The targets at 8.00 ns are
 those of the requirements: 260 and 50 ps of uncertainty, 5% derates, scan
 shift and ``reg_clk`` at 25 MHz, the port budgets in nanoseconds, insertion
 delay at most 2.7 ns at every corner, and the power ratios with the workload
-run at each grade's clock. The limits are ``signoff/tof_hist_1k_125.limits.toml``.
+run at each grade's clock. The limits are
+``signoff/tof_hist_1k_125.limits.toml``.
 
 The update loop reads a bin in one cycle, so the 1024x16's read arc sets the
 grade. At 8.00 ns a bank's clock must run ahead of its read registers by the

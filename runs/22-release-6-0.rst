@@ -158,10 +158,11 @@ Power estimate
 --------------
 
 Leakage is 0.013 mW of 5.0's standard cells, so power scales with the clock
-and the ratios do not move with it. From 5.0's breakdown the estimate at
-125 MHz was 20.79 mW at full load, 8.08 mW for two channels (38.9%) and
-2.32 mW idle (11.1%), with 0.39 mW of margin to 40%. The kept spare leaves
-below were expected to add about 0.12 mW to every window.
+and the ratios do not move with it. From 5.0's breakdown the estimate at 125
+MHz was 20.79 mW at full load, 8.08 mW for two channels (38.9%) and 2.32 mW
+idle (11.1%), with 0.39 mW of margin to 40% for power added to every window.
+The kept spare leaves below were expected to add about 0.12 mW to every
+window.
 
 Placement and floorplan
 -----------------------
@@ -202,13 +203,14 @@ placement or global route:
        front ends held as well; the divider's registers held, its logic left
        behind
 
-The front ends are drawn east by what they share. On the 6.0 layout front end 0's registers lie
-around x = 935 um (650 to 1,430 um), its event pins under bank column 0 at x = 179 to 375 um.
-Its registers share nets with those of front ends 1 to 3 on 441 pins and with
-the register file and frame control on 56, against 11 for its own update
-unit: the calibration writes and the frame's controls go to all eight front
-ends from the middle of the die. The central band cannot hold every engine stage, so the divider
-overflows into the north band.
+The front ends are drawn east by what they share. On the 6.0 layout front end
+0's registers lie around x = 935 um (650 to 1,430 um), its event pins under
+bank column 0 at x = 179 to 375 um. Its registers share nets with those of
+front ends 1 to 3 on 441 pins and with the register file and frame control on
+56, against 11 for its own update unit: the calibration writes and the frame's
+controls go to all eight front ends from the middle of the die. The central
+band cannot hold every engine stage, so the divider overflows into the north
+band.
 
 ``doc/layout_1k.png`` (6.0) shows the arrangement of 5.0 with one change: the
 peak search in the central band west, the divider partly in the central band
@@ -331,15 +333,15 @@ sign-off configurations (DR-45).
      - 2.344 (12.1%)
      - 2.130 (11.1%)
 
-99.3% of the flops sit behind clock gates (7,519 of 7,573). The breakdown
-puts the difference from the estimate in the spares: their gates, leaves and
-the 111 buffers that serve them alone take 0.484 mW at full load and 0.478 mW
-idle at 125 MHz, against 0.23 mW scaled from 5.0's 51 buffers, and the clock
-tree takes 5.48 mW against 5.42 mW scaled. The two-channel ratio keeps
-0.13 mW of margin to 40% at 125 MHz. The sign-off's power, banks included, is
-53.33 mW at 125 MHz and 48.88 mW at 115 MHz. At 115 MHz the full load lies
-above 4.0's bound for the 512-bin build (19.28 mW), which does not apply to
-the derivative.
+99.3% of the flops sit behind clock gates (7,519 of 7,573). The breakdown puts
+the difference from the estimate in the spares: their gates, leaves and the
+111 buffers that serve them alone take 0.484 mW at full load and 0.478 mW idle
+at 125 MHz, against 0.23 mW scaled from 5.0's 51 buffers, and the clock tree
+takes 5.48 mW against 5.42 mW scaled. The two-channel ratio keeps 0.22 mW of
+margin to 40% at 125 MHz, for power added to every window. The sign-off's
+power, banks included, is 53.33 mW at 125 MHz and 48.88 mW at 115 MHz. At 115
+MHz the full load lies above 4.0's bound for the 512-bin build (19.28 mW),
+which does not apply to the derivative.
 
 ``make LEVEL=tof_hist_1k glitch`` runs the full-load window at 125 MHz with
 typical delays beside a zero-delay run: the timed run toggles 12.8% more
