@@ -438,6 +438,14 @@ Sign-off
    SIGNOFF PASS tof_hist_1k_125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS tof_hist_1k: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+The kit's extra DRC rules (``signoff run signoff/tof_hist_1k_125.toml --only drc
+-D decks=full``) passed on the 6.0 layout: 862 rules, no marker, 8,054 s on
+one core for the extra decks.
+
+``.ci/run`` on a clean clone of ``60a971c`` with an empty HOME gave 19 passed,
+0 failed in 11.9 minutes, beside a clean-clone sign-off run on the same
+machine.
+
 The first record run of the 125 MHz configuration failed its power and drop
 checks: the workload ran the bench at the design file's 8.70 ns against the
 mode's 8.00 ns. The configuration now passes ``+period_ns=8.00`` to the power

@@ -313,7 +313,7 @@ the cause and fix of each run that decided something.
      - 0
      - +0.076 (shift, fast)
      - 0
-     - 0 (main decks)
+     - 0 (main decks and extra rules)
      - 2,065,517
    * - 22 release 6.0, ``tof_hist_1k``, 115 MHz
      - the same layout, whole sign-off at 8.70 ns
@@ -321,5 +321,5 @@ the cause and fix of each run that decided something.
      - 0
      - +0.076 (shift, fast)
      - 0
-     - 0 (main decks)
+     - 0 (main decks and extra rules)
      - 2,065,517
