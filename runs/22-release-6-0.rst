@@ -463,3 +463,6 @@ Failed or unchecked
 * The views are written at 8.00 ns; the 115 MHz grade reads the same
   constraints with ``CORE_PERIOD`` at 8.70, and ``make view-check`` ran at the
   125 MHz grade only.
+* ``flow/spare_leaves.tcl`` repeats five procedures of ``flow/spare_taps.tcl``,
+  and ``flow/regions.tcl`` the band bounds of ``flow/spares.tcl``; they were
+  not factored out in this release.
