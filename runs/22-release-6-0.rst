@@ -438,6 +438,13 @@ Sign-off
    SIGNOFF PASS tof_hist_1k_125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS tof_hist_1k: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+One ``make signoff`` on a clean clone of ``60a971c`` with ``build/`` empty
+took 156 minutes and ended ``PASS make signoff: release 4.0's 512-bin DEF,
+tof_hist_140 tof_hist tof_hist_1k_125 tof_hist_1k and the own checks of
+tof_hist tof_hist_1k``. It rebuilt the DEFs ``f0398abc`` and ``93907ebb`` byte
+for byte, and each configuration gave ``SIGNOFF PASS`` with 30 checks passed
+under ``--release``.
+
 The kit's extra DRC rules (``signoff run signoff/tof_hist_1k_125.toml --only drc
 -D decks=full``) passed on the 6.0 layout: 862 rules, no marker, 8,054 s on
 one core for the extra decks.
