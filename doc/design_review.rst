@@ -403,7 +403,7 @@ and clock-arrival checks ran on the routed layout of the frozen design (run
        bank's clock net
    * - DR-32
      - The timed simulation for glitches races at the banks. The bank clock
-       leads its read registers by about 0.3 ns at typical, so a zero-delay
+       runs about 0.3 ns ahead of its read registers at typical, so a zero-delay
        bank model hands the read registers the word read on the same edge,
        and inputs driven less than the insertion delay after the port edge
        shift by a cycle.
@@ -530,8 +530,8 @@ and clock-arrival checks ran on the routed layout of the frozen design (run
        on 5.0's own DEF. The spare arrival rule passes on the same layout
        (``make LEVEL=tof_hist_1k insertion-delay``).
    * - DR-43
-     - Nothing held the 512-bin layout to release 4.0 when a shared flow step
-       changed. A placement region found by a query on the divider would
+     - Nothing held the 512-bin layout to release 4.0 when a flow step of both
+       builds changed. A placement region found by a query on the divider would
        match the 512-bin netlist as well, and ``make signoff`` would still
        pass on a 512-bin layout that is no longer 4.0's.
      - medium (release 6.0)

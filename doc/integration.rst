@@ -636,7 +636,7 @@ release 5.0's. Figures below are from run 22.
        hold +0.098 ns (func) and +0.076 ns (shift) at the fast corner.
    * - Insertion delay of ``clk``
      - 2.141 ns slow, 1.319 ns typical, 0.851 ns fast at the latest sink.
-       The banks' clock pins lead their read registers by 0.693 to 0.916 ns
+       The banks' clock pins run 0.693 to 0.916 ns ahead of their read registers
        at the slow corner.
    * - Function
      - 1,024 bins, readout of 8,192 reads (``readout_cycles`` 8,225), clearing

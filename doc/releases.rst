@@ -279,7 +279,7 @@ release 4.0's design: every new flow step is a setting that its level leaves
 empty, and ``make signoff`` fails unless its rebuilt DEF is 4.0's.
 
 At 8.00 ns only the bank reads lacked slack on 5.0's layout, so no RTL
-changed. The banks' clocks lead their read registers by 0.69 to 0.92 ns at
+changed. The banks' clocks run 0.69 to 0.92 ns ahead of their read registers at
 the slow corner against needs of 0.33 to 0.37 ns, and the worst setup slack is
 +0.345 ns at 8.00 ns and +1.045 ns at 8.70 ns. Before the tree the constraints
 give the banks that advance, which took placement from -1.54 ns to +0.32 ns.

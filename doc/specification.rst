@@ -1629,7 +1629,7 @@ need at 8.70 ns plus the 0.70 ns taken from the period, -0.35 + 0.70 =
 +0.35 ns at the slow corner; ``make insertion-delay`` derives +0.329 to
 +0.373 ns per bank on the 6.0 layout. The post-tree step taps each bank for
 0.30 ns of read slack on the placement's estimate (``BANK_READ_MARGIN``), and
-the banks lead by 0.693 to 0.916 ns at the slow corner (run 22). The lead
+the banks run 0.693 to 0.916 ns ahead at the slow corner (run 22). The advance
 comes off port B, whose setup slack is at least 1.659 ns, and it gives the
 port A and B inputs hold slack. It takes hold only at the read registers,
 where ``A_DOUT`` comes at least 2.5 ns after the clock at the fast corner.

@@ -650,7 +650,7 @@ them and adds three modules:
 Each delay must be given, and a missing one stops the run. The input delay
 is the typical insertion delay of ``clk`` (1.18 ns), and the access time is
 the mean of the banks' typical ``A_CLK`` to ``A_DOUT`` arcs in the SDF. The
-clock of each bank leads that of its read registers by 0.28 to 0.48 ns at the
+clock of each bank runs 0.28 to 0.48 ns ahead of that of its read registers at the
 typical corner (``make insertion-delay``), so a bank model without its access time lets the read registers take
 the word of the read issued on the same edge.
 

@@ -66,7 +66,7 @@ OWN_CASES = insertion-delay-cases views-compare-cases spare-reach-cases mask-gat
 SCAN_COLUMN = tof_hist_1k
 SCAN_OTHER_COLUMN = release 4.0
 # The 1024x16's read needs +0.35 ns of advance at 8.00 ns, so the case raises it by more
-# than any bank's lead.
+# than any bank's advance.
 BANK_ADVANCE_RAISE = 1.5
 SPARE_TABLE = doc/spares_1k.csv
 # make power-phases measures this layout's phases; the estimate of a 1,024-bin readout

@@ -147,8 +147,12 @@ taps for 0.30 ns.
      - 0.281
      - 1.659
 
+``make LEVEL=tof_hist_1k insertion-delay CORE_PERIOD=8.70`` on the same
+layout gives needs of -0.327 to -0.371 ns at the slow corner and port B setup
+slack of 2.359 to 3.305 ns.
+
 The needs at the typical and fast corners are -2.88 to -2.91 and -4.74 to
--4.75 ns, so every bank leads by far more than it needs there. Both clock pins
+-4.75 ns, so every bank runs far further ahead than it needs there. Both clock pins
 of each bank arrive 0 ps apart. The advance comes off port B, whose worst
 setup slack is 1.659 ns (bank 7) against about 1.4 ns expected. It gives the
 port A and B inputs hold slack and takes hold only at the read registers,
@@ -287,6 +291,11 @@ leaf had come 0.23 ns earlier than estimated.
      - +0.059 / -0.043 / -0.034 ns
 
 The arrival rule holds on this layout with 8 ps to spare at the slow corner.
+Two trial layouts stopped on the way. The first leaf step stopped at the tree
+(no tree net within reach for a channel cluster's gate, whose own leaf it had
+not counted), and the routed taps then stopped when they tried to give a kept
+leaf a stronger cell, so the taps now leave held drivers alone.
+
 The leaves make a tap always possible, but the rule is still met by a routed
 correction rather than by the leaf choice alone.
 
@@ -394,13 +403,13 @@ Against release 5.0
      - 2.039 / 1.249 / 0.812 ns
      - 2.141 / 1.319 / 0.851 ns
      - the same
-   * - bank lead (slow), need
+   * - bank advance (slow), need
      - 0.236 to 0.517 ns, -0.37 to -0.40
      - 0.693 to 0.916 ns, -0.37 to -0.33
      - the same, +0.33 to +0.37
    * - port B setup (slow)
      - 2.388 to 3.518 ns
-     - more
+     - 2.359 to 3.305 ns
      - 1.659 to 2.605 ns
    * - spare flop against its region, slow
      - +0.059 ns
@@ -444,6 +453,11 @@ tof_hist_140 tof_hist tof_hist_1k_125 tof_hist_1k and the own checks of
 tof_hist tof_hist_1k``. It rebuilt the DEFs ``f0398abc`` and ``93907ebb`` byte
 for byte, and each configuration gave ``SIGNOFF PASS`` with 30 checks passed
 under ``--release``.
+
+A first clean-clone run from ``cb47e91`` failed the record check of
+``tof_hist_1k_125``, because that commit did not yet hold the configuration's
+rows in ``runs/signoff.csv``; it was stopped during the fourth sign-off run and
+started again from ``60a971c``.
 
 The kit's extra DRC rules (``signoff run signoff/tof_hist_1k_125.toml --only drc
 -D decks=full``) passed on the 6.0 layout: 862 rules, no marker, 8,054 s on

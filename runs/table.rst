@@ -307,6 +307,15 @@ the cause and fix of each run that decided something.
      -
      -
      - not recorded
+   * - 22 clean-clone make signoff of ``cb47e91``
+     - sign-off of four configurations; ``tof_hist_1k_125`` failed its record
+       check for lack of rows in the run table's CSV, stopped
+     - +0.345
+     - 0
+     - +0.076 (shift, fast)
+     - 0
+     - 0 (main decks)
+     - 2,065,517
    * - 22 release 6.0, ``tof_hist_1k``, 125 MHz
      - new layout at 8.00 ns, whole sign-off at 8.00 ns
      - +0.345
