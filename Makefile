@@ -130,7 +130,7 @@ $(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.digest
 	$(FLOW) clean_synth clean_floorplan clean_place > /dev/null
 	$(FLOW) floorplan
 
-$(BUILD)/place.digest: $(BUILD)/floorplan.digest flow/spares.tcl flow/regions.tcl flow/scan_stitch.tcl flow/scan_enable.tcl \
+$(BUILD)/place.digest: $(BUILD)/floorplan.digest flow/spares.tcl flow/spare_common.tcl flow/scan_stitch.tcl flow/scan_enable.tcl \
                         flow/check_placed.tcl FORCE
 	$(digest)
 
@@ -314,7 +314,7 @@ ci:
 	scripts/ci.sh
 
 # clock tree
-$(BUILD)/cts.digest: $(BUILD)/place.digest flow/parent_gates.tcl flow/post_cts.tcl flow/spare_leaves.tcl FORCE
+$(BUILD)/cts.digest: $(BUILD)/place.digest flow/parent_gates.tcl flow/post_cts.tcl flow/spare_leaves.tcl flow/spare_common.tcl FORCE
 	$(digest)
 
 $(RESULTS)/4_cts.odb: $(BUILD)/cts.digest $(BUILD)/placed.def
@@ -344,7 +344,7 @@ check-global-route-cases: $(RESULTS)/5_1_grt.odb
 	@grep 'FLW-0961' $(BUILD)/grt_check_case.log || (tail $(BUILD)/grt_check_case.log; exit 1)
 
 # changes on the routed design
-$(BUILD)/eco.digest: $(BUILD)/grt.digest flow/eco.tcl flow/eco_routing.tcl flow/parasitics.tcl flow/spare_taps.tcl FORCE
+$(BUILD)/eco.digest: $(BUILD)/grt.digest flow/eco.tcl flow/eco_routing.tcl flow/parasitics.tcl flow/spare_taps.tcl flow/spare_common.tcl FORCE
 	$(digest)
 
 # The functional pass runs first, and its constraints are kept for the final stage. The

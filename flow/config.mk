@@ -29,9 +29,6 @@ export TYP_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(KIT_DIR)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_GDS = $(KIT_DIR)/sg13g2_sram/gds/$(SRAM).gds
 
-# wire estimates of every stage and of the flow's own checks
-export LAYER_PARASITICS_FILE ?= $(PLATFORM_DIR)/setRC.tcl
-
 export NUM_CORES = 8
 
 # floorplan

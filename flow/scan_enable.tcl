@@ -1,10 +1,6 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# placement regions end with global placement
-foreach group [$block getGroups] { odb::dbGroup_destroy $group }
-foreach region [$block getRegions] { odb::dbRegion_destroy $region }
-
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

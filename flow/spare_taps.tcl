@@ -20,70 +20,8 @@ set tap_gain 0.005
 foreach {setting name} {SPARE_TAP_REACH tap_reach SPARE_TAP_GAIN tap_gain} {
   if {[info exists ::env($setting)] && $::env($setting) ne ""} { set $name $::env($setting) }
 }
-set region_radius 150.0
-set region_least 32
 set block [ord::get_db_block]
-
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
-}
-
-proc pin_arrival {iterm} {
-  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
-}
-
-proc is_repeater {inst} {
-  set master [[$inst getMaster] getName]
-  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}
-}
-
-# port and inversions behind a clock net, through buffers and inverters
-proc net_root {net} {
-  set inversions 0
-  for {set level 0} {$level < 64} {incr level} {
-    foreach bterm [$net getBTerms] { return [list [$bterm getName] $inversions] }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} { return {} }
-    if {[string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} { incr inversions }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return {}
-}
-
-# spare flop clock pins behind a net, through buffers and inverters
-proc flops_behind {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_repeater $inst]} {
-      set output [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]
-      set found [concat $found [flops_behind [[$inst findITerm $output] getNet]]]
-    } elseif {[string match spare_* [$inst getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
-
-proc region_mean {clock x y} {
-  set distances {}
-  foreach flop [dict get $::functional $clock] {
-    lassign $flop time other_x other_y
-    lappend distances [list [expr {hypot($other_x - $x, $other_y - $y)}] $time]
-  }
-  set distances [lsort -real -index 0 $distances]
-  set count 0
-  foreach entry $distances {
-    if {[lindex $entry 0] > $::region_radius} break
-    incr count
-  }
-  set count [expr {min(max($count, $::region_least), [llength $distances])}]
-  set times [lmap entry [lrange $distances 0 $count-1] { lindex $entry 1 }]
-  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-}
+source [file join [file dirname [info script]] spare_common.tcl]
 
 # the pin that taps the tree for a gate: its clock pin, or the input of the leaf that the
 # tree kept for it (SPARE_GATE_LEAVES)
@@ -109,18 +47,7 @@ proc worst_of {offsets shift} {
 # outside tap_good is tried again from where it landed. SPARE_TAP_ROUNDS gives the rounds.
 set taken {}
 for {set round 0} {$round < $::env(SPARE_TAP_ROUNDS)} {incr round} {
-  # functional flops of each clock, with their places and arrivals
-  set functional {}
-  foreach clock {clk reg_clk} {
-    dict set functional $clock {}
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-      set name [get_full_name $pin]
-      if {[string match "*.u_sram/*" $name] || [string match spare_* $name]} continue
-      set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-      if {$inst eq "NULL"} continue
-      dict lappend functional $clock [list [get_property $pin arrival_max_rise] {*}[inst_centre $inst]]
-    }
-  }
+  read_functional
 
   set gates {}
   foreach inst [$block getInsts] {
@@ -168,16 +95,7 @@ for {set round 0} {$round < $::env(SPARE_TAP_ROUNDS)} {incr round} {
               [lmap iterm [$net getITerms] { [$iterm getInst] getName }] spare_gate_*]])} continue
         lassign [inst_centre [$driver getInst]] x y
         if {hypot($x - $gate_x, $y - $gate_y) > $tap_reach || [net_root $net] ne $root} continue
-        set nearest ""
-        set distance 1e9
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} continue
-          lassign [inst_centre [$iterm getInst]] x y
-          if {hypot($x - $gate_x, $y - $gate_y) < $distance} {
-            set distance [expr {hypot($x - $gate_x, $y - $gate_y)}]
-            set nearest $iterm
-          }
-        }
+        lassign [nearest_load $net $gate_x $gate_y] nearest distance
         if {$nearest eq ""} continue
         incr tried
         set candidate [worst_of $offsets [expr {[pin_arrival $nearest] - $tap + $tap_wire * $distance}]]
@@ -217,20 +135,8 @@ for {set round 0} {$round < $::env(SPARE_TAP_ROUNDS)} {incr round} {
       $driver swapMaster [[ord::get_db] findMaster $::env(SPARE_TAP_STRONGER)]
     }
     foreach gate $delays {
-      set output [$gate findITerm GCLK]
-      set net [$output getNet]
       set name [string map {spare_gate_ clkbuf_spare_} [$gate getName]]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] $name]
-      set inner [odb::dbNet_create $block ${name}_in]
-      $inner setSigType CLOCK
-      $gate setDoNotTouch 0
-      $output disconnect
-      $output connect $inner
-      $gate setDoNotTouch 1
-      [$buffer findITerm A] connect $inner
-      [$buffer findITerm X] connect $net
-      $buffer setLocation {*}[$gate getLocation]
-      $buffer setPlacementStatus PLACED
+      set buffer [buffer_pin [$gate findITerm GCLK] [[ord::get_db] findMaster $delay_master] $name ${name}_in]
       $buffer setDoNotTouch 1
       utl::info FLW 947 "[$gate getName] drives its flops through $name"
     }
@@ -246,15 +152,7 @@ for {set round 0} {$round < $::env(SPARE_TAP_ROUNDS)} {incr round} {
       $clock_pin disconnect
       $clock_pin connect $net
       $tapping setDoNotTouch 1
-      while {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-        set driver [$old getFirstOutput]
-        if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
-        set upper [[[$driver getInst] findITerm A] getNet]
-        utl::info FLW 945 "[[$driver getInst] getName] drives nothing after [$gate getName] moved, removed"
-        odb::dbInst_destroy [$driver getInst]
-        odb::dbNet_destroy $old
-        set old $upper
-      }
+      remove_unloaded $old "after [$gate getName] moved"
     }
     route_changes [changed_nets $before] $stem
     extract_corners $stem

@@ -12,6 +12,7 @@ set die [$block getDieArea]
 
 proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
 proc dbu {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
+source [file join [file dirname [info script]] spare_common.tcl]
 
 # a cluster, and the register block beside the register file
 set cluster_cells {
@@ -42,31 +43,7 @@ set register_strip 60.0
 set halo 20.0
 
 # bands between the bank rows' halos
-set banks {}
-foreach inst [$block getInsts] {
-  if {[$inst isBlock]} { lappend banks $inst }
-}
-if {[llength $banks] != 8} {
-  utl::error FLW 980 "[llength $banks] banks in the floorplan, expected 8"
-}
-set lower_top [$core yMin]
-set upper_bottom [$core yMax]
-set lower_bottom [$core yMax]
-set upper_top [$core yMin]
-set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-set columns {}
-foreach bank $banks {
-  set box [$bank getBBox]
-  if {![$bank isPlaced]} { utl::error FLW 981 "bank [$bank getName] is not placed" }
-  if {[$box yMin] < $middle} {
-    set lower_bottom [expr {min($lower_bottom, [$box yMin])}]
-    set lower_top [expr {max($lower_top, [$box yMax])}]
-  } else {
-    set upper_bottom [expr {min($upper_bottom, [$box yMin])}]
-    set upper_top [expr {max($upper_top, [$box yMax])}]
-  }
-  dict set columns [$box xMin] [$box xMax]
-}
+lassign [bank_rows] lower_bottom lower_top upper_bottom upper_top columns
 set bands [dict create \
   south [list [um [$core yMin]] [expr {[um $lower_bottom] - $halo}]] \
   central [list [expr {[um $lower_top] + $halo}] [expr {[um $upper_bottom] - $halo}]] \
@@ -344,10 +321,3 @@ utl::info FLW 986 "spare_rf: [llength $cells] cells with spare_gate_rf at [forma
 global_connect
 utl::info FLW 987 "$made spare cells in $index clusters and the register block, each with its gate"
 
-# placement regions of the derivative's stages, held through global placement
-foreach setting {ENGINE_REGIONS FRONT_END_REGIONS} {
-  if {![info exists ::env($setting)]} { set ::env($setting) "" }
-}
-if {$::env(ENGINE_REGIONS) ne "" || $::env(FRONT_END_REGIONS) ne ""} {
-  source [file join [file dirname [info script]] regions.tcl]
-}

@@ -17,15 +17,6 @@ export CORE_AREA = 9.60 11.34 2452.80 1538.46
 # strung out: -1.54 ns at placement, against +0.32 ns with it.
 export BANK_ADVANCE_ESTIMATE = 0.5
 
-# placement regions (flow/regions.tcl), held through global placement only
-# FRONT_END_REGIONS lists the channels whose front ends stay under their bank column in the
-# south band, ENGINE_REGIONS holds engine stages as MODULE:BAND:FROM:TO in bank columns. Both
-# stay empty: all eight front ends held there overflowed global routing out of the band, the
-# front ends of channels 0 and 1 alone added 17% of wire, and the divider's registers held
-# in the central band left its logic behind, 1.3 to 1.9 ns short at placement.
-export FRONT_END_REGIONS =
-export ENGINE_REGIONS =
-
 # spare clusters: 9 and 7 for the central and north bands, 289 and 143 um tall, and one
 # halfway along each bank row in every channel, so that every cell of a channel lies within
 # 200 um of one
