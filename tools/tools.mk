@@ -1,7 +1,6 @@
 SYNTHESIS_TOOL = gatesyn
 LAYOUT_TOOL = /usr/local/bin/laypnr
 SIMULATION_TOOL = poppy
-EQUIVALENCE_TOOL = eqcheck
 
 # $(call synthesize,OUT_DIR,SOURCES): writes OUT_DIR/synth.v and the stages for equivalence
 synthesize = $(SYNTHESIS_TOOL) --run-record $(1)/run.json tools/synth.tcl $(1) $(2)
@@ -17,10 +16,6 @@ MASK_ROUTE_STEPS = $(CURDIR)/tools/mask_route.tcl
 
 # $(TIMER_COMPARE) OUT_DIR DEF CLOCKS: the worst result output path in OpenROAD and the layout tool, arc by arc
 TIMER_COMPARE = tools/timer_compare.sh
-
-# $(call simulate,WORDS) and $(call prove,JOB)
-simulate = $(SIMULATION_TOOL) sim $(1)
-prove = $(EQUIVALENCE_TOOL) --config $(1)
 
 # the checks' simulations: $(SIMULATE_CHECK) [--activity SAIF SCOPE FROM_PS TO_PS] FILE_LIST TOPS LOG [PLUSARGS..]
 SIMULATE_CHECK = tools/simulate.sh
