@@ -106,8 +106,12 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def sections(path):
-    """Statements of each DEF section, as lists of words, ended by ';'."""
+DEF_SECTIONS = ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "VIAS", "BLOCKAGES", "GROUPS", "REGIONS", "FILLS",
+                "NONDEFAULTRULES", "PROPERTYDEFINITIONS")
+
+
+def sections(path, keep=("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS")):
+    """Statements of the header and of each DEF section in keep, as lists of words, ended by ';'."""
     found = {"header": []}
     current = "header"
     statement = []
@@ -120,9 +124,11 @@ def sections(path):
                 current = "header"
                 statement = []
                 continue
-            if current == "header" and words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS"):
+            if current == "header" and words[0] in DEF_SECTIONS:
                 current = words[0]
-                found[current] = []
+                found.setdefault(current, [])
+                continue
+            if current != "header" and current not in keep:
                 continue
             for word in words:
                 if word == ";":

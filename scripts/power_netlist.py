@@ -135,6 +135,16 @@ def read_instance_power(path, column=3):
     return power
 
 
+def drivers_back(netlist, pending, done):
+    """Cells that drive the nets in pending, which the caller may add to, each once and
+    none that done holds."""
+    while pending:
+        driver, _ = netlist.drivers.get(pending.pop(), (None, None))
+        if driver in (None, "port") or driver in done:
+            continue
+        yield driver, netlist.cells[driver]
+
+
 def power_groups(args):
     """Power of each window by group of cells, and the change from the first window."""
     library = scan_shift.read_liberty(args.liberty)
@@ -143,11 +153,7 @@ def power_groups(args):
 
     # clock network: back from every clock pin through buffers and gates
     pending = [net for _, pins in netlist.cells.values() for pin, net in pins.items() if pin in ("CLK", "A_CLK", "B_CLK")]
-    while pending:
-        driver, _ = netlist.drivers.get(pending.pop(), (None, None))
-        if driver in (None, "port") or driver in group:
-            continue
-        cell, pins = netlist.cells[driver]
+    for driver, (cell, pins) in drivers_back(netlist, pending, group):
         through = scan_shift.passes_through(library, cell)
         if scan_shift.is_clock_gate(cell):
             group[driver] = "clock tree and gates"
@@ -270,12 +276,8 @@ def breakdown_groups(netlist, library, layout_picture):
     # clock tree, back from every clock pin through buffers, inverters and gates
     pending = [net for _, pins in netlist.cells.values() for pin, net in pins.items() if pin in CLOCK_PINS]
     seen = set()
-    while pending:
-        driver, _ = netlist.drivers.get(pending.pop(), (None, None))
-        if driver in (None, "port") or driver in seen:
-            continue
+    for driver, (cell, pins) in drivers_back(netlist, pending, seen):
         seen.add(driver)
-        cell, pins = netlist.cells[driver]
         through = scan_shift.passes_through(library, cell)
         if scan_shift.is_clock_gate(cell):
             pending.append(pins.get("CLK"))
@@ -293,11 +295,7 @@ def breakdown_groups(netlist, library, layout_picture):
     pending = [net for name, kind in group.items() if kind == "macro"
                for pin, net in netlist.cells[name][1].items()
                if pin not in CLOCK_PINS and library.directions.get(netlist.cells[name][0], {}).get(pin.split("[")[0]) == "input"]
-    while pending:
-        driver, _ = netlist.drivers.get(pending.pop(), (None, None))
-        if driver in (None, "port") or driver in group:
-            continue
-        cell, pins = netlist.cells[driver]
+    for driver, (cell, pins) in drivers_back(netlist, pending, group):
         through = scan_shift.passes_through(library, cell)
         if through and not through[1] and HOLD_CELLS.search(f"{cell} {driver}") and feeds_banks_only(driver):
             group[driver] = "bank_hold"

@@ -7,6 +7,8 @@ import sys
 import time
 from pathlib import Path
 
+from check_floorplan import sections
+
 BOUND = 0.050
 SESSION = Path(__file__).with_name("view_timing.tcl").resolve()
 
@@ -49,34 +51,13 @@ class Layout:
         self.pins = {}
         self.masters = {}
         self.units = self.die = self.design = None
-        section = None
-        statement = []
-        with open(path) as text:
-            for line in text:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "END" and len(words) == 2:
-                    section = None
-                    continue
-                if section is None and words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "VIAS",
-                                                     "BLOCKAGES", "GROUPS", "REGIONS", "FILLS",
-                                                     "NONDEFAULTRULES", "PROPERTYDEFINITIONS"):
-                    section = words[0]
-                    continue
-                if section in ("NETS", "SPECIALNETS", "VIAS", "FILLS"):
-                    continue
-                for word in words:
-                    if word != ";":
-                        statement.append(word)
-                        continue
-                    if section == "PINS":
-                        self.add_pin(statement)
-                    elif section == "COMPONENTS":
-                        self.masters[statement[1].replace("\\", "")] = statement[2]
-                    elif section is None:
-                        self.add_header(statement)
-                    statement = []
+        parts = sections(path, keep=("COMPONENTS", "PINS"))
+        for statement in parts["header"]:
+            self.add_header(statement)
+        for statement in parts.get("PINS", []):
+            self.add_pin(statement)
+        for statement in parts.get("COMPONENTS", []):
+            self.masters[statement[1].replace("\\", "")] = statement[2]
         if self.units is None or self.die is None or self.design is None:
             raise ValueError(f"{path} has no UNITS, DIEAREA or DESIGN")
         x0, y0, x1, y1 = self.die
