@@ -11,6 +11,17 @@ $(error no settings flow/$(LEVEL).mk for LEVEL=$(LEVEL))
 endif
 include flow/$(LEVEL).mk
 
+# Speed grades: the checks whose figures depend on the clock period run at one grade of the
+# level a run, CHECK_GRADE, by default the first.
+PERIOD_140 := 7.14
+PERIOD_125 := 8.00
+PERIOD_115 := 8.70
+CHECK_GRADE ?= $(firstword $(GRADES))
+ifeq ($(filter $(CHECK_GRADE),$(GRADES)),)
+$(error CHECK_GRADE=$(CHECK_GRADE) is not a grade of $(LEVEL): $(GRADES))
+endif
+CHECK_PERIOD := $(PERIOD_$(CHECK_GRADE))
+
 # The design description's defines select the level in the RTL.
 DEFINES := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1])).get("defines", []))' $(DESIGN_FILE))
 ifneq ($(.SHELLSTATUS),0)
@@ -29,7 +40,7 @@ VIEWS := $(BUILD)/views
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk LEVEL=$(LEVEL) \
         WORK_HOME=$(CURDIR)/$(BUILD) BUILD_DIR=$(CURDIR)/$(BUILD) $(FLOW_TOOLS)
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-final spare-table ci-flow equiv ci bench-sim signoff cts grt route eco final views insertion-delay \
+.PHONY: synth floorplan place check-floorplan check-floorplan-final spare-table ci-flow equiv ci signoff cts grt route eco final views insertion-delay \
         insertion-delay-cases layout-picture worst-paths FORCE
 .DELETE_ON_ERROR:
 
@@ -43,11 +54,12 @@ eco: $(ECO)/5_route.odb
 final: $(BUILD)/final.def $(BUILD)/final.gds
 
 # Each stage depends on a digest of its inputs, which is rewritten only when their content
-# changes, so an edit that changes nothing does not start the stage again.
+# changes, so an edit that changes nothing does not start the stage again. The checks' runs
+# side by side read the digests at once, so each writes its own copy first.
 define digest
 @mkdir -p $(@D)
-@sha256sum $(filter-out FORCE,$^) | cut -c1-64 > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@sha256sum $(filter-out FORCE,$^) | cut -c1-64 > $@.$$$$; \
+if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -109,8 +121,8 @@ ifneq ($(CHECKS_ONLY),1)
 # start no stage again.
 $(BUILD)/level.digest: flow/$(LEVEL).mk FORCE
 	@mkdir -p $(@D)
-	@grep '^export' $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@grep '^export' $< > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(BUILD)/synth.digest: $(RTL) $(DESIGN_FILE) $(BUILD)/level.digest tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
 	$(digest)
@@ -183,14 +195,6 @@ equiv-4-0-cases: $(SYNTH)/synth.v rtl-4-0
 	  > $(BUILD)/equiv_4_0_case.log 2>&1; then echo "equivalence passed a reference with TAIL moved"; exit 1; fi
 	@grep '^FAIL the netlist differs from the reference' $(BUILD)/equiv_4_0_case.log || (tail $(BUILD)/equiv_4_0_case.log; exit 1)
 
-# every bench run in the four-state simulator, beside sign-off's compiled runs
-BENCH_RUNS = $(shell python3 -c "import json, sys; print(' '.join(p.split('=')[1] for p in json.load(open(sys.argv[1]))['bench']['plusargs']))" $(DESIGN_FILE))
-BENCH_SOURCES = $(SIM_DEFINES) $(BENCH_MODELS) $(RTL) tb/tof_hist_tb.sv
-
-bench-sim:
-	@failed=0; for run in $(BENCH_RUNS); do \
-	  $(BENCH_SIM) $(BUILD)/bench_sim $$run $(BENCH_SOURCES) || failed=1; done; exit $$failed
-
 # The 115 MHz sign-off reads a copy of the design file with its own period, so that its bench
 # runs at that period and its target is that of the grade.
 DESIGN_115 := build/design_115.json
@@ -203,17 +207,16 @@ $(DESIGN_115): design.json scripts/grade_design.py
 	python3 scripts/grade_design.py --period 8.70 --out $@
 
 # The whole sign-off from the committed files: both layouts, side by side in build folders of
-# their own, the sign-off of the 512-bin build at both grades and of the 1,024-bin build at
-# 115 MHz, one at a time, under the release bars unless SIGNOFF_BARS is set empty, and then
-# the own checks of both layouts. Every part runs, and any failure fails the target.
+# their own, each held to its release DEF, then for each layout side by side its sign-off at
+# each grade, one grade at a time, under the release bars unless SIGNOFF_BARS is set empty,
+# and its own checks. Every part runs, and any failure fails the target.
 SIGNOFF_BARS ?= --release
 LEVELS := tof_hist tof_hist_1k
-SIGNOFF_CONFIGS := tof_hist_140 tof_hist tof_hist_1k_125 tof_hist_1k
 # threads of each layout flow while both run; the placer's result depends on the count, so
 # it stays at the 8 of the flow's settings, with which the release layouts were built
 LAYOUT_CORES ?= 8
 
-.PHONY: layouts $(addprefix layout-,$(LEVELS)) own-checks
+.PHONY: layouts $(addprefix layout-,$(LEVELS)) level-signoff own-checks
 
 layouts:
 	$(MAKE) --no-print-directory -j2 $(addprefix layout-,$(LEVELS))
@@ -222,27 +225,28 @@ $(addprefix layout-,$(LEVELS)): layout-%:
 	$(MAKE) --no-print-directory -j1 LEVEL=$* NUM_CORES=$(LAYOUT_CORES) SYNTH_THREADS=$(LAYOUT_CORES) final views
 
 signoff: layouts $(DESIGN_115)
-	@failed=""; \
-	$(MAKE) --no-print-directory main-def || failed="$$failed main-def"; \
-	$(MAKE) --no-print-directory main-def-cases || failed="$$failed main-def-cases"; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml $(SIGNOFF_BARS) || failed="$$failed $$config"; done; \
+	@failed=""; pids=""; \
 	for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory LEVEL=$$level own-checks || failed="$$failed $$level:own-checks"; done; \
+	  $(MAKE) --no-print-directory LEVEL=$$level release-def release-def-cases || failed="$$failed $$level:release-def"; done; \
+	$(MAKE) --no-print-directory main-def-settings-case || failed="$$failed main-def-settings-case"; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level level-signoff > build/signoff_$$level.log 2>&1 & pids="$$pids$$! "; done; \
+	for level in $(LEVELS); do \
+	  wait $${pids%% *} || failed="$$failed $$level"; pids=$${pids#* }; cat build/signoff_$$level.log; done; \
 	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
-	echo "PASS make signoff: release 4.0's 512-bin DEF, $(SIGNOFF_CONFIGS) and the own checks of $(LEVELS)"
+	echo "PASS make signoff: the release DEFs of $(LEVELS), their sign-off at every grade and their own checks"
 
-# the level's own checks and their cases
-own-checks:
-	@failed=0; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || failed=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CASES) || failed=1; \
-	exit $$failed
+# the level's sign-off at each grade, then its own checks
+level-signoff:
+	@failed=""; \
+	$(foreach grade,$(GRADES),signoff run signoff/$(SIGNOFF_$(grade)).toml $(SIGNOFF_BARS) || failed="$$failed $(grade)";) \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "FAIL $(LEVEL):$$failed"; exit 1; fi
 
-# The 512-bin layout must stay release 4.0's, byte for byte, whatever the derivative's flow
-# changes.
-MAIN_DEF ?= build/tof_hist/final.def
-MAIN_DEF_SHA256 := $(shell sed -n 's/^RELEASE_DEF_SHA256 = //p' flow/tof_hist.mk)
+# Each layout must stay its release's, byte for byte, whatever the flow changes: the level's
+# RELEASE_DEF_SHA256, the routed DEF of release RELEASE_DEF_RELEASE.
+RELEASE_DEF ?= $(BUILD)/final.def
+RELEASE_DEF_CASES := $(BUILD)/release_def_cases
 MAIN_DEF_CASES := build/main_def_cases
 MAIN_DEF_CORES ?= 4
 MAIN_DEF_PLACE = $(MAKE) --no-print-directory LEVEL=tof_hist BUILD=$(MAIN_DEF_CASES)/$(1) NUM_CORES=$(MAIN_DEF_CORES) place
@@ -251,28 +255,27 @@ level_value = $(MAKE) -s --no-print-directory -f flow/$(1).mk --eval "value: ; @
 MAIN_DEF_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk LEVEL=tof_hist \
                 WORK_HOME=$(CURDIR)/$(MAIN_DEF_CASES)/derivative BUILD_DIR=$(CURDIR)/$(MAIN_DEF_CASES)/derivative $(FLOW_TOOLS)
 
-.PHONY: main-def main-def-cases main-def-byte-case main-def-settings-case
+.PHONY: release-def release-def-cases main-def-settings-case
 
-main-def:
-	@[ -n "$(MAIN_DEF_SHA256)" ] || { echo "FAIL main-def: flow/tof_hist.mk gives no RELEASE_DEF_SHA256"; exit 1; }
-	@[ -f $(MAIN_DEF) ] || { echo "FAIL main-def: no $(MAIN_DEF)"; exit 1; }
-	@digest=$$(sha256sum < $(MAIN_DEF) | cut -c1-64); \
-	if [ "$$digest" != "$(MAIN_DEF_SHA256)" ]; then \
-	  echo "FAIL $(MAIN_DEF) has sha256 $$digest, release 4.0's DEF $(MAIN_DEF_SHA256)"; exit 1; fi; \
-	echo "PASS main-def: $(MAIN_DEF) is release 4.0's DEF, sha256 $$digest"
-
-main-def-cases: main-def-byte-case main-def-settings-case
+release-def:
+	@[ -n "$(RELEASE_DEF_SHA256)" ] || { echo "FAIL release-def: flow/$(LEVEL).mk gives no RELEASE_DEF_SHA256"; exit 1; }
+	@[ -f $(RELEASE_DEF) ] || { echo "FAIL release-def: no $(RELEASE_DEF)"; exit 1; }
+	@digest=$$(sha256sum < $(RELEASE_DEF) | cut -c1-64); \
+	if [ "$$digest" != "$(RELEASE_DEF_SHA256)" ]; then \
+	  echo "FAIL $(RELEASE_DEF) has sha256 $$digest, release $(RELEASE_DEF_RELEASE)'s DEF $(RELEASE_DEF_SHA256)"; exit 1; fi; \
+	echo "PASS release-def: $(RELEASE_DEF) is release $(RELEASE_DEF_RELEASE)'s DEF, sha256 $$digest"
 
 # a copy of the DEF with one byte changed must fail
-main-def-byte-case:
-	@mkdir -p $(MAIN_DEF_CASES)
-	@sed '/^DESIGN /s/tof_hist ;/tof_hisT ;/' $(MAIN_DEF) > $(MAIN_DEF_CASES)/byte.def
-	@[ "$$(cmp -l $(MAIN_DEF) $(MAIN_DEF_CASES)/byte.def | wc -l)" = 1 ] \
-	  || { echo "FAIL the case changes no byte of $(MAIN_DEF) or more than one"; exit 1; }
-	@if $(MAKE) --no-print-directory main-def MAIN_DEF=$(MAIN_DEF_CASES)/byte.def > $(MAIN_DEF_CASES)/byte.txt 2>&1; then \
-	  echo "main-def passed a DEF with one byte changed"; exit 1; fi
-	@grep '^FAIL .* has sha256 [0-9a-f]*, release 4.0.s DEF' $(MAIN_DEF_CASES)/byte.txt || (cat $(MAIN_DEF_CASES)/byte.txt; exit 1)
-	@rm $(MAIN_DEF_CASES)/byte.def
+release-def-cases:
+	@mkdir -p $(RELEASE_DEF_CASES)
+	@sed '/^DESIGN /s/tof_hist ;/tof_hisT ;/' $(RELEASE_DEF) > $(RELEASE_DEF_CASES)/byte.def
+	@[ "$$(cmp -l $(RELEASE_DEF) $(RELEASE_DEF_CASES)/byte.def | wc -l)" = 1 ] \
+	  || { echo "FAIL the case changes no byte of $(RELEASE_DEF) or more than one"; exit 1; }
+	@if $(MAKE) --no-print-directory release-def RELEASE_DEF=$(RELEASE_DEF_CASES)/byte.def > $(RELEASE_DEF_CASES)/byte.txt 2>&1; then \
+	  echo "release-def passed a DEF with one byte changed"; exit 1; fi
+	@grep '^FAIL .* has sha256 [0-9a-f]*, release $(RELEASE_DEF_RELEASE).s DEF' $(RELEASE_DEF_CASES)/byte.txt \
+	  || (cat $(RELEASE_DEF_CASES)/byte.txt; exit 1)
+	@rm $(RELEASE_DEF_CASES)/byte.def
 
 # The derivative's own layout settings, those that the 512-bin level leaves empty, must change
 # the 512-bin build's placement when given to it. The build is placed twice in folders of its
@@ -334,11 +337,12 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/check_global_route.tcl
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt_check
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# the same check must stop a design whose setup fails at global route
+# The same check must stop a design whose setup fails at global route. The period is given
+# to the flow's make, since the level's file sets it there.
 .PHONY: check-global-route-cases
 
 check-global-route-cases: $(RESULTS)/5_1_grt.odb
-	@if CORE_PERIOD=6.5 $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_global_route.tcl \
+	@if $(FLOW) CORE_PERIOD=6.5 run RUN_SCRIPT=$(CURDIR)/flow/check_global_route.tcl \
 	  RUN_LOG_NAME_STEM=5_1_grt_check_case > $(BUILD)/grt_check_case.log 2>&1; then \
 	  echo "the check before detailed routing passed a 6.5 ns period"; exit 1; fi
 	@grep 'FLW-0961' $(BUILD)/grt_check_case.log || (tail $(BUILD)/grt_check_case.log; exit 1)
@@ -376,9 +380,8 @@ CHANGE_RESULTS = $(CHANGE)/results/ihp-sg13g2/$(DESIGN_NICKNAME)/eco
 CHANGE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
               WORK_HOME=$(CURDIR)/$(CHANGE) BUILD_DIR=$(CURDIR)/$(CHANGE) FLOW_VARIANT=eco $(FLOW_TOOLS)
 
-.PHONY: change-synth change-final
+.PHONY: change-final
 
-change-synth: $(CHANGE_SYNTH)/synth.v
 change-final: $(CHANGE)/final.def $(CHANGE)/final.gds
 
 $(CHANGE)/synth.digest: $(CHANGE_RTL) tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
@@ -433,9 +436,26 @@ $(CHANGE)/final.gds: $(CHANGE)/final.def
 endif
 
 
+# The level's own checks and their cases, those whose figures depend on the clock period at
+# each grade, in runs side by side whose logs are shown once all have ended.
+OWN_RUNS := common $(addprefix grade_,$(GRADES))
+
+own-checks: $(VIEW_FILES)
+	@mkdir -p $(CHECKS)
+	@pids=""; \
+	$(MAKE) --no-print-directory -k CASES=$(CHECKS)/cases $(OWN_CHECKS) $(OWN_CASES) > $(CHECKS)/common.log 2>&1 & pids="$$pids$$! "; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory -k CHECK_GRADE=$$grade $(GRADE_CHECKS) $(GRADE_CASES) > $(CHECKS)/grade_$$grade.log 2>&1 & \
+	  pids="$$pids$$! "; done; \
+	failed=""; for run in $(OWN_RUNS); do \
+	  wait $${pids%% *} || failed="$$failed $$run"; pids=$${pids#* }; \
+	  echo "== $(LEVEL) own checks, $$run"; cat $(CHECKS)/$$run.log; done; \
+	if [ -n "$$failed" ]; then echo "FAIL $(LEVEL) own checks:$$failed"; exit 1; fi; \
+	echo "PASS $(LEVEL) own checks: $(OWN_CHECKS) $(OWN_CASES), and at $(GRADES) MHz $(GRADE_CHECKS) $(GRADE_CASES)"
+
 # hand-off views
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN_NICKNAME),.lef _slow.lib _fast.lib _slow.spef _fast.spef .v .sdc _func.sdc _shift.sdc .gds)
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(foreach grade,$(wordlist 2,$(words $(GRADES)),$(GRADES)),$(VIEWS)/$(DESIGN_NICKNAME)_func_$(grade).sdc)
 
 $(BUILD)/views.digest: $(BUILD)/final.def flow/views.tcl flow/parasitics.tcl FORCE
 	$(digest)
@@ -450,6 +470,10 @@ $(VIEW_FILES) &: $(BUILD)/views.digest
 	cp $(ECO)/6_final.v $(VIEWS)/$(DESIGN_NICKNAME).v
 	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN_NICKNAME).gds
 
+# the functional constraints of each further grade, written from the layout grade's
+$(VIEWS)/$(DESIGN_NICKNAME)_func_%.sdc: $(VIEWS)/$(DESIGN_NICKNAME)_func.sdc scripts/grade_sdc.py
+	python3 scripts/grade_sdc.py --sdc $< --from $(PERIOD_$(firstword $(GRADES))) --to $(PERIOD_$*) --out $@
+
 # clock insertion delay, one corner a session
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # the cells' Liberty of the flow's platform, which the layout and the sign-off read
@@ -462,83 +486,94 @@ INSERTION_SPEF_fast := $(VIEWS)/$(DESIGN_NICKNAME)_fast.spef
 INSERTION_SPEF_typ := $(ECO)/6_final.spef
 # both clock pins of every bank on one arrival (BANK_CLOCK_PINS=apart for a layout that has them apart)
 BANK_CLOCK_PINS ?= together
-insertion_delay = LEFS="$(LEFS)" LIBS="$(LIBS_$(1))" CORNER=$(1) DEF=$(or $(3),$(BUILD)/final.def) \
+insertion_delay = LEFS="$(LEFS)" LIBS="$(LIBS_$(1))" CORNER=$(1) DEF=$(or $(3),$(BUILD)/final.def) CORE_PERIOD=$(CHECK_PERIOD) \
                   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 BANK_CLOCK_PINS=$(or $(2),$(BANK_CLOCK_PINS)) \
                   SPEF=$(or $(4),$(INSERTION_SPEF_$(1))) openroad -exit -no_init -no_splash scripts/insertion_delay.tcl
 
-# every corner runs, and the check fails after them if one failed
+# every corner runs at the grade's period, and the check fails after them if one failed
+INSERTION = $(CHECKS)/insertion_delay_$(CHECK_GRADE)
+
 insertion-delay: $(VIEW_FILES)
+	@mkdir -p $(INSERTION)
+	@echo "insertion delay at the $(CHECK_GRADE) MHz grade, $(CHECK_PERIOD) ns"
 	@failed=; \
-	$(call insertion_delay,slow) > $(BUILD)/insertion_delay_slow.log 2>&1 || failed="$$failed slow"; \
-	$(call insertion_delay,typ) > $(BUILD)/insertion_delay_typ.log 2>&1 || failed="$$failed typical"; \
-	$(call insertion_delay,fast) > $(BUILD)/insertion_delay_fast.log 2>&1 || failed="$$failed fast"; \
+	$(call insertion_delay,slow) > $(INSERTION)/slow.log 2>&1 || failed="$$failed slow"; \
+	$(call insertion_delay,typ) > $(INSERTION)/typ.log 2>&1 || failed="$$failed typical"; \
+	$(call insertion_delay,fast) > $(INSERTION)/fast.log 2>&1 || failed="$$failed fast"; \
 	for corner in slow typ fast; do \
-	  grep -h -A 12 'insertion delay max' $(BUILD)/insertion_delay_$$corner.log; \
-	  grep -h -A 1 '^  bank .*: A_CLK' $(BUILD)/insertion_delay_$$corner.log | grep -v '^--'; \
-	  grep -h '^  bank .*, clock pins \|^  bank .*, port B ' $(BUILD)/insertion_delay_$$corner.log; \
-	  grep -h '^[a-z]*: .* spare flops, worst' $(BUILD)/insertion_delay_$$corner.log; \
-	  grep -h '^PASS\|^FAIL' $(BUILD)/insertion_delay_$$corner.log; done; \
+	  grep -h -A 12 'insertion delay max' $(INSERTION)/$$corner.log; \
+	  grep -h -A 1 '^  bank .*: A_CLK' $(INSERTION)/$$corner.log | grep -v '^--'; \
+	  grep -h '^  bank .*, clock pins \|^  bank .*, port B ' $(INSERTION)/$$corner.log; \
+	  grep -h '^[a-z]*: .* spare flops, worst' $(INSERTION)/$$corner.log; \
+	  grep -h '^PASS\|^FAIL' $(INSERTION)/$$corner.log; done; \
 	if [ -n "$$failed" ]; then echo "FAIL insertion delay at$$failed"; exit 1; fi
 
 # port B inputs of a bank: data, address, B_MEN and B_WEN
 BANK_PORT_B := $(shell echo $$(( $$(grep -c 'PIN B_\(ADDR\|DIN\)\[' $(BANK_LEF)) + 2 )))
 
 # the check must fail on a limit that no tree meets, on banks whose clock is short of
-# figures raised by BANK_ADVANCE_RAISE, on two banks whose B_CLK pins are swapped, on
-# banks with B_CLK or B_WEN left open, and on a spare flop swapped onto a bank's clock net
+# figures raised by BANK_ADVANCE_RAISE over those of the layout's grade, on two banks whose
+# B_CLK pins are swapped, on banks with B_CLK or B_WEN left open, and on a spare flop swapped
+# onto a bank's clock net
+# $(call insertion_case,NAME,DEF,SPEF,FAULT,MESSAGE): the check at the slow corner on a damaged
+# copy must fail with FAULT, its log in NAME.log
+insertion_case = if $(call insertion_delay,slow,together,$(2),$(3)) > $(INSERTION)/$(1).log 2>&1; then \
+                 echo "$(strip $(5))"; exit 1; fi; grep -q '$(4)' $(INSERTION)/$(1).log || { tail $(INSERTION)/$(1).log; exit 1; }
+BANK_ADVANCE_RAISED = $(shell awk 'BEGIN { printf "%.2f", $(BANK_ADVANCE_RAISE) + $(CHECK_PERIOD) - $(PERIOD_$(firstword $(GRADES))) }')
+
 insertion-delay-cases: $(VIEW_FILES)
-	@if INSERTION_LIMIT=0.1 $(call insertion_delay,slow) > $(BUILD)/insertion_delay_tight.log 2>&1; then \
+	@mkdir -p $(INSERTION)
+	@if INSERTION_LIMIT=0.1 $(call insertion_delay,slow) > $(INSERTION)/tight.log 2>&1; then \
 	  echo "insertion delay passed a limit of 0.1 ns"; exit 1; fi
-	@grep -q '^FAIL insertion delay' $(BUILD)/insertion_delay_tight.log || (tail $(BUILD)/insertion_delay_tight.log; exit 1)
-	@echo "insertion delay check fails at 0.1 ns: $$(grep '^FAIL' $(BUILD)/insertion_delay_tight.log)"
-	@if FIGURE_RAISE=$(BANK_ADVANCE_RAISE) $(call insertion_delay,slow) > $(BUILD)/insertion_delay_raised.log 2>&1; then \
-	  echo "bank clock check passed with every figure raised by $(BANK_ADVANCE_RAISE) ns"; exit 1; fi
-	@grep -q '^FAIL bank .* ahead of its read registers' $(BUILD)/insertion_delay_raised.log \
-	  || (tail $(BUILD)/insertion_delay_raised.log; exit 1)
-	@echo "bank clock check fails with its figures raised by $(BANK_ADVANCE_RAISE) ns: $$(grep -m 1 '^FAIL bank' $(BUILD)/insertion_delay_raised.log)"
+	@grep -q '^FAIL insertion delay' $(INSERTION)/tight.log || (tail $(INSERTION)/tight.log; exit 1)
+	@echo "insertion delay check fails at 0.1 ns: $$(grep '^FAIL' $(INSERTION)/tight.log)"
+	@if FIGURE_RAISE=$(BANK_ADVANCE_RAISED) $(call insertion_delay,slow) > $(INSERTION)/raised.log 2>&1; then \
+	  echo "bank clock check passed with every figure raised by $(BANK_ADVANCE_RAISED) ns"; exit 1; fi
+	@grep -q '^FAIL bank .* ahead of its read registers' $(INSERTION)/raised.log \
+	  || (tail $(INSERTION)/raised.log; exit 1)
+	@echo "bank clock check fails with its figures raised by $(BANK_ADVANCE_RAISED) ns: $$(grep -m 1 '^FAIL bank' $(INSERTION)/raised.log)"
 	@python3 tests/cases/bank_clock_swapped.py --def $(BUILD)/final.def --spef $(INSERTION_SPEF_slow) --banks 0 1 \
-	  --out-def $(BUILD)/insertion_delay_apart.def --out-spef $(BUILD)/insertion_delay_apart.spef
-	@if $(call insertion_delay,slow,together,$(BUILD)/insertion_delay_apart.def,$(BUILD)/insertion_delay_apart.spef) \
-	  > $(BUILD)/insertion_delay_pins.log 2>&1; then \
-	  echo "bank clock pin check passed the bank clock pins apart"; exit 1; fi
-	@grep -q '^FAIL bank .* A_CLK and B_CLK arrive' $(BUILD)/insertion_delay_pins.log \
-	  || (tail $(BUILD)/insertion_delay_pins.log; exit 1)
-	@echo "bank clock pin check fails with the pins apart: $$(grep -m 1 '^FAIL bank' $(BUILD)/insertion_delay_pins.log)"
-	@grep '^  bank .*, clock pins ' $(BUILD)/insertion_delay_pins.log
-	@rm $(BUILD)/insertion_delay_apart.def $(BUILD)/insertion_delay_apart.spef
-	@sed -f tests/cases/bank_pins_open.sed $(BUILD)/final.def > $(BUILD)/insertion_delay_open.def
-	@if $(call insertion_delay,slow,together,$(BUILD)/insertion_delay_open.def) > $(BUILD)/insertion_delay_open.log 2>&1; then \
+	  --out-def $(INSERTION)/apart.def --out-spef $(INSERTION)/apart.spef
+	@$(call insertion_case,pins,$(INSERTION)/apart.def,$(INSERTION)/apart.spef,^FAIL bank .* A_CLK and B_CLK arrive,\
+	  bank clock pin check passed the bank clock pins apart)
+	@echo "bank clock pin check fails with the pins apart: $$(grep -m 1 '^FAIL bank' $(INSERTION)/pins.log)"
+	@grep '^  bank .*, clock pins ' $(INSERTION)/pins.log
+	@rm $(INSERTION)/apart.def $(INSERTION)/apart.spef
+	@sed -f tests/cases/bank_pins_open.sed $(BUILD)/final.def > $(INSERTION)/open.def
+	@if $(call insertion_delay,slow,together,$(INSERTION)/open.def) > $(INSERTION)/open.log 2>&1; then \
 	  echo "bank pin checks passed banks with B_CLK and B_WEN open"; exit 1; fi
-	@grep -q '^FAIL bank g_channel\[2\].*: no arrival at B_CLK' $(BUILD)/insertion_delay_open.log \
+	@grep -q '^FAIL bank g_channel\[2\].*: no arrival at B_CLK' $(INSERTION)/open.log \
 	  && grep -q '^FAIL bank g_channel\[3\].*: setup paths to $(shell expr $(BANK_PORT_B) - 1) of $(BANK_PORT_B) port B pins' \
-	    $(BUILD)/insertion_delay_open.log \
-	  || (tail $(BUILD)/insertion_delay_open.log; exit 1)
+	    $(INSERTION)/open.log \
+	  || (tail $(INSERTION)/open.log; exit 1)
 	@echo "bank pin checks fail with B_CLK and B_WEN open:"
-	@grep '^FAIL bank g_channel\[[23]\].*: \(no arrival\|setup paths\)' $(BUILD)/insertion_delay_open.log
-	@rm $(BUILD)/insertion_delay_open.def
+	@grep '^FAIL bank g_channel\[[23]\].*: \(no arrival\|setup paths\)' $(INSERTION)/open.log
+	@rm $(INSERTION)/open.def
 	@python3 tests/cases/clock_pins_swapped.py --def $(BUILD)/final.def --spef $(INSERTION_SPEF_slow) \
 	  --pins spare_12_flop_0/CLK 'g_channel[2].u_update.u_ram.u_sram/A_CLK' \
-	  --out-def $(BUILD)/insertion_delay_spare.def --out-spef $(BUILD)/insertion_delay_spare.spef
-	@if $(call insertion_delay,slow,together,$(BUILD)/insertion_delay_spare.def,$(BUILD)/insertion_delay_spare.spef) \
-	  > $(BUILD)/insertion_delay_spare.log 2>&1; then \
-	  echo "spare arrival check passed a spare flop on a bank's clock net"; exit 1; fi
-	@grep -q '^FAIL spare spare_12_flop_0/CLK: clock arrives' $(BUILD)/insertion_delay_spare.log \
-	  || (tail $(BUILD)/insertion_delay_spare.log; exit 1)
+	  --out-def $(INSERTION)/spare.def --out-spef $(INSERTION)/spare.spef
+	@$(call insertion_case,spare,$(INSERTION)/spare.def,$(INSERTION)/spare.spef,^FAIL spare spare_12_flop_0/CLK: clock arrives,\
+	  spare arrival check passed a spare flop on a bank's clock net)
 	@echo "spare arrival check fails with a spare flop on a bank's clock net:"
-	@grep '^  spare spare_12_flop_0/CLK\|^FAIL spare spare_12' $(BUILD)/insertion_delay_spare.log
-	@rm $(BUILD)/insertion_delay_spare.def $(BUILD)/insertion_delay_spare.spef
+	@grep '^  spare spare_12_flop_0/CLK\|^FAIL spare spare_12' $(INSERTION)/spare.log
+	@rm $(INSERTION)/spare.def $(INSERTION)/spare.spef
 
 # hand-off views against the layout: abstract pins, and each model against flat timing
+# At a further grade the functional constraints are those of the views with that grade's period.
+GRADE_SDC = $(if $(filter-out $(firstword $(GRADES)),$(CHECK_GRADE)),$(VIEWS)/$(DESIGN_NICKNAME)_func_$(CHECK_GRADE).sdc)
 VIEW_CHECK = python3 scripts/view_check.py --def $(BUILD)/final.def --views $(VIEWS) --name $(DESIGN_NICKNAME) \
-             $(addprefix --liberty slow=,$(LIBS_slow)) $(addprefix --liberty fast=,$(LIBS_fast))
+             $(addprefix --liberty slow=,$(LIBS_slow)) $(addprefix --liberty fast=,$(LIBS_fast)) \
+             $(addprefix --func-sdc ,$(GRADE_SDC))
 
 .PHONY: view-check view-check-cases
 
-view-check: $(VIEW_FILES)
-	$(VIEW_CHECK) --out $(CHECKS)/views
+view-check: $(VIEW_FILES) $(GRADE_SDC)
+	$(VIEW_CHECK) --out $(CHECKS)/views_$(CHECK_GRADE)
 
-# each case looks for the fault of its own damage; the timing case runs at the slow corner only
-view-check-cases: $(VIEW_FILES)
+# Each case looks for the fault of its own damage; the timing case runs at the slow corner
+# only. The grade's constraints must not be written from constraints with a time equal to
+# the period that is not a bound of one period.
+view-check-cases: $(VIEW_FILES) $(GRADE_SDC)
 	@mkdir -p $(CASES)/views
 	python3 tests/cases/lef_pin_moved.py --lef $(VIEWS)/$(DESIGN_NICKNAME).lef --pin res_valid --out $(CASES)/lef_pin_moved.lef
 	@if $(VIEW_CHECK) --parts abstract --lef $(CASES)/lef_pin_moved.lef --out $(CASES)/views \
@@ -554,17 +589,28 @@ view-check-cases: $(VIEW_FILES)
 	@if $(VIEW_CHECK) --parts timing --corners slow --model slow=$(CASES)/model_arcs_shifted.lib --out $(CASES)/views \
 	  > $(CASES)/model_arcs_shifted.txt; then echo "view check passed result arcs 100 ps late"; exit 1; fi
 	@grep '^FAIL results at slow' $(CASES)/model_arcs_shifted.txt || (cat $(CASES)/model_arcs_shifted.txt; exit 1)
+	@{ cat $(VIEWS)/$(DESIGN_NICKNAME)_func.sdc; \
+	  echo 'set_input_delay $(PERIOD_$(firstword $(GRADES))) -clock [get_clocks {clk}] -max [get_ports {res_ready}]'; } \
+	  > $(CASES)/func_period_delay.sdc
+	@if python3 scripts/grade_sdc.py --sdc $(CASES)/func_period_delay.sdc --from $(PERIOD_$(firstword $(GRADES))) \
+	  --to $(CHECK_PERIOD) --out $(CASES)/func_period_delay_grade.sdc > $(CASES)/func_period_delay.txt 2>&1; then \
+	  echo "the grade's constraints passed an input delay of one period"; exit 1; fi
+	@grep '^FAIL 1 statements hold .* other than the period of clk' $(CASES)/func_period_delay.txt \
+	  || (cat $(CASES)/func_period_delay.txt; exit 1)
 
-# The abstract and the models' pins and arcs must be those of release 3.1 (the 1,024-bin
-# build's those of release 5.0), so that the chip places this layout in the same site.
-# VIEWS_REFERENCE holds their digests,
-# written from the 3.1 views by make views-reference REFERENCE_VIEWS=<folder>.
-VIEWS_REFERENCE ?= tests/fixtures/views_3_1.sha256
-VIEWS_RELEASE ?= 3.1
+# The hand-off views must be those of release 6.0: the abstract beyond antenna figures and the
+# models' pins and arcs, so that the chip places this layout in the same site, and every view
+# but the GDS, which carries the time it was written, byte for byte. VIEWS_REFERENCE holds
+# their digests, written from the 6.0 views by make views-reference REFERENCE_VIEWS=<folder>.
+VIEWS_REFERENCE ?= tests/fixtures/views_6_0.sha256
+VIEWS_RELEASE ?= 6.0
+VIEW_DIGESTS := .lef _slow.lib _fast.lib _slow.spef _fast.spef .v .sdc _func.sdc _shift.sdc
 view_digests = grep -v ANTENNA $(1)/$(DESIGN_NICKNAME).lef | sha256sum | sed 's/ .*/ abstract/' && \
   for corner in slow fast; do \
     grep -E '^ *(pin|direction|related_pin|timing_type|timing_sense) ' $(1)/$(DESIGN_NICKNAME)_$$corner.lib \
-      | sha256sum | sed "s/ .*/ $$corner model pins and arcs/" || exit 1; done
+      | sha256sum | sed "s/ .*/ $$corner model pins and arcs/" || exit 1; done && \
+  for view in $(VIEW_DIGESTS); do \
+    sha256sum < $(1)/$(DESIGN_NICKNAME)$$view | sed "s/ .*/ view $(DESIGN_NICKNAME)$$view/" || exit 1; done
 
 .PHONY: views-reference views-compare views-compare-cases
 
@@ -573,23 +619,28 @@ views-reference:
 
 views-compare: $(VIEW_FILES)
 	@mkdir -p $(CHECKS)
-	@( $(call view_digests,$(or $(COMPARED_VIEWS),$(VIEWS))) ) > $(CHECKS)/view_digests.txt
-	@[ "$$(wc -l < $(CHECKS)/view_digests.txt)" = 3 ] || { echo "FAIL views not all read"; exit 1; }
+	@( $(call view_digests,$(or $(COMPARED_VIEWS),$(VIEWS))) ) > $(CHECKS)/view_digests.txt \
+	  || { echo "FAIL views not all read"; exit 1; }
+	@[ "$$(wc -l < $(CHECKS)/view_digests.txt)" = "$$(wc -l < $(VIEWS_REFERENCE))" ] || { echo "FAIL views not all read"; exit 1; }
 	@awk 'FNR == NR { reference[substr($$0, 66)] = $$1; next } \
 	  !(substr($$0, 66) in reference) { print "FAIL " substr($$0, 66) " has no reference"; failed = 1; next } \
 	  reference[substr($$0, 66)] != $$1 { print "FAIL " substr($$0, 66) " differs from release $(VIEWS_RELEASE)"; failed = 1 } \
 	  END { exit failed }' $(VIEWS_REFERENCE) $(CHECKS)/view_digests.txt
-	@echo "PASS views: the abstract beyond antenna figures, and the models' pins and arcs, are those of release $(VIEWS_RELEASE)"
+	@echo "PASS views: every view but the GDS is that of release $(VIEWS_RELEASE) byte for byte, and so are the abstract beyond antenna figures and the models' pins and arcs"
 
 # the comparison must fail on an abstract with one pin moved
 views-compare-cases: $(VIEW_FILES)
 	@mkdir -p $(CASES)/views_moved
 	python3 tests/cases/lef_pin_moved.py --lef $(VIEWS)/$(DESIGN_NICKNAME).lef --pin res_valid \
 	  --out $(CASES)/views_moved/$(DESIGN_NICKNAME).lef
-	@cp $(VIEWS)/$(DESIGN_NICKNAME)_slow.lib $(VIEWS)/$(DESIGN_NICKNAME)_fast.lib $(CASES)/views_moved/
+	@for view in $(filter-out .lef,$(VIEW_DIGESTS)); do \
+	  ln -sf $(abspath $(VIEWS))/$(DESIGN_NICKNAME)$$view $(CASES)/views_moved/ || exit 1; done
 	@if $(MAKE) --no-print-directory views-compare COMPARED_VIEWS=$(CASES)/views_moved > $(CASES)/views_moved.txt 2>&1; then \
 	  echo "view comparison passed an abstract with res_valid moved"; exit 1; fi
 	@grep '^FAIL abstract differs from release $(VIEWS_RELEASE)' $(CASES)/views_moved.txt || (cat $(CASES)/views_moved.txt; exit 1)
+	@grep '^FAIL view $(DESIGN_NICKNAME).lef differs from release $(VIEWS_RELEASE)' $(CASES)/views_moved.txt \
+	  || (cat $(CASES)/views_moved.txt; exit 1)
+	@[ "$$(grep -c '^FAIL' $(CASES)/views_moved.txt)" = 2 ] || (cat $(CASES)/views_moved.txt; exit 1)
 
 # picture of the layout, spare groups marked
 # doc/layout.png is generated by make layout-picture and committed. Another layout is drawn
@@ -620,17 +671,14 @@ SCAN_SHIFT = $(CHECK_ENV) python3 scripts/scan_shift.py $(addprefix --liberty ,$
              $(addprefix --model ,$(CELL_MODELS)) --lengths doc/scan_chains.csv
 RESET_CHECK := $(CHECK_ENV) scripts/sim_check.sh "reset check" tests/reset/reset_check_tb.sv reset_check_tb
 # power at each grade's clock: the bench runs at its period and the constraints time it
-POWER_GRADE ?= $(firstword $(GRADES))
-POWER_PERIOD_140 := 7.14
-POWER_PERIOD_125 := 8.00
-POWER_PERIOD_115 := 8.70
-POWER_PERIOD = $(POWER_PERIOD_$(POWER_GRADE))
+POWER_GRADE ?= $(CHECK_GRADE)
+POWER_PERIOD = $(PERIOD_$(POWER_GRADE))
 POWER_BENCH ?= tb/tof_hist_tb.sv
 POWER_MODELS ?= $(SIM_DEFINES) $(BENCH_MODELS)
-# each grade's sign-off, whose power split the breakdown quotes, and the first grade's, which
+# each grade's sign-off, whose power split the breakdown quotes, and the checked grade's, which
 # the timing checks read
-SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_$(firstword $(GRADES)))
-POWER_SIGNOFF_$(firstword $(GRADES)) ?= $(SIGNOFF_OUT)
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_$(CHECK_GRADE))
+POWER_SIGNOFF_$(CHECK_GRADE) ?= $(SIGNOFF_OUT)
 $(foreach grade,$(GRADES),$(eval POWER_SIGNOFF_$(grade) ?= build/signoff/$(SIGNOFF_$(grade))))
 POWER_SIGNOFF = $(POWER_SIGNOFF_$(POWER_GRADE))
 POWER := $(CHECK_ENV) LEFS="$(LEFS)" LIBS="$(LIBS_typ)" SDC=constraints/func.sdc CORE_PERIOD=$(POWER_PERIOD) \
@@ -638,7 +686,7 @@ POWER := $(CHECK_ENV) LEFS="$(LEFS)" LIBS="$(LIBS_typ)" SDC=constraints/func.sdc
          BENCH=$(POWER_BENCH) BENCH_PLUSARGS="+period_ns=$(POWER_PERIOD) $(POWER_PLUSARGS)" \
          PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 scripts/power.sh
 
-.PHONY: scan-shift reset-check power power-115 scan-shift-cases reset-check-cases power-cases
+.PHONY: scan-shift reset-check power scan-shift-cases reset-check-cases power-cases
 
 $(ECO)/6_final.v $(ECO)/6_final.spef: $(BUILD)/final.def ;
 
@@ -657,12 +705,9 @@ reset-check: $(CHECK_NETLIST)
 power: $(CHECK_NETLIST) $(CHECK_PARASITICS)
 	$(POWER) $(CHECKS)/power_$(CHECK_STAGE)_$(POWER_GRADE) $(CHECK_NETLIST) $(CHECK_PARASITICS) $(POWER_MODELS)
 
-power-115:
-	$(MAKE) --no-print-directory power POWER_GRADE=115
-
 # static drop with the chip feeding the straps only where its TopMetal2 straps cross
 # them, from the activity that the power check leaves behind
-IR_ESTIMATE ?= $(CHECKS)/ir_estimate
+IR_ESTIMATE ?= $(CHECKS)/ir_estimate_$(CHECK_GRADE)
 IR_PITCHES ?= 50 100 200 400 800 edges north south
 
 .PHONY: ir-estimate
@@ -670,13 +715,13 @@ IR_PITCHES ?= 50 100 200 400 800 edges north south
 ir-estimate: $(BUILD)/final.def $(ECO)/6_final.spef
 	@mkdir -p $(IR_ESTIMATE)
 	LEFS="$(LEFS)" LIBS="$(LIBS_typ)" SDC=constraints/func.sdc DEF=$(BUILD)/final.def SPEF=$(ECO)/6_final.spef \
-	  SAIF=$(CHECKS)/power_final_$(firstword $(GRADES))/workload.saif PITCHES="$(IR_PITCHES)" OUT=$(IR_ESTIMATE) \
+	  SAIF=$(CHECKS)/power_final_$(CHECK_GRADE)/workload.saif PITCHES="$(IR_PITCHES)" OUT=$(IR_ESTIMATE) \
 	  openroad -threads 4 -exit -no_init -no_splash scripts/ir_estimate.tcl > $(IR_ESTIMATE)/ir_estimate.log 2>&1 \
 	  || (tail -20 $(IR_ESTIMATE)/ir_estimate.log; exit 1)
 	@cat $(IR_ESTIMATE)/table.txt
 
 # each check must fail on a bad copy of the netlist
-CASES := $(CHECKS)/cases
+CASES ?= $(CHECKS)/cases_$(CHECK_GRADE)
 
 scan-shift-cases: $(CHECK_NETLIST)
 	@mkdir -p $(CASES)
@@ -767,12 +812,12 @@ power-phases-cases:
 # a bench run with a mask, and the bank of that channel takes its readout clears alone
 MASK_GATE_PLUSARGS ?= $(POWER_PLUSARGS)
 MASK_GATE := $(CHECK_ENV) LIBS="$(LIBS_typ)" BENCH=$(POWER_BENCH) \
-             BENCH_PLUSARGS="+period_ns=$(POWER_PERIOD_$(firstword $(GRADES))) $(MASK_GATE_PLUSARGS)" scripts/mask_gate.sh
+             BENCH_PLUSARGS="+period_ns=$(CHECK_PERIOD) $(MASK_GATE_PLUSARGS)" scripts/mask_gate.sh
 
 .PHONY: mask-gate mask-gate-cases
 
 mask-gate: $(CHECK_NETLIST)
-	$(MASK_GATE) $(CHECKS)/mask_gate_$(CHECK_STAGE) $< $(POWER_MODELS)
+	$(MASK_GATE) $(CHECKS)/mask_gate_$(CHECK_STAGE)_$(CHECK_GRADE) $< $(POWER_MODELS)
 
 # The copy's update gate need not open, since the channel's parent gate also takes the mask.
 mask-gate-cases: $(CHECK_NETLIST)
@@ -826,7 +871,7 @@ frames-wrap-cases:
 
 # worst paths and clock branches of the sign-off's timing, by item of delay
 # Each run reads the sign-off's parasitics and effective constraints of its mode and corner.
-WORST_PATHS := $(BUILD)/worst_paths
+WORST_PATHS = $(BUILD)/worst_paths_$(CHECK_GRADE)
 
 worst-paths: $(BUILD)/final.def
 	@for run in func:slow:slow_1p08V_125C func:fast:fast_1p32V_m40C shift:fast:fast_1p32V_m40C; do \
@@ -894,9 +939,12 @@ path-classes-cases: path-classes
 # setup and hold at each bank's port A enables and port B inputs, from the sign-off's
 # parasitics and constraints of each mode at the slow and fast corners
 
+BANK_PINS = $(CHECKS)/bank_pins_$(CHECK_GRADE)
+
 .PHONY: bank-pins
 
 bank-pins: $(BUILD)/final.def scripts/bank_pins.tcl
+	@mkdir -p $(CHECKS)
 	@for run in func:slow:slow_1p08V_125C func:fast:fast_1p32V_m40C shift:slow:slow_1p08V_125C shift:fast:fast_1p32V_m40C; do \
 	  set -- $$(echo $$run | tr : ' '); mode=$$1 role=$$2 corner=$$3; \
 	  libs="$(LIBS_slow)"; [ $$role = fast ] && libs="$(LIBS_fast)"; \
@@ -905,9 +953,9 @@ bank-pins: $(BUILD)/final.def scripts/bank_pins.tcl
 	  echo "$$mode, $$corner"; \
 	  LEFS="$(LEFS)" LIBS="$$libs" DEF=$(BUILD)/final.def SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
 	    SDC=$(SIGNOFF_OUT)/timing/$$mode/$$corner/effective.sdc \
-	    openroad -exit -no_init -no_splash scripts/bank_pins.tcl > $(BUILD)/bank_pins_$${mode}_$$role.log 2>&1 \
-	    || { tail $(BUILD)/bank_pins_$${mode}_$$role.log; exit 1; }; \
-	  sed -n '/^bank /,$$p' $(BUILD)/bank_pins_$${mode}_$$role.log; \
+	    openroad -exit -no_init -no_splash scripts/bank_pins.tcl > $(BANK_PINS)_$${mode}_$$role.log 2>&1 \
+	    || { tail $(BANK_PINS)_$${mode}_$$role.log; exit 1; }; \
+	  sed -n '/^bank /,$$p' $(BANK_PINS)_$${mode}_$$role.log; \
 	done
 
 # routed length of each changed net against the fit's figure between cell centres
@@ -1138,7 +1186,7 @@ spare-table-cases:
 
 # glitches in the toggles of the full-load window: a timed run of the routed netlist with
 # typical delays beside a zero-delay run, both in the harness of tests/glitch
-GLITCH ?= build/glitch
+GLITCH ?= $(CHECKS)/glitch_$(CHECK_GRADE)
 GLITCH_NETLIST ?= $(ECO)/6_final.v
 GLITCH_SPEF ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
 # latest clk insertion delay at the typical corner, from make insertion-delay
@@ -1150,7 +1198,7 @@ GLITCH_MODELS := $(strip $(SIM_DEFINES) $(KIT)/sg13g2_stdcell/verilog/sg13g2_std
                  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 GLITCH_RUN = SIMULATE_TIMED=$(SIMULATE_TIMED) SIMULATION_TOOL=$(SIMULATION_TOOL) LEFS="$(LEFS)" LIBS="$(LIBS_typ)" \
              SDC=constraints/func.sdc BENCH=tb/tof_hist_tb.sv BANK_MODEL=tb/bank_model.sv CASES=$(GLITCH_CASES) \
-             CELL_MODELS="$(GLITCH_MODELS)" PERIOD=$(POWER_PERIOD_$(firstword $(GRADES))) \
+             CELL_MODELS="$(GLITCH_MODELS)" PERIOD=$(CHECK_PERIOD) \
              INPUT_DELAY_NS=$(GLITCH_INPUT_DELAY) scripts/glitch.sh
 
 .PHONY: glitch glitch-cases

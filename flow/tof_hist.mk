@@ -23,14 +23,17 @@ export SPARE_TAP_ROUNDS = 1
 export SPARE_TAP_NETS = clknet_*
 export SPARE_TAP_STRONGER = 
 
-# speed grades with their sign-off configurations, and the own checks that make signoff runs
+# speed grades with their sign-off configurations, and the own checks that make signoff runs:
+# those whose figures depend on the clock period at each grade, the rest once
 GRADES = 140 115
 SIGNOFF_140 = tof_hist_140
 SIGNOFF_115 = tof_hist
-OWN_CHECKS = insertion-delay scan-shift reset-check power power-115 ir-estimate check-floorplan check-floorplan-final \
-  view-check views-compare frames-wrap worst-paths bank-pins spare-gates mask-gate glitch access-mutants mask-mutants
-OWN_CASES = insertion-delay-cases spare-gates-cases mask-gate-cases views-compare-cases gds-layers-cases \
-  check-floorplan-used-cases spare-table-cases
+OWN_CHECKS = scan-shift reset-check check-floorplan check-floorplan-final views-compare frames-wrap spare-gates \
+  access-mutants mask-mutants
+OWN_CASES = scan-shift-cases reset-check-cases check-global-route-cases spare-gates-cases views-compare-cases \
+  gds-layers-cases check-floorplan-used-cases spare-table-cases
+GRADE_CHECKS = insertion-delay power ir-estimate view-check worst-paths bank-pins mask-gate glitch
+GRADE_CASES = insertion-delay-cases power-cases view-check-cases mask-gate-cases glitch-cases
 
 # columns of doc/scan_chains.csv that the chains must match, and must not
 SCAN_COLUMN = release 4.0
@@ -43,4 +46,5 @@ LAYOUT_PICTURE = doc/layout.png
 # release 4.0's routed layout has channel cells 298.6 um from a spare cluster
 SPARE_CHANNEL_REACH = 300
 # release 4.0's routed DEF, which every rebuild of this level must match byte for byte
+RELEASE_DEF_RELEASE = 4.0
 RELEASE_DEF_SHA256 = f0398abcf09b80d0959f17273d6b170c7ba5aafeff8c2a1e8c482f1d9b77cbf3

@@ -45,13 +45,15 @@ export SPARE_TAP_STRONGER = sg13g2_buf_8
 export SPARE_TAP_REACH = 150
 export SPARE_TAP_GAIN = 0.02
 
-# speed grades with their sign-off configurations, and the own checks that make signoff runs
+# speed grades with their sign-off configurations, and the own checks that make signoff runs:
+# those whose figures depend on the clock period at each grade, the rest once
 GRADES = 125 115
 SIGNOFF_125 = tof_hist_1k_125
 SIGNOFF_115 = tof_hist_1k
-OWN_CHECKS = insertion-delay scan-shift reset-check power power-115 ir-estimate check-floorplan check-floorplan-final \
-  view-check views-compare worst-paths bank-pins mask-gate glitch
-OWN_CASES = insertion-delay-cases views-compare-cases spare-reach-cases mask-gate-cases glitch-cases
+OWN_CHECKS = scan-shift reset-check check-floorplan check-floorplan-final views-compare
+OWN_CASES = scan-shift-cases reset-check-cases check-global-route-cases views-compare-cases spare-reach-cases
+GRADE_CHECKS = insertion-delay power ir-estimate view-check worst-paths bank-pins mask-gate glitch
+GRADE_CASES = insertion-delay-cases power-cases view-check-cases mask-gate-cases glitch-cases
 
 # columns of doc/scan_chains.csv that the chains must match, and must not
 SCAN_COLUMN = tof_hist_1k
@@ -64,15 +66,17 @@ SPARE_TABLE = doc/spares_1k.csv
 # from the 512-bin layout's phases has no meaning here
 POWER_PHASES_ESTIMATE =
 LAYOUT_PICTURE = doc/layout_1k.png
-# the abstract and the models' pins and arcs of release 5.0's views
-VIEWS_REFERENCE = tests/fixtures/views_1k_5_0.sha256
-VIEWS_RELEASE = 5.0
+# the abstract and the models' pins and arcs of release 6.0's views
+VIEWS_REFERENCE = tests/fixtures/views_1k_6_0.sha256
 
 # channel cells within the bands' 200 um of a spare cluster
 SPARE_CHANNEL_REACH = 200
 
-# glitch share in a folder of its own, on the 1,024-bin cases
-GLITCH = build/glitch_1k
+# glitch share on the 1,024-bin cases
 GLITCH_CASES = tests/cases/bins_1024
 # latest clk insertion delay at the typical corner, from make insertion-delay on this layout
 GLITCH_INPUT_DELAY = 1.319
+
+# release 6.0's routed DEF, which every rebuild of this level must match byte for byte
+RELEASE_DEF_RELEASE = 6.0
+RELEASE_DEF_SHA256 = 93907ebb56f59335952584f12bd41c8537320419d1ad3732f4af8834803d41a8

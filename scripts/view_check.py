@@ -339,7 +339,7 @@ def check_timing(args, corner, layout):
     netlist = views / f"{args.name}.v"
     spef = views / f"{args.name}_{corner}.spef"
     groups = " ".join(f"{label} {{{patterns}}} {side}" for label, patterns, side in GROUPS)
-    sdc = views / f"{args.name}_func.sdc"
+    sdc = Path(args.func_sdc) if args.func_sdc else views / f"{args.name}_func.sdc"
     try:
         references = sorted(set(REFERENCE.findall(sdc.read_text())))
     except OSError as error:
@@ -419,6 +419,7 @@ parser.add_argument("--def", dest="def_path", required=True)
 parser.add_argument("--views", required=True, help="folder of the views")
 parser.add_argument("--name", default="tof_hist", help="name of the view files, NAME.lef, NAME_slow.lib and so on")
 parser.add_argument("--lef", help="abstract to check in place of the one in --views")
+parser.add_argument("--func-sdc", help="functional constraints in place of those in --views, for another grade")
 parser.add_argument("--model", action="append", default=[], metavar="CORNER=LIB",
                     help="timing model to check in place of the one in --views")
 parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=LIB",
