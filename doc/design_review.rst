@@ -537,15 +537,16 @@ and clock-arrival checks ran on the routed layout of the frozen design (run
      - medium (release 6.0)
      - Every new step is a setting of the derivative's level file that the
        512-bin level leaves empty (``BANK_ADVANCE_ESTIMATE``,
-       ``BANK_READ_MARGIN``, ``FRONT_END_REGIONS``, ``ENGINE_REGIONS``,
-       ``SPARE_CHANNEL_OFFSETS``, ``SPARE_GATE_LEAVES``, ``SPARE_TAP_REACH``,
-       ``SPARE_TAP_GAIN``), and ``make signoff`` fails when the rebuilt
-       512-bin DEF differs from ``f0398abc``.
-     - ``make main-def`` in ``make signoff``, and ``make main-def-cases``, in
-       which a DEF with one byte changed fails and the derivative's settings
-       given to the 512-bin build change the digest of its placement. The
-       512-bin layout rebuilt from the 6.0 flow equals ``f0398abc`` byte for
-       byte (run 22).
+       ``BANK_READ_MARGIN``, ``SPARE_CHANNEL_OFFSETS``, ``SPARE_GATE_LEAVES``,
+       ``SPARE_TAP_REACH``, ``SPARE_TAP_GAIN``), and ``make signoff`` fails
+       when a rebuilt DEF differs from its release's: ``f0398abc`` for the
+       512-bin build and, from release 6.1, ``93907ebb`` for the derivative.
+     - ``make release-def`` for both builds in ``make signoff``, with
+       ``release-def-cases``, in which a DEF with one byte changed fails,
+       and ``main-def-settings-case``, in which the derivative's settings
+       given to the 512-bin build change the digest of its placement. Both
+       layouts rebuilt from the 6.1 flow equal their releases' DEFs byte for
+       byte (runs 22 and 23).
    * - DR-44
      - The plan's advance arithmetic and hold direction were wrong in three
        places. The need at 8.00 ns is that at 8.70 ns plus 0.70 ns, so

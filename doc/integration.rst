@@ -26,12 +26,17 @@ unless a table names release 1.0. The one layout serves both speed grades,
      - ``tof_hist_slow.spef``, ``tof_hist_fast.spef``
    * - Constraints of the functional mode
      - ``tof_hist_func.sdc``, and an identical ``tof_hist.sdc``
+   * - The same at 115 MHz
+     - ``tof_hist_func_115.sdc``
    * - Constraints of the scan shift mode
      - ``tof_hist_shift.sdc``
 
 The timing models are written one corner per session, from the platform's
 cell Liberty that the sign-off also reads, and from constraints without a
-driving cell, so that their clock-to-output arcs are the block's own.
+driving cell, so that their clock-to-output arcs are the block's own. The
+115 MHz constraints are the functional ones with ``clk`` and every bound of
+one core period at 8.70 ns (release 6.1), and the view check reads them at
+that grade.
 
 Outline and pins
 ----------------
@@ -279,7 +284,7 @@ frame's opening edge through acquisition, tail and the 4,160 cycles allowed
 for the readout. Idle takes the same length after the clear that follows the
 reset.
 
-.. list-table:: Standard-cell power, mW, at each grade's clock (make power, make power-115)
+.. list-table:: Standard-cell power, mW, at each grade's clock (make power at each grade)
    :header-rows: 1
 
    * - Workload
@@ -607,13 +612,13 @@ channel in 1024x16 banks. Release 6.0's layout serves two grades, 125 MHz
 firmware. ``make LEVEL=tof_hist_1k views`` builds its views under
 ``build/tof_hist_1k/views``, named ``tof_hist_1k.gds``, ``.lef``,
 ``_slow.lib``, ``_fast.lib``, ``.v``, ``_slow.spef``, ``_fast.spef``,
-``_func.sdc`` (also as ``.sdc``) and ``_shift.sdc``. The timing models are
-written at 8.00 ns, one corner a session, and the constraints are those of the
-125 MHz grade; the 115 MHz grade reads the same constraints with
-``CORE_PERIOD`` at 8.70. ``make LEVEL=tof_hist_1k view-check`` holds the views
-to the routed layout, and ``make LEVEL=tof_hist_1k views-compare`` holds the
-abstract, beyond its antenna figures, and the models' pins and arcs to
-release 5.0's. Figures below are from run 22.
+``_func.sdc`` (also as ``.sdc``), ``_func_115.sdc`` and ``_shift.sdc``. The
+timing models are written at 8.00 ns, one corner a session, and the
+constraints are those of the 125 MHz grade; ``_func_115.sdc`` gives them at
+8.70 ns. ``make LEVEL=tof_hist_1k view-check`` holds the views to the routed
+layout at each grade, and ``make LEVEL=tof_hist_1k views-compare`` holds
+every view but the GDS to release 6.0's byte for byte, and so the abstract,
+beyond its antenna figures, and the models' pins and arcs to release 5.0's. Figures below are from run 22.
 
 .. list-table::
    :header-rows: 1

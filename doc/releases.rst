@@ -290,3 +290,23 @@ The channel spare clusters moved to the middle of their bank rows, so every
 channel cell lies within 200 um of a cluster, and each spare gate keeps a leaf
 of its own from the tree. Power at 125 MHz is 21.127 mW at full load, with
 two channels at 39.4% and idle at 12.1% of it (run 22).
+
+Release 6.1
+-----------
+
+Release 6.1 changes no layout. The 512-bin build keeps release 4.0's DEF and
+the derivative release 6.0's, both rebuilt byte for byte, and every hand-off
+view but the GDS is 6.0's. ``make signoff`` now holds both DEFs to their
+releases and runs every own check that reads the clock period at each grade
+of each build, with its cases, so the bank advance, port B setup, the view
+check, power, drop, worst paths, bank pins, the masked channel's gate and
+the glitch share have figures at 115 MHz for both builds. At 8.70 ns the
+banks' needs fall to -1.31 to -1.26 ns on the 512-bin build and -0.37 to
+-0.33 ns on the derivative, against the same advance as at the first grade
+(run 23). Beyond the first grade the views carry the functional constraints
+at that grade's period (``NAME_func_115.sdc``).
+
+The region step that neither build used left the flow, and the spare steps
+share their procedures in one file. No RTL, bench, constraint or sign-off
+limit changed.
+

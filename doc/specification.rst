@@ -1466,7 +1466,7 @@ engine needs about a third of the standard-cell area and the central band's
 289 um cannot hold every stage, and placement regions that held stages
 there cost 1.3 to 1.9 ns of setup at placement, because the divider's
 registers held in the band left its logic behind. The front ends are not
-held either (``ENGINE_REGIONS`` and ``FRONT_END_REGIONS`` stay empty).
+held either, and release 6.1 removed the unused region step from the flow.
 Holding all eight under their bank columns overflowed global routing out of
 the south band (3,921 nets to cross its top edge against 2,003 tracks), and
 holding those of channels 0 and 1 alone added 17% of wire (run 22). They are

@@ -4,7 +4,8 @@ Verification
 The block is verified by one self-checking testbench, ``tof_hist_tb``, written
 from the interface document and the specification, and by a reference model in
 Python that computes the expected result words of generated cases. The bench
-runs under Verilator, as sign-off runs it, and under the four-state simulator.
+runs under Verilator, as sign-off runs it, and the mutant checks run their
+bench runs in the four-state simulator.
 
 Generated cases
 ---------------
@@ -602,7 +603,7 @@ the mask.
 Power and spare gates
 ---------------------
 
-The power check (``make power``, ``make power-115``) gives full load, two
+The power check (``make power``, at each grade with ``CHECK_GRADE``) gives full load, two
 channels and idle at the typical corner over the bench's windows, and breaks
 each window down by group from each cell's power: clock tree buffers with
 their nets, clock gates, register clock pins, register data and internal
@@ -895,25 +896,28 @@ alone take each grade's period.
    * - Check
      - What it holds
      - Case that must fail
-   * - ``make main-def``
-     - the rebuilt 512-bin DEF equals release 4.0's, ``f0398abc``, byte for
-       byte
-     - a copy with one byte changed; the derivative's layout settings given
-       to the 512-bin build must change its placed DEF
-       (``main-def-cases``)
+   * - ``make release-def``
+     - the rebuilt DEF equals its release's byte for byte: 4.0's
+       ``f0398abc`` for the 512-bin build, 6.0's ``93907ebb`` for the
+       derivative
+     - a copy with one byte changed (``release-def-cases``); the
+       derivative's layout settings given to the 512-bin build must change
+       its placed DEF (``main-def-settings-case``)
    * - ``make check-floorplan-final``
      - every cell of the derivative within 200 um of a spare cluster, in the
        bands and in the channels
      - release 5.0's channel clusters put back into a copy of the DEF
        (``spare-reach-cases``); 5.0's own DEF fails at 253.2 um
    * - ``make views-compare``
-     - the abstract beyond antenna figures, and the models' pins and arcs,
-       equal release 5.0's
+     - every view but the GDS equals release 6.0's byte for byte, and so do
+       the abstract beyond antenna figures and the models' pins and arcs
+       (those of release 5.0 for the derivative, 3.1 for the 512-bin build)
      - an abstract with ``res_valid`` moved (``views-compare-cases``)
    * - ``make insertion-delay``
      - each bank ahead of its read registers by its need at the level's
        period, at every corner, and the spare flops' arrival
-     - every figure raised by 1.5 ns (``insertion-delay-cases``)
+     - every figure raised by 1.5 ns more than the grade's period exceeds
+       8.00 ns (``insertion-delay-cases``)
    * - ``make glitch``, ``make mask-gate``
      - the glitch share of the full-load window at 125 MHz, and the masked
        channel's update gate closed, on the derivative
@@ -929,3 +933,42 @@ The glitch harness and the mask gate take the level's defines and cases, and
 the glitch's timed run takes the layout's typical insertion delay, 1.319 ns.
 On the 6.0 layout the timed full-load window toggles 12.8% more than the
 zero-delay one and its standard cells take 5.4% more power (run 22).
+
+Checks at each grade
+~~~~~~~~~~~~~~~~~~~~
+
+``make own-checks`` runs a level's own checks in runs side by side: those
+that do not depend on the clock period once, and those that do at each of
+the level's grades (``GRADE_CHECKS`` and ``GRADE_CASES`` in its file), each
+grade's run with its cases. ``CHECK_GRADE`` selects the grade of a single
+check (``make LEVEL=tof_hist_1k CHECK_GRADE=115 insertion-delay``). A check
+at a grade times ``clk`` at that grade's period and reads that grade's
+sign-off output, so the 512-bin build's 115 MHz checks read
+``build/signoff/tof_hist``. Beyond the first grade the view check reads the
+functional constraints with that grade's period, which ``make views`` writes
+as ``NAME_func_GRADE.sdc`` (``scripts/grade_sdc.py``). No grade's run stands
+in for another's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What the period changes
+   * - ``insertion-delay``
+     - each bank's needed advance and its port B setup slack
+   * - ``power``, ``ir-estimate``
+     - the bench's clock and the constraints, and so every window's power
+       and the activity behind the drop
+   * - ``view-check``
+     - the functional constraints of the model and of the flat timing
+   * - ``worst-paths``, ``bank-pins``
+     - the parasitics and effective constraints, read from the grade's
+       sign-off
+   * - ``mask-gate``, ``glitch``
+     - the bench's clock, against ``reg_clk`` at 40 ns, so the two clocks'
+       edges meet at other phases
+
+The checks run once do not read the core period: the floorplan rules and
+the view digests read the layout and the view files, and scan shift, the
+reset check, the spare gates, ``FRAMES`` wrapping and the mutant runs
+simulate without delays at clocks of their own.

@@ -187,8 +187,9 @@ at 8.00 ns.
 
 The engine's stages are left where the placer puts them. Three attempts at a
 data-flow order, each held by regions of the bands and bank columns found from
-the banks (``flow/regions.tcl``) through global placement only, were judged at
-placement or global route:
+the banks (``flow/regions.tcl``, removed in release 6.1 and kept in
+``898c770``) through global placement only, were judged at placement or
+global route:
 
 .. list-table::
    :header-rows: 1

@@ -332,3 +332,11 @@ the cause and fix of each run that decided something.
      - 0
      - 0 (main decks and extra rules)
      - 2,065,517
+   * - 23 release 6.1, both builds
+     - no new layout; own checks at each grade on 4.0's and 6.0's DEFs
+     - +0.142 / +1.702, +0.345 / +1.045
+     - 0
+     - +0.111, +0.076 (shift, fast)
+     - 0
+     - 0
+     - as runs 20 and 22
