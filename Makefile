@@ -11,16 +11,19 @@ $(error no settings flow/$(LEVEL).mk for LEVEL=$(LEVEL))
 endif
 include flow/$(LEVEL).mk
 
-# Speed grades: the checks whose figures depend on the clock period run at one grade of the
-# level a run, CHECK_GRADE, by default the first.
-PERIOD_140 := 7.14
-PERIOD_125 := 8.00
+# Speed grades: the level's first grade is that of its layout, at its CORE_PERIOD, and the
+# checks whose figures depend on the clock period run at one grade a run, CHECK_GRADE, by
+# default the first. The constraints that the checks source read CORE_PERIOD, so it takes the
+# checked grade's period here, and the layout's stages read it again from the level's file.
+LAYOUT_PERIOD := $(CORE_PERIOD)
 PERIOD_115 := 8.70
+PERIOD_$(firstword $(GRADES)) := $(LAYOUT_PERIOD)
 CHECK_GRADE ?= $(firstword $(GRADES))
 ifeq ($(filter $(CHECK_GRADE),$(GRADES)),)
 $(error CHECK_GRADE=$(CHECK_GRADE) is not a grade of $(LEVEL): $(GRADES))
 endif
 CHECK_PERIOD := $(PERIOD_$(CHECK_GRADE))
+export CORE_PERIOD := $(CHECK_PERIOD)
 
 # The design description's defines select the level in the RTL.
 DEFINES := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1])).get("defines", []))' $(DESIGN_FILE))
@@ -204,7 +207,7 @@ DESIGN_115 := build/design_115.json
 design-115: $(DESIGN_115)
 
 $(DESIGN_115): design.json scripts/grade_design.py
-	python3 scripts/grade_design.py --period 8.70 --out $@
+	python3 scripts/grade_design.py --period $(PERIOD_115) --out $@
 
 # The whole sign-off from the committed files: both layouts, side by side in build folders of
 # their own, each held to its release DEF, then for each layout side by side its sign-off at
@@ -216,7 +219,8 @@ LEVELS := tof_hist tof_hist_1k
 # it stays at the 8 of the flow's settings, with which the release layouts were built
 LAYOUT_CORES ?= 8
 
-.PHONY: layouts $(addprefix layout-,$(LEVELS)) level-signoff own-checks
+.PHONY: layouts $(addprefix layout-,$(LEVELS)) level-signoff $(addprefix level-signoff-,$(LEVELS)) own-checks \
+        own-checks-common
 
 layouts:
 	$(MAKE) --no-print-directory -j2 $(addprefix layout-,$(LEVELS))
@@ -225,16 +229,17 @@ $(addprefix layout-,$(LEVELS)): layout-%:
 	$(MAKE) --no-print-directory -j1 LEVEL=$* NUM_CORES=$(LAYOUT_CORES) SYNTH_THREADS=$(LAYOUT_CORES) final views
 
 signoff: layouts $(DESIGN_115)
-	@failed=""; pids=""; \
+	@failed=""; \
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level release-def release-def-cases || failed="$$failed $$level:release-def"; done; \
 	$(MAKE) --no-print-directory main-def-settings-case || failed="$$failed main-def-settings-case"; \
-	for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory LEVEL=$$level level-signoff > build/signoff_$$level.log 2>&1 & pids="$$pids$$! "; done; \
-	for level in $(LEVELS); do \
-	  wait $${pids%% *} || failed="$$failed $$level"; pids=$${pids#* }; cat build/signoff_$$level.log; done; \
+	$(MAKE) --no-print-directory -k -j2 $(addprefix level-signoff-,$(LEVELS)) || failed="$$failed level-signoff"; \
 	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
 	echo "PASS make signoff: the release DEFs of $(LEVELS), their sign-off at every grade and their own checks"
+
+$(addprefix level-signoff-,$(LEVELS)): level-signoff-%:
+	@$(MAKE) --no-print-directory -j1 LEVEL=$* level-signoff > build/signoff_$*.log 2>&1; \
+	status=$$?; cat build/signoff_$*.log; exit $$status
 
 # the level's sign-off at each grade, then its own checks
 level-signoff:
@@ -436,23 +441,6 @@ $(CHANGE)/final.gds: $(CHANGE)/final.def
 endif
 
 
-# The level's own checks and their cases, those whose figures depend on the clock period at
-# each grade, in runs side by side whose logs are shown once all have ended.
-OWN_RUNS := common $(addprefix grade_,$(GRADES))
-
-own-checks: $(VIEW_FILES)
-	@mkdir -p $(CHECKS)
-	@pids=""; \
-	$(MAKE) --no-print-directory -k CASES=$(CHECKS)/cases $(OWN_CHECKS) $(OWN_CASES) > $(CHECKS)/common.log 2>&1 & pids="$$pids$$! "; \
-	for grade in $(GRADES); do \
-	  $(MAKE) --no-print-directory -k CHECK_GRADE=$$grade $(GRADE_CHECKS) $(GRADE_CASES) > $(CHECKS)/grade_$$grade.log 2>&1 & \
-	  pids="$$pids$$! "; done; \
-	failed=""; for run in $(OWN_RUNS); do \
-	  wait $${pids%% *} || failed="$$failed $$run"; pids=$${pids#* }; \
-	  echo "== $(LEVEL) own checks, $$run"; cat $(CHECKS)/$$run.log; done; \
-	if [ -n "$$failed" ]; then echo "FAIL $(LEVEL) own checks:$$failed"; exit 1; fi; \
-	echo "PASS $(LEVEL) own checks: $(OWN_CHECKS) $(OWN_CASES), and at $(GRADES) MHz $(GRADE_CHECKS) $(GRADE_CASES)"
-
 # hand-off views
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN_NICKNAME),.lef _slow.lib _fast.lib _slow.spef _fast.spef .v .sdc _func.sdc _shift.sdc .gds)
 views: $(VIEW_FILES) $(foreach grade,$(wordlist 2,$(words $(GRADES)),$(GRADES)),$(VIEWS)/$(DESIGN_NICKNAME)_func_$(grade).sdc)
@@ -472,7 +460,25 @@ $(VIEW_FILES) &: $(BUILD)/views.digest
 
 # the functional constraints of each further grade, written from the layout grade's
 $(VIEWS)/$(DESIGN_NICKNAME)_func_%.sdc: $(VIEWS)/$(DESIGN_NICKNAME)_func.sdc scripts/grade_sdc.py
-	python3 scripts/grade_sdc.py --sdc $< --from $(PERIOD_$(firstword $(GRADES))) --to $(PERIOD_$*) --out $@
+	python3 scripts/grade_sdc.py --sdc $< --from $(LAYOUT_PERIOD) --to $(PERIOD_$*) --out $@
+
+# The level's own checks and their cases, those whose figures depend on the clock period at
+# each grade, in runs side by side, each kept in a log of its own and shown when it ends. Each
+# run takes its checks one at a time, since some read what an earlier one leaves.
+OWN_RUNS := own-checks-common $(addprefix own-checks-grade-,$(GRADES))
+
+own-checks: views
+	@mkdir -p $(CHECKS)
+	@$(MAKE) --no-print-directory -k -j$(words $(OWN_RUNS)) $(OWN_RUNS) || { echo "FAIL $(LEVEL) own checks"; exit 1; }
+	@echo "PASS $(LEVEL) own checks: $(OWN_CHECKS) $(OWN_CASES), and at $(GRADES) MHz $(GRADE_CHECKS) $(GRADE_CASES)"
+
+own-checks-common:
+	@$(MAKE) --no-print-directory -j1 -k CASES=$(CHECKS)/cases $(OWN_CHECKS) $(OWN_CASES) > $(CHECKS)/common.log 2>&1; \
+	status=$$?; echo "== $(LEVEL) own checks"; cat $(CHECKS)/common.log; exit $$status
+
+own-checks-grade-%:
+	@$(MAKE) --no-print-directory -j1 -k CHECK_GRADE=$* $(GRADE_CHECKS) $(GRADE_CASES) > $(CHECKS)/grade_$*.log 2>&1; \
+	status=$$?; echo "== $(LEVEL) own checks at $* MHz"; cat $(CHECKS)/grade_$*.log; exit $$status
 
 # clock insertion delay, one corner a session
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -519,7 +525,7 @@ BANK_PORT_B := $(shell echo $$(( $$(grep -c 'PIN B_\(ADDR\|DIN\)\[' $(BANK_LEF))
 # copy must fail with FAULT, its log in NAME.log
 insertion_case = if $(call insertion_delay,slow,together,$(2),$(3)) > $(INSERTION)/$(1).log 2>&1; then \
                  echo "$(strip $(5))"; exit 1; fi; grep -q '$(4)' $(INSERTION)/$(1).log || { tail $(INSERTION)/$(1).log; exit 1; }
-BANK_ADVANCE_RAISED = $(shell awk 'BEGIN { printf "%.2f", $(BANK_ADVANCE_RAISE) + $(CHECK_PERIOD) - $(PERIOD_$(firstword $(GRADES))) }')
+BANK_ADVANCE_RAISED = $(shell awk 'BEGIN { printf "%.2f", $(BANK_ADVANCE_RAISE) + $(CHECK_PERIOD) - $(LAYOUT_PERIOD) }')
 
 insertion-delay-cases: $(VIEW_FILES)
 	@mkdir -p $(INSERTION)
@@ -590,9 +596,9 @@ view-check-cases: $(VIEW_FILES) $(GRADE_SDC)
 	  > $(CASES)/model_arcs_shifted.txt; then echo "view check passed result arcs 100 ps late"; exit 1; fi
 	@grep '^FAIL results at slow' $(CASES)/model_arcs_shifted.txt || (cat $(CASES)/model_arcs_shifted.txt; exit 1)
 	@{ cat $(VIEWS)/$(DESIGN_NICKNAME)_func.sdc; \
-	  echo 'set_input_delay $(PERIOD_$(firstword $(GRADES))) -clock [get_clocks {clk}] -max [get_ports {res_ready}]'; } \
+	  echo 'set_input_delay $(LAYOUT_PERIOD) -clock [get_clocks {clk}] -max [get_ports {res_ready}]'; } \
 	  > $(CASES)/func_period_delay.sdc
-	@if python3 scripts/grade_sdc.py --sdc $(CASES)/func_period_delay.sdc --from $(PERIOD_$(firstword $(GRADES))) \
+	@if python3 scripts/grade_sdc.py --sdc $(CASES)/func_period_delay.sdc --from $(LAYOUT_PERIOD) \
 	  --to $(CHECK_PERIOD) --out $(CASES)/func_period_delay_grade.sdc > $(CASES)/func_period_delay.txt 2>&1; then \
 	  echo "the grade's constraints passed an input delay of one period"; exit 1; fi
 	@grep '^FAIL 1 statements hold .* other than the period of clk' $(CASES)/func_period_delay.txt \
@@ -686,7 +692,7 @@ POWER := $(CHECK_ENV) LEFS="$(LEFS)" LIBS="$(LIBS_typ)" SDC=constraints/func.sdc
          BENCH=$(POWER_BENCH) BENCH_PLUSARGS="+period_ns=$(POWER_PERIOD) $(POWER_PLUSARGS)" \
          PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 scripts/power.sh
 
-.PHONY: scan-shift reset-check power scan-shift-cases reset-check-cases power-cases
+.PHONY: scan-shift reset-check power scan-shift-cases reset-check-cases power-cases power-gates-case
 
 $(ECO)/6_final.v $(ECO)/6_final.spef: $(BUILD)/final.def ;
 
@@ -748,13 +754,16 @@ reset-check-cases: $(CHECK_NETLIST)
 	  > $(CASES)/reset_valid_unreset.txt; then echo "reset check passed a res_valid without reset"; exit 1; fi
 	@grep -m 1 '^FAIL res_valid is x' $(CASES)/reset_valid_unreset.txt || (cat $(CASES)/reset_valid_unreset.txt; exit 1)
 
-power-cases: $(CHECK_NETLIST) $(CHECK_PARASITICS)
+power-cases: power-gates-case power-breakdown-cases
+
+# The share of flops behind clock gates is counted on the netlist and reads no period, so its
+# case runs at one grade.
+power-gates-case: $(CHECK_NETLIST) $(CHECK_PARASITICS)
 	@mkdir -p $(CASES)
 	python3 tests/cases/power_discrete_gates.py --netlist $< --out $(CASES)/power_discrete_gates.v
 	@if $(POWER) $(CASES)/power_discrete_gates $(CASES)/power_discrete_gates.v $(CHECK_PARASITICS) $(POWER_MODELS) \
 	  > $(CASES)/power_discrete_gates.txt; then echo "power passed a netlist without clock gate cells"; exit 1; fi
 	@grep '^gated_flops_pct.*FAIL' $(CASES)/power_discrete_gates.txt || (cat $(CASES)/power_discrete_gates.txt; exit 1)
-	$(MAKE) --no-print-directory power-breakdown-cases
 
 # The breakdown must not add up when the largest cells are missing from a window. It reads the
 # folder of the last power run at this grade.

@@ -30,10 +30,10 @@ SIGNOFF_140 = tof_hist_140
 SIGNOFF_115 = tof_hist
 OWN_CHECKS = scan-shift reset-check check-floorplan check-floorplan-final views-compare frames-wrap spare-gates \
   access-mutants mask-mutants
-OWN_CASES = scan-shift-cases reset-check-cases check-global-route-cases spare-gates-cases views-compare-cases \
-  gds-layers-cases check-floorplan-used-cases spare-table-cases
+OWN_CASES = scan-shift-cases reset-check-cases power-gates-case check-global-route-cases \
+  spare-gates-cases views-compare-cases gds-layers-cases check-floorplan-used-cases spare-table-cases
 GRADE_CHECKS = insertion-delay power ir-estimate view-check worst-paths bank-pins mask-gate glitch
-GRADE_CASES = insertion-delay-cases power-cases view-check-cases mask-gate-cases glitch-cases
+GRADE_CASES = insertion-delay-cases power-breakdown-cases view-check-cases mask-gate-cases glitch-cases
 
 # columns of doc/scan_chains.csv that the chains must match, and must not
 SCAN_COLUMN = release 4.0

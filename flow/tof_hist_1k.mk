@@ -51,9 +51,10 @@ GRADES = 125 115
 SIGNOFF_125 = tof_hist_1k_125
 SIGNOFF_115 = tof_hist_1k
 OWN_CHECKS = scan-shift reset-check check-floorplan check-floorplan-final views-compare
-OWN_CASES = scan-shift-cases reset-check-cases check-global-route-cases views-compare-cases spare-reach-cases
+OWN_CASES = scan-shift-cases reset-check-cases power-gates-case check-global-route-cases \
+  views-compare-cases spare-reach-cases
 GRADE_CHECKS = insertion-delay power ir-estimate view-check worst-paths bank-pins mask-gate glitch
-GRADE_CASES = insertion-delay-cases power-cases view-check-cases mask-gate-cases glitch-cases
+GRADE_CASES = insertion-delay-cases power-breakdown-cases view-check-cases mask-gate-cases glitch-cases
 
 # columns of doc/scan_chains.csv that the chains must match, and must not
 SCAN_COLUMN = tof_hist_1k
