@@ -613,7 +613,8 @@ pins are each flop's internal power in a second report of the window in
 which every flop pin but the clock has no toggles. The groups must add up to
 the window's total within 0.1%, and the sign-off's own split is printed
 beside them. ``make power-cases`` fails it on a netlist without clock gate
-cells, on a window that does not add up and on a missing sign-off report.
+cells (``power-gates-case``), on a window that does not add up and on a
+missing sign-off report (``power-breakdown-cases``).
 
 ``make spare-gates`` simulates copies of the routed netlist with every spare
 flop's data input high in functional mode. With every gate tied low no spare
@@ -942,8 +943,8 @@ that do not depend on the clock period once, and those that do at each of
 the level's grades (``GRADE_CHECKS`` and ``GRADE_CASES`` in its file), each
 grade's run with its cases. ``CHECK_GRADE`` selects the grade of a single
 check (``make LEVEL=tof_hist_1k CHECK_GRADE=115 insertion-delay``). A check
-at a grade times ``clk`` at that grade's period and reads that grade's
-sign-off output, so the 512-bin build's 115 MHz checks read
+at a grade times ``clk`` at that grade's period, which the Makefile exports as
+``CORE_PERIOD`` for the constraints, and reads that grade's sign-off output, so the 512-bin build's 115 MHz checks read
 ``build/signoff/tof_hist``. Beyond the first grade the view check reads the
 functional constraints with that grade's period, which ``make views`` writes
 as ``NAME_func_GRADE.sdc`` (``scripts/grade_sdc.py``). No grade's run stands

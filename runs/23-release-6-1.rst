@@ -19,7 +19,8 @@ and the 512-bin build had no 115 MHz figures from the insertion-delay check.
 Each level's file now lists those checks apart (``GRADE_CHECKS``,
 ``GRADE_CASES``), and ``make own-checks`` runs them once per grade with
 ``CHECK_GRADE``, beside the checks that do not read the period. A check at
-a grade times ``clk`` at that grade's period and reads that grade's sign-off
+a grade times ``clk`` at that grade's period, since the Makefile exports that
+period as ``CORE_PERIOD`` for the constraints, and reads that grade's sign-off
 output. No grade's run stands in for another's.
 
 .. list-table:: Checks that read the period, and what it changes
@@ -43,8 +44,9 @@ digests read the layout and files, and scan shift, reset, the spare gates,
 ``FRAMES`` wrapping and the mutant runs simulate without delays at clocks of
 their own. The cases of scan shift, reset and the setup check before
 detailed routing, which ``make signoff`` did not run before, now run in it
-for both builds, and so do ``power-cases`` and ``view-check-cases`` at each
-grade and ``glitch-cases`` on the 512-bin build.
+for both builds, and so do the power breakdown's cases and
+``view-check-cases`` at each grade, the power check's gated-flop case once,
+and ``glitch-cases`` on the 512-bin build.
 
 For the view check beyond the first grade, ``make views`` writes the
 functional constraints at that grade's period, ``NAME_func_115.sdc``, with
@@ -172,9 +174,9 @@ the grid fed from its north edge alone, the worst of the feeds tried.
      - 99.3%
    * - Drop fed from the north edge, VDD / VSS, mV
      - 6.78 / 6.89
-     - 6.19 / 6.31
+     - 5.57 / 5.66
      - 6.65 / 6.67
-     - 6.42 / 6.44
+     - 6.12 / 6.14
    * - Worst setup, slow (``worst-paths``), ns
      - +0.142
      - +1.702
@@ -234,7 +236,11 @@ load, buffer insertion and removal of unloaded repeaters of
 ``flow/spare_leaves.tcl`` and ``flow/spare_taps.tcl``. The view check reads
 the DEF with the floorplan check's reader, the power breakdown's three walks
 back through the clock and hold buffers share one generator, and the
-insertion-delay cases share one call for a damaged copy.
+insertion-delay cases share one call for a damaged copy. ``make signoff`` and
+``make own-checks`` start their runs side by side as make jobs, as ``make
+layouts`` does. The power check's gated-flop case, which counts flops on the
+netlist, runs once per build, and only the breakdown cases run at each grade.
+The first grade's period comes from the level's ``CORE_PERIOD``, not a copy.
 
 ``duplicates`` over the tree listed 115 pairs before the change and 110
 after it. Of those within ``flow/``, ``scripts/``, ``constraints/`` and the
@@ -253,9 +259,13 @@ Makefile, no pair of spare steps remains, and these stay:
 Layouts and views
 -----------------
 
-One ``make signoff`` on a clean clone of ``f93c822`` with ``build/`` empty
-took 88 min 52 s and passed. Release 6.0's took 156 min, with the sign-offs
-and own checks one after another. From its log:
+The release commit's ``make signoff`` ran on a clean clone of ``faf5318``
+with ``build/`` empty. It took 78 min 3 s, ended with the same verdict lines
+as below and gave four ``SIGNOFF PASS`` with 30 checks passed each. An earlier
+clean clone of ``f93c822`` had passed in 88 min 52 s, before the drop estimate took the grade's period and
+before the runs side by side became make jobs. Release 6.0's took 156 min,
+with the sign-offs and own checks one after another. From the log of
+``f93c822``'s run:
 
 .. code-block:: text
 
@@ -271,8 +281,10 @@ and own checks one after another. From its log:
 
 The copies with one byte changed failed (``69d12f82`` and ``08006b15``), and
 the derivative's settings moved the 512-bin placement from ``ed66649e`` to
-``677148c8``. Every figure of the own checks in this record came out the same
-in the clean clone as in the local runs that the tables quote.
+``677148c8``. Every figure of the own checks in this record but the drop at
+115 MHz came out the same in that clean clone as in the local runs that the
+tables quote. In ``faf5318``'s clean clone every figure of the tables came
+out as quoted, the drop at 115 MHz included.
 
 Every hand-off view but the GDS, whose header carries the time it was
 written, is byte for byte 6.0's on both builds, and ``make views-compare``
@@ -282,6 +294,21 @@ it held before.
 
 What failed or went unchecked
 -----------------------------
+
+The drop estimate at 115 MHz first sourced the constraints at the first
+grade's period, because the level's file exported ``CORE_PERIOD`` to every
+check and only insertion delay, power and glitch passed the grade's own. Its
+power came out at 19.19 mW in the 512-bin cells against the power check's
+18.79 mW, and its drop fed from the north edge at 6.19 / 6.31 mV. The
+Makefile now exports the checked grade's period, the estimate at 115 MHz
+takes 18.79 and 19.43 mW, as the power check does, and the table above gives
+its figures from that run.
+
+``make own-checks`` named the views before the Makefile defined them, so it
+had no prerequisite, and on a stale layout its runs side by side would each
+start the layout again. ``make signoff`` builds the layouts first, so its runs
+were not touched, but a trial on a stale build had two runs rebuild one
+floorplan and fail. It now depends on ``make views``.
 
 The first run of the own checks side by side failed at 115 MHz: the runs
 rewrote the views' digest at once and one removed the other's temporary file,
@@ -298,8 +325,16 @@ The case still writes its report over the check's own
 ``5_1_grt_check.rpt``.
 
 CI: ``.ci/run`` on a clean clone of ``f93c822`` with an empty HOME passed 19
-of 19 in 7 min 48 s, with nothing else running on the machine.
+of 19 in 7 min 48 s, with nothing else running on the machine, and on a clean
+clone of ``faf5318`` 19 of 19 in 10 min 24 s beside the clean-clone sign-off.
 
 Not run: the kit's extra DRC rules (the layouts are 6.0's, where they passed
 in run 22), and the density rules. Power still rests on zero-delay activity
 apart from the glitch share.
+
+Left as it is: the insertion-delay and view-check cases repeat their
+period-independent parts (the tight limit, clock pins apart or open, a spare
+on a bank's clock, the moved and renamed pins) at each grade, about 5 min a
+grade. The README's derivative utilization now reads 52.84%, the placed
+check's figure, where it gave the routed check's 52.83%, and its 125 MHz
+sign-off drop 0.04% for 0.538 mV.

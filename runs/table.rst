@@ -332,8 +332,27 @@ the cause and fix of each run that decided something.
      - 0
      - 0 (main decks and extra rules)
      - 2,065,517
+   * - 23 own checks side by side, first trial
+     - own checks at each grade, where the 115 MHz insertion-delay and view
+       checks did not start (a race on the views' digest), run again and passed
+     - +0.142 / +1.702, +0.345 / +1.045
+     - 0
+     - +0.111, +0.076 (shift, fast)
+     - 0
+     - 0
+     - as runs 20 and 22
+   * - 23 clean-clone make signoff of ``f93c822``
+     - passed, with the drop estimate at 115 MHz taking the first grade's
+       period
+     - +0.142 / +1.702, +0.345 / +1.045
+     - 0
+     - +0.111, +0.076 (shift, fast)
+     - 0
+     - 0
+     - as runs 20 and 22
    * - 23 release 6.1, both builds
-     - no new layout; own checks at each grade on 4.0's and 6.0's DEFs
+     - no new layout, own checks at each grade on 4.0's and 6.0's DEFs,
+       clean-clone make signoff of ``faf5318``
      - +0.142 / +1.702, +0.345 / +1.045
      - 0
      - +0.111, +0.076 (shift, fast)
