@@ -147,11 +147,13 @@ A frame is started by writing 1 to ``CTRL.START``. The block then waits
 (*armed*) for the first edge that samples ``ev_shot`` high. That edge *opens*
 the frame: the settings ``SHOTS``, ``TAIL``, ``WINDOW``, ``BINEXP``,
 ``SEPARATION``, ``CTRL.CALIB`` and, from release 3.1, ``CTRL.MASK`` are copied
-for the frame, the per-frame counters ``EARLY`` and ``LATE`` are cleared, and
-the shot count becomes 1. Each further edge that samples ``ev_shot`` high adds
-one shot. The edge that samples the N-th shot (N = ``SHOTS``) ends
-acquisition. It may be the opening edge itself when N is 1. The ``TAIL`` edges
-that follow it form the tail.
+for the frame, the per-frame counters ``EARLY`` and ``LATE`` are cleared on the
+next edge, and the shot count becomes 1. With the block idle, a shot sampled on
+the edge on which the ``START`` write takes effect is a stray shot, and one
+sampled on any later edge can open the frame. Each further edge that samples
+``ev_shot`` high adds one shot. The edge that samples the N-th shot
+(N = ``SHOTS``) ends acquisition. It may be the opening edge itself when N is
+1. The ``TAIL`` edges that follow it form the tail.
 
 An event on channel c is the sampling of ``ev_valid[c]`` high together with
 that channel's ``ev_therm`` and ``ev_coarse`` bits. An event is *accepted*
@@ -164,12 +166,16 @@ during the tail) are counted in ``STRAY_SHOTS`` and have no other effect.
 After the tail the block drains its pipeline for 8 cycles, reads every bin of
 every channel (the readout, 4,096 cycles without stalls), and sends the
 results. Each readout also clears the bins that it reads, so every frame starts
-from empty histograms. When the last result word has entered the result FIFO
-the frame is complete: ``FRAMES`` increments, and the block returns to idle, or
-with ``CTRL.CONTINUOUS`` set it arms the next frame without a new start. A
-``START`` written while a frame is running is kept and starts the next frame
-once the block is idle. A second ``START`` before the first is taken has no
-further effect.
+from empty histograms. When the last result word has entered the result FIFO,
+and in a calibration frame once the last bin has been read, the frame is
+complete: ``FRAMES`` increments, and the block returns to idle, or with
+``CTRL.CONTINUOUS`` set it arms the next frame without a new start. With
+``res_ready`` held high a frame completes two edges before the transfer of its
+last word, 4,127 edges after the tail's last edge (8,223 in the 1,024-bin
+build). With ``CONTINUOUS`` set, a shot sampled on the next edge opens the
+next frame. A ``START`` written while a frame is running is kept and starts
+the next frame once the block is idle. A second ``START`` before the first is
+taken has no further effect.
 
 Channel mask
 ~~~~~~~~~~~~
@@ -233,9 +239,9 @@ Results
 
 Result words leave in channel order. A word is transferred on each edge at
 which ``res_valid`` and ``res_ready`` are both high. While ``res_valid`` is
-high and ``res_ready`` is low, ``res_data`` holds. The FIFO holds 16 words.
-The readout of a channel starts only when the FIFO can take all of that
-channel's words, so ``res_ready`` held low stalls the readout between
+high and ``res_ready`` is low, ``res_valid`` and ``res_data`` hold. The FIFO
+holds 16 words. The readout of a channel starts only when the FIFO can take
+all of that channel's words, so ``res_ready`` held low stalls the readout between
 channels and never loses or repeats a word.
 
 A peak frame sends two words per channel, peak 1 then peak 2.
@@ -312,7 +318,8 @@ fields are acknowledged and ignored. Fields not listed read as 0.
      - ``CTRL``
      - R/W
      - 0
-     - Bit 0 ``START`` (write 1 to start a frame; reads as the pending start).
+     - Bit 0 ``START`` reads as the pending start (writing 1 starts a frame,
+       and writing 0 has no effect).
        Bit 1 ``CONTINUOUS``. Bit 2 ``CALIB`` (calibration frames). Bits 15:8
        ``MASK``, bit 8 + c masks channel c (release 3.1)
    * - 0x001
@@ -322,7 +329,8 @@ fields are acknowledged and ignored. Fields not listed read as 0.
      - Bits 2:0 frame state (0 idle, 1 clear, 2 armed, 3 acquire, 4 tail,
        5 drain, 6 readout, 7 flush). Bit 8 ``REFUSED``: a write of 0 to
        ``SHOTS`` or ``SEPARATION`` was refused. Bit 9 ``LIVE_TABLE``: a
-       ``CAL`` or ``WEIGHT`` write arrived while a frame was running.
+       ``CAL`` or ``WEIGHT`` write arrived while a frame was running (frame
+       states armed to flush).
        Bits 8 and 9 are sticky and cleared by writing 1
    * - 0x002
      - ``FRAMES``
@@ -383,7 +391,8 @@ fields are acknowledged and ignored. Fields not listed read as 0.
      - R/W
      - 1 for k = 0, else 0
      - Matched filter weight k, signed 8 bits in bits 7:0, for k below
-       ``FILTER_TAPS``. Other k read as 0
+       ``FILTER_TAPS``, with k from 0 to 15. Other k read as 0, and writes
+       to them are ignored and do not set ``LIVE_TABLE``
    * - 0x100 + 32c + j
      - ``CAL[c][j]``
      - R/W
@@ -392,10 +401,12 @@ fields are acknowledged and ignored. Fields not listed read as 0.
 
 Settings written while a frame runs take effect at the next frame's opening,
 since they are copied there. ``CAL`` and ``WEIGHT`` are used as they stand:
-an event sampled within 16 cycles of the core's acceptance of a ``CAL`` write
-to its entry may be mapped with the old or the new entry, and a ``WEIGHT``
-write during a readout may apply from any bin on. Either order is allowed, and
-``STATUS.LIVE_TABLE`` records that it may have happened. Tables and weights
+an event sampled within 16 ``clk`` cycles of the edge on which a ``CAL`` write
+to its entry takes effect may be mapped with the old or the new entry. A
+``WEIGHT`` write that takes effect before the drain ends applies to the whole
+frame, and one from the end of the drain to the frame's last result word may
+apply from any bin on. Either order is allowed, and ``STATUS.LIVE_TABLE``
+records that it may have happened. Tables and weights
 written while the block is idle apply in full to the next frame.
 
 The block has ``FILTER_TAPS`` weights (4 as built, 4 to 12 allowed).
@@ -414,21 +425,28 @@ The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
 is high for exactly one ``reg_clk`` cycle, and ``reg_rdata`` holds the read
 data in that cycle (0 for a write). A request still high on the edge after the
 acknowledge is a new request. With neither reset asserted, each access is
-acknowledged within 12 ``reg_clk`` cycles of ``reg_req`` rising, and accesses
+acknowledged within 12 ``reg_clk`` cycles of ``reg_req`` rising, or of the
+acknowledge before it for a request kept high, and accesses
 take effect in the order they are acknowledged. A write is acknowledged after
 it has taken effect in the core, so a read that follows it returns the new
 value.
 
 The core acknowledges on the fifth ``clk`` edge from the first edge that
 samples the request, one edge later than in release 1.0, because the read
-select has a register stage, and a write takes effect on the fourth. With the
-port idle, the first edge that samples the request is the first ``clk`` edge
-after the ``reg_clk`` edge that takes ``reg_req``, or the second when the
-synchronizer adds an edge. Counting the ``reg_clk`` edge that first samples
-``reg_req`` high as the first, ``reg_ack`` is high after the fourth edge with
-``clk`` at 7.14 ns and after the fourth or fifth with ``clk`` at 8.70 ns
-(release 1.0: the fourth at both). Each of the two synchronizers can add one
-edge.
+select has a register stage. It performs the access on the fourth, the access
+edge: a write takes effect on it, and a read returns the values held before
+it. With the port idle, the first edge that samples the request is the first
+``clk`` edge after the ``reg_clk`` edge that takes ``reg_req``, or the second
+when the synchronizer adds an edge. Counting the ``reg_clk`` edge that first
+samples ``reg_req`` high as the first, ``reg_ack`` is high after the fourth
+edge with ``clk`` at 7.14 ns and after the fourth or fifth with ``clk`` at
+8.70 ns (release 1.0: the fourth at both). Each of the two synchronizers can
+add one edge.
+
+A dropped event or stray shot counts on the edge after the one that samples
+it, and an early or late event on the fourth edge after it. Frame states and
+the clearing of ``EARLY`` and ``LATE`` come one edge after the edges given in
+Frames.
 
 Requests that meet on one resource:
 
@@ -437,7 +455,8 @@ Requests that meet on one resource:
 
    * - Case
      - Outcome
-   * - Writing ``DROPPED[c]`` or ``STRAY_SHOTS`` on the edge on which it counts
+   * - Writing ``DROPPED[c]`` or ``STRAY_SHOTS`` on the edge on which it
+       counts, the edge after the one that samples the event or shot
      - The write wins: the counter reads 0
    * - Writing 1 to a ``STATUS`` flag on the edge on which the flag is set again
      - The flag stays set
@@ -446,13 +465,15 @@ Requests that meet on one resource:
    * - A ``CTRL`` write with ``START`` set after the pending start was taken,
        such as a read ``CTRL`` written back
      - One more frame starts after the running one
-   * - A ``CTRL`` write on the edge that opens a frame
-     - The frame takes the written mask
-   * - ``CTRL.CONTINUOUS`` cleared during a frame
+   * - A settings or ``CTRL`` write on the edge that opens a frame
+     - The frame takes the written value
+   * - ``CTRL.CONTINUOUS`` cleared during a frame, up to the edge on which it
+       completes
      - The frame completes and the block goes idle
    * - Reading ``EARLY``, ``LATE``, ``DROPPED`` or ``STRAY_SHOTS`` while it counts
-     - The value on the edge that the core reads it; the order is free
-   * - An event and a ``CAL`` write on its entry, within 16 cycles
+     - The value held before the access edge
+   * - An event and a ``CAL`` write on its entry, within 16 ``clk`` cycles of
+       the edge on which the write takes effect
      - The old or the new entry; the order is free
 
 Resets
@@ -483,7 +504,9 @@ by it, and its read data is that of the access.
 ``reg_clk`` cycles after it rises, ``reg_ack`` is 0 and no request is
 accepted. An access in progress is never acknowledged. A write in progress
 takes effect once or not at all, and no other register changes. Reset values
-of the core are kept.
+of the core are kept. A request still high when the port leaves ``reg_rst_n``
+is a new access: it is carried out and acknowledged, so a write cut by the
+reset can take effect twice.
 
 Each reset must be held low for at least 4 ``reg_clk`` periods (160 ns),
 alone or together. For ``rst_n`` that covers the two-flop synchronizers in

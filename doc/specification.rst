@@ -126,8 +126,8 @@ event (F0), and the shot strobe of that same edge: an event is accepted in
 acquire and tail, and in armed when the same edge sampled the opening shot.
 From release 3.1 an event of a channel that is masked for the frame is not
 accepted (Channel mask). Dropped events increment ``DROPPED[c]``. Early and
-late events increment ``EARLY[c]`` and ``LATE[c]`` at F3 and do not reach the
-bank.
+late events increment ``EARLY[c]`` and ``LATE[c]`` on the edge after F3 and do
+not reach the bank.
 
 Update unit
 -----------
@@ -264,7 +264,7 @@ Frame control
      - armed
    * - armed
      - ``ev_shot`` is sampled high (the frame opens)
-     - acquire, or tail when N = 1
+     - acquire, or tail when N = 1, or drain when N = 1 and ``TAIL`` = 0
    * - acquire
      - the N-th shot is sampled
      - tail, or drain when ``TAIL`` = 0
@@ -278,7 +278,8 @@ Frame control
      - the last of the 4,096 reads has been issued
      - flush
    * - flush
-     - the frame's last result word has been pushed into the FIFO
+     - the frame's last result word has been pushed into the FIFO, and in a
+       calibration frame the last bin has been read
      - armed with ``CONTINUOUS`` set, else idle
 
 Drain covers the front end and update pipeline: an event sampled on the last
@@ -286,7 +287,7 @@ tail edge is written on the sixth edge after it (F1, F2, F3, read, capture,
 write), and the first readout read comes later than that.
 
 Settings are copied into frame registers on the opening edge. ``EARLY`` and
-``LATE`` are cleared on that edge too, so they count the current frame and
+``LATE`` are cleared on the edge after it, so they count the current frame and
 remain readable after it.
 
 Channel mask
