@@ -101,9 +101,10 @@ for the chip.
 
 Each input is driven by ``sg13g2_buf_2`` in the block's constraints. Budgets
 count from the clock arrival at the block's port registers, not from the pin:
-the tree gives those registers their mean latency (below) within 78 ps at the
-slow corner. ``res_ready`` selects the result FIFO's next state directly, so it
-must meet its input budget.
+the tree gives those registers their mean latency (Clocks and latency) within
+0.184 ns at the slow corner in the 512-bin build and within 0.139 ns in the
+1,024-bin build. ``res_ready`` selects the result FIFO's next state directly,
+so it must meet its input budget.
 
 Using the timing models
 -----------------------
@@ -210,35 +211,56 @@ insertion delay of at most 2.7 ns at every corner. Both clock pins of each
 bank hang on a buffer of their own higher up the tree and run ahead of the
 registers that capture the bank's read data (the specification, Bank clocks).
 In release 2.0 only ``A_CLK`` did, and ``B_CLK`` stayed on its leaf. The
-figures are those of the 3.0 layout.
+figures are those of the delivered layouts, release 4.0's for the 512-bin
+build and release 6.0's for the 1,024-bin build.
 
-.. list-table:: Insertion delay from the ``clk`` pin, ns (make insertion-delay)
+.. list-table:: Clock latency from the clock pins, ns (``make insertion-delay`` for the registers and bank clock pins, sign-off ``clocks`` for the port registers' mean, run 24)
    :header-rows: 1
 
-   * - Corner
-     - Registers, 7,412
+   * - Build, corner
+     - Registers on ``clk``
      - Bank clock pins, 16
-     - Port registers, mean
-   * - slow
-     - 1.602 to 1.888
-     - 0.895 to 1.328
-     - 1.671
-   * - typical
-     - 0.999 to 1.178
-     - 0.564 to 0.823
-     - 1.067
-   * - fast
-     - 0.658 to 0.778
-     - 0.382 to 0.543
-     - 0.724
+     - Port registers on ``clk``, mean
+     - Port registers on ``reg_clk``, mean
+   * - 512 bins, slow
+     - 1.871 to 2.257
+     - 1.435 to 1.620
+     - 1.952
+     - 0.895
+   * - 512 bins, typical
+     - 1.164 to 1.395
+     - 0.887 to 1.004
+     - 1.252
+     - 0.562
+   * - 512 bins, fast
+     - 0.760 to 0.912
+     - 0.576 to 0.658
+     - 0.849
+     - 0.374
+   * - 1,024 bins, slow
+     - 1.777 to 2.141
+     - 1.116 to 1.339
+     - 1.863
+     - 1.051
+   * - 1,024 bins, typical
+     - 1.090 to 1.319
+     - 0.694 to 0.815
+     - 1.173
+     - 0.676
+   * - 1,024 bins, fast
+     - 0.710 to 0.851
+     - 0.447 to 0.519
+     - 0.781
+     - 0.462
 
-The TDC readout registers that launch the events, and the serializer that
-takes the results, should be balanced to the mean latency of the block's port
-registers, 1.67 ns at slow, 1.07 ns at typical and 0.72 ns at fast on the 3.0
-layout (sign-off ``clocks``), so that the block's budgets hold as written. On
-``reg_clk`` the port registers' mean latency is 0.80, 0.51 and 0.34 ns. The
-2.0 layout gave 1.69, 1.08 and 0.73 ns on ``clk``, and release 1.0 1.82, 1.15
-and 0.77 ns.
+The registers on ``clk`` number 7,428 in the 512-bin build and 7,503 in the
+1,024-bin build. The TDC readout registers that launch the events, and the
+serializer that takes the results, should be balanced to the mean latency of
+the block's port registers on ``clk`` at each corner, so that the block's
+budgets hold as written. The port registers lie within 0.184, 0.103 and
+0.066 ns of that mean at slow, typical and fast in the 512-bin build, and
+within 0.139, 0.084 and 0.068 ns in the 1,024-bin build. On ``reg_clk`` they
+lie within 0.039 ns (512 bins) and 0.077 ns (1,024 bins) of theirs.
 
 Resets
 ------

@@ -1032,10 +1032,14 @@ drives one trunk down the channel between bank columns 1 and 2 to a buffer in
 the central band, where the parent clock gates sit, each at the root of its
 branch. The branches run to the four bank columns and both outer bands. The
 trunk and branch nets (about 60) are routed on Metal4 and Metal5 at double
-width and spacing. The tree uses only the strong buffers and inverters
-(``sg13g2_buf_8``, ``sg13g2_buf_16``, ``sg13g2_inv_8``, ``sg13g2_inv_16``),
-since weak cells on the trunk added about 0.5 ns of insertion delay. The
-fanout limit of 8 holds on every tree net. ``reg_clk`` has its own small tree.
+width and spacing. The tree builder takes ``sg13g2_buf_16``,
+``sg13g2_buf_8``, ``sg13g2_inv_16`` and ``sg13g2_inv_8`` for the trunk and
+branches and may size a branch down to ``sg13g2_buf_4`` or ``sg13g2_buf_2``.
+The leaves are placed as ``sg13g2_buf_2``, which loads the tree far less than
+a strong cell, and repair sizes fewer than one in ten of them up. A spare gate
+whose flops arrive early takes an ``sg13g2_buf_1`` in front of them (Spare
+cells). The fanout limit of 8 holds on every tree net. ``reg_clk`` has its
+own small tree.
 
 Insertion delay is at most 2.7 ns from the ``clk`` port to every register and
 macro clock pin at every corner. The farthest sink is about 2,300 um of wire
@@ -1054,8 +1058,9 @@ lowest net above the bank's leaf that keeps the clock's sense, has fewer than
 estimate, so that the bank runs ahead of its read registers by its derived
 advance (Bank timing). It sits at that net's driver and drives the wire to
 the bank. Repeaters left without a load are removed. The clock script builds
-these nets as soon as the tree is built, and no later step moves them. In the
-3.0 layout the feeding nets lie two to five levels above the leaves.
+these nets as soon as the tree is built, and no later step moves them. The
+feeding nets lie two to four levels above the read registers' leaf nets in
+the 512-bin layout and five to seven in the 1,024-bin layout.
 
 With one net the macro sees one clock, as the RTL connects it, so a word
 written on one edge is read on the next edge exactly one period later at
@@ -1074,21 +1079,29 @@ than 10 ps apart or are not on the clock network, it fails a bank that is not
 ahead of its read registers by its advance, and it reports each bank's worst
 setup slack at its ``B_DIN``, ``B_ADDR``, ``B_MEN`` and ``B_WEN`` pins.
 
-.. list-table:: Insertion delay of ``clk`` in the 3.0 layout
+.. list-table:: Insertion delay of ``clk`` in the delivered layouts (make insertion-delay, run 24)
    :header-rows: 1
 
    * - Corner
-     - Latest sink
-     - Earliest sink (a bank's clock pins)
+     - Latest sink, 512 bins
+     - Earliest sink, 512 bins (a bank's clock pins)
+     - Latest sink, 1,024 bins
+     - Earliest sink, 1,024 bins (a bank's clock pins)
    * - slow
-     - 1.888 ns
-     - 0.895 ns
+     - 2.257 ns
+     - 1.435 ns
+     - 2.141 ns
+     - 1.116 ns
    * - typical
-     - 1.178 ns
-     - 0.564 ns
+     - 1.395 ns
+     - 0.887 ns
+     - 1.319 ns
+     - 0.694 ns
    * - fast
-     - 0.778 ns
-     - 0.382 ns
+     - 0.912 ns
+     - 0.576 ns
+     - 0.851 ns
+     - 0.447 ns
 
 Timing budget
 -------------
@@ -1370,9 +1383,8 @@ the north edge, one trunk runs down the channel between bank columns 1 and 2,
 which lies under the pin at the die's middle, and enters the central band at
 its middle, where the parent gates sit at the roots of their branches. The
 trunk and branch nets are routed on Metal4 and Metal5 at double width and
-spacing, the tree builder takes ``sg13g2_buf_16``, ``sg13g2_buf_8``,
-``sg13g2_inv_16`` and ``sg13g2_inv_8`` for the trunk and branches, and the
-leaves keep ``sg13g2_buf_2`` and the two gate levels of release 4.0.
+spacing, and the tree takes the cells and the two gate levels of the 512-bin
+build.
 
 The trunk is longer, because the upper bank row is 385.37 um tall. From the
 pin to the middle of the central band it runs about 735 um, against about
