@@ -564,6 +564,26 @@ insertion-delay-cases: $(VIEW_FILES)
 	@grep '^  spare spare_12_flop_0/CLK\|^FAIL spare spare_12' $(INSERTION)/spare.log
 	@rm $(INSERTION)/spare.def $(INSERTION)/spare.spef
 
+# the clk tree's cells and each bank's clock depth, read from the final netlist
+CLOCK_TREE_CELLS = python3 scripts/clock_tree_cells.py $(addprefix --liberty ,$(LIBS_typ)) --netlist
+CLOCK_TREE_CASES = $(CHECKS)/clock_tree_cells
+
+.PHONY: clock-tree-cells clock-tree-cells-cases
+
+clock-tree-cells: $(VIEWS)/$(DESIGN_NICKNAME).v
+	@$(CLOCK_TREE_CELLS) $<
+
+# a bank buffer fed from an undriven net must fail
+clock-tree-cells-cases: $(VIEWS)/$(DESIGN_NICKNAME).v
+	@mkdir -p $(CLOCK_TREE_CASES)
+	@sed '/ bank_read_buffer_0 /{n;s/\.A([^)]*)/.A(undriven_case)/}' $< > $(CLOCK_TREE_CASES)/undriven.v
+	@if $(CLOCK_TREE_CELLS) $(CLOCK_TREE_CASES)/undriven.v > $(CLOCK_TREE_CASES)/undriven.log; then \
+	  echo "clock tree cells passed a bank buffer fed from an undriven net"; exit 1; fi
+	@grep -q '^FAIL clock tree cells: g_channel\[0\].* does not reach' $(CLOCK_TREE_CASES)/undriven.log \
+	  || (tail $(CLOCK_TREE_CASES)/undriven.log; exit 1)
+	@echo "clock tree cells fails with bank 0's buffer fed from an undriven net: $$(grep '^FAIL' $(CLOCK_TREE_CASES)/undriven.log)"
+	@rm $(CLOCK_TREE_CASES)/undriven.v
+
 # hand-off views against the layout: abstract pins, and each model against flat timing
 # At a further grade the functional constraints are those of the views with that grade's period.
 GRADE_SDC = $(if $(filter-out $(firstword $(GRADES)),$(CHECK_GRADE)),$(VIEWS)/$(DESIGN_NICKNAME)_func_$(CHECK_GRADE).sdc)

@@ -444,9 +444,8 @@ edge with ``clk`` at 7.14 ns and after the fourth or fifth with ``clk`` at
 add one edge.
 
 A dropped event or stray shot counts on the edge after the one that samples
-it, and an early or late event on the fourth edge after it. Frame states and
-the clearing of ``EARLY`` and ``LATE`` come one edge after the edges given in
-Frames.
+it, and an early or late event on the fourth edge after it. Each frame state
+begins one edge after the edge given in Frames.
 
 Requests that meet on one resource:
 

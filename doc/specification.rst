@@ -1036,10 +1036,12 @@ width and spacing. The tree builder takes ``sg13g2_buf_16``,
 ``sg13g2_buf_8``, ``sg13g2_inv_16`` and ``sg13g2_inv_8`` for the trunk and
 branches and may size a branch down to ``sg13g2_buf_4`` or ``sg13g2_buf_2``.
 The leaves are placed as ``sg13g2_buf_2``, which loads the tree far less than
-a strong cell, and repair sizes fewer than one in ten of them up. A spare gate
-whose flops arrive early takes an ``sg13g2_buf_1`` in front of them (Spare
-cells). The fanout limit of 8 holds on every tree net. ``reg_clk`` has its
-own small tree.
+a strong cell, and repair sizes fewer than one in twenty of them up to
+``sg13g2_buf_4``. A few clock gates drive their flops without a leaf, and a
+spare gate whose flops arrive early takes an ``sg13g2_buf_1`` as a delay
+(Spare cells). The fanout limit of 8 holds on every tree net. ``reg_clk`` has
+its own small tree. ``make clock-tree-cells`` counts the tree's cells and
+each bank's levels in the final netlist.
 
 Insertion delay is at most 2.7 ns from the ``clk`` port to every register and
 macro clock pin at every corner. The farthest sink is about 2,300 um of wire
@@ -1059,8 +1061,8 @@ estimate, so that the bank runs ahead of its read registers by its derived
 advance (Bank timing). It sits at that net's driver and drives the wire to
 the bank. Repeaters left without a load are removed. The clock script builds
 these nets as soon as the tree is built, and no later step moves them. The
-feeding nets lie two to four levels above the read registers' leaf nets in
-the 512-bin layout and five to seven in the 1,024-bin layout.
+feeding nets lie two to four levels above the read registers' clock pins in
+the 512-bin layout and five to seven in the 1,024-bin layout (run 24).
 
 With one net the macro sees one clock, as the RTL connects it, so a word
 written on one edge is read on the next edge exactly one period later at

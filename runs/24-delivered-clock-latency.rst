@@ -24,9 +24,12 @@ layouts:
   on each (SIGNOFF PARTIAL, as for any ``--only`` run).
 * ``make insertion-delay`` and ``make LEVEL=tof_hist_1k insertion-delay`` at
   the first grade: passed at every corner, with the figures of run 23.
-* A count of the clock tree's cells in each final netlist, and the number of
-  tree cells between the ``clk`` pin and each bank's feeding net and each
-  bank's read registers.
+* ``make clock-tree-cells`` on each build (new, ``scripts/clock_tree_cells.py``
+  with the netlist and Liberty readers of the scan-shift check): the cells
+  above every ``clk`` register and bank clock pin in the final netlist, and
+  the cells between the ``clk`` pin and each bank's feeding net and read
+  registers. ``make clock-tree-cells-cases`` shows it failing, on both builds,
+  on a netlist whose bank 0 buffer is fed from an undriven net.
 
 Lines from the clock report (``func`` mode, slow corner):
 
@@ -74,35 +77,41 @@ The ``shift`` mode gives the same means within 0.5 ps.
 The tree
 --------
 
-.. list-table:: Clock tree cells in the final netlists
+.. list-table:: Cells of the ``clk`` tree in the final netlists (make clock-tree-cells)
    :header-rows: 1
 
    * - Cells
      - 512 bins
      - 1,024 bins
-   * - Leaves, ``buf_2`` / stronger
-     - 1,257 / 100
-     - 1,525 / 97
-   * - Trunk and branches, ``buf_2``, ``buf_4``, ``buf_8``, ``buf_16``
-     - 245, 119, 66, 8
-     - 203, 112, 70, 9
-   * - Trunk and branches, ``inv_8``, ``inv_16``
-     - 174, 9
-     - 233, 10
-   * - Bank read buffers (``buf_16``)
-     - 8
-     - 8
-   * - Spare gates' delay buffers (``buf_1``)
-     - 4
-     - 13
+   * - Leaves (driving register clock pins): ``buf_2``, ``buf_4``, ``buf_1``, clock gates
+     - 1,367, 68, 4, 22
+     - 1,545, 72, 7, 32
+   * - Above them: ``buf_2``, ``buf_4``, ``buf_8``, ``buf_16``, ``buf_1``
+     - 110, 56, 133, 35, 0
+     - 163, 62, 112, 34, 6
+   * - Above them: ``inv_8``, ``inv_16``, clock gates
+     - 174, 8, 413
+     - 232, 9, 433
 
-From the ``clk`` pin, the latest register (``u_frame.state[0]`` of the
-512-bin layout) passes ``inv_16``, ``inv_8``, ``inv_16``, ``inv_8``, two
-``buf_16``, seven ``buf_8``, a ``buf_2``, a ``buf_8`` and its ``buf_2`` leaf.
+The ``buf_16`` count holds the eight bank buffers. The ``buf_1`` cells are the
+spare gates' delays.
+
+.. code-block:: text
+
+   g_channel[0].u_update.u_ram.u_sram: feeding net clknet_7_1_0_clk, 10 cells below clk;
+     16 read registers, 13 to 13 cells below; 3 to 3 levels apart
+   g_channel[5].u_update.u_ram.u_sram: feeding net clknet_8_6__f_clk, 11 cells below clk;
+     16 read registers, 13 to 13 cells below; 2 to 2 levels apart
+
 The banks' feeding nets lie 9 to 11 cells below the pin in the 512-bin layout
-and the read registers' clock pins 13 to 14, so two to four levels apart. In
+and their read registers' clock pins 13 to 14, two to four levels apart. In
 the 1,024-bin layout they lie 6 to 7 and 12 to 13, five to seven levels
 apart.
+
+A first count, by the flow's instance names, put every ``clkbuf_leaf`` cell
+among the leaves (1,357 in the 512-bin layout, 100 of them stronger than
+``buf_2``), but some of those drive clock gates, not registers. The counts
+above take a leaf to be the cell that drives a register's clock pin.
 
 Documents
 ---------
