@@ -360,8 +360,8 @@ the cause and fix of each run that decided something.
      - 0
      - as runs 20 and 22
    * - 24 clock latencies of the delivered layouts
-     - no new layout, sign-off ``clocks`` and insertion delay on 4.0's and
-       6.0's DEFs, both rebuilt byte for byte
+     - no new layout, sign-off ``clocks``, insertion delay and the clock
+       tree's cells on 4.0's and 6.0's DEFs, both rebuilt byte for byte
      -
      -
      -
