@@ -170,12 +170,14 @@ from empty histograms. When the last result word has entered the result FIFO,
 and in a calibration frame once the last bin has been read, the frame is
 complete: ``FRAMES`` increments, and the block returns to idle, or with
 ``CTRL.CONTINUOUS`` set it arms the next frame without a new start. With
-``res_ready`` held high a frame completes two edges before the transfer of its
-last word, 4,127 edges after the tail's last edge (8,223 in the 1,024-bin
-build). With ``CONTINUOUS`` set, a shot sampled on the next edge opens the
-next frame. A ``START`` written while a frame is running is kept and starts
-the next frame once the block is idle. A second ``START`` before the first is
-taken has no further effect.
+``res_ready`` held high a peak frame completes two edges before the transfer
+of its last word, 4,127 edges after the tail's last edge (8,223 in the
+1,024-bin build). A calibration frame completes 4,110 edges after the tail's
+last edge (8,206), 478 edges after the transfer of its last word (990). With
+``CONTINUOUS`` set, a shot sampled on the next edge opens the next frame. A
+``START`` written while a frame is running is kept and starts the next frame
+once the block is idle. A second ``START`` before the first is taken has no
+further effect.
 
 Channel mask
 ~~~~~~~~~~~~
