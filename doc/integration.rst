@@ -101,10 +101,9 @@ for the chip.
 
 Each input is driven by ``sg13g2_buf_2`` in the block's constraints. Budgets
 count from the clock arrival at the block's port registers, not from the pin:
-the tree gives those registers their mean latency (Clocks and latency) within
-0.184 ns at the slow corner in the 512-bin build and within 0.139 ns in the
-1,024-bin build. ``res_ready`` selects the result FIFO's next state directly,
-so it must meet its input budget.
+the tree gives those registers their mean latency within the distances given
+in Clocks and latency. ``res_ready`` selects the result FIFO's next state
+directly, so it must meet its input budget.
 
 Using the timing models
 -----------------------
@@ -662,9 +661,8 @@ beyond its antenna figures, and the models' pins and arcs to release 5.0's. Figu
        +0.345 ns at 8.00 ns and +1.045 ns at 8.70 ns at the slow corner,
        hold +0.098 ns (func) and +0.076 ns (shift) at the fast corner.
    * - Insertion delay of ``clk``
-     - 2.141 ns slow, 1.319 ns typical, 0.851 ns fast at the latest sink.
-       The banks' clock pins run 0.693 to 0.916 ns ahead of their read registers
-       at the slow corner.
+     - As in Clocks and latency. The banks' clock pins run 0.693 to 0.916 ns
+       ahead of their read registers at the slow corner.
    * - Function
      - 1,024 bins, readout of 8,192 reads (``readout_cycles`` 8,225), clearing
        of 1,024 cycles after ``rst_n``, bin bit 9 in bit 47 of the peak word

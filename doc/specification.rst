@@ -1081,29 +1081,9 @@ than 10 ps apart or are not on the clock network, it fails a bank that is not
 ahead of its read registers by its advance, and it reports each bank's worst
 setup slack at its ``B_DIN``, ``B_ADDR``, ``B_MEN`` and ``B_WEN`` pins.
 
-.. list-table:: Insertion delay of ``clk`` in the delivered layouts (make insertion-delay, run 24)
-   :header-rows: 1
-
-   * - Corner
-     - Latest sink, 512 bins
-     - Earliest sink, 512 bins (a bank's clock pins)
-     - Latest sink, 1,024 bins
-     - Earliest sink, 1,024 bins (a bank's clock pins)
-   * - slow
-     - 2.257 ns
-     - 1.435 ns
-     - 2.141 ns
-     - 1.116 ns
-   * - typical
-     - 1.395 ns
-     - 0.887 ns
-     - 1.319 ns
-     - 0.694 ns
-   * - fast
-     - 0.912 ns
-     - 0.576 ns
-     - 0.851 ns
-     - 0.447 ns
+The insertion delays of the delivered layouts at each corner, from the
+earliest sink (a bank's clock pins) to the latest, are given in the
+Integration document, Clocks and latency (run 24).
 
 Timing budget
 -------------

@@ -203,6 +203,13 @@ only.
 Scan is checked by the scan shift simulation on the netlist, not by the bench,
 which holds ``scan_en`` and ``test_mode`` at 0.
 
+The bench does not check the edge figures that the interface gives in Frames
+and Register transfers: the edges on which a peak or a calibration frame
+completes, on which counts, clears and frame states land, and on which the
+first shot after a ``START`` can open a frame. The completing edges of both
+kinds of frame were seen in a simulation outside the bench, which is not
+committed.
+
 Writes during a frame
 ~~~~~~~~~~~~~~~~~~~~~
 
