@@ -15,33 +15,6 @@ def stop(message):
     sys.exit(1)
 
 
-def tree_input(netlist, library, cell_name):
-    """The clock input of a buffer, inverter or clock gate, or None for any other cell."""
-    cell, pins = netlist.cells[cell_name]
-    through = scan_shift.passes_through(library, cell)
-    if through:
-        return pins.get(through[0])
-    if scan_shift.is_clock_gate(cell):
-        return pins.get("CLK")
-    return None
-
-
-def climb(netlist, library, net):
-    """The clock port behind net and the tree cells between them, nearest first."""
-    cells = []
-    for _ in range(1000):
-        driver, pin = netlist.drivers.get(net, (None, None))
-        if driver == "port":
-            return pin, cells
-        if driver is None:
-            return None, cells
-        net = tree_input(netlist, library, driver)
-        if net is None:
-            return None, cells
-        cells.append(driver)
-    return None, cells
-
-
 def read_registers(netlist, library, bank):
     """Flops whose D input the bank's A_DOUT reaches through buffers and inverters alone."""
     _, pins = netlist.cells[bank]
@@ -86,7 +59,7 @@ def main():
         else:
             continue
         for pin in clock_pins:
-            port, cells = climb(netlist, library, pins.get(pin))
+            port, cells = scan_shift.clock_path(netlist, library, pins.get(pin))
             if port is None:
                 stop(f"{name}/{pin} does not reach a clock port through the tree")
             if port != args.clock:
@@ -111,16 +84,17 @@ def main():
         if pins.get("A_CLK") != pins.get("B_CLK"):
             stop(f"{bank}: A_CLK and B_CLK on different nets")
         driver, _ = netlist.drivers.get(pins["A_CLK"], (None, None))
-        feed = tree_input(netlist, library, driver) if driver not in (None, "port") else None
+        feed = scan_shift.clock_input(netlist, library, driver) if driver not in (None, "port") else None
         if feed is None:
             stop(f"{bank}: its clock net has no buffer")
-        port, above = climb(netlist, library, feed)
+        port, above = scan_shift.clock_path(netlist, library, feed)
         if port != args.clock:
             stop(f"{bank}: feeding net {feed} does not reach {args.clock}")
         registers = read_registers(netlist, library, bank)
         if not registers:
             stop(f"{bank}: no read register found behind A_DOUT")
-        depths = sorted({len(climb(netlist, library, netlist.cells[flop][1]["CLK"])[1]) for flop in registers})
+        depths = sorted({len(scan_shift.clock_path(netlist, library, netlist.cells[flop][1]["CLK"])[1])
+                         for flop in registers})
         print(f"  {bank}: feeding net {feed}, {len(above)} cells below {args.clock}; "
               f"{len(registers)} read registers, {depths[0]} to {depths[-1]} cells below; "
               f"{depths[0] - len(above)} to {depths[-1] - len(above)} levels apart")

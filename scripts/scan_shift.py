@@ -184,23 +184,37 @@ def is_clock_gate(cell):
     return re.match(r"sg13g2_\w*lgcp", cell) is not None
 
 
-def clock_root(netlist, library, net):
-    """The clock port behind a clock pin's net, through buffers, inverters and clock gates."""
+def clock_input(netlist, library, name):
+    """The clock input net of a buffer, inverter or clock gate, or None for any other cell."""
+    cell, pins = netlist.cells[name]
+    through = passes_through(library, cell)
+    if through:
+        return pins.get(through[0])
+    if is_clock_gate(cell):
+        return pins.get("CLK")
+    return None
+
+
+def clock_path(netlist, library, net):
+    """The clock port behind a clock pin's net and the tree cells between them, nearest first.
+    The port is None where the walk meets an undriven net or a cell that is not part of a tree."""
+    cells = []
     for _ in range(1000):
         driver, pin = netlist.drivers.get(net, (None, None))
         if driver is None:
-            return None
+            return None, cells
         if driver == "port":
-            return pin
-        cell, pins = netlist.cells[driver]
-        through = passes_through(library, cell)
-        if through:
-            net = pins.get(through[0])
-        elif is_clock_gate(cell):
-            net = pins.get("CLK")
-        else:
-            return None
-    return None
+            return pin, cells
+        net = clock_input(netlist, library, driver)
+        if net is None:
+            return None, cells
+        cells.append(driver)
+    return None, cells
+
+
+def clock_root(netlist, library, net):
+    """The clock port behind a clock pin's net, through buffers, inverters and clock gates."""
+    return clock_path(netlist, library, net)[0]
 
 
 def trace_chain(netlist, library, chain):
