@@ -765,6 +765,11 @@ scan-shift-cases: $(CHECK_NETLIST)
 	  > $(CASES)/scan_other_release.txt; then echo "scan shift passed the chain lengths of $(SCAN_OTHER_COLUMN)"; exit 1; fi
 	@grep -m 1 '^FAIL scan chain .* the table states' $(CASES)/scan_other_release.txt \
 	  || (cat $(CASES)/scan_other_release.txt; exit 1)
+	python3 tests/cases/scan_clock_foreign.py --netlist $< --out $(CASES)/scan_clock_foreign.v
+	@if $(SCAN_SHIFT) --column "$(SCAN_COLUMN)" --netlist $(CASES)/scan_clock_foreign.v --out $(CASES)/scan_clock_foreign \
+	  > $(CASES)/scan_clock_foreign.txt; then echo "scan shift passed a chain on two clocks"; exit 1; fi
+	@grep -m 1 '^FAIL scan chain .* mixes clocks or has none: clk, reg_clk' $(CASES)/scan_clock_foreign.txt \
+	  || (cat $(CASES)/scan_clock_foreign.txt; exit 1)
 
 reset-check-cases: $(CHECK_NETLIST)
 	@mkdir -p $(CASES)
