@@ -368,3 +368,13 @@ the cause and fix of each run that decided something.
      -
      -
      - as runs 20 and 22
+   * - 25 calibration completing edge, CI on a new machine
+     - no new layout; a bench probe, CI failed at the pytest install and
+       passed once fixed, both DEFs rebuilt byte for byte, clock tree cells
+       and scan shift with their cases
+     -
+     -
+     -
+     -
+     -
+     - as runs 20 and 22
